@@ -1,0 +1,269 @@
+Centaurus-TE interface
+======================
+
+This document gives what is seen at the ports and registers of
+``centaurus_te``. The formats of packets and records are in
+``specification.rst``.
+
+Ports
+-----
+
+West edge
+~~~~~~~~~
+
+The four retire buses stand in the cluster's core order, core 0 northmost.
+``N`` is 0 to 3. All are sampled on the rising edge of ``clk_core``, with an
+input delay of 450 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``rtN_valid``
+     - in
+     - 1
+     - group retired
+   * - ``rtN_br_valid``
+     - in
+     - 2
+     - branch slot valid
+   * - ``rtN_br_taken``
+     - in
+     - 2
+     - branch taken
+   * - ``rtN_br_indirect``
+     - in
+     - 2
+     - branch indirect
+   * - ``rtN_excp``
+     - in
+     - 1
+     - exception taken after the group
+   * - ``rtN_target``
+     - in
+     - 48
+     - indirect target or exception vector
+   * - ``rtN_pc``
+     - in
+     - 48
+     - address of the group's first instruction
+   * - ``rtN_ctx``
+     - in
+     - 16
+     - context ID
+   * - ``clk_core``
+     - in
+     - 1
+     - 1.0 GHz root clock, between the rt1 and rt2 groups
+   * - ``scan_clk``
+     - in
+     - 1
+     - 100 MHz shift clock, beside ``clk_core``
+
+East edge
+~~~~~~~~~
+
+Lane outputs change after the rising edge of ``clk_quarter_out`` and are
+sampled by the PHY on its next rising edge. The output delay is 1.6 ns
+against ``clk_quarter_out`` at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``phy_lane0`` to ``phy_lane3``
+     - out
+     - 32 each
+     - lane words, record byte ``4 j + b`` of a beat on lane ``j``, bits
+       ``8 b + 7`` to ``8 b``
+   * - ``phy_valid``
+     - out
+     - 4
+     - bit ``j`` high when lane ``j`` carries a record word
+   * - ``clk_quarter_out``
+     - out
+     - 1
+     - forwarded 250 MHz clock, never gated
+
+South edge
+~~~~~~~~~~
+
+AXI4-Lite and sideband ports are on ``clk_half``, whose forwarded copy
+``clk_half_out`` the cluster uses for them. Input and output delays are
+1.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``
+     - in, out, in
+     - 1, 1, 12
+     - write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata``, ``axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr``
+     - in, out, in
+     - 1, 1, 12
+     - read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - read data
+   * - ``sb_timestamp``
+     - in
+     - 64
+     - cluster timestamp, sampled every ``clk_half`` cycle
+   * - ``sb_trigger``
+     - in
+     - 1
+     - one trigger request for each cycle high
+   * - ``sb_flush``
+     - in
+     - 1
+     - one flush request for each cycle high
+   * - ``sb_flush_done``
+     - out
+     - 1
+     - high for one cycle when a flush has completed
+   * - ``clk_half_out``
+     - out
+     - 1
+     - forwarded 500 MHz clock, never gated
+   * - ``rst_n``
+     - in
+     - 1
+     - divider reset, active low, asserted only with the three below
+   * - ``rst_core_n``, ``rst_half_n``, ``rst_quarter_n``
+     - in
+     - 1 each
+     - domain resets, active low, asynchronous
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - both high in shift mode, both low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - scan chain ends
+
+AXI4-Lite slave
+---------------
+
+Addresses are byte addresses. Only aligned 32-bit accesses are defined, and
+``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are ignored.
+
+- A write is accepted when both ``axi_awvalid`` and ``axi_wvalid`` are high.
+  ``axi_awready`` and ``axi_wready`` rise together for one cycle, and
+  ``axi_bvalid`` follows in the next cycle and holds until ``axi_bready``.
+  A new write is not accepted while ``axi_bvalid`` is high.
+- A read is accepted when ``axi_arvalid`` is high. ``axi_arready`` is high
+  for one cycle, and ``axi_rvalid`` follows in the next cycle and holds until
+  ``axi_rready``. A new read is not accepted while ``axi_rvalid`` is high.
+- Byte strobes apply to writable fields. A byte whose strobe is low keeps its
+  value.
+- An address outside the map returns ``SLVERR`` (``2'b10``), and a read of it
+  returns 0. A write to a read-only register is ignored and returns ``OKAY``.
+- A read and a write accepted in the same cycle both complete. When they
+  name the same register, the read returns the value from before the write.
+- While ``clk_half`` is in reset, no ready is high and no response is
+  pending. A transfer in the first cycle after the reset ends is accepted.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ``CTRL``
+     - RW
+     - ``0x0000_0000``
+     - bit 0 ``TRACE_EN``
+   * - ``0x004``
+     - ``STATUS``
+     - RO
+     - ``0x0000_01F0``
+     - bit 0 ``ACTIVE``, bit 1 ``DRAINING``, bits 7:4 ``EMPTY`` per core,
+       bit 8 ``IDLE``
+   * - ``0x008``
+     - ``SYNC_PERIOD``
+     - RW
+     - ``0x0000_0100``
+     - bits 15:0, admitted groups between syncs, 16 to 65535
+   * - ``0x00C``
+     - ``CLOSE_CYCLES``
+     - RW
+     - ``0x0000_0010``
+     - bits 7:0, cycles a record stays open, 1 to 255
+   * - ``0x010`` to ``0x01C``
+     - ``LOST0`` to ``LOST3``
+     - RO, write clears
+     - ``0x0000_0000``
+     - dropped groups of core 0 to 3, saturating at ``0xFFFF_FFFF``
+   * - ``0x020``
+     - ``ID``
+     - RO
+     - ``0x5445_01nn``
+     - bits 7:0 ``ASM_BYTES``, bits 15:8 version 1, bits 31:16 ``0x5445``
+
+- ``SYNC_PERIOD`` and ``CLOSE_CYCLES`` are read back as written. A
+  ``SYNC_PERIOD`` below 16 acts as 16, and a ``CLOSE_CYCLES`` of 0 acts as 1.
+- ``STATUS.ACTIVE`` is ``TRACE_EN`` as seen by the slices. ``DRAINING`` is
+  high from a clear of ``TRACE_EN`` until every FIFO is empty and
+  ``phy_valid`` is low. ``EMPTY[N]`` is high while FIFO ``N`` holds no
+  published record. ``IDLE`` is high when ``ACTIVE`` and ``DRAINING`` are
+  both low.
+- A write of any value to ``LOSTn`` clears it. A drop in the same cycle as
+  the clear is lost from the count.
+- A write to ``CTRL`` that sets ``TRACE_EN`` while ``DRAINING`` is high
+  starts capture at once. The new trace starts with a sync on every core.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AXI write and read in one cycle
+     - both complete; the read sees the old value
+   * - two ``sb_trigger`` cycles before a slice emits the first
+     - one trigger packet
+   * - ``sb_trigger`` during overflow
+     - the trigger follows the overflow and sync of the first admitted group
+   * - ``sb_trigger`` while trace is disabled
+     - ignored
+   * - ``sb_flush`` during a flush
+     - merged, one ``sb_flush_done``
+   * - ``sb_flush`` while trace is disabled or draining
+     - ``sb_flush_done`` once the drain has sent every record
+   * - ``TRACE_EN`` cleared during a flush
+     - both complete, one ``sb_flush_done``
+   * - domain reset during a flush
+     - the flush is dropped and no ``sb_flush_done`` is given
+   * - sync due in a cycle with no group
+     - the sync waits for the next admitted group
+   * - ``CLOSE_CYCLES`` close and a full record in one cycle
+     - the record is published once

@@ -1,0 +1,538 @@
+Centaurus-TE specification
+==========================
+
+Centaurus-TE is the trace encoder of one four-core CPU cluster. Each core
+retires at most one group of instructions per ``clk_core`` cycle on its own
+retire bus. A slice for each core turns the group's branches into atoms,
+compresses indirect targets and exception addresses against the last address
+it sent, and writes the packets into records in a per-core FIFO. A funnel
+drains the four FIFOs round-robin, and the export unit stripes the records
+onto four 32-bit lanes to the trace PHY at 250 MHz. Software configures the
+block over AXI4-Lite.
+
+The block is hardened flat in ASAP7 as one level, ``centaurus_te``, at
+1.0 GHz on ``clk_core``, with 16 ``fakeregfile_128x64`` macros. The ports,
+registers and what software and the PHY see are given in ``interface.rst``.
+This document gives the function, the formats, the clocks, the resets and
+the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``te_capture`` (x4)
+     - clk_core
+     - retire bus input register, branch classification
+   * - ``te_atom_packer`` (x4)
+     - clk_core
+     - atoms from conditional and direct branches, atom packets
+   * - ``te_addr_compressor`` (x4)
+     - clk_core
+     - last-sent address, address packets, sync and timestamp packets
+   * - ``te_assembler`` (x4)
+     - clk_core
+     - admission, byte crossbar, open-record writes, skid buffer, overflow
+   * - ``te_trace_fifo`` (x4)
+     - clk_core write, clk_half read
+     - record pointers, four macros behind ``te_sram_2clk``
+   * - ``te_slice`` (x4)
+     - clk_core, clk_half
+     - the five units above for one core
+   * - ``te_funnel``
+     - clk_half
+     - round-robin over the four FIFOs, record hand-off to the export
+   * - ``te_export``
+     - clk_quarter
+     - records onto lane words, ``phy_valid``
+   * - ``te_regs``
+     - clk_half
+     - AXI4-Lite slave, configuration, status, timestamp and sideband
+   * - ``te_clocks``
+     - clk_core
+     - scan clock muxes, divider, root clock gates, reset synchronizers
+
+Macros, clock gates, clock muxes and synchronizers sit behind the wrappers
+``te_sram_2clk``, ``te_clock_gate``, ``te_clock_mux`` and ``te_sync``.
+
+Retire bus
+----------
+
+Each core drives 120 bits into its slice on every ``clk_core`` cycle. There
+is no back-pressure: retirement never stalls, and a group that the slice
+cannot take is dropped and the loss is marked in the trace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``valid``
+     - 1
+     - a group retired in this cycle
+   * - ``br_valid``
+     - 2
+     - branch slot holds a retired branch, slot 0 first in program order
+   * - ``br_taken``
+     - 2
+     - the branch in the slot was taken
+   * - ``br_indirect``
+     - 2
+     - the branch in the slot is indirect, and ``target`` is its destination
+   * - ``excp``
+     - 1
+     - an exception was taken after the group, and ``target`` is its vector
+   * - ``target``
+     - 48
+     - indirect branch target or exception vector
+   * - ``pc``
+     - 48
+     - address of the first instruction of the group
+   * - ``ctx``
+     - 16
+     - context ID of the group
+
+The core guarantees the following, and the slice relies on it.
+
+- A group holds at most one address event: one taken indirect branch or one
+  exception, never both.
+- An indirect branch is always taken and sits in the last valid slot.
+- Slot 1 is valid only when slot 0 is valid.
+- Signals other than ``valid`` are ignored when ``valid`` is low, and
+  ``br_taken`` and ``br_indirect`` are ignored for a slot whose ``br_valid``
+  is low.
+
+Every valid branch slot that is not indirect gives one atom: E (taken) or N
+(not taken). Direct unconditional branches are always E. An indirect branch
+gives an address packet and no atom. An exception gives an exception address
+packet after the group's atoms.
+
+Packets
+-------
+
+Each packet starts with a header byte. Multi-byte fields are little-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header
+     - Packet
+     - Bytes
+     - Fields after the header
+   * - ``0x00``
+     - pad
+     - 1
+     - none
+   * - ``0x01``
+     - overflow
+     - 1
+     - none
+   * - ``0x02``
+     - trigger
+     - 1
+     - none
+   * - ``0x03``
+     - timestamp
+     - 9
+     - 64-bit cluster timestamp
+   * - ``0x04``
+     - sync
+     - 9
+     - 48-bit address, 16-bit context ID
+   * - ``0x10 + n``, n = 1 to 6
+     - branch address
+     - 1 + n
+     - the n low-order bytes of the indirect branch target
+   * - ``0x18 + n``, n = 1 to 6
+     - exception address
+     - 1 + n
+     - the n low-order bytes of the exception vector
+   * - ``0x80 + 16 (c - 1) + a``, c = 1 to 4
+     - atom
+     - 1
+     - none: c atoms in bits 3:0 of ``a``, the oldest in bit 0, 1 for E
+
+Every other header value is reserved. The encoder never emits pad. A decoder
+skips a pad byte, so that a later version may use it as filler.
+
+Address compression
+~~~~~~~~~~~~~~~~~~~
+
+Each slice keeps a reference address, the last full address that the decoder
+can rebuild. An address packet carries the low-order ``n`` bytes of the new
+address, where ``n`` is one more than the index of the highest byte that
+differs from the reference, and at least 1. The decoder replaces the low
+``n`` bytes of its reference with the packet's bytes, and the result is both
+the event's address and the new reference.
+
+A sync packet sets the reference to the group's ``pc``. An address packet in
+the same group is therefore compressed against ``pc``. After an exception or
+branch address packet, the reference is that address.
+
+Example: reference ``0x0000_4100_3010``, target ``0x0000_4100_3048``. Only
+byte 0 differs, so the packet is ``0x11 0x48``.
+
+Atom packing
+~~~~~~~~~~~~
+
+The atoms of a group that has no address event are held for one cycle, so
+that they can share a packet with the next cycle's atoms. Held atoms and the
+current group's atoms form one packet when no overflow, sync or timestamp
+packet is emitted in the current cycle. Otherwise the held atoms go out as a
+packet of their own, first in the cycle. Held atoms never wait more than one
+cycle, so every atom packet is emitted at most one cycle after its first
+atom, and one packet holds at most four atoms.
+
+A group with an address event emits its atoms in its own cycle, ahead of the
+address packet.
+
+Sync and timestamp
+~~~~~~~~~~~~~~~~~~
+
+A sync is due on the first admitted group after trace is enabled, after a
+loss, after a core reset, and after ``SYNC_PERIOD`` admitted groups since
+the last sync. The sync goes out with the first admitted group while it is
+due, and carries that group's ``pc`` and ``ctx``. The timestamp packet goes
+out in the next ``clk_core`` cycle, whether or not that cycle has a group,
+and carries ``sb_timestamp`` as sampled by ``te_regs`` at most 3 ``clk_half``
+cycles before it is emitted. A sync and a timestamp never share a cycle.
+
+Order within a cycle
+~~~~~~~~~~~~~~~~~~~~
+
+A slice emits at most one cycle's worth of packets per ``clk_core`` cycle,
+in this order:
+
+1. held atoms, when they are not merged
+2. overflow
+3. sync or timestamp
+4. atom packet of the group (with held atoms merged in)
+5. branch or exception address packet
+6. trigger
+
+The worst cycle is held atoms (1), overflow (1), sync (9), atoms (1),
+address against ``pc`` (7) and trigger (1), which is 20 bytes. The assembler
+takes 24 candidate bytes per cycle, whatever the record width.
+
+Trigger
+~~~~~~~
+
+Each ``clk_half`` cycle in which ``sb_trigger`` is high requests a trigger
+packet in the stream of every core while trace is enabled. A slice holds one
+request. A request that arrives while one is held merges with it. The
+trigger packet goes out in the first admitted cycle of the slice, so a
+trigger during overflow follows the overflow and sync of the first admitted
+group.
+
+Records
+-------
+
+A record is one FIFO word of ``ASM_BYTES`` bytes. Byte 0 is the header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:6
+     - source ID, the core number 0 to 3
+   * - 5
+     - overflow: payload starts on a packet boundary after a loss
+   * - 4:0
+     - payload byte count, 1 to ``ASM_BYTES`` - 1
+
+Bytes 1 to count hold payload. Bytes after the count hold stale data and are
+ignored. The decoder concatenates the payload of one source in record order
+and parses packets from it. Packets may straddle records of the same core.
+When the decoder sees the overflow flag it drops any partial packet that it
+holds for that source and starts parsing at the record's first payload byte.
+
+Open records
+~~~~~~~~~~~~
+
+The slice writes each cycle's bytes into its open record through the macro's
+write mask, and rewrites the header with the new count in the same write.
+The record becomes visible to the reader, and the write pointer advances,
+only when it is published:
+
+- when it is full,
+- when it has been open for ``CLOSE_CYCLES`` cycles since its first byte,
+- on a flush request, or when trace is disabled,
+- before the first record after a loss, which must start on a packet
+  boundary with the overflow flag set.
+
+A group whose bytes do not fit in the open record places what fits, and the
+rest spills into the skid buffer, which drains first on the next cycle.
+Without a spill, a group's bytes are written into the macro at most 8
+``clk_core`` cycles after the rising edge that registers the retire bus.
+
+Admission and loss
+~~~~~~~~~~~~~~~~~~
+
+A slice decides in stage 2 whether it admits the cycle's group, before the
+reference address or the atom state is updated. A group that is not admitted
+is dropped whole and changes no state except the loss flag. A cycle with no
+group and a held trigger request is decided the same way.
+
+A cycle is admitted only if, with the worst-case length of every packet that
+it may emit, together with everything already admitted and not yet written,
+
+- the whole free records of the FIFO, not counting the open record, can hold
+  it, with the timestamp packet that follows a sync and one early close of
+  the open record allowed for, and
+- the skid buffer cannot overflow, whatever the open record's fill.
+
+After a drop the slice drops groups until one is admitted. That group emits
+overflow and sync in a new record with the overflow flag set, and the
+timestamp follows in the next cycle. The reference address therefore only
+ever follows admitted groups.
+
+The following are losses too, and are marked the same way: a reset of any of
+the three clock domains, and a reset of the FIFO on either side (see
+Resets).
+
+Sizing parameter
+----------------
+
+``ASM_BYTES`` is the record width in bytes: 12, 16 or 20. It is a multiple
+of four, so a record is a whole number of 32-bit lane words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ASM_BYTES``
+     - Macros per core
+     - Records per FIFO
+     - Payload bytes per record
+   * - 12
+     - 2 wide, 2 deep
+     - 256
+     - 11
+   * - 16
+     - 2 wide, 2 deep
+     - 256
+     - 15
+   * - 20
+     - 4 wide, 1 deep
+     - 128
+     - 19
+
+At 12 bytes the upper 4 bytes of each 2-wide word are never written.
+
+Memories
+--------
+
+Each core has four ``fakeregfile_128x64`` macros (128 words of 64 bits, one
+write port with a bit mask on ``wclk``, one read port on ``rclk``) behind
+``te_sram_2clk``. The write port runs on gated ``clk_core`` and the read port
+on gated ``clk_half``. Each macro has its own write and read clock gate,
+enabled only on an access to that macro, because the macro's view charges
+1.345 pJ for every clock edge, which on a free-running 1 GHz ``wclk`` is more
+than the 2.0 mW per macro that the power grid budget assumes.
+
+Each macro input needs 50 ps of hold, so every macro input comes from a
+falling-edge register in the macro's pin channel. This leaves half a period
+of setup and avoids hold buffers on the 144 input pins of each macro. The
+macro's read data is registered on the next rising ``clk_half`` edge.
+
+Only typical Liberty exists for the macro, so every timing figure on a macro
+path is an estimate with a 10% derate.
+
+Export
+------
+
+The funnel takes one record at a time from the FIFOs round-robin, skipping
+empty ones, and hands it to the export. The export sends lane words on
+``clk_quarter``. Record byte ``k`` of a beat travels on lane ``k / 4`` (integer
+division), bits ``8 (k mod 4) + 7`` to ``8 (k mod 4)``. At 16 bytes one
+record fills one beat. At 12 and 20 bytes records are packed densely by
+lane word, so a record may start in any lane and continue in the next beat.
+``phy_valid[j]`` is high when lane ``j`` carries a word of a record.
+With all four FIFOs backlogged every lane carries a record word on every
+beat, which is 16 bytes per 4 ns, or 4.0 GB/s.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+   * - ``clk_core``
+     - port ``clk_core``
+     - 1.0 ns
+     - 30 / 8 ps
+   * - ``clk_half``
+     - divider in ``te_clocks``
+     - 2.0 ns
+     - 60 / 8 ps
+   * - ``clk_quarter``
+     - divider in ``te_clocks``
+     - 4.0 ns
+     - 120 / 8 ps
+   * - ``clk_half_out``
+     - forwarded to port ``clk_half_out``
+     - 2.0 ns
+     - 60 / 8 ps
+   * - ``clk_quarter_out``
+     - forwarded to port ``clk_quarter_out``
+     - 4.0 ns
+     - 120 / 8 ps
+   * - ``scan_clk``
+     - port ``scan_clk``, shift mode only
+     - 10 ns
+     - 30 / 8 ps
+
+One two-bit counter on ``clk_core`` makes both divided clocks. ``clk_half``
+is the inverse of bit 0 and ``clk_quarter`` is bit 1, so both rise on the
+counter's step from 01 to 10, and every rising edge of ``clk_quarter`` falls
+on a rising edge of ``clk_half``. Bit 0 itself would put ``clk_quarter``'s
+rising edge on a falling edge of ``clk_half``, with half the time that the
+constraints assume. After ``rst_n`` the counter counts 00, 01, 10, 11, so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - clk_half
+     - clk_quarter
+   * - 00
+     - 1
+     - 0
+   * - 01
+     - 0
+     - 0
+   * - 10
+     - 1
+     - 1
+   * - 11
+     - 0
+     - 1
+
+The counter is held at 00 only while ``rst_n`` is asserted. Clock gates after
+the divider stop the divided trees, so the phase holds through every gate-off
+and restart. ``clk_half_out`` and ``clk_quarter_out`` are never gated.
+
+Crossings between the three clocks are timed at their real ratio, with no
+false path and no synchronizer, since the clocks share one root.
+
+Root clock gates
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Open while
+   * - slice (x4)
+     - clk_core
+     - trace enabled, or the slice still has bytes to write
+   * - FIFO write (x4)
+     - clk_core
+     - the slice writes a record or the pointers move
+   * - FIFO read (x4)
+     - clk_half
+     - the FIFO is not empty or the funnel reads it
+   * - funnel
+     - clk_half
+     - any FIFO is not empty or a record is in flight
+   * - export
+     - clk_quarter
+     - a record is in flight or ``phy_valid`` is not yet registered low
+   * - macro write and read (x16 each)
+     - clk_core, clk_half
+     - an access to that macro
+
+Every gate is forced open while any domain reset is asserted, so synchronous
+resets see clock edges, and in shift mode.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Resets
+   * - ``rst_n``
+     - the divider only
+   * - ``rst_core_n``
+     - every ``clk_core`` register except the divider
+   * - ``rst_half_n``
+     - every ``clk_half`` register, including the configuration registers
+   * - ``rst_quarter_n``
+     - every ``clk_quarter`` register
+
+Each domain reset passes through a two-flop synchronizer on its own clock and
+acts synchronously, so every flop is a scan flop. ASAP7 has no scan flop with
+an asynchronous reset. ``rst_n`` is asserted only together with the three
+domain resets. The divided clocks stand still while ``rst_n`` is asserted, so
+at power-on ``rst_n`` is released first and the domain resets are held for at
+least 8 ``clk_core`` cycles after it.
+
+While a domain is in reset, its ports accept nothing: ``axi_awready``,
+``axi_wready`` and ``axi_arready`` stay low, ``phy_valid`` stays low and
+retire groups are ignored.
+
+A reset of any one domain is a loss for every core:
+
+- every FIFO is emptied, on both sides, and the funnel and export drop what
+  they hold,
+- every slice drops its open record, skid buffer and held packets, and
+  drops groups until all three domains are out of reset and the timestamp is
+  valid again,
+- then it restarts with overflow, sync and timestamp in a new record with the
+  overflow flag set.
+
+A ``clk_half`` reset also clears ``CTRL.TRACE_EN``, so tracing restarts only
+when software enables it again. The overflow is still marked then.
+
+Trace enable and disable
+------------------------
+
+Setting ``CTRL.TRACE_EN`` starts capture: the first admitted group of each
+core carries a sync. Clearing it stops capture at a group boundary. Held
+atoms are emitted, and every open record is published. The FIFO read,
+funnel and export keep running until every FIFO is empty and ``phy_valid``
+has been registered low, so that no beat is held on the lanes or sent twice.
+Only then do their clock gates close. ``STATUS.IDLE`` is high from then on.
+
+Flush
+-----
+
+A ``clk_half`` cycle with ``sb_flush`` high requests a flush. Every slice
+publishes its open record, and ``sb_flush_done`` is high for one ``clk_half``
+cycle once every record that was published before the request, or by it, has
+left on the lanes. A flush request while one is in progress merges with it.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - every flop on ``scan_clk`` through the root muxes, divider bypassed,
+       every clock gate forced on
+
+Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. They are
+stitched after placement.

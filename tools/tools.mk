@@ -1,0 +1,31 @@
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_THREADS := 4
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# The script takes its inputs from the environment, so the same call serves every width.
+SYNTH_RUN = SYNTH_DIR=$(SYNTH_DIR) ASM_BYTES=$(ASM_BYTES) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SLOW_LIBS="$(SYNTH_LIBS)" MACRO_LIB=$(MACRO_LIB) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1
+
+# PLACE AND ROUTE
+PNR_THREADS := 4
+PNR := laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
+PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
+
+# SIMULATION
+SIM := poppy
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+
+# EQUIVALENCE
+EQUIV := eqcheck
+EQUIV_THREADS := 4
+EQUIV_WALL_S := 3600
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIV_SCRIPT := tools/eqcheck.sh
+EQUIV_TEMPLATE := tools/eqcheck.yaml.in
+
+EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_TEMPLATE=$(EQUIV_TEMPLATE) \
+	LIBERTY_FILES="$(SYNTH_LIBS) $(MACRO_LIB)" RTL_FILES="$(RTL_FILES)" TOP=$(TOP) ASM_BYTES=$(ASM_BYTES) \
+	sh $(EQUIV_SCRIPT) $(NETLIST) $(EQUIV_HINTS) $(EQUIV_DIR)

@@ -1,0 +1,92 @@
+TOP := centaurus_te
+ASM_BYTES ?= 16
+BUILD := build
+
+.DELETE_ON_ERROR:
+.PHONY: all synth eqcheck clean-synth clean-eqcheck FORCE
+
+all: synth
+
+# KIT
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set, so the ASAP7 platform cannot be found)
+endif
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+kit_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+
+VT_LIST ?= LVT
+SLOW_LIBS := $(foreach vt,$(VT_LIST),$(call kit_libs,$(vt),SS))
+FAST_LIBS := $(foreach vt,$(VT_LIST),$(call kit_libs,$(vt),FF))
+TYP_LIBS := $(foreach vt,$(VT_LIST),$(call kit_libs,$(vt),TT))
+MACRO_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+MACRO_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# SOURCES
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs or its words change, so a
+# stage that depends on the stamp is redone for a real change and never for a new date.
+define content_stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2) && echo '$(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+FORCE:
+
+include tools/tools.mk
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth$(if $(filter-out 16,$(ASM_BYTES)),/asm$(ASM_BYTES))
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_LIBS := $(SLOW_LIBS)
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl \
+	$(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_LIBS) $(MACRO_LIB)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(SYNTH_INPUTS),$(TOP) $(ASM_BYTES) $(VT_LIST) $(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_RUN)
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
+
+# EQUIVALENCE
+NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_NAME := $(basename $(notdir $(NETLIST)))$(if $(filter-out 16,$(ASM_BYTES)),_asm$(ASM_BYTES))
+EQUIV_DIR := $(BUILD)/eqcheck/$(EQUIV_NAME)
+EQUIV_HINTS := $(SYNTH_DIR)/stages
+EQUIV_INPUTS = $(NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT) $(EQUIV_TEMPLATE) tools/tools.mk $(SYNTH_LIBS) $(MACRO_LIB)
+
+eqcheck: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call content_stamp,$@,$(EQUIV_INPUTS),$(TOP) $(ASM_BYTES) $(NETLIST) $(EQUIV_VERSION))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
+	$(EQUIV_RUN)
+
+clean-eqcheck:
+	rm -rf $(BUILD)/eqcheck
+
+# PHYSICAL STAGES
+ifeq ($(wildcard flow/flow.mk),)
+floorplan pdn place:
+	@echo "flow/flow.mk is missing, so the physical stages cannot run" >&2
+	@exit 1
+else
+include flow/flow.mk
+endif

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-import packets
+import te_model
 
 ENABLED = "enabled"        # must be traced unless an overflow marks its loss
 DISABLED = "disabled"      # must never be traced
@@ -153,7 +153,7 @@ def check_core(groups, events, sync_period=None):
             errors.append(f"group {current} event {position}: expected {exp_text}, "
                           f"seen {describe(event)}")
         elif kind != "atom":
-            shortest = packets.compressed_length(event.reference, seen)
+            shortest = te_model.compressed_length(event.reference, seen)
             if event.length != shortest:
                 errors.append(f"group {current}: {kind} packet of {event.length} bytes, "
                               f"{shortest} needed")

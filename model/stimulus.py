@@ -2,7 +2,7 @@
 
 import random
 
-from encoder import Group
+from te_model import Group
 
 MASK48 = (1 << 48) - 1
 

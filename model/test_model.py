@@ -2,13 +2,13 @@ import random
 
 import pytest
 
-import packets
-from decoder import DecodeError, Decoder, decode_beats
-from encoder import Encoder, Group, RecordBuilder, Slice, check_group
+import te_model
+from te_model import DecodeError, Decoder, Encoder, Group, RecordBuilder, Slice
+from te_model import check_group, decode_beats
 from scoreboard import Expected, check_core
 from stimulus import MASK48, random_group, random_traffic, unique_pc
 
-WIDTHS = packets.WIDTHS
+WIDTHS = te_model.WIDTHS
 
 
 def run(traffic, asm_bytes, admit=None, triggers=(), close_cycles=16, sync_period=256):
@@ -48,7 +48,7 @@ def test_round_trip(asm_bytes, seed):
         kinds = [event.kind for event in decoder.streams[core].events]
         assert kinds.count("trigger") in (2, 3)
         assert kinds.count("timestamp") == len(result.syncs)
-    assert encoder.max_cycle_bytes <= packets.WORST_CYCLE_BYTES
+    assert encoder.max_cycle_bytes <= te_model.WORST_CYCLE_BYTES
 
 
 @pytest.mark.parametrize("asm_bytes", WIDTHS)
@@ -94,7 +94,7 @@ def test_records_are_dense_and_in_range(asm_bytes):
 # SPECIFICATION EXAMPLES
 
 def test_address_compression_example():
-    packet = packets.address_packet("branch", 0x0000_4100_3010, 0x0000_4100_3048)
+    packet = te_model.address_packet("branch", 0x0000_4100_3010, 0x0000_4100_3048)
     assert packet == bytes([0x11, 0x48])
 
 
@@ -105,15 +105,15 @@ def test_address_compression_example():
     ([False, True, True, True], 0xBE),
 ])
 def test_atom_packet_encoding(atoms, header):
-    assert packets.atom_packet(atoms) == bytes([header])
-    assert packets.atoms_of(header) == atoms
+    assert te_model.atom_packet(atoms) == bytes([header])
+    assert te_model.atoms_of(header) == atoms
 
 
 def test_compression_length_per_byte():
     base = 0x1234_5678_9abc
     for index in range(6):
-        assert packets.compressed_length(base, base ^ (0x80 << (8 * index))) == index + 1
-    assert packets.compressed_length(base, base) == 1
+        assert te_model.compressed_length(base, base ^ (0x80 << (8 * index))) == index + 1
+    assert te_model.compressed_length(base, base) == 1
 
 
 def sync_group_with_far_target(serial=0):
@@ -131,7 +131,7 @@ def test_worst_cycle_is_twenty_bytes():
     slice_.step(Group(pc=0x1020, br_valid=1), admit=False)    # dropped, atom still held
     group = sync_group_with_far_target()
     out, flagged_at = slice_.step(group, trigger=True)
-    assert len(b"".join(out)) == packets.WORST_CYCLE_BYTES
+    assert len(b"".join(out)) == te_model.WORST_CYCLE_BYTES
     assert [packet[0] for packet in out] == [0x80, 0x01, 0x04, 0x81, 0x16, 0x02]
     assert flagged_at == 1
 
@@ -146,7 +146,7 @@ def test_sync_group_with_target_far_from_pc(asm_bytes):
     slice_.step(None)
     slice_.step(Group(pc=0x2010, br_valid=1), admit=False)
     out, flagged_at = slice_.step(group, trigger=True)
-    expected = (bytes([0x01]) + packets.sync_packet(group.pc, 0xbeef) + bytes([0x81, 0x16])
+    expected = (bytes([0x01]) + te_model.sync_packet(group.pc, 0xbeef) + bytes([0x81, 0x16])
                 + group.target.to_bytes(6, "little") + bytes([0x02]))
     assert b"".join(out) == expected
     assert flagged_at == 0
@@ -166,11 +166,11 @@ def test_sync_group_with_target_far_from_pc(asm_bytes):
 # OVERFLOW RULE OF THE DECODER
 
 def test_decoder_drops_partial_packet_on_flag():
-    sync = packets.sync_packet(0x0000_4100_3010, 0x0001)
-    first = bytes([packets.record_header(1, False, 5)]) + sync[:5]
-    restart = (bytes([packets.OVERFLOW]) + packets.sync_packet(0x0000_5000_0000, 0x0002)
+    sync = te_model.sync_packet(0x0000_4100_3010, 0x0001)
+    first = bytes([te_model.record_header(1, False, 5)]) + sync[:5]
+    restart = (bytes([te_model.OVERFLOW]) + te_model.sync_packet(0x0000_5000_0000, 0x0002)
                + bytes([0x11, 0x44]))
-    second = bytes([packets.record_header(1, True, len(restart))]) + restart
+    second = bytes([te_model.record_header(1, True, len(restart))]) + restart
     decoder = Decoder(16)
     decoder.record(first.ljust(16, b"\0"))
     decoder.record(second.ljust(16, b"\0"))
@@ -181,10 +181,10 @@ def test_decoder_drops_partial_packet_on_flag():
 
 
 def test_decoder_without_flag_misreads_the_restart():
-    sync = packets.sync_packet(0x0000_4100_3010, 0x0001)
-    first = bytes([packets.record_header(1, False, 5)]) + sync[:5]
-    restart = bytes([packets.OVERFLOW]) + packets.sync_packet(0x0000_5000_0000, 0x0002)
-    second = bytes([packets.record_header(1, False, len(restart))]) + restart
+    sync = te_model.sync_packet(0x0000_4100_3010, 0x0001)
+    first = bytes([te_model.record_header(1, False, 5)]) + sync[:5]
+    restart = bytes([te_model.OVERFLOW]) + te_model.sync_packet(0x0000_5000_0000, 0x0002)
+    second = bytes([te_model.record_header(1, False, len(restart))]) + restart
     decoder = Decoder(16)
     decoder.record(first.ljust(16, b"\0"))
     try:
@@ -195,21 +195,21 @@ def test_decoder_without_flag_misreads_the_restart():
 
 
 def test_flagged_record_must_hold_overflow():
-    payload = packets.sync_packet(0x1000, 0)
-    record = bytes([packets.record_header(0, True, len(payload))]) + payload
+    payload = te_model.sync_packet(0x1000, 0)
+    record = bytes([te_model.record_header(0, True, len(payload))]) + payload
     with pytest.raises(DecodeError):
         Decoder(16).record(record.ljust(16, b"\0"))
 
 
 def test_reserved_header_is_an_error():
-    record = bytes([packets.record_header(0, False, 1), 0x05])
+    record = bytes([te_model.record_header(0, False, 1), 0x05])
     with pytest.raises(DecodeError):
         Decoder(12).record(record.ljust(12, b"\0"))
 
 
 def test_payload_count_out_of_range_is_an_error():
     with pytest.raises(DecodeError):
-        Decoder(12).record(bytes([packets.record_header(0, False, 12)]).ljust(12, b"\0"))
+        Decoder(12).record(bytes([te_model.record_header(0, False, 12)]).ljust(12, b"\0"))
 
 
 # SCOREBOARD ON BAD STREAMS

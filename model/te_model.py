@@ -1,9 +1,95 @@
-"""Reference encoder: retire groups to packets, records and lane beats."""
+"""Reference model of the trace encoder: formats, encoder and decoder."""
 
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
-import packets
+# FORMATS
 
+PAD = 0x00
+OVERFLOW = 0x01
+TRIGGER = 0x02
+TIMESTAMP = 0x03
+SYNC = 0x04
+BRANCH_BASE = 0x10
+EXCEPTION_BASE = 0x18
+ATOM_BASE = 0x80
+
+ADDRESS_BYTES = 6
+WIDTHS = (12, 16, 20)
+WORST_CYCLE_BYTES = 20
+
+
+def payload_bytes(asm_bytes):
+    if asm_bytes not in WIDTHS:
+        raise ValueError(f"ASM_BYTES {asm_bytes} is not 12, 16 or 20")
+    return asm_bytes - 1
+
+
+# ENCODING
+
+def little_endian(value, count):
+    return bytes((value >> (8 * i)) & 0xFF for i in range(count))
+
+
+def compressed_length(reference, address):
+    """Bytes needed to rebuild address from reference, at least one."""
+    difference = (reference ^ address) & ((1 << 48) - 1)
+    length = 1
+    for index in range(ADDRESS_BYTES):
+        if (difference >> (8 * index)) & 0xFF:
+            length = index + 1
+    return length
+
+
+def atom_packet(atoms):
+    if not 1 <= len(atoms) <= 4:
+        raise ValueError(f"atom packet of {len(atoms)} atoms")
+    bits = 0
+    for index, taken in enumerate(atoms):
+        bits |= (1 if taken else 0) << index
+    return bytes([ATOM_BASE + 16 * (len(atoms) - 1) + bits])
+
+
+def address_packet(kind, reference, address):
+    base = BRANCH_BASE if kind == "branch" else EXCEPTION_BASE
+    length = compressed_length(reference, address)
+    return bytes([base + length]) + little_endian(address, length)
+
+
+def sync_packet(address, context):
+    return bytes([SYNC]) + little_endian(address, 6) + little_endian(context, 2)
+
+
+def timestamp_packet(value):
+    return bytes([TIMESTAMP]) + little_endian(value, 8)
+
+
+def record_header(source, overflow, count):
+    return (source << 6) | ((1 if overflow else 0) << 5) | count
+
+
+# PARSING
+
+def packet_length(header):
+    """Length of the packet that starts with header, or None if reserved."""
+    if header in (PAD, OVERFLOW, TRIGGER):
+        return 1
+    if header in (TIMESTAMP, SYNC):
+        return 9
+    if BRANCH_BASE + 1 <= header <= BRANCH_BASE + 6:
+        return 1 + header - BRANCH_BASE
+    if EXCEPTION_BASE + 1 <= header <= EXCEPTION_BASE + 6:
+        return 1 + header - EXCEPTION_BASE
+    if ATOM_BASE <= header <= 0xBF:
+        return 1
+    return None
+
+
+def atoms_of(header):
+    count = ((header - ATOM_BASE) >> 4) + 1
+    return [bool((header >> index) & 1) for index in range(count)]
+
+
+# RETIRE GROUPS
 
 @dataclass(frozen=True)
 class Group:
@@ -123,35 +209,35 @@ class Slice:
         # wait for the next cycle that is not dropped.
         dropped = group is not None and not admitted
         if self.held and not merge and not dropped:
-            out.append(packets.atom_packet(self.held))
+            out.append(atom_packet(self.held))
             self.held = []
 
         if emit_overflow:
             flagged_at = len(out)
-            out.append(bytes([packets.OVERFLOW]))
+            out.append(bytes([OVERFLOW]))
             self.loss = False
 
         self.timestamp_due = False
         if emit_sync:
-            out.append(packets.sync_packet(group.pc, group.ctx))
+            out.append(sync_packet(group.pc, group.ctx))
             self.reference = group.pc
             self.sync_due = False
             self.since_sync = 0
             self.timestamp_due = True
         elif emit_timestamp:
-            out.append(packets.timestamp_packet(timestamp))
+            out.append(timestamp_packet(timestamp))
 
         if admitted and group is not None:
             atoms = self.held + group_atoms
             self.held = []
             if address is not None:
                 if atoms:
-                    out.append(packets.atom_packet(atoms))
+                    out.append(atom_packet(atoms))
                 kind, value = address
-                out.append(packets.address_packet(kind, self.reference, value))
+                out.append(address_packet(kind, self.reference, value))
                 self.reference = value
             elif merge:
-                out.append(packets.atom_packet(atoms))
+                out.append(atom_packet(atoms))
             else:
                 self.held = atoms
             self.since_sync += 1
@@ -159,7 +245,7 @@ class Slice:
                 self.sync_due = True
 
         if admitted and self.trigger_held:
-            out.append(bytes([packets.TRIGGER]))
+            out.append(bytes([TRIGGER]))
             self.trigger_held = False
 
         return out, flagged_at
@@ -172,7 +258,7 @@ class RecordBuilder:
 
     def __init__(self, source, asm_bytes=16, close_cycles=16):
         self.source = source
-        self.payload = packets.payload_bytes(asm_bytes)
+        self.payload = payload_bytes(asm_bytes)
         self.asm_bytes = asm_bytes
         self.close_cycles = max(1, close_cycles)
         self.open = bytearray()
@@ -184,7 +270,7 @@ class RecordBuilder:
     def publish(self):
         if not self.open:
             return
-        header = packets.record_header(self.source, self.open_flag, len(self.open))
+        header = record_header(self.source, self.open_flag, len(self.open))
         record = bytes([header]) + bytes(self.open)
         record += bytes(self.asm_bytes - len(record))
         self.published.append(record)
@@ -279,3 +365,141 @@ class Encoder:
     def beats(self):
         return export_beats(round_robin([builder.published for builder in self.records]),
                             self.asm_bytes)
+
+
+# DECODER
+
+class DecodeError(Exception):
+    pass
+
+
+@dataclass
+class Event:
+    kind: str              # atom, branch, exception, sync, timestamp, overflow, trigger
+    value: int = 0         # atom E=1 N=0, rebuilt address, timestamp
+    context: int = 0       # sync only
+    length: int = 0        # address bytes carried by a branch or exception packet
+    reference: int = 0     # reference before an address packet
+    time: int = 0          # beat that completed the packet
+    flagged: bool = False  # packet began in a record with the overflow flag
+
+
+@dataclass
+class Stream:
+    """Parse state of one source."""
+    pending: bytearray = field(default_factory=bytearray)
+    pending_flagged: bool = False
+    reference: int = None
+    events: list = field(default_factory=list)
+    records: int = 0
+    flagged_records: int = 0
+    dropped_bytes: int = 0
+
+
+class Decoder:
+
+    def __init__(self, asm_bytes=16, sources=4):
+        self.asm_bytes = asm_bytes
+        self.payload = payload_bytes(asm_bytes)
+        self.words = []
+        self.streams = [Stream() for _ in range(sources)]
+
+    # LANES
+
+    def beat(self, valid, words, time=0):
+        for lane in range(4):
+            if valid[lane]:
+                self.words.append(words[lane])
+        per_record = self.asm_bytes // 4
+        while len(self.words) >= per_record:
+            chunk = self.words[:per_record]
+            del self.words[:per_record]
+            record = b"".join(word.to_bytes(4, "little") for word in chunk)
+            self.record(record, time)
+
+    def realign(self):
+        """Drop a part record left on the lanes, as after a domain reset."""
+        self.words = []
+
+    # RECORDS
+
+    def record(self, record, time=0):
+        header = record[0]
+        source = header >> 6
+        flagged = bool(header & 0x20)
+        count = header & 0x1F
+        if not 1 <= count <= self.payload:
+            raise DecodeError(f"record of core {source} with payload count {count}")
+        stream = self.streams[source]
+        stream.records += 1
+        if flagged:
+            stream.flagged_records += 1
+            stream.dropped_bytes += len(stream.pending)
+            stream.pending = bytearray()
+            stream.reference = None
+        overflow_before = sum(1 for event in stream.events if event.kind == "overflow")
+        self.parse(stream, source, record[1:1 + count], flagged, time)
+        if flagged:
+            overflow_after = sum(1 for event in stream.events if event.kind == "overflow")
+            if overflow_after == overflow_before:
+                raise DecodeError(f"flagged record of core {source} holds no overflow packet")
+
+    # PACKETS
+
+    def parse(self, stream, source, payload, flagged, time):
+        start = 0
+        while start < len(payload):
+            if not stream.pending:
+                stream.pending_flagged = flagged
+            stream.pending.append(payload[start])
+            start += 1
+            length = packet_length(stream.pending[0])
+            if length is None:
+                raise DecodeError(
+                    f"core {source}: reserved header 0x{stream.pending[0]:02x}")
+            if len(stream.pending) == length:
+                self.packet(stream, source, bytes(stream.pending), time)
+                stream.pending = bytearray()
+
+    def packet(self, stream, source, data, time):
+        header = data[0]
+        flagged = stream.pending_flagged
+        if header == PAD:
+            return
+        if header == OVERFLOW:
+            if not flagged:
+                raise DecodeError(f"core {source}: overflow packet outside a flagged record")
+            stream.reference = None
+            stream.events.append(Event("overflow", time=time, flagged=flagged))
+        elif header == TRIGGER:
+            stream.events.append(Event("trigger", time=time, flagged=flagged))
+        elif header == TIMESTAMP:
+            value = int.from_bytes(data[1:9], "little")
+            stream.events.append(Event("timestamp", value, time=time, flagged=flagged))
+        elif header == SYNC:
+            address = int.from_bytes(data[1:7], "little")
+            context = int.from_bytes(data[7:9], "little")
+            stream.reference = address
+            stream.events.append(Event("sync", address, context, time=time, flagged=flagged))
+        elif header >= ATOM_BASE:
+            for taken in atoms_of(header):
+                stream.events.append(Event("atom", int(taken), time=time, flagged=flagged))
+        else:
+            kind = "branch" if header < EXCEPTION_BASE else "exception"
+            length = len(data) - 1
+            if stream.reference is None:
+                raise DecodeError(f"core {source}: {kind} address with no reference")
+            low = int.from_bytes(data[1:], "little")
+            mask = (1 << (8 * length)) - 1
+            address = (stream.reference & ~mask & ((1 << 48) - 1)) | low
+            stream.events.append(Event(kind, address, length=length,
+                                       reference=stream.reference, time=time,
+                                       flagged=flagged))
+            stream.reference = address
+
+
+def decode_beats(beats, asm_bytes=16):
+    decoder = Decoder(asm_bytes)
+    for time, (valid, words) in enumerate(beats):
+        decoder.beat(valid, words, time)
+    return decoder

@@ -6,8 +6,8 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 # The script takes its inputs from the environment, so the same call serves every width.
 SYNTH_RUN = SYNTH_DIR=$(SYNTH_DIR) ASM_BYTES=$(ASM_BYTES) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SLOW_LIBS="$(SYNTH_LIBS)" MACRO_LIB=$(MACRO_LIB) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
-	$(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1
+	SLOW_LIBS="$(SYNTH_LIBS)" MACRO_LIB=$(MACRO_LIB) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
+	$(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1
 
 # PLACE AND ROUTE
 PNR_THREADS := 4

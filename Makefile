@@ -26,6 +26,9 @@ FAST_LIBS := $(foreach vt,$(VT_LIST),$(call kit_libs,$(vt),FF))
 TYP_LIBS := $(foreach vt,$(VT_LIST),$(call kit_libs,$(vt),TT))
 MACRO_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 MACRO_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+vt_tag = $(patsubst %VT,%,$(1))
+CELL_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) $(MACRO_LEF)
 
 # SOURCES
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -51,7 +54,7 @@ SYNTH_DIR := $(BUILD)/synth$(if $(filter-out 16,$(ASM_BYTES)),/asm$(ASM_BYTES))
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_LIBS := $(SLOW_LIBS)
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl \
-	$(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_LIBS) $(MACRO_LIB)
+	$(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_LIBS) $(MACRO_LIB) $(TECH_LEF) $(CELL_LEFS)
 
 synth: $(SYNTH_NETLIST)
 

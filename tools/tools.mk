@@ -5,9 +5,14 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 # The script takes its inputs from the environment, so the same call serves every width.
+# A constraint that cannot be applied is only a warning (SDC-002, SDC-003) to the tool,
+# so the log is searched and the build fails on either.
 SYNTH_RUN = SYNTH_DIR=$(SYNTH_DIR) ASM_BYTES=$(ASM_BYTES) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SLOW_LIBS="$(SYNTH_LIBS)" MACRO_LIB=$(MACRO_LIB) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
-	$(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1
+	SLOW_LIBS="$(SYNTH_LIBS)" MACRO_LIB=$(MACRO_LIB) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
+	$(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	if grep -E 'SDC-00[23]' $(SYNTH_DIR)/synth.log; then echo "constraints were not applied" >&2; exit 1; fi
 
 # PLACE AND ROUTE
 PNR_THREADS := 4

@@ -5,6 +5,13 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# FORWARDED CLOCKS
+# Both forwarded ports carry scan_clk through the root muxes in this mode.
+create_generated_clock -name clk_half_out -source [get_pins u_clocks/u_half_mux/u_cell/Y] \
+    -master_clock scan_clk -divide_by 1 [get_ports clk_half_out]
+create_generated_clock -name clk_quarter_out -source [get_pins u_clocks/u_quarter_mux/u_cell/Y] \
+    -master_clock scan_clk -divide_by 1 [get_ports clk_quarter_out]
+
 if {$tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -1,0 +1,46 @@
+{
+  "top": "centaurus_te",
+  "files": [
+    "rtl/te_clock_gate.sv",
+    "rtl/te_clock_mux.sv",
+    "rtl/te_sync.sv",
+    "rtl/te_sram_2clk.sv",
+    "rtl/te_trace_fifo.sv",
+    "rtl/te_capture.sv",
+    "rtl/te_atom_packer.sv",
+    "rtl/te_addr_compressor.sv",
+    "rtl/te_assembler.sv",
+    "rtl/te_slice.sv",
+    "rtl/te_clocks.sv",
+    "rtl/te_regs.sv",
+    "rtl/te_funnel.sv",
+    "rtl/te_export.sv",
+    "rtl/centaurus_te.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_core_n", "active": "low", "sync": false},
+    {"port": "rst_half_n", "active": "low", "sync": false},
+    {"port": "rst_quarter_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "centaurus_te_tb",
+    "files": ["tb/centaurus_te_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=sustained"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/te_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_export_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone.
+Each finding below was worked as a concrete failing case. The table keeps
+the case, its severity, the fix that the specification now carries, and
+the test or run that covers it. Bench runs are named by their plusargs
+(``test=...``) and are listed in ``verification.rst``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - With ``clk_half`` on counter bit 0 and ``clk_quarter`` on bit 1,
+       ``clk_quarter`` rises on a falling edge of ``clk_half``. Funnel to
+       export paths then have 1 ns, while divided clocks that start at 0 are
+       timed at 2 ns.
+     - high
+     - ``clk_half`` is the inverted bit 0, so both divided clocks rise on the
+       01 to 10 step. The generated clocks use ``-edges`` that match.
+     - Phase assertion on ``clk_half_out`` and ``clk_quarter_out`` at every
+       ``clk_core`` edge after ``rst_n``, in every bench run. A funnel to
+       export path in the placed timing report with a 2 ns requirement.
+   * - DR-02
+     - Periodic sync, timestamp and an address against ``pc`` in one group
+       need 26 to 34 bytes, more than the 24 candidates, so at 12 bytes a
+       core never resyncs after an overflow.
+     - high
+     - Sync and timestamp never share a cycle, a group has at most one
+       address event, and the worst cycle is 20 bytes at every width.
+     - ``test=directed``: sync group with an indirect target that differs
+       from ``pc`` in all six bytes, with overflow and trigger pending.
+       Model unit test of the worst cycle.
+   * - DR-03
+     - Records filled across groups hold a lone 3-byte packet for 40 cycles,
+       while a record per cycle puts one byte in each word and overflows the
+       FIFO.
+     - high
+     - Each cycle's bytes are written into the open record through the write
+       mask, with the header rewritten. The record is published when full,
+       after ``CLOSE_CYCLES``, on flush or disable. Held atoms wait at most
+       one cycle.
+     - ``test=latency``: retire to lane latency of every group with
+       ``CLOSE_CYCLES`` at 1, including a lone branch followed by idle
+       cycles.
+   * - DR-04
+     - The export figure cannot fail, and a 12-byte record per 16-byte beat
+       gives 3.0 GB/s while ``phy_valid`` is high on every beat.
+     - high
+     - Records are packed by lane word at 12 and 20 bytes, ``phy_valid`` is
+       per lane, and ``export_gbps`` counts record bytes over a fixed window
+       with every FIFO backlogged.
+     - ``test=sustained`` prints ``FIGURE export_gbps``, held at 4.0 or more
+       by the sign-off limits.
+   * - DR-05
+     - A drop decided in stage 5 after the reference moved in stage 2 makes
+       the next group compress against an address that was never sent.
+     - high
+     - Admission in stage 2 from registered counts. A dropped group changes
+       no reference or atom state, and the first admitted group carries
+       overflow and sync.
+     - ``test=overflow``: back-to-back indirect branches while the FIFO is
+       full, decoded against the expected stream.
+   * - DR-06
+     - With the divider held in ``rst_n``, the divided-clock synchronizers
+       see no edge. With trace enable at 0 every gate is closed, so FIFO
+       pointers and ``phy_valid`` come out unknown.
+     - high
+     - ``rst_n`` resets only the divider and is released first. Every clock
+       gate is forced open while any domain reset is asserted.
+     - Power-on order in every bench run. Four-state reset simulation of the
+       netlist.
+   * - DR-07
+     - A ``clk_half`` reset empties a FIFO that holds half of a sync, and
+       the decoder misparses what follows. A core reset leaves trace on with
+       no new sync.
+     - high
+     - A reset of any domain is a loss for every core. Slices drop groups
+       until all domains are out of reset and the timestamp is valid, then
+       restart with overflow, sync and timestamp in a flagged record.
+     - ``test=reset_core``, ``test=reset_half``, ``test=reset_quarter``:
+       each reset alone in mid-traffic, then an access in the first cycle
+       after it ends.
+   * - DR-08
+     - Trace disable gates the export with a beat on the lanes, so the beat
+       is taken again, and records stay in the FIFOs.
+     - high
+     - Disable stops capture and publishes open records. Read, funnel and
+       export gates stay open until every FIFO is empty and ``phy_valid`` is
+       low. Forwarded clocks are never gated.
+     - ``test=disable``: disable and re-enable in mid-traffic, checked for
+       loss and duplicates.
+   * - DR-09
+     - Enable registers clocked beside the root gates are about 250 ps early
+       against the leaves, far over the 80 ps skew limit.
+     - high
+     - Enable registers sit on balanced leaves of the ungated tree, and the
+       enable is timed as a clock-gating check.
+     - Skew and insertion script on the routed database, gating checks in
+       the sign-off timing report.
+   * - DR-10
+     - A free-running ``wclk`` costs about 4.3 mW per macro against the
+       2.0 mW that the IR budget assumes.
+     - medium
+     - Each macro has its own write and read clock gate, enabled only on an
+       access.
+     - Per-macro power on the sustained workload, and IR drop at sign-off.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - SR-1
+     - After an overflow, the free byte count includes the open record's
+       lanes, which the flagged record then throws away, so a 26-byte restart
+       overruns an unread record.
+     - high
+     - Admission counts only whole free records, and allows for the
+       timestamp after a sync and one early close of the open record.
+     - ``test=overflow``, with a flush right after the overflow.
+   * - SR-2
+     - A ``clk_quarter`` reset alone loses a record held in the export while
+       no slice marks the loss, so the decoder joins unrelated payload.
+     - high
+     - A reset of any domain is a loss for every core (see DR-07).
+     - ``test=reset_quarter``.
+   * - SR-3
+     - A one-sided reset of an idle FIFO whose other side is clock-gated
+       leaves that side's pointer, and stale records come out.
+     - high
+     - Every gate is forced open while any domain reset is asserted, and
+       both pointers are cleared by any domain reset.
+     - ``test=reset_half`` and ``test=reset_core`` include a reset while
+       trace is disabled and the FIFO clocks are gated.
+   * - SR-4
+     - The retire inputs have a minimum delay of 0 ns, so the capture
+       registers need hundreds of picoseconds of hold buffering.
+     - medium
+     - Not taken as stated. The port budgets count from the mean clock
+       arrival at the capture registers, so the 0 ns minimum is relative to
+       that arrival and hold needs only the register's hold time and the
+       8 ps uncertainty.
+     - Hold slack of the ``rt*`` inputs in the placed and routed timing
+       reports.
+   * - SR-5
+     - With a short ``SYNC_PERIOD`` and 16-byte groups the skid buffer
+       fills while the FIFO has room, and bytes are lost mid-packet.
+     - high
+     - Admission also requires that the skid buffer can take the worst-case
+       spill of the group, its timestamp and the groups in flight.
+       ``SYNC_PERIOD`` acts as 16 at least.
+     - ``test=syncperiod``: ``SYNC_PERIOD`` written as 2 with an indirect
+       branch in every group.

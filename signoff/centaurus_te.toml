@@ -1,0 +1,44 @@
+include = "signoff/centaurus_te.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/centaurus_te.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_core_n", "rst_half_n", "rst_quarter_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-flop synchronizer on its own clock"
+
+# POWER
+
+[power]
+workload = "test=sustained"

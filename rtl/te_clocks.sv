@@ -89,10 +89,19 @@ module te_clocks (
     assign clk_half_out    = clk_half_root;
     assign clk_quarter_out = clk_quarter_root;
 
-    // A clk_half edge that ends a cycle with the divider at 00 or 01 is also a
-    // clk_quarter rising edge. The edge before such a cycle samples 11.
+    // BEAT PHASE
+    // half_phase is high in the clk_half cycle that holds divider values 00
+    // and 01, which ends on a clk_quarter rising edge. Bit 1 is sampled on the
+    // falling clk_half edge, where it does not change, because at a rising
+    // edge a zero-delay simulation would see the divider's new value.
+    logic quarter_level;
+
+    always_ff @(negedge clk_half_root) begin
+        quarter_level <= divider[1];
+    end
+
     always_ff @(posedge clk_half_root) begin
-        half_phase <= divider[1];
+        half_phase <= quarter_level;
     end
 
     // DOMAIN RESETS

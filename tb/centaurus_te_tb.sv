@@ -1,0 +1,1980 @@
+`timescale 1ns/1ps
+
+module centaurus_te_tb;
+
+  // CONSTANTS
+
+  localparam int CORES = 4;
+
+  localparam int ENABLED = 0;                 // group must be traced unless a loss is marked
+  localparam int DISABLED = 1;                // group must never be traced
+  localparam int UNCERTAIN = 2;               // either, next to an enable, disable or reset
+
+  localparam int SETTLE = 16;                 // core cycles for an enable, disable or reset to act
+  localparam int LATENCY_BOUND = 32;          // retire edge to lane sample, idle design, CLOSE_CYCLES 1
+  localparam int TIMESTAMP_EARLY = 8;         // timestamp sampled at most this long before the sync's retire edge
+  localparam int TIMESTAMP_LATE = 8;          // and at most this long after it
+  localparam int FLUSH_MARGIN = 12;           // groups retired this long before a flush must leave before its done
+
+  localparam logic [63:0] TIMESTAMP_BASE = 64'h0123_4567_0000_0000;
+  localparam int TIMESTAMP_STEP = 3;          // odd, so every sampled value is unique
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] SYNC_PERIOD = 12'h008;
+  localparam logic [11:0] CLOSE_CYCLES = 12'h00C;
+  localparam logic [11:0] LOST0 = 12'h010;
+  localparam logic [11:0] ID = 12'h020;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // traffic kinds of the retire drivers
+  localparam int OFF = 0;
+  localparam int RANDOM = 1;
+  localparam int HEAVY = 2;
+  localparam int FAR = 3;
+  localparam int TOPBYTE = 4;
+  localparam int DIRECTED = 5;
+
+  // event kinds
+  localparam int ATOM = 0;
+  localparam int BRANCH = 1;
+  localparam int EXCEPTION = 2;
+  localparam int SYNC = 3;
+  localparam int TIMESTAMP = 4;
+  localparam int OVERFLOW = 5;
+  localparam int TRIGGER = 6;
+
+  typedef struct {
+    bit valid;
+    logic [47:0] pc;
+    logic [15:0] ctx;
+    logic [1:0] br_valid;
+    logic [1:0] br_taken;
+    logic [1:0] br_indirect;
+    logic excp;
+    logic [47:0] target;
+    int retire;                               // core cycle of the edge that registered it
+    int sync_period;                          // SYNC_PERIOD in force, with the minimum applied
+    int delay;                                // idle cycles before it, directed cases only
+  } group_t;
+
+  typedef struct {
+    int kind;
+    logic [63:0] value;                       // atom 1 for E, address or timestamp
+    logic [15:0] ctx;
+    int length;                               // address bytes in a branch or exception packet
+    logic [47:0] reference;                   // reference before an address packet
+    int cycle;                                // lane sample that completed the packet
+  } event_t;
+
+  // PINS
+
+  logic clk_core = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_half_n = 1'b0;
+  logic rst_quarter_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  logic rt_valid [CORES];
+  logic [1:0] rt_br_valid [CORES];
+  logic [1:0] rt_br_taken [CORES];
+  logic [1:0] rt_br_indirect [CORES];
+  logic rt_excp [CORES];
+  logic [47:0] rt_target [CORES];
+  logic [47:0] rt_pc [CORES];
+  logic [15:0] rt_ctx [CORES];
+
+  wire [31:0] phy_lane0;
+  wire [31:0] phy_lane1;
+  wire [31:0] phy_lane2;
+  wire [31:0] phy_lane3;
+  wire [3:0] phy_valid;
+  wire clk_quarter_out;
+  wire clk_half_out;
+
+  logic axi_awvalid = 1'b0;
+  logic [11:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  logic axi_bready = 1'b0;
+  logic axi_arvalid = 1'b0;
+  logic [11:0] axi_araddr = '0;
+  logic axi_rready = 1'b0;
+  wire axi_awready;
+  wire axi_wready;
+  wire axi_bvalid;
+  wire [1:0] axi_bresp;
+  wire axi_arready;
+  wire axi_rvalid;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+
+  logic [63:0] sb_timestamp = TIMESTAMP_BASE;
+  logic sb_trigger = 1'b0;
+  logic sb_flush = 1'b0;
+  wire sb_flush_done;
+
+  initial begin
+    for (int core = 0; core < CORES; core++) begin
+      rt_valid[core] = 1'b0;
+      rt_br_valid[core] = '0;
+      rt_br_taken[core] = '0;
+      rt_br_indirect[core] = '0;
+      rt_excp[core] = 1'b0;
+      rt_target[core] = '0;
+      rt_pc[core] = '0;
+      rt_ctx[core] = '0;
+    end
+  end
+
+  // DESIGN
+
+  centaurus_te dut (
+    .clk_core(clk_core),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .rst_core_n(rst_core_n),
+    .rst_half_n(rst_half_n),
+    .rst_quarter_n(rst_quarter_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rt0_valid(rt_valid[0]),
+    .rt0_br_valid(rt_br_valid[0]),
+    .rt0_br_taken(rt_br_taken[0]),
+    .rt0_br_indirect(rt_br_indirect[0]),
+    .rt0_excp(rt_excp[0]),
+    .rt0_target(rt_target[0]),
+    .rt0_pc(rt_pc[0]),
+    .rt0_ctx(rt_ctx[0]),
+    .rt1_valid(rt_valid[1]),
+    .rt1_br_valid(rt_br_valid[1]),
+    .rt1_br_taken(rt_br_taken[1]),
+    .rt1_br_indirect(rt_br_indirect[1]),
+    .rt1_excp(rt_excp[1]),
+    .rt1_target(rt_target[1]),
+    .rt1_pc(rt_pc[1]),
+    .rt1_ctx(rt_ctx[1]),
+    .rt2_valid(rt_valid[2]),
+    .rt2_br_valid(rt_br_valid[2]),
+    .rt2_br_taken(rt_br_taken[2]),
+    .rt2_br_indirect(rt_br_indirect[2]),
+    .rt2_excp(rt_excp[2]),
+    .rt2_target(rt_target[2]),
+    .rt2_pc(rt_pc[2]),
+    .rt2_ctx(rt_ctx[2]),
+    .rt3_valid(rt_valid[3]),
+    .rt3_br_valid(rt_br_valid[3]),
+    .rt3_br_taken(rt_br_taken[3]),
+    .rt3_br_indirect(rt_br_indirect[3]),
+    .rt3_excp(rt_excp[3]),
+    .rt3_target(rt_target[3]),
+    .rt3_pc(rt_pc[3]),
+    .rt3_ctx(rt_ctx[3]),
+    .phy_lane0(phy_lane0),
+    .phy_lane1(phy_lane1),
+    .phy_lane2(phy_lane2),
+    .phy_lane3(phy_lane3),
+    .phy_valid(phy_valid),
+    .clk_quarter_out(clk_quarter_out),
+    .axi_awvalid(axi_awvalid),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bready(axi_bready),
+    .axi_arvalid(axi_arvalid),
+    .axi_araddr(axi_araddr),
+    .axi_rready(axi_rready),
+    .axi_awready(axi_awready),
+    .axi_wready(axi_wready),
+    .axi_bvalid(axi_bvalid),
+    .axi_bresp(axi_bresp),
+    .axi_arready(axi_arready),
+    .axi_rvalid(axi_rvalid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .sb_timestamp(sb_timestamp),
+    .sb_trigger(sb_trigger),
+    .sb_flush(sb_flush),
+    .sb_flush_done(sb_flush_done),
+    .clk_half_out(clk_half_out)
+  );
+
+  // CLOCK AND CYCLE COUNT
+
+  real period_ns = 1.0;
+  int cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // Every input is driven and every output sampled at a falling edge of
+  // clk_core, half a cycle away from any rising edge, so the bench has no
+  // race with the design's derived clocks in any simulator.
+
+  task automatic half_post();
+    do @(negedge clk_core); while (clk_half_out !== 1'b1);
+  endtask
+
+  task automatic half_pre();
+    do @(negedge clk_core); while (clk_half_out !== 1'b0);
+  endtask
+
+  task automatic quarter_pre();
+    do @(negedge clk_core); while (!(clk_half_out === 1'b0 && clk_quarter_out === 1'b0));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // ERRORS
+
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 80)
+      $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  // RANDOM NUMBERS
+
+  // One generator per core and one for the test, so a core's traffic does
+  // not depend on the order in which the simulator runs the processes.
+  longint unsigned random_state [CORES + 1];
+
+  function automatic longint unsigned random64(int stream);
+    longint unsigned value;
+    value = random_state[stream];
+    value ^= value << 13;
+    value ^= value >> 7;
+    value ^= value << 17;
+    random_state[stream] = value;
+    return value;
+  endfunction
+
+  function automatic int random_below(int stream, int limit);
+    return int'(random64(stream) % longint'(limit));
+  endfunction
+
+  // PHASE OF THE DIVIDED CLOCKS
+
+  int divider_running_at = -1;
+  logic half_seen;
+  logic quarter_seen;
+
+  always @(negedge clk_core) begin
+    if (divider_running_at >= 0 && cycle >= divider_running_at) begin
+      if ($isunknown({clk_half_out, clk_quarter_out}))
+        fail("clk_half_out or clk_quarter_out unknown");
+      else if (clk_half_out == half_seen)
+        fail("clk_half_out did not toggle on a clk_core edge");
+      else if (clk_half_out && clk_quarter_out == quarter_seen)
+        fail("clk_half_out rose without clk_quarter_out toggling");
+      else if (!clk_half_out && clk_quarter_out != quarter_seen)
+        fail("clk_quarter_out moved on a falling edge of clk_half_out");
+    end
+    half_seen = clk_half_out;
+    quarter_seen = clk_quarter_out;
+  end
+
+  // SHADOW STATE
+
+  int record_bytes = 16;
+  int sync_period_now = 256;
+  bit trace_on = 1'b0;
+
+  int segment_start [$];                      // status of groups by retire cycle
+  int segment_status [$];
+
+  int reset_assert [$];
+  int reset_release [$];
+  int reset_low_since [3] = '{0, 0, 0};       // core, half, quarter
+  bit reset_low [3] = '{1'b1, 1'b1, 1'b1};
+
+  function automatic void add_segment(int start, int status);
+    segment_start.push_back(start);
+    segment_status.push_back(status);
+  endfunction
+
+  function automatic int status_of(int retire);
+    int status = DISABLED;
+    for (int index = 0; index < segment_start.size(); index++)
+      if (segment_start[index] <= retire)
+        status = segment_status[index];
+    return status;
+  endfunction
+
+  function automatic bit truncatable(int retire);
+    foreach (reset_assert[index])
+      if (reset_assert[index] >= retire - 4)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // RETIRE DRIVERS
+
+  int traffic [CORES] = '{OFF, OFF, OFF, OFF};
+  int load [CORES] = '{500, 500, 500, 500};   // valid groups per thousand cycles, RANDOM
+  int spacing [CORES] = '{10, 10, 10, 10};    // cycles between groups, TOPBYTE
+  int serial [CORES] = '{0, 0, 0, 0};
+  logic [47:0] last_target [CORES];
+  logic [47:0] page [CORES];
+  int countdown [CORES] = '{0, 0, 0, 0};
+  group_t groups [CORES][$];
+  group_t directed [CORES][$];
+
+  function automatic logic [47:0] unique_pc(int core, logic [13:0] high);
+    serial[core]++;
+    return {high, serial[core][31:0], 2'b00};
+  endfunction
+
+  function automatic logic [7:0] other_byte(int core, logic [7:0] avoid_a, logic [7:0] avoid_b);
+    logic [7:0] value;
+    do value = 8'(random64(core)); while (value == avoid_a || value == avoid_b);
+    return value;
+  endfunction
+
+  function automatic group_t make_group(int core);
+    group_t group;
+    longint unsigned noise;
+    noise = random64(core);
+    group.valid = 1'b0;
+    group.pc = 48'(noise);
+    group.ctx = 16'(noise >> 48);
+    group.br_valid = 2'(noise >> 3);
+    group.br_taken = 2'(noise >> 5);
+    group.br_indirect = 2'(noise >> 7);
+    group.excp = noise[9];
+    group.target = 48'(random64(core));
+    group.delay = 0;
+
+    case (traffic[core])
+      RANDOM: begin
+        if (random_below(core, 1000) < load[core]) begin
+          int shape;
+          group.valid = 1'b1;
+          group.pc = unique_pc(core, 14'(random64(core)));
+          group.ctx = (random_below(core, 8) == 0) ? 16'(random64(core)) : 16'h5a5a;
+          shape = random_below(core, 5);
+          group.br_valid = (shape == 0) ? 2'b00 : (shape < 3) ? 2'b01 : 2'b11;
+          group.br_indirect = 2'b00;
+          group.excp = 1'b0;
+          shape = random_below(core, 10);
+          if (shape < 3 && group.br_valid != 0) begin
+            group.br_indirect = group.br_valid[1] ? 2'b10 : 2'b01;
+            group.br_taken = group.br_taken | group.br_indirect;
+          end else if (shape < 4) begin
+            group.excp = 1'b1;
+          end
+          shape = random_below(core, 20);
+          if (shape < 8)
+            group.target = {last_target[core][47:8], 8'(random64(core))};
+          else if (shape < 14)
+            group.target = last_target[core] ^ 48'(random_below(core, 1 << 24));
+          else if (shape < 17)
+            group.target = 48'(random64(core));
+          else
+            group.target = ~group.pc;
+          if (group.br_indirect != 0 || group.excp)
+            last_target[core] = group.target;
+        end
+      end
+
+      HEAVY: begin
+        group.valid = 1'b1;
+        group.pc = unique_pc(core, 14'h0a5);
+        group.br_valid = 2'b11;
+        group.br_indirect = 2'b10;
+        group.br_taken[1] = 1'b1;
+        group.excp = 1'b0;
+        group.target = {last_target[core][47:16], 16'(random64(core))};
+        last_target[core] = group.target;
+      end
+
+      FAR: begin
+        // Pairs of groups: the first jumps to a new page that differs from
+        // pc in every byte, the second moves within it by one byte. A
+        // dropped first group that still moved the reference makes the
+        // second decode into the old page.
+        group.valid = 1'b1;
+        group.pc = unique_pc(core, 14'h048);
+        group.br_valid = 2'b11;
+        group.br_indirect = 2'b10;
+        group.br_taken[1] = 1'b1;
+        group.excp = 1'b0;
+        if (!serial[core][0]) begin
+          for (int index = 1; index < 6; index++) begin
+            logic [7:0] flip;
+            do flip = 8'(random64(core)); while (flip == 0);
+            page[core][8 * index +: 8] = group.pc[8 * index +: 8] ^ flip;
+          end
+          page[core][7:0] = other_byte(core, group.pc[7:0], group.pc[7:0]);
+          group.target = page[core];
+        end else begin
+          group.target = {page[core][47:8],
+                          other_byte(core, group.pc[7:0], page[core][7:0])};
+        end
+        last_target[core] = group.target;
+      end
+
+      TOPBYTE: begin
+        if (countdown[core] == 0) begin
+          countdown[core] = spacing[core] - 1;
+          group.valid = 1'b1;
+          group.pc = unique_pc(core, 14'h123);
+          group.br_valid = 2'b01;
+          group.br_indirect = 2'b01;
+          group.br_taken[0] = 1'b1;
+          group.excp = 1'b0;
+          group.target = {last_target[core][47:40] + 8'h3b, 40'(random64(core))};
+          last_target[core] = group.target;
+        end else begin
+          countdown[core]--;
+        end
+      end
+
+      DIRECTED: begin
+        if (directed[core].size() == 0) begin
+          traffic[core] = OFF;
+        end else if (countdown[core] > 0) begin
+          countdown[core]--;
+        end else if (directed[core][0].delay > 0) begin
+          countdown[core] = directed[core][0].delay - 1;
+          directed[core][0].delay = 0;
+        end else begin
+          group = directed[core].pop_front();
+          group.valid = 1'b1;
+        end
+      end
+
+      default: ;
+    endcase
+    return group;
+  endfunction
+
+  task automatic retire_driver(int core);
+    forever begin
+      group_t group;
+      @(negedge clk_core);
+      group = make_group(core);
+      rt_valid[core] = group.valid;
+      rt_br_valid[core] = group.br_valid;
+      rt_br_taken[core] = group.br_taken;
+      rt_br_indirect[core] = group.br_indirect;
+      rt_excp[core] = group.excp;
+      rt_target[core] = group.target;
+      rt_pc[core] = group.pc;
+      rt_ctx[core] = group.ctx;
+      if (group.valid) begin
+        group.retire = cycle + 1;
+        group.sync_period = sync_period_now;
+        groups[core].push_back(group);
+      end
+    end
+  endtask
+
+  initial begin
+    for (int core = 0; core < CORES; core++) begin
+      automatic int driver = core;
+      last_target[core] = 48'h0000_4100_3010;
+      page[core] = '0;
+      fork
+        retire_driver(driver);
+      join_none
+    end
+  end
+
+  // GROUP CONTENTS
+
+  function automatic int atom_count(group_t group);
+    int count = 0;
+    for (int slot = 0; slot < 2; slot++)
+      if (group.br_valid[slot] && !group.br_indirect[slot])
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit atom_value(group_t group, int position);
+    int count = 0;
+    for (int slot = 0; slot < 2; slot++)
+      if (group.br_valid[slot] && !group.br_indirect[slot]) begin
+        if (count == position)
+          return group.br_taken[slot];
+        count++;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic int address_kind(group_t group);
+    if ((group.br_valid & group.br_indirect) != 0)
+      return BRANCH;
+    if (group.excp)
+      return EXCEPTION;
+    return -1;
+  endfunction
+
+  function automatic int event_count(group_t group);
+    return atom_count(group) + ((address_kind(group) >= 0) ? 1 : 0);
+  endfunction
+
+  function automatic int shortest_length(logic [47:0] reference, logic [47:0] address);
+    int length = 1;
+    for (int index = 0; index < 6; index++)
+      if (reference[8 * index +: 8] != address[8 * index +: 8])
+        length = index + 1;
+    return length;
+  endfunction
+
+  // AXI MASTER
+
+  int write_accepted_at = 0;
+  int read_accepted_at = 0;
+  int bready_delay = 0;
+  int rready_delay = 0;
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe, output logic [1:0] response);
+    int waited = 0;
+    half_post();
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    forever begin
+      half_pre();
+      if (axi_awready !== axi_wready)
+        fail($sformatf("write 0x%03h: awready %b and wready %b differ", address, axi_awready, axi_wready));
+      if (axi_awready === 1'b1 && axi_wready === 1'b1)
+        break;
+      if (++waited > 200) begin
+        fail($sformatf("write 0x%03h never accepted", address));
+        break;
+      end
+    end
+    write_accepted_at = cycle + 1;
+    half_post();
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_awaddr = 12'(random64(CORES));
+    axi_wdata = 32'(random64(CORES));
+    wait_write_response(address, response);
+  endtask
+
+  // Called in the middle of a clk_half cycle after the address phase. The
+  // ready is raised in the middle of a cycle too, bready_delay cycles after
+  // the response is first seen.
+  task automatic wait_write_response(input logic [11:0] address, output logic [1:0] response);
+    int waited = 0;
+    response = 2'bxx;
+    axi_bready = (bready_delay == 0);
+    forever begin
+      half_pre();
+      if (axi_bvalid === 1'b1) begin
+        response = axi_bresp;
+        if (axi_bready)
+          break;
+        waited++;
+      end
+      if (waited > 200 || cycle - write_accepted_at > 800) begin
+        fail($sformatf("write 0x%03h: no response", address));
+        break;
+      end
+      half_post();
+      if (waited >= bready_delay)
+        axi_bready = 1'b1;
+    end
+    half_post();
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
+                          output logic [1:0] response);
+    int waited = 0;
+    half_post();
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    forever begin
+      half_pre();
+      if (axi_arready === 1'b1)
+        break;
+      if (++waited > 200) begin
+        fail($sformatf("read 0x%03h never accepted", address));
+        break;
+      end
+    end
+    read_accepted_at = cycle + 1;
+    half_post();
+    axi_arvalid = 1'b0;
+    axi_araddr = 12'(random64(CORES));
+    wait_read_response(address, data, response);
+  endtask
+
+  task automatic wait_read_response(input logic [11:0] address, output logic [31:0] data,
+                                    output logic [1:0] response);
+    int waited = 0;
+    data = 'x;
+    response = 2'bxx;
+    axi_rready = (rready_delay == 0);
+    forever begin
+      half_pre();
+      if (axi_rvalid === 1'b1) begin
+        data = axi_rdata;
+        response = axi_rresp;
+        if (axi_rready)
+          break;
+        waited++;
+      end
+      if (waited > 200 || cycle - read_accepted_at > 800) begin
+        fail($sformatf("read 0x%03h: no response", address));
+        break;
+      end
+      half_post();
+      if (waited >= rready_delay)
+        axi_rready = 1'b1;
+    end
+    half_post();
+    axi_rready = 1'b0;
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, 4'hf, response);
+    if (response !== OKAY)
+      fail($sformatf("write 0x%03h: response %b", address, response));
+    if (address == SYNC_PERIOD)
+      sync_period_now = (data[15:0] < 16) ? 16 : int'(data[15:0]);
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== OKAY)
+      fail($sformatf("read 0x%03h: response %b", address, response));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
+                     address, data, expected, mask));
+  endtask
+
+  task automatic set_trace(bit on);
+    write_register(CTRL, {31'b0, on});
+    trace_on = on;
+    add_segment(write_accepted_at, UNCERTAIN);
+    add_segment(write_accepted_at + SETTLE, on ? ENABLED : DISABLED);
+  endtask
+
+  task automatic wait_idle(int limit);
+    logic [31:0] status;
+    int started = cycle;
+    do begin
+      read_register(STATUS, status);
+      if (cycle - started > limit) begin
+        fail($sformatf("STATUS.IDLE not set %0d cycles after trace disable, STATUS 0x%08h",
+                       limit, status));
+        break;
+      end
+    end while (status[8] !== 1'b1);
+    if (status[7:4] !== 4'hf || status[1:0] !== 2'b00)
+      fail($sformatf("STATUS 0x%08h when idle, expected ACTIVE and DRAINING low, EMPTY all high",
+                     status));
+  endtask
+
+  // AXI PROTOCOL MONITOR
+
+  logic bvalid_held;
+  logic [1:0] bresp_held;
+  logic rvalid_held;
+  logic [31:0] rdata_held;
+  logic [1:0] rresp_held;
+
+  always @(negedge clk_core) begin
+    if (clk_half_out === 1'b0 && divider_running_at >= 0 && cycle > divider_running_at) begin
+      if (reset_low[1] && cycle - reset_low_since[1] >= 8) begin
+        if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+          fail("an AXI ready is high while clk_half is in reset");
+        if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+          fail("an AXI response is pending while clk_half is in reset");
+      end else if (!reset_low[1]) begin
+        if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
+          fail("AXI handshake output unknown");
+        if (bvalid_held === 1'b1 && (axi_bvalid !== 1'b1 || axi_bresp !== bresp_held))
+          fail("axi_bvalid or axi_bresp changed before axi_bready");
+        if (rvalid_held === 1'b1 && (axi_rvalid !== 1'b1 || axi_rdata !== rdata_held
+                                     || axi_rresp !== rresp_held))
+          fail("axi_rvalid, axi_rdata or axi_rresp changed before axi_rready");
+        if (axi_bvalid === 1'b1 && (axi_awready === 1'b1 || axi_wready === 1'b1))
+          fail("a write accepted while axi_bvalid is high");
+        if (axi_rvalid === 1'b1 && axi_arready === 1'b1)
+          fail("a read accepted while axi_rvalid is high");
+      end
+      bvalid_held = axi_bvalid & ~axi_bready;
+      bresp_held = axi_bresp;
+      rvalid_held = axi_rvalid & ~axi_rready;
+      rdata_held = axi_rdata;
+      rresp_held = axi_rresp;
+    end
+  end
+
+  // SIDEBAND
+
+  int trigger_first [$];                      // trigger bursts: first and last request cycle
+  int trigger_last [$];
+  int trigger_min [$];                        // packets expected in every core's stream
+  int trigger_max [$];
+  int flush_request [$];
+  int flush_done [$];
+  int flush_done_expected = 0;
+
+  // Values put on sb_timestamp at a falling clk_core edge are sampled at the
+  // clk_half edge two clk_core edges later, and the value names that edge.
+  always @(negedge clk_core)
+    if (clk_half_out === 1'b1)
+      sb_timestamp = TIMESTAMP_BASE + 64'(TIMESTAMP_STEP) * 64'(cycle + 2);
+
+  task automatic pulse_trigger(int pulses, int minimum, int maximum);
+    half_post();
+    trigger_first.push_back(cycle + 2);
+    sb_trigger = 1'b1;
+    repeat (pulses - 1)
+      half_post();
+    trigger_last.push_back(cycle + 2);
+    trigger_min.push_back(minimum);
+    trigger_max.push_back(maximum);
+    half_post();
+    sb_trigger = 1'b0;
+  endtask
+
+  task automatic pulse_flush(int pulses);
+    half_post();
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      if (pulse > 0)
+        half_post();
+      flush_request.push_back(cycle + 2);
+      sb_flush = 1'b1;
+    end
+    half_post();
+    sb_flush = 1'b0;
+  endtask
+
+  task automatic wait_flush_done(int limit);
+    int count = flush_done.size();
+    int started = cycle;
+    while (flush_done.size() == count && cycle - started < limit)
+      half_pre();
+    if (flush_done.size() == count)
+      fail($sformatf("no sb_flush_done within %0d cycles of the flush request", limit));
+  endtask
+
+  logic flush_done_seen = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (clk_half_out === 1'b0 && divider_running_at >= 0 && cycle > divider_running_at
+        && !reset_low[1]) begin
+      if ($isunknown(sb_flush_done))
+        fail("sb_flush_done unknown");
+      if (sb_flush_done === 1'b1) begin
+        if (flush_done_seen)
+          fail("sb_flush_done high for more than one clk_half cycle");
+        flush_done.push_back(cycle + 1);
+      end
+      flush_done_seen = (sb_flush_done === 1'b1);
+    end
+  end
+
+  // LANE MONITOR AND RECORD DECODER
+
+  logic [31:0] words [$];
+  logic [7:0] pending [CORES][$];
+  logic [47:0] reference [CORES];
+  bit reference_valid [CORES] = '{0, 0, 0, 0};
+  bit expect_flag [CORES] = '{0, 0, 0, 0};
+  event_t events [CORES][$];
+  logic [79:0] packet_log [CORES][$];
+  int records_seen [CORES] = '{0, 0, 0, 0};
+
+  bit lanes_quiet = 1'b0;                     // no lane activity allowed
+  bit lanes_checked = 1'b0;
+  logic [127:0] lanes_before;
+  int beats = 0;
+
+  bit window_open = 1'b0;
+  longint window_bytes = 0;
+  int window_beats = 0;
+  realtime window_start_ns;
+  realtime window_end_ns;
+
+  function automatic int packet_length(logic [7:0] header);
+    if (header <= 8'h02)
+      return 1;
+    if (header == 8'h03 || header == 8'h04)
+      return 9;
+    if (header >= 8'h11 && header <= 8'h16)
+      return 1 + int'(header - 8'h10);
+    if (header >= 8'h19 && header <= 8'h1e)
+      return 1 + int'(header - 8'h18);
+    if (header >= 8'h80 && header <= 8'hbf)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic void add_event(int core, int kind, logic [63:0] value, logic [15:0] ctx,
+                                    int length, logic [47:0] earlier, int at);
+    event_t item;
+    item.kind = kind;
+    item.value = value;
+    item.ctx = ctx;
+    item.length = length;
+    item.reference = earlier;
+    item.cycle = at;
+    events[core].push_back(item);
+  endfunction
+
+  function automatic void decode_packet(int core, int at);
+    logic [7:0] header;
+    logic [79:0] logged;
+    int length;
+    header = pending[core][0];
+    length = pending[core].size();
+    logged = '0;
+    logged[79:72] = 8'(length);
+    for (int index = 0; index < length; index++)
+      logged[71 - 8 * index -: 8] = pending[core][index];
+    if (header != 8'h00)
+      packet_log[core].push_back(logged);
+
+    if (header == 8'h01) begin
+      reference_valid[core] = 1'b0;
+      add_event(core, OVERFLOW, '0, '0, 0, '0, at);
+    end else if (header == 8'h02) begin
+      add_event(core, TRIGGER, '0, '0, 0, '0, at);
+    end else if (header == 8'h03) begin
+      logic [63:0] value;
+      for (int index = 0; index < 8; index++)
+        value[8 * index +: 8] = pending[core][1 + index];
+      add_event(core, TIMESTAMP, value, '0, 0, '0, at);
+    end else if (header == 8'h04) begin
+      logic [47:0] address;
+      logic [15:0] context_id;
+      for (int index = 0; index < 6; index++)
+        address[8 * index +: 8] = pending[core][1 + index];
+      context_id = {pending[core][8], pending[core][7]};
+      reference[core] = address;
+      reference_valid[core] = 1'b1;
+      add_event(core, SYNC, 64'(address), context_id, 0, '0, at);
+    end else if (header >= 8'h80) begin
+      int count = int'(header[5:4]) + 1;
+      for (int index = 0; index < count; index++)
+        add_event(core, ATOM, 64'(header[index]), '0, 0, '0, at);
+    end else if (header != 8'h00) begin
+      int kind = (header < 8'h18) ? BRANCH : EXCEPTION;
+      logic [47:0] address;
+      if (!reference_valid[core]) begin
+        fail($sformatf("core %0d: address packet 0x%02h with no reference", core, header));
+        return;
+      end
+      address = reference[core];
+      for (int index = 0; index < length - 1; index++)
+        address[8 * index +: 8] = pending[core][1 + index];
+      add_event(core, kind, 64'(address), '0, length - 1, reference[core], at);
+      reference[core] = address;
+    end
+  endfunction
+
+  function automatic void decode_record(logic [7:0] record [], int at);
+    int core;
+    bit flagged;
+    int count;
+    int overflows;
+    core = int'(record[0][7:6]);
+    flagged = record[0][5];
+    count = int'(record[0][4:0]);
+    records_seen[core]++;
+    if (count < 1 || count > record_bytes - 1) begin
+      fail($sformatf("core %0d: record header 0x%02h has payload count %0d", core, record[0], count));
+      return;
+    end
+    if (expect_flag[core] && !flagged)
+      fail($sformatf("core %0d: first record after a domain reset has no overflow flag", core));
+    expect_flag[core] = 1'b0;
+    if (flagged) begin
+      pending[core].delete();
+      reference_valid[core] = 1'b0;
+    end
+    overflows = 0;
+    for (int index = 1; index <= count; index++) begin
+      int length;
+      pending[core].push_back(record[index]);
+      length = packet_length(pending[core][0]);
+      if (length == 0) begin
+        fail($sformatf("core %0d: reserved packet header 0x%02h", core, pending[core][0]));
+        pending[core].delete();
+      end else if (pending[core].size() == length) begin
+        if (pending[core][0] == 8'h01) begin
+          overflows++;
+          if (!flagged)
+            fail($sformatf("core %0d: overflow packet in a record without the overflow flag", core));
+        end
+        decode_packet(core, at);
+        pending[core].delete();
+      end
+    end
+    if (flagged && overflows == 0)
+      fail($sformatf("core %0d: record with the overflow flag holds no overflow packet", core));
+  endfunction
+
+  function automatic bit any_reset_settled();
+    for (int domain = 0; domain < 3; domain++)
+      if (reset_low[domain] && cycle - reset_low_since[domain] >= SETTLE)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (clk_half_out === 1'b0 && clk_quarter_out === 1'b0 && lanes_checked) begin
+      logic [31:0] lane [4];
+      lane[0] = phy_lane0;
+      lane[1] = phy_lane1;
+      lane[2] = phy_lane2;
+      lane[3] = phy_lane3;
+      beats++;
+      if ($isunknown(phy_valid)) begin
+        fail($sformatf("phy_valid is %b", phy_valid));
+      end else begin
+        if (phy_valid != 0 && any_reset_settled())
+          fail($sformatf("phy_valid %b while a domain is in reset", phy_valid));
+        if (lanes_quiet && (phy_valid != 0 || {phy_lane3, phy_lane2, phy_lane1, phy_lane0} !== lanes_before))
+          fail($sformatf("lane activity while none is allowed: phy_valid %b", phy_valid));
+        if (window_open) begin
+          window_bytes += 4 * $countones(phy_valid);
+          window_beats++;
+        end
+        for (int index = 0; index < 4; index++)
+          if (phy_valid[index]) begin
+            if ($isunknown(lane[index]))
+              fail($sformatf("phy_lane%0d is unknown while valid", index));
+            words.push_back(lane[index]);
+          end
+        while (words.size() >= record_bytes / 4) begin
+          logic [7:0] record [];
+          record = new[record_bytes];
+          for (int word = 0; word < record_bytes / 4; word++) begin
+            automatic logic [31:0] value = words.pop_front();
+            for (int part = 0; part < 4; part++)
+              record[4 * word + part] = value[8 * part +: 8];
+          end
+          decode_record(record, cycle);
+        end
+      end
+      lanes_before = {phy_lane3, phy_lane2, phy_lane1, phy_lane0};
+    end
+  end
+
+  // RESETS
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_half_n = 1'b0;
+    rst_quarter_n = 1'b0;
+    wait_cycles(10);
+    rst_n = 1'b1;
+    divider_running_at = cycle + 6;
+    wait_cycles(12);
+    rst_core_n = 1'b1;
+    rst_half_n = 1'b1;
+    rst_quarter_n = 1'b1;
+    for (int domain = 0; domain < 3; domain++)
+      reset_low[domain] = 1'b0;
+    wait_cycles(4 * SETTLE);
+    lanes_before = {phy_lane3, phy_lane2, phy_lane1, phy_lane0};
+    lanes_checked = 1'b1;
+  endtask
+
+  // Asserts one domain reset at a falling clk_core edge for the given
+  // number of core cycles. The release falls in the middle of a clk_half
+  // cycle, so the first clk_half edge after it is a full cycle away.
+  task automatic assert_reset(int domain, int length);
+    int asserted;
+    half_post();
+    asserted = cycle + 1;
+    case (domain)
+      0: rst_core_n = 1'b0;
+      1: rst_half_n = 1'b0;
+      default: rst_quarter_n = 1'b0;
+    endcase
+    reset_low[domain] = 1'b1;
+    reset_low_since[domain] = cycle;
+    reset_assert.push_back(asserted);
+    add_segment(asserted, UNCERTAIN);
+    add_segment(asserted + 4, DISABLED);
+    wait_cycles(length - 1);
+    half_post();
+  endtask
+
+  function automatic void release_reset(int domain);
+    int released = cycle + 1;
+    case (domain)
+      0: rst_core_n = 1'b1;
+      1: rst_half_n = 1'b1;
+      default: rst_quarter_n = 1'b1;
+    endcase
+    reset_low[domain] = 1'b0;
+    reset_release.push_back(released);
+    if (domain == 1) begin
+      trace_on = 1'b0;
+      sync_period_now = 256;
+    end
+    add_segment(released, UNCERTAIN);
+    add_segment(released + SETTLE, trace_on ? ENABLED : DISABLED);
+    for (int core = 0; core < CORES; core++)
+      expect_flag[core] = 1'b1;
+  endfunction
+
+  // STREAM CHECKS
+
+  int lost [CORES] = '{0, 0, 0, 0};
+  int lost_read [CORES] = '{-1, -1, -1, -1};
+  int done_at [CORES][$];                     // lane sample that completed each group
+  int traced [CORES][$];                      // groups in stream order
+  int trigger_position [CORES][$];            // traced groups started before each trigger
+  int far_patterns [CORES] = '{0, 0, 0, 0};
+  int latency_from = -1;
+  int latency_to = -1;
+  int latency_worst = 0;
+
+  function automatic string describe(event_t item);
+    case (item.kind)
+      ATOM: return item.value[0] ? "atom E" : "atom N";
+      BRANCH: return $sformatf("branch 0x%012h (%0d bytes)", item.value[47:0], item.length);
+      EXCEPTION: return $sformatf("exception 0x%012h (%0d bytes)", item.value[47:0], item.length);
+      SYNC: return $sformatf("sync 0x%012h ctx 0x%04h", item.value[47:0], item.ctx);
+      TIMESTAMP: return $sformatf("timestamp 0x%016h", item.value);
+      OVERFLOW: return "overflow";
+      default: return "trigger";
+    endcase
+  endfunction
+
+  function automatic string expected_text(group_t group, int position);
+    if (position < atom_count(group))
+      return atom_value(group, position) ? "atom E" : "atom N";
+    return $sformatf("%s 0x%012h", (address_kind(group) == BRANCH) ? "branch" : "exception",
+                     group.target);
+  endfunction
+
+  function automatic void check_core(int core);
+    int next_group = 0;
+    int current = -1;
+    int position = 0;
+    bit synced = 1'b0;
+    bit expect_sync = 1'b0;
+    bit timestamp_due = 1'b0;
+    int sync_group = -1;
+    int last_sync = -1;
+    bit regular = 1'b0;
+    bit after_overflow = 1'b0;
+    int overflow_sync = -1;
+    logic [63:0] last_timestamp = '0;
+    int group_count = groups[core].size();
+    int core_errors = errors;
+
+    done_at[core].delete();
+    for (int index = 0; index < group_count; index++)
+      done_at[core].push_back(-1);
+
+    for (int number = 0; number < events[core].size(); number++) begin
+      event_t item = events[core][number];
+      if (errors - core_errors > 8)
+        break;
+      case (item.kind)
+        OVERFLOW: begin
+          if (expect_sync)
+            fail($sformatf("core %0d: overflow again before the sync of the last one", core));
+          if (current >= 0 && !truncatable(groups[core][current].retire))
+            fail($sformatf("core %0d: overflow cuts group %0d (pc 0x%012h) part way",
+                           core, current, groups[core][current].pc));
+          if (timestamp_due && !truncatable(groups[core][sync_group].retire))
+            fail($sformatf("core %0d: overflow before the timestamp of the sync of group %0d",
+                           core, sync_group));
+          current = -1;
+          expect_sync = 1'b1;
+          synced = 1'b0;
+          timestamp_due = 1'b0;
+          regular = 1'b0;
+        end
+
+        SYNC: begin
+          int found = -1;
+          if (timestamp_due)
+            fail($sformatf("core %0d: sync before the timestamp of the sync of group %0d",
+                           core, sync_group));
+          if (current >= 0 && !expect_sync)
+            fail($sformatf("core %0d: sync cuts group %0d part way with no overflow", core, current));
+          for (int index = next_group; index < group_count; index++)
+            if (groups[core][index].pc == item.value[47:0]) begin
+              found = index;
+              break;
+            end
+          if (found < 0) begin
+            fail($sformatf("core %0d: %s at lane cycle %0d is no group still to come (duplicate or corrupt)",
+                           core, describe(item), item.cycle));
+            continue;
+          end
+          for (int index = next_group; index < found; index++) begin
+            int status = status_of(groups[core][index].retire);
+            if (status == ENABLED) begin
+              regular = 1'b0;
+              if (expect_sync)
+                lost[core]++;
+              else if (event_count(groups[core][index]) > 0)
+                fail($sformatf("core %0d: group %0d (pc 0x%012h, retired at %0d) lost with no overflow mark",
+                               core, index, groups[core][index].pc, groups[core][index].retire));
+            end else if (event_count(groups[core][index]) > 0) begin
+              regular = 1'b0;
+            end
+          end
+          if (groups[core][found].ctx !== item.ctx)
+            fail($sformatf("core %0d: sync of group %0d has ctx 0x%04h, expected 0x%04h",
+                           core, found, item.ctx, groups[core][found].ctx));
+          if (status_of(groups[core][found].retire) == DISABLED)
+            fail($sformatf("core %0d: group %0d retired at %0d traced while trace was off",
+                           core, found, groups[core][found].retire));
+          if (regular && last_sync >= 0
+              && groups[core][found].sync_period == groups[core][last_sync].sync_period) begin
+            int distance = found - last_sync;
+            int period = groups[core][found].sync_period;
+            if (distance != period && distance != period + 1)
+              fail($sformatf("core %0d: sync at group %0d comes %0d groups after the last, SYNC_PERIOD acts as %0d",
+                             core, found, distance, period));
+          end
+          after_overflow = expect_sync;
+          overflow_sync = expect_sync ? found : -1;
+          regular = 1'b1;
+          last_sync = found;
+          sync_group = found;
+          timestamp_due = 1'b1;
+          expect_sync = 1'b0;
+          synced = 1'b1;
+          traced[core].push_back(found);
+          current = (event_count(groups[core][found]) > 0) ? found : -1;
+          position = 0;
+          next_group = found + 1;
+        end
+
+        TIMESTAMP: begin
+          if (!timestamp_due) begin
+            fail($sformatf("core %0d: timestamp with no sync before it", core));
+          end else begin
+            logic [63:0] offset = item.value - TIMESTAMP_BASE;
+            int sampled = int'(offset / TIMESTAMP_STEP);
+            int retire = groups[core][sync_group].retire;
+            if (item.value < TIMESTAMP_BASE || offset % TIMESTAMP_STEP != 0)
+              fail($sformatf("core %0d: timestamp 0x%016h was never on sb_timestamp", core, item.value));
+            else if (sampled < retire - TIMESTAMP_EARLY || sampled > retire + TIMESTAMP_LATE)
+              fail($sformatf("core %0d: timestamp of sync group %0d sampled at cycle %0d, group retired at %0d",
+                             core, sync_group, sampled, retire));
+            if (item.value < last_timestamp)
+              fail($sformatf("core %0d: timestamp 0x%016h after 0x%016h", core, item.value, last_timestamp));
+            last_timestamp = item.value;
+          end
+          timestamp_due = 1'b0;
+        end
+
+        TRIGGER: begin
+          if (expect_sync)
+            fail($sformatf("core %0d: trigger between an overflow and its sync", core));
+          trigger_position[core].push_back(traced[core].size());
+          if (current < 0 && overflow_sync >= 0 && traced[core].size() > 0
+              && traced[core][traced[core].size() - 1] == overflow_sync)
+            far_patterns[core]++;
+        end
+
+        default: begin
+          group_t group;
+          int kind;
+          if (expect_sync) begin
+            fail($sformatf("core %0d: %s between an overflow and its sync", core, describe(item)));
+            continue;
+          end
+          if (!synced) begin
+            fail($sformatf("core %0d: %s before any sync", core, describe(item)));
+            continue;
+          end
+          if (current < 0) begin
+            int index = next_group;
+            while (index < group_count && event_count(groups[core][index]) == 0)
+              index++;
+            if (index == group_count) begin
+              fail($sformatf("core %0d: %s after the last group", core, describe(item)));
+              continue;
+            end
+            current = index;
+            position = 0;
+            next_group = index + 1;
+            traced[core].push_back(current);
+            if (status_of(groups[core][current].retire) == DISABLED)
+              fail($sformatf("core %0d: group %0d retired at %0d traced while trace was off",
+                             core, current, groups[core][current].retire));
+            overflow_sync = -1;
+          end
+          if (timestamp_due && current != sync_group) begin
+            fail($sformatf("core %0d: no timestamp after the sync of group %0d", core, sync_group));
+            timestamp_due = 1'b0;
+          end
+          group = groups[core][current];
+          kind = (position < atom_count(group)) ? ATOM : address_kind(group);
+          if (item.kind != kind
+              || (kind == ATOM && item.value[0] != atom_value(group, position))
+              || (kind != ATOM && item.value[47:0] != group.target)) begin
+            fail($sformatf("core %0d: group %0d (pc 0x%012h, retired at %0d) event %0d: expected %s, seen %s at lane cycle %0d",
+                           core, current, group.pc, group.retire, position,
+                           expected_text(group, position), describe(item), item.cycle));
+          end else if (kind != ATOM && item.length != shortest_length(item.reference, item.value[47:0])) begin
+            fail($sformatf("core %0d: group %0d: %s against reference 0x%012h, %0d bytes needed",
+                           core, current, describe(item), item.reference,
+                           shortest_length(item.reference, item.value[47:0])));
+          end
+          if (kind != ATOM && current == overflow_sync
+              && (item.length != 6 || !differs_everywhere(group.pc, group.target)))
+            overflow_sync = -1;
+          position++;
+          if (position == event_count(group)) begin
+            done_at[core][current] = item.cycle;
+            current = -1;
+          end
+        end
+      endcase
+    end
+
+    if (current >= 0 && !truncatable(groups[core][current].retire))
+      fail($sformatf("core %0d: stream ends part way through group %0d", core, current));
+    if (timestamp_due)
+      fail($sformatf("core %0d: stream ends with no timestamp after the sync of group %0d", core, sync_group));
+    for (int index = (current < 0) ? next_group : current + 1; index < group_count; index++)
+      if (status_of(groups[core][index].retire) == ENABLED && event_count(groups[core][index]) > 0) begin
+        fail($sformatf("core %0d: group %0d (pc 0x%012h, retired at %0d) missing at the end of the stream",
+                       core, index, groups[core][index].pc, groups[core][index].retire));
+        break;
+      end
+  endfunction
+
+  function automatic bit differs_everywhere(logic [47:0] first, logic [47:0] second);
+    for (int index = 0; index < 6; index++)
+      if (first[8 * index +: 8] == second[8 * index +: 8])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Assigns each trigger packet to a request burst by its place among the
+  // traced groups. A packet must follow every group retired before the
+  // request reached the slice, and precede the second group retired well
+  // after it (the first may be the one that ends an overflow).
+  function automatic void check_triggers(int core);
+    int count [$];
+    foreach (trigger_first[burst])
+      count.push_back(0);
+    for (int number = 0; number < trigger_position[core].size(); number++) begin
+      int place = trigger_position[core][number];
+      int owner = -1;
+      foreach (trigger_first[burst]) begin
+        bit after_earlier;
+        int late = 0;
+        after_earlier = (place >= traced[core].size())
+                        || groups[core][traced[core][place]].retire > trigger_first[burst] - 4;
+        for (int index = 0; index < place; index++)
+          if (groups[core][traced[core][index]].retire >= trigger_last[burst] + SETTLE)
+            late++;
+        if (after_earlier && late <= 1 && count[burst] < trigger_max[burst]) begin
+          owner = burst;
+          break;
+        end
+      end
+      if (owner < 0)
+        fail($sformatf("core %0d: trigger packet after %0d traced groups answers no trigger request",
+                       core, place));
+      else
+        count[owner]++;
+    end
+    foreach (trigger_first[burst])
+      if (count[burst] < trigger_min[burst])
+        fail($sformatf("core %0d: %0d trigger packets for the request at cycle %0d, expected %0d to %0d",
+                       core, count[burst], trigger_first[burst], trigger_min[burst], trigger_max[burst]));
+  endfunction
+
+  function automatic void check_flushes();
+    if (flush_done.size() != flush_done_expected)
+      fail($sformatf("%0d sb_flush_done pulses, expected %0d", flush_done.size(), flush_done_expected));
+    foreach (flush_request[number]) begin
+      int done = -1;
+      foreach (flush_done[index])
+        if (flush_done[index] > flush_request[number]) begin
+          done = flush_done[index];
+          break;
+        end
+      if (done < 0)
+        continue;
+      for (int core = 0; core < CORES; core++)
+        for (int index = 0; index < groups[core].size(); index++)
+          if (groups[core][index].retire <= flush_request[number] - FLUSH_MARGIN
+              && done_at[core][index] > done)
+            fail($sformatf("core %0d: group %0d retired at %0d left at %0d, after sb_flush_done at %0d for the request at %0d",
+                           core, index, groups[core][index].retire, done_at[core][index], done,
+                           flush_request[number]));
+    end
+  endfunction
+
+  function automatic void check_latency();
+    for (int core = 0; core < CORES; core++)
+      for (int index = 0; index < groups[core].size(); index++)
+        if (groups[core][index].retire >= latency_from && groups[core][index].retire <= latency_to
+            && event_count(groups[core][index]) > 0) begin
+          int latency = done_at[core][index] - groups[core][index].retire;
+          if (done_at[core][index] < 0)
+            continue;
+          if (latency > latency_worst)
+            latency_worst = latency;
+          if (latency > LATENCY_BOUND)
+            fail($sformatf("core %0d: group %0d retired at %0d reached the lanes %0d cycles later, bound %0d",
+                           core, index, groups[core][index].retire, latency, LATENCY_BOUND));
+        end
+    $display("retire to lane latency: worst %0d clk_core cycles, bound %0d", latency_worst, LATENCY_BOUND);
+  endfunction
+
+  // DIRECTED CASES
+
+  logic [143:0] case_groups [0:255];
+  logic [79:0] case_packets [0:255];
+
+  task automatic load_directed(int core);
+    for (int index = 0; index < 256; index++) begin
+      group_t group;
+      logic [143:0] line = case_groups[index];
+      if (line[143:128] == 16'hffff)
+        break;
+      group.valid = 1'b1;
+      group.delay = int'(line[143:128]);
+      group.excp = line[118];
+      group.br_indirect = line[117:116];
+      group.br_taken = line[115:114];
+      group.br_valid = line[113:112];
+      group.ctx = line[111:96];
+      group.pc = line[95:48];
+      group.target = line[47:0];
+      directed[core].push_back(group);
+    end
+    countdown[core] = 0;
+    traffic[core] = DIRECTED;
+  endtask
+
+  function automatic void check_directed_packets(int core);
+    int expected_count = 0;
+    while (expected_count < 256 && case_packets[expected_count][79:72] != 8'h00)
+      expected_count++;
+    if (packet_log[core].size() != expected_count)
+      fail($sformatf("core %0d: %0d packets in the directed case, the model gives %0d",
+                     core, packet_log[core].size(), expected_count));
+    for (int index = 0; index < expected_count && index < packet_log[core].size(); index++) begin
+      logic [79:0] expected = case_packets[index];
+      logic [79:0] seen = packet_log[core][index];
+      bit value_free = expected[79];
+      int length = int'(expected[78:72]);
+      bit same = (int'(seen[79:72]) == length) && (seen[71:64] == expected[71:64]);
+      if (!value_free)
+        same = same && (seen[63:0] == expected[63:0]);
+      if (!same) begin
+        fail($sformatf("core %0d: directed packet %0d is %h, the model gives %h",
+                       core, index, seen, expected));
+        break;
+      end
+    end
+  endfunction
+
+  // TESTS
+
+  string test_name = "random";
+  int seed = 1;
+
+  task automatic start_trace();
+    set_trace(1'b1);
+    wait_cycles(SETTLE);
+  endtask
+
+  task automatic stop_and_drain();
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_cycles(40);
+    if (trace_on)
+      set_trace(1'b0);
+    wait_idle(40000);
+    wait_cycles(200);
+  endtask
+
+  task automatic test_sustained();
+    start_trace();
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = HEAVY;
+    wait_cycles(300);
+    quarter_pre();
+    window_start_ns = $realtime;
+    window_open = 1'b1;
+    fork
+      begin
+        wait_cycles(1000);
+        quarter_pre();
+        window_open = 1'b0;
+        window_end_ns = $realtime;
+      end
+      begin
+        while (window_open) begin
+          logic [31:0] status;
+          read_register(STATUS, status);
+          if (window_open && status[7:4] !== 4'h0)
+            fail($sformatf("a FIFO ran empty in the measuring window, STATUS 0x%08h", status));
+        end
+      end
+    join
+    $display("FIGURE load_start_ns %0.1f", window_start_ns);
+    $display("FIGURE load_end_ns %0.1f", window_end_ns);
+    $display("FIGURE export_gbps %0.2f", real'(window_bytes) / (window_end_ns - window_start_ns));
+    $display("measuring window: %0d beats, %0d record bytes, %0.1f ns", window_beats, window_bytes,
+             window_end_ns - window_start_ns);
+    stop_and_drain();
+  endtask
+
+  task automatic test_idle();
+    expect_register(STATUS, 32'h0000_01f0, 32'hffff_ffff);
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = HEAVY;
+    wait_cycles(100);
+    lanes_quiet = 1'b1;
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    wait_cycles(2000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    expect_register(STATUS, 32'h0000_01f0, 32'hffff_ffff);
+    for (int core = 0; core < CORES; core++)
+      expect_register(LOST0 + 12'(4 * core), 32'h0, 32'hffff_ffff);
+  endtask
+
+  task automatic test_overflow();
+    for (int core = 0; core < CORES; core++)
+      write_register(LOST0 + 12'(4 * core), 32'h0);
+    start_trace();
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = FAR;
+
+    // flushes and triggers while the FIFOs fill and overflow
+    wait_cycles(1100);
+    pulse_trigger(1, 1, 1);
+    wait_cycles(300);
+    pulse_flush(1);
+    flush_done_expected++;
+    wait_cycles(300);
+    pulse_trigger(2, 1, 2);
+    wait_cycles(300);
+    pulse_flush(2);
+    flush_done_expected++;
+    wait_cycles(300);
+    pulse_trigger(1, 1, 1);
+    wait_cycles(300);
+    pulse_trigger(1, 1, 1);
+    wait_cycles(300);
+
+    // drain, then a few groups to mark the last loss
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_cycles(5000);
+    for (int core = 0; core < CORES; core++) begin
+      traffic[core] = RANDOM;
+      load[core] = 100;
+    end
+    wait_cycles(300);
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_cycles(100);
+    set_trace(1'b0);
+    wait_idle(40000);
+    wait_cycles(100);
+    for (int core = 0; core < CORES; core++) begin
+      logic [31:0] value;
+      read_register(LOST0 + 12'(4 * core), value);
+      lost_read[core] = int'(value);
+    end
+    write_register(LOST0 + 12'(4), 32'h1234);
+    expect_register(LOST0 + 12'(4), 32'h0, 32'hffff_ffff);
+  endtask
+
+  // Medium traffic that keeps some records queued on every core.
+  task automatic traffic_on(int permille);
+    for (int core = 0; core < CORES; core++) begin
+      load[core] = permille;
+      traffic[core] = RANDOM;
+    end
+  endtask
+
+  task automatic test_reset(int domain);
+    logic [31:0] data;
+    logic [1:0] response;
+    write_register(SYNC_PERIOD, 32'h20);
+    write_register(CLOSE_CYCLES, 32'h40);
+    start_trace();
+    traffic_on(600);
+    wait_cycles(700);
+
+    // the reset alone in mid-traffic, and an access in the first cycle after it
+    assert_reset(domain, 24);
+    case (domain)
+      0: begin
+        for (int core = 0; core < CORES; core++)
+          load[core] = 1000;
+        release_reset(0);
+        wait_cycles(2);
+        traffic_on(600);
+      end
+      1: begin
+        axi_arvalid = 1'b1;
+        axi_araddr = SYNC_PERIOD;
+        axi_awvalid = 1'b1;
+        axi_awaddr = CLOSE_CYCLES;
+        axi_wvalid = 1'b1;
+        axi_wdata = 32'h0000_0033;
+        axi_wstrb = 4'hf;
+        release_reset(1);
+        fork
+          begin
+            int waited = 0;
+            do begin
+              half_pre();
+              waited++;
+            end while (axi_arready !== 1'b1 && waited < 8);
+            if (axi_arready !== 1'b1)
+              fail("read presented in the first cycle after rst_half_n not accepted within 8 clk_half cycles");
+            read_accepted_at = cycle + 1;
+            half_post();
+            axi_arvalid = 1'b0;
+            wait_read_response(SYNC_PERIOD, data, response);
+            if (data !== 32'h0000_0100 || response !== OKAY)
+              fail($sformatf("SYNC_PERIOD reads 0x%08h (%b) after rst_half_n, expected 0x00000100", data, response));
+          end
+          begin
+            int waited = 0;
+            do begin
+              half_pre();
+              waited++;
+            end while (axi_awready !== 1'b1 && waited < 8);
+            if (axi_awready !== 1'b1 || axi_wready !== 1'b1)
+              fail("write presented in the first cycle after rst_half_n not accepted within 8 clk_half cycles");
+            write_accepted_at = cycle + 1;
+            half_post();
+            axi_awvalid = 1'b0;
+            axi_wvalid = 1'b0;
+            wait_write_response(CLOSE_CYCLES, response);
+            if (response !== OKAY)
+              fail("write after rst_half_n not OKAY");
+          end
+        join
+        expect_register(CLOSE_CYCLES, 32'h33, 32'hff);
+        expect_register(CTRL, 32'h0, 32'h1);
+        start_trace();
+      end
+      default: begin
+        release_reset(2);
+        quarter_pre();
+        quarter_pre();
+        if (phy_valid !== 4'b0000)
+          fail($sformatf("phy_valid %b on the first beat after rst_quarter_n", phy_valid));
+      end
+    endcase
+    wait_cycles(800);
+
+    // the reset alone while trace is off and the FIFOs are empty with their clocks gated
+    if (domain != 2) begin
+      for (int core = 0; core < CORES; core++)
+        traffic[core] = OFF;
+      wait_cycles(60);
+      set_trace(1'b0);
+      wait_idle(40000);
+      traffic_on(600);
+      wait_cycles(300);
+      lanes_quiet = 1'b1;
+      assert_reset(domain, 24);
+      release_reset(domain);
+      wait_cycles(400);
+      lanes_quiet = 1'b0;
+      expect_register(STATUS, 32'h0000_01f0, 32'hffff_ffff);
+      start_trace();
+      wait_cycles(600);
+    end
+  endtask
+
+  task automatic test_enable();
+    logic [31:0] status;
+
+    // SYNC_PERIOD below the minimum, every target far from the last
+    write_register(SYNC_PERIOD, 32'h2);
+    expect_register(SYNC_PERIOD, 32'h2, 32'hffff);
+    start_trace();
+    for (int core = 0; core < CORES; core++) begin
+      spacing[core] = 10;
+      countdown[core] = core;
+      traffic[core] = TOPBYTE;
+    end
+    wait_cycles(200);
+    pulse_trigger(1, 1, 1);
+    wait_cycles(200);
+    pulse_trigger(2, 1, 2);
+    wait_cycles(300);
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_cycles(60);
+    set_trace(1'b0);
+    wait_idle(20000);
+    write_register(SYNC_PERIOD, 32'h100);
+
+    // disable and enable in mid-traffic, with records queued
+    start_trace();
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = HEAVY;
+    wait_cycles(400);
+    set_trace(1'b0);
+    read_register(STATUS, status);
+    if (status[0] !== 1'b0 || status[1] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h just after trace disable with records queued, expected DRAINING", status));
+    wait_cycles(40);
+    pulse_trigger(1, 0, 0);
+    pulse_flush(1);
+    flush_done_expected++;
+    wait_cycles(40);
+    set_trace(1'b1);
+    wait_cycles(300);
+    set_trace(1'b0);
+    wait_idle(20000);
+    wait_cycles(100);
+    pulse_trigger(1, 0, 0);
+    wait_cycles(100);
+    pulse_flush(1);
+    flush_done_expected++;
+    wait_flush_done(400);
+    set_trace(1'b1);
+    wait_cycles(300);
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_cycles(40);
+
+    // flushes of records that would otherwise stay open
+    write_register(CLOSE_CYCLES, 32'hff);
+    traffic_on(30);
+    wait_cycles(200);
+    pulse_flush(1);
+    flush_done_expected++;
+    wait_flush_done(600);
+    wait_cycles(100);
+    pulse_flush(2);
+    flush_done_expected++;
+    wait_flush_done(600);
+    wait_cycles(100);
+    pulse_flush(1);
+    flush_done_expected++;
+    wait_cycles(2);
+    set_trace(1'b0);
+    wait_flush_done(2000);
+    write_register(CLOSE_CYCLES, 32'h10);
+  endtask
+
+  task automatic test_latency();
+    write_register(CLOSE_CYCLES, 32'h1);
+    write_register(SYNC_PERIOD, 32'h10);
+    start_trace();
+    wait_cycles(40);
+    latency_from = cycle;
+    for (int core = 0; core < CORES; core++) begin
+      load_directed(core);
+      while (traffic[core] != OFF)
+        wait_cycles(10);
+      wait_cycles(60);
+    end
+    latency_to = cycle;
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [1:0] response;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    int write_at;
+    int read_at;
+    logic [11:0] outside_map [4] = '{12'h024, 12'h100, 12'h800, 12'hffc};
+
+    // reset values
+    expect_register(CTRL, 32'h0, 32'hffff_ffff);
+    expect_register(STATUS, 32'h0000_01f0, 32'hffff_ffff);
+    expect_register(SYNC_PERIOD, 32'h0000_0100, 32'hffff);
+    expect_register(CLOSE_CYCLES, 32'h0000_0010, 32'hff);
+    for (int core = 0; core < CORES; core++)
+      expect_register(LOST0 + 12'(4 * core), 32'h0, 32'hffff_ffff);
+    read_register(ID, data);
+    if (data[31:8] !== 24'h5445_01 || !(data[7:0] inside {8'd12, 8'd16, 8'd20}))
+      fail($sformatf("ID reads 0x%08h", data));
+
+    // read and write
+    write_register(SYNC_PERIOD, 32'h0000_1234);
+    expect_register(SYNC_PERIOD, 32'h0000_1234, 32'hffff);
+    write_register(CLOSE_CYCLES, 32'h0000_00a5);
+    expect_register(CLOSE_CYCLES, 32'h0000_00a5, 32'hff);
+    write_register(SYNC_PERIOD, 32'h0000_0003);
+    expect_register(SYNC_PERIOD, 32'h0000_0003, 32'hffff);
+    write_register(CLOSE_CYCLES, 32'h0);
+    expect_register(CLOSE_CYCLES, 32'h0, 32'hff);
+
+    // strobes
+    axi_write(SYNC_PERIOD, 32'hdead_beef, 4'b0001, response);
+    expect_register(SYNC_PERIOD, 32'h0000_00ef, 32'hffff);
+    axi_write(SYNC_PERIOD, 32'h1357_9bdf, 4'b0010, response);
+    expect_register(SYNC_PERIOD, 32'h0000_9bef, 32'hffff);
+    axi_write(SYNC_PERIOD, 32'hffff_ffff, 4'b1100, response);
+    expect_register(SYNC_PERIOD, 32'h0000_9bef, 32'hffff);
+    axi_write(CLOSE_CYCLES, 32'h0000_7700, 4'b1110, response);
+    expect_register(CLOSE_CYCLES, 32'h0, 32'hff);
+    axi_write(CTRL, 32'h0000_0001, 4'b0000, response);
+    expect_register(CTRL, 32'h0, 32'h1);
+    sync_period_now = 16'h9bef;
+
+    // read-only registers and addresses outside the map
+    axi_write(STATUS, 32'hffff_ffff, 4'hf, response);
+    if (response !== OKAY)
+      fail($sformatf("write to STATUS returns %b, expected OKAY", response));
+    expect_register(STATUS, 32'h0000_01f0, 32'hffff_ffff);
+    axi_write(ID, 32'h0, 4'hf, response);
+    if (response !== OKAY)
+      fail($sformatf("write to ID returns %b, expected OKAY", response));
+    expect_register(ID, data, 32'hffff_ffff);
+    foreach (outside_map[index]) begin
+      logic [11:0] outside = outside_map[index];
+      axi_write(outside, 32'hffff_ffff, 4'hf, response);
+      if (response !== SLVERR)
+        fail($sformatf("write to 0x%03h returns %b, expected SLVERR", outside, response));
+      axi_read(outside, data, response);
+      if (response !== SLVERR || data !== 32'h0)
+        fail($sformatf("read of 0x%03h returns 0x%08h %b, expected 0 and SLVERR", outside, data, response));
+    end
+    expect_register(SYNC_PERIOD, 32'h0000_9bef, 32'hffff);
+
+    // byte address bits ignored
+    axi_read(SYNC_PERIOD | 12'h3, data, response);
+    if (data[15:0] !== 16'h9bef || response !== OKAY)
+      fail($sformatf("read of SYNC_PERIOD with address bits 1:0 set returns 0x%08h", data));
+
+    // read and write of one register in the same cycle
+    half_post();
+    axi_awvalid = 1'b1;
+    axi_awaddr = SYNC_PERIOD;
+    axi_wvalid = 1'b1;
+    axi_wdata = 32'h0000_0040;
+    axi_wstrb = 4'hf;
+    axi_arvalid = 1'b1;
+    axi_araddr = SYNC_PERIOD;
+    write_at = -1;
+    read_at = -1;
+    for (int waited = 0; waited < 20 && (write_at < 0 || read_at < 0); waited++) begin
+      half_pre();
+      if (write_at < 0 && axi_awready === 1'b1)
+        write_at = cycle + 1;
+      if (read_at < 0 && axi_arready === 1'b1)
+        read_at = cycle + 1;
+      half_post();
+      if (write_at >= 0) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+      end
+      if (read_at >= 0)
+        axi_arvalid = 1'b0;
+    end
+    write_accepted_at = write_at;
+    read_accepted_at = read_at;
+    if (write_at < 0 || read_at < 0 || write_at != read_at)
+      fail($sformatf("read and write presented together accepted at %0d and %0d", read_at, write_at));
+    fork
+      wait_write_response(SYNC_PERIOD, write_response);
+      wait_read_response(SYNC_PERIOD, old_value, read_response);
+    join
+    if (write_response !== OKAY || read_response !== OKAY || old_value[15:0] !== 16'h9bef)
+      fail($sformatf("read in the cycle of a write returns 0x%08h, expected the old 0x9bef", old_value));
+    expect_register(SYNC_PERIOD, 32'h0000_0040, 32'hffff);
+    sync_period_now = 64;
+
+    // responses held until ready, and no new transfer meanwhile
+    bready_delay = 3;
+    write_register(CLOSE_CYCLES, 32'h0000_0021);
+    bready_delay = 0;
+    rready_delay = 4;
+    expect_register(CLOSE_CYCLES, 32'h0000_0021, 32'hff);
+    rready_delay = 0;
+
+    // LOST clears on any write, and trace works after all of this
+    write_register(CLOSE_CYCLES, 32'h0000_0008);
+    write_register(LOST0 + 12'(8), 32'hffff_ffff);
+    expect_register(LOST0 + 12'(8), 32'h0, 32'hffff_ffff);
+    start_trace();
+    traffic_on(300);
+    read_register(STATUS, data);
+    if (data[0] !== 1'b1 || data[8] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h while tracing, expected ACTIVE", data));
+    wait_cycles(600);
+  endtask
+
+  task automatic test_random();
+    int phases = 6;
+    write_register(CLOSE_CYCLES, 32'(random_below(CORES, 64)));
+    write_register(SYNC_PERIOD, 32'(random_below(CORES, 48)));
+    start_trace();
+    for (int phase = 0; phase < phases; phase++) begin
+      int length = 400 + random_below(CORES, 600);
+      for (int core = 0; core < CORES; core++) begin
+        int choice = random_below(CORES, 10);
+        load[core] = 50 + random_below(CORES, 950);
+        traffic[core] = (choice < 6) ? RANDOM : (choice < 8) ? HEAVY : (choice < 9) ? FAR : OFF;
+      end
+      fork
+        wait_cycles(length);
+        begin
+          wait_cycles(random_below(CORES, length / 2));
+          case (random_below(CORES, 4))
+            0: pulse_trigger(1 + random_below(CORES, 2), 1, 2);
+            1: begin
+              pulse_flush(1 + random_below(CORES, 2));
+              flush_done_expected++;
+              wait_flush_done(20000);
+            end
+            default: ;
+          endcase
+        end
+      join
+    end
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_cycles(40);
+    set_trace(1'b0);
+    wait_idle(40000);
+    for (int core = 0; core < CORES; core++) begin
+      traffic[core] = RANDOM;
+      load[core] = 500;
+    end
+    wait_cycles(200);
+    start_trace();
+    wait_cycles(400);
+  endtask
+
+  // MAIN
+
+  initial begin
+    logic [31:0] id;
+    automatic int watchdog_cycles = 200000;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    for (int stream = 0; stream <= CORES; stream++)
+      random_state[stream] = 64'h9e37_79b9_7f4a_7c15 * longint'(seed * 8 + stream + 1);
+    $readmemh("tests/cases/latency_groups.hex", case_groups);
+    $readmemh("tests/cases/latency_packets.hex", case_packets);
+
+    fork
+      begin
+        wait (cycle >= watchdog_cycles);
+        fail($sformatf("watchdog: test %s still running after %0d clk_core cycles", test_name, watchdog_cycles));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    power_on();
+    read_register(ID, id);
+    if (id[31:8] !== 24'h5445_01 || !(id[7:0] inside {8'd12, 8'd16, 8'd20})) begin
+      fail($sformatf("ID reads 0x%08h, no record width to decode with", id));
+    end else begin
+      record_bytes = int'(id[7:0]);
+    end
+    $display("test %s, seed %0d, record width %0d bytes, clk_core period %0.3f ns",
+             test_name, seed, record_bytes, period_ns);
+
+    case (test_name)
+      "sustained": test_sustained();
+      "idle": test_idle();
+      "overflow": test_overflow();
+      "reset_core": test_reset(0);
+      "reset_half": test_reset(1);
+      "reset_quarter": test_reset(2);
+      "enable": test_enable();
+      "latency": test_latency();
+      "axi": test_axi();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (test_name != "idle")
+      stop_and_drain();
+
+    for (int core = 0; core < CORES; core++) begin
+      check_core(core);
+      check_triggers(core);
+      if (pending[core].size() != 0 && reset_assert.size() == 0)
+        fail($sformatf("core %0d: %0d bytes of a part packet left at the end", core, pending[core].size()));
+      if (lost_read[core] >= 0 && lost_read[core] != lost[core])
+        fail($sformatf("core %0d: LOST reads %0d, the stream shows %0d lost groups",
+                       core, lost_read[core], lost[core]));
+      $display("core %0d: %0d groups, %0d traced, %0d events, %0d records, %0d lost",
+               core, groups[core].size(), traced[core].size(), events[core].size(),
+               records_seen[core], lost[core]);
+    end
+    if (words.size() != 0)
+      fail($sformatf("%0d lane words of a part record left at the end", words.size()));
+    check_flushes();
+    if (test_name == "latency") begin
+      check_latency();
+      for (int core = 0; core < CORES; core++)
+        check_directed_packets(core);
+    end
+    if (test_name == "overflow")
+      for (int core = 0; core < CORES; core++) begin
+        if (lost[core] == 0)
+          fail($sformatf("core %0d: the overflow test lost no group", core));
+        if (far_patterns[core] == 0)
+          fail($sformatf("core %0d: no trigger right after an overflow sync group with a 6-byte address", core));
+      end
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

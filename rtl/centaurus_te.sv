@@ -106,7 +106,6 @@ module centaurus_te #(
     logic [3:0] rd_clk_req;
     logic       funnel_clk_req;
     logic       export_clk_req;
-    logic       slice_wake;
 
     te_clocks u_clocks (
         .clk_core         (clk_core),
@@ -117,7 +116,7 @@ module centaurus_te #(
         .rst_quarter_n    (rst_quarter_n),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
-        .slice_clk_req    (slice_clk_req | {{4{{slice_wake}}}}),
+        .slice_clk_req    (slice_clk_req),
         .wr_clk_req       (wr_clk_req),
         .rd_clk_req       (rd_clk_req),
         .funnel_clk_req   (funnel_clk_req),
@@ -187,7 +186,6 @@ module centaurus_te #(
         .lost_clear_toggle (lost_clear_toggle),
         .timestamp         (timestamp),
         .ts_valid          (ts_valid),
-        .slice_wake        (slice_wake),
         .lost_count        (lost_count),
         .fifo_empty        (rd_empty),
         .draining          (draining),

@@ -39,7 +39,6 @@ module te_regs #(
     output logic [3:0]       lost_clear_toggle,
     output logic [63:0]      timestamp,
     output logic             ts_valid,
-    output logic             slice_wake,     // a toggle or TRACE_EN has just changed
 
     // Status
     input  logic [3:0][31:0] lost_count,     // clk_core registers in the slices
@@ -231,27 +230,5 @@ module te_regs #(
     always_ff @(posedge clk) begin
         timestamp <= sb_timestamp;
     end
-
-    // SLICE WAKE
-    // A gated slice would not see a toggle until its own request opened its
-    // clock, so a LOST clear could be read back before it happened. The wake
-    // holds the slice clocks on for two clk_half cycles after any change.
-    logic       wake_event;
-    logic [1:0] wake_count;
-
-    assign wake_event = (write_fire && (write_index == 10'(REG_CTRL) || write_index[9:2] == 8'd1))
-                        || trigger_request || flush_request;
-
-    always_ff @(posedge clk) begin
-        if (rst_half) begin
-            wake_count <= '0;
-        end else if (wake_event) begin
-            wake_count <= 2'd2;
-        end else if (wake_count != '0) begin
-            wake_count <= wake_count - 2'd1;
-        end
-    end
-
-    assign slice_wake = wake_count != '0;
 
 endmodule

@@ -140,6 +140,14 @@ module centaurus_te #(
     );
 
     // CONFIGURATION AND STATUS
+    logic [3:0]                  slice_busy;
+    logic [3:0]                  rd_empty;
+    logic [3:0]                  rd_pop;
+    logic [3:0]                  rd_valid;
+    logic [3:0][RECORD_BITS-1:0] rd_data;
+    logic [3:0][8:0]             pub_count;
+    logic [3:0][8:0]             rd_count;
+
     logic             trace_en;
     logic [15:0]      sync_period;
     logic [7:0]       close_cycles;
@@ -193,14 +201,6 @@ module centaurus_te #(
     );
 
     // SLICES
-    logic [3:0]                  slice_busy;
-    logic [3:0]                  rd_empty;
-    logic [3:0]                  rd_pop;
-    logic [3:0]                  rd_valid;
-    logic [3:0][RECORD_BITS-1:0] rd_data;
-    logic [3:0][8:0]             pub_count;
-    logic [3:0][8:0]             rd_count;
-
     te_slice #(
         .ASM_BYTES (ASM_BYTES),
         .CORE_ID   (0)

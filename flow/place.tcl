@@ -1,0 +1,36 @@
+set out $::env(PNR_DIR)
+read_db $out/pdn.odb
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/rc.tcl
+source $::env(FLOW_DIR)/timing_report.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_timing_by_clock $out/place_timing.rpt
+report_design_area
+write_db $out/place.odb
+write_def $out/place.def
+
+# CONGESTION
+# A global route of the placed cells, for its overflow only. Nothing is saved after it.
+global_route -allow_congestion -verbose

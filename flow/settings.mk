@@ -1,0 +1,38 @@
+# FLOORPLAN
+export CORE_UTILIZATION ?= 53
+export CORE_ASPECT_RATIO ?= 1.8
+export CORE_MARGIN ?= 2.16
+export PLACE_SITE ?= asap7sc7p5t
+export MACRO_CHANNEL ?= 6.0
+export MACRO_PIN_KEEPOUT ?= 1.08
+export MACRO_HALO ?= 1.08
+export STRIP_DENSITY ?= 50
+export STRIP_MIN_WIDTH ?= 5.4
+export TAP_CELL_NAME ?= TAPCELL_ASAP7_75t_L
+export TAPCELL_DISTANCE ?= 25
+export IO_PLACER_H ?= M4
+export IO_PLACER_V ?= M5
+
+# POWER GRID
+export PDN_RAIL_WIDTH ?= 0.018
+export PDN_M5_WIDTH ?= 0.12
+export PDN_M5_PITCH ?= 5.4
+export PDN_M6_WIDTH ?= 0.288
+export PDN_M6_PITCH ?= 10.8
+export PDN_M7_WIDTH ?= 0.544
+export PDN_M7_PITCH ?= 21.6
+export PDN_M8_WIDTH ?= 1.6
+export PDN_M8_PITCH ?= 21.6
+export PDN_M9_WIDTH ?= 1.6
+export PDN_M9_PITCH ?= 21.6
+export PDN_MACRO_M5_PITCH ?= 2.16
+
+# PLACEMENT
+export MIN_ROUTING_LAYER ?= M2
+export MAX_ROUTING_LAYER ?= M7
+export MAX_SUPPLY_LAYER ?= M9
+export PLACE_DENSITY ?= 0.62
+export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*
+export SCAN_CHAINS ?= 16
+export SCAN_ENABLE_FANOUT ?= 24
+export SCAN_ENABLE_BUFFER ?= BUFx4_ASAP7_75t_L

@@ -1,0 +1,640 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+# TARGETS
+ASPECT = 1.8
+ASPECT_TOLERANCE = 0.01
+UTILIZATION = 53.0
+UTILIZATION_TOLERANCE = 1.0
+TOP_SIGNAL_LAYER = "M7"
+SUPPLY_MESH_LAYERS = ("M8", "M9")
+TOP_SUPPLY_LAYER = "M9"
+CHAINS = 16
+CORES = 4
+MACROS_PER_CORE = 4
+MACRO_MASTER = "fakeregfile_128x64"
+MACRO_PATH = re.compile(r"u_slice(\d+)\\?/u_fifo\\?/u_mem(\d+)\\?/u_macro$")
+SYNC_FIRST_STAGE = re.compile(r"u_sync_\w+?\\?/stage1(?![0-9A-Za-z_])")
+SIDES = [
+    ("west", re.compile(r"rt[0-3]_\w+(\[\d+\])?|clk_core|scan_clk")),
+    ("east", re.compile(r"phy_\w+(\[\d+\])?|clk_quarter_out")),
+    ("south", re.compile(r"(axi|sb|rst|scan)_\w+(\[\d+\])?|rst_n|clk_half_out")),
+]
+
+
+class Unreadable(Exception):
+    pass
+
+
+# LEF
+
+BLOCKS = ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE")
+
+
+def block_end(tokens, position, name):
+    end = position
+    while not (tokens[end] == "END" and tokens[end + 1] == name):
+        end += 1
+    return end
+
+
+def read_macro(tokens, start, end):
+    master = {"class": "", "pins": {}, "width": 0, "height": 0}
+    position = start
+    while position < end:
+        word = tokens[position]
+        if word == "CLASS":
+            master["class"] = " ".join(tokens[position + 1:tokens.index(";", position)])
+        elif word == "SIZE":
+            master["width"] = round(float(tokens[position + 1]) * 1000)
+            master["height"] = round(float(tokens[position + 3]) * 1000)
+        elif word == "OBS":
+            position = tokens.index("END", position) + 1
+            continue
+        elif word == "PIN":
+            name = tokens[position + 1]
+            close = block_end(tokens, position + 1, name)
+            pin = {"direction": "", "use": "SIGNAL", "rects": []}
+            layer = None
+            for index in range(position + 2, close):
+                if tokens[index] == "DIRECTION":
+                    pin["direction"] = tokens[index + 1]
+                elif tokens[index] == "USE":
+                    pin["use"] = tokens[index + 1]
+                elif tokens[index] == "LAYER":
+                    layer = tokens[index + 1]
+                elif tokens[index] == "RECT":
+                    box = [round(float(v) * 1000) for v in tokens[index + 1:index + 5]]
+                    pin["rects"].append((layer, box))
+            master["pins"][name] = pin
+            position = close + 2
+            continue
+        position += 1
+    return master
+
+
+def read_lef(paths):
+    layers = []
+    masters = {}
+    sites = {}
+    for path in paths:
+        with open(path) as handle:
+            text = re.sub(r"#[^\n]*", "", handle.read())
+        tokens = text.replace(";", " ; ").split()
+        position = 0
+        while position < len(tokens) - 1:
+            word = tokens[position]
+            if word in BLOCKS:
+                name = tokens[position + 1]
+                end = block_end(tokens, position + 2, name)
+                body = tokens[position + 2:end]
+                if word == "LAYER" and "ROUTING" in body[:body.index(";") + 3] and name not in layers:
+                    layers.append(name)
+                elif word == "SITE":
+                    size = body.index("SIZE")
+                    sites[name] = (round(float(body[size + 1]) * 1000), round(float(body[size + 3]) * 1000))
+                elif word == "MACRO":
+                    masters[name] = read_macro(tokens, position + 2, end)
+                position = end + 2
+            elif word == "PROPERTYDEFINITIONS":
+                position = block_end(tokens, position, word) + 2
+            else:
+                position += 1
+    if not layers or not masters or not sites:
+        raise Unreadable("the LEF files give no routing layers, cells or sites")
+    return layers, masters, sites
+
+
+# DEF
+
+def statements(tokens, start, end):
+    """Yields the token lists of the '- name ... ;' statements of one section."""
+    position = start
+    while position < end:
+        if tokens[position] == "-":
+            close = tokens.index(";", position)
+            yield tokens[position + 1:close]
+            position = close + 1
+        else:
+            position += 1
+
+
+def section(tokens, name):
+    try:
+        start = tokens.index(name)
+    except ValueError:
+        return None
+    end = start
+    while not (tokens[end] == "END" and tokens[end + 1] == name):
+        end += 1
+    return start + 3, end
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    tokens = text.split()
+    design = {"path": path, "rows": [], "sites": set(), "tracks": {}, "components": {}, "pins": {}, "blockages": [],
+              "nets": {}, "special": defaultdict(set), "regions": {}}
+    position = tokens.index("DIEAREA")
+    design["die"] = tuple(int(tokens[position + i]) for i in (2, 3, 6, 7))
+    for number, word in enumerate(tokens):
+        if word == "ROW":
+            x, y = int(tokens[number + 3]), int(tokens[number + 4])
+            count, step = int(tokens[number + 7]), int(tokens[number + 11])
+            design["rows"].append((x, y, x + count * step))
+            design["sites"].add(tokens[number + 2])
+        elif word == "TRACKS":
+            axis, offset, step, layer = tokens[number + 1], int(tokens[number + 2]), int(tokens[number + 6]), \
+                tokens[number + 8]
+            design["tracks"].setdefault((layer, axis), (offset, step))
+        elif word == "COMPONENTS":
+            break
+
+    bounds = section(tokens, "COMPONENTS")
+    if bounds is None:
+        raise Unreadable(f"{path} has no COMPONENTS section")
+    for words in statements(tokens, *bounds):
+        component = {"master": words[1], "status": None, "x": None, "y": None, "orient": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                component.update(status=word, x=int(words[index + 2]), y=int(words[index + 3]),
+                                 orient=words[index + 5])
+        design["components"][words[0]] = component
+
+    bounds = section(tokens, "PINS")
+    if bounds is None:
+        raise Unreadable(f"{path} has no PINS section")
+    for words in statements(tokens, *bounds):
+        pin = {"net": words[words.index("NET") + 1], "layers": [], "rects": [], "x": None, "y": None,
+               "special": "SPECIAL" in words, "direction": words[words.index("DIRECTION") + 1]}
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                pin["layers"].append(words[index + 1])
+                pin["rects"].append(tuple(int(words[index + i]) for i in (3, 4, 7, 8)))
+            elif word in ("PLACED", "FIXED"):
+                pin["x"], pin["y"] = int(words[index + 2]), int(words[index + 3])
+        design["pins"][words[0]] = pin
+
+    bounds = section(tokens, "BLOCKAGES")
+    if bounds is not None:
+        for words in statements(tokens, *bounds):
+            if words[0] == "PLACEMENT":
+                rect = words.index("RECT")
+                design["blockages"].append(tuple(int(words[rect + i]) for i in (2, 3, 6, 7)))
+
+    bounds = section(tokens, "REGIONS")
+    if bounds is not None:
+        for words in statements(tokens, *bounds):
+            design["regions"][words[0]] = tuple(int(words[i]) for i in (2, 3, 6, 7))
+
+    bounds = section(tokens, "NETS")
+    if bounds is None:
+        raise Unreadable(f"{path} has no NETS section")
+    for words in statements(tokens, *bounds):
+        net = {"pins": [], "layers": set()}
+        index = 1
+        while index < len(words):
+            if words[index] == "(":
+                net["pins"].append((words[index + 1], words[index + 2]))
+                index += 4
+                continue
+            if words[index] in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
+                net["layers"].add(words[index + 1])
+            index += 1
+        design["nets"][words[0]] = net
+
+    bounds = section(tokens, "SPECIALNETS")
+    if bounds is not None:
+        for words in statements(tokens, *bounds):
+            for index, word in enumerate(words):
+                if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
+                    design["special"][words[0]].add(words[index + 1])
+    if not design["rows"]:
+        raise Unreadable(f"{path} has no rows")
+    return design
+
+
+def core_area(design, sites):
+    if len(design["sites"]) != 1 or next(iter(design["sites"])) not in sites:
+        raise Unreadable(f"{design['path']}: rows on sites {design['sites']}")
+    site_width, row_height = sites[next(iter(design["sites"]))]
+    rows = design["rows"]
+    design["site"] = (site_width, row_height)
+    design["core"] = (min(r[0] for r in rows), min(r[1] for r in rows),
+                      max(r[2] for r in rows), max(r[1] for r in rows) + row_height)
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match[1]] = match[2]
+    return settings
+
+
+# CHECKS
+
+class Checker:
+    def __init__(self, layers, masters, settings):
+        self.layers = layers
+        self.masters = masters
+        self.settings = settings
+        self.failures = 0
+
+    def result(self, name, passed, text):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+        if not passed:
+            self.failures += 1
+
+    def setting(self, name):
+        if name not in self.settings:
+            raise Unreadable(f"the flow settings have no {name}")
+        return self.settings[name]
+
+    def master(self, component):
+        if component["master"] not in self.masters:
+            raise Unreadable(f"cell {component['master']} is not in the LEF files")
+        return self.masters[component["master"]]
+
+    def box(self, component):
+        master = self.master(component)
+        width, height = master["width"], master["height"]
+        if component["orient"] in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+    def utilization(self, design):
+        core = design["core"]
+        used = 0
+        for component in design["components"].values():
+            master = self.master(component)
+            if master["class"].startswith(("CORE", "BLOCK")):
+                used += master["width"] * master["height"]
+        return 100 * used / ((core[2] - core[0]) * (core[3] - core[1]))
+
+    # OUTLINE AND UTILIZATION
+    def check_outline(self, floorplan, placed):
+        x0, y0, x1, y1 = placed["die"]
+        aspect = (y1 - y0) / (x1 - x0)
+        self.result("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
+                    f"die {(x1 - x0) / 1000:.3f} x {(y1 - y0) / 1000:.3f} um, height / width {aspect:.3f} "
+                    f"(target {ASPECT}, long edges west and east)")
+        target = float(self.setting("CORE_UTILIZATION"))
+        start = self.utilization(floorplan)
+        self.result("utilization", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE and target == UTILIZATION,
+                    f"starting {start:.2f}% (target {UTILIZATION}% +- {UTILIZATION_TOLERANCE}, flow setting "
+                    f"{target:g}%), placed {self.utilization(placed):.2f}%")
+
+    # MACROS
+    def macros(self, design):
+        found = {}
+        for name, component in design["components"].items():
+            if component["master"] == MACRO_MASTER:
+                match = MACRO_PATH.search(name)
+                if not match:
+                    self.result("macros", False, f"{name} is not at a slice FIFO path")
+                    continue
+                found[(int(match[1]), int(match[2]))] = (name, component)
+        return found
+
+    def check_macros(self, design):
+        macros = self.macros(design)
+        if len(macros) != CORES * MACROS_PER_CORE:
+            self.result("macros", False, f"{len(macros)} macros, expected {CORES * MACROS_PER_CORE}")
+            return macros
+        core = design["core"]
+        pin_layer = self.settings.get("IO_PLACER_H", "M4")
+        offset, pitch = design["tracks"].get((pin_layer, "Y"), (None, None))
+        if pitch is None:
+            raise Unreadable(f"{design['path']} has no {pin_layer} tracks")
+        site_width, row_height = design["site"]
+        problems = []
+        lef_pins = self.masters[MACRO_MASTER]["pins"]
+        pin_centres = sorted({(r[1] + r[3]) // 2 for p in lef_pins.values() if p["use"] == "SIGNAL"
+                              for layer, r in p["rects"] if layer == pin_layer})
+        for (number, index), (name, component) in sorted(macros.items()):
+            if component["orient"] != "N":
+                problems.append(f"{name} is {component['orient']}, not R0")
+            if component["status"] not in ("FIXED", "COVER"):
+                problems.append(f"{name} is {component['status']}, not fixed")
+            if (component["x"] - core[0]) % site_width or (component["y"] - core[1]) % row_height:
+                problems.append(f"{name} at ({component['x']}, {component['y']}) is off the site and row grid")
+            off_track = [c for c in pin_centres if (component["y"] + c - offset) % pitch]
+            if off_track:
+                problems.append(f"{name}: {len(off_track)} pins off the {pin_layer} tracks")
+        for number in range(CORES):
+            row = [macros[(number, index)][1] for index in range(MACROS_PER_CORE)]
+            if len({c["y"] for c in row}) != 1:
+                problems.append(f"the macros of core {number} are not in one row")
+            if [c["x"] for c in row] != sorted(c["x"] for c in row):
+                problems.append(f"the macros of core {number} are not u_mem0 to u_mem3 west to east")
+        columns = [sorted(macros[(n, i)][1]["x"] for n in range(CORES)) for i in range(MACROS_PER_CORE)]
+        if any(len(set(c)) != 1 for c in columns):
+            problems.append("the macro columns of the four cores do not line up")
+        ys = [macros[(n, 0)][1]["y"] for n in range(CORES)]
+        if ys != sorted(ys, reverse=True):
+            problems.append("the cores' bands are not in order with core 0 northmost")
+        self.result("macros", not problems,
+                    "; ".join(problems[:8]) if problems else
+                    f"{len(macros)} macros in {CORES} bands of {MACROS_PER_CORE}, R0, fixed, on the row, site and "
+                    f"{pin_layer} track grid")
+        return macros
+
+    # KEEP-OUTS
+    def check_keepouts(self, design, macros):
+        keepout = round(float(self.setting("MACRO_PIN_KEEPOUT")) * 1000)
+        halo = round(float(self.setting("MACRO_HALO")) * 1000)
+        channel = round(float(self.setting("MACRO_CHANNEL")) * 1000)
+        master = self.masters[MACRO_MASTER]
+        drivers = self.macro_drivers(design)
+        zones = []
+        for key, (name, component) in macros.items():
+            x, y = component["x"], component["y"]
+            zones.append(("keep-out", name, (x - keepout, y - halo, x + master["width"] + halo,
+                                              y + master["height"] + halo)))
+            zones.append(("channel", name, (x - channel, y, x - keepout, y + master["height"])))
+        intruders = []
+        members = defaultdict(int)
+        cells = [(n, c, self.box(c)) for n, c in design["components"].items()
+                 if self.master(c)["class"].startswith("CORE") and c["x"] is not None]
+        for kind, macro, (zx0, zy0, zx1, zy1) in zones:
+            for name, component, (x0, y0, x1, y1) in cells:
+                if x0 >= zx1 or x1 <= zx0 or y0 >= zy1 or y1 <= zy0:
+                    continue
+                if kind == "channel" and (self.master(component)["class"] == "CORE WELLTAP"
+                                          or drivers.get(name) == macro):
+                    members[macro] += 1
+                    continue
+                intruders.append(f"{name} in the {kind} of {macro}")
+        gaps = []
+        for number in range(CORES):
+            for index in range(1, MACROS_PER_CORE):
+                west = macros[(number, index - 1)][1]["x"] + master["width"]
+                gap = macros[(number, index)][1]["x"] - west
+                if gap < channel:
+                    gaps.append(f"core {number} u_mem{index}: {gap / 1000:.3f} um")
+        own = sum(1 for name, macro in drivers.items()
+                  if any(k == "channel" and m == macro and self.inside(design["components"][name], z)
+                         for k, m, z in zones))
+        self.result("keep-outs", not intruders and not gaps,
+                    "; ".join((intruders + gaps)[:8]) + (f" (and {len(intruders) + len(gaps) - 8} more)"
+                                                         if len(intruders) + len(gaps) > 8 else "")
+                    if intruders or gaps else
+                    f"pin keep-outs and halos clear; channels of at least {channel / 1000:.3f} um hold only taps and "
+                    f"their macro's input cells ({own} of {len(drivers)} such cells inside)")
+
+    def inside(self, component, zone):
+        x0, y0, x1, y1 = self.box(component)
+        return x0 >= zone[0] and x1 <= zone[2] and y0 >= zone[1] and y1 <= zone[3]
+
+    def driver_of(self, design, net_name):
+        for inst, pin in design["nets"][net_name]["pins"]:
+            if inst == "PIN":
+                if pin in design["pins"] and design["pins"][pin]["direction"] == "INPUT":
+                    return ("PIN", pin)
+                continue
+            component = design["components"].get(inst)
+            if component is None:
+                raise Unreadable(f"net {net_name} names an unknown instance {inst}")
+            lef_pin = self.master(component)["pins"].get(pin)
+            if lef_pin and lef_pin["direction"] == "OUTPUT":
+                return (inst, pin)
+        return None
+
+    def macro_drivers(self, design):
+        """Cells that drive a macro input, directly or through one buffer or inverter."""
+        pin_net = self.pin_nets(design)
+        owner = {}
+        for name, component in design["components"].items():
+            if component["master"] != MACRO_MASTER:
+                continue
+            for pin, lef_pin in self.master(component)["pins"].items():
+                if lef_pin["direction"] != "INPUT" or lef_pin["use"] != "SIGNAL":
+                    continue
+                net = pin_net.get((name, pin))
+                for depth in range(3):
+                    if net is None:
+                        break
+                    driver = self.driver_of(design, net)
+                    if driver is None or driver[0] == "PIN":
+                        break
+                    owner.setdefault(driver[0], name)
+                    if not self.is_repeater(design["components"][driver[0]]):
+                        break
+                    net = pin_net.get((driver[0], self.single_input(design["components"][driver[0]])))
+        return owner
+
+    def pin_nets(self, design):
+        if "pin_nets" not in design:
+            design["pin_nets"] = {(inst, pin): name for name, net in design["nets"].items()
+                                  for inst, pin in net["pins"]}
+        return design["pin_nets"]
+
+    def is_repeater(self, component):
+        master = self.master(component)
+        signal = [p for p in master["pins"].values() if p["use"] == "SIGNAL"]
+        return (re.match(r"(BUF|INV|HB|CKINV)", component["master"]) is not None and len(signal) == 2)
+
+    def inverts(self, component):
+        return component["master"].startswith(("INV", "CKINV"))
+
+    def single_input(self, component):
+        for pin, lef_pin in self.master(component)["pins"].items():
+            if lef_pin["direction"] == "INPUT" and lef_pin["use"] == "SIGNAL":
+                return pin
+        return None
+
+    # PINS
+    def check_pins(self, design):
+        x0, y0, x1, y1 = design["die"]
+        top = self.layers.index(TOP_SIGNAL_LAYER)
+        wrong = []
+        positions = {}
+        for name, pin in design["pins"].items():
+            if pin["special"]:
+                continue
+            if pin["x"] is None:
+                wrong.append(f"{name} is not placed")
+                continue
+            box = (min(r[0] for r in pin["rects"]) + pin["x"], min(r[1] for r in pin["rects"]) + pin["y"],
+                   max(r[2] for r in pin["rects"]) + pin["x"], max(r[3] for r in pin["rects"]) + pin["y"])
+            touches = [side for side, edge in (("west", box[0] == x0), ("east", box[2] == x1),
+                                               ("south", box[1] == y0), ("north", box[3] == y1)) if edge]
+            side = touches[0] if len(touches) == 1 else None
+            expected = next((s for s, pattern in SIDES if pattern.fullmatch(name)), None)
+            if side is None or side != expected:
+                wrong.append(f"{name} on the {side or 'inside'}, expected {expected}")
+            if any(layer not in self.layers or self.layers.index(layer) > top for layer in pin["layers"]):
+                wrong.append(f"{name} on {','.join(pin['layers'])}")
+            positions[name] = pin["y"]
+        groups = []
+        for core in range(CORES):
+            ys = [y for n, y in positions.items() if n.startswith(f"rt{core}_")]
+            if not ys:
+                wrong.append(f"no rt{core}_ pins")
+                continue
+            groups.append((min(ys), max(ys)))
+            if core == 1:
+                groups.append((min(positions.get(n, -1) for n in ("clk_core", "scan_clk")),
+                               max(positions.get(n, -1) for n in ("clk_core", "scan_clk"))))
+        if any(groups[i][0] <= groups[i + 1][1] for i in range(len(groups) - 1)):
+            wrong.append("west pins are not rt0, rt1, clk_core and scan_clk, rt2, rt3 from north to south")
+        count = sum(1 for p in design["pins"].values() if not p["special"])
+        self.result("pin sides", not wrong, "; ".join(wrong[:8]) if wrong else
+                    f"{count} signal pins on their edges, rt groups in core order north to south with the clock "
+                    f"pins between rt1 and rt2, all on {TOP_SIGNAL_LAYER} or below")
+
+    # SCAN CHAINS
+    def trace_back(self, design, net):
+        """Driver of net through buffers and inverters, with the number of inversions on the way."""
+        pin_net = self.pin_nets(design)
+        inversions = 0
+        for _ in range(64):
+            driver = self.driver_of(design, net)
+            if driver is None or driver[0] == "PIN":
+                return driver, inversions
+            component = design["components"][driver[0]]
+            if not self.is_repeater(component):
+                return driver, inversions
+            inversions += self.inverts(component)
+            net = pin_net.get((driver[0], self.single_input(component)))
+            if net is None:
+                return None, inversions
+        return None, inversions
+
+    def check_chains(self, design):
+        pin_net = self.pin_nets(design)
+        flops = {n: c for n, c in design["components"].items()
+                 if {"SI", "SE"} <= set(self.master(c)["pins"])}
+        problems = []
+        previous = {}
+        for name in flops:
+            net = pin_net.get((name, "SI"))
+            driver, _ = self.trace_back(design, net) if net else (None, 0)
+            if driver is None or (driver[0] != "PIN" and (driver[0] not in flops or driver[1] != "QN")):
+                problems.append(f"{name}/SI is driven by {driver}")
+                continue
+            previous[name] = driver[0] if driver[0] != "PIN" else driver[1]
+        successors = defaultdict(list)
+        for name, source in previous.items():
+            successors[source].append(name)
+        branching = [s for s, names in successors.items() if len(names) > 1]
+        problems += [f"{s} feeds {len(successors[s])} scan inputs" for s in branching[:4]]
+        lengths = []
+        seen = set()
+        for chain in range(CHAINS):
+            port = f"scan_out[{chain}]"
+            net = design["pins"].get(port, {}).get("net")
+            driver, _ = self.trace_back(design, net) if net else (None, 0)
+            if driver is None or driver[0] not in flops:
+                problems.append(f"{port} is not driven by a scan flop")
+                continue
+            if SYNC_FIRST_STAGE.search(driver[0]):
+                problems.append(f"chain {chain} ends on the synchronizer stage {driver[0]}")
+            order = []
+            current = driver[0]
+            while current in flops and current not in seen:
+                seen.add(current)
+                order.append(current)
+                current = previous.get(current)
+            if current != f"scan_in[{chain}]":
+                problems.append(f"chain {chain} from {port} does not reach scan_in[{chain}] ({current})")
+            order.reverse()
+            falling = [flops[n]["master"].startswith("SDFL") for n in order]
+            if any(not falling[i] and falling[i + 1] for i in range(len(order) - 1)):
+                problems.append(f"chain {chain} passes from a rising-edge flop into a falling-edge one")
+            lengths.append(len(order))
+        missing = len(flops) - len(seen)
+        if missing:
+            problems.append(f"{missing} scan flops are on no chain")
+        if lengths and max(lengths) - min(lengths) > 1:
+            problems.append(f"chain lengths {min(lengths)} to {max(lengths)} are not balanced")
+
+        enable = design["pins"].get("scan_en", {}).get("net")
+        wrong_enable = 0
+        enable_pins = [(n, "SE") for n in flops] + [(n, "SE") for n, c in design["components"].items()
+                                                     if c["master"].startswith("ICG")]
+        for inst, pin in enable_pins:
+            net = pin_net.get((inst, pin))
+            driver, inversions = self.trace_back(design, net) if net else (None, 0)
+            if driver != ("PIN", "scan_en") or inversions % 2 or enable is None:
+                wrong_enable += 1
+        if wrong_enable:
+            problems.append(f"{wrong_enable} scan enable pins do not see scan_en through buffers alone")
+        self.result("scan chains", not problems, "; ".join(problems[:8]) if problems else
+                    f"{len(lengths)} chains over {len(flops)} flops, {min(lengths)} to {max(lengths)} long, "
+                    f"falling-edge flops first, no chain ending on a synchronizer's first stage, "
+                    f"{len(enable_pins)} enable pins on the scan_en tree")
+
+    # ROUTING LAYERS
+    def check_layers(self, design):
+        top = self.layers.index(TOP_SIGNAL_LAYER)
+        problems = []
+        for key, target in (("MAX_ROUTING_LAYER", TOP_SIGNAL_LAYER), ("MAX_SUPPLY_LAYER", TOP_SUPPLY_LAYER)):
+            if self.setting(key) != target:
+                problems.append(f"flow setting {key} is {self.setting(key)}, not {target}")
+        high = [n for n, net in design["nets"].items()
+                if any(l in self.layers and self.layers.index(l) > top for l in net["layers"])]
+        if high:
+            problems.append(f"{len(high)} signal nets above {TOP_SIGNAL_LAYER}, such as {high[0]}")
+        for supply in ("VDD", "VSS"):
+            layers = design["special"].get(supply, set())
+            missing = [l for l in SUPPLY_MESH_LAYERS if l not in layers]
+            if missing:
+                problems.append(f"{supply} has no wires on {' '.join(missing)}")
+        above = [n for n, layers in design["special"].items()
+                 if any(l in self.layers and self.layers.index(l) > self.layers.index(TOP_SUPPLY_LAYER)
+                        for l in layers)]
+        if above:
+            problems.append(f"supply wires above {TOP_SUPPLY_LAYER} on {' '.join(above)}")
+        others = [n for n, layers in design["special"].items() if n not in ("VDD", "VSS")
+                  and any(l in SUPPLY_MESH_LAYERS for l in layers)]
+        if others:
+            problems.append(f"{' '.join(others)} use the supply mesh layers")
+        routed = sum(1 for net in design["nets"].values() if net["layers"])
+        self.result("routing layers", not problems, "; ".join(problems) if problems else
+                    f"signal routing within M1 to {TOP_SIGNAL_LAYER} ({routed} nets routed so far), VDD and VSS "
+                    f"meshes on {' and '.join(SUPPLY_MESH_LAYERS)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="hold a placed layout to the floorplan and scan targets")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
+    parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
+    parser.add_argument("--placed", required=True, help="DEF written after placement")
+    parser.add_argument("--settings", required=True, help="the flow's settings file")
+    args = parser.parse_args()
+
+    try:
+        layers, masters, sites = read_lef(args.lef)
+        if MACRO_MASTER not in masters:
+            raise Unreadable(f"no LEF gives {MACRO_MASTER}")
+        settings = read_settings(args.settings)
+        floorplan = read_def(args.floorplan)
+        placed = read_def(args.placed)
+        for design in (floorplan, placed):
+            core_area(design, sites)
+        checker = Checker(layers, masters, settings)
+        checker.check_outline(floorplan, placed)
+        macros = checker.check_macros(placed)
+        if len(macros) == CORES * MACROS_PER_CORE:
+            checker.check_keepouts(placed, macros)
+        checker.check_pins(placed)
+        checker.check_chains(placed)
+        checker.check_layers(placed)
+    except (OSError, Unreadable, ValueError, IndexError, KeyError) as error:
+        print(f"FAIL floorplan check could not run: {type(error).__name__}: {error}")
+        return 2
+    print(f"{'FAIL' if checker.failures else 'PASS'} floorplan and scan: "
+          f"{checker.failures} of the checks failed" if checker.failures else "PASS floorplan and scan")
+    return 1 if checker.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -95,7 +95,7 @@ module centaurus_te #(
     logic [3:0] clk_fifo_rd;
     logic       clk_funnel;
     logic       clk_export;
-    logic       export_gate_open;
+    logic       export_enable;
     logic       rst_core;
     logic       rst_half;
     logic       rst_any;
@@ -131,7 +131,7 @@ module centaurus_te #(
         .clk_fifo_rd      (clk_fifo_rd),
         .clk_funnel       (clk_funnel),
         .clk_export       (clk_export),
-        .export_gate_open (export_gate_open),
+        .export_enable    (export_enable),
         .rst_core         (rst_core),
         .rst_half         (rst_half),
         .rst_quarter      (),
@@ -385,7 +385,7 @@ module centaurus_te #(
         .hand_valid       (hand_valid),
         .hand_data        (hand_data),
         .export_take      (export_take),
-        .export_gate_open (export_gate_open),
+        .export_enable    (export_enable),
         .export_busy      (export_busy),
         .draining         (draining),
         .flush_done       (flush_done),

@@ -29,7 +29,7 @@ module te_clocks (
     output logic [3:0] clk_fifo_rd,
     output logic       clk_funnel,
     output logic       clk_export,
-    output logic       export_gate_open,  // enable seen by the export gate
+    output logic       export_enable,     // registered enable of the export gate
 
     // Domain resets
     output logic       rst_core,
@@ -133,7 +133,6 @@ module te_clocks (
     logic [3:0] wr_enable;
     logic [3:0] rd_enable;
     logic       funnel_enable;
-    logic       export_enable;
 
     always_ff @(posedge clk_core_root) begin
         slice_enable <= slice_clk_req | {4{rst_any}};
@@ -153,6 +152,7 @@ module te_clocks (
     logic [3:0] wr_gate_open;
     logic [3:0] rd_gate_open;
     logic       funnel_gate_open;
+    logic       export_gate_open;
 
     assign slice_gate_open  = slice_enable | {4{rst_any}};
     assign wr_gate_open     = wr_enable | {4{rst_any}};

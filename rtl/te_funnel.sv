@@ -25,7 +25,7 @@ module te_funnel #(
     output logic [HAND_RECORDS-1:0]                 hand_valid,
     output logic [HAND_RECORDS-1:0][RECORD_BITS-1:0] hand_data,
     input  logic [1:0]                              export_take,  // clk_quarter
-    input  logic                                    export_gate_open,
+    input  logic                                    export_enable,
     input  logic                                    export_busy,  // clk_quarter
 
     // Status
@@ -52,8 +52,11 @@ module te_funnel #(
     logic [COUNT_BITS-1:0]                   append_index;
 
     // The export takes records only on clk_half edges that are also
-    // clk_quarter edges, and only when its own gate passes that edge.
-    assign taken = (half_phase && export_gate_open) ? export_take : 2'd0;
+    // clk_quarter edges, and only when its own gate passes that edge. The
+    // gate is also forced open by rst_any, which is left out here because
+    // the funnel is then in reset and the term would put a 1 ns clk_core
+    // path onto every queue select.
+    assign taken = (half_phase && export_enable) ? export_take : 2'd0;
 
     // Pops go to different slices in different cycles and every slice has
     // the same read latency, so at most one rd_valid is high at a time.

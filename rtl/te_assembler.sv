@@ -62,6 +62,7 @@ module te_assembler #(
     localparam int WINDOW     = PAYLOAD + SKID_BYTES;
     localparam int STREAM     = 20;
     localparam int DEPTH      = (ASM_BYTES == 20) ? 128 : 256;
+    localparam int RESTART_RECORDS = DEPTH / 4;
 
     // Records that n bytes can start, whatever the fill they meet.
     function automatic logic [1:0] records(input logic [4:0] bytes);
@@ -121,10 +122,9 @@ module te_assembler #(
     logic       trigger_only;
     logic       cycle_work;
     logic       break_record;
-    logic [3:0] carried_bytes;
+    logic [6:0] skid_headroom;    // SKID_BYTES + 1 less the excess and the bytes carried in
     logic [4:0] group_bytes;
     logic [5:0] group_reach;
-    logic [6:0] headroom;
     logic       skid_room;
     logic [1:0] skid_records;
     logic       fifo_room;
@@ -136,11 +136,8 @@ module te_assembler #(
     logic [4:0] packet_bytes;
     logic [2:0] address_bytes;
     logic [4:0] admitted_bytes;
-    logic [5:0] admitted_base;
     logic [4:0] dropped_bytes;
     logic [4:0] cycle_bytes;
-    logic [5:0] admitted_sum;
-    logic [5:0] dropped_sum;
 
     // A trigger alone waits while a loss is pending, so that it follows
     // the overflow and sync of the first admitted group.
@@ -155,10 +152,10 @@ module te_assembler #(
     // worst case and the sync's timestamp and held atoms in the next one,
     // which go out even if that cycle's group is dropped. The break of an
     // overflow group counts one byte more, because the skid may then keep
-    // the whole group for a fresh record.
-    assign carried_bytes = 4'(held_present) + (timestamp_due ? 4'd9 : 4'd0) + 4'(trigger_request);
-    assign headroom      = 7'(SKID_BYTES + 1) - 7'(excess) - 7'(carried_bytes);
-
+    // the whole group for a fresh record. The bytes carried into a cycle
+    // (held atoms, timestamp and one byte for a trigger) are taken off the
+    // headroom a cycle ahead, so that only the group's own bytes are
+    // compared here.
     always_comb begin
         group_bytes = 5'd0;
         group_reach = 6'd0;
@@ -170,9 +167,9 @@ module te_assembler #(
         end
     end
 
-    assign skid_room = ~headroom[6]
-                     & (7'(group_bytes) <= headroom)
-                     & (7'(group_reach) <= headroom + 7'(PAYLOAD))
+    assign skid_room = ~skid_headroom[6]
+                     & (7'(group_bytes) <= skid_headroom)
+                     & (7'(group_reach) <= skid_headroom + 7'(PAYLOAD))
                      & ~(break_record & (excess != 5'd0));
 
     // FIFO ROOM
@@ -201,9 +198,13 @@ module te_assembler #(
     end
 
     // This cycle and the next need three records at most, and the segment
-    // now in stage 3 was not in last cycle's count.
+    // now in stage 3 was not in last cycle's count. After a loss the slice
+    // restarts only with a quarter of the FIFO free, because every restart
+    // costs an overflow, a sync and a timestamp, which would otherwise take
+    // most of the bandwidth under a sustained overload.
     assign fifo_room = ~spare_records[9]
-                     & (spare_records >= 10'(records(stage3_bytes)) + (group_valid ? 10'd3 : 10'd1));
+                     & (spare_records >= 10'(records(stage3_bytes)) + (group_valid ? 10'd3 : 10'd1))
+                     & (~break_record | (spare_records >= 10'(RESTART_RECORDS)));
 
     // DECISION
     assign admit          = cycle_work & ts_valid & ~rst_any & fifo_room & skid_room;
@@ -225,10 +226,35 @@ module te_assembler #(
     assign dropped_bytes     = 5'(held_present) + (timestamp_due ? 5'd9 : 5'd0);
     assign cycle_bytes       = admit ? admitted_bytes : dropped_bytes;
 
-    // The address length comes late from the compare, so it is added last.
-    assign admitted_base     = 6'(excess) + 6'(packet_bytes) + 6'(break_record) - 6'(PAYLOAD);
-    assign admitted_sum      = admitted_base + 6'(address_bytes);
-    assign dropped_sum       = 6'(excess) + 6'(dropped_bytes) - 6'(PAYLOAD);
+    // NEXT SKID BOUND
+    // The address length comes last from the compare, so the bound is
+    // worked out for every length and the length only selects.
+    logic       hold_if_admitted;
+    logic [3:0] carried_if_admitted;
+    logic [5:0] admitted_base;
+    logic [5:0] admitted_sum;
+    logic [4:0] excess_if_admitted [7];
+    logic [6:0] headroom_if_admitted [7];
+    logic [5:0] dropped_sum;
+    logic [4:0] excess_if_dropped;
+    logic [6:0] headroom_if_dropped;
+
+    assign hold_if_admitted    = group_valid & ~address_event & ~merge_if_admitted & group_has_atoms;
+    assign carried_if_admitted = 4'(hold_if_admitted) + ((group_valid & sync_wanted) ? 4'd9 : 4'd0) + 4'd1;
+    assign admitted_base       = 6'(excess) + 6'(packet_bytes) + 6'(break_record) - 6'(PAYLOAD);
+
+    always_comb begin
+        for (int length = 0; length < 7; length++) begin
+            admitted_sum                 = admitted_base + 6'(length);
+            excess_if_admitted[length]   = admitted_sum[5] ? 5'd0 : 5'(admitted_sum);
+            headroom_if_admitted[length] = 7'(SKID_BYTES + 1) - 7'(excess_if_admitted[length])
+                                         - 7'(carried_if_admitted);
+        end
+    end
+
+    assign dropped_sum         = 6'(excess) + 6'(dropped_bytes) - 6'(PAYLOAD);
+    assign excess_if_dropped   = dropped_sum[5] ? 5'd0 : 5'(dropped_sum);
+    assign headroom_if_dropped = 7'(SKID_BYTES) - 7'(excess_if_dropped);
 
     // LOSS AND TRIGGER STATE
     logic       stage3_break;
@@ -242,6 +268,7 @@ module te_assembler #(
             trigger_pending <= 1'b0;
             enabled_seen    <= 1'b0;
             excess          <= 5'd0;
+            skid_headroom   <= 7'(SKID_BYTES);
             stage3_bytes    <= 5'd0;
             stage3_break    <= 1'b0;
             stage3_trigger  <= 1'b0;
@@ -252,9 +279,11 @@ module te_assembler #(
             trigger_pending <= trigger_request & ~trigger_emit;
             enabled_seen    <= enabled;
             if (admit) begin
-                excess <= admitted_sum[5] ? 5'd0 : 5'(admitted_sum);
+                excess        <= excess_if_admitted[address_bytes];
+                skid_headroom <= headroom_if_admitted[address_bytes];
             end else begin
-                excess <= dropped_sum[5] ? 5'd0 : 5'(dropped_sum);
+                excess        <= excess_if_dropped;
+                skid_headroom <= headroom_if_dropped;
             end
             stage3_bytes    <= cycle_bytes;
             stage3_break    <= overflow_emit;
@@ -264,11 +293,16 @@ module te_assembler #(
         end
     end
 
+    // LOSS COUNT
+    logic lost_saturated;
+
     always_ff @(posedge clk) begin
         if (rst_core || clear_request) begin
-            lost_count <= 32'd0;
-        end else if (dropped && lost_count != 32'hffff_ffff) begin
-            lost_count <= lost_count + 32'd1;
+            lost_count     <= 32'd0;
+            lost_saturated <= 1'b0;
+        end else if (dropped && !lost_saturated) begin
+            lost_count     <= lost_count + 32'd1;
+            lost_saturated <= lost_count == 32'hffff_fffe;
         end
     end
 

@@ -155,7 +155,7 @@ class Slice:
         self.held = []
         self.sync_due = True
         self.timestamp_due = False
-        self.loss = False
+        self.loss = True           # the reset that starts the block is a loss too
         self.since_sync = 0
         self.trigger_held = False
         self.lost = 0

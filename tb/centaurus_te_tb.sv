@@ -12,6 +12,7 @@ module centaurus_te_tb;
 
   localparam int SETTLE = 16;                 // core cycles for an enable, disable or reset to act
   localparam int LATENCY_BOUND = 32;          // retire edge to lane sample, idle design, CLOSE_CYCLES 1
+  localparam int LONE_GAP = 16;               // cycles since the core's last group for a latency sample
   localparam int TIMESTAMP_EARLY = 8;         // timestamp sampled at most this long before the sync's retire edge
   localparam int TIMESTAMP_LATE = 8;          // and at most this long after it
   localparam int FLUSH_MARGIN = 12;           // groups retired this long before a flush must leave before its done
@@ -749,7 +750,6 @@ module centaurus_te_tb;
   int trigger_max [$];
   int flush_request [$];
   int flush_done [$];
-  int flush_done_expected = 0;
 
   // Values put on sb_timestamp at a falling clk_core edge are sampled at the
   // clk_half edge two clk_core edges later, and the value names that edge.
@@ -818,7 +818,8 @@ module centaurus_te_tb;
   logic [79:0] packet_log [CORES][$];
   int records_seen [CORES] = '{0, 0, 0, 0};
 
-  bit lanes_quiet = 1'b0;                     // no lane activity allowed
+  bit lanes_quiet = 1'b0;                     // phy_valid must stay low
+  bit lanes_frozen = 1'b0;                    // no lane may toggle at all
   bit lanes_checked = 1'b0;
   logic [127:0] lanes_before;
   int beats = 0;
@@ -911,6 +912,13 @@ module centaurus_te_tb;
     bit flagged;
     int count;
     int overflows;
+    // Bytes after the payload count are stale, and unknown in a four-state
+    // run where the macro word was never written, so only the header and
+    // payload must be known.
+    if ($isunknown(record[0])) begin
+      fail($sformatf("record header unknown at lane cycle %0d", at));
+      return;
+    end
     core = int'(record[0][7:6]);
     flagged = record[0][5];
     count = int'(record[0][4:0]);
@@ -926,6 +934,11 @@ module centaurus_te_tb;
       pending[core].delete();
       reference_valid[core] = 1'b0;
     end
+    for (int index = 1; index <= count; index++)
+      if ($isunknown(record[index])) begin
+        fail($sformatf("core %0d: payload byte %0d unknown at lane cycle %0d", core, index, at));
+        return;
+      end
     overflows = 0;
     for (int index = 1; index <= count; index++) begin
       int length;
@@ -968,18 +981,17 @@ module centaurus_te_tb;
       end else begin
         if (phy_valid != 0 && any_reset_settled())
           fail($sformatf("phy_valid %b while a domain is in reset", phy_valid));
-        if (lanes_quiet && (phy_valid != 0 || {phy_lane3, phy_lane2, phy_lane1, phy_lane0} !== lanes_before))
-          fail($sformatf("lane activity while none is allowed: phy_valid %b", phy_valid));
+        if (lanes_quiet && phy_valid != 0)
+          fail($sformatf("phy_valid %b while no record may leave", phy_valid));
+        if (lanes_frozen && {phy_lane3, phy_lane2, phy_lane1, phy_lane0} !== lanes_before)
+          fail("lane words toggle while trace is disabled and idle");
         if (window_open) begin
           window_bytes += 4 * $countones(phy_valid);
           window_beats++;
         end
         for (int index = 0; index < 4; index++)
-          if (phy_valid[index]) begin
-            if ($isunknown(lane[index]))
-              fail($sformatf("phy_lane%0d is unknown while valid", index));
+          if (phy_valid[index])
             words.push_back(lane[index]);
-          end
         while (words.size() >= record_bytes / 4) begin
           logic [7:0] record [];
           record = new[record_bytes];
@@ -1290,17 +1302,20 @@ module centaurus_te_tb;
     return 1'b1;
   endfunction
 
-  // Assigns each trigger packet to a request burst by its place among the
-  // traced groups. A packet must follow every group retired before the
-  // request reached the slice, and precede the second group retired well
-  // after it (the first may be the one that ends an overflow).
+  // Each trigger packet answers the request bursts whose window holds its
+  // place among the traced groups. It must follow every group retired
+  // before the request reached the slice, and precede the second group
+  // retired well after it (the first may be the one that ends an
+  // overflow). Requests held together through a long overflow share one
+  // packet, so a packet may answer several bursts.
   function automatic void check_triggers(int core);
     int count [$];
+    int core_errors = errors;
     foreach (trigger_first[burst])
       count.push_back(0);
     for (int number = 0; number < trigger_position[core].size(); number++) begin
       int place = trigger_position[core][number];
-      int owner = -1;
+      bit answered = 1'b0;
       foreach (trigger_first[burst]) begin
         bit after_earlier;
         int late = 0;
@@ -1310,25 +1325,43 @@ module centaurus_te_tb;
           if (groups[core][traced[core][index]].retire >= trigger_last[burst] + SETTLE)
             late++;
         if (after_earlier && late <= 1 && count[burst] < trigger_max[burst]) begin
-          owner = burst;
-          break;
+          count[burst]++;
+          answered = 1'b1;
         end
       end
-      if (owner < 0)
+      if (!answered)
         fail($sformatf("core %0d: trigger packet after %0d traced groups answers no trigger request",
                        core, place));
-      else
-        count[owner]++;
     end
     foreach (trigger_first[burst])
       if (count[burst] < trigger_min[burst])
         fail($sformatf("core %0d: %0d trigger packets for the request at cycle %0d, expected %0d to %0d",
                        core, count[burst], trigger_first[burst], trigger_min[burst], trigger_max[burst]));
+    if (errors != core_errors) begin
+      string places = "";
+      for (int number = 0; number < trigger_position[core].size(); number++) begin
+        int place = trigger_position[core][number];
+        places = {places, $sformatf(" %0d(after %0d)", place,
+                                    (place > 0) ? groups[core][traced[core][place - 1]].retire : -1)};
+      end
+      $display("core %0d: trigger requests at %p, packets after traced groups:%s", core, trigger_first, places);
+    end
   endfunction
 
+  // Requests that meet while a flush is in progress merge, so every
+  // request must be followed by a done, and every done must follow a
+  // request made since the one before it.
   function automatic void check_flushes();
-    if (flush_done.size() != flush_done_expected)
-      fail($sformatf("%0d sb_flush_done pulses, expected %0d", flush_done.size(), flush_done_expected));
+    int previous = -1;
+    foreach (flush_done[index]) begin
+      bit asked = 1'b0;
+      foreach (flush_request[number])
+        if (flush_request[number] > previous && flush_request[number] < flush_done[index])
+          asked = 1'b1;
+      if (!asked)
+        fail($sformatf("sb_flush_done at cycle %0d answers no flush request", flush_done[index]));
+      previous = flush_done[index];
+    end
     foreach (flush_request[number]) begin
       int done = -1;
       foreach (flush_done[index])
@@ -1336,8 +1369,10 @@ module centaurus_te_tb;
           done = flush_done[index];
           break;
         end
-      if (done < 0)
+      if (done < 0) begin
+        fail($sformatf("no sb_flush_done for the flush request at cycle %0d", flush_request[number]));
         continue;
+      end
       for (int core = 0; core < CORES; core++)
         for (int index = 0; index < groups[core].size(); index++)
           if (groups[core][index].retire <= flush_request[number] - FLUSH_MARGIN
@@ -1346,23 +1381,34 @@ module centaurus_te_tb;
                            core, index, groups[core][index].retire, done_at[core][index], done,
                            flush_request[number]));
     end
+    $display("flush requests at %p, done at %p", flush_request, flush_done);
   endfunction
 
+  // Only groups that retire alone are timed, at least LONE_GAP cycles after
+  // the last one of their core, because a run of groups queues one record
+  // per cycle behind a lane that takes one record per clk_quarter cycle.
   function automatic void check_latency();
-    for (int core = 0; core < CORES; core++)
-      for (int index = 0; index < groups[core].size(); index++)
-        if (groups[core][index].retire >= latency_from && groups[core][index].retire <= latency_to
-            && event_count(groups[core][index]) > 0) begin
-          int latency = done_at[core][index] - groups[core][index].retire;
-          if (done_at[core][index] < 0)
-            continue;
-          if (latency > latency_worst)
-            latency_worst = latency;
-          if (latency > LATENCY_BOUND)
-            fail($sformatf("core %0d: group %0d retired at %0d reached the lanes %0d cycles later, bound %0d",
-                           core, index, groups[core][index].retire, latency, LATENCY_BOUND));
-        end
-    $display("retire to lane latency: worst %0d clk_core cycles, bound %0d", latency_worst, LATENCY_BOUND);
+    int timed = 0;
+    for (int core = 0; core < CORES; core++) begin
+      int previous = -1000;
+      for (int index = 0; index < groups[core].size(); index++) begin
+        int retire = groups[core][index].retire;
+        int latency = done_at[core][index] - retire;
+        bit lone = retire - previous >= LONE_GAP;
+        previous = retire;
+        if (retire < latency_from || retire > latency_to || !lone
+            || event_count(groups[core][index]) == 0 || done_at[core][index] < 0)
+          continue;
+        timed++;
+        if (latency > latency_worst)
+          latency_worst = latency;
+        if (latency > LATENCY_BOUND)
+          fail($sformatf("core %0d: group %0d retired at %0d reached the lanes %0d cycles later, bound %0d",
+                         core, index, retire, latency, LATENCY_BOUND));
+      end
+    end
+    $display("retire to lane latency of %0d lone groups: worst %0d clk_core cycles, bound %0d",
+             timed, latency_worst, LATENCY_BOUND);
   endfunction
 
   // DIRECTED CASES
@@ -1424,14 +1470,42 @@ module centaurus_te_tb;
     wait_cycles(SETTLE);
   endtask
 
+  task automatic wait_empty(int limit);
+    logic [31:0] status;
+    int started = cycle;
+    do begin
+      read_register(STATUS, status);
+      if (cycle - started > limit) begin
+        fail($sformatf("FIFOs not empty %0d cycles after the traffic stopped, STATUS 0x%08h", limit, status));
+        break;
+      end
+    end while (status[7:4] !== 4'hf);
+  endtask
+
+  // A loss is marked only by the next admitted group, so light traffic
+  // follows the drain before trace is disabled.
   task automatic stop_and_drain();
     for (int core = 0; core < CORES; core++)
       traffic[core] = OFF;
-    wait_cycles(40);
-    if (trace_on)
+    if (trace_on) begin
+      wait_empty(40000);
+      traffic_on(100);
+      wait_cycles(300);
+      for (int core = 0; core < CORES; core++)
+        traffic[core] = OFF;
+      wait_cycles(40);
       set_trace(1'b0);
+    end
     wait_idle(40000);
     wait_cycles(200);
+  endtask
+
+  // Medium traffic that keeps some records queued on every core.
+  task automatic traffic_on(int permille);
+    for (int core = 0; core < CORES; core++) begin
+      load[core] = permille;
+      traffic[core] = RANDOM;
+    end
   endtask
 
   task automatic test_sustained();
@@ -1472,6 +1546,7 @@ module centaurus_te_tb;
       traffic[core] = HEAVY;
     wait_cycles(100);
     lanes_quiet = 1'b1;
+    lanes_frozen = 1'b1;
     $display("FIGURE idle_start_ns %0.1f", $realtime);
     wait_cycles(2000);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
@@ -1494,12 +1569,10 @@ module centaurus_te_tb;
     pulse_trigger(1, 1, 1);
     wait_cycles(300);
     pulse_flush(1);
-    flush_done_expected++;
     wait_cycles(300);
     pulse_trigger(2, 1, 2);
     wait_cycles(300);
     pulse_flush(2);
-    flush_done_expected++;
     wait_cycles(300);
     pulse_trigger(1, 1, 1);
     wait_cycles(300);
@@ -1528,14 +1601,6 @@ module centaurus_te_tb;
     end
     write_register(LOST0 + 12'(4), 32'h1234);
     expect_register(LOST0 + 12'(4), 32'h0, 32'hffff_ffff);
-  endtask
-
-  // Medium traffic that keeps some records queued on every core.
-  task automatic traffic_on(int permille);
-    for (int core = 0; core < CORES; core++) begin
-      load[core] = permille;
-      traffic[core] = RANDOM;
-    end
   endtask
 
   task automatic test_reset(int domain);
@@ -1669,7 +1734,6 @@ module centaurus_te_tb;
     wait_cycles(40);
     pulse_trigger(1, 0, 0);
     pulse_flush(1);
-    flush_done_expected++;
     wait_cycles(40);
     set_trace(1'b1);
     wait_cycles(300);
@@ -1679,28 +1743,24 @@ module centaurus_te_tb;
     pulse_trigger(1, 0, 0);
     wait_cycles(100);
     pulse_flush(1);
-    flush_done_expected++;
     wait_flush_done(400);
     set_trace(1'b1);
     wait_cycles(300);
     for (int core = 0; core < CORES; core++)
       traffic[core] = OFF;
-    wait_cycles(40);
+    wait_empty(20000);
 
     // flushes of records that would otherwise stay open
     write_register(CLOSE_CYCLES, 32'hff);
     traffic_on(30);
     wait_cycles(200);
     pulse_flush(1);
-    flush_done_expected++;
     wait_flush_done(600);
     wait_cycles(100);
     pulse_flush(2);
-    flush_done_expected++;
     wait_flush_done(600);
     wait_cycles(100);
     pulse_flush(1);
-    flush_done_expected++;
     wait_cycles(2);
     set_trace(1'b0);
     wait_flush_done(2000);
@@ -1720,6 +1780,7 @@ module centaurus_te_tb;
       wait_cycles(60);
     end
     latency_to = cycle;
+    set_trace(1'b0);
   endtask
 
   task automatic test_axi();
@@ -1869,8 +1930,7 @@ module centaurus_te_tb;
             0: pulse_trigger(1 + random_below(CORES, 2), 1, 2);
             1: begin
               pulse_flush(1 + random_below(CORES, 2));
-              flush_done_expected++;
-              wait_flush_done(20000);
+                        wait_flush_done(20000);
             end
             default: ;
           endcase
@@ -1891,6 +1951,18 @@ module centaurus_te_tb;
     wait_cycles(400);
   endtask
 
+  // Prints one core's decoded stream with the groups it matched, for
+  // reading a failure (+dump=CORE).
+  int dump_core = -1;
+
+  function automatic void dump_stream(int core);
+    for (int number = 0; number < events[core].size(); number++)
+      $display("dump core %0d lane %0d: %s", core, events[core][number].cycle, describe(events[core][number]));
+    for (int index = 0; index < traced[core].size(); index++)
+      $display("dump core %0d traced group %0d retired %0d done %0d", core, traced[core][index],
+               groups[core][traced[core][index]].retire, done_at[core][traced[core][index]]);
+  endfunction
+
   // MAIN
 
   initial begin
@@ -1901,6 +1973,8 @@ module centaurus_te_tb;
       test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("dump=%d", dump_core))
+      dump_core = -1;
     for (int stream = 0; stream <= CORES; stream++)
       random_state[stream] = 64'h9e37_79b9_7f4a_7c15 * longint'(seed * 8 + stream + 1);
     $readmemh("tests/cases/latency_groups.hex", case_groups);
@@ -1943,6 +2017,8 @@ module centaurus_te_tb;
 
     for (int core = 0; core < CORES; core++) begin
       check_core(core);
+      if (core == dump_core)
+        dump_stream(core);
       check_triggers(core);
       if (pending[core].size() != 0 && reset_assert.size() == 0)
         fail($sformatf("core %0d: %0d bytes of a part packet left at the end", core, pending[core].size()));

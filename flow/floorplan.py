@@ -49,11 +49,13 @@ def read_figures(path):
                 figures[key] = (int(words[1]), int(words[2]))
             elif key in ("dbu", "cell_count", "flop_count"):
                 figures[key] = int(words[1])
-            elif key in ("cell_area", "strip_area"):
+            elif key == "cell_area":
                 figures[key] = float(words[1])
+            elif key == "unit_area":
+                figures.setdefault("units", {})[words[1]] = float(words[2])
             else:
                 sys.exit(f"floorplan.py: unknown line in {path}: {line.strip()}")
-    for key in ("dbu", "site", "tap", "pitches", "cell_area", "strip_area", "cell_count", "flop_count"):
+    for key in ("dbu", "site", "tap", "pitches", "cell_area", "units", "cell_count", "flop_count"):
         if key not in figures:
             sys.exit(f"floorplan.py: {path} has no {key} line")
     if figures["dbu"] != 1000:
@@ -61,6 +63,12 @@ def read_figures(path):
     figures["pitch_h"] = figures["pitches"][os.environ["IO_PLACER_H"]]
     figures["pitch_v"] = figures["pitches"][os.environ["IO_PLACER_V"]]
     return figures
+
+
+def unit_area(figures, unit):
+    if unit not in figures["units"]:
+        sys.exit(f"floorplan.py: the netlist has no cells under {unit}")
+    return figures["units"][unit]
 
 
 def snap_down(value, grid):
@@ -151,10 +159,11 @@ def place_macros(figures, outline, report):
     x_grid = site_width * figures["pitch_v"] // math.gcd(site_width, figures["pitch_v"])
 
     core_height = core_y1 - core_y0
-    strip = max(strip_min, round(figures["strip_area"] * 1e6 / (core_height * strip_density)))
+    strip_area = unit_area(figures, "u_funnel") + unit_area(figures, "u_export")
+    strip = max(strip_min, round(strip_area * 1e6 / (core_height * strip_density)))
     strip = snap_up(strip, site_width)
     strip_x0 = core_x1 - strip
-    report(f"East strip: funnel and export {figures['strip_area']:.1f} um2 at {strip_density:.0%} over "
+    report(f"East strip: funnel and export {strip_area:.1f} um2 at {strip_density:.0%} over "
            f"{um(core_height)} um, at least {um(strip_min)} um, so {um(strip)} um wide")
 
     # Columns are set from the east: each macro leaves at least a channel to the one west
@@ -175,7 +184,26 @@ def place_macros(figures, outline, report):
     report(f"Slice logic west of x = {um(west)} um: {um(west - core_x0)} um of each band")
     if west <= core_x0:
         sys.exit("floorplan.py: the macro array does not fit in the core")
-    return {"strip": (strip_x0, core_y0, core_x1, core_y1)}
+
+    # The clock root (divider, root muxes, root gates and their enable registers) sits at
+    # the die centre, between the macro rows of cores 1 and 2. The register block sits at
+    # the south centre next to its pins, under the lowest macro row's halo, so the guide
+    # is as wide as its area needs at the strip's density.
+    die_x0, die_y0, die_x1, die_y1 = outline["die"]
+    centre_x = (die_x0 + die_x1) // 2
+    centre_y = (die_y0 + die_y1) // 2
+    root_area = unit_area(figures, "u_clocks")
+    root_side = snap_up(max(strip_min, round(math.sqrt(root_area / strip_density) * 1000)), row_height)
+    root = (snap_down(centre_x - root_side // 2, site_width), snap_down(centre_y - root_side // 2, row_height))
+    root += (root[0] + root_side, root[1] + root_side)
+    regs_area = unit_area(figures, "u_regs")
+    regs_height = snap_down(min(m.y for m in macros) - halo - core_y0, row_height)
+    regs_width = snap_up(max(strip_min, round(regs_area * 1e6 / (regs_height * strip_density))), 2 * site_width)
+    regs = (snap_down(centre_x - regs_width // 2, site_width), core_y0)
+    regs += (regs[0] + regs_width, core_y0 + regs_height)
+    report(f"Clock root: {um(root_side)} um square at the die centre for {root_area:.1f} um2. Register block: "
+           f"{um(regs_width)} x {um(regs_height)} um at the south centre for {regs_area:.1f} um2")
+    return {"strip": (strip_x0, core_y0, core_x1, core_y1), "root": root, "regs": regs}
 
 
 def write_macros(path, figures, outline, plan):
@@ -201,17 +229,10 @@ def write_macros(path, figures, outline, plan):
         lines.append(f"channel_region {{{macro.name}}} {macro.x - channel} {macro.y} {macro.x - keepout} {top}")
     lines.append("")
 
-    lines.append("# EAST STRIP")
-    x0, y0, x1, y1 = plan["strip"]
-    lines.append("set strip [odb::dbRegion_create $block east_strip]")
-    lines.append(f"odb::dbBox_create $strip {x0} {y0} {x1} {y1}")
-    lines.append("$strip setRegionType INCLUSIVE")
-    lines.append("set strip_group [odb::dbGroup_create $strip east_strip]")
-    lines.append("foreach inst [$block getInsts] {")
-    lines.append("    if {[regexp {^u_(funnel|export)\\\\?[./]} [$inst getName]]} {")
-    lines.append("        $strip_group addInst $inst")
-    lines.append("    }")
-    lines.append("}")
+    lines.append("# UNIT REGIONS")
+    for name, box, units in (("east_strip", plan["strip"], "funnel|export"), ("clock_root", plan["root"], "clocks"),
+                             ("register_block", plan["regs"], "regs")):
+        lines.append(f"unit_region {name} {' '.join(str(v) for v in box)} {{^u_({units})\\\\?[./]}}")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

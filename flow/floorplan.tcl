@@ -20,9 +20,9 @@ source $::env(FLOW_DIR)/scan_swap.tcl
 
 # NETLIST FIGURES
 set cell_area 0.0
-set strip_area 0.0
 set cells 0
 set flops 0
+set unit_area [dict create]
 set figures [open $out/floorplan_figures.tsv w]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -36,8 +36,11 @@ foreach inst [$block getInsts] {
     if {[string match SDF* [$master getName]]} {
         incr flops
     }
-    if {[regexp {^u_(funnel|export)\\?[./]} [$inst getName]]} {
-        set strip_area [expr {$strip_area + $area}]
+    if {[regexp {^(u_[a-z0-9]+)\\?[./]} [$inst getName] -> unit]} {
+        if {![dict exists $unit_area $unit]} {
+            dict set unit_area $unit 0.0
+        }
+        dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
     }
 }
 foreach lib [[ord::get_db] getLibs] {
@@ -55,7 +58,9 @@ foreach layer [list $::env(IO_PLACER_H) $::env(IO_PLACER_V)] {
 puts $figures "cell_area\t$cell_area"
 puts $figures "cell_count\t$cells"
 puts $figures "flop_count\t$flops"
-puts $figures "strip_area\t$strip_area"
+dict for {unit area} $unit_area {
+    puts $figures "unit_area\t$unit\t$area"
+}
 foreach bterm [$block getBTerms] {
     puts $figures "port\t[$bterm getName]\t[string tolower [$bterm getIoType]]"
 }
@@ -68,7 +73,7 @@ exec $::env(PYTHON) $::env(FLOW_DIR)/floorplan.py $out/floorplan_figures.tsv $ou
 source $out/plan/outline.tcl
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# MACROS, KEEP-OUTS AND EAST STRIP
+# MACROS, KEEP-OUTS AND REGIONS
 # The cells that drive a macro's inputs go into an exclusive region in its channel. With
 # only QN on the kit's flops, each input register reaches its pin through an inverter,
 # so the walk steps back over inverters and buffers to the register behind them.
@@ -113,6 +118,23 @@ proc channel_region {name x0 y0 x1 y1} {
         }
     }
     puts "Channel $region_name: $members cells"
+}
+
+# Units that the plan gives a place of their own join a guide region there.
+proc unit_region {name x0 y0 x1 y1 pattern} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]] && [$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "Region $name: $members cells"
 }
 source $out/plan/macros.tcl
 

@@ -34,7 +34,7 @@ proc report_timing_by_clock {file} {
     puts [read $handle]
     close $handle
     foreach clock [all_clocks] {
-        report_checks -path_delay max -to $clock -group_path_count 3 -fields {capacitance slew fanout} \
-            -digits 1 >> $file
+        report_checks -path_delay max -path_group [get_name $clock] -group_path_count 3 \
+            -fields {capacitance slew fanout} -digits 1 >> $file
     }
 }

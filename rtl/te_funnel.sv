@@ -34,8 +34,8 @@ module te_funnel #(
     output logic                                    funnel_clk_req
 );
 
-    // Records must arrive on rd_valid within QUEUE_DEPTH clk_half cycles of
-    // rd_pop to keep one record per clk_quarter cycle at full load.
+    // Pops are issued only while the queue has room for every record in
+    // flight, so the depth must cover the slice read latency at full load.
     localparam int QUEUE_DEPTH  = (ASM_BYTES == 12) ? 6 : 4;
     localparam int COUNT_BITS   = $clog2(QUEUE_DEPTH + 1);
     localparam int PUBLISH_CYCLES = 8;  // clk_half cycles for the slices to publish
@@ -90,16 +90,15 @@ module te_funnel #(
     end
 
     // ROUND ROBIN
-    // A slice is not popped again until two edges after its pop was seen, so
-    // its rd_empty has caught up with the pop even if it is registered.
-    logic [3:0] pop_delay;
+    // A slice is not popped in the cycle after its pop, since its rd_empty
+    // takes the pop into account only from the following cycle.
     logic [1:0] last_grant;
     logic [3:0] candidate;
     logic [3:0] grant;
     logic [1:0] grant_index;
     logic       has_credit;
 
-    assign candidate  = ~rd_empty & ~rd_pop & ~pop_delay;
+    assign candidate  = ~rd_empty & ~rd_pop;
     assign has_credit = (queue_count + in_flight) < COUNT_BITS'(QUEUE_DEPTH);
 
     always_comb begin
@@ -117,13 +116,11 @@ module te_funnel #(
     always_ff @(posedge clk_funnel) begin
         if (rst_any) begin
             rd_pop      <= '0;
-            pop_delay   <= '0;
             last_grant  <= 2'd3;
             queue_count <= '0;
             in_flight   <= '0;
         end else begin
             rd_pop      <= grant;
-            pop_delay   <= rd_pop;
             last_grant  <= grant_index;
             queue_count <= queue_count - COUNT_BITS'(taken) + COUNT_BITS'(arriving);
             in_flight   <= in_flight + COUNT_BITS'(|grant) - COUNT_BITS'(arriving);
@@ -257,7 +254,7 @@ module te_funnel #(
 
     // CLOCK REQUEST
     assign funnel_clk_req = (queue_count != '0) || (in_flight != '0) || !(&rd_empty)
-                            || (|rd_pop) || (|pop_delay)
+                            || (|rd_pop)
                             || flush_request || (flush_state != FLUSH_IDLE) || flush_done
                             || (trace_en ? (settle != SETTLE_BITS'(DRAIN_SETTLE)) : (settle != '0 || pending));
 

@@ -424,6 +424,8 @@ class Checker:
                     driver = self.driver_of(design, net)
                     if driver is None or driver[0] == "PIN":
                         break
+                    if design["components"][driver[0]]["master"].startswith("TIE"):
+                        break
                     owner.setdefault(driver[0], name)
                     if not self.is_repeater(design["components"][driver[0]]):
                         break

@@ -28,14 +28,14 @@ $(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) flow/floorplan.tcl flow/floorplan.py fl
 # POWER GRID
 pdn: $(PNR_DIR)/pdn.odb
 
-$(PNR_DIR)/pdn.odb: $(PNR_DIR)/floorplan.odb flow/pdn.tcl flow/settings.mk
+$(PNR_DIR)/pdn.odb: $(PNR_DIR)/floorplan.odb flow/pdn.tcl flow/supply.tcl flow/settings.mk
 	$(call run_stage,pdn)
 
 # PLACEMENT
 place: $(PNR_DIR)/place.odb $(PNR_DIR)/place.png
 
 $(PNR_DIR)/place.odb: $(PNR_DIR)/pdn.odb $(PNR_SDC) flow/place.tcl flow/scan_chains.py flow/scan_stitch.tcl \
-		flow/timing_report.tcl flow/settings.mk
+		flow/timing_report.tcl flow/supply.tcl flow/rc.tcl flow/settings.mk
 	$(call run_stage,place)
 
 $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/picture.tcl

@@ -47,17 +47,8 @@ pdngen
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $out/pdn_$net.rpt
 }
-set unconnected 0
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr unconnected
-        }
-    }
-}
-if {$unconnected} {
-    error "$unconnected supply pins are not on a supply net"
-}
+source $::env(FLOW_DIR)/supply.tcl
+require_supply_pins
 
 write_db $out/pdn.odb
 write_def $out/pdn.def

@@ -24,6 +24,13 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# SUPPLY PINS
+# The scan enable tree and the repair buffers are new cells, so the supply rules of the
+# grid stage are applied again.
+global_connect
+source $::env(FLOW_DIR)/supply.tcl
+require_supply_pins
+
 # REPORTS
 estimate_parasitics -placement
 report_timing_by_clock $out/place_timing.rpt

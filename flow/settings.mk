@@ -3,12 +3,15 @@ export CORE_UTILIZATION ?= 53
 export CORE_ASPECT_RATIO ?= 1.8
 export CORE_MARGIN ?= 2.16
 export PLACE_SITE ?= asap7sc7p5t
+# Lengths in um. The channel west of each macro holds its pins' wires and its input
+# registers, and the keep-out at the pin edge stays free of cells.
 export MACRO_CHANNEL ?= 6.0
 export MACRO_PIN_KEEPOUT ?= 1.08
 export MACRO_HALO ?= 1.08
 export STRIP_DENSITY ?= 50
 export STRIP_MIN_WIDTH ?= 5.4
 export TAP_CELL_NAME ?= TAPCELL_ASAP7_75t_L
+# Taps repeat every twice this distance in a row, offset by half in the next row.
 export TAPCELL_DISTANCE ?= 25
 export IO_PLACER_H ?= M4
 export IO_PLACER_V ?= M5
@@ -17,6 +20,8 @@ export IO_PLACER_V ?= M5
 export PDN_RAIL_WIDTH ?= 0.018
 export PDN_M5_WIDTH ?= 0.12
 export PDN_M5_PITCH ?= 5.4
+# M6 straps are half as dense as the kit's own grid, because M6 is the only free
+# horizontal layer over the macros and carries their read data east.
 export PDN_M6_WIDTH ?= 0.288
 export PDN_M6_PITCH ?= 10.8
 export PDN_M7_WIDTH ?= 0.544

@@ -21,7 +21,7 @@ SYNC_FIRST_STAGE = re.compile(r"u_sync_\w+?\\?/stage1(?![0-9A-Za-z_])")
 SIDES = [
     ("west", re.compile(r"rt[0-3]_\w+(\[\d+\])?|clk_core|scan_clk")),
     ("east", re.compile(r"phy_\w+(\[\d+\])?|clk_quarter_out")),
-    ("south", re.compile(r"(axi|sb|rst|scan)_\w+(\[\d+\])?|rst_n|clk_half_out")),
+    ("south", re.compile(r"(axi|sb|rst|scan)_\w+(\[\d+\])?|clk_half_out")),
 ]
 
 
@@ -137,8 +137,8 @@ def read_def(path):
     with open(path) as handle:
         text = handle.read()
     tokens = text.split()
-    design = {"path": path, "rows": [], "sites": set(), "tracks": {}, "components": {}, "pins": {}, "blockages": [],
-              "nets": {}, "special": defaultdict(set), "regions": {}}
+    design = {"path": path, "rows": [], "sites": set(), "tracks": {}, "components": {}, "pins": {},
+              "nets": {}, "special": defaultdict(set)}
     position = tokens.index("DIEAREA")
     design["die"] = tuple(int(tokens[position + i]) for i in (2, 3, 6, 7))
     for number, word in enumerate(tokens):
@@ -178,18 +178,6 @@ def read_def(path):
             elif word in ("PLACED", "FIXED"):
                 pin["x"], pin["y"] = int(words[index + 2]), int(words[index + 3])
         design["pins"][words[0]] = pin
-
-    bounds = section(tokens, "BLOCKAGES")
-    if bounds is not None:
-        for words in statements(tokens, *bounds):
-            if words[0] == "PLACEMENT":
-                rect = words.index("RECT")
-                design["blockages"].append(tuple(int(words[rect + i]) for i in (2, 3, 6, 7)))
-
-    bounds = section(tokens, "REGIONS")
-    if bounds is not None:
-        for words in statements(tokens, *bounds):
-            design["regions"][words[0]] = tuple(int(words[i]) for i in (2, 3, 6, 7))
 
     bounds = section(tokens, "NETS")
     if bounds is None:
@@ -382,10 +370,9 @@ class Checker:
         own = sum(1 for name, macro in drivers.items()
                   if any(k == "channel" and m == macro and self.inside(design["components"][name], z)
                          for k, m, z in zones))
-        self.result("keep-outs", not intruders and not gaps,
-                    "; ".join((intruders + gaps)[:8]) + (f" (and {len(intruders) + len(gaps) - 8} more)"
-                                                         if len(intruders) + len(gaps) > 8 else "")
-                    if intruders or gaps else
+        faults = intruders + gaps
+        self.result("keep-outs", not faults,
+                    f"{len(faults)} found: " + "; ".join(faults[:8]) if faults else
                     f"pin keep-outs and halos clear; channels of at least {channel / 1000:.3f} um hold only taps and "
                     f"their macro's input cells ({own} of {len(drivers)} such cells inside)")
 
@@ -633,8 +620,10 @@ def main():
     except (OSError, Unreadable, ValueError, IndexError, KeyError) as error:
         print(f"FAIL floorplan check could not run: {type(error).__name__}: {error}")
         return 2
-    print(f"{'FAIL' if checker.failures else 'PASS'} floorplan and scan: "
-          f"{checker.failures} of the checks failed" if checker.failures else "PASS floorplan and scan")
+    if checker.failures:
+        print(f"FAIL floorplan and scan: {checker.failures} checks failed")
+    else:
+        print("PASS floorplan and scan")
     return 1 if checker.failures else 0
 
 

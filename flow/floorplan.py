@@ -206,7 +206,7 @@ def place_macros(figures, outline, report):
     return {"strip": (strip_x0, core_y0, core_x1, core_y1), "root": root, "regs": regs}
 
 
-def write_macros(path, figures, outline, plan):
+def write_macros(path, figures, plan):
     channel = round(setting("MACRO_CHANNEL") * 1000)
     keepout = round(setting("MACRO_PIN_KEEPOUT") * 1000)
     halo = round(setting("MACRO_HALO") * 1000)
@@ -265,7 +265,6 @@ def spread(names, centre, pitch):
 
 def plan_pins(figures, outline, report):
     ports = figures["ports"]
-    die_x0, die_y0, die_x1, die_y1 = outline["die"]
     core_x0, core_y0, core_x1, core_y1 = outline["core"]
     pitch_h, pitch_v = figures["pitch_h"], figures["pitch_v"]
     band = (core_y1 - core_y0) / CORES
@@ -379,7 +378,7 @@ def main():
     site = os.environ["PLACE_SITE"]
     with open(os.path.join(args.plan_dir, "outline.tcl"), "w") as handle:
         handle.write(f"initialize_floorplan -die_area {{{die}}} -core_area {{{core}}} -site {site}\n")
-    write_macros(os.path.join(args.plan_dir, "macros.tcl"), figures, outline, plan)
+    write_macros(os.path.join(args.plan_dir, "macros.tcl"), figures, plan)
     write_pins(os.path.join(args.plan_dir, "pins.tcl"), placed, outline)
     with open(os.path.join(args.plan_dir, "derivation.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")

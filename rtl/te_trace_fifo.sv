@@ -60,12 +60,11 @@ module te_trace_fifo #(
     // READ SIDE
     // ------------------------------------------------------------------
     // A pop in clk_half cycle R reaches the macro pins on the falling edge
-    // in R + 1 and the macro on the edge that ends R + 1, and rd_valid and
-    // the record are registered for cycle R + 3.
+    // in R and the macro on the edge that ends R, and rd_valid and the
+    // record are registered for cycle R + 2. rd_pop comes from a register
+    // in the funnel, so it has half a clk_half period to the falling edge.
     logic [8:0] publish_seen;
     logic [8:0] head;
-    logic       fetch;
-    logic [7:0] fetch_slot;
     logic       deliver;
     logic       deliver_upper;
     logic       upper_read;
@@ -80,32 +79,31 @@ module te_trace_fifo #(
         if (rst_any) begin
             publish_seen <= 9'd0;
             head         <= 9'd0;
-            fetch        <= 1'b0;
             deliver      <= 1'b0;
             read_valid   <= 1'b0;
             read_count   <= 9'd0;
         end else begin
             publish_seen <= publish_count;
             head         <= head + 9'(read_pop);
-            fetch        <= read_pop;
-            deliver      <= fetch;
+            deliver      <= read_pop;
             read_valid   <= deliver;
             read_count   <= read_count + 9'(deliver);
         end
     end
 
+    // The half stays with the last read, so the record register keeps
+    // the same record while the macros hold their outputs.
     always_ff @(posedge clk_read) begin
         if (read_pop) begin
-            fetch_slot <= head[7:0];
+            deliver_upper <= head[7];
         end
-        deliver_upper <= fetch_slot[7];
     end
 
-    assign upper_read    = ~WIDE & fetch_slot[7];
-    assign macro_read[0] = fetch & ~upper_read;
-    assign macro_read[1] = fetch & ~upper_read;
-    assign macro_read[2] = fetch & (WIDE | upper_read);
-    assign macro_read[3] = fetch & (WIDE | upper_read);
+    assign upper_read    = ~WIDE & head[7];
+    assign macro_read[0] = read_pop & ~upper_read;
+    assign macro_read[1] = read_pop & ~upper_read;
+    assign macro_read[2] = read_pop & (WIDE | upper_read);
+    assign macro_read[3] = read_pop & (WIDE | upper_read);
 
     always_ff @(posedge clk_read) begin
         if (WIDE) begin
@@ -119,7 +117,7 @@ module te_trace_fifo #(
 
     assign read_empty      = publish_seen == head;
     assign publish_pending = publish_count != publish_seen;
-    assign read_request    = publish_pending | ~read_empty | fetch | deliver;
+    assign read_request    = publish_pending | ~read_empty | deliver;
 
     // ------------------------------------------------------------------
     // MACROS
@@ -135,7 +133,7 @@ module te_trace_fifo #(
         .write_data    (write_data[0 +: 8*LOW_BYTES]),
         .write_mask    (write_mask[0 +: LOW_BYTES]),
         .read_enable   (macro_read[0]),
-        .read_address  (fetch_slot[6:0]),
+        .read_address  (head[6:0]),
         .read_data     (data0)
     );
 
@@ -150,7 +148,7 @@ module te_trace_fifo #(
         .write_data    (write_data[8*FIRST1 +: 8*HIGH_BYTES]),
         .write_mask    (write_mask[FIRST1 +: HIGH_BYTES]),
         .read_enable   (macro_read[1]),
-        .read_address  (fetch_slot[6:0]),
+        .read_address  (head[6:0]),
         .read_data     (data1)
     );
 
@@ -165,7 +163,7 @@ module te_trace_fifo #(
         .write_data    (write_data[8*FIRST2 +: 8*LOW_BYTES]),
         .write_mask    (write_mask[FIRST2 +: LOW_BYTES]),
         .read_enable   (macro_read[2]),
-        .read_address  (fetch_slot[6:0]),
+        .read_address  (head[6:0]),
         .read_data     (data2)
     );
 
@@ -180,7 +178,7 @@ module te_trace_fifo #(
         .write_data    (write_data[8*FIRST3 +: 8*HIGH_BYTES]),
         .write_mask    (write_mask[FIRST3 +: HIGH_BYTES]),
         .read_enable   (macro_read[3]),
-        .read_address  (fetch_slot[6:0]),
+        .read_address  (head[6:0]),
         .read_data     (data3)
     );
 

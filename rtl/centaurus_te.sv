@@ -153,6 +153,7 @@ module centaurus_te #(
     logic [7:0]       close_cycles;
     logic             trigger_toggle;
     logic             flush_toggle;
+    logic             flush_request;
     logic [3:0]       lost_clear_toggle;
     logic [63:0]      timestamp;
     logic             ts_valid;
@@ -191,6 +192,7 @@ module centaurus_te #(
         .close_cycles      (close_cycles),
         .trigger_toggle    (trigger_toggle),
         .flush_toggle      (flush_toggle),
+        .flush_request     (flush_request),
         .lost_clear_toggle (lost_clear_toggle),
         .timestamp         (timestamp),
         .ts_valid          (ts_valid),
@@ -375,6 +377,7 @@ module centaurus_te #(
         .half_phase       (half_phase),
         .trace_en         (trace_en),
         .flush_toggle     (flush_toggle),
+        .flush_request    (flush_request),
         .rd_empty         (rd_empty),
         .rd_pop           (rd_pop),
         .rd_valid         (rd_valid),

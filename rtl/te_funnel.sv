@@ -11,6 +11,7 @@ module te_funnel #(
     // Configuration
     input  logic                                    trace_en,
     input  logic                                    flush_toggle,
+    input  logic                                    flush_request,
 
     // Slice read sides
     input  logic [3:0]                              rd_empty,
@@ -176,14 +177,14 @@ module te_funnel #(
 
     flush_state_t    flush_state;
     logic            flush_seen;
-    logic            flush_request;
+    logic            flush_new;
     logic [3:0]      flush_timer;
     logic [3:0][8:0] flush_snapshot;
     logic [3:0]      flush_reached;
     logic [4:0]      flush_target;
     logic [4:0]      handed_past_target;
 
-    assign flush_request      = flush_toggle != flush_seen;
+    assign flush_new          = flush_toggle != flush_seen;
     assign handed_past_target = records_handed - flush_target;
 
     always_ff @(posedge clk_funnel) begin
@@ -196,7 +197,7 @@ module te_funnel #(
             flush_seen <= flush_toggle;
             flush_done <= 1'b0;
 
-            if (flush_request) begin
+            if (flush_new) begin
                 flush_state <= FLUSH_WAIT;
                 flush_timer <= 4'(PUBLISH_CYCLES - 1);
             end else begin
@@ -253,9 +254,12 @@ module te_funnel #(
     end
 
     // CLOCK REQUEST
+    // flush_request announces a toggle change one cycle ahead, so the gate is
+    // open on the edge that changes it. Requesting on the change itself would
+    // miss two changes in a row, which leave the toggle where it was.
     assign funnel_clk_req = (queue_count != '0) || (in_flight != '0) || !(&rd_empty)
                             || (|rd_pop)
-                            || flush_request || (flush_state != FLUSH_IDLE) || flush_done
+                            || flush_request || flush_new || (flush_state != FLUSH_IDLE) || flush_done
                             || (trace_en ? (settle != SETTLE_BITS'(DRAIN_SETTLE)) : (settle != '0 || pending));
 
 endmodule

@@ -36,6 +36,7 @@ module te_regs #(
     output logic [7:0]       close_cycles,
     output logic             trigger_toggle,
     output logic             flush_toggle,
+    output logic             flush_request,  // flush_toggle changes on the next edge
     output logic [3:0]       lost_clear_toggle,
     output logic [63:0]      timestamp,
     output logic             ts_valid,
@@ -207,7 +208,6 @@ module te_regs #(
 
     // SIDEBAND
     logic trigger_request;
-    logic flush_request;
 
     always_ff @(posedge clk) begin
         if (rst_half) begin

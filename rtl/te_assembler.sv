@@ -315,7 +315,6 @@ module te_assembler #(
     logic [8*STREAM-1:0] address_part;
     logic [8*STREAM-1:0] atom_part;
     logic [8*STREAM-1:0] field_part;
-    logic [8*STREAM-1:0] overflow_part;
     logic [8*STREAM-1:0] stream;
 
     assign field_bytes = field_is_timestamp_q ? {timestamp, 8'h03} : {sync_field_q, 8'h04};
@@ -339,10 +338,18 @@ module te_assembler #(
         end
     end
 
-    assign atom_part     = atom_emit_q ? {address_part[8*STREAM-9:0], atom_byte_q} : address_part;
-    assign field_part    = field_emit_q ? {atom_part[8*STREAM-73:0], field_bytes} : atom_part;
-    assign overflow_part = stage3_break ? {field_part[8*STREAM-9:0], 8'h01} : field_part;
-    assign stream        = held_emit_q ? {overflow_part[8*STREAM-9:0], held_byte_q} : overflow_part;
+    assign atom_part  = atom_emit_q ? {address_part[8*STREAM-9:0], atom_byte_q} : address_part;
+    assign field_part = field_emit_q ? {atom_part[8*STREAM-73:0], field_bytes} : atom_part;
+
+    // Held atoms and overflow lead the stream, and both shift it in one step.
+    always_comb begin
+        case ({held_emit_q, stage3_break})
+            2'b11:   stream = {field_part[8*STREAM-17:0], 8'h01, held_byte_q};
+            2'b10:   stream = {field_part[8*STREAM-9:0], held_byte_q};
+            2'b01:   stream = {field_part[8*STREAM-9:0], 8'h01};
+            default: stream = field_part;
+        endcase
+    end
 
     logic [8*STREAM-1:0] stream4;
     logic                stage4_break;

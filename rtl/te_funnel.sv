@@ -37,8 +37,8 @@ module te_funnel #(
 
     // Pops are issued only while the queue has room for every record in
     // flight, so the depth must cover the slice read latency at full load.
-    localparam int QUEUE_DEPTH  = (ASM_BYTES == 12) ? 6 : 4;
-    localparam int COUNT_BITS   = $clog2(QUEUE_DEPTH + 1);
+    localparam int QUEUE_DEPTH    = (ASM_BYTES == 12) ? 6 : 4;
+    localparam int COUNT_BITS     = $clog2(QUEUE_DEPTH + 1);
     localparam int PUBLISH_CYCLES = 8;  // clk_half cycles for the slices to publish
     localparam int TAIL_BEATS     = 2;  // clk_quarter beats until the PHY has sampled the last word
     localparam int DRAIN_SETTLE   = 3;  // idle clk_half cycles before DRAINING falls

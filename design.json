@@ -40,7 +40,7 @@
   "model": "model/te_model.py",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_export_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

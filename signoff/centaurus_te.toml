@@ -16,6 +16,21 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORTS
+
+# Every port is driven by a four-times buffer and loads 10 fF, as the constraints of both modes set.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# In shift mode every port is timed on scan_clk with 3 ns of the 10 ns period outside the block.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 # MACROS
 
 [[macro]]

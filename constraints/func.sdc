@@ -46,7 +46,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The macro has a typical view only, so it carries twice the derate of the cells.
+# The macro has only a typical view and takes twice the derate of the cells.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
@@ -73,7 +73,7 @@ set_output_delay {*}$half_outside -max 1000 $south_outputs
 set_output_delay {*}$half_outside -min 0 $south_outputs
 
 # EAST PHY LANES
-# The PHY samples the lanes with the forwarded clock, so the budget counts from its pin.
+# The budget counts from the forwarded clock at its pin, where the PHY samples the lanes.
 set phy_ports [get_ports {phy_lane0* phy_lane1* phy_lane2* phy_lane3* phy_valid*}]
 set_output_delay -clock clk_quarter_out -max 1600 $phy_ports
 set_output_delay -clock clk_quarter_out -min 0 $phy_ports
@@ -87,11 +87,11 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # SCAN PORTS
-# scan_in moves only in shift mode, so here it is bounded like a reset pin.
+# scan_in moves only in shift mode and is bounded here like a reset pin.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
 # A static pin has no hold requirement.
 set_false_path -hold -from [get_ports scan_in*]
-# scan_out is read only in shift mode, so here it is bounded rather than budgeted.
+# scan_out is read only in shift mode and is bounded here rather than budgeted.
 set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
-# Nothing samples scan_out in this mode, so it has no hold requirement.
+# Nothing samples scan_out in this mode and it has no hold requirement.
 set_false_path -hold -to [get_ports scan_out*]

@@ -11,7 +11,13 @@ module centaurus_te_tb;
   localparam int UNCERTAIN = 2;               // either, next to an enable, disable or reset
 
   localparam int SETTLE = 16;                 // core cycles for an enable, disable or reset to act
-  localparam int LATENCY_BOUND = 32;          // retire edge to lane sample, idle design, CLOSE_CYCLES 1
+  // Retire edge to the lane sample of a lone group, idle design, CLOSE_CYCLES
+  // 1: 8 to the macro write, 2 to publish, 4 for the pointer to reach
+  // clk_half, 4 for the funnel's pop on a beat edge, 6 for a read of up to
+  // three clk_half cycles, 4 to the export's beat edge and 4 to the next
+  // lane sample. A packed 12- or 20-byte record may end one beat later.
+  localparam int LATENCY_BOUND = 32;
+  localparam int LATENCY_PACKED = 4;
   localparam int LONE_GAP = 16;               // cycles since the core's last group for a latency sample
   localparam int TIMESTAMP_EARLY = 8;         // timestamp sampled at most this long before the sync's retire edge
   localparam int TIMESTAMP_LATE = 8;          // and at most this long after it
@@ -976,6 +982,10 @@ module centaurus_te_tb;
       lane[2] = phy_lane2;
       lane[3] = phy_lane3;
       beats++;
+      // A domain reset makes the export drop a part record, so the words
+      // of one already on the lanes are dropped too.
+      if (any_reset_settled())
+        words.delete();
       if ($isunknown(phy_valid)) begin
         fail($sformatf("phy_valid is %b", phy_valid));
       end else begin
@@ -1389,6 +1399,7 @@ module centaurus_te_tb;
   // per cycle behind a lane that takes one record per clk_quarter cycle.
   function automatic void check_latency();
     int timed = 0;
+    int bound = LATENCY_BOUND + ((record_bytes == 16) ? 0 : LATENCY_PACKED);
     for (int core = 0; core < CORES; core++) begin
       int previous = -1000;
       for (int index = 0; index < groups[core].size(); index++) begin
@@ -1402,13 +1413,13 @@ module centaurus_te_tb;
         timed++;
         if (latency > latency_worst)
           latency_worst = latency;
-        if (latency > LATENCY_BOUND)
+        if (latency > bound)
           fail($sformatf("core %0d: group %0d retired at %0d reached the lanes %0d cycles later, bound %0d",
-                         core, index, retire, latency, LATENCY_BOUND));
+                         core, index, retire, latency, bound));
       end
     end
     $display("retire to lane latency of %0d lone groups: worst %0d clk_core cycles, bound %0d",
-             timed, latency_worst, LATENCY_BOUND);
+             timed, latency_worst, bound);
   endfunction
 
   // DIRECTED CASES

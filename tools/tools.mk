@@ -15,7 +15,7 @@ SYNTH_RUN = SYNTH_DIR=$(SYNTH_DIR) ASM_BYTES=$(ASM_BYTES) SYNTH_THREADS=$(SYNTH_
 	if grep -E 'SDC-00[23]' $(SYNTH_DIR)/synth.log; then echo "constraints were not applied" >&2; exit 1; fi
 
 # PLACE AND ROUTE
-PNR_THREADS := 4
+PNR_THREADS := 8
 PNR := laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
 

@@ -5,13 +5,14 @@ PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(FUNC_SDC)
 PYTHON ?= python3
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
-.PHONY: floorplan pdn place check-floorplan
+.PHONY: floorplan pdn place cts route eco gds picture clock-report check-floorplan
 
 # Every stage script takes its inputs from the environment.
 FLOW_ENV = FLOW_DIR=flow PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) TOP=$(TOP) \
 	PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" LIB_FILES="$(SLOW_LIBS) $(MACRO_LIB)" \
-	PYTHON=$(PYTHON)
+	SLOW_LIB_FILES="$(SLOW_LIBS) $(MACRO_LIB)" FAST_LIB_FILES="$(FAST_LIBS) $(MACRO_LIB)" PYTHON=$(PYTHON)
 
 define run_stage
 @mkdir -p $(PNR_DIR)
@@ -19,29 +20,61 @@ define run_stage
 @$(FLOW_ENV) $(PNR) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
+# CONTENT STAMPS
+# A stage is redone when the sums of its inputs change, or its settings, the libraries or
+# the router's version and command line. Each stage's stamp covers the database of the
+# stage before it, so an identical rerun upstream stops there.
+FLOW_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
+FLOW_WORDS = $(PNR) $(PNR_VERSION) $(FLOW_ENV) $(foreach name,$(FLOW_SETTINGS),$(name)=$($(name)))
+KIT_FILES = $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIB)
+CONSTRAINT_FILES = $(PNR_SDC) $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl
+TIMING_SCRIPTS = flow/checks.tcl flow/rc.tcl flow/timing_report.tcl
+
+FLOORPLAN_INPUTS = $(PNR_NETLIST) flow/floorplan.tcl flow/floorplan.py flow/scan_swap.tcl flow/settings.mk
+PDN_INPUTS = $(PNR_DIR)/floorplan.odb flow/pdn.tcl flow/checks.tcl
+PLACE_INPUTS = $(PNR_DIR)/pdn.odb $(CONSTRAINT_FILES) flow/place.tcl flow/scan_chains.py flow/scan_stitch.tcl \
+	$(TIMING_SCRIPTS)
+CTS_INPUTS = $(PNR_DIR)/place.odb $(CONSTRAINT_FILES) flow/cts.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
+ROUTE_INPUTS = $(PNR_DIR)/cts.odb $(CONSTRAINT_FILES) flow/route.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
+ECO_INPUTS = $(PNR_DIR)/route.odb $(CONSTRAINT_FILES) flow/eco.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
+
+$(PNR_DIR)/%.sha256: FORCE
+	$(call content_stamp,$@,$(KIT_FILES) $($(call upper,$*)_INPUTS),$* $(FLOW_WORDS))
+
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+# Each stamp needs the stage before it built first, so that its sum is of the new database.
+$(PNR_DIR)/floorplan.sha256: $(PNR_NETLIST)
+$(PNR_DIR)/pdn.sha256: $(PNR_DIR)/floorplan.odb
+$(PNR_DIR)/place.sha256: $(PNR_DIR)/pdn.odb
+$(PNR_DIR)/cts.sha256: $(PNR_DIR)/place.odb
+$(PNR_DIR)/route.sha256: $(PNR_DIR)/cts.odb
+$(PNR_DIR)/eco.sha256: $(PNR_DIR)/route.odb
+
 # FLOORPLAN
 floorplan: $(PNR_DIR)/floorplan.odb
 
-$(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) flow/floorplan.tcl flow/floorplan.py flow/scan_swap.tcl flow/settings.mk
+$(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.sha256
 	$(call run_stage,floorplan)
 
 # POWER GRID
 pdn: $(PNR_DIR)/pdn.odb
 
-$(PNR_DIR)/pdn.odb: $(PNR_DIR)/floorplan.odb flow/pdn.tcl flow/supply.tcl flow/settings.mk
+$(PNR_DIR)/pdn.odb: $(PNR_DIR)/pdn.sha256
 	$(call run_stage,pdn)
 
 # PLACEMENT
 place: $(PNR_DIR)/place.odb $(PNR_DIR)/place.png
 
-$(PNR_DIR)/place.odb: $(PNR_DIR)/pdn.odb $(PNR_SDC) flow/place.tcl flow/scan_chains.py flow/scan_stitch.tcl \
-		flow/timing_report.tcl flow/supply.tcl flow/rc.tcl flow/settings.mk
+$(PNR_DIR)/place.odb: $(PNR_DIR)/place.sha256
 	$(call run_stage,place)
 
-$(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/picture.tcl
+# PICTURES
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 	@echo "picture: $@"
-	@LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" DEF_FILE=$(PNR_DIR)/place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+	@LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" DEF_FILE=$(PNR_DIR)/$*.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(PNR_DIR)/$*_picture.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/$*_picture.log; exit 1; }
 
 # FLOORPLAN CHECK
 check-floorplan: $(PNR_DIR)/place.odb

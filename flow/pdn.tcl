@@ -47,7 +47,7 @@ pdngen
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $out/pdn_$net.rpt
 }
-source $::env(FLOW_DIR)/supply.tcl
+source $::env(FLOW_DIR)/checks.tcl
 require_supply_pins
 
 write_db $out/pdn.odb

@@ -1,9 +1,11 @@
 set out $::env(PNR_DIR)
+source $::env(FLOW_DIR)/checks.tcl
 read_db $out/pdn.odb
+require_legal_macros
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
-read_sdc $::env(SDC_FILE)
+read_constraints $::env(SDC_FILE)
 source $::env(FLOW_DIR)/rc.tcl
 source $::env(FLOW_DIR)/timing_report.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -24,12 +26,12 @@ repair_timing -setup
 detailed_placement
 check_placement
 
-# SUPPLY PINS
+# CHECKS
 # The scan enable tree and the repair buffers are new cells, so the supply rules of the
 # grid stage are applied again.
 global_connect
-source $::env(FLOW_DIR)/supply.tcl
 require_supply_pins
+require_constrained_endpoints $out/place_unconstrained.rpt
 
 # REPORTS
 estimate_parasitics -placement

@@ -432,6 +432,8 @@ class Decoder:
             raise DecodeError(f"record of core {source} with payload count {count}")
         stream = self.streams[source]
         stream.records += 1
+        if flagged and record[1] != OVERFLOW:
+            raise DecodeError(f"flagged record of core {source} starts with 0x{record[1]:02x}")
         if flagged:
             stream.flagged_records += 1
             stream.dropped_bytes += len(stream.pending)

@@ -332,6 +332,13 @@ module centaurus_te_tb;
     return status;
   endfunction
 
+  function automatic bit boundary_between(int first, int last);
+    foreach (segment_start[index])
+      if (segment_start[index] > first && segment_start[index] <= last)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit truncatable(int retire);
     foreach (reset_assert[index])
       if (reset_assert[index] >= retire - 4)
@@ -480,10 +487,14 @@ module centaurus_te_tb;
     return group;
   endfunction
 
+  // The driver waits a moment after the falling edge, so that a traffic
+  // change made at that edge by the test is seen in the same cycle in
+  // every simulator.
   task automatic retire_driver(int core);
     forever begin
       group_t group;
       @(negedge clk_core);
+      #(period_ns / 100.0);
       group = make_group(core);
       rt_valid[core] = group.valid;
       rt_br_valid[core] = group.br_valid;
@@ -823,6 +834,9 @@ module centaurus_te_tb;
   event_t events [CORES][$];
   logic [79:0] packet_log [CORES][$];
   int records_seen [CORES] = '{0, 0, 0, 0};
+  bit density_check = 1'b0;                   // a part record must be followed by a flagged one
+  int short_record [CORES] = '{-1, -1, -1, -1};
+  int short_count [CORES] = '{0, 0, 0, 0};
 
   bit lanes_quiet = 1'b0;                     // phy_valid must stay low
   bit lanes_frozen = 1'b0;                    // no lane may toggle at all
@@ -935,6 +949,11 @@ module centaurus_te_tb;
     end
     if (expect_flag[core] && !flagged)
       fail($sformatf("core %0d: first record after a domain reset has no overflow flag", core));
+    if (short_record[core] >= 0 && !flagged)
+      fail($sformatf("core %0d: record of %0d payload bytes published at lane cycle %0d under load, with no loss after it",
+                     core, short_count[core], short_record[core]));
+    short_record[core] = (density_check && count < record_bytes - 1) ? at : -1;
+    short_count[core] = count;
     expect_flag[core] = 1'b0;
     if (flagged) begin
       pending[core].delete();
@@ -945,6 +964,9 @@ module centaurus_te_tb;
         fail($sformatf("core %0d: payload byte %0d unknown at lane cycle %0d", core, index, at));
         return;
       end
+    if (flagged && record[1] != 8'h01)
+      fail($sformatf("core %0d: record with the overflow flag starts with packet 0x%02h, not an overflow",
+                     core, record[1]));
     overflows = 0;
     for (int index = 1; index <= count; index++) begin
       int length;
@@ -965,6 +987,14 @@ module centaurus_te_tb;
     end
     if (flagged && overflows == 0)
       fail($sformatf("core %0d: record with the overflow flag holds no overflow packet", core));
+  endfunction
+
+  function automatic int trigger_events(int core);
+    int count = 0;
+    for (int number = 0; number < events[core].size(); number++)
+      if (events[core][number].kind == TRIGGER)
+        count++;
+    return count;
   endfunction
 
   function automatic bit any_reset_settled();
@@ -1086,6 +1116,11 @@ module centaurus_te_tb;
   int traced [CORES][$];                      // groups in stream order
   int trigger_position [CORES][$];            // traced groups started before each trigger
   int far_patterns [CORES] = '{0, 0, 0, 0};
+  int period_checks [CORES] = '{0, 0, 0, 0};
+  int no_loss_from = -1;                      // groups retired in this window must all be traced
+  int no_loss_to = -1;
+  int deadline_from [$];                      // groups retired this long before ...
+  int deadline_to [$];                        // ... must have left by then
   int latency_from = -1;
   int latency_to = -1;
   int latency_worst = 0;
@@ -1171,6 +1206,9 @@ module centaurus_te_tb;
             int status = status_of(groups[core][index].retire);
             if (status == ENABLED) begin
               regular = 1'b0;
+              if (groups[core][index].retire >= no_loss_from && groups[core][index].retire <= no_loss_to)
+                fail($sformatf("core %0d: group %0d retired at %0d dropped while the FIFO was far from full",
+                               core, index, groups[core][index].retire));
               if (expect_sync)
                 lost[core]++;
               else if (event_count(groups[core][index]) > 0)
@@ -1187,9 +1225,11 @@ module centaurus_te_tb;
             fail($sformatf("core %0d: group %0d retired at %0d traced while trace was off",
                            core, found, groups[core][found].retire));
           if (regular && last_sync >= 0
-              && groups[core][found].sync_period == groups[core][last_sync].sync_period) begin
+              && groups[core][found].sync_period == groups[core][last_sync].sync_period
+              && !boundary_between(groups[core][last_sync].retire, groups[core][found].retire)) begin
             int distance = found - last_sync;
             int period = groups[core][found].sync_period;
+            period_checks[core]++;
             if (distance != period && distance != period + 1)
               fail($sformatf("core %0d: sync at group %0d comes %0d groups after the last, SYNC_PERIOD acts as %0d",
                              core, found, distance, period));
@@ -1361,12 +1401,26 @@ module centaurus_te_tb;
   // Requests that meet while a flush is in progress merge, so every
   // request must be followed by a done, and every done must follow a
   // request made since the one before it.
+  function automatic bit flush_cancelled(int request);
+    int done = 1 << 30;
+    foreach (flush_done[index])
+      if (flush_done[index] > request) begin
+        done = flush_done[index];
+        break;
+      end
+    foreach (reset_assert[index])
+      if (reset_assert[index] >= request && reset_assert[index] < done)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void check_flushes();
     int previous = -1;
     foreach (flush_done[index]) begin
       bit asked = 1'b0;
       foreach (flush_request[number])
-        if (flush_request[number] > previous && flush_request[number] < flush_done[index])
+        if (flush_request[number] > previous && flush_request[number] < flush_done[index]
+            && !flush_cancelled(flush_request[number]))
           asked = 1'b1;
       if (!asked)
         fail($sformatf("sb_flush_done at cycle %0d answers no flush request", flush_done[index]));
@@ -1374,6 +1428,8 @@ module centaurus_te_tb;
     end
     foreach (flush_request[number]) begin
       int done = -1;
+      if (flush_cancelled(flush_request[number]))
+        continue;
       foreach (flush_done[index])
         if (flush_done[index] > flush_request[number]) begin
           done = flush_done[index];
@@ -1392,6 +1448,13 @@ module centaurus_te_tb;
                            flush_request[number]));
     end
     $display("flush requests at %p, done at %p", flush_request, flush_done);
+    foreach (deadline_from[number])
+      for (int core = 0; core < CORES; core++)
+        for (int index = 0; index < groups[core].size(); index++)
+          if (groups[core][index].retire <= deadline_from[number] - FLUSH_MARGIN
+              && done_at[core][index] > deadline_to[number])
+            fail($sformatf("core %0d: group %0d retired at %0d left at %0d, after the trace disable at %0d should have sent it",
+                           core, index, groups[core][index].retire, done_at[core][index], deadline_from[number]));
   endfunction
 
   // Only groups that retire alone are timed, at least LONE_GAP cycles after
@@ -1420,6 +1483,8 @@ module centaurus_te_tb;
     end
     $display("retire to lane latency of %0d lone groups: worst %0d clk_core cycles, bound %0d",
              timed, latency_worst, bound);
+    if (timed < 16 * CORES)
+      fail($sformatf("only %0d lone groups timed", timed));
   endfunction
 
   // DIRECTED CASES
@@ -1524,6 +1589,7 @@ module centaurus_te_tb;
     for (int core = 0; core < CORES; core++)
       traffic[core] = HEAVY;
     wait_cycles(300);
+    density_check = 1'b1;
     quarter_pre();
     window_start_ns = $realtime;
     window_open = 1'b1;
@@ -1543,6 +1609,9 @@ module centaurus_te_tb;
         end
       end
     join
+    density_check = 1'b0;
+    for (int core = 0; core < CORES; core++)
+      short_record[core] = -1;
     $display("FIGURE load_start_ns %0.1f", window_start_ns);
     $display("FIGURE load_end_ns %0.1f", window_end_ns);
     $display("FIGURE export_gbps %0.2f", real'(window_bytes) / (window_end_ns - window_start_ns));
@@ -1620,10 +1689,21 @@ module centaurus_te_tb;
     write_register(SYNC_PERIOD, 32'h20);
     write_register(CLOSE_CYCLES, 32'h40);
     start_trace();
+
+    // a trigger held for the first group is dropped by a reset before it
+    pulse_trigger(1, 0, 0);
+    wait_cycles(40);
+    assert_reset(domain, 24);
+    release_reset(domain);
+    wait_cycles(2 * SETTLE);
+    if (domain == 1)
+      start_trace();
     traffic_on(600);
     wait_cycles(700);
 
-    // the reset alone in mid-traffic, and an access in the first cycle after it
+    // the reset alone in mid-traffic during a flush, and an access in the
+    // first cycle after it
+    pulse_flush(1);
     assert_reset(domain, 24);
     case (domain)
       0: begin
@@ -1635,7 +1715,7 @@ module centaurus_te_tb;
       end
       1: begin
         axi_arvalid = 1'b1;
-        axi_araddr = SYNC_PERIOD;
+        axi_araddr = STATUS;
         axi_awvalid = 1'b1;
         axi_awaddr = CLOSE_CYCLES;
         axi_wvalid = 1'b1;
@@ -1654,9 +1734,10 @@ module centaurus_te_tb;
             read_accepted_at = cycle + 1;
             half_post();
             axi_arvalid = 1'b0;
-            wait_read_response(SYNC_PERIOD, data, response);
-            if (data !== 32'h0000_0100 || response !== OKAY)
-              fail($sformatf("SYNC_PERIOD reads 0x%08h (%b) after rst_half_n, expected 0x00000100", data, response));
+            wait_read_response(STATUS, data, response);
+            if (data !== 32'h0000_01f0 || response !== OKAY)
+              fail($sformatf("STATUS reads 0x%08h (%b) in the first access after rst_half_n, expected 0x000001f0",
+                             data, response));
           end
           begin
             int waited = 0;
@@ -1676,6 +1757,7 @@ module centaurus_te_tb;
           end
         join
         expect_register(CLOSE_CYCLES, 32'h33, 32'hff);
+        expect_register(SYNC_PERIOD, 32'h100, 32'hffff);
         expect_register(CTRL, 32'h0, 32'h1);
         start_trace();
       end
@@ -1761,8 +1843,39 @@ module centaurus_te_tb;
       traffic[core] = OFF;
     wait_empty(20000);
 
-    // flushes of records that would otherwise stay open
+    // a trigger with no group to carry it, once a light load has ended any loss
+    traffic_on(100);
+    wait_cycles(300);
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_cycles(100);
+    begin
+      int earlier [CORES];
+      for (int core = 0; core < CORES; core++)
+        earlier[core] = trigger_events(core);
+      pulse_trigger(1, 1, 1);
+      wait_cycles(200);
+      for (int core = 0; core < CORES; core++)
+        if (trigger_events(core) != earlier[core] + 1)
+          fail($sformatf("core %0d: a trigger with no retiring group gave %0d packets within 200 cycles",
+                         core, trigger_events(core) - earlier[core]));
+    end
+
+    // trace disable publishes an open record at once
     write_register(CLOSE_CYCLES, 32'hff);
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = HEAVY;
+    wait_cycles(1);
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_cycles(10);
+    set_trace(1'b0);
+    deadline_from.push_back(write_accepted_at);
+    deadline_to.push_back(write_accepted_at + 3 * LATENCY_BOUND);
+    wait_idle(3 * LATENCY_BOUND);
+    start_trace();
+
+    // flushes of records that would otherwise stay open
     traffic_on(30);
     wait_cycles(200);
     pulse_flush(1);
@@ -1913,12 +2026,37 @@ module centaurus_te_tb;
     write_register(CLOSE_CYCLES, 32'h0000_0008);
     write_register(LOST0 + 12'(8), 32'hffff_ffff);
     expect_register(LOST0 + 12'(8), 32'h0, 32'hffff_ffff);
+    write_register(SYNC_PERIOD, 32'h10);
     start_trace();
     traffic_on(300);
     read_register(STATUS, data);
     if (data[0] !== 1'b1 || data[8] !== 1'b0)
       fail($sformatf("STATUS 0x%08h while tracing, expected ACTIVE", data));
-    wait_cycles(600);
+    wait_cycles(300);
+
+    // Bursts of far targets that fill the FIFOs to less than a quarter,
+    // with spills on every sync: no group may be dropped.
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_empty(20000);
+    traffic_on(100);
+    wait_cycles(300);
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_empty(20000);
+    no_loss_from = cycle;
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = FAR;
+    wait_cycles(200);
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_empty(20000);
+    for (int core = 0; core < CORES; core++) begin
+      traffic[core] = FAR;
+      wait_cycles(300);
+      traffic[core] = OFF;
+    end
+    no_loss_to = cycle;
   endtask
 
   task automatic test_random();
@@ -1969,9 +2107,10 @@ module centaurus_te_tb;
   function automatic void dump_stream(int core);
     for (int number = 0; number < events[core].size(); number++)
       $display("dump core %0d lane %0d: %s", core, events[core][number].cycle, describe(events[core][number]));
-    for (int index = 0; index < traced[core].size(); index++)
-      $display("dump core %0d traced group %0d retired %0d done %0d", core, traced[core][index],
-               groups[core][traced[core][index]].retire, done_at[core][traced[core][index]]);
+    for (int index = 0; index < groups[core].size(); index++)
+      $display("dump core %0d group %0d retired %0d events %0d done %0d status %0d", core, index,
+               groups[core][index].retire, event_count(groups[core][index]), done_at[core][index],
+               status_of(groups[core][index].retire));
   endfunction
 
   // MAIN
@@ -2001,6 +2140,7 @@ module centaurus_te_tb;
     join_none
 
     power_on();
+    expect_register(STATUS, 32'h0000_01f0, 32'hffff_ffff);
     read_register(ID, id);
     if (id[31:8] !== 24'h5445_01 || !(id[7:0] inside {8'd12, 8'd16, 8'd20})) begin
       fail($sformatf("ID reads 0x%08h, no record width to decode with", id));
@@ -2040,6 +2180,13 @@ module centaurus_te_tb;
                core, groups[core].size(), traced[core].size(), events[core].size(),
                records_seen[core], lost[core]);
     end
+    for (int core = 0; core < CORES; core++)
+      if (expect_flag[core])
+        fail($sformatf("core %0d: no record after the last domain reset", core));
+    if (test_name == "enable")
+      for (int core = 0; core < CORES; core++)
+        if (period_checks[core] < 3)
+          fail($sformatf("core %0d: only %0d sync distances checked", core, period_checks[core]));
     if (words.size() != 0)
       fail($sformatf("%0d lane words of a part record left at the end", words.size()));
     check_flushes();

@@ -169,11 +169,12 @@ Addresses are byte addresses. Only aligned 32-bit accesses are defined, and
 ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are ignored.
 
 - A write is accepted when both ``axi_awvalid`` and ``axi_wvalid`` are high.
-  ``axi_awready`` and ``axi_wready`` rise together for one cycle, and
+  ``axi_awready`` and ``axi_wready`` rise together for one cycle, in the cycle
+  after both valids are seen, and
   ``axi_bvalid`` follows in the next cycle and holds until ``axi_bready``.
   A new write is not accepted while ``axi_bvalid`` is high.
 - A read is accepted when ``axi_arvalid`` is high. ``axi_arready`` is high
-  for one cycle, and ``axi_rvalid`` follows in the next cycle and holds until
+  for one cycle, in the cycle after the valid is seen, and ``axi_rvalid`` follows in the next cycle and holds until
   ``axi_rready``. A new read is not accepted while ``axi_rvalid`` is high.
 - Byte strobes apply to writable fields. A byte whose strobe is low keeps its
   value.
@@ -230,11 +231,11 @@ Registers
 - ``SYNC_PERIOD`` and ``CLOSE_CYCLES`` are read back as written. A
   ``SYNC_PERIOD`` below 16 acts as 16, and a ``CLOSE_CYCLES`` of 0 acts as 1.
 - ``STATUS.ACTIVE`` is ``TRACE_EN`` as seen by the slices. ``DRAINING`` is
-  high from a clear of ``TRACE_EN`` until every FIFO is empty and
-  ``phy_valid`` is low. ``EMPTY[N]`` is high while FIFO ``N`` holds no
+  high from a clear of ``TRACE_EN`` until every FIFO is empty, ``phy_valid``
+  is low and nothing has been pending for 3 ``clk_half`` cycles. ``EMPTY[N]`` is high while FIFO ``N`` holds no
   published record. ``IDLE`` is high when ``ACTIVE`` and ``DRAINING`` are
   both low.
-- A write of any value to ``LOSTn`` clears it. A drop in the same cycle as
+- A write of any value to ``LOSTn`` clears it, whatever the strobes. A drop in the same cycle as
   the clear is lost from the count.
 - A write to ``CTRL`` that sets ``TRACE_EN`` while ``DRAINING`` is high
   starts capture at once. The new trace starts with a sync on every core.

@@ -59,6 +59,43 @@ Units
 Macros, clock gates, clock muxes and synchronizers sit behind the wrappers
 ``te_sram_2clk``, ``te_clock_gate``, ``te_clock_mux`` and ``te_sync``.
 
+Slice pipeline
+--------------
+
+Stages are counted from the rising edge that registers the retire bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - retire bus registered at the west edge
+   * - 2
+     - admission, branch classification, byte-wise compare of the target
+       against the reference address, first-differing-byte encode and
+       reference update
+   * - 3
+     - the cycle's packets packed into one stream of at most 20 bytes
+   * - 4
+     - lane offset from the record fill, skid count, publish decision, record
+       slot and write mask
+   * - 5
+     - byte crossbar (a five-level byte shifter over a 39-byte window), skid
+       buffer and record register
+   * - 6
+     - falling-edge macro input registers, masked write on the next rising
+       edge
+
+A group's bytes reach the macro 5 ``clk_core`` cycles after the edge that
+registers the retire bus, or 6 for atoms that are held for one cycle. The
+compare, encode and reference update form one loop and stay in stage 2, so
+back-to-back indirect branches each compare against the address sent just
+before.
+
+The FIFO read side gives a record 2 ``clk_half`` cycles after the funnel
+pops it.
+
 Retire bus
 ----------
 
@@ -196,7 +233,8 @@ Sync and timestamp
 
 A sync is due on the first admitted group after trace is enabled, after a
 loss, after a core reset, and after ``SYNC_PERIOD`` admitted groups since
-the last sync. The sync goes out with the first admitted group while it is
+the last sync, counting the sync group. A new ``SYNC_PERIOD`` takes effect
+from the next sync. The sync goes out with the first admitted group while it is
 due, and carries that group's ``pc`` and ``ctx``. The timestamp packet goes
 out in the next ``clk_core`` cycle, whether or not that cycle has a group,
 and carries ``sb_timestamp`` as sampled by ``te_regs`` at most 3 ``clk_half``
@@ -261,7 +299,8 @@ The record becomes visible to the reader, and the write pointer advances,
 only when it is published:
 
 - when it is full,
-- when it has been open for ``CLOSE_CYCLES`` cycles since its first byte,
+- at the end of the cycle ``CLOSE_CYCLES - 1`` after its first byte was
+  written,
 - on a flush request, or when trace is disabled,
 - before the first record after a loss, which must start on a packet
   boundary with the overflow flag set.
@@ -286,6 +325,25 @@ it may emit, together with everything already admitted and not yet written,
   it, with the timestamp packet that follows a sync and one early close of
   the open record allowed for, and
 - the skid buffer cannot overflow, whatever the open record's fill.
+
+The slice applies these rules as follows.
+
+- The free record count is registered one cycle ahead, with one record of
+  margin. Each cycle that may still publish a record counts one record of
+  its own, so a ``CLOSE_CYCLES`` of 1 stays safe. A cycle with a group needs
+  3 free records, and a cycle with only a trigger needs 1.
+- The skid buffer holds ``40 - ASM_BYTES`` bytes (28, 24 or 20). Its bound
+  uses the exact sizes of the cycles already in flight and the worst case of
+  the flags of the current one.
+- After a loss the slice admits again only once a quarter of the FIFO is
+  free. Without this, overflow, sync and timestamp packets take most of the
+  bandwidth under overload.
+- Held atoms go out in the next cycle even when that cycle's group is
+  dropped. A trigger alone waits while a loss is pending, and a held trigger
+  is cleared when trace is disabled.
+- ``LOSTn`` counts every group that arrives with trace enabled and is not
+  admitted, including groups while the timestamp is not yet valid. Groups
+  that arrive during a domain reset are ignored and not counted.
 
 After a drop the slice drops groups until one is admitted. That group emits
 overflow and sync in a new record with the overflow flag set, and the
@@ -322,7 +380,16 @@ of four, so a record is a whole number of 32-bit lane words.
      - 128
      - 19
 
-At 12 bytes the upper 4 bytes of each 2-wide word are never written.
+At 12 bytes the upper 4 bytes of each 2-wide word are never written. At
+20 bytes each macro holds 5 bytes of every record (bytes 0 to 4, 5 to 9, 10
+to 14 and 15 to 19), and its upper 3 bytes are never written.
+
+We synthesized the block at each width with the same settings. The counts
+are in the run records. Every width gives about 26,000 to 27,000 cells,
+because the crossbar and skid buffer are a small part of the slice and the
+record width moves them little. 16 bytes comes nearest to the planned 48,000
+instances, so ``ASM_BYTES`` is 16. The block is about 45% below the
+estimate at that width. It is not padded.
 
 Memories
 --------
@@ -352,7 +419,8 @@ empty ones, and hands it to the export. The export sends lane words on
 division), bits ``8 (k mod 4) + 7`` to ``8 (k mod 4)``. At 16 bytes one
 record fills one beat. At 12 and 20 bytes records are packed densely by
 lane word, so a record may start in any lane and continue in the next beat.
-``phy_valid[j]`` is high when lane ``j`` carries a word of a record.
+``phy_valid[j]`` is high when lane ``j`` carries a word of a record. A beat
+is filled from lane 0 in word order, so ``phy_valid`` is a contiguous mask.
 With all four FIFOs backlogged every lane carries a record word on every
 beat, which is 16 bytes per 4 ns, or 4.0 GB/s.
 
@@ -479,7 +547,9 @@ domain resets. The divided clocks stand still while ``rst_n`` is asserted, so
 at power-on ``rst_n`` is released first and the domain resets are held for at
 least 8 ``clk_core`` cycles after it.
 
-While a domain is in reset, its ports accept nothing: ``axi_awready``,
+A domain reset is seen inside the block two edges of the domain's clock
+after the pin is asserted, and released two edges after the pin is
+released. While a domain is in reset, its ports accept nothing: ``axi_awready``,
 ``axi_wready`` and ``axi_arready`` stay low, ``phy_valid`` stays low and
 retire groups are ignored.
 
@@ -513,6 +583,14 @@ A ``clk_half`` cycle with ``sb_flush`` high requests a flush. Every slice
 publishes its open record, and ``sb_flush_done`` is high for one ``clk_half``
 cycle once every record that was published before the request, or by it, has
 left on the lanes. A flush request while one is in progress merges with it.
+
+The slices publish within 6 to 8 ``clk_core`` cycles of the request (up to
+11 while skid bytes drain). The funnel takes its snapshot of every FIFO's
+published count 9 ``clk_half`` edges after the request (10 when its clock
+gate was closed), and gives ``sb_flush_done`` 2 beats after the last record
+of the snapshot has been taken. While trace is disabled it also waits for
+``STATUS.DRAINING`` to fall. Requests that keep arriving postpone
+``sb_flush_done``.
 
 Modes
 -----

@@ -39,6 +39,7 @@ report_timing_by_clock $out/place_timing.rpt
 report_design_area
 write_db $out/place.odb
 write_def $out/place.def
+write_verilog $out/place.v
 
 # CONGESTION
 # A global route of the placed cells, for its overflow only. Nothing is saved after it.

@@ -78,7 +78,8 @@ proc read_constraints {file} {
 # The timer's list of unconstrained endpoints, written to a report and read back line by
 # line. An endpoint that a set_max_delay bounds (reset and scan inputs, which have no
 # clock) has a path with finite slack and counts as constrained. A port that carries a
-# generated clock is that clock's source for the outside and has no data check.
+# generated clock is that clock's source for the outside and has no data check, and an
+# input port that drives nothing has no path to time.
 proc require_constrained_endpoints {report} {
     check_setup -verbose -unconstrained_endpoints > $report
     set clock_ports {}
@@ -106,6 +107,7 @@ proc require_constrained_endpoints {report} {
     }
     set bounded 0
     set sources 0
+    set unused 0
     set open {}
     foreach name $listed {
         set object [get_pins -quiet $name]
@@ -119,6 +121,12 @@ proc require_constrained_endpoints {report} {
             incr sources
             continue
         }
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+            ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
+            incr unused
+            continue
+        }
         set paths [find_timing_paths -to $object -path_delay max]
         if {[llength $paths] && abs([[lindex $paths 0] slack]) < 1e20} {
             incr bounded
@@ -129,5 +137,6 @@ proc require_constrained_endpoints {report} {
     if {[llength $open]} {
         error "[llength $open] unconstrained endpoints, such as [lrange $open 0 4]"
     }
-    puts "Endpoints: none unconstrained ($bounded bounded by set_max_delay alone, $sources clock output ports)"
+    puts "Endpoints: none unconstrained ($bounded bounded by set_max_delay alone, $sources clock output ports,\
+        $unused input ports that drive nothing)"
 }

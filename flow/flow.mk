@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS = $(PNR_NETLIST) flow/floorplan.tcl flow/floorplan.py flow/scan
 PDN_INPUTS = $(PNR_DIR)/floorplan.odb flow/pdn.tcl flow/checks.tcl
 PLACE_INPUTS = $(PNR_DIR)/pdn.odb $(CONSTRAINT_FILES) flow/place.tcl flow/scan_chains.py flow/scan_stitch.tcl \
 	$(TIMING_SCRIPTS)
-CTS_INPUTS = $(PNR_DIR)/place.odb $(CONSTRAINT_FILES) flow/cts.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
+CTS_INPUTS = $(PNR_DIR)/place.odb $(CONSTRAINT_FILES) flow/cts.tcl flow/clock_root.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
 ROUTE_INPUTS = $(PNR_DIR)/cts.odb $(CONSTRAINT_FILES) flow/route.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
 ECO_INPUTS = $(PNR_DIR)/route.odb $(CONSTRAINT_FILES) flow/eco.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
 
@@ -80,3 +80,9 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 check-floorplan: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) $(CELL_LEFS) \
 		--floorplan $(PNR_DIR)/floorplan.def --placed $(PNR_DIR)/place.def --settings flow/settings.mk
+
+# CLOCK TREE
+cts: $(PNR_DIR)/cts.odb $(PNR_DIR)/cts.png
+
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.sha256
+	$(call run_stage,cts)

@@ -41,3 +41,23 @@ export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*
 export SCAN_CHAINS ?= 16
 export SCAN_ENABLE_FANOUT ?= 24
 export SCAN_ENABLE_BUFFER ?= BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree is routed, and times are in ps. The
+# leaf slew aim keeps the clock pins under the kit's 60 ps at the typical corner.
+export CLOCK_WIRE_LAYER ?= M5
+export CLOCK_MUX_CELL ?= AO22x2_ASAP7_75t_L
+export CLOCK_ROOT_GATE ?= ICGx5_ASAP7_75t_L
+export CLOCK_PORT_BUFFER ?= BUFx12_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
+export CLOCK_BUFFERS ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
+export CLOCK_MAX_SKEW ?= 40
+export CLOCK_MAX_SLEW ?= 55
+export CLOCK_CORE_INSERTION_LIMIT ?= 340
+
+# TIMING REPAIR
+export SETUP_MARGIN ?= 0
+export HOLD_MARGIN ?= 10
+export HOLD_DELAY_CELL ?= HB4xp67_ASAP7_75t_L
+export HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

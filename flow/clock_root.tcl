@@ -1,0 +1,179 @@
+proc buffer_port_beside {port driver master_name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "no connected port $port"
+    }
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${port}_buffer]
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block ${port}_pin]
+    $bterm disconnect
+    $bterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+}
+
+# Walks back from an input pin over buffers and inverters to the register behind it.
+proc driving_register {iterm} {
+    set net [$iterm getNet]
+    for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return $inst
+        }
+        set inputs {}
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend inputs $input
+            }
+        }
+        if {[llength $inputs] != 1} {
+            break
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    error "no register drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Returns each macro clock gate with the register that enables it: the gate drives a
+# macro clock pin, and its enable comes from the macro's own falling-edge input register.
+proc macro_clock_gates {} {
+    set block [ord::get_db_block]
+    set pairs {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || ![get_property $pin is_register_clock]} {
+                continue
+            }
+            set gate [[[$iterm getNet] getFirstOutput] getInst]
+            if {[$gate findITerm ENA] eq "NULL" || [$gate findITerm CLK] eq "NULL"} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] is driven by [$gate getName], not a clock gate"
+            }
+            lappend pairs $gate [driving_register [$gate findITerm ENA]]
+        }
+    }
+    if {![llength $pairs]} {
+        error "found no macro clock gates"
+    }
+    return $pairs
+}
+
+proc mean_arrival {clocks} {
+    set total 0.0
+    set count 0
+    set latest 0.0
+    foreach pin [all_registers -edge_triggered -rise_clock $clocks -clock_pins] {
+        set vertex [lindex [sta::Pin_vertices $pin] 0]
+        set arrival [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e12}]
+        set total [expr {$total + $arrival}]
+        set latest [expr {max($latest, $arrival)}]
+        incr count
+    }
+    if {!$count} {
+        error "no registers on $clocks"
+    }
+    return [list [expr {$total / $count}] $latest]
+}
+
+# The divided clocks start at the divider, one clock-to-output and one mux later than
+# the clk_core root. Delay cells go in ahead of the clk_core tree, one at a time, while
+# the mean register arrivals are more than half a cell apart and clk_core stays within
+# its insertion limit.
+proc balance_divided_clocks {root_buffer master_name limit} {
+    set added 0
+    set step 0.0
+    while 1 {
+        lassign [mean_arrival [get_clocks clk_core]] core core_latest
+        lassign [mean_arrival [get_clocks {clk_half clk_quarter}]] divided -
+        set gap [expr {$divided - $core}]
+        puts [format "Balance: clk_core mean %.1f ps, latest %.1f ps, divided mean %.1f ps, gap %.1f ps" \
+            $core $core_latest $divided $gap]
+        if {$added && ($gap < $step / 2 || $core_latest + $step > $limit)} {
+            break
+        }
+        if {$gap <= 0} {
+            break
+        }
+        insert_buffer -buffer_cell $master_name -load_pins [get_pins "[$root_buffer getName]/A"] \
+            -buffer_name clock_balance -net_name clock_balance
+        estimate_parasitics -placement
+        incr added
+        set step [expr {[lindex [mean_arrival [get_clocks clk_core]] 0] - $core}]
+    }
+    puts "Balance: $added delay cells ahead of the clk_core tree"
+}
+
+# Data pins that the given registers reach over buffers and inverters, on registers
+# other than themselves.
+proc phase_sample_pins {registers} {
+    set pins {}
+    set nets {}
+    foreach register $registers {
+        foreach iterm [$register getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || $inst in $registers} {
+                continue
+            }
+            set outputs {}
+            set inputs 0
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    lappend outputs [$other getNet]
+                } elseif {[$other isInputSignal]} {
+                    incr inputs
+                }
+            }
+            if {[[$inst getMaster] isSequential]} {
+                set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+                if {![get_property $pin is_register_clock]} {
+                    lappend pins $pin
+                }
+            } elseif {$inputs == 1} {
+                lappend nets {*}$outputs
+            }
+        }
+    }
+    return $pins
+}
+
+# The timer sees the divider's output as a clock, so the repair leaves these paths
+# alone. Each gets delay cells, one at a time, until its hold slack at every corner
+# reaches the margin (ps).
+proc pad_phase_hold {pins master_name margin} {
+    foreach pin $pins {
+        set added 0
+        while 1 {
+            set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+            set slack [expr {[$path slack] * 1e12}]
+            if {$slack >= $margin} {
+                break
+            }
+            if {$added >= 20} {
+                error [format "hold at %s is %.1f ps after %d delay cells" [get_full_name $pin] $slack $added]
+            }
+            insert_buffer -buffer_cell $master_name -load_pins $pin -buffer_name phase_hold -net_name phase_hold
+            estimate_parasitics -placement
+            incr added
+        }
+        puts [format "Phase hold: %s takes %d delay cells, hold slack %.1f ps" [get_full_name $pin] $added $slack]
+    }
+}

@@ -1,0 +1,120 @@
+set out $::env(PNR_DIR)
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/timing_report.tcl
+source $::env(FLOW_DIR)/clock_root.tcl
+read_db $out/place.odb
+read_corner_libraries
+set ::clock_tree_built 0
+read_constraints $::env(SDC_FILE)
+source $::env(FLOW_DIR)/rc.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# ROOT MUXES
+# The kit's AO22x1 would drive the divided roots and the forwarded ports with a 300 ps
+# edge, so the three root muxes take the next size.
+foreach mux {u_core_mux u_half_mux u_quarter_mux} {
+    [$block findInst u_clocks/$mux/u_cell] swapMaster [$db findMaster $::env(CLOCK_MUX_CELL)]
+}
+
+# ROOT GATES
+# Each root gate drives a whole slice, FIFO side, funnel or export tree. A stronger
+# gate takes the place of the first tree buffer behind it, on both trees alike.
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clocks\\?/u_gate_} [$inst getName]]} {
+        $inst swapMaster [$db findMaster $::env(CLOCK_ROOT_GATE)]
+    }
+}
+
+# FORWARDED CLOCKS
+# Each forwarded port gets its own buffer beside its mux, so that the port's load and
+# its long wire to the edge stay off the divided tree.
+foreach {port mux} {clk_half_out u_half_mux clk_quarter_out u_quarter_mux} {
+    buffer_port_beside $port [$block findInst u_clocks/$mux/u_cell] $::env(CLOCK_PORT_BUFFER)
+}
+
+# ROOT BUFFER
+# The divider is clocked from the core mux itself, one buffer ahead of the clk_core tree.
+set core_mux [$block findInst u_clocks/u_core_mux/u_cell]
+set root_buffer [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
+    -net [get_nets [[[$core_mux findITerm Y] getNet] getName]] -buffer_name clock_root_buffer -net_name clock_root]
+set root_buffer [$block findInst [get_full_name $root_buffer]]
+set core_mux_net [[$core_mux findITerm Y] getNet]
+detailed_placement
+
+# SINKS KEPT OFF THE TREE
+# The divider registers would sit at the balanced leaf depth of clk_core, which puts
+# the whole of that depth into the divided clocks' insertion delay. Each macro clock
+# gate would be balanced as a gate, which clocks the macro apart from its own input
+# registers and deepens the tree for every other sink. Both are taken off before the
+# tree is built and joined again after it.
+set divider {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clocks\\?/divider\\?\[} [$inst getName]]} {
+        lappend divider [$inst findITerm CLK]
+    }
+}
+if {[llength $divider] != 2} {
+    error "found [llength $divider] divider registers, expected 2"
+}
+set macro_gates [macro_clock_gates]
+foreach iterm $divider {
+    $iterm disconnect
+}
+foreach {gate register} $macro_gates {
+    [$gate findITerm CLK] disconnect
+}
+puts "Kept off the tree: [llength $divider] divider registers, [expr {[llength $macro_gates] / 2}] macro clock gates"
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
+    -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW)
+
+foreach iterm $divider {
+    $iterm connect $core_mux_net
+}
+foreach {gate register} $macro_gates {
+    [$gate findITerm CLK] connect [[$register findITerm CLK] getNet]
+}
+
+# DIVIDED CLOCK BALANCE
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+balance_divided_clocks $root_buffer $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_CORE_INSERTION_LIMIT)
+set divider_registers {}
+foreach iterm $divider {
+    lappend divider_registers [$iterm getInst]
+}
+pad_phase_hold [phase_sample_pins $divider_registers] $::env(HOLD_DELAY_CELL) $::env(HOLD_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency > $out/cts_latency.rpt
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# The kit's delay cells are barred from placement and setup repair, and serve here
+# only, where one of them replaces two or three buffers on a short path.
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+detailed_placement
+check_placement
+
+# CHECKS
+global_connect
+require_supply_pins
+require_legal_macros
+require_constrained_endpoints $out/cts_unconstrained.rpt
+
+# REPORTS
+estimate_parasitics -placement
+report_timing_by_clock $out/cts_timing.rpt
+report_design_area
+write_db $out/cts.odb
+write_def $out/cts.def

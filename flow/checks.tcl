@@ -140,3 +140,33 @@ proc require_constrained_endpoints {report} {
     puts "Endpoints: none unconstrained ($bounded bounded by set_max_delay alone, $sources clock output ports,\
         $unused input ports that drive nothing)"
 }
+
+proc require_no_antenna_violations {report} {
+    set count [check_antennas -report_file $report]
+    if {![string is integer -strict $count]} {
+        error "the antenna check gave no count: $count"
+    }
+    if {$count} {
+        error "$count antenna violations, listed in $report"
+    }
+    puts "Antennas: no violations"
+}
+
+# The router's report lists each marker that is left under a "violation type" line.
+proc require_clean_route {report} {
+    if {![file exists $report]} {
+        error "the router wrote no violation report $report"
+    }
+    set handle [open $report]
+    set markers 0
+    while {[gets $handle line] >= 0} {
+        if {[string match {violation type:*} [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $handle
+    if {$markers} {
+        error "$markers routing violations are left, listed in $report"
+    }
+    puts "Routing: no violations left"
+}

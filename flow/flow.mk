@@ -86,3 +86,9 @@ cts: $(PNR_DIR)/cts.odb $(PNR_DIR)/cts.png
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.sha256
 	$(call run_stage,cts)
+
+# ROUTING
+route: $(PNR_DIR)/route.odb
+
+$(PNR_DIR)/route.odb: $(PNR_DIR)/route.sha256
+	$(call run_stage,route)

@@ -61,3 +61,12 @@ export SETUP_MARGIN ?= 0
 export HOLD_MARGIN ?= 10
 export HOLD_DELAY_CELL ?= HB4xp67_ASAP7_75t_L
 export HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# ROUTING
+# Clock trunks keep to M5 and above, as the tree was estimated. Leaf nets take the
+# signal layers.
+export MIN_CLOCK_ROUTING_LAYER ?= M5
+export MACRO_PIN_LAYER ?= M4
+export MACRO_PIN_VIA_CLEARANCE ?= 0.072
+export FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export DETAILED_ROUTE_ITERATIONS ?= 64

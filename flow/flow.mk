@@ -7,7 +7,7 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-.PHONY: floorplan pdn place cts route eco gds picture clock-report check-floorplan
+.PHONY: floorplan pdn place cts route eco gds clock-report check-floorplan
 
 # Every stage script takes its inputs from the environment.
 FLOW_ENV = FLOW_DIR=flow PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) TOP=$(TOP) \
@@ -88,7 +88,27 @@ $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.sha256
 	$(call run_stage,cts)
 
 # ROUTING
-route: $(PNR_DIR)/route.odb
+# The routed and repaired block, its layout and its picture.
+route: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.sha256
 	$(call run_stage,route)
+
+# ECO
+eco: $(PNR_DIR)/final.odb
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/eco.sha256
+	$(call run_stage,eco)
+
+# GDS
+# KLayout merges the kit's cell layouts into the routed DEF. The macro has no layout
+# and stays an empty cell.
+CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+GDS_EMPTY_CELLS = fakeregfile_128x64
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
+	@echo "gds: $@"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/final.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cells="$(CELL_GDS)" -rd empty="$(GDS_EMPTY_CELLS)" \
+		-rd top=$(TOP) -rd out=$@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }

@@ -93,3 +93,26 @@ floorplan pdn place:
 else
 include flow/flow.mk
 endif
+
+# CONTINUOUS INTEGRATION
+# The function checks of the sign-off command, the flow through placement, equivalence
+# of the placed netlist, the early sign-off run on the placed design and the floorplan
+# check. Every step stops the run on a failure.
+SIGNOFF_CONFIG := signoff/centaurus_te.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci test-model signoff-function eqcheck-place signoff-early
+
+ci: test-model signoff-function place eqcheck-place check-floorplan signoff-early
+
+test-model:
+	python3 -m pytest -q model
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(SIGNOFF_CORES)
+
+eqcheck-place: place
+	$(MAKE) eqcheck NETLIST=$(PNR_DIR)/place.v
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)

@@ -62,6 +62,9 @@ if {[llength $divider] != 2} {
     error "found [llength $divider] divider registers, expected 2"
 }
 set macro_gates [macro_clock_gates]
+foreach {gate register} $macro_gates {
+    $gate swapMaster [$db findMaster $::env(CLOCK_MACRO_GATE)]
+}
 foreach iterm $divider {
     $iterm disconnect
 }
@@ -85,7 +88,7 @@ foreach {gate register} $macro_gates {
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
-balance_divided_clocks $root_buffer $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_CORE_INSERTION_LIMIT)
+balance_divided_clocks $root_buffer $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_CORE_ESTIMATE_LIMIT)
 set divider_registers {}
 foreach iterm $divider {
     lappend divider_registers [$iterm getInst]

@@ -89,7 +89,7 @@ $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.sha256
 
 # ROUTING
 # The routed and repaired block, its layout and its picture.
-route: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
+route: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(PNR_DIR)/final.png $(PNR_DIR)/clock_report.txt
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.sha256
 	$(call run_stage,route)
@@ -112,3 +112,15 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
 	@$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/final.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cells="$(CELL_GDS)" -rd empty="$(GDS_EMPTY_CELLS)" \
 		-rd top=$(TOP) -rd out=$@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
+
+# CLOCK REPORT
+# Skew and insertion delay of the routed block, from extracted parasitics at the slow corner.
+clock-report: $(PNR_DIR)/clock_report.txt
+
+$(PNR_DIR)/clock_report.txt: $(PNR_DIR)/final.odb scripts/clock_report.py scripts/clock_report.tcl \
+		scripts/clock_arrivals.tcl $(PNR_SDC)
+	@echo "clock report: $@"
+	@$(PYTHON) scripts/clock_report.py --def $(PNR_DIR)/final.def --sdc $(PNR_SDC) --lef $(TECH_LEF) $(CELL_LEFS) \
+		--lib $(SLOW_LIBS) $(MACRO_LIB) --platform $(PLATFORM_DIR) --parasitics extracted \
+		--rules $(PLATFORM_DIR)/rcx_patterns.rules --openroad $(OPENROAD) --out $(PNR_DIR) \
+		|| { rm -f $@; exit 1; }

@@ -48,13 +48,19 @@ export SCAN_ENABLE_BUFFER ?= BUFx4_ASAP7_75t_L
 export CLOCK_WIRE_LAYER ?= M5
 export CLOCK_MUX_CELL ?= AO22x2_ASAP7_75t_L
 export CLOCK_ROOT_GATE ?= ICGx5_ASAP7_75t_L
+# The macro clock pin loads 25 fF.
+export CLOCK_MACRO_GATE ?= ICGx4_ASAP7_75t_L
 export CLOCK_PORT_BUFFER ?= BUFx12_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 export CLOCK_BUFFERS ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 export CLOCK_MAX_SKEW ?= 40
 export CLOCK_MAX_SLEW ?= 55
-export CLOCK_CORE_INSERTION_LIMIT ?= 340
+# Placement estimates read the clock arrivals about 65 ps above extraction on the routed
+# block, alike for clk_core and the divided clocks. The balance therefore goes by the gap
+# between them, and the estimate of clk_core is only held under this bound. The routed
+# block's extracted insertion delay is judged by the clock report.
+export CLOCK_CORE_ESTIMATE_LIMIT ?= 400
 
 # TIMING REPAIR
 export SETUP_MARGIN ?= 0

@@ -1,0 +1,91 @@
+# Writes the clock arrival at every register and macro clock pin, and every pair of
+# registers on a data path between clk_core and a divided clock, for clock_report.py.
+# The design must be loaded, constrained with propagated clocks and given parasitics.
+
+proc active_edge_arrival {pin clock edge} {
+    set vertex [lindex [$pin vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex [expr {$edge eq "fall" ? "fall" : "rise"}] max]
+    if {$path eq "NULL" || $path eq ""} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    set waveform [$clock waveform]
+    set edge_time [lindex $waveform [expr {$edge eq "fall" ? 1 : 0}]]
+    return [format %.2f [expr {([$path arrival] - $edge_time) * 1e12}]]
+}
+
+proc write_clock_arrivals {file divided} {
+    set block [ord::get_db_block]
+    set handle [open $file w]
+
+    # The registers behind the divided clocks' source pins are the divider itself.
+    set dividers [dict create]
+    foreach clock [get_clocks $divided] {
+        foreach start [get_fanin -to [get_property $clock sources] -startpoints_only -flat] {
+            if {![get_property $start is_port]} {
+                dict set dividers [get_full_name [get_cells -of_objects $start]] 1
+            }
+        }
+    }
+    set domain [dict create]
+    set block_masters {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend block_masters [[$inst getMaster] getName]
+        }
+    }
+    set sinks 0
+    set falling [dict create]
+    foreach pin [all_registers -edge_triggered -fall_clock [all_clocks] -clock_pins] {
+        dict set falling [get_full_name $pin] 1
+    }
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set clocks [get_property $pin clocks]
+        set name [get_full_name $pin]
+        if {[llength $clocks] != 1} {
+            error "$name is reached by [llength $clocks] clocks"
+        }
+        set clock [lindex $clocks 0]
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set cell_name [get_full_name [get_cells -of_objects $pin]]
+        if {$master in $block_masters} {
+            set kind macro
+        } elseif {[dict exists $dividers $cell_name]} {
+            set kind divider
+        } else {
+            set kind register
+        }
+        set edge [expr {[dict exists $falling $name] ? "fall" : "rise"}]
+        puts $handle [join [list sink $kind $name [get_name $clock] $edge \
+            [active_edge_arrival $pin $clock $edge]] \t]
+        dict set domain [get_full_name [get_cells -of_objects $pin]] [get_name $clock]
+        incr sinks
+    }
+
+    # Pairs are found backwards from each register's data pin, through the arcs that the
+    # timer uses in this mode, to the registers that launch onto it.
+    set pairs 0
+    foreach pin [get_pins -hierarchical */D] {
+        set capture [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $domain $capture]} {
+            continue
+        }
+        set capture_clock [dict get $domain $capture]
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+            if {[get_property $start is_port]} {
+                continue
+            }
+            set launch [get_full_name [get_cells -of_objects $start]]
+            if {![dict exists $domain $launch]} {
+                continue
+            }
+            set launch_clock [dict get $domain $launch]
+            set crossing [expr {($launch_clock eq "clk_core") != ($capture_clock eq "clk_core")}]
+            if {$crossing && ($launch_clock in $divided || $capture_clock in $divided)} {
+                puts $handle [join [list pair $launch $capture] \t]
+                incr pairs
+            }
+        }
+    }
+    close $handle
+    puts "Clock arrivals: $sinks clock pins and $pairs crossing pairs in $file"
+}

@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import subprocess
+import sys
+from collections import defaultdict
+
+# TARGETS
+# Insertion delay from the clk_core pin and skew, in ps, as the specification gives them.
+INSERTION_LIMITS = {"clk_core": 350.0, "clk_half": 420.0, "clk_quarter": 420.0}
+SKEW_LIMIT = 80.0
+DIVIDED = ("clk_half", "clk_quarter")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_arrivals(path):
+    if not os.path.isfile(path):
+        raise Unreadable(f"{path} does not exist")
+    sinks = {}
+    kinds = defaultdict(list)
+    pairs = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.rstrip("\n").split("\t")
+            try:
+                if words[0] == "sink" and len(words) == 6:
+                    _, kind, pin, clock, edge, arrival = words
+                    if kind not in ("register", "divider", "macro") or edge not in ("rise", "fall"):
+                        raise ValueError(kind)
+                    cell = pin.rsplit("/", 1)[0]
+                    sinks[cell] = (kind, clock, float(arrival))
+                    kinds[kind].append(cell)
+                elif words[0] == "pair" and len(words) == 3:
+                    pairs.append((words[1], words[2]))
+                else:
+                    raise ValueError(words[0])
+            except ValueError:
+                raise Unreadable(f"{path}:{number}: unparsed line: {line.strip()}")
+    if not kinds["register"]:
+        raise Unreadable(f"{path} lists no registers")
+    for launch, capture in pairs:
+        for cell in (launch, capture):
+            if cell not in sinks:
+                raise Unreadable(f"{path}: pair names {cell}, which has no clock arrival")
+    return sinks, kinds, pairs
+
+
+def judge(sinks, kinds, pairs, report):
+    misses = []
+
+    # DOMAINS
+    report(f"{'domain':<12} {'registers':>9} {'earliest':>9} {'latest':>9} {'skew':>7} "
+           f"{'limit':>7}  verdict")
+    for clock, limit in INSERTION_LIMITS.items():
+        arrivals = [sinks[cell][2] for cell in kinds["register"] if sinks[cell][1] == clock]
+        if not arrivals:
+            raise Unreadable(f"no registers on {clock}")
+        earliest, latest = min(arrivals), max(arrivals)
+        skew = latest - earliest
+        verdict = []
+        if latest > limit:
+            verdict.append(f"insertion over {limit:.0f}")
+        if skew > SKEW_LIMIT:
+            verdict.append(f"skew over {SKEW_LIMIT:.0f}")
+        misses += [f"{clock}: {v}" for v in verdict]
+        report(f"{clock:<12} {len(arrivals):>9} {earliest:>9.1f} {latest:>9.1f} {skew:>7.1f} "
+               f"{limit:>7.0f}  {'; '.join(verdict) or 'pass'}")
+
+    # CROSSING PAIRS
+    report("")
+    report(f"{'launch':<12} {'capture':<12} {'pairs':>6} {'worst skew':>10}  worst pair")
+    worst = {}
+    source_pairs = []
+    for launch, capture in pairs:
+        if sinks[launch][0] == "divider" or sinks[capture][0] == "divider":
+            source_pairs.append((launch, capture))
+            continue
+        key = (sinks[launch][1], sinks[capture][1])
+        skew = abs(sinks[launch][2] - sinks[capture][2])
+        count, best, best_pair = worst.get(key, (0, -1.0, None))
+        worst[key] = (count + 1, max(best, skew), best_pair if best >= skew else (launch, capture))
+    if not worst:
+        raise Unreadable("no crossing pairs between clk_core and the divided clocks")
+    for (launch_clock, capture_clock), (count, skew, pair) in sorted(worst.items()):
+        verdict = "pass" if skew <= SKEW_LIMIT else f"over {SKEW_LIMIT:.0f}"
+        if skew > SKEW_LIMIT:
+            misses.append(f"{launch_clock} to {capture_clock}: pair skew {skew:.1f} ps")
+        report(f"{launch_clock:<12} {capture_clock:<12} {count:>6} {skew:>10.1f}  {pair[0]} -> {pair[1]} "
+               f"({verdict})")
+
+    # DIVIDER AND MACROS
+    # The divider registers are the divided clocks' source and sit ahead of every tree,
+    # so their pairs are listed with their skew but judged by their hold slack instead.
+    report("")
+    for cell in sorted(kinds["divider"]):
+        report(f"divider register {cell}: {sinks[cell][2]:.1f} ps on {sinks[cell][1]}, not judged")
+    for launch, capture in source_pairs:
+        skew = abs(sinks[launch][2] - sinks[capture][2])
+        report(f"divider pair {launch} -> {capture}: {skew:.1f} ps, not judged")
+    macros = [sinks[cell][2] for cell in kinds["macro"]]
+    if macros:
+        report(f"macro clock pins: {len(macros)}, {min(macros):.1f} to {max(macros):.1f} ps, not judged")
+    return misses
+
+
+def main():
+    parser = argparse.ArgumentParser(description="clock skew and insertion delay of a placed or routed DEF")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lib", nargs="+", required=True, help="slow-corner Liberty files")
+    parser.add_argument("--platform", required=True, help="platform folder with setRC.tcl")
+    parser.add_argument("--parasitics", choices=("extracted", "estimated"), default="extracted")
+    parser.add_argument("--rules", help="extraction rules, for extracted parasitics")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--out", required=True, help="folder for the arrivals, log and report")
+    parser.add_argument("--arrivals", help="judge this arrivals file instead of running the timer")
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    arrivals = args.arrivals or os.path.join(args.out, "clock_arrivals.tsv")
+    lines = []
+
+    def report(text):
+        print(text)
+        lines.append(text)
+
+    try:
+        if not args.arrivals:
+            for path in [args.def_file, args.sdc] + args.lef + args.lib:
+                if not os.path.isfile(path):
+                    raise Unreadable(f"{path} does not exist")
+            if args.parasitics == "extracted" and not (args.rules and os.path.isfile(args.rules)):
+                raise Unreadable("extracted parasitics need an existing --rules file")
+            if os.path.exists(arrivals):
+                os.remove(arrivals)
+            environment = dict(os.environ, LEF_FILES=" ".join(args.lef), LIB_FILES=" ".join(args.lib),
+                               DEF_FILE=args.def_file, SDC_FILE=args.sdc, PLATFORM_DIR=args.platform,
+                               PARASITICS=args.parasitics, RC_RULES=args.rules or "", ARRIVALS_FILE=arrivals)
+            script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl")
+            log = os.path.join(args.out, "clock_report.log")
+            with open(log, "w") as handle:
+                result = subprocess.run([args.openroad, "-exit", "-no_init", "-no_splash", script],
+                                        env=environment, stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
+            if result.returncode != 0:
+                raise Unreadable(f"the timer stopped with status {result.returncode}, see {log}")
+        sinks, kinds, pairs = read_arrivals(arrivals)
+        report(f"Clock arrivals at the slow corner, late, from the clk_core pin, in ps "
+               f"({args.parasitics} parasitics, {args.def_file})")
+        report("")
+        misses = judge(sinks, kinds, pairs, report)
+    except (Unreadable, subprocess.TimeoutExpired, OSError) as error:
+        print(f"clock_report: {error}", file=sys.stderr)
+        return 2
+
+    report("")
+    report("FAIL " + "; ".join(misses) if misses else "PASS clock skew and insertion delay")
+    with open(os.path.join(args.out, "clock_report.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

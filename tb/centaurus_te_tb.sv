@@ -43,6 +43,7 @@ module centaurus_te_tb;
   localparam int FAR = 3;
   localparam int TOPBYTE = 4;
   localparam int DIRECTED = 5;
+  localparam int WIDE = 6;
 
   // event kinds
   localparam int ATOM = 0;
@@ -466,6 +467,17 @@ module centaurus_te_tb;
         end else begin
           countdown[core]--;
         end
+      end
+
+      WIDE: begin
+        group.valid = 1'b1;
+        group.pc = unique_pc(core, 14'h0c3);
+        group.br_valid = 2'b11;
+        group.br_indirect = 2'b10;
+        group.br_taken[1] = 1'b1;
+        group.excp = 1'b0;
+        group.target = {last_target[core][47:40] + 8'h5d, 40'(random64(core))};
+        last_target[core] = group.target;
       end
 
       DIRECTED: begin
@@ -1690,9 +1702,11 @@ module centaurus_te_tb;
     write_register(CLOSE_CYCLES, 32'h40);
     start_trace();
 
-    // a trigger held for the first group is dropped by a reset before it
+    // A trigger held for the first group is dropped by a reset before it.
+    // The wait is longer than CLOSE_CYCLES, so a trigger packet sent too
+    // early would have left before the reset.
     pulse_trigger(1, 0, 0);
-    wait_cycles(40);
+    wait_cycles(150);
     assert_reset(domain, 24);
     release_reset(domain);
     wait_cycles(2 * SETTLE);
@@ -2034,8 +2048,8 @@ module centaurus_te_tb;
       fail($sformatf("STATUS 0x%08h while tracing, expected ACTIVE", data));
     wait_cycles(300);
 
-    // Bursts of far targets that fill the FIFOs to less than a quarter,
-    // with spills on every sync: no group may be dropped.
+    // Bursts of far targets that stay well inside the FIFOs, with spills
+    // on every sync: no group may be dropped.
     for (int core = 0; core < CORES; core++)
       traffic[core] = OFF;
     wait_empty(20000);
@@ -2056,6 +2070,15 @@ module centaurus_te_tb;
       wait_cycles(300);
       traffic[core] = OFF;
     end
+
+    // The widest cycles: a 6-byte address in every group, a sync every 16
+    // groups and a trigger request in every clk_half cycle.
+    wait_empty(20000);
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = WIDE;
+    pulse_trigger(60, 1, 60);
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
     no_loss_to = cycle;
   endtask
 
@@ -2129,6 +2152,9 @@ module centaurus_te_tb;
       random_state[stream] = 64'h9e37_79b9_7f4a_7c15 * longint'(seed * 8 + stream + 1);
     $readmemh("tests/cases/latency_groups.hex", case_groups);
     $readmemh("tests/cases/latency_packets.hex", case_packets);
+    if ($isunknown(case_groups[0]) || $isunknown(case_packets[0])
+        || case_groups[0][95:48] == 48'h0 || case_packets[0][79:72] == 8'h00)
+      fail("tests/cases/latency_groups.hex or latency_packets.hex not read");
 
     fork
       begin

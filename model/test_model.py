@@ -91,7 +91,7 @@ def test_records_are_dense_and_in_range(asm_bytes):
     assert counts.count(payload) > 0.9 * len(counts)
 
 
-# SPECIFICATION EXAMPLES
+# FORMAT EXAMPLES
 
 def test_address_compression_example():
     packet = te_model.address_packet("branch", 0x0000_4100_3010, 0x0000_4100_3048)

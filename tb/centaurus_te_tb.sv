@@ -1588,7 +1588,7 @@ module centaurus_te_tb;
     wait_cycles(200);
   endtask
 
-  // Medium traffic that keeps some records queued on every core.
+  // random traffic on every core
   task automatic traffic_on(int permille);
     for (int core = 0; core < CORES; core++) begin
       load[core] = permille;

@@ -3,6 +3,7 @@ include flow/settings.mk
 PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(FUNC_SDC)
+PNR_SHIFT_SDC ?= $(SHIFT_SDC)
 PYTHON ?= python3
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
@@ -10,7 +11,7 @@ KLAYOUT ?= klayout
 .PHONY: floorplan pdn place cts route eco gds clock-report check-floorplan
 
 # Every stage script takes its inputs from the environment.
-FLOW_ENV = FLOW_DIR=flow PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) TOP=$(TOP) \
+FLOW_ENV = FLOW_DIR=flow PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) TOP=$(TOP) \
 	PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" LIB_FILES="$(SLOW_LIBS) $(MACRO_LIB)" \
 	SLOW_LIB_FILES="$(SLOW_LIBS) $(MACRO_LIB)" FAST_LIB_FILES="$(FAST_LIBS) $(MACRO_LIB)" PYTHON=$(PYTHON)
 
@@ -27,7 +28,7 @@ endef
 FLOW_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
 FLOW_WORDS = $(PNR) $(PNR_VERSION) $(FLOW_ENV) $(foreach name,$(FLOW_SETTINGS),$(name)=$($(name)))
 KIT_FILES = $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIB)
-CONSTRAINT_FILES = $(PNR_SDC) $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl
+CONSTRAINT_FILES = $(PNR_SDC) $(PNR_SHIFT_SDC) $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl
 TIMING_SCRIPTS = flow/checks.tcl flow/rc.tcl flow/timing_report.tcl
 
 FLOORPLAN_INPUTS = $(PNR_NETLIST) flow/floorplan.tcl flow/floorplan.py flow/scan_swap.tcl flow/settings.mk
@@ -35,7 +36,9 @@ PDN_INPUTS = $(PNR_DIR)/floorplan.odb flow/pdn.tcl flow/checks.tcl
 PLACE_INPUTS = $(PNR_DIR)/pdn.odb $(CONSTRAINT_FILES) flow/place.tcl flow/scan_chains.py flow/scan_stitch.tcl \
 	$(TIMING_SCRIPTS)
 CTS_INPUTS = $(PNR_DIR)/place.odb $(CONSTRAINT_FILES) flow/cts.tcl flow/clock_root.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
-ROUTE_INPUTS = $(PNR_DIR)/cts.odb $(CONSTRAINT_FILES) flow/route.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
+SHIFT_HOLD_INPUTS = $(PNR_DIR)/cts.odb $(CONSTRAINT_FILES) flow/shift_hold.tcl flow/corners.tcl $(TIMING_SCRIPTS) \
+	$(PNR_HOOK_FILES)
+ROUTE_INPUTS = $(PNR_DIR)/shift_hold.odb $(CONSTRAINT_FILES) flow/route.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
 ECO_INPUTS = $(PNR_DIR)/route.odb $(CONSTRAINT_FILES) flow/eco.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
 
 $(PNR_DIR)/%.sha256: FORCE
@@ -48,7 +51,8 @@ $(PNR_DIR)/floorplan.sha256: $(PNR_NETLIST)
 $(PNR_DIR)/pdn.sha256: $(PNR_DIR)/floorplan.odb
 $(PNR_DIR)/place.sha256: $(PNR_DIR)/pdn.odb
 $(PNR_DIR)/cts.sha256: $(PNR_DIR)/place.odb
-$(PNR_DIR)/route.sha256: $(PNR_DIR)/cts.odb
+$(PNR_DIR)/shift_hold.sha256: $(PNR_DIR)/cts.odb
+$(PNR_DIR)/route.sha256: $(PNR_DIR)/shift_hold.odb
 $(PNR_DIR)/eco.sha256: $(PNR_DIR)/route.odb
 
 # FLOORPLAN
@@ -86,6 +90,10 @@ cts: $(PNR_DIR)/cts.odb $(PNR_DIR)/cts.png
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.sha256
 	$(call run_stage,cts)
+
+# SHIFT MODE HOLD
+$(PNR_DIR)/shift_hold.odb: $(PNR_DIR)/shift_hold.sha256
+	$(call run_stage,shift_hold)
 
 # ROUTING
 # The routed and repaired block, its layout and its picture.

@@ -17,6 +17,11 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own. Ports under case analysis (scan_en and
+# scan_mode) are left alone, and scan_en has its own tree.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -2,7 +2,7 @@ set out $::env(PNR_DIR)
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/timing_report.tcl
-read_db $out/cts.odb
+read_db $out/shift_hold.odb
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

@@ -204,11 +204,8 @@ class Slice:
         merge = bool(self.held) and (group_atoms or address) and not (
             emit_overflow or emit_sync or emit_timestamp)
 
-        # held atoms that are not merged
-        # A dropped group changes no state but the loss flag, so held atoms
-        # wait for the next cycle that is not dropped.
-        dropped = group is not None and not admitted
-        if self.held and not merge and not dropped:
+        # held atoms that are not merged, also in a cycle whose group is dropped
+        if self.held and not merge:
             out.append(atom_packet(self.held))
             self.held = []
 

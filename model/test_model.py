@@ -123,17 +123,43 @@ def sync_group_with_far_target(serial=0):
 
 
 def test_worst_cycle_is_twenty_bytes():
+    group = sync_group_with_far_target()
+    worst = [te_model.atom_packet([True]), bytes([te_model.OVERFLOW]),
+             te_model.sync_packet(group.pc, group.ctx), te_model.atom_packet([True]),
+             te_model.address_packet("branch", group.pc, group.target),
+             bytes([te_model.TRIGGER])]
+    assert len(b"".join(worst)) == te_model.WORST_CYCLE_BYTES
+
+
+def test_widest_cycle_the_slice_makes():
+    slice_ = Slice(sync_period=16)
+    slice_.enable()
+    slice_.step(Group(pc=0x1000, br_valid=1, br_taken=1))
+    for serial in range(1, 15):
+        slice_.step(Group(pc=0x1000 + 16 * serial, br_valid=1, br_taken=1))
+    slice_.step(Group(pc=0x1100, br_valid=1, br_taken=0))    # atom held into the sync cycle
+    out, _ = slice_.step(sync_group_with_far_target(), trigger=True)
+    assert [packet[0] for packet in out] == [0x80, 0x04, 0x81, 0x16, 0x02]
+    assert len(b"".join(out)) == te_model.WORST_CYCLE_BYTES - 1
+
+
+def test_held_atoms_leave_in_a_dropped_cycle():
     slice_ = Slice()
     slice_.enable()
-    slice_.step(Group(pc=0x1000, br_valid=1, br_taken=1))    # sync
-    slice_.step(None)                                          # timestamp
-    slice_.step(Group(pc=0x1010, br_valid=1, br_taken=0))    # atom held
-    slice_.step(Group(pc=0x1020, br_valid=1), admit=False)    # dropped, atom still held
-    group = sync_group_with_far_target()
-    out, flagged_at = slice_.step(group, trigger=True)
-    assert len(b"".join(out)) == te_model.WORST_CYCLE_BYTES
-    assert [packet[0] for packet in out] == [0x80, 0x01, 0x04, 0x81, 0x16, 0x02]
-    assert flagged_at == 1
+    slice_.step(Group(pc=0x1000))
+    slice_.step(None)
+    slice_.step(Group(pc=0x1010, br_valid=1, br_taken=1))
+    out, _ = slice_.step(Group(pc=0x1020, br_valid=1), admit=False)
+    assert out == [te_model.atom_packet([True])]
+
+
+@pytest.mark.parametrize("asm_bytes", WIDTHS)
+def test_no_cycle_exceeds_the_worst(asm_bytes):
+    rng = random.Random(11)
+    traffic = random_traffic(12, 1500, load=1.0)
+    encoder = run(traffic, asm_bytes, admit=lambda cycle: [rng.random() > 0.1 for _ in range(4)],
+                  triggers=set(range(0, 1500, 3)), sync_period=16)
+    assert encoder.max_cycle_bytes <= te_model.WORST_CYCLE_BYTES
 
 
 @pytest.mark.parametrize("asm_bytes", WIDTHS)

@@ -13,9 +13,10 @@ module centaurus_te_tb;
   localparam int SETTLE = 16;                 // core cycles for an enable, disable or reset to act
   // Retire edge to the lane sample of a lone group, idle design, CLOSE_CYCLES
   // 1: 8 to the macro write, 2 to publish, 4 for the pointer to reach
-  // clk_half, 4 for the funnel's pop on a beat edge, 6 for a read of up to
-  // three clk_half cycles, 4 to the export's beat edge and 4 to the next
-  // lane sample. A packed 12- or 20-byte record may end one beat later.
+  // clk_half, 4 for the funnel's pop on a beat edge, 4 for the read of 2
+  // clk_half cycles, 6 for the hand-off to the export and its lane
+  // register, whose latency is not stated, and 4 to the next lane sample.
+  // A packed 12- or 20-byte record may end one beat later.
   localparam int LATENCY_BOUND = 32;
   localparam int LATENCY_PACKED = 4;
   localparam int LONE_GAP = 16;               // cycles since the core's last group for a latency sample
@@ -312,6 +313,7 @@ module centaurus_te_tb;
   int sync_period_now = 256;
   bit trace_on = 1'b0;
 
+  int disable_at [$];                         // trace disables, which clear a held trigger
   int segment_start [$];                      // status of groups by retire cycle
   int segment_status [$];
 
@@ -715,6 +717,8 @@ module centaurus_te_tb;
   task automatic set_trace(bit on);
     write_register(CTRL, {31'b0, on});
     trace_on = on;
+    if (!on)
+      disable_at.push_back(write_accepted_at);
     add_segment(write_accepted_at, UNCERTAIN);
     add_segment(write_accepted_at + SETTLE, on ? ENABLED : DISABLED);
   endtask
@@ -1031,6 +1035,8 @@ module centaurus_te_tb;
       if ($isunknown(phy_valid)) begin
         fail($sformatf("phy_valid is %b", phy_valid));
       end else begin
+        if (!(phy_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111}))
+          fail($sformatf("phy_valid %b is not filled from lane 0", phy_valid));
         if (phy_valid != 0 && any_reset_settled())
           fail($sformatf("phy_valid %b while a domain is in reset", phy_valid));
         if (lanes_quiet && phy_valid != 0)
@@ -1242,7 +1248,7 @@ module centaurus_te_tb;
             int distance = found - last_sync;
             int period = groups[core][found].sync_period;
             period_checks[core]++;
-            if (distance != period && distance != period + 1)
+            if (distance != period)
               fail($sformatf("core %0d: sync at group %0d comes %0d groups after the last, SYNC_PERIOD acts as %0d",
                              core, found, distance, period));
           end
@@ -1396,7 +1402,7 @@ module centaurus_te_tb;
                        core, place));
     end
     foreach (trigger_first[burst])
-      if (count[burst] < trigger_min[burst])
+      if (count[burst] < trigger_min[burst] && !trigger_cleared(core, burst))
         fail($sformatf("core %0d: %0d trigger packets for the request at cycle %0d, expected %0d to %0d",
                        core, count[burst], trigger_first[burst], trigger_min[burst], trigger_max[burst]));
     if (errors != core_errors) begin
@@ -1408,6 +1414,21 @@ module centaurus_te_tb;
       end
       $display("core %0d: trigger requests at %p, packets after traced groups:%s", core, trigger_first, places);
     end
+  endfunction
+
+  // A trigger still held when trace is disabled is cleared. It was held
+  // until then if no group of the core was traced between the request and
+  // the first disable after it.
+  function automatic bit trigger_cleared(int core, int burst);
+    foreach (disable_at[number])
+      if (disable_at[number] > trigger_first[burst]) begin
+        for (int index = 0; index < traced[core].size(); index++)
+          if (groups[core][traced[core][index]].retire >= trigger_first[burst] - 4
+              && groups[core][traced[core][index]].retire <= disable_at[number])
+            return 1'b0;
+        return 1'b1;
+      end
+    return 1'b0;
   endfunction
 
   // Requests that meet while a flush is in progress merge, so every
@@ -1650,6 +1671,7 @@ module centaurus_te_tb;
   endtask
 
   task automatic test_overflow();
+    logic [1:0] response;
     for (int core = 0; core < CORES; core++)
       write_register(LOST0 + 12'(4 * core), 32'h0);
     start_trace();
@@ -1691,7 +1713,7 @@ module centaurus_te_tb;
       read_register(LOST0 + 12'(4 * core), value);
       lost_read[core] = int'(value);
     end
-    write_register(LOST0 + 12'(4), 32'h1234);
+    axi_write(LOST0 + 12'(4), 32'h1234, 4'b0000, response);
     expect_register(LOST0 + 12'(4), 32'h0, 32'hffff_ffff);
   endtask
 

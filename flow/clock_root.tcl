@@ -73,7 +73,7 @@ proc mean_arrival {clocks} {
     set count 0
     set latest 0.0
     foreach pin [all_registers -edge_triggered -rise_clock $clocks -clock_pins] {
-        set vertex [lindex [sta::Pin_vertices $pin] 0]
+        set vertex [lindex [$pin vertices] 0]
         set arrival [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e12}]
         set total [expr {$total + $arrival}]
         set latest [expr {max($latest, $arrival)}]
@@ -111,6 +111,45 @@ proc balance_divided_clocks {root_buffer master_name limit} {
         set step [expr {[lindex [mean_arrival [get_clocks clk_core]] 0] - $core}]
     }
     puts "Balance: $added delay cells ahead of the clk_core tree"
+    return $step
+}
+
+# In shift mode scan_clk reaches all three trees through their muxes, and the divided
+# trees miss the divider's clock-to-output and mux that the clk_core tree was balanced
+# against. The scan_clk branch to the divided muxes gets delay cells for that time, so
+# that the shift-mode trees line up as the functional ones do. The functional mode never
+# uses the branch, so its repair would take the cells out: they are kept.
+proc rise_arrival {pin} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    return [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e12}]
+}
+
+proc balance_shift_clock {core_mux divided_mux master_name step} {
+    set output $::env(CLOCK_MUX_OUTPUT_PIN)
+    set lead [expr {[rise_arrival "[$divided_mux getName]/$output"] - [rise_arrival "[$core_mux getName]/$output"]}]
+    set scan_net [[$core_mux findITerm $::env(CLOCK_MUX_SCAN_PIN)] getNet]
+    set loads {}
+    foreach iterm [$scan_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $core_mux &&
+            [[$iterm getMTerm] getName] eq $::env(CLOCK_MUX_SCAN_PIN) &&
+            [[[$iterm getInst] getMaster] getName] eq [[$core_mux getMaster] getName]} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $loads] != 2} {
+        error "found [llength $loads] divided muxes on the scan clock, expected 2"
+    }
+    if {$step <= 0} {
+        error "no delay cell step was measured for the shift balance"
+    }
+    set cells [expr {int(round($lead / $step))}]
+    for {set i 0} {$i < $cells} {incr i} {
+        set cell [insert_buffer -buffer_cell $master_name -load_pins $loads -buffer_name shift_balance \
+            -net_name shift_balance]
+        [[ord::get_db_block] findInst [get_full_name $cell]] setDoNotTouch 1
+    }
+    puts [format "Shift balance: the divided muxes lead the core mux by %.1f ps, %d delay cells on the scan clock to them" \
+        $lead $cells]
 }
 
 # Data pins that the given registers reach over buffers and inverters, on registers

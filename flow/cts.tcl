@@ -88,11 +88,12 @@ foreach {gate register} $macro_gates {
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
-balance_divided_clocks $root_buffer $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_CORE_ESTIMATE_LIMIT)
+set step [balance_divided_clocks $root_buffer $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_CORE_ESTIMATE_LIMIT)]
 set divider_registers {}
 foreach iterm $divider {
     lappend divider_registers [$iterm getInst]
 }
+balance_shift_clock $core_mux [$block findInst u_clocks/u_half_mux/u_cell] $::env(CLOCK_DELAY_BUFFER) $step
 pad_phase_hold [phase_sample_pins $divider_registers] $::env(HOLD_DELAY_CELL) $::env(HOLD_MARGIN)
 detailed_placement
 estimate_parasitics -placement

@@ -47,6 +47,8 @@ export SCAN_ENABLE_BUFFER ?= BUFx4_ASAP7_75t_L
 # leaf slew aim keeps the clock pins under the kit's 60 ps at the typical corner.
 export CLOCK_WIRE_LAYER ?= M5
 export CLOCK_MUX_CELL ?= AO22x2_ASAP7_75t_L
+export CLOCK_MUX_SCAN_PIN ?= B1
+export CLOCK_MUX_OUTPUT_PIN ?= Y
 export CLOCK_ROOT_GATE ?= ICGx5_ASAP7_75t_L
 # The macro clock pin loads 25 fF.
 export CLOCK_MACRO_GATE ?= ICGx4_ASAP7_75t_L
@@ -65,7 +67,7 @@ export CLOCK_CORE_ESTIMATE_LIMIT ?= 400
 # TIMING REPAIR
 export SETUP_MARGIN ?= 0
 export HOLD_MARGIN ?= 10
-export SHIFT_HOLD_MARGIN ?= 5
+export SHIFT_HOLD_MARGIN ?= 10
 export HOLD_DELAY_CELL ?= HB4xp67_ASAP7_75t_L
 export HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 

@@ -17,9 +17,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 # constraints hold scan_en low and leave the scan inputs untimed, so this repair runs
 # in a session of its own under the shift constraints. Its cells go on scan input paths.
 estimate_parasitics -placement
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+}
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
+
+# The later stages time the functional mode alone, in which these cells do nothing,
+# and their setup repair would take them out again. They are kept as placed here.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "Shift hold: $kept new cells kept from later repair"
 detailed_placement
 check_placement
 

@@ -19,28 +19,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_core_n", "active": "low", "sync": false},
-    {"port": "rst_half_n", "active": "low", "sync": false},
-    {"port": "rst_quarter_n", "active": "low", "sync": false}
+    {
+      "port": "rst_core_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_half_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_quarter_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "centaurus_te_tb",
-    "files": ["tb/centaurus_te_tb.sv"],
+    "files": [
+      "tb/centaurus_te_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=sustained"]
+    "plusargs": [
+      "+test=sustained",
+      "+test=idle",
+      "+test=overflow",
+      "+test=reset_core",
+      "+test=reset_half",
+      "+test=reset_quarter",
+      "+test=enable",
+      "+test=latency",
+      "+test=axi",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/te_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_export_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_export_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -57,3 +57,5 @@ reason = "asynchronous reset pins, each released through a two-flop synchronizer
 
 [power]
 workload = "test=sustained"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

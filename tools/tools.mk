@@ -34,3 +34,9 @@ EQUIV_TEMPLATE := tools/eqcheck.yaml.in
 EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_TEMPLATE=$(EQUIV_TEMPLATE) \
 	LIBERTY_FILES="$(SYNTH_LIBS) $(MACRO_LIB)" RTL_FILES="$(RTL_FILES)" TOP=$(TOP) ASM_BYTES=$(ASM_BYTES) \
 	sh $(EQUIV_SCRIPT) $(NETLIST) $(EQUIV_HINTS) $(EQUIV_DIR)
+
+# NETLIST SIMULATION
+# The routed netlist runs in four states with the kit's cell models, whose specify
+# blocks are left out, so every cell is without delay.
+NETLIST_SIM_THREADS := 1
+NETLIST_SIM = $(SIM) sim -nospecify --threads $(NETLIST_SIM_THREADS) --seed 1

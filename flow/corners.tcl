@@ -9,3 +9,12 @@ proc read_corner_libraries {} {
         read_liberty -corner fast $lib
     }
 }
+
+# The timer takes extracted parasitics only through a SPEF file, read for each corner.
+proc read_extracted_parasitics {rules spef} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}

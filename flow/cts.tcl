@@ -88,7 +88,7 @@ foreach {gate register} $macro_gates {
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
-set step [balance_divided_clocks $root_buffer $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_CORE_ESTIMATE_LIMIT)]
+set step [balance_divided_clocks $root_buffer $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_CORE_INSERTION_LIMIT)]
 set divider_registers {}
 foreach iterm $divider {
     lappend divider_registers [$iterm getInst]

@@ -2,7 +2,7 @@ set out $::env(PNR_DIR)
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/timing_report.tcl
-read_db $out/route.odb
+read_db $out/eco_shift.odb
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -11,7 +11,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # VIOLATIONS LEFT AFTER ROUTING
-extract_parasitics -ext_model_file $rules
+read_extracted_parasitics $rules $out/final.spef
 proc eco_violations {} {
     set setup [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max 0.0]]
@@ -50,7 +50,7 @@ if {[eco_violations] == 0} {
     check_placement
     require_no_antenna_violations $out/eco_antenna.rpt
     require_clean_route $out/eco_drc.rpt
-    extract_parasitics -ext_model_file $rules
+    read_extracted_parasitics $rules $out/final.spef
     eco_violations
 }
 

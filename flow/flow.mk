@@ -39,7 +39,9 @@ CTS_INPUTS = $(PNR_DIR)/place.odb $(CONSTRAINT_FILES) flow/cts.tcl flow/clock_ro
 SHIFT_HOLD_INPUTS = $(PNR_DIR)/cts.odb $(CONSTRAINT_FILES) flow/shift_hold.tcl flow/corners.tcl $(TIMING_SCRIPTS) \
 	$(PNR_HOOK_FILES)
 ROUTE_INPUTS = $(PNR_DIR)/shift_hold.odb $(CONSTRAINT_FILES) flow/route.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
-ECO_INPUTS = $(PNR_DIR)/route.odb $(CONSTRAINT_FILES) flow/eco.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
+ECO_SHIFT_INPUTS = $(PNR_DIR)/route.odb $(CONSTRAINT_FILES) flow/eco_shift.tcl flow/corners.tcl $(TIMING_SCRIPTS) \
+	$(PNR_HOOK_FILES)
+ECO_INPUTS = $(PNR_DIR)/eco_shift.odb $(CONSTRAINT_FILES) flow/eco.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
 
 $(PNR_DIR)/%.sha256: FORCE
 	$(call content_stamp,$@,$(KIT_FILES) $($(call upper,$*)_INPUTS),$* $(FLOW_WORDS))
@@ -53,7 +55,8 @@ $(PNR_DIR)/place.sha256: $(PNR_DIR)/pdn.odb
 $(PNR_DIR)/cts.sha256: $(PNR_DIR)/place.odb
 $(PNR_DIR)/shift_hold.sha256: $(PNR_DIR)/cts.odb
 $(PNR_DIR)/route.sha256: $(PNR_DIR)/shift_hold.odb
-$(PNR_DIR)/eco.sha256: $(PNR_DIR)/route.odb
+$(PNR_DIR)/eco_shift.sha256: $(PNR_DIR)/route.odb
+$(PNR_DIR)/eco.sha256: $(PNR_DIR)/eco_shift.odb
 
 # FLOORPLAN
 floorplan: $(PNR_DIR)/floorplan.odb
@@ -103,7 +106,11 @@ $(PNR_DIR)/route.odb: $(PNR_DIR)/route.sha256
 	$(call run_stage,route)
 
 # ECO
+# Shift-mode hold first, then the functional repair, which times the final database.
 eco: $(PNR_DIR)/final.odb
+
+$(PNR_DIR)/eco_shift.odb: $(PNR_DIR)/eco_shift.sha256
+	$(call run_stage,eco_shift)
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/eco.sha256
 	$(call run_stage,eco)

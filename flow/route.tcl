@@ -97,7 +97,7 @@ require_supply_pins
 require_legal_macros
 
 # REPORTS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted_parasitics $::env(PLATFORM_DIR)/rcx_patterns.rules $out/route.spef
 require_constrained_endpoints $out/route_unconstrained.rpt
 report_timing_by_clock $out/route_timing.rpt
 report_design_area

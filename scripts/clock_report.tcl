@@ -13,8 +13,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
 if {$::env(PARASITICS) eq "extracted"} {
+    # The timer takes extracted parasitics only through a SPEF file.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RC_RULES)
+    set spef [file rootname $::env(ARRIVALS_FILE)].spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }

@@ -1,0 +1,263 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import re
+import shlex
+import subprocess
+import sys
+from collections import defaultdict
+
+CHAINS = 16
+SEED = 7
+
+# Shift cycle in ns, as scan_shift_tb.sv drives it
+PERIOD = 10
+DRIVE = 2
+FALL = 5
+SAMPLE = 9
+
+REPEATERS = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTERS = re.compile(r"^(INV|CKINV)")
+SCAN_FLOP = re.compile(r"^SDF([HL])x")
+
+
+class Failure(Exception):
+    pass
+
+
+def plain(name):
+    return name.replace("\\", "").strip()
+
+
+# NETLIST
+def read_netlist(path):
+    """Returns the instances (name: master, pins) and the pins on every net."""
+    if not os.path.isfile(path):
+        raise Failure(f"{path} does not exist")
+    with open(path) as handle:
+        text = handle.read()
+    instances = {}
+    loads = defaultdict(list)
+    aliases = {}
+    for statement in text.split(";"):
+        words = statement.strip()
+        if not words or words.startswith(("module", "input", "output", "wire", "endmodule", "//")):
+            continue
+        if words.startswith("assign"):
+            match = re.match(r"assign\s+(\S+)\s*=\s*(\S+)$", words)
+            if not match:
+                raise Failure(f"unparsed assignment: {words}")
+            aliases[plain(match.group(2))] = plain(match.group(1))
+            continue
+        match = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", words, re.S)
+        if not match:
+            raise Failure(f"unparsed statement: {words[:120]}")
+        master, name, body = match.group(1), plain(match.group(2)), match.group(3)
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\(\s*((?:\\\S+\s*)|[^(){}]*?|\{[^}]*\})\s*\)", body):
+            pins[pin] = plain(net)
+        instances[name] = (master, pins)
+        for pin, net in pins.items():
+            loads[net].append((name, pin))
+    if not instances:
+        raise Failure(f"{path} holds no instances")
+    return instances, loads, aliases
+
+
+def next_stage(net, instances, loads, aliases, port, inverted=0):
+    """Follows a net through repeaters to the scan inputs and the scan port that it reaches."""
+    ends = []
+    if net == port:
+        ends.append(("port", port, inverted))
+    if net in aliases:
+        ends.extend(next_stage(aliases[net], instances, loads, aliases, port, inverted))
+    for name, pin in loads[net]:
+        master, pins = instances[name]
+        if SCAN_FLOP.match(master) and pin == "SI":
+            ends.append(("flop", name, inverted))
+        elif REPEATERS.match(master) and pin == "A":
+            flip = inverted ^ (1 if INVERTERS.match(master) else 0)
+            ends.extend(next_stage(pins["Y"], instances, loads, aliases, port, flip))
+    return ends
+
+
+def trace_chain(index, instances, loads, aliases):
+    net = f"scan_in[{index}]"
+    port = f"scan_out[{index}]"
+    flops = []
+    inversions = 0
+    seen = set()
+    while True:
+        ends = next_stage(net, instances, loads, aliases, port)
+        if len(ends) != 1:
+            described = ", ".join(f"{kind} {name}" for kind, name, _ in ends) or "nothing"
+            raise Failure(f"chain {index}: net {net} reaches {described}, not exactly one scan input")
+        kind, name, inverted = ends[0]
+        inversions += inverted
+        if kind == "port":
+            return flops, inversions
+        if name in seen:
+            raise Failure(f"chain {index}: {name} is reached twice")
+        seen.add(name)
+        master, pins = instances[name]
+        flops.append((name, SCAN_FLOP.match(master).group(1)))
+        inversions += 1
+        if "QN" not in pins:
+            raise Failure(f"chain {index}: {name} ({master}) has no QN connection")
+        net = pins["QN"]
+
+
+def read_plan(path):
+    if not os.path.isfile(path):
+        raise Failure(f"{path} does not exist")
+    chains = defaultdict(list)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.rstrip("\n").split("\t")
+            if len(words) != 2 or not words[0].isdigit():
+                raise Failure(f"{path}:{number}: unparsed line: {line.strip()}")
+            chains[int(words[0])].append(plain(words[1]))
+    return chains
+
+
+# TIMING
+def shift_delay(edges):
+    """Cycles from driving a bit on scan_in to reading it on scan_out."""
+    time = DRIVE
+    for edge in edges:
+        if edge == "L":
+            time = (time - FALL) // PERIOD * PERIOD + PERIOD + FALL
+        else:
+            time = time // PERIOD * PERIOD + PERIOD
+    return (time - SAMPLE + PERIOD - 1) // PERIOD
+
+
+# PATTERN
+def make_stimulus(longest):
+    """All zeros, all ones, then a random pattern, each long enough to pass every chain."""
+    generator = random.Random(SEED)
+    span = longest + 16
+    rows = [[0] * CHAINS for _ in range(span)]
+    rows += [[1] * CHAINS for _ in range(span)]
+    rows += [[generator.randint(0, 1) for _ in range(CHAINS)] for _ in range(2 * span)]
+    rows += [[0] * CHAINS for _ in range(span)]
+    phases = [("zeros", 0, span), ("ones", span, 2 * span), ("pattern", 2 * span, 4 * span),
+              ("zeros", 4 * span, 5 * span)]
+    return rows, phases
+
+
+def write_rows(path, rows):
+    with open(path, "w") as handle:
+        for row in rows:
+            handle.write("".join(str(row[chain]) for chain in reversed(range(CHAINS))) + "\n")
+
+
+def read_response(path, cycles):
+    if not os.path.isfile(path):
+        raise Failure(f"the simulation wrote no {path}")
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            word = line.strip().lower()
+            if len(word) != CHAINS or any(bit not in "01xz" for bit in word):
+                raise Failure(f"{path}:{number}: unparsed line: {line.strip()}")
+            rows.append(word[::-1])
+    if len(rows) != cycles:
+        raise Failure(f"{path} has {len(rows)} cycles, {cycles} were driven")
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of the routed netlist.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True, help="chain plan written by the flow")
+    parser.add_argument("--models", required=True, help="file list of the cell models")
+    parser.add_argument("--macro-model", required=True)
+    parser.add_argument("--bench", required=True)
+    parser.add_argument("--simulator", required=True, help="command line of the simulator")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    try:
+        # CHAINS FROM THE NETLIST
+        instances, loads, aliases = read_netlist(args.netlist)
+        plan = read_plan(args.chains)
+        if sorted(plan) != list(range(CHAINS)):
+            raise Failure(f"{args.chains} lists chains {sorted(plan)}, not 0 to {CHAINS - 1}")
+        chains = []
+        for index in range(CHAINS):
+            flops, inversions = trace_chain(index, instances, loads, aliases)
+            names = [name for name, _ in flops]
+            if names != plan[index]:
+                position = next((k for k, (a, b) in enumerate(zip(names, plan[index])) if a != b),
+                                min(len(names), len(plan[index])))
+                raise Failure(f"chain {index}: the netlist differs from the plan at flop {position} "
+                              f"({len(names)} flops in the netlist, {len(plan[index])} planned)")
+            edges = [edge for _, edge in flops]
+            chains.append((len(flops), edges.count("L"), inversions % 2, shift_delay(edges)))
+        scan_flops = sum(1 for master, _ in instances.values() if SCAN_FLOP.match(master))
+        stitched = sum(length for length, _, _, _ in chains)
+        if stitched != scan_flops:
+            raise Failure(f"{scan_flops} scan flops in the netlist, {stitched} on the chains")
+
+        # SIMULATION
+        rows, phases = make_stimulus(max(delay for _, _, _, delay in chains))
+        stimulus = os.path.join(args.out, "scan_stimulus.txt")
+        response = os.path.join(args.out, "scan_response.txt")
+        log = os.path.join(args.out, "scan_sim.log")
+        write_rows(stimulus, rows)
+        if os.path.exists(response):
+            os.remove(response)
+        if not shlex.split(args.simulator):
+            raise Failure("no simulator command line")
+        with open(args.models) as handle:
+            models = handle.read().split()
+        command = shlex.split(args.simulator) + ["--top", "scan_shift_tb", *models, args.macro_model,
+                                                 args.netlist, args.bench, f"+stimulus={stimulus}",
+                                                 f"+response={response}"]
+        with open(log, "w") as handle:
+            try:
+                result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
+            except subprocess.TimeoutExpired:
+                raise Failure(f"the simulation ran past {args.timeout} s, see {log}")
+            except FileNotFoundError as error:
+                raise Failure(f"the simulator cannot be started: {error}")
+        if result.returncode != 0:
+            raise Failure(f"the simulation exited with {result.returncode}, see {log}")
+        with open(log) as handle:
+            if f"scan shift: {len(rows)} cycles" not in handle.read():
+                raise Failure(f"{log} does not report the {len(rows)} cycles that were driven")
+        seen = read_response(response, len(rows))
+
+        # COMPARISON
+        print(f"{'chain':>5} {'flops':>6} {'falling':>7} {'invert':>6} {'delay':>5} "
+              f"{'zeros':>6} {'ones':>6} {'pattern':>7} {'wrong':>6}  first wrong cycle")
+        misses = 0
+        for index, (length, falling, parity, delay) in enumerate(chains):
+            counts = defaultdict(int)
+            wrong = 0
+            first = "-"
+            for cycle in range(delay, len(rows)):
+                expected = str(rows[cycle - delay][index] ^ parity)
+                phase = next(name for name, start, end in phases if start <= cycle - delay < end)
+                counts[phase] += 1
+                if seen[cycle][index] != expected:
+                    wrong += 1
+                    if first == "-":
+                        first = f"{cycle} ({seen[cycle][index]}, expected {expected})"
+            misses += wrong
+            print(f"{index:>5} {length:>6} {falling:>7} {'yes' if parity else 'no':>6} {delay:>5} "
+                  f"{counts['zeros']:>6} {counts['ones']:>6} {counts['pattern']:>7} {wrong:>6}  {first}")
+        if misses:
+            raise Failure(f"{misses} scan bits came out wrong")
+        print(f"PASS scan shift: {CHAINS} chains, {stitched} flops, {len(rows)} shift cycles")
+    except Failure as failure:
+        print(f"FAIL scan shift: {failure}")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

@@ -116,3 +116,5 @@ eqcheck-place: place
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
+
+include scripts/checks.mk

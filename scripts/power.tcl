@@ -11,8 +11,12 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
+# The timer takes extracted parasitics only through a SPEF file.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $::env(SPEF_FILE)
+read_spef $::env(SPEF_FILE)
+report_parasitic_annotation -report_unannotated
 
 # ACTIVITY
 read_vcd -scope $::env(VCD_SCOPE) $::env(VCD_FILE)

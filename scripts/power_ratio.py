@@ -79,7 +79,8 @@ def escape_scopes(source, target):
 def start_power(window, args):
     env = dict(os.environ, LEF_FILES=" ".join(args.lef), LIB_FILES=" ".join(args.lib), DEF_FILE=args.def_file,
                SDC_FILE=args.sdc, PLATFORM_DIR=args.platform, RC_RULES=args.rules, VCD_SCOPE="power_top/bench/dut",
-               VCD_FILE=os.path.join(args.out, f"{window}.vcd"), MACRO_MASTER=args.macro_master)
+               VCD_FILE=os.path.join(args.out, f"{window}.vcd"), SPEF_FILE=os.path.join(args.out, f"{window}.spef"),
+               MACRO_MASTER=args.macro_master)
     log = open(os.path.join(args.out, f"{window}_power.log"), "w")
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power.tcl")
     command = shlex.split(args.openroad) + ["-exit", "-no_init", "-no_splash", "-threads", "1", script]
@@ -93,6 +94,9 @@ def start_power(window, args):
 def read_power(path, macros):
     with open(path) as handle:
         text = handle.read()
+    wireless = re.search(r"^Found (\d+) unannotated drivers\.$", text, re.M)
+    if not wireless:
+        raise Failure(f"{path} has no parasitic annotation count")
     annotated = re.search(r"^unannotated\s+(\d+)$", text, re.M)
     if not annotated:
         raise Failure(f"{path} has no activity annotation count")
@@ -123,7 +127,7 @@ def read_power(path, macros):
     listed = sum(values[3] for values in instances.values())
     if abs(listed - groups["Macro"]) > 0.01 * max(groups["Macro"], 1e-3):
         raise Failure(f"{path}: the macros add up to {listed:.3f} mW, the Macro row gives {groups['Macro']:.3f} mW")
-    return groups["Total"] - groups["Macro"], groups["Macro"], instances
+    return groups["Total"] - groups["Macro"], groups["Macro"], instances, int(wireless.group(1))
 
 
 def count_macros(def_file, master):
@@ -178,10 +182,11 @@ def main():
                 raise Failure(f"power of the {window} run exited with {code}, see {log.name}")
             results[window] = read_power(log.name, macros)
 
-        print(f"{'run':<10} {'window ns':>9} {'cells mW':>9} {'macros mW':>9}")
+        # A driver without parasitics is a net without wires, such as an unused input port.
+        print(f"{'run':<10} {'window ns':>9} {'cells mW':>9} {'macros mW':>9} {'drivers without wires':>22}")
         for window in WINDOWS:
-            cells, macro_total, _ = results[window]
-            print(f"{window:<10} {spans[window]:>9.1f} {cells:>9.3f} {macro_total:>9.3f}")
+            cells, macro_total, _, wireless = results[window]
+            print(f"{window:<10} {spans[window]:>9.1f} {cells:>9.3f} {macro_total:>9.3f} {wireless:>22}")
 
         print(f"\nmacro power on the sustained run, {MACRO_BUDGET_MW} mW each in the power grid budget (not judged)")
         print(f"{'instance':<34} {'internal':>9} {'switching':>9} {'leakage':>9} {'total mW':>9}")

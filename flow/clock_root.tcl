@@ -11,6 +11,9 @@ proc buffer_port_beside {port driver master_name} {
     set pin_net [odb::dbNet_create $block ${port}_pin]
     $bterm disconnect
     $bterm connect $pin_net
+    # The old net keeps the port's name otherwise, and a netlist written from the
+    # database would then join it to the port again.
+    $net rename ${port}_root
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $pin_net
 }

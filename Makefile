@@ -118,3 +118,16 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
 include scripts/checks.mk
+
+# SIGN-OFF
+# Every stage to GDS, the whole sign-off run, then the project's own checks. A failed
+# sign-off run is remembered and reported last, so that the own checks still run.
+.PHONY: signoff signoff-run
+
+signoff: signoff-run own-checks
+	@if [ -e $(BUILD)/signoff/run_failed ]; then echo "the sign-off run failed" >&2; exit 1; fi
+
+signoff-run: route
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/run_failed
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || touch $(BUILD)/signoff/run_failed

@@ -4,6 +4,7 @@ import re
 import sys
 
 SYNC_FIRST_STAGE = re.compile(r"u_sync_\w+?\\?[./]stage1(?![0-9A-Za-z_])")
+RESET_REGISTER = re.compile(r"\$_SDFF")
 
 
 def read_rows(path, width):
@@ -65,11 +66,46 @@ def order_column(flops, bucket):
         chain[end - 1], chain[end] = chain[end], chain[end - 1]
     if chain and SYNC_FIRST_STAGE.search(chain[-1]["name"]):
         sys.exit("scan_chains.py: a chain holds only synchronizer first stages")
+
+    # A chain ends on a register with a reset, so that scan_out is known once the
+    # block is out of reset. A register without one (FIFO read data, a snapshot)
+    # holds an unknown value after power-on. The nearest such rising-edge register
+    # moves to the tail.
+    for end in range(len(chain) - 1, -1, -1):
+        flop = chain[end]
+        if flop["edge"] == "R" and RESET_REGISTER.search(flop["name"]):
+            chain.append(chain.pop(end))
+            break
+    else:
+        sys.exit("scan_chains.py: a chain holds no rising-edge register with a reset")
     return chain
+
+
+def is_tail_candidate(flop):
+    return flop["edge"] == "R" and RESET_REGISTER.search(flop["name"]) is not None
 
 
 def plan_chains(flops, count, bucket):
     columns = split_even(sorted(flops, key=lambda f: (f["x"], f["y"])), count)
+
+    # Some columns hold only registers without a reset (macro input and read data
+    # registers). Each of those takes the nearest reset register of a neighbouring
+    # column in exchange for one of its own, so lengths stay equal.
+    for index, column in enumerate(columns):
+        if any(is_tail_candidate(f) for f in column):
+            continue
+        centre = sorted(f["x"] for f in column)[len(column) // 2]
+        donors = [(abs(f["x"] - centre), other, f) for other in range(len(columns)) if other != index
+                  for f in columns[other] if is_tail_candidate(f)
+                  and sum(is_tail_candidate(g) for g in columns[other]) > 1]
+        if not donors:
+            sys.exit("scan_chains.py: no register with a reset can end chain %d" % index)
+        _, other, flop = min(donors, key=lambda d: d[0])
+        swap = min(column, key=lambda f: abs(f["x"] - flop["x"]) + abs(f["y"] - flop["y"]))
+        columns[other].remove(flop)
+        columns[other].append(swap)
+        column.remove(swap)
+        column.append(flop)
     return [order_column(column, bucket) for column in columns]
 
 

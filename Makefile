@@ -3,7 +3,7 @@ ASM_BYTES ?= 16
 BUILD := build
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck clean-synth clean-eqcheck FORCE
+.PHONY: all synth equiv clean-synth clean-equiv FORCE
 
 all: synth
 
@@ -70,11 +70,11 @@ clean-synth:
 # EQUIVALENCE
 NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_NAME := $(basename $(notdir $(NETLIST)))$(if $(filter-out 16,$(ASM_BYTES)),_asm$(ASM_BYTES))
-EQUIV_DIR := $(BUILD)/eqcheck/$(EQUIV_NAME)
+EQUIV_DIR := $(BUILD)/equiv/$(EQUIV_NAME)
 EQUIV_HINTS := $(SYNTH_DIR)/stages
 EQUIV_INPUTS = $(NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT) $(EQUIV_TEMPLATE) tools/tools.mk $(SYNTH_LIBS) $(MACRO_LIB)
 
-eqcheck: $(EQUIV_DIR)/passed
+equiv: $(EQUIV_DIR)/passed
 
 $(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
 	$(call content_stamp,$@,$(EQUIV_INPUTS),$(TOP) $(ASM_BYTES) $(NETLIST) $(EQUIV_VERSION))
@@ -82,8 +82,8 @@ $(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 	$(EQUIV_RUN)
 
-clean-eqcheck:
-	rm -rf $(BUILD)/eqcheck
+clean-equiv:
+	rm -rf $(BUILD)/equiv
 
 # PHYSICAL STAGES
 ifeq ($(wildcard flow/flow.mk),)
@@ -101,9 +101,9 @@ endif
 SIGNOFF_CONFIG := signoff/centaurus_te.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci test-model signoff-function eqcheck-place signoff-early
+.PHONY: ci test-model signoff-function equiv-place signoff-early
 
-ci: test-model signoff-function place eqcheck-place check-floorplan signoff-early
+ci: test-model signoff-function place equiv-place check-floorplan signoff-early
 
 test-model:
 	python3 -m pytest -q model
@@ -111,8 +111,8 @@ test-model:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(SIGNOFF_CORES)
 
-eqcheck-place: place
-	$(MAKE) eqcheck NETLIST=$(PNR_DIR)/place.v
+equiv-place: place
+	$(MAKE) equiv NETLIST=$(PNR_DIR)/place.v
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)

@@ -151,14 +151,19 @@ Second review
        trace is disabled and the FIFO clocks are gated.
    * - SR-4
      - The retire inputs have a minimum delay of 0 ns, so the capture
-       registers need hundreds of picoseconds of hold buffering.
+       registers need hundreds of picoseconds of hold buffering, about 9,600
+       buffers that also toggle while trace is disabled.
      - medium
-     - Not taken as stated. The port budgets count from the mean clock
-       arrival at the capture registers, so the 0 ns minimum is relative to
-       that arrival and hold needs only the register's hold time and the
-       8 ps uncertainty.
-     - Hold slack of the ``rt*`` inputs in the placed and routed timing
-       reports.
+     - Held in part. The port budgets count from the mean clock arrival at
+       the capture registers, so the need is far smaller than the case
+       states. The routed block still carries about 2,500 delay cells on its
+       input ports (about 5 for each retire bit), from the 5% derate on the
+       capture clock, the register's hold time, the 8 ps uncertainty and
+       the flow's 10 ps margin. Idle standard-cell power, with retire traffic
+       on every bus, measured 3.5% of the sustained figure against the 15%
+       limit, so the falling-edge capture stage was not added.
+     - Hold slack of the ``rt*`` inputs in the sign-off timing run, and
+       ``make power-ratio`` with ``+test=idle``.
    * - SR-5
      - With a short ``SYNC_PERIOD`` and 16-byte groups the skid buffer
        fills while the FIFO has room, and bytes are lost mid-packet.

@@ -643,8 +643,15 @@ module centaurus_te_tb;
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
                           output logic [1:0] response);
-    int waited = 0;
     half_post();
+    read_from_here(address, data, response);
+  endtask
+
+  // Starts a read in the clk_half cycle the caller stands in, so that the
+  // value is sampled at the end of the next one.
+  task automatic read_from_here(input logic [11:0] address, output logic [31:0] data,
+                                output logic [1:0] response);
+    int waited = 0;
     axi_arvalid = 1'b1;
     axi_araddr = address;
     forever begin
@@ -723,20 +730,49 @@ module centaurus_te_tb;
     add_segment(write_accepted_at + SETTLE, on ? ENABLED : DISABLED);
   endtask
 
+  // DRAINING must stay high until phy_valid has been low for 3 clk_half
+  // cycles. When a beat edge brings phy_valid low, STATUS is read at once,
+  // so that it is sampled in the second clk_half cycle after that edge.
+  // STATUS is polled otherwise only after 16 quiet clk_half cycles, which
+  // keeps the read channel free for the tail of the last beat.
+  int tail_checks = 0;
+
   task automatic wait_idle(int limit);
     logic [31:0] status;
+    logic [1:0] response;
     int started = cycle;
-    do begin
-      read_register(STATUS, status);
+    int first_beat = beats;
+    int checked_beat = -1;
+    int quiet = 0;
+    forever begin
+      half_post();
+      if (clk_quarter_out === 1'b1 && beat_last != 0 && phy_valid === 4'b0000) begin
+        checked_beat = beats + 1;
+        read_from_here(STATUS, status, response);
+        tail_checks++;
+        if (status[1] !== 1'b1 || status[8] !== 1'b0)
+          fail($sformatf("STATUS 0x%08h in the second clk_half cycle after phy_valid fell, expected DRAINING",
+                         status));
+        quiet = 0;
+      end else if (phy_valid !== 4'b0000) begin
+        quiet = 0;
+      end else if (++quiet >= 16) begin
+        read_from_here(STATUS, status, response);
+        if (status[8] === 1'b1)
+          break;
+      end
       if (cycle - started > limit) begin
         fail($sformatf("STATUS.IDLE not set %0d cycles after trace disable, STATUS 0x%08h",
                        limit, status));
         break;
       end
-    end while (status[8] !== 1'b1);
+    end
     if (status[7:4] !== 4'hf || status[1:0] !== 2'b00)
       fail($sformatf("STATUS 0x%08h when idle, expected ACTIVE and DRAINING low, EMPTY all high",
                      status));
+    if (last_fall_beat > first_beat && last_fall_beat != checked_beat)
+      fail($sformatf("the last beat of the drain left at beat %0d while STATUS was polled, so its tail went unchecked",
+                     last_fall_beat));
   endtask
 
   // AXI PROTOCOL MONITOR
@@ -854,6 +890,8 @@ module centaurus_te_tb;
   int short_record [CORES] = '{-1, -1, -1, -1};
   int short_count [CORES] = '{0, 0, 0, 0};
 
+  logic [3:0] beat_last = '0;                 // phy_valid of the last beat sampled
+  int last_fall_beat = -1;                    // last beat with phy_valid low after a high one
   bit lanes_quiet = 1'b0;                     // phy_valid must stay low
   bit lanes_frozen = 1'b0;                    // no lane may toggle at all
   bit lanes_checked = 1'b0;
@@ -1062,6 +1100,9 @@ module centaurus_te_tb;
         end
       end
       lanes_before = {phy_lane3, phy_lane2, phy_lane1, phy_lane0};
+      if (beat_last != 0 && phy_valid === 4'b0000)
+        last_fall_beat = beats;
+      beat_last = phy_valid;
     end
   end
 
@@ -1693,10 +1734,16 @@ module centaurus_te_tb;
     pulse_trigger(1, 1, 1);
     wait_cycles(300);
 
-    // drain, then a few groups to mark the last loss
+    // drain, then one core at a time into a loss with a record still open
     for (int core = 0; core < CORES; core++)
       traffic[core] = OFF;
     wait_cycles(5000);
+    write_register(CLOSE_CYCLES, 32'hff);
+    for (int core = 0; core < CORES; core++)
+      restart_into_open_record(core, 4);
+    write_register(CLOSE_CYCLES, 32'h10);
+
+    // a few groups to mark the last loss
     for (int core = 0; core < CORES; core++) begin
       traffic[core] = RANDOM;
       load[core] = 100;
@@ -1715,6 +1762,40 @@ module centaurus_te_tb;
     end
     axi_write(LOST0 + 12'(4), 32'h1234, 4'b0000, response);
     expect_register(LOST0 + 12'(4), 32'h0, 32'hffff_ffff);
+  endtask
+
+  // One core alone overflows its FIFO, so the funnel drains it at the full
+  // lane rate and the slice restarts before the record that was open at
+  // the first drop closes by age. The overflow group must then publish
+  // that record ahead of its own. Whether that record holds bytes depends
+  // on where the last admitted group ended, so the load runs through
+  // several losses.
+  task automatic restart_into_open_record(int core, int losses);
+    logic [31:0] count;
+    logic [31:0] previous;
+    int started = cycle;
+    int restarts = 0;
+    bit losing = 1'b0;
+    read_register(LOST0 + 12'(4 * core), count);
+    traffic[core] = WIDE;
+    while (restarts < losses) begin
+      previous = count;
+      wait_cycles(16);
+      read_register(LOST0 + 12'(4 * core), count);
+      if (count != previous) begin
+        losing = 1'b1;
+      end else if (losing) begin
+        losing = 1'b0;
+        restarts++;
+      end
+      if (cycle - started > 1000 * (losses + 4)) begin
+        fail($sformatf("core %0d: %0d of %0d restarts after a loss in %0d cycles of a full-rate load",
+                       core, restarts, losses, cycle - started));
+        break;
+      end
+    end
+    traffic[core] = OFF;
+    wait_empty(20000);
   endtask
 
   task automatic test_reset(int domain);
@@ -2238,6 +2319,7 @@ module centaurus_te_tb;
     if (words.size() != 0)
       fail($sformatf("%0d lane words of a part record left at the end", words.size()));
     check_flushes();
+    $display("drain tails checked: %0d", tail_checks);
     if (test_name == "latency") begin
       check_latency();
       for (int core = 0; core < CORES; core++)

@@ -223,15 +223,25 @@ module centaurus_te_tb;
 
   real period_ns = 1.0;
   int cycle = 0;
+  bit core_held = 1'b0;                       // clk_core stands high, as in shift mode
+  bit scan_running = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     forever begin
       #(period_ns / 2.0);
-      clk_core = ~clk_core;
+      clk_core = core_held ? 1'b1 : ~clk_core;
     end
   end
+
+  localparam real SCAN_PERIOD_NS = 10.0;
+
+  initial
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = scan_running ? ~scan_clk : 1'b0;
+    end
 
   always @(posedge clk_core)
     cycle <= cycle + 1;
@@ -2226,6 +2236,172 @@ module centaurus_te_tb;
     wait_cycles(400);
   endtask
 
+  // SHIFT MODE
+
+  // AXI transfers on scan_clk, driven and sampled at its falling edge
+  task automatic scan_write(logic [11:0] address, logic [31:0] data);
+    @(negedge scan_clk);
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = 4'hf;
+    repeat (8) begin
+      @(negedge scan_clk);
+      if (axi_awready === 1'b1)
+        break;
+    end
+    if (axi_awready !== 1'b1 || axi_wready !== 1'b1)
+      fail($sformatf("write 0x%03h on scan_clk not accepted", address));
+    @(negedge scan_clk);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b1;
+    for (int waited = 0; waited < 8 && axi_bvalid !== 1'b1; waited++)
+      @(negedge scan_clk);
+    if (axi_bvalid !== 1'b1 || axi_bresp !== OKAY)
+      fail($sformatf("write 0x%03h on scan_clk: response %b, bvalid %b", address, axi_bresp, axi_bvalid));
+    @(negedge scan_clk);
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic scan_read(logic [11:0] address, output logic [31:0] data);
+    @(negedge scan_clk);
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    repeat (8) begin
+      @(negedge scan_clk);
+      if (axi_arready === 1'b1)
+        break;
+    end
+    if (axi_arready !== 1'b1)
+      fail($sformatf("read 0x%03h on scan_clk not accepted", address));
+    @(negedge scan_clk);
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b1;
+    for (int waited = 0; waited < 8 && axi_rvalid !== 1'b1; waited++)
+      @(negedge scan_clk);
+    data = axi_rdata;
+    if (axi_rvalid !== 1'b1 || axi_rresp !== OKAY)
+      fail($sformatf("read 0x%03h on scan_clk: response %b, rvalid %b", address, axi_rresp, axi_rvalid));
+    @(negedge scan_clk);
+    axi_rready = 1'b0;
+  endtask
+
+  task automatic scan_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] data;
+    scan_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register 0x%03h reads 0x%08h on scan_clk, expected 0x%08h", address, data, expected));
+  endtask
+
+  // clk_core stands high throughout, so a root mux that passed it through
+  // in shift mode would stop every clk_core register.
+  task automatic test_shift();
+    logic [31:0] data;
+    longint unsigned lost_total = 0;
+    logic [47:0] far_target [2] = '{48'h1357_9bdf_2468, 48'heca8_6420_fdb9};
+
+    fork
+      begin
+        #(200us);
+        fail("shift test still running after 200 us");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // enter shift mode with clk_core stopped
+    lanes_checked = 1'b0;
+    divider_running_at = -1;
+    wait_cycles(4);
+    core_held = 1'b1;
+    #(2 * period_ns);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    #(SCAN_PERIOD_NS);
+    scan_running = 1'b1;
+
+    // forwarded clocks follow scan_clk
+    repeat (40) begin
+      @(scan_clk);
+      #(SCAN_PERIOD_NS / 10.0);
+      if (clk_half_out !== scan_clk || clk_quarter_out !== scan_clk)
+        fail($sformatf("in shift mode clk_half_out %b and clk_quarter_out %b, scan_clk %b",
+                       clk_half_out, clk_quarter_out, scan_clk));
+    end
+
+    // Every domain runs on scan_clk with scan_en low, as in a capture
+    // cycle, so that flops take their functional inputs in a netlist with
+    // scan chains too.
+    @(negedge scan_clk);
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_half_n = 1'b0;
+    rst_quarter_n = 1'b0;
+    repeat (10) @(negedge scan_clk);
+    rst_n = 1'b1;
+    repeat (10) @(negedge scan_clk);
+    rst_core_n = 1'b1;
+    rst_half_n = 1'b1;
+    rst_quarter_n = 1'b1;
+    repeat (10) @(negedge scan_clk);
+
+    scan_expect(STATUS, 32'h0000_01f0, 32'hffff_ffff);
+    scan_write(SYNC_PERIOD, 32'h0000_2345);
+    scan_expect(SYNC_PERIOD, 32'h0000_2345, 32'hffff);
+    scan_write(CLOSE_CYCLES, 32'h0000_0001);
+    scan_expect(CLOSE_CYCLES, 32'h0000_0001, 32'hff);
+    for (int core = 0; core < CORES; core++)
+      scan_expect(LOST0 + 12'(4 * core), 32'h0, 32'hffff_ffff);
+    scan_write(CTRL, 32'h1);
+
+    // Each core offers an atom and a 6-byte address in every cycle, twice
+    // what the lanes can carry, so some group must be lost.
+    for (int step = 0; step < 1500; step++) begin
+      @(negedge scan_clk);
+      for (int core = 0; core < CORES; core++) begin
+        rt_valid[core] = 1'b1;
+        rt_br_valid[core] = 2'b11;
+        rt_br_taken[core] = 2'b11;
+        rt_br_indirect[core] = 2'b10;
+        rt_excp[core] = 1'b0;
+        rt_pc[core] = {14'h2a5, 32'(step), 2'b00};
+        rt_ctx[core] = 16'h5a5a;
+        rt_target[core] = far_target[step % 2];
+      end
+    end
+    @(negedge scan_clk);
+    for (int core = 0; core < CORES; core++)
+      rt_valid[core] = 1'b0;
+    for (int core = 0; core < CORES; core++) begin
+      scan_read(LOST0 + 12'(4 * core), data);
+      lost_total += data;
+    end
+    if (lost_total == 0)
+      fail("no group lost on scan_clk under twice the lane rate, so the clk_core registers took no group");
+    $display("groups lost on scan_clk: %0d", lost_total);
+    scan_write(CTRL, 32'h0);
+
+    // back to functional mode through a power-on reset
+    @(negedge scan_clk);
+    scan_running = 1'b0;
+    #(SCAN_PERIOD_NS);
+    scan_mode = 1'b0;
+    core_held = 1'b0;
+    sync_period_now = 256;
+    for (int domain = 0; domain < 3; domain++)
+      reset_low[domain] = 1'b1;
+    lanes_checked = 1'b0;
+    power_on();
+    expect_register(STATUS, 32'h0000_01f0, 32'hffff_ffff);
+    expect_register(SYNC_PERIOD, 32'h0000_0100, 32'hffff);
+    start_trace();
+    traffic_on(300);
+    wait_cycles(500);
+  endtask
+
   // Prints one core's decoded stream with the groups it matched, for
   // reading a failure (+dump=CORE).
   int dump_core = -1;
@@ -2290,6 +2466,7 @@ module centaurus_te_tb;
       "latency": test_latency();
       "axi": test_axi();
       "random": test_random();
+      "shift": test_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name != "idle")

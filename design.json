@@ -26,7 +26,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -73,7 +73,8 @@
       "+test=latency",
       "+test=axi",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -259,7 +259,8 @@ Requests that meet
    * - ``sb_flush`` during a flush
      - merged, one ``sb_flush_done``
    * - ``sb_flush`` while trace is disabled or draining
-     - ``sb_flush_done`` once the drain has sent every record
+     - ``sb_flush_done`` once the drain has sent every record; ``DRAINING``
+       is high, and ``IDLE`` low, until the flush completes
    * - ``TRACE_EN`` cleared during a flush
      - both complete, one ``sb_flush_done``
    * - domain reset during a flush

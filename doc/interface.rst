@@ -260,7 +260,7 @@ Requests that meet
      - merged, one ``sb_flush_done``
    * - ``sb_flush`` while trace is disabled or draining
      - ``sb_flush_done`` once the drain has sent every record; ``DRAINING``
-       is high, and ``IDLE`` low, until the flush completes
+       may rise, and ``IDLE`` fall, while the flush is in progress
    * - ``TRACE_EN`` cleared during a flush
      - both complete, one ``sb_flush_done``
    * - domain reset during a flush

@@ -614,3 +614,147 @@ Modes
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. They are
 stitched after placement.
+
+Floorplan
+---------
+
+The outline is sized from the synthesized netlist, not from the plan's
+estimate, by ``flow/floorplan.py``. The figures below are from the routed
+database of run 07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells after the scan swap
+     - 4,597 um2 (27,160 cells, 7,632 scan flops)
+   * - macros
+     - 16 x 8.36 x 33.6 um = 4,494 um2
+   * - taps (estimate)
+     - 192 um2
+   * - core at 53%
+     - (4,597 + 4,494 + 192) / 0.53 = 17,514 um2
+   * - die
+     - 102.06 x 183.60 um, height to width 1.799, margin 2.16 um
+   * - core
+     - 97.74 x 179.28 um, 664 rows
+
+The long edges face west and east. From north to south the core holds four
+bands of 44.82 um, one per core in the west pin order, core 0 northmost.
+
+- In each band the slice logic fills the west 32.4 um, with the capture
+  registers against the pins.
+- The band's four macros form one row east of the slice logic, in R0, so
+  their pins (all on M4 on the west edge) face the assembler. A 6 um channel
+  west of each macro holds only its falling-edge input registers, inverters
+  and clock gates. Together the bands make a four by four macro array.
+- A 5.4 um strip along the east edge holds the funnel and export. Read data
+  crosses over the macros on M6.
+- The divider, root muxes and root gates sit in a 5.4 um box at the die
+  centre, fed from the ``clk_core`` pin at mid-height on the west edge.
+  ``te_regs`` sits in a 24 x 5.4 um box at the south centre.
+- The router may not enter the 100 nm strip along each macro's pin edge on M4,
+  nor M5 over the pin column, because the macro's supply rails run there.
+
+Pins
+~~~~
+
+- West: ``rt0_*`` to ``rt3_*``, each group beside its own band, with
+  ``clk_core`` and ``scan_clk`` between the rt1 and rt2 groups.
+- East: ``phy_*`` and ``clk_quarter_out``, centred.
+- South: each ``scan_in``/``scan_out`` pair below its chain's column, and the
+  AXI, sideband, reset, ``scan_mode``, ``scan_en`` and ``clk_half_out`` pins
+  in the middle.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7. The supply runs on M1 and M2 rails, straps on M5
+(5.4 um pitch), M6 (10.8 um) and M7 (21.6 um), and a mesh on M8 and M9
+(1.6 um wide, 21.6 um pitch), whose M9 straps are the block's supply pins. The
+M6 straps are at half the platform's density to leave M6 free for the read
+data that crosses the macros. The macros' M4 rails are joined by M5 straps at
+2.16 um pitch in a macro grid. The static drop at the sustained workload, with
+2.0 mW per macro assumed, is 2.83% on VDD and 2.61% on VSS (run 07), against
+3% per rail. The worst point is at a macro of core 1.
+
+Clock tree
+----------
+
+- The divider is clocked from the core mux itself, one buffer ahead of the
+  ``clk_core`` tree, so the divided clocks do not carry the whole
+  ``clk_core`` depth. ``clk_core`` is delayed toward the divided clocks within
+  its insertion limit.
+- Each forwarded clock port has its own buffer beside its mux, so the port's
+  load stays off the divided tree.
+- The macro clock gates are taken off the tree while it is built and are hung
+  on the leaves of their own input registers afterwards, so a macro is not
+  clocked apart from its registers. The macro clock pins arrive 40 to 60 ps
+  after their input registers, which the half-cycle macro input path absorbs.
+- The enable registers of the root gates are ordinary leaves of the ungated
+  tree, and their enables are timed as clock-gating checks.
+- In shift mode delay cells on the scan clock branch to the divided muxes
+  (109 ps) line the three trees up as in the functional mode.
+
+Measured from the ``clk_core`` pin at the slow corner with extracted
+parasitics (``make clock-report``, run 07):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Registers
+     - Insertion (ps)
+     - Skew (ps)
+     - Insertion limit (ps)
+   * - clk_core
+     - 5,924
+     - 307 to 335
+     - 27.7
+     - 350
+   * - clk_half
+     - 1,536
+     - 344 to 364
+     - 20.4
+     - 420
+   * - clk_quarter
+     - 170
+     - 341 to 346
+     - 5.3
+     - 420
+
+The worst skew over crossing register pairs is 49.6 ps (clk_core to
+clk_half), against 80 ps. The two divider registers (62 ps) and the macro clock
+pins are listed by the report but not judged.
+
+Timing budgets
+--------------
+
+Setup is timed at SS, 0.63 V, 100 C with 5% derates, and hold at SS, TT and
+FF.
+
+- ``clk_core`` stages have 1000 ps less 30 ps of uncertainty, about 60 ps of
+  scan flop clock-to-output and 22 ps of setup, and 5% on the path, which
+  leaves about 840 ps of logic and wire. The deepest stage is the admission
+  bound in stage 2 (the skid headroom adder chain, about 25 cells), not the
+  crossbar. Its slack after routing is +71 ps (run 07).
+- A macro input has half a period from its falling-edge register: 500 ps less
+  30 ps of uncertainty, the register's clock-to-output and the macro's 50 ps
+  of setup with its 10% derate. Its hold is half a period too.
+- West inputs have 1000 - 450 - 30 = 520 ps to the capture registers. Their
+  minimum delay of 0 ps counts from the mean clock arrival at those
+  registers, and hold needs about 5 delay cells on each retire bit.
+- South inputs and outputs have 2000 - 1000 - 60 = 940 ps on ``clk_half``.
+- East outputs launch from ``clk_quarter`` registers in the east strip and
+  have 4000 - 1600 - 120 = 2280 ps to the pin, counted against the forwarded
+  clock at its pin. Their slack is about +2045 ps, and their hold against the
+  forwarded clock edge is met.
+- Crossings are timed at their real ratio: 1 ns from ``clk_core`` into the
+  divided clocks and 2 ns between ``clk_half`` and ``clk_quarter``. A funnel
+  to export path is timed with a 2 ns requirement because both divided clocks
+  rise on the same counter step.
+- A root gate's enable has about 600 ps from a leaf register.
+
+The only timing exceptions are on the asynchronous reset pins and the scan
+pins in functional mode, each with its reason in the constraints.

@@ -620,7 +620,7 @@ Floorplan
 
 The outline is sized from the synthesized netlist, not from the plan's
 estimate, by ``flow/floorplan.py``. The figures below are from the routed
-database of run 07.
+database of run 09.
 
 .. list-table::
    :header-rows: 1
@@ -676,7 +676,7 @@ Signals route on M1 to M7. The supply runs on M1 and M2 rails, straps on M5
 M6 straps are at half the platform's density to leave M6 free for the read
 data that crosses the macros. The macros' M4 rails are joined by M5 straps at
 2.16 um pitch in a macro grid. The static drop at the sustained workload, with
-2.0 mW per macro assumed, is 2.83% on VDD and 2.61% on VSS (run 07), against
+2.0 mW per macro assumed, is 2.83% on VDD and 2.61% on VSS (run 09), against
 3% per rail. The worst point is at a macro of core 1.
 
 Clock tree
@@ -698,7 +698,7 @@ Clock tree
   (109 ps) line the three trees up as in the functional mode.
 
 Measured from the ``clk_core`` pin at the slow corner with extracted
-parasitics (``make clock-report``, run 07):
+parasitics (``make clock-report``, run 09):
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +738,7 @@ FF.
   scan flop clock-to-output and 22 ps of setup, and 5% on the path, which
   leaves about 840 ps of logic and wire. The deepest stage is the admission
   bound in stage 2 (the skid headroom adder chain, about 25 cells), not the
-  crossbar. Its slack after routing is +71 ps (run 07).
+  crossbar. Its slack after routing is +71 ps (run 09).
 - A macro input has half a period from its falling-edge register: 500 ps less
   30 ps of uncertainty, the register's clock-to-output and the macro's 50 ps
   of setup with its 10% derate. Its hold is half a period too.

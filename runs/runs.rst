@@ -1,0 +1,95 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C, 5% derates), hold at the worst corner. Setup before the
+clock tree is with ideal clocks. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01 width
+     - ``2952212``
+     - synthesis
+     - -56 (synthesis estimate)
+     - not read
+     - not read
+     - none
+     - none
+     - 3,950
+   * - 02 first placement
+     - ``d959479``
+     - placement
+     - +100.6
+     - 0
+     - -7.6 (before the tree)
+     - 0 (trial route)
+     - none
+     - 4,507
+   * - 03 clock tree
+     - ``121260f``
+     - clock tree
+     - +57.7
+     - 0
+     - met
+     - none
+     - none
+     - not read
+   * - 04 routing
+     - ``c889135``
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 5,206, then 0
+     - not read
+   * - 05 shift hold
+     - ``4f8fc27``
+     - detailed route
+     - +85.9 (sign-off timing)
+     - 0
+     - -119 (shift), then -13
+     - 0
+     - 0
+     - not read
+   * - 06 first sign-off
+     - ``4f8fc27``
+     - sign-off, 21 passed
+     - +73.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 5,044
+   * - 07 sign-off
+     - ``a5eb3ba``
+     - sign-off, 27 passed
+     - +66.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 5,047
+   * - 09 sign-off pass
+     - ``0f78d50``
+     - SIGNOFF PASS
+     - +71.3
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 5,043
+
+Run 08 is the mutant work on the bench alone. DRC counts are the markers that
+the sign-off command judges. The ASAP7 deck also reports about 18,000 markers
+in 15 rules that stock blocks break too, which are not judged.

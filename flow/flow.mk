@@ -139,3 +139,6 @@ $(PNR_DIR)/clock_report.txt: $(PNR_DIR)/final.odb scripts/clock_report.py script
 		--lib $(SLOW_LIBS) $(MACRO_LIB) --platform $(PLATFORM_DIR) --parasitics extracted \
 		--rules $(PLATFORM_DIR)/rcx_patterns.rules --openroad $(OPENROAD) --out $(PNR_DIR) \
 		|| { rm -f $@; exit 1; }
+
+# HAND-OFF VIEWS
+include flow/handoff.mk

@@ -1,0 +1,74 @@
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_THREADS := 4
+HANDOFF_ENV = FLOW_DIR=flow PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) TOP=$(TOP)
+
+# Every corner's parasitics come from one extraction, because the kit's RC rules hold a
+# single model. The macro has only its typical view, which stands in at every corner.
+CORNER_LIBS_SS = $(SLOW_LIBS) $(MACRO_LIB)
+CORNER_LIBS_TT = $(TYP_LIBS) $(MACRO_LIB)
+CORNER_LIBS_FF = $(FAST_LIBS) $(MACRO_LIB)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(HANDOFF_DIR)/pin_order.txt
+
+.PHONY: handoff check-handoff
+
+handoff: check-handoff
+
+check-handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(TOP) --def $(PNR_DIR)/final.def
+
+# ROUTED DATABASE
+# The views are taken from the routed database as it stands, and never rebuild it. The
+# stamp moves only when the database changes.
+HANDOFF_DATABASE := $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+
+$(HANDOFF_DIR)/database.sha256: FORCE
+	@for file in $(HANDOFF_DATABASE); do \
+		[ -s $$file ] || { echo "$$file is missing, so make route must run first" >&2; exit 1; }; done
+	$(call content_stamp,$@,$(HANDOFF_DATABASE),$(TOP))
+
+define run_handoff
+@echo "$(1): $(HANDOFF_DIR)/$(1).log"
+@$(HANDOFF_ENV) $(2) $(PNR) flow/$(3).tcl > $(HANDOFF_DIR)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$(1).log; exit 1; }
+endef
+
+# LAYOUT
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/database.sha256
+	cp $(PNR_DIR)/final.gds $@
+
+$(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_DIR)/database.sha256 scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py --def $(PNR_DIR)/final.def --out $@
+
+# NETLIST, ABSTRACT AND PARASITICS
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_SS.spef &: $(HANDOFF_DIR)/database.sha256 \
+		flow/handoff_views.tcl flow/port_nets.tcl
+	$(call run_handoff,views,SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_SS.spef RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules,handoff_views)
+
+$(HANDOFF_DIR)/$(TOP)_TT.spef $(HANDOFF_DIR)/$(TOP)_FF.spef: $(HANDOFF_DIR)/$(TOP)_SS.spef
+	cp $< $@
+
+# CONSTRAINTS
+# Each mode's constraints as sign-off read them, with the port budgets resolved on the
+# routed tree at the slow corner.
+$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/$(TOP)_SS.spef flow/handoff_sdc.tcl flow/port_nets.tcl \
+		flow/checks.tcl /opt/signoff/sdc.tcl
+	$(call run_handoff,sdc_$*,LIB_FILES="$(CORNER_LIBS_SS)" SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_SS.spef \
+		SDC_FILE=$< OUT_FILE=$@,handoff_sdc)
+
+# TIMING MODELS
+# The models are written from the functional constraints less the port driving cell,
+# derived here from each new constraint file. It must have lost at least one line, or
+# the driving cell is set some other way and would reach the models.
+$(HANDOFF_DIR)/timing_model.sdc: $(FUNC_SDC) $(HANDOFF_DIR)/database.sha256
+	awk '/^[ \t]*set_driving_cell/ { if (/\\$$/) { print "continued set_driving_cell line" > "/dev/stderr"; exit 1 } \
+		removed++; next } { print } END { if (!removed) exit 1 }' $< > $@ || { rm -f $@; exit 1; }
+	! grep -n set_driving_cell $@ || { rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/timing_model.sdc flow/timing_model.tcl \
+		flow/port_nets.tcl flow/checks.tcl /opt/signoff/sdc.tcl
+	$(call run_handoff,model_$*,CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_SS.spef \
+		SDC_FILE=$(HANDOFF_DIR)/timing_model.sdc OUT_FILE=$@,timing_model)

@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+DIRECTIONS = {"input": "input", "output": "output", "inout": "inout"}
+
+
+def expand(name, msb, lsb):
+    if msb is None:
+        return [name]
+    step = 1 if lsb >= msb else -1
+    return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+
+
+def netlist_ports(path, top):
+    with open(path) as handle:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", handle.read(), flags=re.S)
+    module = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule\b", text, re.S)
+    if not module:
+        raise ValueError(f"no module {top}")
+    body = module.group(1)
+    ports = {}
+    for statement in body.split(";"):
+        declaration = re.match(r"\s*(input|output|inout)\b\s*(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?(.*)$",
+                               statement, re.S)
+        if not declaration:
+            continue
+        kind, msb, lsb, names = declaration.groups()
+        for name in names.split(","):
+            name = name.strip()
+            if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+                raise ValueError(f"unparsed port declaration: {' '.join(statement.split())[:100]}")
+            bits = expand(name, None if msb is None else int(msb), None if lsb is None else int(lsb))
+            for bit in bits:
+                ports[bit] = DIRECTIONS[kind]
+    if not ports:
+        raise ValueError(f"module {top} declares no ports")
+    joins = []
+    for statement in body.split(";"):
+        assign = re.match(r"\s*assign\s+(.*?)\s*=\s*(.*?)\s*$", statement, re.S)
+        if assign:
+            sides = [side.strip().lstrip("\\") for side in assign.groups()]
+            base = [re.sub(r"\[\d+\]$", "", side) for side in sides]
+            if any(side in ports or side in {re.sub(r"\[\d+\]$", "", port) for port in ports} for side in sides + base):
+                joins.append(" = ".join(sides))
+    return ports, joins
+
+
+def lef_macro(path, top):
+    with open(path) as handle:
+        text = handle.read()
+    macro = re.search(rf"^MACRO\s+{re.escape(top)}\s*$(.*?)^END\s+{re.escape(top)}\s*$", text, re.M | re.S)
+    if not macro:
+        raise ValueError(f"no MACRO {top}")
+    body = macro.group(1)
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+    if not size:
+        raise ValueError("the macro has no SIZE")
+    pins = {}
+    supplies = {}
+    for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+(\S+)\s*$", body, re.M | re.S):
+        name, content, closing = pin.groups()
+        if closing != name:
+            raise ValueError(f"PIN {name} closes as {closing}")
+        direction = re.search(r"DIRECTION\s+(\w+)", content)
+        use = re.search(r"USE\s+(\w+)", content)
+        layers = re.findall(r"LAYER\s+(\S+)\s*;", content)
+        if not direction or not layers:
+            raise ValueError(f"PIN {name} has no DIRECTION or no shape")
+        if use and use.group(1) in ("POWER", "GROUND"):
+            supplies[name] = (use.group(1), set(layers))
+        else:
+            pins[name] = direction.group(1).lower()
+    if not re.search(r"^\s*OBS\s*$", body, re.M):
+        raise ValueError("the macro has no OBS")
+    return (float(size.group(1)), float(size.group(2))), pins, supplies
+
+
+def def_die(path):
+    units = die = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                values = [int(value) for value in re.findall(r"-?\d+", line)]
+                if len(values) != 4:
+                    raise ValueError(f"DIEAREA is not a rectangle: {line.strip()}")
+                die = values
+            if units and die:
+                return (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    raise ValueError("no UNITS or DIEAREA")
+
+
+def liberty_pins(path, top):
+    with open(path) as handle:
+        text = handle.read()
+    cell = re.search(rf"\bcell\s*\(\s*\"?{re.escape(top)}\"?\s*\)\s*{{", text)
+    if not cell:
+        raise ValueError(f"no cell {top}")
+    types = {}
+    for match in re.finditer(r"\btype\s*\(\s*\"?(\w+)\"?\s*\)\s*{(.*?)}", text, re.S):
+        bit_from = re.search(r"bit_from\s*:\s*(\d+)", match.group(2))
+        bit_to = re.search(r"bit_to\s*:\s*(\d+)", match.group(2))
+        if bit_from and bit_to:
+            types[match.group(1)] = (int(bit_from.group(1)), int(bit_to.group(1)))
+    pins = {}
+    # Walk the cell's groups by brace depth, so that a pin inside a bus is seen with it.
+    depth = 0
+    bus = None
+    position = cell.end()
+    group = re.compile(r"\b(pin|bus|pg_pin)\s*\(\s*\"?([^\")]+)\"?\s*\)\s*{|{|}|\bdirection\s*:\s*(\w+)|"
+                       r"\bbus_type\s*:\s*\"?(\w+)\"?")
+    stack = [("cell", None)]
+    for match in group.finditer(text, position):
+        token = match.group(0)
+        if match.group(1):
+            stack.append((match.group(1), match.group(2)))
+            if match.group(1) == "bus":
+                bus = {"name": match.group(2), "bits": 0, "type": None, "direction": None}
+        elif token == "{":
+            stack.append(("other", None))
+        elif token == "}":
+            kind, name = stack.pop()
+            if kind == "bus":
+                if bus["bits"] == 0:
+                    if bus["type"] not in types:
+                        raise ValueError(f"bus {name} has no bit pins and no known bus_type")
+                    for bit in expand(name, *types[bus["type"]]):
+                        pins[bit] = bus["direction"]
+                bus = None
+            if not stack:
+                break
+        elif match.group(3):
+            kind, name = stack[-1]
+            if kind == "pin":
+                pins[name] = match.group(3)
+                if bus:
+                    bus["bits"] += 1
+            elif kind == "bus":
+                bus["direction"] = match.group(3)
+        elif match.group(4) and bus:
+            bus["type"] = match.group(4)
+    if not pins:
+        raise ValueError(f"cell {top} has no pins")
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--dir", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    args = parser.parse_args()
+
+    top = args.top
+    views = [f"{top}.gds", f"{top}.lef", f"{top}.v", "pin_order.txt"]
+    views += [f"{top}_{corner}.lib" for corner in CORNERS]
+    views += [f"{top}_{corner}.spef" for corner in CORNERS]
+    views += [f"{top}_{mode}.sdc" for mode in MODES]
+
+    faults = []
+    results = []
+
+    def check(name, test):
+        try:
+            message = test()
+        except (OSError, ValueError) as error:
+            message = str(error)
+        if message:
+            faults.append(f"{name}: {message}")
+            results.append(f"FAIL  {name}: {message}")
+        else:
+            results.append(f"PASS  {name}")
+
+    # VIEWS
+    def present():
+        missing = [view for view in views if not os.path.isfile(os.path.join(args.dir, view))]
+        empty = [view for view in views if view not in missing and os.path.getsize(os.path.join(args.dir, view)) == 0]
+        if missing or empty:
+            return f"missing {missing}, empty {empty}"
+        return ""
+
+    check("views", present)
+    if faults:
+        print("\n".join(results))
+        print(f"hand-off check: {len(faults)} failed", file=sys.stderr)
+        sys.exit(1)
+
+    path = lambda view: os.path.join(args.dir, view)
+    try:
+        ports, joins = netlist_ports(path(f"{top}.v"), top)
+        size, lef_pins, supplies = lef_macro(path(f"{top}.lef"), top)
+    except (OSError, ValueError) as error:
+        print(f"hand-off check: netlist or LEF unreadable: {error}", file=sys.stderr)
+        sys.exit(1)
+
+    # NETLIST
+    check("netlist/joins", lambda: f"{len(joins)} assigns join a port: {joins[:4]}" if joins else "")
+
+    # ABSTRACT
+    def same_pins():
+        only_lef = sorted(set(lef_pins) - set(ports))
+        only_netlist = sorted(set(ports) - set(lef_pins))
+        turned = sorted(name for name in set(ports) & set(lef_pins) if ports[name] != lef_pins[name])
+        if only_lef or only_netlist or turned:
+            return (f"{len(only_lef)} pins only in the LEF {only_lef[:4]}, {len(only_netlist)} ports only in the "
+                    f"netlist {only_netlist[:4]}, {len(turned)} of other direction {turned[:4]}")
+        return ""
+
+    def supply_pins():
+        kinds = {use for use, _ in supplies.values()}
+        if kinds != {"POWER", "GROUND"}:
+            return f"supply pins {sorted(supplies)} lack power or ground"
+        return ""
+
+    def same_size():
+        die = def_die(args.def_file)
+        if any(abs(a - b) > 1e-6 for a, b in zip(size, die)):
+            return f"SIZE {size[0]:g} BY {size[1]:g} against a die of {die[0]:g} by {die[1]:g} um"
+        return ""
+
+    check("lef/pins", same_pins)
+    check("lef/supplies", supply_pins)
+    check("lef/size", same_size)
+
+    # TIMING VIEWS
+    for corner in CORNERS:
+        def every_port(corner=corner):
+            pins = liberty_pins(path(f"{top}_{corner}.lib"), top)
+            missing = sorted(set(ports) - set(pins))
+            turned = sorted(name for name in set(ports) & set(pins) if pins[name] != ports[name])
+            if missing or turned:
+                return f"{len(missing)} ports missing {missing[:4]}, {len(turned)} of other direction {turned[:4]}"
+            return ""
+
+        check(f"liberty/{corner}", every_port)
+
+    # PIN ORDER
+    def listed_once():
+        names = []
+        with open(path("pin_order.txt")) as handle:
+            for line in handle:
+                if line.startswith("#") or not line.strip():
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 7:
+                    raise ValueError(f"unparsed line: {line.strip()}")
+                if fields[0] != "face":
+                    names.append(fields[2])
+        twice = sorted({name for name in names if names.count(name) > 1})
+        missing = sorted(set(ports) - set(names))
+        extra = sorted(set(names) - set(ports))
+        if twice or missing or extra:
+            return f"{len(missing)} ports missing {missing[:4]}, {len(extra)} unknown {extra[:4]}, twice {twice[:4]}"
+        return ""
+
+    check("pin_order", listed_once)
+
+    print("\n".join(results))
+    if faults:
+        print(f"hand-off check: {len(faults)} of {len(results)} failed", file=sys.stderr)
+        sys.exit(1)
+    print(f"hand-off check: {len(results)} passed, {len(ports)} ports")
+
+
+if __name__ == "__main__":
+    main()

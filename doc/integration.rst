@@ -1,0 +1,384 @@
+Centaurus-TE integration notes
+==============================
+
+``centaurus_te`` is a hardened block of 102.06 x 183.60 um in ASAP7, with
+32,305 placed cells and 16 ``fakeregfile_128x64`` macros. It takes one clock,
+``clk_core`` at 1.0 GHz, divides its own 500 MHz and 250 MHz clocks, and
+forwards them on ``clk_half_out`` and ``clk_quarter_out``. The functions, the
+clocks and the resets are given in the Centaurus-TE specification, and the
+ports and registers in the Centaurus-TE interface.
+
+These notes are for the chip integrator. Every figure below comes either from
+run 09 (the whole sign-off run that passed on the routed database of commit
+``0f78d50``) or from the hand-off run, which is ``make handoff`` of commit
+``4af999d`` on that same database.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/`` from the routed
+database as it stands. It never rebuilds the database, so ``make route`` must
+have run first. The whole target took 14 s on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made from
+   * - ``centaurus_te.gds``
+     - layout with every standard cell merged in
+     - the routed GDS, copied
+   * - ``centaurus_te.lef``
+     - abstract: size, signal pins on M4 and M5, supply pins on M9, an
+       obstruction over the whole block on every layer that the block uses
+       (M1 to M9)
+     - the routed database
+   * - ``centaurus_te.v``
+     - flat netlist without fillers, taps and decaps
+     - the routed database
+   * - ``centaurus_te_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the block in functional mode, one corner each
+     - the routed database, the parasitics and the functional constraints
+       without the port driving cell
+   * - ``centaurus_te_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted parasitics
+     - the routed database and the platform's RC rules
+   * - ``centaurus_te_func.sdc``, ``centaurus_te_shift.sdc``
+     - the constraints of each mode as sign-off read them
+     - the project's constraints, read on the routed database
+   * - ``pin_order.txt``
+     - every port with its edge, layer and position, in order along each edge
+     - the routed DEF
+
+Notes on the views:
+
+- The platform's RC rules hold a single model, so one extraction serves all
+  three corners, and the three SPEF files are identical. Sign-off also timed
+  every corner with one rule set.
+- Each timing model was written in a session with only its own corner's
+  libraries loaded. With several corners in one session every model takes
+  the slow clock-to-output, which hides hold at the top.
+- The models come from the functional constraints with the
+  ``set_driving_cell`` lines removed, because the model writer otherwise adds
+  the port driver's delay into every arc from ``clk_core``. The reduced file
+  is derived from the constraints at every build and is never kept.
+- The macro has only a typical Liberty view, which stands in at every corner
+  under a derate of 0.90 and 1.10. Every figure on a macro path is an
+  estimate.
+- The net behind each forwarded clock's port buffer carries the port's name
+  in all views, so the netlist holds no ``assign`` and the SPEF, the netlist
+  and the models name the same nets.
+- The mode SDC files are written by the timer and hold every port budget
+  with its reference pin resolved on the routed tree at the slow corner.
+  The sources are the constraint files of the ``func`` and ``shift`` modes.
+
+We read the hand-off netlist, SPEF and functional SDC back into OpenSTA at
+each corner, outside the target. The results agree with run 09 within
+6.5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack, views
+     - Setup slack, run 09
+     - Hold slack, views
+     - Hold slack, run 09
+   * - SS
+     - +64.8 ps
+     - +71.3 ps
+     - +18.3 ps
+     - +17.6 ps
+   * - TT
+     - +233.8 ps
+     - +236.1 ps
+     - +11.3 ps
+     - +10.9 ps
+   * - FF
+     - +288.2 ps
+     - +288.5 ps
+     - +6.0 ps
+     - +5.9 ps
+
+Hand-off check
+~~~~~~~~~~~~~~
+
+``make handoff`` ends with ``scripts/check_handoff.py``, which fails unless:
+
+- every view exists and is not empty,
+- the netlist has no ``assign`` that names a port,
+- the LEF pins equal the netlist ports in name and direction, and the LEF has
+  a power and a ground pin,
+- the LEF size equals the die in the routed DEF,
+- each Liberty view has every port of the netlist, with the same direction,
+- ``pin_order.txt`` lists every port exactly once.
+
+In the hand-off run all nine checks passed on 827 ports. We saw the check
+fail on two bad inputs:
+
+- A netlist written without the port renaming, as the flow once wrote it,
+  failed on ``assign clk_half_out = clk_half_out_pin`` and its quarter twin.
+- A copy of the views with a LEF pin removed (``sb_trigger``), one pin's
+  direction turned (``rst_n``), a LEF height of 183.816 um, the ``clk_core``
+  pin cut from the FF model and an empty TT SPEF failed on the empty file
+  first, and with that file restored failed the pin, size and FF checks
+  while the rest passed.
+
+Pin order
+---------
+
+Signal pins are on M4 on the west and east edges and on M5 on the south
+edge. The north edge has no pins. ``pin_order.txt`` lists all 827 ports,
+north to south on the long edges and west to east on the south edge, with
+pin centres in um from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order
+     - Span
+   * - west
+     - ``rt0_*`` (120), ``rt1_*`` (120), ``clk_core``, ``scan_clk``,
+       ``rt2_*`` (120), ``rt3_*`` (120)
+     - y = 176.17 down to 7.45 um, ``clk_core`` at 91.88 um
+   * - east
+     - ``phy_lane0``, ``phy_lane1``, ``phy_valid[3:0]``,
+       ``clk_quarter_out``, ``phy_lane2``, ``phy_lane3``
+     - y = 136.14 down to 47.44 um, ``clk_quarter_out`` at 90.44 um
+   * - south
+     - ``scan_in[i]`` and ``scan_out[i]`` pairs every 6.1 um from x = 5.05
+       to 96.97 um, and between them, from x = 30.16 um: ``rst_n``,
+       ``rst_core_n``, ``rst_half_n``, ``rst_quarter_n``, ``scan_mode``,
+       ``scan_en``, the AXI write address, write data, response, read
+       address and read data channels, ``clk_half_out`` (59.68 um) and the
+       ``sb_*`` pins (to 77.68 um)
+     - x = 5.05 to 96.97 um
+
+Within each retire group the bits follow the interface's port table,
+``valid`` first and ``ctx[15]`` last. Within the AXI and sideband span the
+bits of neighbouring buses interleave, so the file is the reference there.
+
+Clocks
+------
+
+``clk_core`` is the only clock input in functional mode. The block divides it
+by one two-bit counter: ``clk_half`` is the inverted bit 0 and
+``clk_quarter`` bit 1, so both rise on the counter's step from 01 to 10, and
+every rising edge of ``clk_quarter`` falls on a rising edge of ``clk_half``.
+Each forwarded port is its divided clock after the root mux and a port
+buffer. Neither forwarded clock is ever gated, and the counter runs from the
+release of ``rst_n`` on, so the phase of both holds through every gate-off
+and restart.
+
+The forwarded edges leave the pins later than the ``clk_core`` edge that
+makes them. The table gives their rising arrival after ``clk_core`` at its
+pin, early and late, with the sign-off derates and a 10 fF pin load, from the
+hand-off views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_half_out``
+     - ``clk_quarter_out``
+     - Mean ``clk_core`` register clock, run 09
+   * - SS
+     - 417.6 to 484.9 ps
+     - 384.5 to 444.5 ps
+     - 295.8 ps
+   * - TT
+     - 303.6 to 351.1 ps
+     - 275.6 to 317.9 ps
+     - 215.9 ps
+   * - FF
+     - 238.6 to 274.8 ps
+     - 213.5 to 245.4 ps
+     - 170.8 ps
+
+What the cluster must time against them:
+
+- The AXI and sideband ports belong to ``clk_half``. The cluster clocks its
+  side of them with ``clk_half_out``, never with a divider of its own,
+  because only the forwarded clock carries the block's phase.
+- The PHY samples the lanes and ``phy_valid`` on the rising edge of
+  ``clk_quarter_out`` after the one that launched them. At the pins the
+  lanes keep 85.6 ps (SS), 56.8 ps (TT) and 39.8 ps (FF) of hold after the
+  forwarded edge. The wire from the pin to the PHY may therefore delay
+  ``clk_quarter_out`` by at most 39.8 ps more than any lane, less the PHY's
+  own hold time.
+- The retire buses are launched by the cluster on ``clk_core``. The cluster
+  must balance its launch registers to the block's mean register clock in
+  the table above.
+
+Note that the timing models carry no arc from ``clk_core`` to either
+forwarded port, since the model writer does not follow a generated clock.
+At the top, each forwarded clock must be declared as a generated clock on
+the block's pin with the latency from the table, or the top must be timed
+flat with the netlist and SPEF.
+
+Resets and power-on
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Resets
+   * - ``rst_n``
+     - the divider only, asserted only together with the three below
+   * - ``rst_core_n``
+     - every ``clk_core`` register but the divider
+   * - ``rst_half_n``
+     - every ``clk_half`` register, with the configuration registers
+   * - ``rst_quarter_n``
+     - every ``clk_quarter`` register
+
+All four are active low and asynchronous at the pin. Each domain reset
+passes through a two-flop synchronizer on its own clock. The divided clocks,
+and so both forwarded clocks, stand still while ``rst_n`` is asserted. At
+power-on ``clk_core`` must run, ``rst_n`` must be released first, and the
+three domain resets must stay asserted for at least 8 ``clk_core`` cycles
+after it. While a domain is in reset its ports accept nothing. A reset of
+any one domain is a loss for every core, and a ``clk_half`` reset also
+clears ``CTRL.TRACE_EN``.
+
+The reset pins are bounded to 1000 ps from the pin to the first
+synchronizer stage and have no hold requirement.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core`` and the divided clocks
+   * - ``shift``
+     - 1
+     - 1
+     - every flop on ``scan_clk`` (100 MHz), divider bypassed, every clock
+       gate open
+
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched after
+placement. In shift mode ``clk_half_out`` and ``clk_quarter_out`` both carry
+``scan_clk``. Each chain ends on a register with a reset, so ``scan_out``
+is known after power-on. The chip's test controller must hold both pins low
+in functional mode, because the functional timing views are valid only
+under that case. There is no capture mode in the constraints.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, with its pins on five M9
+straps each, 1.6 um wide, from y = 2.15 to 181.45 um. The straps repeat
+every 21.6 um, with ``VDD`` centred at x = 9.36, 30.96, 52.56, 74.16 and
+95.76 um, and ``VSS`` at 6.16, 27.76, 49.36, 70.96 and 92.56 um. The top's
+grid must join every strap, as sign-off fed each rail over all five.
+
+The specification's limit of 3% static IR drop per rail applies to this
+block alone. Run 09 measured 2.833% on ``VDD`` (19.8 mV) and 2.615% on
+``VSS``, with ideal supplies at the M9 pins, 68.1 mW on the sustained
+workload and 2.0 mW for each macro. In a hierarchy the drop of the top's
+grid up to these pins adds to the block's own, so the chip's limit is
+shared between the levels, and the block already takes these figures of it.
+
+Port budgets
+------------
+
+Every budget is counted from the mean clock arrival at the block's port
+registers, except the PHY, whose budget counts from ``clk_quarter_out`` at
+its pin. Sign-off drove every input from a ``BUFx4_ASAP7_75t_L`` and loaded
+every output with 10 fF. A weaker driver or a larger load at the top is
+outside what was signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+   * - retire buses
+     - ``rt0_*`` to ``rt3_*``
+     - ``clk_core``, 1.0 ns
+     - 450 / 0 ps
+     -
+   * - AXI4-Lite
+     - ``axi_*``
+     - ``clk_half``, 2.0 ns
+     - 1000 / 0 ps
+     - 1000 / 0 ps
+   * - sideband
+     - ``sb_*``
+     - ``clk_half``, 2.0 ns
+     - 1000 / 0 ps
+     - 1000 / 0 ps
+   * - PHY lanes
+     - ``phy_lane0`` to ``phy_lane3``, ``phy_valid``
+     - ``clk_quarter_out``, 4.0 ns
+     -
+     - 1600 / 0 ps
+   * - resets
+     - ``rst_*``
+     - none
+     - at most 1000 ps to the first stage, no hold
+     -
+   * - scan, functional mode
+     - ``scan_in``, ``scan_out``
+     - none
+     - at most 1000 ps, no hold
+     - at most 1000 ps, no hold
+   * - every port, shift mode
+     - all but the clocks
+     - ``scan_clk``, 10 ns
+     - 3000 / 0 ps
+     - 3000 / 0 ps
+
+What the integrator must not change
+-----------------------------------
+
+- The pin positions and layers, because the block's routing meets them at
+  the edge.
+- The obstruction over the block. The block's own straps fill M8 and M9, so
+  nothing of the top may route across it.
+- The port budgets above and the driver and load assumed for them, unless
+  the block is timed again with the new ones.
+- The phase relation of the forwarded clocks. Nothing outside may divide
+  ``clk_core`` again for the AXI, sideband or PHY side, nor gate or invert
+  ``clk_half_out`` or ``clk_quarter_out``.
+- The power-on order and the functional values of ``scan_mode`` and
+  ``scan_en``.
+
+Known limits
+------------
+
+- The macro cell ``fakeregfile_128x64`` is empty in the GDS, because the
+  platform ships no layout for it. The integrator must place the real
+  macro's layout there before tape-out, and the macro's timing is an
+  estimate from its typical view.
+- The timing models lack the forwarded clock arcs, as described under
+  Clocks, and they leave out the ``set_max_delay`` and ``set_false_path``
+  exceptions on ``scan_out``, which makes those arcs tighter than signed
+  off.
+- The timing models cover the ``func`` mode only. Shift mode is given by its
+  SDC with the netlist and SPEF.
+- The abstract obstructs every layer over the whole block, with the pins
+  inside the obstruction. We have not routed a top against it, and a router
+  may need the obstruction cut back around the pins.
+- The mode SDC files resolve each budget's reference pin at the slow corner,
+  where sign-off resolved it at each corner. The read-back's SS setup slack
+  is 6.5 ps below run 09, and we have not traced that difference.
+- Equivalence of the hand-off netlist with the RTL was not run. It is written
+  from the same database as the DEF that run 09 checked, with two nets
+  renamed.
+- The forwarded clock latencies in the table were read with the 10 fF load
+  of sign-off. A longer wire to the cluster or the PHY adds to them.

@@ -18,7 +18,7 @@ Views
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 database as it stands. It never rebuilds the database, so ``make route`` must
-have run first. The whole target took 14 s on 4 threads.
+have run first. The whole target took 14 to 18 s on 4 threads from an empty folder.
 
 .. list-table::
    :header-rows: 1

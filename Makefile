@@ -120,11 +120,12 @@ signoff-early: place
 include scripts/checks.mk
 
 # SIGN-OFF
-# Every stage to GDS, the whole sign-off run, then the project's own checks. A failed
+# Every stage to GDS, the whole sign-off run, the project's own checks and the hand-off
+# views. A failed
 # sign-off run is remembered and reported last, so that the own checks still run.
 .PHONY: signoff signoff-run
 
-signoff: signoff-run own-checks
+signoff: signoff-run own-checks handoff
 	@if [ -e $(BUILD)/signoff/run_failed ]; then echo "the sign-off run failed" >&2; exit 1; fi
 
 signoff-run: route

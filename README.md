@@ -59,11 +59,12 @@ Closed:
   a routed, filled, merged GDS, signed off in both modes at every corner.
 - Every finding of the design review and of the second review has a test or a
   run (`doc/design_review.rst`).
+- Hand-off views (GDS, LEF abstract, Liberty and SPEF per corner, netlist,
+  constraints of both modes, pin order) from `make handoff`, with the
+  integration notes in `doc/integration.rst`.
 
 Open:
 
-- The hand-off views (LEF, Liberty per corner, SPEF, netlist, SDC, pin order)
-  and the integration notes are being added; see `make handoff` once present.
 - The block is 43% smaller than the 48,000-instance estimate at every record
   width (run 01). It is not padded.
 - Five mutants survive that no legal input reaches (run 08).
@@ -89,7 +90,8 @@ command's early run on the placed design.
 | `make place` | floorplan, power grid, scan swap, placement and scan stitching |
 | `make route` | clock tree, shift-mode hold, routing, ECO, GDS, picture and clock report |
 | `make own-checks` | scan shift simulation, four-state reset simulation, idle power ratio, Vt mix, floorplan check and clock report |
-| `make signoff` | everything to GDS, the whole sign-off run and the own checks |
+| `make handoff` | hand-off views in `build/handoff/`, with their check |
+| `make signoff` | everything to GDS, the whole sign-off run, the own checks and the hand-off views |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a
@@ -112,5 +114,6 @@ link to a cache folder.
 - `doc/interface.rst`: ports and registers.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/verification.rst`: the testbench runs and the own checks.
+- `doc/integration.rst`: integration notes for the cluster.
 - `runs/`: the table of runs (`runs/runs.rst`) and a record of each run that
   decided something.

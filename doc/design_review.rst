@@ -171,5 +171,9 @@ Second review
      - Admission also requires that the skid buffer can take the worst-case
        spill of the group, its timestamp and the groups in flight.
        ``SYNC_PERIOD`` acts as 16 at least.
-     - ``test=syncperiod``: ``SYNC_PERIOD`` written as 2 with an indirect
-       branch in every group.
+     - ``test=enable``: ``SYNC_PERIOD`` written as 2, then each core alone
+       retires a group with a top-byte target in every cycle for 150 cycles
+       while its FIFO is nearly empty, and no group may drop. With the
+       minimum taken out, the run fails on the sync distance and on groups
+       dropped with the FIFO far from full; with the skid bound taken out as
+       well, the streams break part way through a group.

@@ -70,7 +70,8 @@ drops show only in the runs that allow no loss and in the ``LOSTn`` counts.
        cycle after release, a flagged first record on every core, and the
        reset again with trace off and the FIFO clocks gated (SR-3)
    * - ``+test=enable``
-     - ``SYNC_PERIOD`` written as 2 with top-byte targets (SR-5), triggers
+     - ``SYNC_PERIOD`` written as 2 with a top-byte target in every cycle on
+       one core at a time and no drop allowed (SR-5), triggers
        single, merged, while disabled and with no group, DR-08 disable and
        re-enable while draining, flushes single, merged and during disable
    * - ``+test=latency``

@@ -1925,6 +1925,23 @@ module centaurus_te_tb;
     write_register(SYNC_PERIOD, 32'h2);
     expect_register(SYNC_PERIOD, 32'h2, 32'hffff);
     start_trace();
+
+    // SR-5: one core at a time retires a group with a top-byte target in
+    // every cycle while its FIFO is nearly empty. Were SYNC_PERIOD taken as
+    // 2, a sync or timestamp and a 7-byte address would come in every group
+    // and the skid would overrun within about 32 cycles. No group may drop.
+    no_loss_from = cycle;
+    for (int core = 0; core < CORES; core++) begin
+      spacing[core] = 1;
+      countdown[core] = 0;
+      traffic[core] = TOPBYTE;
+      wait_cycles(150);
+      traffic[core] = OFF;
+      wait_cycles(20);
+    end
+    no_loss_to = cycle;
+    wait_empty(20000);
+
     for (int core = 0; core < CORES; core++) begin
       spacing[core] = 10;
       countdown[core] = core;

@@ -116,8 +116,11 @@ on a bad input.
      - outline, utilization, macro array and orientation, keep-outs, pin
        sides, scan chains and routing layers
    * - ``clock-report``
-     - skew and insertion delay per domain and at every crossing register
-       pair, from the ``clk_core`` pin
+     - skew and insertion delay per domain, over its registers and macro
+       clock pins (write clocks on ``clk_core``, read clocks on
+       ``clk_half``), and at every crossing register pair, from the
+       ``clk_core`` pin; fails on a macro read clock moved to 430 ps, and
+       stops on an arrivals file with no macro pins or a pin listed twice
 
 Weaknesses
 ----------

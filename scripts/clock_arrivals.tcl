@@ -34,6 +34,7 @@ proc write_clock_arrivals {file divided} {
         }
     }
     set sinks 0
+    set seen [dict create]
     set falling [dict create]
     foreach pin [all_registers -edge_triggered -fall_clock [all_clocks] -clock_pins] {
         dict set falling [get_full_name $pin] 1
@@ -58,7 +59,39 @@ proc write_clock_arrivals {file divided} {
         puts $handle [join [list sink $kind $name [get_name $clock] $edge \
             [active_edge_arrival $pin $clock $edge]] \t]
         dict set domain [get_full_name [get_cells -of_objects $pin]] [get_name $clock]
+        dict set seen $name 1
         incr sinks
+    }
+
+    # A macro clock pin that has only setup and hold checks (the write clock) is no
+    # register clock to the timer. Every input of a macro that a clock reaches is a
+    # clock sink; the macro's checks are on the rising edge.
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} {
+                continue
+            }
+            set name [get_full_name $pin]
+            set clocks [get_property $pin clocks]
+            if {[dict exists $seen $name] || ![llength $clocks]} {
+                continue
+            }
+            if {[llength $clocks] != 1} {
+                error "$name is reached by [llength $clocks] clocks"
+            }
+            set clock [lindex $clocks 0]
+            puts $handle [join [list sink macro $name [get_name $clock] rise \
+                [active_edge_arrival $pin $clock rise]] \t]
+            dict set seen $name 1
+            incr sinks
+        }
     }
 
     # Pairs are found backwards from each register's data pin, through the arcs that the

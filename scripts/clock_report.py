@@ -30,7 +30,11 @@ def read_arrivals(path):
                     _, kind, pin, clock, edge, arrival = words
                     if kind not in ("register", "divider", "macro") or edge not in ("rise", "fall"):
                         raise ValueError(kind)
-                    cell = pin.rsplit("/", 1)[0]
+                    # Registers are named by cell, as the pairs name them; a macro has
+                    # two clock pins and is named by pin.
+                    cell = pin if kind == "macro" else pin.rsplit("/", 1)[0]
+                    if cell in sinks:
+                        raise Unreadable(f"{path}:{number}: {cell} is listed twice")
                     sinks[cell] = (kind, clock, float(arrival))
                     kinds[kind].append(cell)
                 elif words[0] == "pair" and len(words) == 3:
@@ -41,6 +45,8 @@ def read_arrivals(path):
                 raise Unreadable(f"{path}:{number}: unparsed line: {line.strip()}")
     if not kinds["register"]:
         raise Unreadable(f"{path} lists no registers")
+    if not kinds["macro"]:
+        raise Unreadable(f"{path} lists no macro clock pins")
     for launch, capture in pairs:
         for cell in (launch, capture):
             if cell not in sinks:
@@ -52,12 +58,15 @@ def judge(sinks, kinds, pairs, report):
     misses = []
 
     # DOMAINS
-    report(f"{'domain':<12} {'registers':>9} {'earliest':>9} {'latest':>9} {'skew':>7} "
+    # Registers and macro clock pins are judged together in their domain.
+    report(f"{'domain':<12} {'registers':>9} {'macro pins':>10} {'earliest':>9} {'latest':>9} {'skew':>7} "
            f"{'limit':>7}  verdict")
     for clock, limit in INSERTION_LIMITS.items():
-        arrivals = [sinks[cell][2] for cell in kinds["register"] if sinks[cell][1] == clock]
-        if not arrivals:
+        registers = [sinks[cell][2] for cell in kinds["register"] if sinks[cell][1] == clock]
+        macros = [sinks[pin][2] for pin in kinds["macro"] if sinks[pin][1] == clock]
+        if not registers:
             raise Unreadable(f"no registers on {clock}")
+        arrivals = registers + macros
         earliest, latest = min(arrivals), max(arrivals)
         skew = latest - earliest
         verdict = []
@@ -66,7 +75,7 @@ def judge(sinks, kinds, pairs, report):
         if skew > SKEW_LIMIT:
             verdict.append(f"skew over {SKEW_LIMIT:.0f}")
         misses += [f"{clock}: {v}" for v in verdict]
-        report(f"{clock:<12} {len(arrivals):>9} {earliest:>9.1f} {latest:>9.1f} {skew:>7.1f} "
+        report(f"{clock:<12} {len(registers):>9} {len(macros):>10} {earliest:>9.1f} {latest:>9.1f} {skew:>7.1f} "
                f"{limit:>7.0f}  {'; '.join(verdict) or 'pass'}")
 
     # CROSSING PAIRS
@@ -100,9 +109,11 @@ def judge(sinks, kinds, pairs, report):
     for launch, capture in source_pairs:
         skew = abs(sinks[launch][2] - sinks[capture][2])
         report(f"divider pair {launch} -> {capture}: {skew:.1f} ps, not judged")
-    macros = [sinks[cell][2] for cell in kinds["macro"]]
-    if macros:
-        report(f"macro clock pins: {len(macros)}, {min(macros):.1f} to {max(macros):.1f} ps, not judged")
+    for clock in INSERTION_LIMITS:
+        macros = [sinks[pin][2] for pin in kinds["macro"] if sinks[pin][1] == clock]
+        if macros:
+            report(f"macro clock pins on {clock}: {len(macros)}, {min(macros):.1f} to {max(macros):.1f} ps, "
+                   f"judged in the domain above")
     return misses
 
 

@@ -65,7 +65,11 @@ export CLOCK_CORE_INSERTION_LIMIT ?= 340
 
 # TIMING REPAIR
 export SETUP_MARGIN ?= 0
-export HOLD_MARGIN ?= 10
+# Hold inside a block reads a few picoseconds worse in flat timing at the cluster than in
+# the block alone, so functional hold is repaired to 20 ps. At 10 ps the routed block
+# kept +5.9 ps at the fast corner (run 09); at 20 ps it keeps +11.9 ps for about 4,900
+# more delay cells (run 10).
+export HOLD_MARGIN ?= 20
 export SHIFT_HOLD_MARGIN ?= 10
 export HOLD_DELAY_CELL ?= HB4xp67_ASAP7_75t_L
 export HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

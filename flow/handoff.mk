@@ -72,3 +72,28 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/timing
 		flow/port_nets.tcl flow/checks.tcl /opt/signoff/sdc.tcl
 	$(call run_handoff,model_$*,CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_SS.spef \
 		SDC_FILE=$(HANDOFF_DIR)/timing_model.sdc OUT_FILE=$@,timing_model)
+
+# READ-BACK
+# The hand-off netlist, parasitics and functional constraints timed again in OpenSTA, one
+# corner a session: worst setup and hold, the forwarded clocks at their pins, the mean
+# clk_core register clock and the lanes' hold at their pins. The integration notes quote
+# these figures. A figure that cannot be read stops the target.
+STA ?= sta
+HANDOFF_READBACK := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback_$(corner).txt)
+
+.PHONY: handoff-readback
+handoff-readback: $(HANDOFF_DIR)/readback.txt
+	@cat $<
+
+$(HANDOFF_DIR)/readback.txt: $(HANDOFF_READBACK)
+	cat $^ > $@
+
+$(HANDOFF_DIR)/readback_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_func.sdc \
+		scripts/handoff_readback.tcl /opt/signoff/sdc.tcl
+	@echo "read-back $*: $(HANDOFF_DIR)/readback_$*.log"
+	@CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef \
+		SDC_FILE=$(HANDOFF_DIR)/$(TOP)_func.sdc SDC_HELPER=/opt/signoff/sdc.tcl TOP=$(TOP) \
+		$(STA) -exit -no_init scripts/handoff_readback.tcl > $(HANDOFF_DIR)/readback_$*.log 2>&1 \
+		|| { tail -n 5 $(HANDOFF_DIR)/readback_$*.log; exit 1; }
+	@grep '^$* ' $(HANDOFF_DIR)/readback_$*.log > $@
+	@test $$(wc -l < $@) -eq 8 || { echo "read-back $*: expected 8 figures" >&2; rm -f $@; exit 1; }

@@ -2,23 +2,24 @@ Centaurus-TE integration notes
 ==============================
 
 ``centaurus_te`` is a hardened block of 102.06 x 183.60 um in ASAP7, with
-32,305 placed cells and 16 ``fakeregfile_128x64`` macros. It takes one clock,
+36,764 placed cells and 16 ``fakeregfile_128x64`` macros. It takes one clock,
 ``clk_core`` at 1.0 GHz, divides its own 500 MHz and 250 MHz clocks, and
 forwards them on ``clk_half_out`` and ``clk_quarter_out``. The functions, the
 clocks and the resets are given in the Centaurus-TE specification, and the
 ports and registers in the Centaurus-TE interface.
 
 These notes are for the chip integrator. Every figure below comes either from
-run 09 (the whole sign-off run that passed on the routed database of commit
-``0f78d50``) or from the hand-off run, which is ``make handoff`` of commit
-``4af999d`` on that same database.
+run 10 (the whole sign-off run that passed on the routed database of commit
+``22e2cd3``) or from ``make handoff`` and ``make handoff-readback`` of commit
+``1a64ad3`` on that same database.
 
 Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 database as it stands. It never rebuilds the database, so ``make route`` must
-have run first. The whole target took 14 to 18 s on 4 threads from an empty folder.
+have run first. The whole target took 31 s on 4 threads from an empty
+folder on run 10's database.
 
 .. list-table::
    :header-rows: 1
@@ -73,33 +74,38 @@ Notes on the views:
   with its reference pin resolved on the routed tree at the slow corner.
   The sources are the constraint files of the ``func`` and ``shift`` modes.
 
-We read the hand-off netlist, SPEF and functional SDC back into OpenSTA at
-each corner, outside the target. The results agree with run 09 within
-6.5 ps:
+``make handoff-readback`` reads the hand-off netlist, SPEF and functional
+SDC back into OpenSTA, one corner a session, in about two minutes. The
+results agree with run 10 within 7.3 ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Setup slack, views
-     - Setup slack, run 09
+     - Setup slack, run 10
      - Hold slack, views
-     - Hold slack, run 09
+     - Hold slack, run 10
    * - SS
-     - +64.8 ps
-     - +71.3 ps
-     - +18.3 ps
-     - +17.6 ps
+     - +65.7 ps
+     - +73.0 ps
+     - +34.1 ps
+     - +31.8 ps
    * - TT
-     - +233.8 ps
-     - +236.1 ps
-     - +11.3 ps
-     - +10.9 ps
+     - +233.3 ps
+     - +236.5 ps
+     - +22.1 ps
+     - +21.5 ps
    * - FF
-     - +288.2 ps
-     - +288.5 ps
-     - +6.0 ps
-     - +5.9 ps
+     - +287.9 ps
+     - +288.4 ps
+     - +13.0 ps
+     - +12.9 ps
+
+Run 10's hold slack in shift mode is +11.9 ps at FF. The block's functional
+hold was repaired to a 20 ps margin so that it keeps about 12 ps at the fast
+corner, since hold inside a block can read a few picoseconds worse in flat
+timing at the top than in the block alone.
 
 Hand-off check
 ~~~~~~~~~~~~~~
@@ -114,8 +120,8 @@ Hand-off check
 - each Liberty view has every port of the netlist, with the same direction,
 - ``pin_order.txt`` lists every port exactly once.
 
-In the hand-off run all nine checks passed on 827 ports. We saw the check
-fail on two bad inputs:
+On run 10's views all nine checks passed on 827 ports. The check was seen
+to fail on two bad inputs:
 
 - A netlist written without the port renaming, as the flow once wrote it,
   failed on ``assign clk_half_out = clk_half_out_pin`` and its quarter twin.
@@ -174,8 +180,9 @@ and restart.
 
 The forwarded edges leave the pins later than the ``clk_core`` edge that
 makes them. The table gives their rising arrival after ``clk_core`` at its
-pin, early and late, with the sign-off derates and a 10 fF pin load, from the
-hand-off views:
+pin, early and late, with the sign-off derates and a 10 fF pin load, and the
+mean clock arrival over the block's rising-edge ``clk_core`` registers, which
+the port budgets take as their reference, from ``make handoff-readback``:
 
 .. list-table::
    :header-rows: 1
@@ -183,19 +190,19 @@ hand-off views:
    * - Corner
      - ``clk_half_out``
      - ``clk_quarter_out``
-     - Mean ``clk_core`` register clock, run 09
+     - Mean ``clk_core`` register clock
    * - SS
-     - 417.6 to 484.9 ps
-     - 384.5 to 444.5 ps
-     - 295.8 ps
+     - 416.8 to 484.0 ps
+     - 385.1 to 445.2 ps
+     - 294.6 ps
    * - TT
-     - 303.6 to 351.1 ps
-     - 275.6 to 317.9 ps
-     - 215.9 ps
+     - 302.8 to 350.2 ps
+     - 276.1 to 318.4 ps
+     - 214.8 ps
    * - FF
-     - 238.6 to 274.8 ps
-     - 213.5 to 245.4 ps
-     - 170.8 ps
+     - 237.9 to 274.0 ps
+     - 213.9 to 245.9 ps
+     - 169.9 ps
 
 What the cluster must time against them:
 
@@ -203,11 +210,12 @@ What the cluster must time against them:
   side of them with ``clk_half_out``, never with a divider of its own,
   because only the forwarded clock carries the block's phase.
 - The PHY samples the lanes and ``phy_valid`` on the rising edge of
-  ``clk_quarter_out`` after the one that launched them. At the pins the
-  lanes keep 85.6 ps (SS), 56.8 ps (TT) and 39.8 ps (FF) of hold after the
-  forwarded edge. The wire from the pin to the PHY may therefore delay
-  ``clk_quarter_out`` by at most 39.8 ps more than any lane, less the PHY's
-  own hold time.
+  ``clk_quarter_out`` after the one that launched them. At the pins, with
+  a minimum output delay of 0, the 8 ps hold uncertainty and the derates,
+  the lanes' hold slack against the forwarded edge is 91.9 ps (SS), 59.7 ps
+  (TT) and 40.9 ps (FF). The wire from the pin to the PHY may therefore
+  delay ``clk_quarter_out`` by at most 40.9 ps more than any lane, less the
+  PHY's own hold time.
 - The retire buses are launched by the cluster on ``clk_core``. The cluster
   must balance its launch registers to the block's mean register clock in
   the table above.
@@ -284,8 +292,8 @@ every 21.6 um, with ``VDD`` centred at x = 9.36, 30.96, 52.56, 74.16 and
 grid must join every strap, as sign-off fed each rail over all five.
 
 The specification's limit of 3% static IR drop per rail applies to this
-block alone. Run 09 measured 2.833% on ``VDD`` (19.8 mV) and 2.615% on
-``VSS``, with ideal supplies at the M9 pins, 68.1 mW on the sustained
+block alone. Run 10 measured 2.836% on ``VDD`` (19.8 mV) and 2.616% on
+``VSS``, with ideal supplies at the M9 pins, 68.3 mW on the sustained
 workload and 2.0 mW for each macro. In a hierarchy the drop of the top's
 grid up to these pins adds to the block's own, so the chip's limit is
 shared between the levels, and the block already takes these figures of it.
@@ -372,13 +380,14 @@ Known limits
 - The timing models cover the ``func`` mode only. Shift mode is given by its
   SDC with the netlist and SPEF.
 - The abstract obstructs every layer over the whole block, with the pins
-  inside the obstruction. We have not routed a top against it, and a router
+  inside the obstruction. No top has been routed against it, and a router
   may need the obstruction cut back around the pins.
 - The mode SDC files resolve each budget's reference pin at the slow corner,
   where sign-off resolved it at each corner. The read-back's SS setup slack
-  is 6.5 ps below run 09, and we have not traced that difference.
+  is 7.3 ps below run 10 (6.5 ps below run 09), and that difference has not
+  been traced.
 - Equivalence of the hand-off netlist with the RTL was not run. It is written
-  from the same database as the DEF that run 09 checked, with two nets
+  from the same database as the DEF that run 10 checked, with two nets
   renamed.
 - The forwarded clock latencies in the table were read with the 10 fF load
   of sign-off. A longer wire to the cluster or the PHY adds to them.

@@ -384,7 +384,7 @@ At 12 bytes the upper 4 bytes of each 2-wide word are never written. At
 20 bytes each macro holds 5 bytes of every record (bytes 0 to 4, 5 to 9, 10
 to 14 and 15 to 19), and its upper 3 bytes are never written.
 
-We synthesized the block at each width with the same settings. The counts
+The block was synthesized at each width with the same settings. The counts
 are in the run records. Every width gives about 26,000 to 27,000 cells,
 because the crossbar and skid buffer are a small part of the slice and the
 record width moves them little. 16 bytes comes nearest to the planned 48,000
@@ -620,7 +620,7 @@ Floorplan
 
 The outline is sized from the synthesized netlist, not from the plan's
 estimate, by ``flow/floorplan.py``. The figures below are from the routed
-database of run 09.
+databases of runs 09 and 10, which share the synthesis and the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -676,7 +676,7 @@ Signals route on M1 to M7. The supply runs on M1 and M2 rails, straps on M5
 M6 straps are at half the platform's density to leave M6 free for the read
 data that crosses the macros. The macros' M4 rails are joined by M5 straps at
 2.16 um pitch in a macro grid. The static drop at the sustained workload, with
-2.0 mW per macro assumed, is 2.83% on VDD and 2.61% on VSS (run 09), against
+2.0 mW per macro assumed, is 2.84% on VDD and 2.62% on VSS (run 10), against
 3% per rail. The worst point is at a macro of core 1.
 
 Clock tree
@@ -688,45 +688,54 @@ Clock tree
   its insertion limit.
 - Each forwarded clock port has its own buffer beside its mux, so the port's
   load stays off the divided tree.
-- The macro clock gates are taken off the tree while it is built and are hung
-  on the leaves of their own input registers afterwards, so a macro is not
-  clocked apart from its registers. The macro clock pins arrive 40 to 60 ps
-  after their input registers, which the half-cycle macro input path absorbs.
+- The macro read clock gates are taken off the tree while it is built and
+  are hung on the leaves of their own input registers afterwards, so a macro
+  is not clocked apart from its registers. The macro read clock pins arrive 40 to
+  70 ps after the ``clk_half`` registers, which the half-cycle macro input
+  path absorbs. The macro write clock gates stay on the tree, whose builder
+  balances them; the write clock pins arrive within the ``clk_core``
+  register spread.
 - The enable registers of the root gates are ordinary leaves of the ungated
   tree, and their enables are timed as clock-gating checks.
 - In shift mode delay cells on the scan clock branch to the divided muxes
   (109 ps) line the three trees up as in the functional mode.
 
 Measured from the ``clk_core`` pin at the slow corner with extracted
-parasitics (``make clock-report``, run 09):
+parasitics, over the registers and the macro clock pins of each domain
+(``make clock-report``, run 10):
 
 .. list-table::
    :header-rows: 1
 
    * - Domain
      - Registers
+     - Macro clock pins
      - Insertion (ps)
      - Skew (ps)
      - Insertion limit (ps)
    * - clk_core
      - 5,924
-     - 307 to 335
-     - 27.7
+     - 16 write clocks, 313.5 to 323.0 ps
+     - 309 to 335
+     - 26.1
      - 350
    * - clk_half
      - 1,536
-     - 344 to 364
-     - 20.4
+     - 16 read clocks, 401.7 to 413.7 ps
+     - 343 to 414
+     - 70.8
      - 420
    * - clk_quarter
      - 170
-     - 341 to 346
-     - 5.3
+     - none
+     - 342 to 348
+     - 5.8
      - 420
 
-The worst skew over crossing register pairs is 49.6 ps (clk_core to
-clk_half), against 80 ps. The two divider registers (62 ps) and the macro clock
-pins are listed by the report but not judged.
+The worst skew over crossing register pairs is 48.7 ps (clk_core to
+clk_half), against 80 ps. The two divider registers (62 ps) are the divided
+clocks' source, ahead of every tree; the report lists them and their pairs,
+and their paths are judged by hold slack instead.
 
 Timing budgets
 --------------
@@ -738,7 +747,7 @@ FF.
   scan flop clock-to-output and 22 ps of setup, and 5% on the path, which
   leaves about 840 ps of logic and wire. The deepest stage is the admission
   bound in stage 2 (the skid headroom adder chain, about 25 cells), not the
-  crossbar. Its slack after routing is +71 ps (run 09).
+  crossbar. Its slack after routing is +73 ps (run 10).
 - A macro input has half a period from its falling-edge register: 500 ps less
   30 ps of uncertainty, the register's clock-to-output and the macro's 50 ps
   of setup with its 10% derate. Its hold is half a period too.

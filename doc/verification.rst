@@ -27,7 +27,7 @@ Testbench
 
 ``tb/centaurus_te_tb.sv`` drives the four retire buses, AXI4-Lite and the
 sideband, decodes the lanes and checks every core's stream. It runs in the
-sign-off command's Verilator build and in our simulator, with the same output
+sign-off command's Verilator build and in the event-driven simulator, with the same output
 in both.
 
 Every run checks:

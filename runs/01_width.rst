@@ -1,7 +1,7 @@
 Record width from the first synthesis
 =====================================
 
-We synthesized the whole block at each allowed record width with the settings
+The whole block was synthesized at each allowed record width with the settings
 that the flow keeps (slow-corner LVT views, scan-ready flops, registers kept),
 on the RTL of commit ``2952212``. The log excerpts are in the tools folder.
 
@@ -28,7 +28,7 @@ on the RTL of commit ``2952212``. The log excerpts are in the tools folder.
 The width moves the count by less than 2%, because the crossbar, record
 register and skid buffer are a small share of a slice. About a quarter of the
 cells are inverters behind flops that have only an inverted output. 16 bytes
-comes nearest to the planned 48,000 instances, so we keep ``ASM_BYTES`` at 16.
+comes nearest to the planned 48,000 instances, so ``ASM_BYTES`` stays at 16.
 The block is 43% below the estimate at that width, and it is not padded. The
 floorplan is sized from these figures, not from the estimate.
 

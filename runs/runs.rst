@@ -89,7 +89,18 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,043
+   * - 10 hold margin
+     - ``22e2cd3``
+     - SIGNOFF PASS
+     - +73.0
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 5,321
 
-Run 08 is the mutant work on the bench alone. DRC counts are the markers that
+``runs/signoff.csv`` is generated: the sign-off command writes it when run
+with ``--record`` (last on run 10), and its record check holds later runs to
+it. Run 08 is the mutant work on the bench alone. DRC counts are the markers that
 the sign-off command judges. The ASAP7 deck also reports about 18,000 markers
 in 15 rules that stock blocks break too, which are not judged.

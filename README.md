@@ -21,32 +21,34 @@ funnel and export along the east edge.
 
 ## Results
 
-The routed database of commit `0f78d50` gives **SIGNOFF PASS** from the
-sign-off command, and the project's own checks pass on it (run 09,
-`runs/09_signoff_pass.rst`). The RTL is frozen at that run.
+The routed database of commit `22e2cd3` gives **SIGNOFF PASS** from the
+sign-off command, and the project's own checks pass on it (run 10,
+`runs/10_hold_margin.rst`). Run 10 repairs hold to a wider margin than run 09
+(`runs/09_signoff_pass.rst`), which passed too; the RTL is frozen since run
+09. Every figure below is from run 10 unless the row names another run.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +71.3 ps | sign-off, run 09 |
-| Hold at SS, TT and FF, both modes | 0 ps | +5.9 ps (FF) | sign-off, run 09 |
-| Uncertainty, port budgets, derates | as specified | sdc and constrained pass | sign-off, run 09 |
-| Crossings at their real ratio | no false path | 12 exceptions, on reset and scan pins only | sign-off, run 09 |
-| Skew within each domain | 80 ps | 27.7 / 20.4 / 5.3 ps (core / half / quarter) | `make clock-report`, run 09 |
-| Skew at crossing register pairs | 80 ps | 49.6 ps worst | `make clock-report`, run 09 |
-| Insertion delay, `clk_core` | 350 ps | 334.8 ps | `make clock-report`, run 09 |
-| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 364.4 / 346.1 ps | `make clock-report`, run 09 |
-| Idle standard-cell power | 15% of full load | 3.5% (0.562 of 16.285 mW) | `make power-ratio`, run 09 |
-| SLVT share | 28% of cells | 0% | `make vt-mix`, run 09 |
-| Outline | 1:1.8, long edges west and east | 102.06 x 183.60 um (1.799) | `make check-floorplan`, run 09 |
-| Starting utilization | 53% | 52.9% | `make check-floorplan`, run 09 |
-| Routing layers | signals M1 to M7, supply M8 and M9 | met | sign-off and floorplan check, run 09 |
-| Static IR drop, 2.0 mW per macro | 3% per rail | VDD 2.83%, VSS 2.61% | sign-off, run 09 |
-| Export bandwidth, sustained | 4.0 GB/s | 4.00 GB/s | bench `+test=sustained`, run 09 |
+| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +73.0 ps | sign-off, run 10 |
+| Hold at SS, TT and FF, both modes | 0 ps | +11.9 ps (shift, FF); +12.9 ps (func, FF) | sign-off, run 10 |
+| Uncertainty, port budgets, derates | as specified | sdc and constrained pass | sign-off, run 10 |
+| Crossings at their real ratio | no false path | 12 exceptions, on reset and scan pins only | sign-off, run 10 |
+| Skew within each domain, registers and macro clock pins | 80 ps | 26.1 / 70.8 / 5.8 ps (core / half / quarter) | `make clock-report`, run 10 |
+| Skew at crossing register pairs | 80 ps | 48.7 ps worst | `make clock-report`, run 10 |
+| Insertion delay, `clk_core` | 350 ps | 335.1 ps | `make clock-report`, run 10 |
+| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 413.7 (at a macro read clock) / 347.6 ps | `make clock-report`, run 10 |
+| Idle standard-cell power | 15% of full load | 3.5% (0.573 of 16.482 mW) | `make power-ratio`, run 10 |
+| SLVT share | 28% of cells | 0% | `make vt-mix`, run 10 |
+| Outline | 1:1.8, long edges west and east | 102.06 x 183.60 um (1.799) | `make check-floorplan`, run 10 |
+| Starting utilization | 53% | 52.9% | `make check-floorplan`, run 10 |
+| Routing layers | signals M1 to M7, supply M8 and M9 | met | sign-off and floorplan check, run 10 |
+| Static IR drop, 2.0 mW per macro | 3% per rail | VDD 2.84%, VSS 2.62% | sign-off, run 10 |
+| Export bandwidth, sustained | 4.0 GB/s | 4.00 GB/s | bench `+test=sustained`, run 10 |
 | Retire to FIFO write, no spill | 8 cycles | 5 cycles (6 for held atoms) | slice pipeline; bench `+test=latency` bounds retire to lanes |
-| Coverage | 90% lines and branches | 98.6% / 95.8% | sign-off, run 09 |
-| Mutants | 85% of 30, 70% of 20 | 86.7% / 95% | sign-off, run 09 |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS pass | sign-off, run 09 |
-| Size | about 48,000 instances (estimate) | 27,160 cells at synthesis, 32,305 placed | run 01, run 09 |
+| Coverage | 90% lines and branches | 98.6% / 95.8% | sign-off, run 10 |
+| Mutants | 85% of 30, 70% of 20 | 86.7% / 95% | sign-off, run 10 |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS pass | sign-off, run 10 |
+| Size | about 48,000 instances (estimate) | 27,160 cells at synthesis, 36,764 placed (32,305 in run 09) | run 01, run 10 |
 
 Figures on macro paths and macro power rest on the macro's typical-only
 timing view and are estimates.
@@ -68,7 +70,10 @@ Open:
 - The block is 43% smaller than the 48,000-instance estimate at every record
   width (run 01). It is not padded.
 - Five mutants survive that no legal input reaches (run 08).
-- Margins are thin on fast-corner hold (+5.9 ps) and on the VDD drop (2.83%).
+- The margin on the VDD drop is thin (2.84% of 3%). Fast-corner hold keeps
+  +11.9 ps, bought with about 4,200 more delay cells than run 09 (run 10).
+- The macro read clocks make `clk_half` the tightest domain: 70.8 ps of its
+  80 ps skew and 413.7 of its 420 ps insertion (run 10).
 - Every simulation is zero-delay. A `clk_half` or `clk_quarter` register there
   sees a `clk_core` register's new value at a shared edge, where the hardware
   sees the old one. The design tolerates either.
@@ -91,7 +96,8 @@ command's early run on the placed design.
 | `make route` | clock tree, shift-mode hold, routing, ECO, GDS, picture and clock report |
 | `make own-checks` | scan shift simulation, four-state reset simulation, idle power ratio, Vt mix, floorplan check and clock report |
 | `make handoff` | hand-off views in `build/handoff/`, with their check |
-| `make signoff` | everything to GDS, the whole sign-off run, the own checks and the hand-off views |
+| `make handoff-readback` | the hand-off views timed again in OpenSTA at each corner, for the integration notes |
+| `make signoff` | everything to GDS, the whole sign-off run, the own checks, the hand-off views and their read-back |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a

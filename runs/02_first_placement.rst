@@ -37,5 +37,5 @@ utilization was 52.9%, and 53.7% after placement.
 - Sixteen scan chains of 477 or 478 flops were stitched, with the 1,409
   falling-edge flops at the chain heads.
 
-The placed timing met the issue's bar (within 5% of the period) with 100 ps to
+The placed timing met the placement target (within 5% of the period) with 100 ps to
 spare, so no RTL change was needed before the clock tree.

@@ -386,8 +386,9 @@ Known limits
   where sign-off resolved it at each corner. The read-back's SS setup slack
   is 7.3 ps below run 10 (6.5 ps below run 09), and that difference has not
   been traced.
-- Equivalence of the hand-off netlist with the RTL was not run. It is written
-  from the same database as the DEF that run 10 checked, with two nets
-  renamed.
+- Equivalence of the hand-off netlist with the RTL is proved by ``make
+  handoff-equiv`` (run 10's views: equivalent, in 14 s) with ``scan_en``
+  held low and ``scan_out`` left out on both sides, since the RTL ties the
+  scan outputs to zero. Shift mode is not compared.
 - The forwarded clock latencies in the table were read with the 10 fF load
   of sign-off. A longer wire to the cluster or the PHY adds to them.

@@ -97,3 +97,10 @@ $(HANDOFF_DIR)/readback_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.s
 		|| { tail -n 5 $(HANDOFF_DIR)/readback_$*.log; exit 1; }
 	@grep '^$* ' $(HANDOFF_DIR)/readback_$*.log > $@
 	@test $$(wc -l < $@) -eq 8 || { echo "read-back $*: expected 8 figures" >&2; rm -f $@; exit 1; }
+
+# EQUIVALENCE
+# The hand-off netlist proved equal to the RTL, with scan_en held low and scan_out left
+# out on both sides, in a folder of its own.
+.PHONY: handoff-equiv
+handoff-equiv: $(HANDOFF_DIR)/$(TOP).v
+	$(MAKE) equiv NETLIST=$(HANDOFF_DIR)/$(TOP).v EQUIV_NAME=handoff

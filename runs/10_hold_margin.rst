@@ -137,6 +137,16 @@ ps, the forwarded clock arrivals to the tenth of a picosecond). On run 10:
 The read-back's SS setup stays 7 ps below sign-off's, as in run 09; that
 difference has not been traced.
 
+Clean clone
+-----------
+
+In a clean clone of commit ``f4a7468`` with an empty home folder, ``.ci/run``
+passed in 6 min 15 s, and ``make signoff`` after it rebuilt the routed
+database to the same DEF as this run, gave SIGNOFF PASS with 29 checks
+passed (the record check among them, against ``runs/signoff.csv``), and
+passed the own checks, the hand-off check and the read-back, in 23 min 3 s.
+``make handoff-equiv`` proved the hand-off netlist equal to the RTL in 14 s.
+
 The layout picture ``runs/final.png`` is ``build/pnr/final.png`` of this run
 (``flow/picture.tcl``), scaled to 246 x 420 pixels with ImageMagick's
 ``convert -resize``.

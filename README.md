@@ -62,8 +62,12 @@ Closed:
 - Every finding of the design review and of the second review has a test or a
   run (`doc/design_review.rst`).
 - Hand-off views (GDS, LEF abstract, Liberty and SPEF per corner, netlist,
-  constraints of both modes, pin order) from `make handoff`, with the
-  integration notes in `doc/integration.rst`.
+  constraints of both modes, pin order) from `make handoff`, timed again at
+  each corner by `make handoff-readback` and proved equal to the RTL by
+  `make handoff-equiv`, with the integration notes in `doc/integration.rst`.
+- `make signoff` in a clean clone of commit `f4a7468` rebuilt run 10's
+  routed database to the same DEF and gave SIGNOFF PASS with the record
+  check, in 23 minutes after the CI run (`runs/10_hold_margin.rst`).
 
 Open:
 
@@ -77,6 +81,11 @@ Open:
 - Every simulation is zero-delay. A `clk_half` or `clk_quarter` register there
   sees a `clk_core` register's new value at a shared edge, where the hardware
   sees the old one. The design tolerates either.
+- The bench cannot see the macro write, so the 8-cycle retire to FIFO write
+  bound is checked as retire to lanes within 32 cycles, which the worst group
+  meets exactly (`doc/verification.rst`).
+- The hand-off timing views lack the forwarded clock arcs and cover the
+  functional mode only (`doc/integration.rst`).
 
 ## Running it
 
@@ -97,7 +106,8 @@ command's early run on the placed design.
 | `make own-checks` | scan shift simulation, four-state reset simulation, idle power ratio, Vt mix, floorplan check and clock report |
 | `make handoff` | hand-off views in `build/handoff/`, with their check |
 | `make handoff-readback` | the hand-off views timed again in OpenSTA at each corner, for the integration notes |
-| `make signoff` | everything to GDS, the whole sign-off run, the own checks, the hand-off views and their read-back |
+| `make handoff-equiv` | equivalence of the hand-off netlist with the RTL |
+| `make signoff` | everything to GDS, the whole sign-off run, the own checks, the hand-off views, their read-back and equivalence |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a

@@ -80,3 +80,7 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_export_gbps"       # sustained run, FIGURE export_gbps
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"            # 1:1.8 outline at 53% starting utilization of the frozen netlist, 102.06 x 183.60 um
+max = 18740

@@ -44,9 +44,21 @@ $(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_DIR)/database.sha256 scripts/pin_order.p
 	$(PYTHON) scripts/pin_order.py --def $(PNR_DIR)/final.def --out $@
 
 # NETLIST, ABSTRACT AND PARASITICS
-$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_SS.spef &: $(HANDOFF_DIR)/database.sha256 \
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_SS.spef &: $(HANDOFF_DIR)/database.sha256 \
 		flow/handoff_views.tcl flow/port_nets.tcl
 	$(call run_handoff,views,SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_SS.spef RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules,handoff_views)
+
+# The abstract starts from one that blocks every layer over the die. Each signal pin
+# then gets a clear way out to its edge on its own layer, and the supply layers are
+# given as drawn.
+ABSTRACT_PARTS := $(HANDOFF_DIR)/abstract_blocked.lef $(HANDOFF_DIR)/abstract_supply.tsv
+
+$(ABSTRACT_PARTS) &: $(HANDOFF_DIR)/database.sha256 flow/handoff_abstract.tcl
+	$(call run_handoff,abstract,MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER),handoff_abstract)
+
+$(HANDOFF_DIR)/$(TOP).lef: $(ABSTRACT_PARTS) scripts/abstract_lef.py $(TECH_LEF)
+	$(PYTHON) scripts/abstract_lef.py --blocked $(HANDOFF_DIR)/abstract_blocked.lef \
+		--supply $(HANDOFF_DIR)/abstract_supply.tsv --tech-lef $(TECH_LEF) --out $@
 
 $(HANDOFF_DIR)/$(TOP)_TT.spef $(HANDOFF_DIR)/$(TOP)_FF.spef: $(HANDOFF_DIR)/$(TOP)_SS.spef
 	cp $< $@

@@ -20,7 +20,3 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $out/$::env(TOP).v
 
-# ABSTRACT
-# Every layer that the block uses is blocked over its whole area, M8 and M9 included,
-# because the supply straps run there. The top routes nothing across the block.
-write_abstract_lef -bloat_occupied_layers $out/$::env(TOP).lef

@@ -80,6 +80,42 @@ def lef_macro(path, top):
     return (float(size.group(1)), float(size.group(2))), pins, supplies
 
 
+def lef_shapes(path, top):
+    """Pin and obstruction rectangles of the macro, in database units."""
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^\s*DATABASE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    macro = re.search(rf"^MACRO\s+{re.escape(top)}\s*$(.*?)^END\s+{re.escape(top)}\s*$", text, re.M | re.S)
+    if not units or not macro:
+        raise ValueError("no DATABASE MICRONS or no MACRO")
+    scale = int(units.group(1))
+
+    def shapes(content, owner):
+        found = []
+        layer = None
+        for token in re.finditer(r"\bLAYER\s+(\S+)\s*;|\bRECT\s+([^;]*);|\b(POLYGON|VIA)\b", content):
+            if token.group(3):
+                raise ValueError(f"{owner} has a {token.group(3)}, which the check does not read")
+            if token.group(1):
+                layer = token.group(1)
+                continue
+            values = token.group(2).split()
+            if layer is None or len(values) != 4:
+                raise ValueError(f"unparsed RECT in {owner}: {token.group(0).strip()}")
+            found.append((layer, tuple(round(float(value) * scale) for value in values)))
+        return found
+
+    pins = {}
+    for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", macro.group(1), re.M | re.S):
+        use = re.search(r"\bUSE\s+(\w+)", pin.group(2))
+        pins[pin.group(1)] = (use.group(1) if use else "SIGNAL", shapes(pin.group(2), f"PIN {pin.group(1)}"))
+    obs = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", macro.group(1), re.M | re.S)
+    blocked = {}
+    for layer, box in shapes(obs.group(1) if obs else "", "OBS"):
+        blocked.setdefault(layer, []).append(box)
+    return scale, pins, blocked
+
+
 def def_die(path):
     units = die = None
     with open(path) as handle:
@@ -224,9 +260,41 @@ def main():
             return f"SIZE {size[0]:g} BY {size[1]:g} against a die of {die[0]:g} by {die[1]:g} um"
         return ""
 
+    # Each signal pin must be free on its own layer from its nearest edge to its inner end,
+    # with the pin's own width kept clear on either side, so that a top router can reach it
+    # without crossing the obstruction. Supply pins must be clear of any obstruction on
+    # their layers.
+    def overlaps(a, b):
+        return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+    def pin_access():
+        scale, shapes, blocked = lef_shapes(path(f"{top}.lef"), top)
+        width, height = (round(value * scale) for value in size)
+        closed = []
+        for name, (use, boxes) in sorted(shapes.items()):
+            for layer, (x0, y0, x1, y1) in boxes:
+                if use in ("POWER", "GROUND"):
+                    lane = (x0, y0, x1, y1)
+                else:
+                    margin = min(x1 - x0, y1 - y0)
+                    gaps = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}
+                    edge = min(gaps, key=gaps.get)
+                    lane = {"west": (0, y0 - margin, x1 + margin, y1 + margin),
+                            "east": (x0 - margin, y0 - margin, width, y1 + margin),
+                            "south": (x0 - margin, 0, x1 + margin, y1 + margin),
+                            "north": (x0 - margin, y0 - margin, x1 + margin, height)}[edge]
+                if any(overlaps(lane, box) for box in blocked.get(layer, [])):
+                    closed.append(f"{name} on {layer}")
+        if not blocked:
+            return "the abstract has no obstruction"
+        if closed:
+            return f"{len(closed)} pin shapes without a clear way to their edge: {closed[:4]}"
+        return ""
+
     check("lef/pins", same_pins)
     check("lef/supplies", supply_pins)
     check("lef/size", same_size)
+    check("lef/access", pin_access)
 
     # TIMING VIEWS
     for corner in CORNERS:

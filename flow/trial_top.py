@@ -351,6 +351,21 @@ def check_route(args):
                 ports.setdefault(net.group(1), []).append(
                     (layer, (int(x) + x0, int(y) + y0, int(x) + x1, int(y) + y1)))
 
+    # SIDES
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
+    if not die:
+        fail(f"{args.def_file} has no rectangular DIEAREA")
+    die = tuple(int(value) for value in die.groups())
+    turned = []
+    for name, pin in block_pins.items():
+        if pin["use"] in ("POWER", "GROUND") or name not in ports:
+            continue
+        block_edge = nearest_edge(pin["shapes"][0][1], size)
+        for _, box in ports[name]:
+            shifted = (box[0] - die[0], box[1] - die[1], box[2] - die[0], box[3] - die[1])
+            if nearest_edge(shifted, (die[2] - die[0], die[3] - die[1])) != block_edge:
+                turned.append(name)
+
     # REACH
     rows = []
     unreached = []
@@ -398,7 +413,8 @@ def check_route(args):
         handle.write("# status\tnet\tpin\tlayer\n" + "\n".join(rows) + "\n")
     signal = sum(1 for row in rows if block_pins[row.split("\t")[2]]["use"] not in ("POWER", "GROUND"))
     print(f"trial top: {signal} signal pins and {len(rows) - signal} supply straps of {instance} connected, "
-          f"{len(unreached)} unreached, {len(missing)} block pins not connected, {markers} DRC markers")
+          f"{len(unreached)} unreached, {len(missing)} block pins not connected, {len(turned)} top ports off their "
+          f"side, {markers} DRC markers")
     faults = []
     if unreached:
         faults.append(f"{len(unreached)} unreached: {unreached[:6]}")
@@ -406,6 +422,8 @@ def check_route(args):
         faults.append(f"{len(missing)} block pins not connected: {missing[:6]}")
     if markers:
         faults.append(f"{markers} DRC markers in {args.drc}")
+    if turned:
+        faults.append(f"{len(turned)} top ports on another side than their block pin: {turned[:6]}")
     if not rows:
         faults.append("no block pin is connected")
     if faults:

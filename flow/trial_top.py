@@ -66,8 +66,12 @@ def read_macro(path, top, scale=None):
                               "shapes": shapes}
     if not pins:
         fail(f"MACRO {top} has no pins")
+    obstruction = {}
+    obs = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", macro.group(1), re.M | re.S)
+    for layer, box in lef_rects(obs.group(1) if obs else "", scale, "OBS"):
+        obstruction.setdefault(layer, []).append(box)
     width, height = (round(float(value) * scale) for value in size.groups())
-    return (width, height), pins
+    return (width, height), pins, obstruction
 
 
 def nearest_edge(box, size):
@@ -99,7 +103,7 @@ def split_bit(name):
 
 
 def write_netlist(args):
-    size, pins = read_macro(args.lef, args.top)
+    size, pins, _ = read_macro(args.lef, args.top)
     buses = {}
     sides = {edge: [] for edge in REGIONS}
     for name, pin in pins.items():
@@ -270,6 +274,10 @@ def route_shapes(entry, widths, vias, special):
     return nodes
 
 
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
 def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
@@ -300,7 +308,7 @@ def components(nodes):
 
 def check_route(args):
     scale, widths, tech_vias = tech_rules(args.tech_lef)
-    size, block_pins = read_macro(args.lef, args.top, scale)
+    size, block_pins, obstruction = read_macro(args.lef, args.top, scale)
     text = read_text(args.def_file)
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if not units or int(units.group(1)) != scale:
@@ -366,6 +374,11 @@ def check_route(args):
             if nearest_edge(shifted, (die[2] - die[0], die[3] - die[1])) != block_edge:
                 turned.append(name)
 
+    # A top wire may meet a block pin only where the abstract leaves it free. The router
+    # was seen to route onto a pin through the obstruction without a marker.
+    blocked = {layer: [place(box) for box in boxes] for layer, boxes in obstruction.items()}
+    crossing = set()
+
     # REACH
     rows = []
     unreached = []
@@ -377,6 +390,8 @@ def check_route(args):
             if not pins:
                 continue
             nodes = route_shapes(entry, widths, vias, special)
+            if any(overlaps(box, other) for node in nodes for layer, box in node for other in blocked.get(layer, [])):
+                crossing.add(net)
             first_port = len(nodes)
             nodes += [[shape] for shape in ports.get(net, [])]
             first_pin = len(nodes)
@@ -414,7 +429,7 @@ def check_route(args):
     signal = sum(1 for row in rows if block_pins[row.split("\t")[2]]["use"] not in ("POWER", "GROUND"))
     print(f"trial top: {signal} signal pins and {len(rows) - signal} supply straps of {instance} connected, "
           f"{len(unreached)} unreached, {len(missing)} block pins not connected, {len(turned)} top ports off their "
-          f"side, {markers} DRC markers")
+          f"side, {len(crossing)} nets over the obstruction, {markers} DRC markers")
     faults = []
     if unreached:
         faults.append(f"{len(unreached)} unreached: {unreached[:6]}")
@@ -422,6 +437,8 @@ def check_route(args):
         faults.append(f"{len(missing)} block pins not connected: {missing[:6]}")
     if markers:
         faults.append(f"{markers} DRC markers in {args.drc}")
+    if crossing:
+        faults.append(f"{len(crossing)} nets routed over the block's obstruction: {sorted(crossing)[:6]}")
     if turned:
         faults.append(f"{len(turned)} top ports on another side than their block pin: {turned[:6]}")
     if not rows:

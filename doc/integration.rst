@@ -31,10 +31,10 @@ folder on run 10's database.
      - layout with every standard cell merged in
      - the routed GDS, copied
    * - ``centaurus_te.lef``
-     - abstract: size, signal pins on M4 and M5, supply pins on M9, an
-       obstruction over the whole block on every layer that the block uses
-       (M1 to M9)
-     - the routed database
+     - abstract: size, signal pins on M4 and M5, supply pins on M8 and M9
+       as drawn, an obstruction over the whole block on M1 to M7 with a
+       lane open at each signal pin
+     - the routed database and the technology LEF
    * - ``centaurus_te.v``
      - flat netlist without fillers, taps and decaps
      - the routed database
@@ -117,11 +117,13 @@ Hand-off check
 - the LEF pins equal the netlist ports in name and direction, and the LEF has
   a power and a ground pin,
 - the LEF size equals the die in the routed DEF,
+- no obstruction covers a signal pin or the lane from it to its nearest
+  edge on its own layer, and none covers a supply pin,
 - each Liberty view has every port of the netlist, with the same direction,
 - ``pin_order.txt`` lists every port exactly once.
 
-On run 10's views all nine checks passed on 827 ports. The check was seen
-to fail on two bad inputs:
+On run 10's views all ten checks passed on 827 ports. The check was seen
+to fail on these bad inputs:
 
 - A netlist written without the port renaming, as the flow once wrote it,
   failed on ``assign clk_half_out = clk_half_out_pin`` and its quarter twin.
@@ -130,6 +132,47 @@ to fail on two bad inputs:
   pin cut from the FF model and an empty TT SPEF failed on the empty file
   first, and with that file restored failed the pin, size and FF checks
   while the rest passed.
+- Run 10's first abstract, which obstructed every layer over the whole
+  block, failed the lane check on all 837 pin shapes (827 signal pins and
+  ten M9 straps), and a copy of the new abstract with one obstruction
+  rectangle over the lane of ``clk_core`` failed on that pin alone.
+
+Abstract
+~~~~~~~~
+
+The abstract gives a top router the block's outline, its pins and what it
+may not touch. ``make handoff`` writes it in two steps. The router first
+writes an abstract that obstructs every layer the block uses over the
+whole die, and ``scripts/abstract_lef.py`` then opens the pins:
+
+- On M1 to M7, and on the implant layers, the block is obstructed over its
+  whole area. On each signal pin's own layer a lane is cut from the pin out
+  to the nearest edge. It clears the pin by 0.072 um on both sides and
+  beyond the pin's inner end, which is the widest spacing that the
+  technology LEF asks of any shape on M4 and M5. With the pins of 0.024 x
+  0.084 um, each lane is 0.168 um wide and 0.156 um deep, and the layers
+  above and below the pin stay closed.
+- M8 and M9 hold only the supply grid, so they carry no obstruction.
+  Every supply shape on them is written as a pin shape as drawn. On run
+  10's database that is the five M9 straps of each rail and the M8 straps
+  between them (eight of ``VDD``, nine of ``VSS``). The build stops if a
+  signal wire or pin of the block lies above M7.
+
+A top wire can therefore reach a signal pin only along the pin's layer from
+outside the block, and it joins the supply on the M9 straps. The block was
+signed off with nothing routed above it, so a top that runs signals over it
+on M8 or M9, between the straps, must time that coupling itself.
+
+``make trial-top`` shows the abstract at a small top. The block is placed in
+R0, as at the cluster, in a die 8.64 um larger on each side (119.34 x
+200.88 um), so that the top's tracks meet the block's pins. Every one of the
+827 signal pins is wired to a top port on the same side, and an M8/M9 ring
+joins the ten M9 straps. On run 10's database the router left no DRC
+marker, and the target's own check found every pin and strap reached from
+its top port and no top wire over the obstruction. The router also reached
+every signal pin through run 10's fully blocked abstract without a marker,
+and only the ten straps shorted there, so the lanes are held by the
+hand-off check and the trial's own check, not by the router.
 
 Pin order
 ---------
@@ -356,8 +399,9 @@ What the integrator must not change
 
 - The pin positions and layers, because the block's routing meets them at
   the edge.
-- The obstruction over the block. The block's own straps fill M8 and M9, so
-  nothing of the top may route across it.
+- The obstruction over the block on M1 to M7. Only the lanes at the pins
+  are open, and nothing of the top may route across the block on those
+  layers.
 - The port budgets above and the driver and load assumed for them, unless
   the block is timed again with the new ones.
 - The phase relation of the forwarded clocks. Nothing outside may divide
@@ -379,9 +423,10 @@ Known limits
   off.
 - The timing models cover the ``func`` mode only. Shift mode is given by its
   SDC with the netlist and SPEF.
-- The abstract obstructs every layer over the whole block, with the pins
-  inside the obstruction. No top has been routed against it, and a router
-  may need the obstruction cut back around the pins.
+- The abstract has been routed against only at the trial top, by one
+  router, which also accepted a pin left under an obstruction. Another
+  router may read the lanes differently, and no top with its own cells or
+  signals crossing near the block has been routed.
 - The mode SDC files resolve each budget's reference pin at the slow corner,
   where sign-off resolved it at each corner. The read-back's SS setup slack
   is 7.3 ps below run 10 (6.5 ps below run 09), and that difference has not

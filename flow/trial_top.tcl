@@ -63,6 +63,13 @@ set strap_layer [$tech findRoutingLayer $strap_level]
 set ring_layer [$tech findRoutingLayer [expr {$strap_level - 1}]]
 lassign [lindex $straps 0] - x0 - x1
 set strap_width [expr {$x1 - $x0}]
+foreach strap $straps {
+    lassign $strap name x0 - x1
+    if {$x1 - $x0 != $strap_width} {
+        error "the $name strap at x = [expr {$x0 * 1.0 / $dbu}] um is [expr {($x1 - $x0) * 1.0 / $dbu}] um wide, not\
+            [expr {$strap_width * 1.0 / $dbu}] um like the ring's vias"
+    }
+}
 
 # The ring takes two strap widths and their spacing, one strap width off the block, and
 # one more strap width is left to the die edge.

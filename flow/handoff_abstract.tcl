@@ -1,4 +1,5 @@
 set out $::env(HANDOFF_DIR)
+set_thread_count $::env(HANDOFF_THREADS)
 read_db $::env(PNR_DIR)/final.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

@@ -118,6 +118,7 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
 include scripts/checks.mk
+include scripts/analysis.mk
 include flow/trial_top.mk
 
 # SIGN-OFF

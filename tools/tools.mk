@@ -40,3 +40,8 @@ EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_TE
 # blocks are left out, so every cell is without delay.
 NETLIST_SIM_THREADS := 1
 NETLIST_SIM = $(SIM) sim -nospecify --threads $(NETLIST_SIM_THREADS) --seed 1
+
+# RTL SIMULATION
+# The testbench on the RTL with the FIFO write monitor bound into the slices.
+RTL_SIM_THREADS := 1
+RTL_SIM = $(SIM) sim --threads $(RTL_SIM_THREADS) --seed 1

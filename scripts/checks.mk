@@ -10,9 +10,9 @@ PNR_DIR ?= $(BUILD)/pnr
 PYTHON ?= python3
 OPENROAD ?= openroad
 
-.PHONY: own-checks scan-sim xcheck power-ratio vt-mix
+.PHONY: own-checks scan-sim xcheck power-ratio vt-mix fifo-latency
 
-own-checks: scan-sim xcheck power-ratio vt-mix check-floorplan clock-report
+own-checks: scan-sim xcheck power-ratio vt-mix check-floorplan clock-report fifo-latency
 
 # ROUTED DESIGN
 # The checks read copies of the routed DEF and the chain plan, so that one run sees one
@@ -63,3 +63,14 @@ power-ratio: $(CHECKS_NETLIST) $(CHECKS_MODELS) $(CHECKS_DEF)
 vt-mix: $(CHECKS_DEF)
 	$(PYTHON) scripts/vt_mix.py --def $(CHECKS_DEF) --macros $(MACRO_MASTER) > $(CHECKS_DIR)/vt_mix.txt; \
 		status=$$?; cat $(CHECKS_DIR)/vt_mix.txt; exit $$status
+
+# RETIRE TO FIFO WRITE
+# Every bench run of the design description on the RTL, with a monitor bound into the
+# slices that times each group from its retire edge to the macro write of its last byte.
+FIFO_LATENCY_DIR := $(CHECKS_DIR)/fifo_latency
+
+fifo-latency:
+	@mkdir -p $(FIFO_LATENCY_DIR)
+	$(PYTHON) scripts/sim/fifo_latency.py --design design.json --monitor tb/te_fifo_write_monitor.sv \
+		--models $(MACRO_MODEL) tb/cells/asap7_cells.sv --simulator "$(RTL_SIM)" --out $(FIFO_LATENCY_DIR) \
+		> $(FIFO_LATENCY_DIR)/summary.txt; status=$$?; cat $(FIFO_LATENCY_DIR)/summary.txt; exit $$status

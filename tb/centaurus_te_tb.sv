@@ -12,13 +12,13 @@ module centaurus_te_tb;
 
   localparam int SETTLE = 16;                 // core cycles for an enable, disable or reset to act
   // Retire edge to the lane sample of a lone group, idle design, CLOSE_CYCLES
-  // 1: 8 to the macro write, 2 to publish, 4 for the pointer to reach
-  // clk_half, 4 for the funnel's pop on a beat edge, 4 for the read of 2
-  // clk_half cycles, 6 for the hand-off to the export and its lane
-  // register, whose latency is not stated, and 4 to the next lane sample.
+  // 1: 8 to the macro write of its last byte, at most 25 from there to the
+  // lane sample of its record, and 4 more where that record follows another
+  // of the same group, since a slice is popped every other clk_half cycle.
   // A packed 12- or 20-byte record may end one beat later.
-  localparam int LATENCY_BOUND = 32;
+  localparam int LATENCY_BOUND = 37;
   localparam int LATENCY_PACKED = 4;
+  localparam int FIFO_WRITE_BOUND = 8;        // retire edge to the macro write, no spill
   localparam int LONE_GAP = 16;               // cycles since the core's last group for a latency sample
   localparam int TIMESTAMP_EARLY = 8;         // timestamp sampled at most this long before the sync's retire edge
   localparam int TIMESTAMP_LATE = 8;          // and at most this long after it
@@ -76,6 +76,8 @@ module centaurus_te_tb;
     int length;                               // address bytes in a branch or exception packet
     logic [47:0] reference;                   // reference before an address packet
     int cycle;                                // lane sample that completed the packet
+    int written;                              // macro write of its last byte, -1 if not known
+    bit carried;                              // a byte came through the skid buffer
   } event_t;
 
   // PINS
@@ -914,6 +916,84 @@ module centaurus_te_tb;
   realtime window_start_ns;
   realtime window_end_ns;
 
+  // FIFO WRITE TIMES
+  // The simulator target binds a monitor into every slice, which reports each
+  // record as the funnel pops it, with the clk_core edge at which each byte
+  // reached the macro and whether it came through the skid buffer. Without the
+  // monitor these queues stay empty and the FIFO write latency is not measured.
+
+  int fifo_monitors = 0;
+  int fifo_waiting [CORES] = '{0, 0, 0, 0};   // port writes not yet taken by a macro
+  logic [7:0] popped_value [CORES][$];
+  int popped_written [CORES][$];
+  bit popped_carried [CORES][$];
+  int pending_written [CORES][$];
+  bit pending_carried [CORES][$];
+  int records_untimed = 0;
+
+  function automatic void fifo_monitor_bound();
+    fifo_monitors++;
+  endfunction
+
+  function automatic void fifo_writes_waiting(int core, int count);
+    fifo_waiting[core] = count;
+  endfunction
+
+  function automatic void fifo_byte_popped(int core, logic [7:0] value, int written, bit carried);
+    popped_value[core].push_back(value);
+    popped_written[core].push_back(written);
+    popped_carried[core].push_back(carried);
+  endfunction
+
+  function automatic void fifo_record_popped(int core, int count);
+    if (count != record_bytes || popped_value[core].size() % record_bytes != 0)
+      fail($sformatf("core %0d: the FIFO monitor reports records of %0d bytes, the ID register %0d",
+                     core, count, record_bytes));
+  endfunction
+
+  function automatic void drop_pending(int core);
+    pending[core].delete();
+    pending_written[core].delete();
+    pending_carried[core].delete();
+  endfunction
+
+  // A record on the lanes takes its write times from the first popped record
+  // with the same header and payload. Records popped ahead of it were lost to
+  // a domain reset on their way out, and are dropped.
+  function automatic void popped_times(int core, logic [7:0] record [], int count,
+                                       output int written [], output bit carried []);
+    int found = -1;
+    written = new[count + 1];
+    carried = new[count + 1];
+    foreach (written[index]) begin
+      written[index] = -1;
+      carried[index] = 1'b0;
+    end
+    if (fifo_monitors == 0)
+      return;
+    for (int start = 0; start + record_bytes <= popped_value[core].size() && found < 0; start += record_bytes) begin
+      bit same = 1'b1;
+      for (int index = 0; index <= count; index++)
+        if (popped_value[core][start + index] !== record[index])
+          same = 1'b0;
+      if (same)
+        found = start;
+    end
+    if (found < 0) begin
+      records_untimed++;
+      return;
+    end
+    for (int index = 0; index <= count; index++) begin
+      written[index] = popped_written[core][found + index];
+      carried[index] = popped_carried[core][found + index];
+    end
+    repeat (found + record_bytes) begin
+      void'(popped_value[core].pop_front());
+      void'(popped_written[core].pop_front());
+      void'(popped_carried[core].pop_front());
+    end
+  endfunction
+
   function automatic int packet_length(logic [7:0] header);
     if (header <= 8'h02)
       return 1;
@@ -937,6 +1017,19 @@ module centaurus_te_tb;
     item.length = length;
     item.reference = earlier;
     item.cycle = at;
+    item.written = -1;
+    item.carried = 1'b0;
+    if (fifo_monitors > 0) begin
+      bit known = 1'b1;
+      for (int index = 0; index < pending_written[core].size(); index++) begin
+        known &= pending_written[core][index] >= 0;
+        if (pending_written[core][index] > item.written)
+          item.written = pending_written[core][index];
+        item.carried |= pending_carried[core][index];
+      end
+      if (!known)
+        item.written = -1;
+    end
     events[core].push_back(item);
   endfunction
 
@@ -996,6 +1089,8 @@ module centaurus_te_tb;
     bit flagged;
     int count;
     int overflows;
+    int written [];
+    bit carried [];
     // Bytes after the payload count are stale, and unknown in a four-state
     // run where the macro word was never written, so only the header and
     // payload must be known.
@@ -1020,9 +1115,10 @@ module centaurus_te_tb;
     short_count[core] = count;
     expect_flag[core] = 1'b0;
     if (flagged) begin
-      pending[core].delete();
+      drop_pending(core);
       reference_valid[core] = 1'b0;
     end
+    popped_times(core, record, count, written, carried);
     for (int index = 1; index <= count; index++)
       if ($isunknown(record[index])) begin
         fail($sformatf("core %0d: payload byte %0d unknown at lane cycle %0d", core, index, at));
@@ -1035,10 +1131,12 @@ module centaurus_te_tb;
     for (int index = 1; index <= count; index++) begin
       int length;
       pending[core].push_back(record[index]);
+      pending_written[core].push_back(written[index]);
+      pending_carried[core].push_back(carried[index]);
       length = packet_length(pending[core][0]);
       if (length == 0) begin
         fail($sformatf("core %0d: reserved packet header 0x%02h", core, pending[core][0]));
-        pending[core].delete();
+        drop_pending(core);
       end else if (pending[core].size() == length) begin
         if (pending[core][0] == 8'h01) begin
           overflows++;
@@ -1046,7 +1144,7 @@ module centaurus_te_tb;
             fail($sformatf("core %0d: overflow packet in a record without the overflow flag", core));
         end
         decode_packet(core, at);
-        pending[core].delete();
+        drop_pending(core);
       end
     end
     if (flagged && overflows == 0)
@@ -1182,6 +1280,9 @@ module centaurus_te_tb;
   int lost [CORES] = '{0, 0, 0, 0};
   int lost_read [CORES] = '{-1, -1, -1, -1};
   int done_at [CORES][$];                     // lane sample that completed each group
+  int written_at [CORES][$];                  // macro write of each group's last byte
+  bit spilled [CORES][$];                     // a byte of the group came through the skid buffer
+  bit unwritten [CORES][$];                   // a byte of the group has no known write
   int traced [CORES][$];                      // groups in stream order
   int trigger_position [CORES][$];            // traced groups started before each trigger
   int far_patterns [CORES] = '{0, 0, 0, 0};
@@ -1213,6 +1314,16 @@ module centaurus_te_tb;
                      group.target);
   endfunction
 
+  // A group's bytes are its sync, its atoms and its address packet. The
+  // overflow and timestamp packets around a sync group are not counted.
+  function automatic void note_written(int core, int index, event_t item);
+    if (item.written < 0)
+      unwritten[core][index] = 1'b1;
+    else if (item.written > written_at[core][index])
+      written_at[core][index] = item.written;
+    spilled[core][index] |= item.carried;
+  endfunction
+
   function automatic void check_core(int core);
     int next_group = 0;
     int current = -1;
@@ -1230,8 +1341,15 @@ module centaurus_te_tb;
     int core_errors = errors;
 
     done_at[core].delete();
-    for (int index = 0; index < group_count; index++)
+    written_at[core].delete();
+    spilled[core].delete();
+    unwritten[core].delete();
+    for (int index = 0; index < group_count; index++) begin
       done_at[core].push_back(-1);
+      written_at[core].push_back(-1);
+      spilled[core].push_back(1'b0);
+      unwritten[core].push_back(1'b0);
+    end
 
     for (int number = 0; number < events[core].size(); number++) begin
       event_t item = events[core][number];
@@ -1312,6 +1430,7 @@ module centaurus_te_tb;
           expect_sync = 1'b0;
           synced = 1'b1;
           traced[core].push_back(found);
+          note_written(core, found, item);
           current = (event_count(groups[core][found]) > 0) ? found : -1;
           position = 0;
           next_group = found + 1;
@@ -1393,6 +1512,7 @@ module centaurus_te_tb;
           if (kind != ATOM && current == overflow_sync
               && (item.length != 6 || !differs_everywhere(group.pc, group.target)))
             overflow_sync = -1;
+          note_written(core, current, item);
           position++;
           if (position == event_count(group)) begin
             done_at[core][current] = item.cycle;
@@ -1569,6 +1689,56 @@ module centaurus_te_tb;
              timed, latency_worst, bound);
     if (timed < 16 * CORES)
       fail($sformatf("only %0d lone groups timed", timed));
+  endfunction
+
+  // Every traced group is timed from its retire edge to the macro write of
+  // its last byte. Only a group none of whose bytes came through the skid
+  // buffer is held to the bound.
+  function automatic void check_fifo_latency();
+    int timed = 0;
+    int timed_spilled = 0;
+    int untimed = 0;
+    int best = -1;
+    int worst = -1;
+    int worst_spilled = -1;
+    if (fifo_monitors == 0) begin
+      $display("retire to FIFO write: not measured, no FIFO write monitor in this build");
+      return;
+    end
+    if (fifo_monitors != CORES)
+      fail($sformatf("%0d FIFO write monitors bound, expected %0d", fifo_monitors, CORES));
+    for (int core = 0; core < CORES; core++) begin
+      if (fifo_waiting[core] != 0)
+        fail($sformatf("core %0d: %0d FIFO port writes never reached a macro", core, fifo_waiting[core]));
+      for (int index = 0; index < groups[core].size(); index++) begin
+        int latency = written_at[core][index] - groups[core][index].retire;
+        if (unwritten[core][index]) begin
+          untimed++;
+          continue;
+        end
+        if (written_at[core][index] < 0)
+          continue;
+        if (latency < 0)
+          fail($sformatf("core %0d: group %0d retired at %0d written to the FIFO at %0d, before it retired",
+                         core, index, groups[core][index].retire, written_at[core][index]));
+        if (spilled[core][index]) begin
+          timed_spilled++;
+          if (latency > worst_spilled)
+            worst_spilled = latency;
+          continue;
+        end
+        timed++;
+        if (best < 0 || latency < best)
+          best = latency;
+        if (latency > worst)
+          worst = latency;
+        if (latency > FIFO_WRITE_BOUND)
+          fail($sformatf("core %0d: group %0d retired at %0d written to the FIFO %0d cycles later with no spill, bound %0d",
+                         core, index, groups[core][index].retire, latency, FIFO_WRITE_BOUND));
+      end
+    end
+    $display("retire to FIFO write: %0d groups without a spill, best %0d, worst %0d clk_core cycles, bound %0d; %0d with a spill, worst %0d; %0d not timed, %0d lane records unmatched",
+             timed, best, worst, FIFO_WRITE_BOUND, timed_spilled, worst_spilled, untimed, records_untimed);
   endfunction
 
   // DIRECTED CASES
@@ -2514,6 +2684,7 @@ module centaurus_te_tb;
       fail($sformatf("%0d lane words of a part record left at the end", words.size()));
     check_flushes();
     $display("drain tails checked: %0d", tail_checks);
+    check_fifo_latency();
     if (test_name == "latency") begin
       check_latency();
       for (int core = 0; core < CORES; core++)

@@ -125,7 +125,7 @@ include scripts/checks.mk
 # sign-off run is remembered and reported last, so that the own checks still run.
 .PHONY: signoff signoff-run
 
-signoff: signoff-run own-checks handoff handoff-readback handoff-equiv
+signoff: signoff-run own-checks handoff handoff-readback handoff-equiv handoff-scan
 	@if [ -e $(BUILD)/signoff/run_failed ]; then echo "the sign-off run failed" >&2; exit 1; fi
 
 signoff-run: route

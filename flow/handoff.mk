@@ -43,6 +43,14 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/database.sha256
 $(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_DIR)/database.sha256 scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py --def $(PNR_DIR)/final.def --out $@
 
+# SCAN CHAINS
+# Each chain's ports, length, shift cycles and flops in shift order with their edge and
+# polarity, traced in the routed database and held to the flow's chain table.
+$(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_DIR)/database.sha256 $(PNR_DIR)/scan_chains.tsv scripts/scan_chain_file.py
+	$(PYTHON) scripts/scan_chain_file.py --def $(PNR_DIR)/final.def --table $(PNR_DIR)/scan_chains.tsv --out $@
+
+check-handoff: $(HANDOFF_DIR)/scan_chains.txt
+
 # NETLIST, ABSTRACT AND PARASITICS
 $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_SS.spef &: $(HANDOFF_DIR)/database.sha256 \
 		flow/handoff_views.tcl flow/port_nets.tcl
@@ -104,3 +112,20 @@ $(HANDOFF_DIR)/readback_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.s
 .PHONY: handoff-equiv
 handoff-equiv: $(HANDOFF_DIR)/$(TOP).v
 	$(MAKE) equiv NETLIST=$(HANDOFF_DIR)/$(TOP).v EQUIV_NAME=handoff
+
+# SCAN SHIFT
+# The hand-off netlist shifted through every chain in shift mode. The expected response
+# comes from the chain file and the ports from the pin order, as a tester takes them.
+HANDOFF_CHAIN_FILE ?= $(HANDOFF_DIR)/scan_chains.txt
+HANDOFF_SCAN_DIR := $(BUILD)/checks/handoff_scan
+
+.PHONY: handoff-scan
+handoff-scan: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_CHAIN_FILE) $(HANDOFF_DIR)/pin_order.txt scripts/sim/scan_shift.py \
+		scripts/sim/scan_shift_tb.sv scripts/sim/cell_models.py
+	@mkdir -p $(HANDOFF_SCAN_DIR)
+	$(PYTHON) scripts/sim/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --netlist $(HANDOFF_DIR)/$(TOP).v \
+		--out $(HANDOFF_SCAN_DIR)/cells
+	$(PYTHON) scripts/sim/scan_shift.py --netlist $(HANDOFF_DIR)/$(TOP).v --chain-file $(HANDOFF_CHAIN_FILE) \
+		--pin-order $(HANDOFF_DIR)/pin_order.txt --models $(HANDOFF_SCAN_DIR)/cells/cells.f --macro-model $(MACRO_MODEL) \
+		--bench scripts/sim/scan_shift_tb.sv --simulator "$(NETLIST_SIM)" --out $(HANDOFF_SCAN_DIR) \
+		> $(HANDOFF_SCAN_DIR)/scan_shift.txt; status=$$?; cat $(HANDOFF_SCAN_DIR)/scan_shift.txt; exit $$status

@@ -158,7 +158,7 @@ def main():
     args = parser.parse_args()
 
     top = args.top
-    views = [f"{top}.gds", f"{top}.lef", f"{top}.v", "pin_order.txt"]
+    views = [f"{top}.gds", f"{top}.lef", f"{top}.v", "pin_order.txt", "scan_chains.txt"]
     views += [f"{top}_{corner}.lib" for corner in CORNERS]
     views += [f"{top}_{corner}.spef" for corner in CORNERS]
     views += [f"{top}_{mode}.sdc" for mode in MODES]
@@ -260,6 +260,29 @@ def main():
         return ""
 
     check("pin_order", listed_once)
+
+    # SCAN CHAINS
+    def chain_ports():
+        pairs = []
+        with open(path("scan_chains.txt")) as handle:
+            if "written by" not in handle.readline():
+                return "the first line does not name the script that wrote the file"
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "chain":
+                    if len(fields) != 7:
+                        raise ValueError(f"unparsed line: {line.strip()}")
+                    pairs.append((fields[2], fields[3]))
+        wrong = [f"{scan_in} {scan_out}" for scan_in, scan_out in pairs
+                 if ports.get(scan_in) != "input" or ports.get(scan_out) != "output"]
+        scan_ports = sorted(name for name in ports if re.match(r"scan_(in|out)\[", name))
+        listed = sorted(name for pair in pairs for name in pair)
+        if not pairs or wrong or listed != scan_ports:
+            return f"{len(pairs)} chains, ports not in the netlist {wrong[:2]}, scan ports unlisted " \
+                   f"{sorted(set(scan_ports) - set(listed))[:4]}"
+        return ""
+
+    check("scan_chains", chain_ports)
 
     print("\n".join(results))
     if faults:

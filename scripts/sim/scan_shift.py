@@ -101,7 +101,7 @@ def trace_chain(index, instances, loads, aliases):
             raise Failure(f"chain {index}: {name} is reached twice")
         seen.add(name)
         master, pins = instances[name]
-        flops.append((name, SCAN_FLOP.match(master).group(1)))
+        flops.append((name, SCAN_FLOP.match(master).group(1), inversions % 2))
         inversions += 1
         if "QN" not in pins:
             raise Failure(f"chain {index}: {name} ({master}) has no QN connection")
@@ -119,6 +119,65 @@ def read_plan(path):
                 raise Failure(f"{path}:{number}: unparsed line: {line.strip()}")
             chains[int(words[0])].append(plain(words[1]))
     return chains
+
+
+# HAND-OFF CHAIN FILE
+def read_chain_file(path):
+    """Chains of the hand-off file: ports, length, shift cycles, polarity and the flops in shift order."""
+    if not os.path.isfile(path):
+        raise Failure(f"{path} does not exist")
+    chains = {}
+    with open(path) as handle:
+        first = handle.readline()
+        if not first.startswith("# ") or "written by" not in first:
+            raise Failure(f"{path} does not begin with the line that names its writer")
+        for number, line in enumerate(handle, 2):
+            if line.startswith("#"):
+                continue
+            words = line.rstrip("\n").split("\t")
+            if words[0] == "chain" and len(words) == 7 and words[1].isdigit():
+                chains[int(words[1])] = {"scan_in": words[2], "scan_out": words[3], "length": int(words[4]),
+                                         "cycles": int(words[5]), "polarity": words[6], "flops": []}
+            elif words[0] == "flop" and len(words) == 7 and int(words[1]) in chains:
+                chain = chains[int(words[1])]
+                if int(words[2]) != len(chain["flops"]) + 1:
+                    raise Failure(f"{path}:{number}: flop {words[2]} of chain {words[1]} out of order")
+                chain["flops"].append((words[3], words[5], words[6]))
+            else:
+                raise Failure(f"{path}:{number}: unparsed line: {line.strip()}")
+    for index, chain in chains.items():
+        if len(chain["flops"]) != chain["length"]:
+            raise Failure(f"chain {index} of {path} states {chain['length']} flops and lists {len(chain['flops'])}")
+    return chains
+
+
+def read_pin_order(path):
+    ports = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.rstrip("\n").split("\t")
+            if len(words) != 7:
+                raise Failure(f"{path}: unparsed line: {line.strip()}")
+            ports[words[2]] = words[3]
+    return ports
+
+
+def against_file(index, chain, flops, inversions):
+    """Why the traced chain differs from the file's chain, or None."""
+    if (chain["scan_in"], chain["scan_out"]) != (f"scan_in[{index}]", f"scan_out[{index}]"):
+        return f"the file gives ports {chain['scan_in']} and {chain['scan_out']}"
+    polarity = lambda value: "inverted" if value else "true"
+    traced = [(name, {"H": "rise", "L": "fall"}[edge], polarity(parity)) for name, edge, parity in flops]
+    for position, (seen, stated) in enumerate(zip(traced, chain["flops"]), 1):
+        if seen != stated:
+            return f"flop {position} is {' '.join(seen)} in the netlist, {' '.join(stated)} in the file"
+    if len(traced) != len(chain["flops"]):
+        return f"{len(traced)} flops in the netlist, {len(chain['flops'])} in the file"
+    if polarity(inversions % 2) != chain["polarity"]:
+        return f"scan_out is {polarity(inversions % 2)} in the netlist, {chain['polarity']} in the file"
+    return None
 
 
 # TIMING
@@ -171,7 +230,9 @@ def read_response(path, cycles):
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of the routed netlist.")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True, help="chain plan written by the flow")
+    parser.add_argument("--chains", help="chain plan written by the flow")
+    parser.add_argument("--chain-file", help="chain file of the hand-off, which then sets the expected response")
+    parser.add_argument("--pin-order", help="pin order of the hand-off, which must list the chain file's ports")
     parser.add_argument("--models", required=True, help="file list of the cell models")
     parser.add_argument("--macro-model", required=True)
     parser.add_argument("--bench", required=True)
@@ -183,20 +244,37 @@ def main():
 
     try:
         # CHAINS FROM THE NETLIST
+        if bool(args.chains) == bool(args.chain_file):
+            raise Failure("give either --chains or --chain-file")
         instances, loads, aliases = read_netlist(args.netlist)
-        plan = read_plan(args.chains)
+        plan = read_plan(args.chains) if args.chains else read_chain_file(args.chain_file)
         if sorted(plan) != list(range(CHAINS)):
-            raise Failure(f"{args.chains} lists chains {sorted(plan)}, not 0 to {CHAINS - 1}")
+            raise Failure(f"{args.chains or args.chain_file} lists chains {sorted(plan)}, not 0 to {CHAINS - 1}")
+        if args.pin_order and args.chain_file:
+            ports = read_pin_order(args.pin_order)
+            for index, chain in plan.items():
+                if ports.get(chain["scan_in"]) != "input" or ports.get(chain["scan_out"]) != "output":
+                    raise Failure(f"chain {index}: {args.pin_order} lacks input {chain['scan_in']} "
+                                  f"or output {chain['scan_out']}")
         chains = []
         for index in range(CHAINS):
             flops, inversions = trace_chain(index, instances, loads, aliases)
-            names = [name for name, _ in flops]
+            names = [name for name, _, _ in flops]
+            edges = [edge for _, edge, _ in flops]
+            if args.chain_file:
+                # The file alone sets the expected response, as it does for the tester.
+                chain = plan[index]
+                difference = against_file(index, chain, flops, inversions)
+                if difference:
+                    raise Failure(f"chain {index}: {difference}")
+                falling = sum(1 for _, edge, _ in chain["flops"] if edge == "fall")
+                chains.append((chain["length"], falling, int(chain["polarity"] == "inverted"), chain["cycles"]))
+                continue
             if names != plan[index]:
                 position = next((k for k, (a, b) in enumerate(zip(names, plan[index])) if a != b),
                                 min(len(names), len(plan[index])))
                 raise Failure(f"chain {index}: the netlist differs from the plan at flop {position} "
                               f"({len(names)} flops in the netlist, {len(plan[index])} planned)")
-            edges = [edge for _, edge in flops]
             chains.append((len(flops), edges.count("L"), inversions % 2, shift_delay(edges)))
         scan_flops = sum(1 for master, _ in instances.values() if SCAN_FLOP.match(master))
         stitched = sum(length for length, _, _, _ in chains)

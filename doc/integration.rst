@@ -51,6 +51,10 @@ folder on run 10's database.
    * - ``pin_order.txt``
      - every port with its edge, layer and position, in order along each edge
      - the routed DEF
+   * - ``scan_chains.txt``
+     - each scan chain's ports, flops and shift cycles, and its flops in shift
+       order with cell, edge and polarity
+     - the routed DEF, held to the flow's chain table
 
 Notes on the views:
 
@@ -118,9 +122,11 @@ Hand-off check
   a power and a ground pin,
 - the LEF size equals the die in the routed DEF,
 - each Liberty view has every port of the netlist, with the same direction,
-- ``pin_order.txt`` lists every port exactly once.
+- ``pin_order.txt`` lists every port exactly once,
+- ``scan_chains.txt`` names the script that wrote it and lists every
+  ``scan_in`` and ``scan_out`` port once, with its direction.
 
-On run 10's views all nine checks passed on 827 ports. The check was seen
+On run 10's views all ten checks passed on 827 ports. The check was seen
 to fail on two bad inputs:
 
 - A netlist written without the port renaming, as the flow once wrote it,
@@ -278,7 +284,18 @@ Modes
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched after
 placement. In shift mode ``clk_half_out`` and ``clk_quarter_out`` both carry
 ``scan_clk``. Each chain ends on a register with a reset, so ``scan_out``
-is known after power-on. The chip's test controller must hold both pins low
+is known after power-on.
+
+``scan_chains.txt`` is the tester's description of the chains. Each chain
+holds 477 flops, and ``scan_out`` gives the complement of the bit shifted
+in. Chains 0 to 7 and 15 hold rising-edge flops only and take 477 shift
+cycles. Chains 8 to 14 start with falling-edge flops, which take a bit in the
+cycle it is applied, so they take 476. A flop's polarity says whether it
+holds the bit or its complement. On run 10's views it alternates along every
+chain, since each flop drives the next from its inverted output and no chain
+passes an inverter. ``make handoff-scan`` shifts
+every chain of the hand-off netlist against this file and the pin order. All
+16 chains passed on run 10's views. The chip's test controller must hold both pins low
 in functional mode, because the functional timing views are valid only
 under that case. There is no capture mode in the constraints.
 

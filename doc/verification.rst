@@ -83,17 +83,195 @@ drops show only in the runs that allow no loss and in the ``LOSTn`` counts.
    * - ``+test=random +seed=1``, ``+seed=2``
      - random traffic, ``CLOSE_CYCLES``, ``SYNC_PERIOD``, triggers and flushes
 
-The retire to lane bound of ``+test=latency`` is 32 ``clk_core`` cycles: the
-specification's 8 cycles to the macro write, then publish (2), the pointer
-crossing (4), a funnel pop on a beat edge (4), the read (4), the export (6) and
-the next lane sample (4). The bench cannot see the macro write itself. The
-worst group measured exactly 32, so the check has no slack.
+Retire to lanes
+~~~~~~~~~~~~~~~
+
+``+test=latency`` times lone groups (16 cycles after the last group of their
+core, one core at a time, ``CLOSE_CYCLES`` at 1) from the retire edge to the
+lane sample that completes them. On this idle design every clock gate behind
+the slice's write side is closed, so the path below is the longest one. Each
+step counts ``clk_core`` cycles in the hardware, where a register on a shared
+edge takes the old value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Reason
+   * - retire edge to the macro write of the group's last byte
+     - 8
+     - the specification's bound (measured 5 to 6, below)
+   * - read gate enable
+     - 2
+     - the first ``clk_half`` edge after the write registers the published
+       count's change into the read clock gate's enable
+   * - published count on the read side
+     - 2
+     - the next ``clk_half`` edge, which the gate passes
+   * - funnel pop
+     - 4
+     - the empty flag opens the funnel gate on one edge and the pop is
+       registered on the next
+   * - record read
+     - 4
+     - the macro read and the registered record (2 ``clk_half`` cycles)
+   * - funnel queue
+     - 2
+     - one ``clk_half`` edge
+   * - export gate enable
+     - 4
+     - the first ``clk_quarter`` edge after the record is queued
+   * - lane register
+     - 4
+     - the next ``clk_quarter`` edge
+   * - lane sample
+     - 3
+     - the bench samples in the last ``clk_core`` cycle of the beat
+   * - second record of the group
+     - 4
+     - a group of more than 15 bytes can end in a record that follows one of
+       its own, and a slice is popped at most every other ``clk_half`` cycle
+
+The sum is 37 cycles for a 16-byte record, and the bench takes that as its
+bound, with 4 more at 12 and 20 bytes, where a record may end one beat later.
+In zero-delay simulation the first step after the write can take no cycle at
+all (see Weaknesses), so simulation never exceeds the bound where the hardware
+meets it.
+
+On the RTL (``make fifo-latency`` and the sign-off command's bench run, both
+at ``6965f47``), the worst of 72 lone groups took 32 cycles: a sync group
+whose last byte was written 6 cycles after retire and left in the second of
+two records, 26 cycles later. Lone groups in one record took 27 to 30
+cycles. The check therefore holds with 5 cycles of margin, 2 of which are the
+margin of the FIFO write on its own bound.
+
+Retire to FIFO write
+~~~~~~~~~~~~~~~~~~~~
+
+The specification bounds the latency from retire to FIFO write at 8
+``clk_core`` cycles when no group spills. The lanes cannot show it, so
+``make fifo-latency`` runs every bench run of ``design.json`` on the RTL in
+the event-driven simulator with ``tb/te_fifo_write_monitor.sv`` bound into
+each slice. The monitor follows each write of the assembler's record register
+to the FIFO port and then to the clock edge at which a macro takes it, keeps
+every record byte with that edge and whether it came through the skid
+buffer, and reports each record as the funnel pops it. The bench matches the
+popped records to the records on the lanes by content, so every decoded packet
+carries the write edge of its last byte. A group is timed from its retire
+edge to the latest write among its sync, atom and address packets, and a
+group with any byte through the skid counts as spilled. The bench fails on a
+group without a spill above 8 cycles, on a port write that never reaches a
+macro, and on a macro write with no port write. The target fails on any
+failed run, on a run without the measured line, and on any group or lane
+record that could not be timed.
+
+Results at ``6965f47`` (12 runs, 6 s in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Groups without a spill
+     - Cycles, best to worst
+     - Groups with a spill
+     - Worst with a spill
+   * - ``sustained``
+     - 3828
+     - 5 to 6
+     - 968
+     - 7
+   * - ``idle``
+     - 0
+     - none traced
+     - 0
+     - none
+   * - ``overflow``
+     - 6136
+     - 5 to 6
+     - 4099
+     - 7
+   * - ``reset_core``
+     - 3298
+     - 5 to 6
+     - 524
+     - 7
+   * - ``reset_half``
+     - 3515
+     - 5 to 6
+     - 433
+     - 6
+   * - ``reset_quarter``
+     - 2148
+     - 5 to 6
+     - 372
+     - 7
+   * - ``enable``
+     - 3943
+     - 5 to 6
+     - 1165
+     - 6
+   * - ``latency``
+     - 204
+     - 5 to 6
+     - 4
+     - 6
+   * - ``axi``
+     - 1927
+     - 5 to 6
+     - 1114
+     - 7
+   * - ``random +seed=1``
+     - 5829
+     - 5 to 6
+     - 1601
+     - 7
+   * - ``random +seed=2``
+     - 5965
+     - 5 to 6
+     - 1321
+     - 7
+   * - ``shift``
+     - 591
+     - 5 to 6
+     - 34
+     - 6
+
+Over 37,384 groups without a spill the latency is 5 cycles, or 6 where the
+group's atoms were held for a cycle, as the slice pipeline gives. No run left
+a group or a lane record untimed.
+
+The sign-off command builds the bench from the same files and defines for
+the RTL and for both netlists, and differs only in the netlist and the random
+start plusargs, so no define can tell the runs apart. Its design check also
+fails a bench that reaches inside the design: with the monitor added to the
+bench's file list, ``bench/inside`` failed on the ``bind``. The monitor is
+therefore kept out of ``design.json`` and only ``make fifo-latency`` compiles
+it. Every sign-off bench run, on the RTL and on the netlists, prints
+``retire to FIFO write: not measured`` and checks the rest as before. The
+flat netlists have no slice hierarchy to bind to in any case. For the same
+reason the worst latency is not printed as a ``FIGURE`` line, which the
+sign-off command would never see.
+
+The check was seen to fail with the retire bus registered once more in
+``te_capture`` (a temporary RTL change, reverted):
+
+- With one extra stage the latency moved to 6 to 7 cycles without a spill
+  and 8 with one, so the bound still held. Nine runs passed. ``reset_core``,
+  ``reset_half`` and ``enable`` failed, partly on this check, because the
+  extra register had no reset and stood on the gated slice clock, so a
+  group waited in it while the clock was stopped (up to 429 cycles).
+- With three extra stages every run with traffic failed, the latency run with
+  ``group 0 retired at 213 written to the FIFO 9 cycles later with no spill,
+  bound 8``. The retire to lanes check still passed there (36 against 37),
+  so it alone would not have caught the change.
 
 Own checks
 ----------
 
-These run on the routed database (``make own-checks``). Each was seen to fail
-on a bad input.
+These run on the routed database (``make own-checks``), except
+``fifo-latency``, which runs on the RTL. Each was seen to fail on a bad
+input.
 
 .. list-table::
    :header-rows: 1
@@ -115,12 +293,46 @@ on a bad input.
    * - ``check-floorplan``
      - outline, utilization, macro array and orientation, keep-outs, pin
        sides, scan chains and routing layers
+   * - ``fifo-latency``
+     - retire to FIFO write on every bench run of the RTL, as above
    * - ``clock-report``
      - skew and insertion delay per domain, over its registers and macro
        clock pins (write clocks on ``clk_core``, read clocks on
        ``clk_half``), and at every crossing register pair, from the
        ``clk_core`` pin; fails on a macro read clock moved to 430 ps, and
        stops on an arrivals file with no macro pins or a pin listed twice
+
+Hand-off scan
+-------------
+
+``make handoff`` also writes ``scan_chains.txt`` from the routed DEF with
+``scripts/scan_chain_file.py``: for each chain its ``scan_in`` and
+``scan_out`` ports, its flops and shift cycles and the polarity at
+``scan_out``, and then each flop in shift order with its cell, edge and
+polarity. The script follows every chain through its buffers and inverters
+and fails unless the order equals the flow's chain table and every scan flop
+is on a chain.
+
+``make handoff-scan`` shifts zeros, ones and a random pattern through all 16
+chains of the hand-off netlist with ``scripts/sim/scan_shift.py``. Here the
+expected response comes from the chain file alone: its shift cycles and
+polarity for each chain, and its ports, which must be in the pin order with
+the right direction. Before the simulation the script traces each chain in
+the netlist and fails unless every flop, edge and polarity equals the file's.
+On run 10's views all 16 chains (7,632 flops) passed in 9 s. Chains 8 to 14
+start with falling-edge flops and take 476 shift cycles for 477 flops.
+
+The target was seen to fail on three bad chain files:
+
+- flops 10 and 12 of chain 3 swapped, same edge and polarity, which shift
+  alike: the netlist comparison failed at flop 10,
+- chain 5 cut short by its last flop, with the counts adjusted: ``477 flops
+  in the netlist, 476 in the file``,
+- chain 8 given 477 shift cycles: the simulation failed with 512 wrong bits.
+
+``scripts/check_handoff.py`` also fails unless the chain file names its
+writer and lists each ``scan_in`` and ``scan_out`` port of the netlist once,
+with the right direction. It failed on a copy without chain 7.
 
 Weaknesses
 ----------
@@ -133,6 +345,13 @@ Weaknesses
 - Windows stand in for exact timing: 16 cycles around enable, disable and
   reset, 8 cycles for timestamps, and placement windows for triggers. Flush
   completion has only a time-out.
-- The scan simulation covers shift only, with no capture cycle.
+- The scan simulation covers shift only, with no capture cycle. A shift sees
+  the order of a chain only through its length, edges and polarity. The order
+  itself is held to the netlist by tracing, not by simulation.
+- The FIFO write monitor names two assembler signals (the stage-5 record
+  write and its skid count), the FIFO port and the macros' write enables.
+  The spill of a group rests on that skid count.
+- The retire to lanes bound covers lone groups on an idle design. Under load
+  a record also waits behind the other cores' records, which no check bounds.
 - The power figures rest on the macro's typical-only view and leave out
   glitches.

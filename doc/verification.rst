@@ -317,18 +317,23 @@ is on a chain.
 chains of the hand-off netlist with ``scripts/sim/scan_shift.py``. Here the
 expected response comes from the chain file alone: its shift cycles and
 polarity for each chain, and its ports, which must be in the pin order with
-the right direction. Before the simulation the script traces each chain in
-the netlist and fails unless every flop, edge and polarity equals the file's.
-On run 10's views all 16 chains (7,632 flops) passed in 9 s. Chains 8 to 14
-start with falling-edge flops and take 476 shift cycles for 477 flops.
+the right direction. In the last 8 cycles of the random pattern the
+simulation also reads every flop through its inverted output, and each value
+must be the bit that the file's order, edges and polarity put there. The
+script then traces each chain in the netlist and compares every flop, edge
+and polarity with the file. On run 10's views all 16 chains (7,632 flops)
+passed in 8 s. Chains 8 to 14 start with falling-edge flops and take 476
+shift cycles for 477 flops.
 
-The target was seen to fail on three bad chain files:
+The target was seen to fail on four bad chain files:
 
-- flops 10 and 12 of chain 3 swapped, same edge and polarity, which shift
-  alike: the netlist comparison failed at flop 10,
-- chain 5 cut short by its last flop, with the counts adjusted: ``477 flops
-  in the netlist, 476 in the file``,
-- chain 8 given 477 shift cycles: the simulation failed with 512 wrong bits.
+- flops 10 and 12 of chain 3 swapped, with the same edge and polarity, so
+  ``scan_out`` is unchanged: 8 flop values wrong and the netlist comparison
+  failed at flop 10,
+- chain 5 cut short by its last flop, with the counts adjusted: 494 wrong
+  ``scan_out`` bits and ``477 flops in the netlist, 476 in the file``,
+- chain 8 given 477 shift cycles: 512 wrong ``scan_out`` bits,
+- the polarity of flop 200 of chain 12 turned: 8 flop values wrong.
 
 ``scripts/check_handoff.py`` also fails unless the chain file names its
 writer and lists each ``scan_in`` and ``scan_out`` port of the netlist once,
@@ -345,9 +350,11 @@ Weaknesses
 - Windows stand in for exact timing: 16 cycles around enable, disable and
   reset, 8 cycles for timestamps, and placement windows for triggers. Flush
   completion has only a time-out.
-- The scan simulation covers shift only, with no capture cycle. A shift sees
-  the order of a chain only through its length, edges and polarity. The order
-  itself is held to the netlist by tracing, not by simulation.
+- The scan simulation covers shift only, with no capture cycle. The flop
+  values of ``handoff-scan`` are read inside the netlist, where a tester would
+  unload them. Two swapped flops escape those reads only if their bits agree
+  in all 8 (1 in 256 for the random pattern), and the netlist comparison
+  catches them then.
 - The FIFO write monitor names two assembler signals (the stage-5 record
   write and its skid count), the FIFO port and the macros' write enables.
   The spill of a group rests on that skid count.

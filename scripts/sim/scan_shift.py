@@ -148,6 +148,7 @@ def read_chain_file(path):
     for index, chain in chains.items():
         if len(chain["flops"]) != chain["length"]:
             raise Failure(f"chain {index} of {path} states {chain['length']} flops and lists {len(chain['flops'])}")
+        chain["arrival"] = arrival(chain["flops"])
     return chains
 
 
@@ -178,6 +179,59 @@ def against_file(index, chain, flops, inversions):
     if polarity(inversions % 2) != chain["polarity"]:
         return f"scan_out is {polarity(inversions % 2)} in the netlist, {chain['polarity']} in the file"
     return None
+
+
+# FLOP VALUES
+# In the last cycles of the random pattern every flop's value is read through its
+# inverted output, which tests the file's order and polarity flop by flop.
+PEEKS = 8
+
+
+def write_peek(path, plan):
+    lines = ["`timescale 1ns/1ps", "", "module scan_peek;", "", "  initial begin",
+             "    string peek_file;", "    int first;", "    int count;", "    int handle;",
+             '    if ($value$plusargs("peek=%s", peek_file) && $value$plusargs("peek_from=%d", first)',
+             '        && $value$plusargs("peek_count=%d", count)) begin',
+             '      handle = $fopen(peek_file, "w");',
+             "      for (int cycle = first; cycle < first + count; cycle++) begin",
+             "        wait (scan_shift_tb.cycles == cycle);",
+             f"        #{SAMPLE};"]
+    for index in range(CHAINS):
+        for name, _, _ in plan[index]["flops"]:
+            lines.append(f'        $fwrite(handle, "%b", ~scan_shift_tb.dut.\\{name} .QN);')
+        lines.append('        $fwrite(handle, "\\n");')
+    lines += ["      end", "      $fclose(handle);", "    end", "  end", "", "endmodule", "",
+              "bind scan_shift_tb scan_peek u_peek();", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def read_peek(path, plan):
+    """[peek][chain] strings of flop values in shift order."""
+    if not os.path.isfile(path):
+        raise Failure(f"the simulation wrote no {path}")
+    with open(path) as handle:
+        lines = [line.strip().lower() for line in handle if line.strip()]
+    if len(lines) != PEEKS * CHAINS:
+        raise Failure(f"{path} has {len(lines)} lines, {PEEKS * CHAINS} expected")
+    held = []
+    for step in range(PEEKS):
+        row = lines[step * CHAINS:(step + 1) * CHAINS]
+        for index, line in enumerate(row):
+            if len(line) != len(plan[index]["flops"]) or any(bit not in "01xz" for bit in line):
+                raise Failure(f"{path}: peek {step} of chain {index} is unparsed")
+        held.append(row)
+    return held
+
+
+def arrival(flops):
+    """Half cycles from a bit applied after a rising edge to each flop taking it."""
+    half = 0
+    times = []
+    for _, edge, _ in flops:
+        half += 1 if (edge == "fall") != (half % 2 == 1) else 2
+        times.append(half)
+    return times
 
 
 # TIMING
@@ -257,8 +311,11 @@ def main():
                     raise Failure(f"chain {index}: {args.pin_order} lacks input {chain['scan_in']} "
                                   f"or output {chain['scan_out']}")
         chains = []
+        differences = []
+        stitched = 0
         for index in range(CHAINS):
             flops, inversions = trace_chain(index, instances, loads, aliases)
+            stitched += len(flops)
             names = [name for name, _, _ in flops]
             edges = [edge for _, edge, _ in flops]
             if args.chain_file:
@@ -266,7 +323,7 @@ def main():
                 chain = plan[index]
                 difference = against_file(index, chain, flops, inversions)
                 if difference:
-                    raise Failure(f"chain {index}: {difference}")
+                    differences.append(f"chain {index}: {difference}")
                 falling = sum(1 for _, edge, _ in chain["flops"] if edge == "fall")
                 chains.append((chain["length"], falling, int(chain["polarity"] == "inverted"), chain["cycles"]))
                 continue
@@ -277,7 +334,6 @@ def main():
                               f"({len(names)} flops in the netlist, {len(plan[index])} planned)")
             chains.append((len(flops), edges.count("L"), inversions % 2, shift_delay(edges)))
         scan_flops = sum(1 for master, _ in instances.values() if SCAN_FLOP.match(master))
-        stitched = sum(length for length, _, _, _ in chains)
         if stitched != scan_flops:
             raise Failure(f"{scan_flops} scan flops in the netlist, {stitched} on the chains")
 
@@ -296,6 +352,14 @@ def main():
         command = shlex.split(args.simulator) + ["--top", "scan_shift_tb", *models, args.macro_model,
                                                  args.netlist, args.bench, f"+stimulus={stimulus}",
                                                  f"+response={response}"]
+        if args.chain_file:
+            peek_first = phases[2][2] - PEEKS
+            peek_response = os.path.join(args.out, "scan_peek.txt")
+            peek_module = os.path.join(args.out, "scan_peek.sv")
+            write_peek(peek_module, plan)
+            if os.path.exists(peek_response):
+                os.remove(peek_response)
+            command += [peek_module, f"+peek={peek_response}", f"+peek_from={peek_first}", f"+peek_count={PEEKS}"]
         with open(log, "w") as handle:
             try:
                 result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
@@ -329,9 +393,29 @@ def main():
             misses += wrong
             print(f"{index:>5} {length:>6} {falling:>7} {'yes' if parity else 'no':>6} {delay:>5} "
                   f"{counts['zeros']:>6} {counts['ones']:>6} {counts['pattern']:>7} {wrong:>6}  {first}")
-        if misses:
-            raise Failure(f"{misses} scan bits came out wrong")
-        print(f"PASS scan shift: {CHAINS} chains, {stitched} flops, {len(rows)} shift cycles")
+        if args.chain_file:
+            held = read_peek(peek_response, plan)
+            print(f"{'chain':>5} {'flops':>6} {'peeks':>6} {'wrong':>6}  first wrong flop")
+            for index in range(CHAINS):
+                wrong = 0
+                first = "-"
+                for position, (name, edge, polarity) in enumerate(plan[index]["flops"]):
+                    for step in range(PEEKS):
+                        cycle = peek_first + step
+                        source = (2 * cycle + 1 - plan[index]["arrival"][position]) // 2
+                        expected = str(rows[source][index] ^ (polarity == "inverted"))
+                        if held[step][index][position] != expected:
+                            wrong += 1
+                            if first == "-":
+                                first = f"{position + 1} {name} ({held[step][index][position]}, expected {expected})"
+                misses += wrong
+                print(f"{index:>5} {len(plan[index]['flops']):>6} {PEEKS:>6} {wrong:>6}  {first}")
+        for difference in differences:
+            print(f"netlist against the chain file: {difference}")
+        if misses or differences:
+            raise Failure(f"{misses} scan bits came out wrong, {len(differences)} chains differ from the chain file")
+        print(f"PASS scan shift: {CHAINS} chains, {stitched} flops, {len(rows)} shift cycles"
+              + (f", every flop read {PEEKS} times" if args.chain_file else ""))
     except Failure as failure:
         print(f"FAIL scan shift: {failure}")
         sys.exit(1)

@@ -5,6 +5,7 @@ module scan_shift_tb;
   logic scan_clk = 1'b0;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
+  int cycles = 0;                     // shift cycles begun, read by the flop value reader
 
   // Functional inputs are held, and clk_core stays low through the shift.
   centaurus_te dut (
@@ -44,7 +45,6 @@ module scan_shift_tb;
     string response_file;
     int stimulus;
     int response;
-    int cycles = 0;
     logic [15:0] value;
 
     if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("response=%s", response_file))

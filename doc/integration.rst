@@ -284,7 +284,9 @@ Modes
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched after
 placement. In shift mode ``clk_half_out`` and ``clk_quarter_out`` both carry
 ``scan_clk``. Each chain ends on a register with a reset, so ``scan_out``
-is known after power-on.
+is known after power-on. The chip's test controller must hold both pins low
+in functional mode, because the functional timing views are valid only
+under that case. There is no capture mode in the constraints.
 
 ``scan_chains.txt`` is the tester's description of the chains. Each chain
 holds 477 flops, and ``scan_out`` gives the complement of the bit shifted
@@ -293,11 +295,9 @@ cycles. Chains 8 to 14 start with falling-edge flops, which take a bit in the
 cycle it is applied, so they take 476. A flop's polarity says whether it
 holds the bit or its complement. On run 10's views it alternates along every
 chain, since each flop drives the next from its inverted output and no chain
-passes an inverter. ``make handoff-scan`` shifts
-every chain of the hand-off netlist against this file and the pin order. All
-16 chains passed on run 10's views. The chip's test controller must hold both pins low
-in functional mode, because the functional timing views are valid only
-under that case. There is no capture mode in the constraints.
+passes an inverter. ``make handoff-scan`` shifts every chain of the hand-off
+netlist against this file and the pin order, and reads every flop's value
+against it. All 16 chains passed on run 10's views.
 
 Supply
 ------

@@ -311,7 +311,8 @@ Hand-off scan
 ``scan_out``, and then each flop in shift order with its cell, edge and
 polarity. The script follows every chain through its buffers and inverters
 and fails unless the order equals the flow's chain table and every scan flop
-is on a chain.
+is on a chain. It failed on a copy of the table with two neighbouring flops
+of chain 2 swapped, at flop 46.
 
 ``make handoff-scan`` shifts zeros, ones and a random pattern through all 16
 chains of the hand-off netlist with ``scripts/sim/scan_shift.py``. Here the

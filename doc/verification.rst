@@ -135,9 +135,9 @@ edge takes the old value.
 
 The sum is 37 cycles for a 16-byte record, and the bench takes that as its
 bound, with 4 more at 12 and 20 bytes, where a record may end one beat later.
-In zero-delay simulation the first step after the write can take no cycle at
-all (see Weaknesses), so simulation never exceeds the bound where the hardware
-meets it.
+In zero-delay simulation the first step after the write can take one cycle
+less (see Weaknesses), so simulation never exceeds the bound where the
+hardware meets it.
 
 On the RTL (``make fifo-latency`` and the sign-off command's bench run, both
 at ``6965f47``), the worst of 72 lone groups took 32 cycles: a sync group

@@ -7,6 +7,48 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# MACRO COLUMNS
+# The upper straps are placed from the macro columns: a VSS and VDD pair of M9 straps
+# over every column, and M7 pairs over every column and midway between columns, so
+# that a macro's current climbs straight up instead of running along M6 to a strap
+# beside it. Offsets count from the core's lower left corner, ground strap first.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+}
+set columns [lsort -real -unique $columns]
+if {[llength $columns] < 2} {
+    error "found [llength $columns] macro columns, expected several"
+}
+set column_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+for {set i 1} {$i < [llength $columns]} {incr i} {
+    set step [expr {[lindex $columns $i] - [lindex $columns [expr {$i - 1}]]}]
+    if {abs($step - $column_pitch) > 0.001} {
+        error "macro columns are not evenly spaced: $columns"
+    }
+}
+
+# The offset places the first strap's centre line, and each pair has its two straps one
+# width apart.
+proc pair_offset {center width pitch} {
+    global core_x
+    set first [expr {$center - $width - $core_x}]
+    return [format %.3f [expr {$first - floor($first / $pitch) * $pitch}]]
+}
+
+set m7_pitch [expr {$column_pitch / 2.0}]
+set m9_pitch $column_pitch
+set m7_offset [pair_offset [lindex $columns 0] $::env(PDN_M7_WIDTH) $m7_pitch]
+set m9_offset [pair_offset [lindex $columns 0] $::env(PDN_M9_WIDTH) $m9_pitch]
+puts [format "Macro columns at %s um, pitch %.3f um: M7 pairs every %.3f um, M9 pairs every %.3f um" \
+    $columns $column_pitch $m7_pitch $m9_pitch]
+
 # CORE GRID
 # Rails on M1 and M2 along the rows, M5 to M7 straps, and the mesh on M8 and M9, whose
 # M9 straps are the block's supply pins. Signal routing keeps M1 to M7.
@@ -17,12 +59,12 @@ add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 \
     -pitch $::env(PDN_M5_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing 0.096 \
     -pitch $::env(PDN_M6_PITCH) -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -spacing 0.544 \
-    -pitch $::env(PDN_M7_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -spacing 1.6 \
+add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -spacing $::env(PDN_M7_WIDTH) \
+    -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -spacing $::env(PDN_M8_WIDTH) \
     -pitch $::env(PDN_M8_PITCH) -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing 1.6 \
-    -pitch $::env(PDN_M9_PITCH) -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(PDN_M9_WIDTH) \
+    -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -24,12 +24,12 @@ export PDN_M5_PITCH ?= 5.4
 # horizontal layer over the macros and carries their read data east.
 export PDN_M6_WIDTH ?= 0.288
 export PDN_M6_PITCH ?= 10.8
+# The M7 and M9 pitches follow the macro columns (flow/pdn.tcl). M8 crosses each macro
+# band three times.
 export PDN_M7_WIDTH ?= 0.544
-export PDN_M7_PITCH ?= 21.6
 export PDN_M8_WIDTH ?= 1.6
-export PDN_M8_PITCH ?= 21.6
+export PDN_M8_PITCH ?= 10.8
 export PDN_M9_WIDTH ?= 1.6
-export PDN_M9_PITCH ?= 21.6
 export PDN_MACRO_M5_PITCH ?= 2.16
 
 # PLACEMENT

@@ -32,31 +32,37 @@ def split_even(items, parts):
     return groups
 
 
-def zigzag_down(flops, bucket):
-    """North to south in horizontal buckets, alternating west-east and east-west."""
+def zigzag(flops, bucket, north):
+    """Row by row in horizontal buckets, alternating west-east and east-west."""
     rows = {}
     for flop in flops:
         rows.setdefault(flop["y"] // bucket, []).append(flop)
     order = []
-    for turn, key in enumerate(sorted(rows, reverse=True)):
+    for turn, key in enumerate(sorted(rows, reverse=not north)):
         order += sorted(rows[key], key=lambda f: f["x"], reverse=bool(turn % 2))
     return order
 
 
 def order_column(flops, bucket):
-    # Falling-edge flops lead, going north from the scan_in pin, and rising-edge flops
-    # follow, coming back south to scan_out. Shift then never passes from a rising-edge
-    # flop into a falling-edge one, which would skip a bit in the same clock cycle.
-    falling = sorted((f for f in flops if f["edge"] == "F"), key=lambda f: (f["y"], f["x"]))
-    rising = [f for f in flops if f["edge"] == "R"]
-    if falling:
-        north = []
-        south = rising
-    else:
-        middle = sorted(f["x"] for f in rising)[len(rising) // 2] if rising else 0
-        north = sorted((f for f in rising if f["x"] < middle), key=lambda f: (f["y"], f["x"]))
-        south = [f for f in rising if f["x"] >= middle]
-    chain = falling + north + zigzag_down(south, bucket)
+    # Falling-edge flops lead and rising-edge flops follow, so that shift never passes
+    # from a rising-edge flop into a falling-edge one, which would skip a bit in the same
+    # clock cycle. Within each edge the flops of one clock stay together, because every
+    # hop from one clock tree into another needs hold cells in both modes. The groups
+    # are walked north and south in turn from scan_in. A last group that would end in
+    # the north goes up its west half and down its east half, towards scan_out.
+    groups = []
+    for edge in ("F", "R"):
+        for domain in sorted({f["domain"] for f in flops if f["edge"] == edge}):
+            groups.append([f for f in flops if f["edge"] == edge and f["domain"] == domain])
+    chain = []
+    for index, group in enumerate(groups):
+        north = index % 2 == 0
+        if north and index == len(groups) - 1:
+            middle = sorted(f["x"] for f in group)[len(group) // 2]
+            chain += zigzag([f for f in group if f["x"] < middle], bucket, True)
+            chain += zigzag([f for f in group if f["x"] >= middle], bucket, False)
+        else:
+            chain += zigzag(group, bucket, north)
 
     # A chain must not end on the first stage of a reset synchronizer, because scan_out
     # would then follow an asynchronous pin. Move that flop one place towards the head.
@@ -143,7 +149,7 @@ def plan_tree(loads, fanout):
 
 def main():
     parser = argparse.ArgumentParser(description="scan chain order and scan_en buffer tree by location")
-    parser.add_argument("flops", help="name, x, y, edge (R or F) of every scan flop")
+    parser.add_argument("flops", help="name, x, y, edge (R or F) and clock of every scan flop")
     parser.add_argument("loads", help="instance, pin, x, y of every scan_en load")
     parser.add_argument("chains_out")
     parser.add_argument("tree_out")
@@ -152,7 +158,8 @@ def main():
     parser.add_argument("--bucket", type=int, required=True, help="height of a zigzag row in nm")
     args = parser.parse_args()
 
-    flops = [{"name": n, "x": int(x), "y": int(y), "edge": e} for n, x, y, e in read_rows(args.flops, 4)]
+    flops = [{"name": n, "x": int(x), "y": int(y), "edge": e, "domain": d}
+             for n, x, y, e, d in read_rows(args.flops, 5)]
     if any(f["edge"] not in "RF" for f in flops):
         sys.exit("scan_chains.py: a flop edge is neither R nor F")
     chains = plan_chains(flops, args.chains, args.bucket)

@@ -110,7 +110,12 @@ puts "Scan enable: [llength $scan_enable_repeaters] buffers and inverters taken 
 set flops [open $out/scan_flops.tsv w]
 foreach inst [$block getInsts] {
     if {[regexp {^SDF([HL])} [[$inst getMaster] getName] -> edge]} {
-        puts $flops [join [list [$inst getName] {*}[centre $inst] [expr {$edge eq "H" ? "R" : "F"}]] \t]
+        set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
+        if {[llength $clocks] != 1} {
+            error "[$inst getName] is clocked by [llength $clocks] clocks"
+        }
+        puts $flops [join [list [$inst getName] {*}[centre $inst] [expr {$edge eq "H" ? "R" : "F"}] \
+            [get_name $clocks]] \t]
     }
 }
 close $flops

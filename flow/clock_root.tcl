@@ -88,33 +88,65 @@ proc mean_arrival {clocks} {
     return [list [expr {$total / $count}] $latest]
 }
 
+# Inserts a cell ahead of the given pins, and takes it out again unless the test,
+# run after the insertion, holds. Returns whether the cell stays.
+proc try_delay_cell {pins master_name name test} {
+    set cell [insert_buffer -buffer_cell $master_name -load_pins $pins -buffer_name $name -net_name $name]
+    set cell_name [get_full_name $cell]
+    estimate_parasitics -placement
+    if {[uplevel 1 $test]} {
+        return 1
+    }
+    if {$cell_name eq ""} {
+        error "no name for the delay cell just inserted"
+    }
+    remove_buffers $cell_name
+    if {[[ord::get_db_block] findInst $cell_name] ne "NULL"} {
+        error "the delay cell $cell_name could not be taken out"
+    }
+    estimate_parasitics -placement
+    return 0
+}
+
+# The delay that one cell adds ahead of the given pin to the mean clk_core register
+# arrival. The cell is taken out again.
+proc delay_step {pin master_name} {
+    set before [lindex [mean_arrival [get_clocks clk_core]] 0]
+    try_delay_cell $pin $master_name delay_step {
+        set ::measured_mean [lindex [mean_arrival [get_clocks clk_core]] 0]
+        expr 0
+    }
+    return [expr {$::measured_mean - $before}]
+}
+
 # The divided clocks start at the divider, one clock-to-output and one mux later than
-# the clk_core root. Delay cells go in ahead of the clk_core tree, one at a time, while
-# the mean register arrivals are more than half a cell apart and clk_core stays within
-# its insertion limit.
-proc balance_divided_clocks {root_buffer master_name limit} {
+# the clk_core root. Delay cells go in ahead of the clk_core tree while they bring its
+# mean register arrival closer to the divided clocks' and its latest register stays
+# within the insertion limit: the largest of the given cells that does so each time.
+proc balance_divided_clocks {root_buffer masters limit} {
     set added 0
-    set step 0.0
     while 1 {
         lassign [mean_arrival [get_clocks clk_core]] core core_latest
         lassign [mean_arrival [get_clocks {clk_half clk_quarter}]] divided -
         set gap [expr {$divided - $core}]
         puts [format "Balance: clk_core mean %.1f ps, latest %.1f ps, divided mean %.1f ps, gap %.1f ps" \
             $core $core_latest $divided $gap]
-        if {$added && ($gap < $step / 2 || $core_latest + $step > $limit)} {
+        set kept 0
+        foreach master $masters {
+            if {[try_delay_cell [get_pins "[$root_buffer getName]/A"] $master clock_balance {
+                    lassign [mean_arrival [get_clocks clk_core]] new_core new_latest
+                    expr {$new_latest <= $limit && abs($divided - $new_core) < abs($gap)}
+                }]} {
+                set kept 1
+                incr added
+                break
+            }
+        }
+        if {!$kept} {
             break
         }
-        if {$gap <= 0} {
-            break
-        }
-        insert_buffer -buffer_cell $master_name -load_pins [get_pins "[$root_buffer getName]/A"] \
-            -buffer_name clock_balance -net_name clock_balance
-        estimate_parasitics -placement
-        incr added
-        set step [expr {[lindex [mean_arrival [get_clocks clk_core]] 0] - $core}]
     }
     puts "Balance: $added delay cells ahead of the clk_core tree"
-    return $step
 }
 
 # In shift mode scan_clk reaches all three trees through their muxes, and the divided

@@ -2,6 +2,7 @@ set out $::env(PNR_DIR)
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/timing_report.tcl
+source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/clock_root.tcl
 read_db $out/place.odb
 read_corner_libraries
@@ -80,15 +81,25 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT
 foreach iterm $divider {
     $iterm connect $core_mux_net
 }
+# A read clock gate hangs one level above the leaf of its own input registers, so that
+# its delay takes the place of the leaf buffer's and the macro's read clock pin meets
+# the clk_half registers instead of following them by the gate's delay.
 foreach {gate register} $macro_gates {
-    [$gate findITerm CLK] connect [[$register findITerm CLK] getNet]
+    set leaf [[$register findITerm CLK] getNet]
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set leaf_input [$leaf_buffer findITerm A]
+    if {$leaf_input eq "NULL"} {
+        error "[$register getName] is not on a buffered leaf"
+    }
+    [$gate findITerm CLK] connect [$leaf_input getNet]
 }
 
 # DIVIDED CLOCK BALANCE
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
-set step [balance_divided_clocks $root_buffer $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_CORE_INSERTION_LIMIT)]
+set step [delay_step [get_pins "[$root_buffer getName]/A"] $::env(CLOCK_DELAY_BUFFER)]
+balance_divided_clocks $root_buffer $::env(CLOCK_BALANCE_CELLS) $::env(CLOCK_CORE_INSERTION_LIMIT)
 set divider_registers {}
 foreach iterm $divider {
     lappend divider_registers [$iterm getInst]
@@ -104,9 +115,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # The kit's delay cells are barred from placement and setup repair, and serve here
 # only, where one of them replaces two or three buffers on a short path.
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_dont_use $::env(HOLD_CELLS)
+repair_hold $::env(HOLD_MARGIN) $::env(PORT_HOLD_MARGIN)
 detailed_placement
 check_placement
 

@@ -2,6 +2,7 @@ set out $::env(PNR_DIR)
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/timing_report.tcl
+source $::env(FLOW_DIR)/repair.tcl
 read_db $out/eco_shift.odb
 read_corner_libraries
 set ::clock_tree_built 1
@@ -35,9 +36,7 @@ if {[eco_violations] == 0} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    unset_dont_use $::env(HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    set_dont_use $::env(HOLD_CELLS)
+    repair_hold $::env(HOLD_MARGIN) $::env(PORT_HOLD_MARGIN)
     detailed_placement
     check_placement
     global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt

@@ -29,7 +29,7 @@ FLOW_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings
 FLOW_WORDS = $(PNR) $(PNR_VERSION) $(FLOW_ENV) $(foreach name,$(FLOW_SETTINGS),$(name)=$($(name)))
 KIT_FILES = $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIB)
 CONSTRAINT_FILES = $(PNR_SDC) $(PNR_SHIFT_SDC) $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl
-TIMING_SCRIPTS = flow/checks.tcl flow/rc.tcl flow/timing_report.tcl
+TIMING_SCRIPTS = flow/checks.tcl flow/rc.tcl flow/timing_report.tcl flow/repair.tcl
 
 FLOORPLAN_INPUTS = $(PNR_NETLIST) flow/floorplan.tcl flow/floorplan.py flow/scan_swap.tcl flow/settings.mk
 PDN_INPUTS = $(PNR_DIR)/floorplan.odb flow/pdn.tcl flow/checks.tcl

@@ -58,18 +58,23 @@ export CLOCK_BUFFERS ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L 
 export CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 export CLOCK_MAX_SKEW ?= 40
 export CLOCK_MAX_SLEW ?= 55
-# The clk_core insertion delay that the balance may reach by the placement estimate, which
-# came within 5 ps of extraction on the routed block; 10 ps under the limit are left for
-# routing.
-export CLOCK_CORE_INSERTION_LIMIT ?= 340
+# The clk_core insertion delay that the balance may reach by the placement estimate. The
+# estimate came within 2 ps of extraction with buffers ahead of the tree, and 10 to 17 ps
+# over it with a delay cell there (run 11). 17 ps under the limit are left for routing,
+# so that clk_core keeps at least the margin of run 10.
+export CLOCK_CORE_INSERTION_LIMIT ?= 333
+# Cells for the balance steps, the coarsest first. The delay cells give the coarse steps
+# and the buffers the fine ones.
+export CLOCK_BALANCE_CELLS ?= HB1xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # TIMING REPAIR
 export SETUP_MARGIN ?= 0
-# Hold inside a block reads a few picoseconds worse in flat timing at the cluster than in
-# the block alone, so functional hold is repaired to 20 ps. At 10 ps the routed block
-# kept +5.9 ps at the fast corner (run 09); at 20 ps it keeps +11.9 ps for about 4,900
-# more delay cells (run 10).
-export HOLD_MARGIN ?= 20
+# Hold is repaired to 10 ps on the paths inside the block, which covers the gap between
+# the flow's estimates and sign-off's extraction (run 09 kept +5.9 ps at the fast corner).
+# The paths from and to the ports take 20 ps, because the cluster's clock tree and wires
+# move them and no path inside the block (run 11).
+export HOLD_MARGIN ?= 10
+export PORT_HOLD_MARGIN ?= 20
 export SHIFT_HOLD_MARGIN ?= 10
 export HOLD_DELAY_CELL ?= HB4xp67_ASAP7_75t_L
 export HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

@@ -43,10 +43,19 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/database.sha256
 $(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_DIR)/database.sha256 scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py --def $(PNR_DIR)/final.def --out $@
 
-# NETLIST, ABSTRACT AND PARASITICS
-$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_SS.spef &: $(HANDOFF_DIR)/database.sha256 \
-		flow/handoff_views.tcl flow/port_nets.tcl
-	$(call run_handoff,views,SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_SS.spef RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules,handoff_views)
+# NETLIST AND ABSTRACT
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef &: $(HANDOFF_DIR)/database.sha256 flow/handoff_views.tcl flow/port_nets.tcl
+	$(call run_handoff,views,,handoff_views)
+
+# PARASITICS
+# OpenROAD extracts them from the routed DEF with the kit's rules, as sign-off does. The
+# kit's rules hold a single model, so one extraction stands for every corner.
+$(HANDOFF_DIR)/$(TOP)_SS.spef: $(HANDOFF_DIR)/database.sha256 flow/handoff_parasitics.tcl flow/port_nets.tcl
+	@echo "parasitics: $(HANDOFF_DIR)/parasitics.log"
+	@FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" LIB_FILES="$(SLOW_LIBS) $(MACRO_LIB)" \
+		DEF_FILE=$(PNR_DIR)/final.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF_FILE=$@ \
+		$(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/handoff_parasitics.tcl \
+		> $(HANDOFF_DIR)/parasitics.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/parasitics.log; exit 1; }
 
 $(HANDOFF_DIR)/$(TOP)_TT.spef $(HANDOFF_DIR)/$(TOP)_FF.spef: $(HANDOFF_DIR)/$(TOP)_SS.spef
 	cp $< $@

@@ -8,6 +8,7 @@ CORNER_LIBS_SS = $(SLOW_LIBS) $(MACRO_LIB)
 CORNER_LIBS_TT = $(TYP_LIBS) $(MACRO_LIB)
 CORNER_LIBS_FF = $(FAST_LIBS) $(MACRO_LIB)
 HANDOFF_CORNERS := SS TT FF
+STA ?= sta
 HANDOFF_MODES := func shift
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v \
@@ -77,17 +78,21 @@ $(HANDOFF_DIR)/timing_model.sdc: $(FUNC_SDC) $(HANDOFF_DIR)/database.sha256
 		removed++; next } { print } END { if (!removed) exit 1 }' $< > $@ || { rm -f $@; exit 1; }
 	! grep -n set_driving_cell $@ || { rm -f $@; exit 1; }
 
+# The writer leaves out the forwarded clocks and the exceptions, so the same session
+# measures what their arcs need, and the model script adds them to the writer's model.
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/timing_model.sdc flow/timing_model.tcl \
-		flow/port_nets.tcl flow/checks.tcl /opt/signoff/sdc.tcl
+		flow/port_nets.tcl flow/checks.tcl /opt/signoff/sdc.tcl scripts/timing_model_clocks.py
 	$(call run_handoff,model_$*,CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_SS.spef \
-		SDC_FILE=$(HANDOFF_DIR)/timing_model.sdc OUT_FILE=$@,timing_model)
+		SDC_FILE=$(HANDOFF_DIR)/timing_model.sdc OUT_FILE=$(HANDOFF_DIR)/model_$*.written.lib \
+		FIGURES_FILE=$(HANDOFF_DIR)/model_$*.tsv,timing_model)
+	$(PYTHON) scripts/timing_model_clocks.py --model $(HANDOFF_DIR)/model_$*.written.lib \
+		--figures $(HANDOFF_DIR)/model_$*.tsv --out $@
 
 # READ-BACK
 # The hand-off netlist, parasitics and functional constraints timed again in OpenSTA, one
 # corner a session: worst setup and hold, the forwarded clocks at their pins, the mean
 # clk_core register clock and the lanes' hold at their pins. The integration notes quote
 # these figures. A figure that cannot be read stops the target.
-STA ?= sta
 HANDOFF_READBACK := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback_$(corner).txt)
 
 .PHONY: handoff-readback

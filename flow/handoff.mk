@@ -112,6 +112,22 @@ $(HANDOFF_DIR)/readback_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.s
 	@grep '^$* ' $(HANDOFF_DIR)/readback_$*.log > $@
 	@test $$(wc -l < $@) -eq 8 || { echo "read-back $*: expected 8 figures" >&2; rm -f $@; exit 1; }
 
+# TRIAL TOP
+# The block's timing models at a trial top that gives the cluster's view, timed in OpenSTA
+# one corner a session, against a flat read-back of the netlist and parasitics. The check
+# fails where a port's slack differs by more than the tolerance.
+TRIAL_DIR := $(BUILD)/trial_timing
+TRIAL_TOLERANCE_PS := 2.0
+SIGNOFF_TIMING_DIR := $(BUILD)/signoff/$(TOP)/timing/func
+
+.PHONY: trial-timing
+trial-timing: $(HANDOFF_VIEWS) scripts/trial_timing.py scripts/trial_timing.tcl scripts/trial_timing.sdc \
+		/opt/signoff/sdc.tcl
+	$(PYTHON) scripts/trial_timing.py --handoff $(HANDOFF_DIR) --top $(TOP) --sdc $(FUNC_SDC) \
+		--trial-sdc scripts/trial_timing.sdc --tcl scripts/trial_timing.tcl --sta $(STA) \
+		--signoff $(SIGNOFF_TIMING_DIR) --tolerance $(TRIAL_TOLERANCE_PS) --out $(TRIAL_DIR) \
+		$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) "$(CORNER_LIBS_$(corner))")
+
 # EQUIVALENCE
 # The hand-off netlist proved equal to the RTL, with scan_en held low and scan_out left
 # out on both sides, in a folder of its own.

@@ -150,6 +150,32 @@ def liberty_pins(path, top):
     return pins
 
 
+def liberty_clock_arcs(path):
+    """Clock outputs of a timing model without an arc from a clock input."""
+    with open(path) as handle:
+        text = handle.read()
+    pins = {}
+    for match in re.finditer(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*{", text):
+        depth = 0
+        for position in range(match.end() - 1, len(text)):
+            if text[position] == "{":
+                depth += 1
+            elif text[position] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+        body = text[match.end():position]
+        direction = re.search(r"\bdirection\s*:\s*(\w+)", body)
+        clock = re.search(r"\bclock\s*:\s*true\b", body)
+        related = set(re.findall(r'\brelated_pin\s*:\s*"([^"]+)"', body))
+        pins[match.group(1)] = (direction.group(1) if direction else "", bool(clock), related)
+    clock_inputs = {name for name, (direction, clock, _) in pins.items() if direction == "input" and clock}
+    clock_outputs = {name: related for name, (direction, clock, related) in pins.items() if direction == "output" and clock}
+    if not clock_outputs:
+        raise ValueError("no clock output")
+    return sorted(name for name, related in clock_outputs.items() if not related & clock_inputs)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
@@ -239,6 +265,12 @@ def main():
             return ""
 
         check(f"liberty/{corner}", every_port)
+
+        def clock_arcs(corner=corner):
+            missing = liberty_clock_arcs(path(f"{top}_{corner}.lib"))
+            return f"clock outputs without an arc from a clock input: {missing}" if missing else ""
+
+        check(f"liberty/{corner}/clocks", clock_arcs)
 
     # PIN ORDER
     def listed_once():

@@ -93,7 +93,8 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/timing
 # corner a session: worst setup and hold, the forwarded clocks at their pins, the mean
 # clk_core register clock and the lanes' hold at their pins. The integration notes quote
 # these figures. A figure that cannot be read stops the target.
-HANDOFF_READBACK := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback_$(corner).txt)
+HANDOFF_READBACK := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback_$(corner).txt \
+	$(HANDOFF_DIR)/readback_shift_$(corner).txt)
 
 .PHONY: handoff-readback
 handoff-readback: $(HANDOFF_DIR)/readback.txt
@@ -111,6 +112,18 @@ $(HANDOFF_DIR)/readback_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.s
 		|| { tail -n 5 $(HANDOFF_DIR)/readback_$*.log; exit 1; }
 	@grep '^$* ' $(HANDOFF_DIR)/readback_$*.log > $@
 	@test $$(wc -l < $@) -eq 8 || { echo "read-back $*: expected 8 figures" >&2; rm -f $@; exit 1; }
+
+# Shift mode has no timing model. It is timed flat from the same netlist and parasitics
+# with its own constraints.
+$(HANDOFF_DIR)/readback_shift_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_shift.sdc \
+		scripts/handoff_readback.tcl /opt/signoff/sdc.tcl
+	@echo "read-back shift $*: $(HANDOFF_DIR)/readback_shift_$*.log"
+	@MODE=shift CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+		SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef SDC_FILE=$(HANDOFF_DIR)/$(TOP)_shift.sdc SDC_HELPER=/opt/signoff/sdc.tcl \
+		TOP=$(TOP) $(STA) -exit -no_init scripts/handoff_readback.tcl > $(HANDOFF_DIR)/readback_shift_$*.log 2>&1 \
+		|| { tail -n 5 $(HANDOFF_DIR)/readback_shift_$*.log; exit 1; }
+	@grep '^$* ' $(HANDOFF_DIR)/readback_shift_$*.log > $@
+	@test $$(wc -l < $@) -eq 2 || { echo "read-back shift $*: expected 2 figures" >&2; rm -f $@; exit 1; }
 
 # TRIAL TOP
 # The block's timing models at a trial top that gives the cluster's view, timed in OpenSTA

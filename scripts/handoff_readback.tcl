@@ -2,7 +2,8 @@
 # one corner (a session each, so that no corner's delays reach another's figures), and
 # prints the figures that the integration notes quote: worst setup and hold slack, the
 # forwarded clocks' rising arrival at their pins (early and late), the mean clk_core
-# register clock, and the worst hold slack of the lanes at their pins.
+# register clock, and the worst hold slack of the lanes at their pins. With MODE=shift and
+# the shift constraints it prints the worst setup and hold slack of that mode alone.
 # Needs CORNER, LIB_FILES, NETLIST, SPEF_FILE, SDC_FILE, SDC_HELPER and TOP. Any figure
 # that cannot be read stops the script with an error.
 
@@ -48,6 +49,13 @@ proc port_rise {port} {
         error "unparsed arrival at $port: $text"
     }
     return [list $early $late]
+}
+
+# Shift mode is given by its constraints alone, and is read back for its worst slack.
+if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+    figure shift_setup_slack_ps [worst max]
+    figure shift_hold_slack_ps [worst min]
+    exit
 }
 
 figure setup_slack_ps [worst max]

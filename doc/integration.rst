@@ -10,8 +10,8 @@ ports and registers in the Centaurus-TE interface.
 
 These notes are for the chip integrator. Every figure below comes either from
 run 10 (the whole sign-off run that passed on the routed database of commit
-``22e2cd3``) or from ``make handoff`` and ``make handoff-readback`` of commit
-``1a64ad3`` on that same database.
+``22e2cd3``) or from ``make handoff``, ``make handoff-readback`` and ``make
+trial-timing`` of commit ``78b0d8c`` on that same database.
 
 Views
 -----
@@ -39,12 +39,13 @@ folder on run 10's database.
      - flat netlist without fillers, taps and decaps
      - the routed database
    * - ``centaurus_te_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing model of the block in functional mode, one corner each
+     - timing model of the block in functional mode, one corner each, with
+       the forwarded clocks
      - the routed database, the parasitics and the functional constraints
        without the port driving cell
    * - ``centaurus_te_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - extracted parasitics
-     - the routed database and the platform's RC rules
+     - the routed DEF, extracted by OpenROAD with the platform's RC rules
    * - ``centaurus_te_func.sdc``, ``centaurus_te_shift.sdc``
      - the constraints of each mode as sign-off read them
      - the project's constraints, read on the routed database
@@ -57,6 +58,10 @@ Notes on the views:
 - The platform's RC rules hold a single model, so one extraction serves all
   three corners, and the three SPEF files are identical. Sign-off also timed
   every corner with one rule set.
+- The parasitics come from OpenROAD's extractor, which is the one that
+  sign-off runs, and equal sign-off's net by net. The router's own extractor
+  gave 8% more capacitance with the same rules (44.6 against 41.3 pF over the
+  38,618 nets) and cost 7.3 ps of setup at SS (see Read-back).
 - Each timing model was written in a session with only its own corner's
   libraries loaded. With several corners in one session every model takes
   the slow clock-to-output, which hides hold at the top.
@@ -71,36 +76,73 @@ Notes on the views:
   in all views, so the netlist holds no ``assign`` and the SPEF, the netlist
   and the models name the same nets.
 - The mode SDC files are written by the timer and hold every port budget
-  with its reference pin resolved on the routed tree at the slow corner.
-  The sources are the constraint files of the ``func`` and ``shift`` modes.
+  with its reference pin resolved on the routed tree at the slow corner,
+  where sign-off resolves it at each corner. The sources are the constraint
+  files of the ``func`` and ``shift`` modes.
 
-``make handoff-readback`` reads the hand-off netlist, SPEF and functional
-SDC back into OpenSTA, one corner a session, in about two minutes. The
-results agree with run 10 within 7.3 ps:
+Read-back
+~~~~~~~~~
+
+``make handoff-readback`` reads the hand-off netlist, SPEF and the SDC of each
+mode back into OpenSTA, one corner and mode a session, in about three minutes
+on two threads. Shift mode has no timing model (see Timing models), so this
+flat read-back is how the views give its timing. The worst slack agrees with
+run 10's sign-off within 0.1 ps in the functional mode at every corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Mode and corner
      - Setup slack, views
      - Setup slack, run 10
      - Hold slack, views
      - Hold slack, run 10
-   * - SS
-     - +65.7 ps
+   * - func SS
      - +73.0 ps
-     - +34.1 ps
+     - +73.0 ps
      - +31.8 ps
-   * - TT
-     - +233.3 ps
+     - +31.8 ps
+   * - func TT
      - +236.5 ps
-     - +22.1 ps
+     - +236.5 ps
      - +21.5 ps
-   * - FF
-     - +287.9 ps
+     - +21.5 ps
+   * - func FF
      - +288.4 ps
-     - +13.0 ps
+     - +288.4 ps
      - +12.9 ps
+     - +12.9 ps
+   * - shift SS
+     - +859.5 ps
+     - +859.5 ps
+     - +21.5 ps
+     - +21.5 ps
+   * - shift TT
+     - +903.7 ps
+     - +903.7 ps
+     - +18.9 ps
+     - +17.4 ps
+   * - shift FF
+     - +927.4 ps
+     - +927.4 ps
+     - +12.3 ps
+     - +11.9 ps
+
+The shift hold at TT and FF reads 1.5 and 0.4 ps above sign-off. Sign-off
+times with a copy of the kit's sequential library from which the ``when``
+conditions of the clock gate's arcs are removed, and the read-back uses the
+kit's library as shipped. With scan enable held high those conditions leave
+out some of the clock gate's arcs. A trial read-back of shift TT with
+sign-off's copy gave +17.4 ps, equal to sign-off, so the difference lies
+in the library alone.
+
+The functional read-back used to give 7.3 ps less setup than sign-off at
+SS, because its SPEF came from the router's own extractor. The worst path,
+from ``u_slice2/u_capture/branch_valid[1]`` to
+``u_slice2/u_asm/skid_headroom[4]``, is the same in both, and with the
+router's parasitics its data arrived 4.1 ps later and its required time
+fell 3.1 ps earlier. The run record of the hand-off timing gives the causes that were
+tested.
 
 Run 10's hold slack in shift mode is +11.9 ps at FF. The block's functional
 hold was repaired to a 20 ps margin so that it keeps about 12 ps at the fast
@@ -118,10 +160,11 @@ Hand-off check
   a power and a ground pin,
 - the LEF size equals the die in the routed DEF,
 - each Liberty view has every port of the netlist, with the same direction,
+- each Liberty view gives every clock output an arc from a clock input,
 - ``pin_order.txt`` lists every port exactly once.
 
-On run 10's views all nine checks passed on 827 ports. The check was seen
-to fail on two bad inputs:
+On run 10's views all twelve checks passed on 827 ports. The check was seen
+to fail on three bad inputs:
 
 - A netlist written without the port renaming, as the flow once wrote it,
   failed on ``assign clk_half_out = clk_half_out_pin`` and its quarter twin.
@@ -130,6 +173,175 @@ to fail on two bad inputs:
   pin cut from the FF model and an empty TT SPEF failed on the empty file
   first, and with that file restored failed the pin, size and FF checks
   while the rest passed.
+- The FF model of commit ``1a64ad3``, written before the forwarded clock
+  arcs, failed the clock arc check on ``clk_half_out`` and
+  ``clk_quarter_out``.
+
+Timing models
+-------------
+
+Each corner's model is written by the router's model writer in a session
+that loads only that corner's libraries, from the functional constraints
+without the port driving cell. The writer relates every arc to ``clk_core``.
+It gives the forwarded clock pins no arc and leaves out the exceptions on the
+reset and scan ports. The same session therefore measures what those arcs
+need, and ``scripts/timing_model_clocks.py`` replaces the writer's arcs of
+these pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Arcs
+     - Made from
+   * - ``clk_half_out``, ``clk_quarter_out``
+     - from ``clk_core``, rising edge, early and late
+     - rising and falling arrival of the forwarded clock at its pin after the
+       ``clk_core`` edge, over ``clk_core`` slews of 0 to 320 ps and pin loads
+       of 2.5 to 80 fF
+   * - lanes and ``phy_valid`` (132 outputs)
+     - from ``clk_quarter_out``, rising edge, early and late
+     - the port's own timing against ``clk_quarter_out`` at its pin with no
+       budget and no uncertainty, the common clock path credited as the
+       block's timer credits it, over pin loads of 2.5 to 80 fF
+   * - AXI and sideband outputs (42)
+     - from ``clk_half_out``, rising edge, early and late
+     - as the lanes, against ``clk_half_out`` at its pin
+   * - AXI and sideband inputs (109)
+     - setup and hold on ``clk_half_out``
+     - the port's own setup and hold against ``clk_half_out`` at its pin, over
+       input slews of 0 to 320 ps
+   * - ``scan_out`` (16)
+     - from ``clk_core``, rising edge
+     - the delay under the 1000 ps bound, register clock pin to port, with the
+       clock latency left out as the bound leaves it out, early less the
+       spread of the port's arrival
+   * - ``scan_in`` and reset pins (20)
+     - setup on ``clk_core``, no hold
+     - the data path and the register's setup under the 1000 ps bound
+   * - every other port
+     - as the writer made them
+     -
+
+Each figure is the worse of the rising and falling transition, so both arcs
+of a pin carry it. The timer adds a pin's own capacitance to its load, so the
+load index of every added table counts it in. An unconnected AXI address bit
+has no arc.
+
+A top that reads the models must:
+
+- declare each forwarded clock as a generated clock on the block's pin, with
+  ``clk_core`` as master (``-edges {1 3 5}`` for ``clk_half_out`` and
+  ``-edges {1 5 9}`` for ``clk_quarter_out``), and propagate it, so that the
+  models give both clocks their latency,
+- set no derate on the block's cell, because the arcs already hold the
+  block's 5% derates,
+- state the block's exceptions again, ``set_max_delay 1000
+  -ignore_clock_latency`` and ``set_false_path -hold`` from the reset and
+  ``scan_in`` pins and to the ``scan_out`` pins, since a Liberty model cannot
+  hold them,
+- time the lanes against ``clk_quarter_out`` and the AXI and sideband ports
+  against ``clk_half_out`` at the block's pins.
+
+Trial top
+~~~~~~~~~
+
+``make trial-timing`` times a top that holds the block as its model, with
+every port brought out, constrained as above (``scripts/trial_timing.sdc``):
+``clk_core`` at the top's port, ``BUFx4_ASAP7_75t_L`` drivers and 10 fF loads
+as at sign-off, 1600 and 0 ps on the lanes against ``clk_quarter_out``, and
+1000 and 0 ps on the AXI and sideband ports against ``clk_half_out``. It
+times the hand-off netlist and SPEF flat at the same corner with the block's
+own constraints and the same budgets, the block's own checks of the AXI and
+sideband ports cut. Each port's worst setup and hold, and each forwarded
+clock's arrival at its pin, are compared, one corner a session, and the
+target fails where one differs by more than 2 ps. It took about four minutes
+on two threads.
+
+On run 10's database 1,815 of the 1,818 figures agree within 1.3 ps. The
+table gives the worst slack of each group, model and flat, and the largest
+difference of any port in it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports and check
+     - SS, model / flat
+     - TT, model / flat
+     - FF, model / flat
+     - Largest difference
+   * - lanes, setup
+     - 1990.5 / 1990.6 ps
+     - 2084.4 / 2084.4 ps
+     - 2136.9 / 2136.9 ps
+     - 0.1 ps
+   * - lanes, hold
+     - 86.2 / 86.1 ps
+     - 55.1 / 55.0 ps
+     - 37.3 / 37.3 ps
+     - 0.2 ps
+   * - AXI and sideband outputs, setup
+     - 725.3 / 725.3 ps
+     - 797.2 / 797.3 ps
+     - 838.2 / 838.2 ps
+     - 0.1 ps
+   * - AXI and sideband outputs, hold
+     - -40.3 / -40.3 ps
+     - -34.1 / -34.1 ps
+     - -31.5 / -31.6 ps
+     - 0.1 ps
+   * - AXI and sideband inputs, setup
+     - 407.5 / 417.7 ps
+     - 563.1 / 569.9 ps
+     - 649.1 / 654.4 ps
+     - 10.1 ps (``axi_arvalid``); 1.3 ps for the others
+   * - AXI and sideband inputs, hold
+     - 239.6 / 239.1 ps
+     - 167.9 / 167.9 ps
+     - 124.7 / 124.8 ps
+     - 0.5 ps
+   * - ``scan_out``, bound
+     - 812.7 / 812.7 ps
+     - 868.1 / 868.1 ps
+     - 898.5 / 898.6 ps
+     - 0.1 ps
+   * - ``scan_in`` and resets, bound
+     - 790.6 / 790.7 ps
+     - 857.4 / 857.5 ps
+     - 890.6 / 890.7 ps
+     - 0.6 ps
+   * - ``clk_half_out`` at its pin, early and late
+     - 421.0, 487.1 / 420.3, 487.9 ps
+     - 306.1, 353.3 / 305.7, 353.6 ps
+     - 240.7, 276.5 / 240.5, 276.9 ps
+     - 0.8 ps
+   * - ``clk_quarter_out`` at its pin, early and late
+     - 385.3, 444.1 / 384.8, 444.9 ps
+     - 276.8, 318.5 / 276.4, 318.9 ps
+     - 214.8, 246.4 / 214.5, 246.8 ps
+     - 0.9 ps
+
+The flat figures of the lanes and of ``scan_out`` equal the output slack of
+run 10's sign-off reports at every corner within 0.1 ps. The check fails on
+the setup of ``axi_arvalid``, where the model reads 10.1, 6.8 and 5.3 ps
+less than the flat timing. The router's timer, in which the model's figures
+are measured, gives the ``OA332x1_ASAP7_75t_L`` on that path 66.4 ps where
+OpenSTA and sign-off give 56.9 ps, so the model is pessimistic there. The
+same figures could not be measured in OpenSTA, which crashed once the
+session added its delays. With the model of commit ``1a64ad3`` in place of
+the SS model, the same target failed on 606 figures, the forwarded clocks
+with no latency first.
+
+The AXI and sideband budgets count in the block from its mean ``clk_half``
+register clock (324.6 ps at SS), while the cluster clocks its side from
+``clk_half_out``, whose edge reaches the pin about 96 to 163 ps later. As the
+cluster sees them at the pin, the outputs keep 725.3 ps of setup but -40.3
+ps of hold at SS (-34.1 ps at TT, -31.6 ps at FF) with the budget's 0 ps
+minimum output delay, against +104.5, +71.2 and +51.5 ps from the mean
+register clock in run 10's sign-off. A cluster register on ``clk_half_out``
+therefore needs about 40 ps of hold delay on these outputs, more its own
+clock insertion. The models show it, because their arcs count from the
+forwarded edge at the pin.
 
 Pin order
 ---------
@@ -192,39 +404,39 @@ the port budgets take as their reference, from ``make handoff-readback``:
      - ``clk_quarter_out``
      - Mean ``clk_core`` register clock
    * - SS
-     - 416.8 to 484.0 ps
-     - 385.1 to 445.2 ps
-     - 294.6 ps
+     - 420.3 to 487.9 ps
+     - 384.8 to 444.9 ps
+     - 295.7 ps
    * - TT
-     - 302.8 to 350.2 ps
-     - 276.1 to 318.4 ps
-     - 214.8 ps
+     - 305.7 to 353.6 ps
+     - 276.4 to 318.9 ps
+     - 215.8 ps
    * - FF
-     - 237.9 to 274.0 ps
-     - 213.9 to 245.9 ps
-     - 169.9 ps
+     - 240.5 to 276.9 ps
+     - 214.5 to 246.8 ps
+     - 170.8 ps
 
 What the cluster must time against them:
 
 - The AXI and sideband ports belong to ``clk_half``. The cluster clocks its
   side of them with ``clk_half_out``, never with a divider of its own,
-  because only the forwarded clock carries the block's phase.
+  because only the forwarded clock carries the block's phase. Against
+  ``clk_half_out`` at the pin the outputs have negative hold, as given under
+  Timing models.
 - The PHY samples the lanes and ``phy_valid`` on the rising edge of
   ``clk_quarter_out`` after the one that launched them. At the pins, with
   a minimum output delay of 0, the 8 ps hold uncertainty and the derates,
-  the lanes' hold slack against the forwarded edge is 91.9 ps (SS), 59.7 ps
-  (TT) and 40.9 ps (FF). The wire from the pin to the PHY may therefore
-  delay ``clk_quarter_out`` by at most 40.9 ps more than any lane, less the
+  the lanes' hold slack against the forwarded edge is 86.1 ps (SS), 55.0 ps
+  (TT) and 37.3 ps (FF). The wire from the pin to the PHY may therefore
+  delay ``clk_quarter_out`` by at most 37.3 ps more than any lane, less the
   PHY's own hold time.
 - The retire buses are launched by the cluster on ``clk_core``. The cluster
   must balance its launch registers to the block's mean register clock in
   the table above.
 
-Note that the timing models carry no arc from ``clk_core`` to either
-forwarded port, since the model writer does not follow a generated clock.
-At the top, each forwarded clock must be declared as a generated clock on
-the block's pin with the latency from the table, or the top must be timed
-flat with the netlist and SPEF.
+The timing models carry an arc from ``clk_core`` to each forwarded pin, from
+which a top that declares the forwarded clocks on the block's pins takes
+their latency (see Timing models).
 
 Resets and power-on
 -------------------
@@ -373,19 +585,23 @@ Known limits
   platform ships no layout for it. The integrator must place the real
   macro's layout there before tape-out, and the macro's timing is an
   estimate from its typical view.
-- The timing models lack the forwarded clock arcs, as described under
-  Clocks, and they leave out the ``set_max_delay`` and ``set_false_path``
-  exceptions on ``scan_out``, which makes those arcs tighter than signed
-  off.
-- The timing models cover the ``func`` mode only. Shift mode is given by its
-  SDC with the netlist and SPEF.
+- The exceptions on the reset and scan pins are not in the timing models,
+  and a top must state them again, as under Timing models. The models are
+  up to 10.1 ps pessimistic in the setup of ``axi_arvalid``, which fails
+  ``make trial-timing``.
+- The timing models cover the ``func`` mode only. Shift mode has no model,
+  because its paths across the boundary are the 16 scan chains, whose hold
+  at the joints with the cluster's chains is the tightest figure of the mode
+  (+11.9 ps inside the block at FF) and depends on the common ``scan_clk``
+  path, which only flat timing credits. The cluster times shift flat from
+  the netlist, SPEF and shift SDC, as ``make handoff-readback`` does.
 - The abstract obstructs every layer over the whole block, with the pins
   inside the obstruction. No top has been routed against it, and a router
   may need the obstruction cut back around the pins.
 - The mode SDC files resolve each budget's reference pin at the slow corner,
-  where sign-off resolved it at each corner. The read-back's SS setup slack
-  is 7.3 ps below run 10 (6.5 ps below run 09), and that difference has not
-  been traced.
+  where sign-off resolves it at each corner. The worst setup and hold of the
+  read-back lie inside the block and agree with sign-off, but its port
+  slacks at TT and FF were not compared with sign-off's.
 - Equivalence of the hand-off netlist with the RTL is proved by ``make
   handoff-equiv`` (run 10's views: equivalent, in 14 s) with ``scan_en``
   held low and ``scan_out`` left out on both sides, since the RTL ties the

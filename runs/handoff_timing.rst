@@ -85,11 +85,8 @@ Timing models
 -------------
 
 The model writer relates every arc to ``clk_core``, gives the forwarded
-clock pins no arc, and warns that it leaves out the exceptions:
-
-.. code-block:: text
-
-   [WARNING LPN-0006] write_timing_model leaves out path exceptions with -through or -to: the model may be too tight.
+clock pins no arc, and warns in its log that it leaves out the exceptions
+with ``-through`` or ``-to``.
 
 Commit ``4cbf665`` measures, in the same one-corner session, the forwarded
 clocks' arrival at their pins over clock slew and pin load, each lane and

@@ -8,6 +8,7 @@ CORNER_LIBS_SS = $(SLOW_LIBS) $(MACRO_LIB)
 CORNER_LIBS_TT = $(TYP_LIBS) $(MACRO_LIB)
 CORNER_LIBS_FF = $(FAST_LIBS) $(MACRO_LIB)
 HANDOFF_CORNERS := SS TT FF
+STA ?= sta
 HANDOFF_MODES := func shift
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v \
@@ -51,10 +52,19 @@ $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_DIR)/database.sha256 $(PNR_DIR)/scan_c
 
 check-handoff: $(HANDOFF_DIR)/scan_chains.txt
 
-# NETLIST, ABSTRACT AND PARASITICS
-$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_SS.spef &: $(HANDOFF_DIR)/database.sha256 \
-		flow/handoff_views.tcl flow/port_nets.tcl
-	$(call run_handoff,views,SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_SS.spef RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules,handoff_views)
+# NETLIST
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_DIR)/database.sha256 flow/handoff_views.tcl flow/port_nets.tcl
+	$(call run_handoff,views,,handoff_views)
+
+# PARASITICS
+# OpenROAD extracts them from the routed DEF with the kit's rules, as sign-off does. The
+# kit's rules hold a single model, so one extraction stands for every corner.
+$(HANDOFF_DIR)/$(TOP)_SS.spef: $(HANDOFF_DIR)/database.sha256 flow/handoff_parasitics.tcl flow/port_nets.tcl
+	@echo "parasitics: $(HANDOFF_DIR)/parasitics.log"
+	@FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" LIB_FILES="$(SLOW_LIBS) $(MACRO_LIB)" \
+		DEF_FILE=$(PNR_DIR)/final.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF_FILE=$@ \
+		$(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/handoff_parasitics.tcl \
+		> $(HANDOFF_DIR)/parasitics.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/parasitics.log; exit 1; }
 
 # The abstract starts from one that blocks every layer over the die. Each signal pin
 # then gets a clear way out to its edge on its own layer, and the supply layers are
@@ -88,18 +98,23 @@ $(HANDOFF_DIR)/timing_model.sdc: $(FUNC_SDC) $(HANDOFF_DIR)/database.sha256
 		removed++; next } { print } END { if (!removed) exit 1 }' $< > $@ || { rm -f $@; exit 1; }
 	! grep -n set_driving_cell $@ || { rm -f $@; exit 1; }
 
+# The writer leaves out the forwarded clocks and the exceptions, so the same session
+# measures what their arcs need, and the model script adds them to the writer's model.
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/timing_model.sdc flow/timing_model.tcl \
-		flow/port_nets.tcl flow/checks.tcl /opt/signoff/sdc.tcl
+		flow/port_nets.tcl flow/checks.tcl /opt/signoff/sdc.tcl scripts/timing_model_clocks.py
 	$(call run_handoff,model_$*,CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_SS.spef \
-		SDC_FILE=$(HANDOFF_DIR)/timing_model.sdc OUT_FILE=$@,timing_model)
+		SDC_FILE=$(HANDOFF_DIR)/timing_model.sdc OUT_FILE=$(HANDOFF_DIR)/model_$*.written.lib \
+		FIGURES_FILE=$(HANDOFF_DIR)/model_$*.tsv,timing_model)
+	$(PYTHON) scripts/timing_model_clocks.py --model $(HANDOFF_DIR)/model_$*.written.lib \
+		--figures $(HANDOFF_DIR)/model_$*.tsv --out $@
 
 # READ-BACK
 # The hand-off netlist, parasitics and functional constraints timed again in OpenSTA, one
 # corner a session: worst setup and hold, the forwarded clocks at their pins, the mean
 # clk_core register clock and the lanes' hold at their pins. The integration notes quote
 # these figures. A figure that cannot be read stops the target.
-STA ?= sta
-HANDOFF_READBACK := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback_$(corner).txt)
+HANDOFF_READBACK := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback_$(corner).txt \
+	$(HANDOFF_DIR)/readback_shift_$(corner).txt)
 
 .PHONY: handoff-readback
 handoff-readback: $(HANDOFF_DIR)/readback.txt
@@ -117,6 +132,34 @@ $(HANDOFF_DIR)/readback_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.s
 		|| { tail -n 5 $(HANDOFF_DIR)/readback_$*.log; exit 1; }
 	@grep '^$* ' $(HANDOFF_DIR)/readback_$*.log > $@
 	@test $$(wc -l < $@) -eq 8 || { echo "read-back $*: expected 8 figures" >&2; rm -f $@; exit 1; }
+
+# Shift mode has no timing model. It is timed flat from the same netlist and parasitics
+# with its own constraints.
+$(HANDOFF_DIR)/readback_shift_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_shift.sdc \
+		scripts/handoff_readback.tcl /opt/signoff/sdc.tcl
+	@echo "read-back shift $*: $(HANDOFF_DIR)/readback_shift_$*.log"
+	@MODE=shift CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+		SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef SDC_FILE=$(HANDOFF_DIR)/$(TOP)_shift.sdc SDC_HELPER=/opt/signoff/sdc.tcl \
+		TOP=$(TOP) $(STA) -exit -no_init scripts/handoff_readback.tcl > $(HANDOFF_DIR)/readback_shift_$*.log 2>&1 \
+		|| { tail -n 5 $(HANDOFF_DIR)/readback_shift_$*.log; exit 1; }
+	@grep '^$* ' $(HANDOFF_DIR)/readback_shift_$*.log > $@
+	@test $$(wc -l < $@) -eq 2 || { echo "read-back shift $*: expected 2 figures" >&2; rm -f $@; exit 1; }
+
+# TRIAL TOP
+# The block's timing models at a trial top that gives the cluster's view, timed in OpenSTA
+# one corner a session, against a flat read-back of the netlist and parasitics. The check
+# fails where a port's slack differs by more than the tolerance.
+TRIAL_DIR := $(BUILD)/trial_timing
+TRIAL_TOLERANCE_PS := 2.0
+SIGNOFF_TIMING_DIR := $(BUILD)/signoff/$(TOP)/timing/func
+
+.PHONY: trial-timing
+trial-timing: $(HANDOFF_VIEWS) scripts/trial_timing.py scripts/trial_timing.tcl scripts/trial_timing.sdc \
+		/opt/signoff/sdc.tcl
+	$(PYTHON) scripts/trial_timing.py --handoff $(HANDOFF_DIR) --top $(TOP) --sdc $(FUNC_SDC) \
+		--trial-sdc scripts/trial_timing.sdc --tcl scripts/trial_timing.tcl --sta $(STA) \
+		--signoff $(SIGNOFF_TIMING_DIR) --tolerance $(TRIAL_TOLERANCE_PS) --out $(TRIAL_DIR) \
+		$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) "$(CORNER_LIBS_$(corner))")
 
 # EQUIVALENCE
 # The hand-off netlist proved equal to the RTL, with scan_en held low and scan_out left

@@ -69,8 +69,13 @@ set south_inputs [get_ports -filter "direction == input" {axi_* sb_*}]
 set south_outputs [get_ports -filter "direction == output" {axi_* sb_*}]
 set_input_delay {*}$half_outside -max 1000 $south_inputs
 set_input_delay {*}$half_outside -min 0 $south_inputs
-set_output_delay {*}$half_outside -max 1000 $south_outputs
-set_output_delay {*}$half_outside -min 0 $south_outputs
+# The cluster samples these outputs on clk_half_out, whose edge reaches its pin 100 to
+# 160 ps after the mean clk_half register clock, so their hold is also held against that
+# edge at the pin. Each output has both clocks, so every line adds its delay and none
+# ousts the other clock's when the constraints are read again after the tree.
+set_output_delay {*}$half_outside -max 1000 -add_delay $south_outputs
+set_output_delay {*}$half_outside -min 0 -add_delay $south_outputs
+set_output_delay -clock clk_half_out -min 0 -add_delay $south_outputs
 
 # EAST PHY LANES
 # The budget counts from the forwarded clock at its pin, where the PHY samples the lanes.

@@ -5,6 +5,7 @@ import sys
 
 SYNC_FIRST_STAGE = re.compile(r"u_sync_\w+?\\?[./]stage1(?![0-9A-Za-z_])")
 RESET_REGISTER = re.compile(r"\$_SDFF")
+RESET_ONLY_REGISTER = re.compile(r"\$_SDFF_")
 
 
 def read_rows(path, width):
@@ -47,12 +48,15 @@ def order_column(flops, bucket):
     # Falling-edge flops lead and rising-edge flops follow, so that shift never passes
     # from a rising-edge flop into a falling-edge one, which would skip a bit in the same
     # clock cycle. Within each edge the flops of one clock stay together, because every
-    # hop from one clock tree into another needs hold cells in both modes. The groups
-    # are walked north and south in turn from scan_in. A last group that would end in
-    # the north goes up its west half and down its east half, towards scan_out.
+    # hop from one clock tree into another needs hold cells in both modes. The divided
+    # trees arrive after the clk_core tree, so the clocks are taken in reverse order of
+    # their names (clk_quarter, clk_half, clk_core), and a hop between trees goes from
+    # a later tree into an earlier one, where hold is met. The groups are walked north
+    # and south in turn from scan_in. A last group that would end in the north goes up
+    # its west half and down its east half, towards scan_out.
     groups = []
     for edge in ("F", "R"):
-        for domain in sorted({f["domain"] for f in flops if f["edge"] == edge}):
+        for domain in sorted({f["domain"] for f in flops if f["edge"] == edge}, reverse=True):
             groups.append([f for f in flops if f["edge"] == edge and f["domain"] == domain])
     chain = []
     for index, group in enumerate(groups):
@@ -75,12 +79,14 @@ def order_column(flops, bucket):
 
     # A chain ends on a register with a reset, so that scan_out is known once the
     # block is out of reset. A register without one (FIFO read data, a snapshot)
-    # holds an unknown value after power-on. The nearest such rising-edge register
-    # moves to the tail.
-    for end in range(len(chain) - 1, -1, -1):
-        flop = chain[end]
-        if flop["edge"] == "R" and RESET_REGISTER.search(flop["name"]):
-            chain.append(chain.pop(end))
+    # holds an unknown value after power-on, and one with an enable as well can load
+    # an unwritten FIFO word after reset (a lane register). The nearest rising-edge
+    # register with a reset and no enable moves to the tail, or else the nearest with
+    # a reset.
+    for pattern in (RESET_ONLY_REGISTER, RESET_REGISTER):
+        tail = [end for end in range(len(chain)) if chain[end]["edge"] == "R" and pattern.search(chain[end]["name"])]
+        if tail:
+            chain.append(chain.pop(tail[-1]))
             break
     else:
         sys.exit("scan_chains.py: a chain holds no rising-edge register with a reset")

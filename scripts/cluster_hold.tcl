@@ -17,7 +17,9 @@ proc worst_hold {args} {
     if {![llength $ends]} {
         error "no hold path for $args"
     }
-    return [format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]]
+    # One path comes back for each path group, and the worst of them is taken.
+    set worst [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]
+    return [format %.1f [expr {$worst * 1e12}]]
 }
 
 set registers_from [all_registers -clock_pins]

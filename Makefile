@@ -122,12 +122,12 @@ include scripts/analysis.mk
 include flow/trial_top.mk
 
 # SIGN-OFF
-# Every stage to GDS, the whole sign-off run, the project's own checks and the hand-off
-# views. A failed
-# sign-off run is remembered and reported last, so that the own checks still run.
+# Every stage to GDS, the whole sign-off run, the project's own checks, the hand-off
+# views with their checks and the trial top. A failed sign-off run is remembered and
+# reported last, so that the own checks still run.
 .PHONY: signoff signoff-run
 
-signoff: signoff-run own-checks handoff handoff-readback handoff-equiv handoff-scan
+signoff: signoff-run own-checks handoff handoff-readback handoff-equiv handoff-scan trial-top
 	@if [ -e $(BUILD)/signoff/run_failed ]; then echo "the sign-off run failed" >&2; exit 1; fi
 
 signoff-run: route

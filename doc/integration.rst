@@ -2,16 +2,17 @@ Centaurus-TE integration notes
 ==============================
 
 ``centaurus_te`` is a hardened block of 102.06 x 183.60 um in ASAP7, with
-36,764 placed cells and 16 ``fakeregfile_128x64`` macros. It takes one clock,
+31,964 placed cells and 16 ``fakeregfile_128x64`` macros. It takes one clock,
 ``clk_core`` at 1.0 GHz, divides its own 500 MHz and 250 MHz clocks, and
 forwards them on ``clk_half_out`` and ``clk_quarter_out``. The functions, the
 clocks and the resets are given in the Centaurus-TE specification, and the
 ports and registers in the Centaurus-TE interface.
 
-These notes are for the chip integrator. Every figure below comes either from
-run 10 (the whole sign-off run that passed on the routed database of commit
-``22e2cd3``) or from ``make handoff``, ``make handoff-readback`` and ``make
-trial-timing`` of commit ``78b0d8c`` on that same database.
+These notes are for the chip integrator. Every figure below comes from
+run 11, the whole sign-off run that passed on the routed database of commit
+``210e400`` (release 1.0), or from ``make handoff``, ``make
+handoff-readback``, ``make trial-top`` and ``make trial-timing`` on that same
+database, unless it names another run.
 
 Views
 -----
@@ -91,67 +92,64 @@ Read-back
 mode back into OpenSTA, one corner and mode a session, in about three minutes
 on two threads. Shift mode has no timing model (see Timing models), so this
 flat read-back is how the views give its timing. The worst slack agrees with
-run 10's sign-off within 0.1 ps in the functional mode at every corner:
+run 11's sign-off within 0.1 ps in both modes at every corner:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode and corner
      - Setup slack, views
-     - Setup slack, run 10
+     - Setup slack, run 11
      - Hold slack, views
-     - Hold slack, run 10
+     - Hold slack, run 11
    * - func SS
-     - +73.0 ps
-     - +73.0 ps
-     - +31.8 ps
-     - +31.8 ps
+     - +57.3 ps
+     - +57.3 ps
+     - +14.9 ps
+     - +14.9 ps
    * - func TT
-     - +236.5 ps
-     - +236.5 ps
-     - +21.5 ps
-     - +21.5 ps
+     - +274.1 ps
+     - +274.1 ps
+     - +12.7 ps
+     - +12.7 ps
    * - func FF
-     - +288.4 ps
-     - +288.4 ps
-     - +12.9 ps
-     - +12.9 ps
+     - +314.4 ps
+     - +314.4 ps
+     - +6.5 ps
+     - +6.5 ps
    * - shift SS
-     - +859.5 ps
-     - +859.5 ps
-     - +21.5 ps
-     - +21.5 ps
+     - +852.4 ps
+     - +852.4 ps
+     - +15.5 ps
+     - +15.5 ps
    * - shift TT
-     - +903.7 ps
-     - +903.7 ps
-     - +18.9 ps
-     - +17.4 ps
+     - +898.5 ps
+     - +898.5 ps
+     - +12.8 ps
+     - +12.8 ps
    * - shift FF
-     - +927.4 ps
-     - +927.4 ps
-     - +12.3 ps
-     - +11.9 ps
+     - +924.4 ps
+     - +924.4 ps
+     - +6.5 ps
+     - +6.5 ps
 
-The shift hold at TT and FF reads 1.5 and 0.4 ps above sign-off. Sign-off
-times with a copy of the kit's sequential library from which the ``when``
-conditions of the clock gate's arcs are removed, and the read-back uses the
-kit's library as shipped. With scan enable held high those conditions leave
-out some of the clock gate's arcs. A trial read-back of shift TT with
-sign-off's copy gave +17.4 ps, equal to sign-off, so the difference lies
-in the library alone.
+On run 10's views the shift hold at TT and FF read 1.5 and 0.4 ps above
+sign-off. Sign-off times with a copy of the kit's sequential library from
+which the ``when`` conditions of the clock gate's arcs are removed, and the
+read-back uses the kit's library as shipped. A trial read-back of shift TT
+with sign-off's copy gave sign-off's figure, so the difference lay in the
+library alone. On run 11 it does not show.
 
 The functional read-back used to give 7.3 ps less setup than sign-off at
-SS, because its SPEF came from the router's own extractor. The worst path,
-from ``u_slice2/u_capture/branch_valid[1]`` to
-``u_slice2/u_asm/skid_headroom[4]``, is the same in both, and with the
-router's parasitics its data arrived 4.1 ps later and its required time
-fell 3.1 ps earlier. The run record of the hand-off timing gives the causes that were
-tested.
+SS, because its SPEF came from the router's own extractor. The worst path
+was the same in both, and with the router's parasitics its data arrived
+4.1 ps later and its required time fell 3.1 ps earlier. The run record of
+the hand-off timing gives the causes that were tested.
 
-Run 10's hold slack in shift mode is +11.9 ps at FF. The block's functional
-hold was repaired to a 20 ps margin so that it keeps about 12 ps at the fast
-corner, since hold inside a block can read a few picoseconds worse in flat
-timing at the top than in the block alone.
+Hold is repaired to 10 ps on the paths inside the block and to 20 ps on the
+paths from and to the ports, because a cluster's clock tree and wires move
+only the port paths (run 11). Run 11 keeps +6.5 ps of hold at FF in both
+modes, all of it inside the block, where the cluster's clock does not reach.
 
 Hand-off check
 ~~~~~~~~~~~~~~
@@ -557,18 +555,22 @@ against it. All 16 chains passed on run 10's views.
 Supply
 ------
 
-The block has one supply, ``VDD`` and ``VSS``, with its pins on five M9
-straps each, 1.6 um wide, from y = 2.15 to 181.45 um. The straps repeat
-every 21.6 um, with ``VDD`` centred at x = 9.36, 30.96, 52.56, 74.16 and
-95.76 um, and ``VSS`` at 6.16, 27.76, 49.36, 70.96 and 92.56 um. The top's
-grid must join every strap, as sign-off fed each rail over all five.
+The block has one supply, ``VDD`` and ``VSS``. Its pins are six M9 straps of
+each rail, 1.6 um wide, from y = 2.15 to 181.45 um, in pairs over the macro
+columns and 14.688 um apart: ``VDD`` centred at x = 17.012, 31.700, 46.388,
+61.076, 75.764 and 90.452 um, and ``VSS`` 3.2 um west of each, at 13.812,
+28.500, 43.188, 57.876, 72.564 and 87.252 um. The abstract also gives the M8
+straps under them as pins, 1.6 um wide in pairs every 10.8 um. The top's grid
+must join every M9 strap, as sign-off fed each rail over all six. The pitch
+follows the macro columns, so a top grid on another pitch meets the straps
+through its own M9 or a band across them.
 
 The specification's limit of 3% static IR drop per rail applies to this
-block alone. Run 10 measured 2.836% on ``VDD`` (19.8 mV) and 2.616% on
-``VSS``, with ideal supplies at the M9 pins, 68.3 mW on the sustained
-workload and 2.0 mW for each macro. In a hierarchy the drop of the top's
-grid up to these pins adds to the block's own, so the chip's limit is
-shared between the levels, and the block already takes these figures of it.
+block alone. Run 11 measured 0.88% on ``VDD`` (6.1 mV) and 0.83% on ``VSS``, with
+ideal supplies at the M9 pins, 68.0 mW on the sustained workload and 2.0 mW for
+each macro. In a hierarchy the drop of the top's grid up to these pins adds
+to the block's own, so the block's share of a chip budget is these figures,
+and the rest is left to the cluster's grid.
 
 Port budgets
 ------------
@@ -638,6 +640,27 @@ What the integrator must not change
   ``clk_half_out`` or ``clk_quarter_out``.
 - The power-on order and the functional values of ``scan_mode`` and
   ``scan_en``.
+
+ECOs on the frozen database
+---------------------------
+
+Release 1.0 freezes the routed database of run 11. ``make signoff`` rebuilds
+it to the same DEF from the committed files, at the router's fixed thread
+count, so the database itself is never edited or kept:
+
+- A change after the freeze is an ECO: a script of its own that reads the
+  frozen database and writes a new one, run by make after the last stage.
+  The RTL, the constraints and the flow's scripts of the release stay as
+  they are.
+- An RTL or test change comes as a patch that make applies to a copy, and
+  the patched netlist's cones are copied into the database. No tool here
+  computes a functional patch.
+- An ECO keeps the pins, the macros, the power grid, the clock roots and
+  gates, and the scan chain order. It may add, resize or remove standard
+  cells and route their nets again incrementally.
+- Each ECO has its own sign-off configuration, with the same limits and a
+  ``[frozen]`` table that names what it may change, and its hand-off views,
+  read-back and trial top are made again from its database.
 
 Known limits
 ------------

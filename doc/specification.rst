@@ -613,14 +613,32 @@ Modes
        every clock gate forced on
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. They are
-stitched after placement.
+stitched after placement, each over one column of the core:
+
+- Falling-edge flops lead and rising-edge flops follow, so that shift never
+  passes from a rising-edge flop into a falling-edge one.
+- Within each edge the flops of one clock stay together. Every hop from one
+  clock tree into another needs hold cells in both modes, and a chain now
+  makes a few such hops instead of one at every domain boundary it meets.
+- The groups are walked north and south in turn from ``scan_in``, row by
+  row, and a last group that would end in the north goes up its west half
+  and down its east half towards ``scan_out``.
+- A chain ends on a rising-edge register with a reset and no enable, so that
+  ``scan_out`` is known once the block is out of reset. A register with an
+  enable can load an unwritten FIFO word after reset.
+
+Scan data pins are timed for hold in ``func`` as well as in ``shift``. The
+timer does not make the check on ``SI`` depend on ``scan_en``, and a hop
+between two flops is the same wire between the same two leaves of the same
+tree in both modes. We did not add a false path for them, so the hop is
+repaired once, to the block's own hold margin, and both modes see it.
 
 Floorplan
 ---------
 
 The outline is sized from the synthesized netlist, not from the plan's
 estimate, by ``flow/floorplan.py``. The figures below are from the routed
-databases of runs 09 and 10, which share the synthesis and the floorplan.
+databases of runs 09 to 11, which share the synthesis and the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -671,30 +689,52 @@ Power grid
 ~~~~~~~~~~
 
 Signals route on M1 to M7. The supply runs on M1 and M2 rails, straps on M5
-(5.4 um pitch), M6 (10.8 um) and M7 (21.6 um), and a mesh on M8 and M9
-(1.6 um wide, 21.6 um pitch), whose M9 straps are the block's supply pins. The
-M6 straps are at half the platform's density to leave M6 free for the read
-data that crosses the macros. The macros' M4 rails are joined by M5 straps at
-2.16 um pitch in a macro grid. The static drop at the sustained workload, with
-2.0 mW per macro assumed, is 2.84% on VDD and 2.62% on VSS (run 10), against
-3% per rail. The worst point is at a macro of core 1.
+(5.4 um pitch) and M6 (10.8 um), and upper straps on M7, M8 and M9, whose M9
+straps are the block's supply pins. The M6 straps are at half the platform's
+density to leave M6 free for the read data that crosses the macros. The
+macros' M4 rails are joined by M5 straps at 2.16 um pitch in a macro grid,
+which meet the core's M6 straps.
+
+The upper straps are placed from the macro columns, which stand 14.688 um
+apart (centres at 44.788, 59.476, 74.164 and 88.852 um):
+
+- M7 has a VSS and VDD pair (0.544 um wide, one width apart) centred on every
+  macro column and midway between columns, 7.344 um apart.
+- M9 has a pair (1.6 um wide) centred on every macro column, 14.688 um
+  apart, and M8 a pair every 10.8 um, which crosses each macro band three
+  times.
+
+With a strap pair over every macro, a macro's current climbs from its M5
+straps through M6 to the M7 pair above it. In run 10's grid (M7 and M9 at a
+21.6 um pitch) the second macro of each band had no M7 strap over it, and
+its current ran 7 um along M6 first. Read by layer, M6 and M7 then held
+1.1 and 0.9 of the 2.84 points of VDD drop (``make ir-layers``).
+
+The static drop at the sustained workload, with 2.0 mW per macro assumed, is
+0.88% on VDD (6.1 mV) and 0.83% on VSS (run 11), against the specification's 3% per
+rail. This is the block's own share of a cluster's drop, which adds to the
+drop of the cluster's grid up to the block's M9 pins.
 
 Clock tree
 ----------
 
 - The divider is clocked from the core mux itself, one buffer ahead of the
   ``clk_core`` tree, so the divided clocks do not carry the whole
-  ``clk_core`` depth. ``clk_core`` is delayed toward the divided clocks within
-  its insertion limit.
+  ``clk_core`` depth. ``clk_core`` is then delayed toward the divided clocks
+  by cells ahead of its tree: each time the largest of a delay cell and three
+  buffer sizes (``CLOCK_BALANCE_CELLS``) that brings its mean register clock
+  closer to the divided clocks' and keeps its latest register within 333 ps
+  by the placement estimate.
 - Each forwarded clock port has its own buffer beside its mux, so the port's
   load stays off the divided tree.
 - The macro read clock gates are taken off the tree while it is built and
-  are hung on the leaves of their own input registers afterwards, so a macro
-  is not clocked apart from its registers. The macro read clock pins arrive 40 to
-  70 ps after the ``clk_half`` registers, which the half-cycle macro input
-  path absorbs. The macro write clock gates stay on the tree, whose builder
-  balances them; the write clock pins arrive within the ``clk_core``
-  register spread.
+  are hung one level above the leaf of their own falling-edge input
+  registers afterwards. The gate's own delay (about 63 ps at SS) takes the
+  place of the leaf buffer's, so the macro's read clock pin meets the
+  ``clk_half`` registers. Hung on the leaf itself, as in run 10, it followed
+  them by 40 to 70 ps. The macro write clock gates stay on the tree, whose
+  builder balances them, and the write clock pins arrive within the
+  ``clk_core`` register spread.
 - The enable registers of the root gates are ordinary leaves of the ungated
   tree, and their enables are timed as clock-gating checks.
 - In shift mode delay cells on the scan clock branch to the divided muxes
@@ -702,7 +742,7 @@ Clock tree
 
 Measured from the ``clk_core`` pin at the slow corner with extracted
 parasitics, over the registers and the macro clock pins of each domain
-(``make clock-report``, run 10):
+(``make clock-report``, run 11):
 
 .. list-table::
    :header-rows: 1
@@ -715,27 +755,29 @@ parasitics, over the registers and the macro clock pins of each domain
      - Insertion limit (ps)
    * - clk_core
      - 5,924
-     - 16 write clocks, 313.5 to 323.0 ps
-     - 309 to 335
-     - 26.1
+     - 16 write clocks, 296.5 to 305.1 ps
+     - 288 to 312
+     - 24.2
      - 350
    * - clk_half
      - 1,536
-     - 16 read clocks, 401.7 to 413.7 ps
-     - 343 to 414
-     - 70.8
+     - 16 read clocks, 371.7 to 390.1 ps
+     - 350 to 390
+     - 40.2
      - 420
    * - clk_quarter
      - 170
      - none
-     - 342 to 348
+     - 341 to 347
      - 5.8
      - 420
 
-The worst skew over crossing register pairs is 48.7 ps (clk_core to
-clk_half), against 80 ps. The two divider registers (62 ps) are the divided
-clocks' source, ahead of every tree; the report lists them and their pairs,
-and their paths are judged by hold slack instead.
+The worst skew over crossing register pairs is 70.3 ps (``clk_half`` to
+``clk_core``), against 80 ps. The balance ahead of the ``clk_core`` tree stops
+short of the divided clocks to keep ``clk_core`` within its insertion limit,
+and the crossing pairs carry the rest. The two divider registers (64 ps) are
+the divided clocks' source, ahead of every tree; the report lists them and
+their pairs, and their paths are judged by hold slack instead.
 
 Timing budgets
 --------------
@@ -747,14 +789,19 @@ FF.
   scan flop clock-to-output and 22 ps of setup, and 5% on the path, which
   leaves about 840 ps of logic and wire. The deepest stage is the admission
   bound in stage 2 (the skid headroom adder chain, about 25 cells), not the
-  crossbar. Its slack after routing is +73 ps (run 10).
+  crossbar. Its slack after routing is +57 ps (run 11).
 - A macro input has half a period from its falling-edge register: 500 ps less
   30 ps of uncertainty, the register's clock-to-output and the macro's 50 ps
   of setup with its 10% derate. Its hold is half a period too.
 - West inputs have 1000 - 450 - 30 = 520 ps to the capture registers. Their
   minimum delay of 0 ps counts from the mean clock arrival at those
   registers, and hold needs about 5 delay cells on each retire bit.
-- South inputs and outputs have 2000 - 1000 - 60 = 940 ps on ``clk_half``.
+- South inputs and outputs have 2000 - 1000 - 60 = 940 ps on ``clk_half``,
+  counted from the mean ``clk_half`` register clock. The cluster samples the
+  outputs on ``clk_half_out``, whose edge reaches its pin 100 to 160 ps
+  after that mean at SS, so their hold is also held against that edge at the
+  pin with a minimum output delay of 0 ps. Without it they had -40.3 ps of
+  hold there at SS (run 10, ``make trial-timing``).
 - East outputs launch from ``clk_quarter`` registers in the east strip and
   have 4000 - 1600 - 120 = 2280 ps to the pin, counted against the forwarded
   clock at its pin. Their slack is about +2045 ps, and their hold against the
@@ -764,6 +811,13 @@ FF.
   to export path is timed with a 2 ns requirement because both divided clocks
   rise on the same counter step.
 - A root gate's enable has about 600 ps from a leaf register.
+- Hold is repaired to 10 ps on the paths inside the block and to 20 ps on
+  the paths from and to the ports. The 10 ps cover the gap between the
+  flow's estimates and the sign-off extraction (run 09 kept +5.9 ps at FF).
+  A cluster's clock tree and wires move only the port paths. With
+  ``clk_core`` brought in by a weaker driver and behind a 300 ps cluster
+  tree with a 5% spread, the worst internal hold at FF stays where it was,
+  and the inputs lose 31 ps (``make cluster-hold``, runs 10 and 11).
 
 The only timing exceptions are on the asynchronous reset pins and the scan
 pins in functional mode, each with its reason in the constraints.

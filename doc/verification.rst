@@ -322,8 +322,8 @@ the right direction. In the last 8 cycles of the random pattern the
 simulation also reads every flop through its inverted output, and each value
 must be the bit that the file's order, edges and polarity put there. The
 script then traces each chain in the netlist and compares every flop, edge
-and polarity with the file. On run 10's views all 16 chains (7,632 flops)
-passed in 8 s. Chains 8 to 14 start with falling-edge flops and take 476
+and polarity with the file. On run 10's and run 11's views all 16 chains
+(7,632 flops) passed, in 8 s on run 10's. Chains 8 to 14 start with falling-edge flops and take 476
 shift cycles for 477 flops.
 
 The target was seen to fail on four bad chain files:

@@ -98,9 +98,22 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,321
+   * - 11 closure (records 11 to 16)
+     - ``210e400``
+     - SIGNOFF PASS
+     - +57.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 5,015
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
-with ``--record`` (last on run 10), and its record check holds later runs to
-it. Run 08 is the mutant work on the bench alone. DRC counts are the markers that
-the sign-off command judges. The ASAP7 deck also reports about 18,000 markers
-in 15 rules that stock blocks break too, which are not judged.
+with ``--record`` (last on run 11), and its record check holds later runs to
+it. Records 11 to 16 each take one part of the work on run 11's database: hold
+repair by path class, the macro read clocks, the power grid, the retire to
+FIFO write latency on the RTL, the hand-off timing and the trial top. Run 08
+is the mutant work on the bench alone. DRC counts are the markers that the
+sign-off command judges. The ASAP7 deck also reports markers in 14 to 15
+rules that stock blocks break too (about 18,000 in run 09, 30,260 in run 11
+on the windows that the deck drew), which are not judged.

@@ -4,7 +4,7 @@ Trial top against the abstract
 Run 10's abstract obstructed every layer the block uses (M1 to M9) over the
 whole die, with every pin inside the obstruction on its own layer, and no top
 had been routed against it. We rewrote the abstract and routed a small top
-against it on run 10's routed database.
+against it, first on run 10's routed database and then on run 11's.
 
 Change
 ------
@@ -35,8 +35,9 @@ top port of its name, and routes it:
   layer's pitch, so the top's tracks meet the block's pins.
 - The 827 top ports are held to the side of their block pin (482 west, 133
   east, 212 south) and placed by the pin placer on M4 and M5.
-- An M8/M9 ring of two 1.6 um bands runs round the block, and ten M9 straps
-  lie over the block's own, from the south band to the north band, with a via
+- An M8/M9 ring of two 1.6 um bands runs round the block, and M9 straps
+  (ten on run 10, twelve on run 11) lie over the block's own, from the
+  south band to the north band, with a via
   to the band of their rail. The grid generator cuts a strap at a placed
   block, so the straps are drawn by the script.
 - Global and detailed routing on M2 to M7.
@@ -46,6 +47,8 @@ the abstract and the technology LEF, and fails on a connected block pin that
 no top route joins to its top port, a block pin left unconnected, a top port
 on another side than its block pin, a top wire over the block's obstruction,
 or a marker in the router's DRC report.
+
+On run 10's database:
 
 .. code-block:: text
 
@@ -58,13 +61,26 @@ or a marker in the router's DRC report.
    0 block pins not connected, 0 top ports off their side, 0 nets over the obstruction,
    0 DRC markers
 
-The whole target takes about 6 s, and two runs wrote the same DEF.
+The whole target takes about 6 s, and two runs wrote the same DEF. On run
+11's database (commit ``210e400``), whose grid has six M9 straps of each rail
+over the macro columns, ``make signoff`` ran it again:
+
+.. code-block:: text
+
+   abstract: pin access cut on M4 615, M5 212; supply pins on M8 M9 with VDD 22, VSS 23 shapes
+   hand-off check: 14 passed, 827 ports
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 7158 um.
+   trial top: 827 signal pins and 12 supply straps of u_block connected, 0 unreached,
+   0 block pins not connected, 0 top ports off their side, 0 nets over the obstruction,
+   0 DRC markers
 
 .. image:: trial_top.png
    :width: 250
 
-``runs/trial_top.png`` is ``build/trial_top/trial_top_small.png``, which
-the target scales from the picture of ``flow/trial_top_picture.tcl`` to 250
+``runs/trial_top.png`` is ``build/trial_top/trial_top_small.png`` of run
+11, which the target scales from the picture of ``flow/trial_top_picture.tcl`` to 250
 pixels wide with ImageMagick's ``convert``. The retire and clock wires are on the west, the PHY wires on the east and the
 AXI, sideband and scan wires on the south. The block's M8 straps show through
 the grey outline.
@@ -128,7 +144,7 @@ Not checked
   now leaves room between the straps.
 - The top was not merged into a GDS, and no DRC deck, LVS or antenna check
   ran on it. The DRC figure is the router's own.
-- The top grid was not analysed for IR drop. It joins the ten M9 straps and
+- The top grid was not analysed for IR drop. It joins the block's M9 straps and
   leaves the block's M8 straps to the block's own vias.
 - The grid generator warns (PSM-9098) that the block's supply pins are cut
   off from the ring. It checks before the straps are drawn, and the trial's

@@ -169,8 +169,8 @@ Hand-off check
 - ``scan_chains.txt`` names the script that wrote it and lists every
   ``scan_in`` and ``scan_out`` port once, with its direction.
 
-On run 10's views all checks passed on 827 ports. The check was seen to fail
-on these bad inputs:
+On run 11's views all 14 checks passed on 827 ports. The check was seen to
+fail on these bad inputs:
 
 - A netlist written without the port renaming, as the flow once wrote it,
   failed on ``assign clk_half_out = clk_half_out_pin`` and its quarter twin.
@@ -186,6 +186,7 @@ on these bad inputs:
 - The FF model of commit ``1a64ad3``, written before the forwarded clock
   arcs, failed the clock arc check on ``clk_half_out`` and
   ``clk_quarter_out``.
+- A chain file with chain 7 left out failed the chain file check.
 
 Abstract
 ~~~~~~~~
@@ -204,9 +205,9 @@ whole die, and ``scripts/abstract_lef.py`` then opens the pins:
   above and below the pin stay closed.
 - M8 and M9 hold only the supply grid, so they carry no obstruction.
   Every supply shape on them is written as a pin shape as drawn. On run
-  10's database that is the five M9 straps of each rail and the M8 straps
-  between them (eight of ``VDD``, nine of ``VSS``). The build stops if a
-  signal wire or pin of the block lies above M7.
+  11's database that is the six M9 straps of each rail and the M8 straps
+  under them (22 shapes of ``VDD`` and 23 of ``VSS`` in all). The build
+  stops if a signal wire or pin of the block lies above M7.
 
 A top wire can therefore reach a signal pin only along the pin's layer from
 outside the block, and it joins the supply on the M9 straps. The block was
@@ -217,12 +218,12 @@ on M8 or M9, between the straps, must time that coupling itself.
 R0, as at the cluster, in a die 8.64 um larger on each side (119.34 x
 200.88 um), so that the top's tracks meet the block's pins. Every one of the
 827 signal pins is wired to a top port on the same side, and an M8/M9 ring
-joins the ten M9 straps. On run 10's database the router left no DRC
-marker, and the target's own check found every pin and strap reached from
-its top port and no top wire over the obstruction. The router also reached
-every signal pin through run 10's fully blocked abstract without a marker,
-and only the ten straps shorted there, so the lanes are held by the
-hand-off check and the trial's own check, not by the router.
+joins the twelve M9 straps. On run 11's database, as on run 10's, the router
+left no DRC marker, and the target's own check found every pin and strap
+reached from its top port and no top wire over the obstruction. The router
+also reached every signal pin through run 10's fully blocked abstract
+without a marker, and only the M9 straps shorted there, so the lanes are
+held by the hand-off check and the trial's own check, not by the router.
 
 Timing models
 -------------
@@ -305,9 +306,9 @@ clock's arrival at its pin, are compared, one corner a session, and the
 target fails where one differs by more than 2 ps. It took about four minutes
 on two threads.
 
-On run 10's database 1,815 of the 1,818 figures agree within 1.3 ps. The
-table gives the worst slack of each group, model and flat, and the largest
-difference of any port in it:
+On run 11's database 1,814 of the 1,818 figures agree within 2 ps, and the
+four others are all of ``axi_arvalid``. The table gives the worst slack of
+each group, model and flat, and the largest difference of any port in it:
 
 .. list-table::
    :header-rows: 1
@@ -318,77 +319,77 @@ difference of any port in it:
      - FF, model / flat
      - Largest difference
    * - lanes, setup
-     - 1990.5 / 1990.6 ps
-     - 2084.4 / 2084.4 ps
-     - 2136.9 / 2136.9 ps
-     - 0.1 ps
-   * - lanes, hold
-     - 86.2 / 86.1 ps
-     - 55.1 / 55.0 ps
-     - 37.3 / 37.3 ps
+     - 2033.3 / 2033.2 ps
+     - 2115.5 / 2115.5 ps
+     - 2161.0 / 2161.0 ps
      - 0.2 ps
+   * - lanes, hold
+     - 100.6 / 100.6 ps
+     - 65.7 / 65.7 ps
+     - 45.4 / 45.4 ps
+     - 0.1 ps
    * - AXI and sideband outputs, setup
-     - 725.3 / 725.3 ps
-     - 797.2 / 797.3 ps
-     - 838.2 / 838.2 ps
-     - 0.1 ps
+     - 507.8 / 507.6 ps
+     - 638.7 / 638.6 ps
+     - 712.2 / 712.2 ps
+     - 0.2 ps
    * - AXI and sideband outputs, hold
-     - -40.3 / -40.3 ps
-     - -34.1 / -34.1 ps
-     - -31.5 / -31.6 ps
-     - 0.1 ps
+     - 174.5 / 174.5 ps
+     - 112.1 / 112.1 ps
+     - 75.9 / 75.9 ps
+     - 0.2 ps
    * - AXI and sideband inputs, setup
-     - 407.5 / 417.7 ps
-     - 563.1 / 569.9 ps
-     - 649.1 / 654.4 ps
-     - 10.1 ps (``axi_arvalid``); 1.3 ps for the others
+     - 280.7 / 281.9 ps
+     - 478.6 / 483.1 ps
+     - 586.3 / 593.0 ps
+     - 12.9 (``axi_arvalid``) ps
    * - AXI and sideband inputs, hold
-     - 239.6 / 239.1 ps
-     - 167.9 / 167.9 ps
-     - 124.7 / 124.8 ps
-     - 0.5 ps
+     - 299.0 / 298.7 ps
+     - 212.5 / 212.4 ps
+     - 161.5 / 161.5 ps
+     - 4.6 (``axi_arvalid``) ps
    * - ``scan_out``, bound
-     - 812.7 / 812.7 ps
-     - 868.1 / 868.1 ps
-     - 898.5 / 898.6 ps
+     - 772.5 / 772.5 ps
+     - 839.4 / 839.5 ps
+     - 878.5 / 878.5 ps
      - 0.1 ps
    * - ``scan_in`` and resets, bound
-     - 790.6 / 790.7 ps
-     - 857.4 / 857.5 ps
-     - 890.6 / 890.7 ps
-     - 0.6 ps
+     - 780.7 / 780.7 ps
+     - 849.4 / 849.5 ps
+     - 883.8 / 883.9 ps
+     - 0.9 ps
    * - ``clk_half_out`` at its pin, early and late
-     - 421.0, 487.1 / 420.3, 487.9 ps
-     - 306.1, 353.3 / 305.7, 353.6 ps
-     - 240.7, 276.5 / 240.5, 276.9 ps
+     - 431.4, 497.7 / 430.5, 498.5 ps
+     - 314.1, 361.6 / 313.6, 362.0 ps
+     - 247.2, 283.5 / 246.8, 283.9 ps
      - 0.8 ps
    * - ``clk_quarter_out`` at its pin, early and late
-     - 385.3, 444.1 / 384.8, 444.9 ps
-     - 276.8, 318.5 / 276.4, 318.9 ps
-     - 214.8, 246.4 / 214.5, 246.8 ps
+     - 384.9, 444.9 / 384.1, 445.8 ps
+     - 276.5, 319.1 / 276.0, 319.5 ps
+     - 214.6, 246.9 / 214.2, 247.3 ps
      - 0.9 ps
 
-The flat figures of the lanes and of ``scan_out`` equal the output slack of
-run 10's sign-off reports at every corner within 0.1 ps. The check fails on
-the setup of ``axi_arvalid``, where the model reads 10.1, 6.8 and 5.3 ps
-less than the flat timing. The router's timer, in which the model's figures
-are measured, gives the ``OA332x1_ASAP7_75t_L`` on that path 66.4 ps where
-OpenSTA and sign-off give 56.9 ps, so the model is pessimistic there. The
-same figures could not be measured in OpenSTA, which crashed once the
-session added its delays. With the model of commit ``1a64ad3`` in place of
+The flat figures of the lanes, of the AXI and sideband outputs and of
+``scan_out`` equal the slack of run 11's sign-off reports at every corner
+within 0.1 ps. The check fails on ``axi_arvalid``, where the model's setup
+reads 12.9, 9.3 and 7.5 ps less than the flat timing and its hold 4.6 ps
+less at SS. The router's timer, in which the model's figures are measured,
+gives the ``OA332x1_ASAP7_75t_L`` on that path more delay than OpenSTA and
+sign-off do (66.4 against 56.9 ps on run 10), so the model is pessimistic
+there. The same figures could not be measured in OpenSTA, which crashed once
+the session added its delays. On run 10 the check failed on the same port
+by 10.1, 6.8 and 5.3 ps. With the model of commit ``1a64ad3`` in place of
 the SS model, the same target failed on 606 figures, the forwarded clocks
 with no latency first.
 
 The AXI and sideband budgets count in the block from its mean ``clk_half``
-register clock (324.6 ps at SS), while the cluster clocks its side from
-``clk_half_out``, whose edge reaches the pin about 96 to 163 ps later. As the
-cluster sees them at the pin, the outputs keep 725.3 ps of setup but -40.3
-ps of hold at SS (-34.1 ps at TT, -31.6 ps at FF) with the budget's 0 ps
-minimum output delay, against +104.5, +71.2 and +51.5 ps from the mean
-register clock in run 10's sign-off. A cluster register on ``clk_half_out``
-therefore needs about 40 ps of hold delay on these outputs, more its own
-clock insertion. The models show it, because their arcs count from the
-forwarded edge at the pin.
+register clock, while the cluster clocks its side from ``clk_half_out``,
+whose edge reaches the pin 100 to 160 ps later at SS. On run 10, which held
+the outputs only against the mean, they had -40.3 ps of hold at SS against
+``clk_half_out`` at the pin (-34.1 ps at TT, -31.6 ps at FF). Run 11 holds
+them against both, and keeps +174.5, +112.1 and +75.9 ps there. The models
+show these figures, because their arcs count from the forwarded edge at the
+pin.
 
 Pin order
 ---------
@@ -451,35 +452,42 @@ the port budgets take as their reference, from ``make handoff-readback``:
      - ``clk_quarter_out``
      - Mean ``clk_core`` register clock
    * - SS
-     - 420.3 to 487.9 ps
-     - 384.8 to 444.9 ps
-     - 295.7 ps
+     - 430.5 to 498.5 ps
+     - 384.1 to 445.8 ps
+     - 273.7 ps
    * - TT
-     - 305.7 to 353.6 ps
-     - 276.4 to 318.9 ps
-     - 215.8 ps
+     - 313.6 to 362.0 ps
+     - 276.0 to 319.5 ps
+     - 199.5 ps
    * - FF
-     - 240.5 to 276.9 ps
-     - 214.5 to 246.8 ps
-     - 170.8 ps
+     - 246.8 to 283.9 ps
+     - 214.2 to 247.3 ps
+     - 157.7 ps
 
 What the cluster must time against them:
 
 - The AXI and sideband ports belong to ``clk_half``. The cluster clocks its
   side of them with ``clk_half_out``, never with a divider of its own,
-  because only the forwarded clock carries the block's phase. Against
-  ``clk_half_out`` at the pin the outputs have negative hold, as given under
-  Timing models.
+  because only the forwarded clock carries the block's phase. The budgets
+  count from the mean ``clk_half`` register clock, which ``clk_half_out``
+  follows at its pin by 100 to 160 ps at SS, and the outputs are also held
+  against ``clk_half_out`` at the pin with a minimum output delay of 0: their
+  hold slack against that edge is +174.5 ps (SS), +112.1 ps (TT) and
+  +75.9 ps (FF) in run 11's sign-off. A cluster register on ``clk_half_out``
+  may take at most that much clock insertion behind the pin, less its own
+  hold time. Run 10, without that constraint, had -40.3 ps at SS there.
 - The PHY samples the lanes and ``phy_valid`` on the rising edge of
   ``clk_quarter_out`` after the one that launched them. At the pins, with
   a minimum output delay of 0, the 8 ps hold uncertainty and the derates,
-  the lanes' hold slack against the forwarded edge is 86.1 ps (SS), 55.0 ps
-  (TT) and 37.3 ps (FF). The wire from the pin to the PHY may therefore
-  delay ``clk_quarter_out`` by at most 37.3 ps more than any lane, less the
+  the lanes' hold slack against the forwarded edge is 100.6 ps (SS), 65.7 ps
+  (TT) and 45.4 ps (FF). The wire from the pin to the PHY may therefore
+  delay ``clk_quarter_out`` by at most 45.4 ps more than any lane, less the
   PHY's own hold time.
 - The retire buses are launched by the cluster on ``clk_core``. The cluster
   must balance its launch registers to the block's mean register clock in
-  the table above.
+  the table above. The inputs keep 16.1 ps of hold at FF. Behind a 300 ps
+  cluster tree with a 5% spread that the block does not share, they would
+  have -15.1 ps (``make cluster-hold``), so the cluster must time them flat.
 
 The timing models carry an arc from ``clk_core`` to each forwarded pin, from
 which a top that declares the forwarded clocks on the block's pins takes
@@ -536,8 +544,8 @@ Modes
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched after
 placement. In shift mode ``clk_half_out`` and ``clk_quarter_out`` both carry
-``scan_clk``. Each chain ends on a register with a reset, so ``scan_out``
-is known after power-on. The chip's test controller must hold both pins low
+``scan_clk``. Each chain ends on a register with a reset and no enable, so
+``scan_out`` is known once the block is out of reset. The chip's test controller must hold both pins low
 in functional mode, because the functional timing views are valid only
 under that case. There is no capture mode in the constraints.
 
@@ -546,11 +554,11 @@ holds 477 flops, and ``scan_out`` gives the complement of the bit shifted
 in. Chains 0 to 7 and 15 hold rising-edge flops only and take 477 shift
 cycles. Chains 8 to 14 start with falling-edge flops, which take a bit in the
 cycle it is applied, so they take 476. A flop's polarity says whether it
-holds the bit or its complement. On run 10's views it alternates along every
+holds the bit or its complement. On run 11's views it alternates along every
 chain, since each flop drives the next from its inverted output and no chain
 passes an inverter. ``make handoff-scan`` shifts every chain of the hand-off
 netlist against this file and the pin order, and reads every flop's value
-against it. All 16 chains passed on run 10's views.
+against it. All 16 chains passed on run 10's and run 11's views.
 
 Supply
 ------
@@ -671,12 +679,12 @@ Known limits
   estimate from its typical view.
 - The exceptions on the reset and scan pins are not in the timing models,
   and a top must state them again, as under Timing models. The models are
-  up to 10.1 ps pessimistic in the setup of ``axi_arvalid``, which fails
-  ``make trial-timing``.
+  up to 12.9 ps pessimistic in the setup of ``axi_arvalid`` and 4.6 ps in
+  its hold, which fails ``make trial-timing``.
 - The timing models cover the ``func`` mode only. Shift mode has no model,
   because its paths across the boundary are the 16 scan chains, whose hold
   at the joints with the cluster's chains is the tightest figure of the mode
-  (+11.9 ps inside the block at FF) and depends on the common ``scan_clk``
+  (+6.5 ps inside the block at FF) and depends on the common ``scan_clk``
   path, which only flat timing credits. The cluster times shift flat from
   the netlist, SPEF and shift SDC, as ``make handoff-readback`` does.
 - The abstract has been routed against only at the trial top, by one
@@ -688,8 +696,15 @@ Known limits
   read-back lie inside the block and agree with sign-off, but its port
   slacks at TT and FF were not compared with sign-off's.
 - Equivalence of the hand-off netlist with the RTL is proved by ``make
-  handoff-equiv`` (run 10's views: equivalent, in 14 s) with ``scan_en``
+  handoff-equiv`` (run 11's views: equivalent) with ``scan_en``
   held low and ``scan_out`` left out on both sides, since the RTL ties the
-  scan outputs to zero. Shift mode is not compared.
+  scan outputs to zero. Shift mode is not compared for equivalence. It is
+  simulated instead: ``make handoff-scan`` shifts every chain of the
+  hand-off netlist by the chain file.
+- The specification's port limits count the AXI and sideband budgets from
+  the mean ``clk_half`` register clock, and the sign-off command checks the
+  budgets from there. The hold against ``clk_half_out`` at the pin comes
+  from the block's own constraints, which sign-off times, not from the
+  limits.
 - The forwarded clock latencies in the table were read with the 10 fF load
   of sign-off. A longer wire to the cluster or the PHY adds to them.

@@ -4,7 +4,7 @@ Hand-off timing
 The read-back of run 10's hand-off views gave 7.3 ps less setup than the
 sign-off run at SS, and the timing models had no arcs for the forwarded
 clocks. Both were worked on run 10's routed database (commit ``22e2cd3``),
-which was not rebuilt.
+and then run again on run 11's (commit ``210e400``).
 
 Read-back against sign-off
 --------------------------
@@ -117,6 +117,39 @@ ps of hold at SS, where sign-off, counting from the mean ``clk_half``
 register clock, gives +104.5 ps. The integration notes give the figures and
 what the cluster must do.
 
+On run 11's database
+--------------------
+
+``make handoff``, ``make handoff-readback`` and ``make trial-timing`` ran
+again on run 11's views. The read-back equals run 11's sign-off in both
+modes at every corner within 0.1 ps:
+
+.. code-block:: text
+
+   SS setup_slack_ps 57.3        SS hold_slack_ps 14.9      SS shift_hold_slack_ps 15.5
+   TT setup_slack_ps 274.1       TT hold_slack_ps 12.7      TT shift_hold_slack_ps 12.8
+   FF setup_slack_ps 314.4       FF hold_slack_ps 6.5       FF shift_hold_slack_ps 6.5
+
+The shift hold at TT and FF, which read 1.5 and 0.4 ps above sign-off on
+run 10, now equals it.
+
+.. code-block:: text
+
+   SS  clk_half_out inputs, setup         109      280.7      281.9     12.9          -
+   SS  clk_half_out outputs, hold          42      174.5      174.5      0.2      174.5
+   SS  clk_quarter_out outputs, hold      132      100.6      100.6      0.1      100.6
+   trial timing: 4 differences over 2.0 ps or untimed, such as:
+     SS axi_arvalid max: model 280.7 ps, flat 293.6 ps
+     SS axi_arvalid min: model 336.3 ps, flat 340.9 ps
+     TT axi_arvalid max: model 478.6 ps, flat 487.9 ps
+     FF axi_arvalid max: model 586.3 ps, flat 593.8 ps
+
+1,814 of the 1,818 figures agree within 2 ps. ``axi_arvalid`` stays the one
+port that fails, now by 12.9, 9.3 and 7.5 ps in setup and 4.6 ps in hold
+at SS, for the same cell delay. The AXI and sideband outputs, which run 11
+holds against ``clk_half_out`` at the pin, keep +174.5, +112.1 and +75.9 ps
+of hold there, where run 10 had -40.3, -34.1 and -31.6 ps.
+
 Not checked
 -----------
 
@@ -128,5 +161,5 @@ Not checked
   and ``BUFx4_ASAP7_75t_L`` drivers. Other loads and slews rest on the
   tables' interpolation, and no other reader was tried.
 - The retire bus arcs are the writer's, and were not compared.
-- ``make handoff`` and the read-back ran on run 10's database only, not on
-  a rebuilt one.
+- The difference on ``axi_arvalid`` was not worked further. Measuring the
+  model's figures in OpenSTA crashed, and no other way was tried.

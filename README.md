@@ -20,15 +20,16 @@ The routed block, 102 x 184 um: four core bands from north to south, each with
 its slice logic against the west pins and its four macros in a row, and the
 funnel and export along the east edge.
 
-## Release 1.0
+## Results: release 1.0
 
-Release 1.0 is the routed database of commit `@RELEASE@` (run 11,
-`runs/11_hold_repair.rst` to `runs/13_power_grid.rst`). It gives
-**SIGNOFF PASS** from the sign-off command, and the project's own checks pass
-on it. `make signoff` in a clean clone of that commit with an empty home
-folder rebuilt the same database and gave the same verdict and figures
-(`runs/17_release.rst`). Every figure below is from run 11 unless the row
-names another run.
+This is release 1.0. Its figures come from the routed database of commit
+`210e400` (run 11, `runs/11_hold_repair.rst` to `runs/16_trial_top.rst`);
+the later commits change no input of the flow, only documents and records.
+The database gives **SIGNOFF PASS** from the sign-off command, and the
+project's own checks pass on it. `make signoff` in a clean clone of the
+release with an empty home folder rebuilt the same database and gave the
+same verdict and figures (`runs/17_release.rst`). Every figure below is from
+run 11 unless the row names another run.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -88,14 +89,18 @@ Closed:
 Open:
 
 - `make trial-timing` fails on one port: the timing models' setup of
-  `axi_arvalid` is @ARVALID@ pessimistic against flat timing, because the
-  router's timer, in which the models' figures are measured, gives one
-  `OA332x1` cell 9.5 ps more than OpenSTA (`runs/15_handoff_timing.rst`).
+  `axi_arvalid` is 12.9 ps pessimistic against flat timing at SS (4.6 ps in
+  hold), because the router's timer, in which the models' figures are
+  measured, gives one `OA332x1` cell more delay than OpenSTA (9.5 ps on run
+  10). The other 1,814 of 1,818 figures agree within 2 ps
+  (`runs/15_handoff_timing.rst`).
 - The specification's limits budget the AXI and sideband ports from the mean
   `clk_half` register clock, while the requirements give a divided-clock port
   its clock at the boundary, where `clk_half_out` arrives 100 to 160 ps later.
-  The block is held against both, but the sign-off command judges only the
-  first. It stands in `signoff/pending` as the project's own row.
+  The constraints hold the outputs against both (+75.9 ps of hold against
+  `clk_half_out` at FF), and sign-off times both, but its budget check
+  counts from the mean alone. It stands in `signoff/pending` as the
+  project's own row.
 - The block is 43% below the 48,000-instance estimate at every record width
   (run 01: 27,160 cells at synthesis, 31,964 placed in run 11). It is not
   padded.

@@ -340,6 +340,32 @@ The target was seen to fail on four bad chain files:
 writer and lists each ``scan_in`` and ``scan_out`` port of the netlist once,
 with the right direction. It failed on a copy without chain 7.
 
+Analysis targets
+----------------
+
+Three targets read the routed block for the run records and judge nothing.
+Each stops on input it cannot read, as seen on a truncated DEF and on a
+missing sign-off folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+   * - ``hold-classes``
+     - every hold repair cell by the class of path it serves, with that
+       path's slack once the repair cells are taken out again, at FF and SS;
+       ``scripts/hold_classes.py`` stops on a missing table or an unparsed
+       line
+   * - ``cluster-hold``
+     - the worst hold at FF inside the block and at its ports, as signed off
+       and with ``clk_core`` brought in by a weaker driver and behind a
+       cluster tree with a 5% spread; stops unless all four cases print
+   * - ``ir-layers``
+     - each rail's static drop from the sign-off run's layout and power,
+       again with each layer at a hundredth of its resistance; stops unless
+       all 20 cases print
+
 Weaknesses
 ----------
 

@@ -99,8 +99,9 @@ Open:
   its clock at the boundary, where `clk_half_out` arrives 100 to 160 ps later.
   The constraints hold the outputs against both (+75.9 ps of hold against
   `clk_half_out` at FF), and sign-off times both, but its budget check
-  counts from the mean alone. It stands in `signoff/pending` as the
-  project's own row.
+  counts from the mean alone.
+- Both items above stand in `signoff/pending` as rows of the project's own,
+  with their figures.
 - The block is 43% below the 48,000-instance estimate at every record width
   (run 01: 27,160 cells at synthesis, 31,964 placed in run 11). It is not
   padded.

@@ -620,6 +620,9 @@ stitched after placement, each over one column of the core:
 - Within each edge the flops of one clock stay together. Every hop from one
   clock tree into another needs hold cells in both modes, and a chain now
   makes a few such hops instead of one at every domain boundary it meets.
+  The later trees come first (``clk_quarter``, ``clk_half``, then
+  ``clk_core``), so that each of those hops goes from a later tree into an
+  earlier one, where hold is met.
 - The groups are walked north and south in turn from ``scan_in``, row by
   row, and a last group that would end in the north goes up its west half
   and down its east half towards ``scan_out``.
@@ -795,7 +798,8 @@ FF.
   of setup with its 10% derate. Its hold is half a period too.
 - West inputs have 1000 - 450 - 30 = 520 ps to the capture registers. Their
   minimum delay of 0 ps counts from the mean clock arrival at those
-  registers, and hold needs about 5 delay cells on each retire bit.
+  registers, and hold needs about 3 delay cells on each retire bit, at most
+  4 (run 11).
 - South inputs and outputs have 2000 - 1000 - 60 = 940 ps on ``clk_half``,
   counted from the mean ``clk_half`` register clock. The cluster samples the
   outputs on ``clk_half_out``, whose edge reaches its pin 100 to 160 ps
@@ -804,8 +808,8 @@ FF.
   hold there at SS (run 10, ``make trial-timing``).
 - East outputs launch from ``clk_quarter`` registers in the east strip and
   have 4000 - 1600 - 120 = 2280 ps to the pin, counted against the forwarded
-  clock at its pin. Their slack is about +2045 ps, and their hold against the
-  forwarded clock edge is met.
+  clock at its pin. Their slack is about +2030 ps at SS, and their hold
+  against the forwarded clock edge is +45.4 ps at FF (run 11).
 - Crossings are timed at their real ratio: 1 ns from ``clk_core`` into the
   divided clocks and 2 ns between ``clk_half`` and ``clk_quarter``. A funnel
   to export path is timed with a 2 ns requirement because both divided clocks

@@ -107,6 +107,15 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,015
+   * - 17 release 1.0, clean clone
+     - ``7a6a7e5``
+     - SIGNOFF PASS, same DEF as 11
+     - +57.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 5,015
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
 with ``--record`` (last on run 11), and its record check holds later runs to

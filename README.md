@@ -24,12 +24,13 @@ funnel and export along the east edge.
 
 This is release 1.0. Its figures come from the routed database of commit
 `210e400` (run 11, `runs/11_hold_repair.rst` to `runs/16_trial_top.rst`);
-the later commits change no input of the flow, only documents and records.
+no later commit changes an input of the flow.
 The database gives **SIGNOFF PASS** from the sign-off command, and the
-project's own checks pass on it. `make signoff` in a clean clone of the
-release with an empty home folder rebuilt the same database and gave the
-same verdict and figures (`runs/17_release.rst`). Every figure below is from
-run 11 unless the row names another run.
+project's own checks pass on it. `make signoff` in a clean clone of commit
+`7a6a7e5`, with an empty home folder, rebuilt the same database to the same
+DEF and gave the same verdict and figures in 28 minutes
+(`runs/17_release.rst`). Every figure below is from run 11 unless the row
+names another run.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,8 +81,9 @@ Closed:
 - Hand-off views (GDS, LEF abstract with a lane at every pin, Liberty per
   corner with the forwarded clocks, SPEF, netlist, constraints of both modes,
   pin order, scan chain file) from `make handoff`. The read-back agrees with
-  sign-off within 0.1 ps at every functional corner, the netlist is proved
-  equal to the RTL, and every chain of it shifts (`runs/15_handoff_timing.rst`).
+  sign-off within 0.1 ps in both modes at every corner, the netlist is
+  proved equal to the RTL, and every chain of it shifts
+  (`runs/15_handoff_timing.rst`).
 - A trial top routes every pin of the abstract with no DRC marker
   (`runs/16_trial_top.rst`), and the AXI and sideband outputs are held
   against `clk_half_out` at its pin, where the cluster samples them.

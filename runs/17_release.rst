@@ -65,9 +65,9 @@ as in run 11, on ``axi_arvalid`` alone:
 CI
 --
 
-``.ci/run`` passed in a clean clone of commit ``fe11930`` with an empty home
-folder in 6 min 8 s. The later commits up to this record change documents,
-records, the pending rows and the Makefile's ``signoff`` target.
+``.ci/run`` passed in a clean clone with an empty home folder on commit
+``fe11930`` in 6 min 8 s, and on commit ``b14105e``, which added this record,
+in 6 min 32 s.
 
 Open at release
 ---------------

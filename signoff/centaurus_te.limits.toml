@@ -64,16 +64,18 @@ output_ns = [0.0, 1.6]
 against = "pin"
 
 [[timing.port]]
-name = "axi_*"                     # configuration, clk_half
+name = "axi_*"                     # configuration, forwarded clk_half at the boundary
 modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+against = "pin"
 
 [[timing.port]]
-name = "sb_*"                      # timestamp and sideband, clk_half
+name = "sb_*"                      # timestamp and sideband, forwarded clk_half at the boundary
 modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+against = "pin"
 
 # GOALS
 

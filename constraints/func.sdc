@@ -64,18 +64,14 @@ set_input_delay {*}$core_outside -max 450 $retire_ports
 set_input_delay {*}$core_outside -min 0 $retire_ports
 
 # SOUTH AXI AND SIDEBAND
-set half_outside [at_mean_arrival clk_half]
+# The cluster launches and samples these ports on clk_half_out, so each budget counts
+# from that clock's edge at its pin, 100 to 160 ps after the mean clk_half register clock.
 set south_inputs [get_ports -filter "direction == input" {axi_* sb_*}]
 set south_outputs [get_ports -filter "direction == output" {axi_* sb_*}]
-set_input_delay {*}$half_outside -max 1000 $south_inputs
-set_input_delay {*}$half_outside -min 0 $south_inputs
-# The cluster samples these outputs on clk_half_out, whose edge reaches its pin 100 to
-# 160 ps after the mean clk_half register clock, so their hold is also held against that
-# edge at the pin. Each output has both clocks, so every line adds its delay and none
-# ousts the other clock's when the constraints are read again after the tree.
-set_output_delay {*}$half_outside -max 1000 -add_delay $south_outputs
-set_output_delay {*}$half_outside -min 0 -add_delay $south_outputs
-set_output_delay -clock clk_half_out -min 0 -add_delay $south_outputs
+set_input_delay -clock clk_half_out -max 1000 $south_inputs
+set_input_delay -clock clk_half_out -min 0 $south_inputs
+set_output_delay -clock clk_half_out -max 1000 $south_outputs
+set_output_delay -clock clk_half_out -min 0 $south_outputs
 
 # EAST PHY LANES
 # The budget counts from the forwarded clock at its pin, where the PHY samples the lanes.

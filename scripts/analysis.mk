@@ -45,3 +45,23 @@ ir-layers: scripts/ir_layers.tcl
 	@awk '/^CASE /{ net = $$2; layer = $$3 } /Percentage drop/{ print net, layer, $$4 "%"; count++ } \
 		END { if (count != 20) { print "ir layers: expected 20 cases" > "/dev/stderr"; exit 1 } }' \
 		$(ANALYSIS_DIR)/ir_layers.log | tee $(ANALYSIS_DIR)/ir_layers.txt
+
+# SOUTH PORT GROUPS
+# Worst setup and hold slack of each AXI channel and sideband signal at SS, TT and FF, timed
+# from the hand-off netlist and parasitics one corner a session. SOUTH_SDC picks the
+# constraints, so that another release's file can be timed on the same database.
+SOUTH_SDC ?= $(FUNC_SDC)
+SOUTH_TAG ?= current
+
+.PHONY: south-ports
+south-ports: $(foreach corner,SS TT FF,$(ANALYSIS_DIR)/south_$(SOUTH_TAG)_$(corner).txt)
+	@cat $^ | tee $(ANALYSIS_DIR)/south_$(SOUTH_TAG).txt
+
+$(ANALYSIS_DIR)/south_$(SOUTH_TAG)_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(SOUTH_SDC) \
+		scripts/south_ports.tcl FORCE
+	@mkdir -p $(ANALYSIS_DIR)
+	@CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef \
+		SDC_FILE=$(SOUTH_SDC) TOP=$(TOP) $(STA) -exit -no_init scripts/south_ports.tcl \
+		> $(ANALYSIS_DIR)/south_$(SOUTH_TAG)_$*.log 2>&1 || { tail -n 5 $(ANALYSIS_DIR)/south_$(SOUTH_TAG)_$*.log; exit 1; }
+	@grep '^SOUTH ' $(ANALYSIS_DIR)/south_$(SOUTH_TAG)_$*.log > $@
+	@test $$(wc -l < $@) -eq 14 || { echo "south ports $*: expected 14 lines" >&2; rm -f $@; exit 1; }

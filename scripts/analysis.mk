@@ -65,3 +65,14 @@ $(ANALYSIS_DIR)/south_$(SOUTH_TAG)_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)
 		> $(ANALYSIS_DIR)/south_$(SOUTH_TAG)_$*.log 2>&1 || { tail -n 5 $(ANALYSIS_DIR)/south_$(SOUTH_TAG)_$*.log; exit 1; }
 	@grep '^SOUTH ' $(ANALYSIS_DIR)/south_$(SOUTH_TAG)_$*.log > $@
 	@test $$(wc -l < $@) -eq 14 || { echo "south ports $*: expected 14 lines" >&2; rm -f $@; exit 1; }
+
+# DRC MARKERS BY CLASS
+# The sign-off run's V6.M7.AUX.2 and V7.M8.AUX.2 markers by the cut each one sits on: a
+# supply via array or a signal via, over a macro or over cells. Run after make signoff.
+.PHONY: drc-markers
+drc-markers: scripts/drc_markers.py
+	@mkdir -p $(ANALYSIS_DIR)
+	@$(PYTHON) scripts/drc_markers.py --drc $(SIGNOFF_DIR)/drc --def $(PNR_DIR)/final.def \
+		--lef $(TECH_LEF) $(MACRO_LEF) > $(ANALYSIS_DIR)/drc_markers.txt \
+		|| { cat $(ANALYSIS_DIR)/drc_markers.txt; rm -f $(ANALYSIS_DIR)/drc_markers.txt; exit 1; }
+	@cat $(ANALYSIS_DIR)/drc_markers.txt

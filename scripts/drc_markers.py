@@ -143,12 +143,10 @@ def read_def(path, lef_vias, blocks):
     via_cuts = {}
     for name, rects in lef_vias.items():
         via_cuts[name] = {layer: shapes for layer, shapes in rects.items() if re.fullmatch(r"V\d", layer)}
-    rows_columns = {}
     for words in statements(parts["VIAS"]):
         if words[0] != "-":
             fail(f"unparsed via statement: {' '.join(words[:4])}")
         via_cuts[words[1]] = generated_cuts(words, units)
-        rows_columns[words[1]] = option(words, "ROWCOL", 2) or [1, 1]
 
     macros = []
     for words in statements(parts["COMPONENTS"]):
@@ -163,7 +161,7 @@ def read_def(path, lef_vias, blocks):
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         macros.append((words[1], (x, y, x + width, y + height)))
-    if not macros:
+    if blocks and not macros:
         fail("the DEF places no macro of the LEFs' blocks")
 
     cuts = {}
@@ -176,11 +174,10 @@ def read_def(path, lef_vias, blocks):
             for via, x, y, rest in placed_vias(words, via_cuts):
                 if "DO" in rest:
                     fail(f"net {net}: via arrays with DO are not read")
-                rows, columns = rows_columns.get(via, [1, 1])
-                shape = "array" if rows * columns > 1 else "single"
                 for layer, rects in via_cuts[via].items():
                     if layer not in RULES.values():
                         continue
+                    shape = "array" if len(rects) > 1 else "single"
                     for x1, y1, x2, y2 in rects:
                         box = (x / units + x1, y / units + y1, x / units + x2, y / units + y2)
                         cuts[layer, key(box)] = (kind, shape, net, via, box)
@@ -223,12 +220,17 @@ def main():
     parser = argparse.ArgumentParser(description="V6.M7.AUX.2 and V7.M8.AUX.2 markers by the shape they sit on")
     parser.add_argument("--drc", required=True, help="the sign-off run's drc folder")
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF that run read")
-    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF and macro LEF")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, and the macro LEF where there are macros")
+    parser.add_argument("--rules", nargs="+", default=list(RULES), help="via rules onto the metal above, such as V5.M6.AUX.2")
     args = parser.parse_args()
 
+    RULES.clear()
+    for rule in args.rules:
+        match = re.fullmatch(r"(V(\d))\.M(\d)\.AUX\.2", rule)
+        if not match or int(match.group(3)) != int(match.group(2)) + 1:
+            fail(f"{rule} is not a via rule onto the metal above")
+        RULES[rule] = match.group(1)
     lef_vias, blocks = read_lefs(args.lef)
-    if not blocks:
-        fail("no LEF defines a block")
     markers = read_markers(args.drc)
     macros, cuts, counts = read_def(args.def_file, lef_vias, blocks)
 

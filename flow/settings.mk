@@ -58,11 +58,11 @@ export CLOCK_BUFFERS ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L 
 export CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 export CLOCK_MAX_SKEW ?= 40
 export CLOCK_MAX_SLEW ?= 55
-# The clk_core insertion delay that the balance may reach by the placement estimate. The
-# estimate came within 2 ps of extraction with buffers ahead of the tree, and 10 to 17 ps
-# over it with a delay cell there (run 11). 17 ps under the limit are left for routing,
-# so that clk_core keeps at least the margin of run 10.
-export CLOCK_CORE_INSERTION_LIMIT ?= 333
+# The clk_core insertion delay that the balance may reach by the placement estimate. In
+# run 11 the latest clk_core register routed 10.4 ps under this estimate and the worst
+# crossing pair 13.3 ps over the estimate's mean gap, so 337 ps shares what is left about
+# equally between the 350 ps insertion limit and the 80 ps crossing-pair limit.
+export CLOCK_CORE_INSERTION_LIMIT ?= 337
 # Cells for the balance steps, the coarsest first. The delay cells give the coarse steps
 # and the buffers the fine ones.
 export CLOCK_BALANCE_CELLS ?= HB1xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L

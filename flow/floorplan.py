@@ -230,8 +230,8 @@ def write_macros(path, figures, plan):
     lines.append("")
 
     lines.append("# UNIT REGIONS")
-    for name, box, units in (("east_strip", plan["strip"], "funnel"), ("lane_strip", plan["lanes"], "export"),
-                             ("clock_root", plan["root"], "clocks"), ("register_block", plan["regs"], "regs")):
+    for name, box, units in (("east_strip", plan["strip"], "funnel|export"), ("clock_root", plan["root"], "clocks"),
+                             ("register_block", plan["regs"], "regs")):
         lines.append(f"unit_region {name} {' '.join(str(v) for v in box)} {{^u_({units})\\\\?[./]}}")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -371,17 +371,6 @@ def main():
     outline = derive_outline(figures, report)
     plan = place_macros(figures, outline, report)
     placed = plan_pins(figures, outline, report)
-
-    # The export's lane registers stay beside their pins. Left to the whole strip, 30 of
-    # them were placed up to 27 um north of the last lane pin, and the clk_quarter tree
-    # took one more level for them (12.7 ps of insertion).
-    row_height = figures["site"][1]
-    strip_x0, strip_y0, strip_x1, strip_y1 = plan["strip"]
-    east = [position for _, position in placed["east"]]
-    plan["lanes"] = (strip_x0, strip_y0 + snap_down(min(east) - strip_y0, row_height),
-                     strip_x1, strip_y0 + snap_up(max(east) - strip_y0, row_height))
-    report(f"Lane strip: the export within the east strip from {um(plan['lanes'][1])} to "
-           f"{um(plan['lanes'][3])} um, beside the east pins")
 
     os.makedirs(args.plan_dir, exist_ok=True)
     die = " ".join(um(v) for v in outline["die"])

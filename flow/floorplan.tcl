@@ -77,25 +77,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # The cells that drive a macro's inputs go into an exclusive region in its channel. With
 # only QN on the kit's flops, each input register reaches its pin through an inverter,
 # so the walk steps back over inverters and buffers to the register behind them.
-proc input_drivers {net depth} {
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {![$iterm isOutputSignal] || [string match TIE* $master]} {
-            continue
-        }
-        lappend drivers $inst
-        if {$depth > 0 && [regexp {^(BUF|INV)} $master]} {
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    lappend drivers {*}[input_drivers [$input getNet] [expr {$depth - 1}]]
-                }
-            }
-        }
-    }
-    return $drivers
-}
+source $::env(FLOW_DIR)/channels.tcl
 
 proc channel_region {name x0 y0 x1 y1} {
     set block [ord::get_db_block]

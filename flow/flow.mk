@@ -31,9 +31,9 @@ KIT_FILES = $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIB)
 CONSTRAINT_FILES = $(PNR_SDC) $(PNR_SHIFT_SDC) $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl
 TIMING_SCRIPTS = flow/checks.tcl flow/rc.tcl flow/timing_report.tcl flow/repair.tcl
 
-FLOORPLAN_INPUTS = $(PNR_NETLIST) flow/floorplan.tcl flow/floorplan.py flow/scan_swap.tcl flow/settings.mk
+FLOORPLAN_INPUTS = $(PNR_NETLIST) flow/floorplan.tcl flow/floorplan.py flow/channels.tcl flow/scan_swap.tcl flow/settings.mk
 PDN_INPUTS = $(PNR_DIR)/floorplan.odb flow/pdn.tcl flow/checks.tcl
-PLACE_INPUTS = $(PNR_DIR)/pdn.odb $(CONSTRAINT_FILES) flow/place.tcl flow/scan_chains.py flow/scan_stitch.tcl \
+PLACE_INPUTS = $(PNR_DIR)/pdn.odb $(CONSTRAINT_FILES) flow/place.tcl flow/channels.tcl flow/scan_chains.py flow/scan_stitch.tcl \
 	$(TIMING_SCRIPTS)
 CTS_INPUTS = $(PNR_DIR)/place.odb $(CONSTRAINT_FILES) flow/cts.tcl flow/clock_root.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
 SHIFT_HOLD_INPUTS = $(PNR_DIR)/cts.odb $(CONSTRAINT_FILES) flow/shift_hold.tcl flow/corners.tcl $(TIMING_SCRIPTS) \

@@ -1,5 +1,6 @@
 set out $::env(PNR_DIR)
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/channels.tcl
 read_db $out/pdn.odb
 require_legal_macros
 foreach lib $::env(LIB_FILES) {
@@ -28,6 +29,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+trim_channel_groups
 detailed_placement
 check_placement
 

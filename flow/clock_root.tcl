@@ -119,34 +119,128 @@ proc delay_step {pin master_name} {
     return [expr {$::measured_mean - $before}]
 }
 
-# The divided clocks start at the divider, one clock-to-output and one mux later than
-# the clk_core root. Delay cells go in ahead of the clk_core tree while they bring its
-# mean register arrival closer to the divided clocks' and its latest register stays
-# within the insertion limit: the largest of the given cells that does so each time.
-proc balance_divided_clocks {root_buffer masters limit} {
-    set added 0
-    while 1 {
-        lassign [mean_arrival [get_clocks clk_core]] core core_latest
-        lassign [mean_arrival [get_clocks {clk_half clk_quarter}]] divided -
-        set gap [expr {$divided - $core}]
-        puts [format "Balance: clk_core mean %.1f ps, latest %.1f ps, divided mean %.1f ps, gap %.1f ps" \
-            $core $core_latest $divided $gap]
-        set kept 0
-        foreach master $masters {
-            if {[try_delay_cell [get_pins "[$root_buffer getName]/A"] $master clock_balance {
-                    lassign [mean_arrival [get_clocks clk_core]] new_core new_latest
-                    expr {$new_latest <= $limit && abs($divided - $new_core) < abs($gap)}
-                }]} {
-                set kept 1
-                incr added
-                break
-            }
-        }
-        if {!$kept} {
-            break
+# Each register clock pin of a clock with its active edge and that edge's time. Falling
+# edge registers count from the falling edge, as the clock report counts them.
+proc register_edges {clock} {
+    set edges {}
+    set waveform [[get_clocks $clock] waveform]
+    foreach edge {rise fall} time $waveform {
+        foreach pin [all_registers -edge_triggered -${edge}_clock [get_clocks $clock] -clock_pins] {
+            dict set edges [get_full_name $pin] [list $edge $time]
         }
     }
-    puts "Balance: $added delay cells ahead of the clk_core tree"
+    return $edges
+}
+
+# Clock arrival at a register clock pin from its active edge, in ps.
+proc edge_arrival {pin edge time} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    return [expr {([[sta::vertex_worst_arrival_path_rf $vertex $edge max] arrival] - $time) * 1e12}]
+}
+
+proc latest_arrival {edges} {
+    set latest 0.0
+    dict for {pin edge} $edges {
+        set latest [expr {max($latest, [edge_arrival $pin {*}$edge])}]
+    }
+    return $latest
+}
+
+# The register pairs that cross between clk_core and a divided clock, each as its launch
+# and capture clock pin with their active edges. The pairs are found backwards from each
+# data pin, as the clock report finds them. The divider registers are the divided clocks'
+# source and are left out, as the report leaves them out.
+proc crossing_pairs {divider_registers} {
+    set domain {}
+    foreach clock {clk_core clk_half clk_quarter} {
+        dict for {pin edge} [register_edges $clock] {
+            set register [get_full_name [get_cells -of_objects [get_pins $pin]]]
+            dict set domain $register [list $clock $pin {*}$edge]
+        }
+    }
+    foreach register $divider_registers {
+        dict unset domain [string map {\\ {}} [$register getName]]
+    }
+    set pairs {}
+    foreach pin [get_pins -hierarchical */D] {
+        set capture [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $domain $capture]} {
+            continue
+        }
+        set capture_sink [dict get $domain $capture]
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+            if {[get_property $start is_port]} {
+                continue
+            }
+            set launch [get_full_name [get_cells -of_objects $start]]
+            if {![dict exists $domain $launch]} {
+                continue
+            }
+            set launch_sink [dict get $domain $launch]
+            if {([lindex $launch_sink 0] eq "clk_core") != ([lindex $capture_sink 0] eq "clk_core")} {
+                lappend pairs [lrange $launch_sink 1 end] [lrange $capture_sink 1 end]
+            }
+        }
+    }
+    if {![llength $pairs]} {
+        error "no crossing register pairs"
+    }
+    return $pairs
+}
+
+# The largest difference in clock arrival over the crossing pairs, in ps.
+proc worst_pair_skew {pairs} {
+    set worst 0.0
+    foreach {launch capture} $pairs {
+        set skew [expr {abs([edge_arrival {*}$launch] - [edge_arrival {*}$capture])}]
+        set worst [expr {max($worst, $skew)}]
+    }
+    return $worst
+}
+
+# The smaller of two margins: the latest clk_core register against its insertion limit,
+# and the worst crossing pair against the skew limit. Each figure is the placement
+# estimate plus the most that routing has added to it in earlier runs.
+proc balance_margin {core_edges pairs} {
+    set latest [latest_arrival $core_edges]
+    set pair [worst_pair_skew $pairs]
+    set insertion_margin [expr {$::env(CLOCK_CORE_INSERTION_LIMIT) - $latest - $::env(CLOCK_INSERTION_ROUTING)}]
+    set pair_margin [expr {$::env(CLOCK_PAIR_SKEW_LIMIT) - $pair - $::env(CLOCK_PAIR_ROUTING)}]
+    puts [format "Balance: clk_core latest %.1f ps, worst crossing pair %.1f ps, margins %.1f and %.1f ps" \
+        $latest $pair $insertion_margin $pair_margin]
+    return [expr {min($insertion_margin, $pair_margin)}]
+}
+
+# The divided clocks start at the divider, one clock-to-output and one mux later than
+# the clk_core root. Delay cells go in ahead of the clk_core tree while one of them
+# widens the smaller margin, each time the cell that widens it most.
+proc balance_divided_clocks {root_buffer masters pairs} {
+    set pin [get_pins "[$root_buffer getName]/A"]
+    set core_edges [register_edges clk_core]
+    set margin [balance_margin $core_edges $pairs]
+    set added 0
+    while 1 {
+        set best ""
+        set best_margin $margin
+        foreach master $masters {
+            try_delay_cell $pin $master clock_balance {
+                set ::trial_margin [balance_margin $core_edges $pairs]
+                expr 0
+            }
+            if {$::trial_margin > $best_margin} {
+                set best $master
+                set best_margin $::trial_margin
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        try_delay_cell $pin $best clock_balance {expr 1}
+        set margin [balance_margin $core_edges $pairs]
+        puts "Balance: $best ahead of the clk_core tree"
+        incr added
+    }
+    puts [format "Balance: %d delay cells ahead of the clk_core tree, smaller margin %.1f ps" $added $margin]
 }
 
 # In shift mode scan_clk reaches all three trees through their muxes, and the divided

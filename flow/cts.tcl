@@ -99,11 +99,11 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 set step [delay_step [get_pins "[$root_buffer getName]/A"] $::env(CLOCK_DELAY_BUFFER)]
-balance_divided_clocks $root_buffer $::env(CLOCK_BALANCE_CELLS) $::env(CLOCK_CORE_INSERTION_LIMIT)
 set divider_registers {}
 foreach iterm $divider {
     lappend divider_registers [$iterm getInst]
 }
+balance_divided_clocks $root_buffer $::env(CLOCK_BALANCE_CELLS) [crossing_pairs $divider_registers]
 balance_shift_clock $core_mux [$block findInst u_clocks/u_half_mux/u_cell] $::env(CLOCK_DELAY_BUFFER) $step
 pad_phase_hold [phase_sample_pins $divider_registers] $::env(HOLD_DELAY_CELL) $::env(HOLD_MARGIN)
 detailed_placement

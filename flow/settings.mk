@@ -58,13 +58,17 @@ export CLOCK_BUFFERS ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L 
 export CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 export CLOCK_MAX_SKEW ?= 40
 export CLOCK_MAX_SLEW ?= 55
-# The clk_core insertion delay that the balance may reach by the placement estimate. In
-# run 11 the latest clk_core register routed 10.4 ps under this estimate and the worst
-# crossing pair 13.3 ps over the estimate's mean gap, so 337 ps shares what is left about
-# equally between the 350 ps insertion limit and the 80 ps crossing-pair limit.
-export CLOCK_CORE_INSERTION_LIMIT ?= 337
-# Cells for the balance steps, the coarsest first. The delay cells give the coarse steps
-# and the buffers the fine ones.
+# The balance ahead of the clk_core tree trades its insertion delay against the worst
+# crossing pair, up to the specification's limits, from the estimate after the tree.
+# Against that estimate, routing moved the latest clk_core register by -16.3 to -11.6 ps
+# and the worst crossing pair by -4.4 to +8.3 ps (runs 10, 11, 21, 22 and 23), so the
+# balance counts the least of the first and the most of the second.
+export CLOCK_CORE_INSERTION_LIMIT ?= 350
+export CLOCK_PAIR_SKEW_LIMIT ?= 80
+export CLOCK_INSERTION_ROUTING ?= -11.6
+export CLOCK_PAIR_ROUTING ?= 8.3
+# Cells that the balance may put in. The delay cell gives the coarse step and the
+# buffers the fine ones.
 export CLOCK_BALANCE_CELLS ?= HB1xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # TIMING REPAIR

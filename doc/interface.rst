@@ -94,9 +94,9 @@ against ``clk_quarter_out`` at its pin.
 South edge
 ~~~~~~~~~~
 
-AXI4-Lite and sideband ports are on ``clk_half``, whose forwarded copy
-``clk_half_out`` the cluster uses for them. Input and output delays are
-1.0 ns.
+AXI4-Lite and sideband ports are on ``clk_half``. The cluster launches the
+inputs and samples the outputs on the forwarded copy ``clk_half_out``, and the
+1.0 ns input and output delays count from its edge at the pin.
 
 .. list-table::
    :header-rows: 1

@@ -724,10 +724,15 @@ Clock tree
 - The divider is clocked from the core mux itself, one buffer ahead of the
   ``clk_core`` tree, so the divided clocks do not carry the whole
   ``clk_core`` depth. ``clk_core`` is then delayed toward the divided clocks
-  by cells ahead of its tree: each time the largest of a delay cell and three
-  buffer sizes (``CLOCK_BALANCE_CELLS``) that brings its mean register clock
-  closer to the divided clocks' and keeps its latest register within 333 ps
-  by the placement estimate.
+  by cells ahead of its tree. The delay trades the ``clk_core`` insertion
+  delay against the worst crossing register pair: each step puts in the one
+  of a delay cell and three buffer sizes (``CLOCK_BALANCE_CELLS``) that most
+  widens the smaller of the two margins, and the balance stops when none
+  widens it. Both figures are estimated after the tree, with falling-edge
+  registers at their falling edge, and each is corrected by the least
+  favourable shift that routing gave it in runs 10 to 23 (-11.6 ps on the
+  latest ``clk_core`` register, +8.3 ps on the worst pair), so that the routed
+  margins come out no smaller than the estimated ones.
 - Each forwarded clock port has its own buffer beside its mux, so the port's
   load stays off the divided tree.
 - The macro read clock gates are taken off the tree while it is built and
@@ -745,7 +750,7 @@ Clock tree
 
 Measured from the ``clk_core`` pin at the slow corner with extracted
 parasitics, over the registers and the macro clock pins of each domain
-(``make clock-report``, run 11):
+(``make clock-report``, run 24):
 
 .. list-table::
    :header-rows: 1
@@ -758,29 +763,28 @@ parasitics, over the registers and the macro clock pins of each domain
      - Insertion limit (ps)
    * - clk_core
      - 5,924
-     - 16 write clocks, 296.5 to 305.1 ps
-     - 288 to 312
-     - 24.2
+     - 16 write clocks, 304.7 to 322.1 ps
+     - 297 to 329
+     - 32.2
      - 350
    * - clk_half
      - 1,536
-     - 16 read clocks, 371.7 to 390.1 ps
-     - 350 to 390
-     - 40.2
+     - 16 read clocks, 377.4 to 389.5 ps
+     - 346 to 390
+     - 43.3
      - 420
    * - clk_quarter
      - 170
      - none
-     - 341 to 347
-     - 5.8
+     - 349 to 356
+     - 6.5
      - 420
 
-The worst skew over crossing register pairs is 70.3 ps (``clk_half`` to
-``clk_core``), against 80 ps. The balance ahead of the ``clk_core`` tree stops
-short of the divided clocks to keep ``clk_core`` within its insertion limit,
-and the crossing pairs carry the rest. The two divider registers (64 ps) are
-the divided clocks' source, ahead of every tree; the report lists them and
-their pairs, and their paths are judged by hold slack instead.
+The worst skew over crossing register pairs is 61.6 ps (``clk_half`` to
+``clk_core``), against 80 ps, and the latest ``clk_core`` register is 20.6 ps
+under its insertion limit. The two divider registers (59 ps) are the divided
+clocks' source, ahead of every tree; the report lists them and their pairs,
+and their paths are judged by hold slack instead.
 
 Timing budgets
 --------------
@@ -800,12 +804,12 @@ FF.
   minimum delay of 0 ps counts from the mean clock arrival at those
   registers, and hold needs about 3 delay cells on each retire bit, at most
   4 (run 11).
-- South inputs and outputs have 2000 - 1000 - 60 = 940 ps on ``clk_half``,
-  counted from the mean ``clk_half`` register clock. The cluster samples the
-  outputs on ``clk_half_out``, whose edge reaches its pin 100 to 160 ps
-  after that mean at SS, so their hold is also held against that edge at the
-  pin with a minimum output delay of 0 ps. Without it they had -40.3 ps of
-  hold there at SS (run 10, ``make trial-timing``).
+- South inputs and outputs count from ``clk_half_out`` at its pin, where the
+  cluster launches the inputs and samples the outputs. That edge reaches the
+  pin 100 to 160 ps after the mean ``clk_half`` register clock at SS, so an
+  input has 2000 - 1000 - 60 = 940 ps less that lead to its register, and an
+  output gains it. Their minimum delay of 0 ps also counts from that edge.
+  Each group's worst slack is listed by ``make south-ports`` (RUNREF).
 - East outputs launch from ``clk_quarter`` registers in the east strip and
   have 4000 - 1600 - 120 = 2280 ps to the pin, counted against the forwarded
   clock at its pin. Their slack is about +2030 ps at SS, and their hold

@@ -100,11 +100,20 @@ $(HANDOFF_DIR)/timing_model.sdc: $(FUNC_SDC) $(HANDOFF_DIR)/database.sha256
 
 # The writer leaves out the forwarded clocks and the exceptions, so the same session
 # measures what their arcs need, and the model script adds them to the writer's model.
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/timing_model.sdc flow/timing_model.tcl \
-		flow/port_nets.tcl flow/checks.tcl /opt/signoff/sdc.tcl scripts/timing_model_clocks.py
-	$(call run_handoff,model_$*,CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_SS.spef \
+# OpenROAD's timer writes the models from the hand-off netlist and parasitics, as
+# sign-off times them. The router's own timer gave a cell whose inputs share one net
+# more delay than sign-off does, because it takes those inputs as switching together.
+$(HANDOFF_DIR)/model_%.written.lib: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/timing_model.sdc \
+		flow/timing_model.tcl flow/checks.tcl /opt/signoff/sdc.tcl
+	@echo "model_$*: $(HANDOFF_DIR)/model_$*.log"
+	@FLOW_DIR=flow HANDOFF_THREADS=$(HANDOFF_THREADS) TOP=$(TOP) CORNER=$* LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" \
+		LIB_FILES="$(CORNER_LIBS_$*)" NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef \
 		SDC_FILE=$(HANDOFF_DIR)/timing_model.sdc OUT_FILE=$(HANDOFF_DIR)/model_$*.written.lib \
-		FIGURES_FILE=$(HANDOFF_DIR)/model_$*.tsv,timing_model)
+		FIGURES_FILE=$(HANDOFF_DIR)/model_$*.tsv \
+		$(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/timing_model.tcl \
+		> $(HANDOFF_DIR)/model_$*.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/model_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/model_%.written.lib scripts/timing_model_clocks.py
 	$(PYTHON) scripts/timing_model_clocks.py --model $(HANDOFF_DIR)/model_$*.written.lib \
 		--figures $(HANDOFF_DIR)/model_$*.tsv --out $@
 

@@ -1,14 +1,18 @@
 source $::env(FLOW_DIR)/checks.tcl
 set_thread_count $::env(HANDOFF_THREADS)
-read_db $::env(PNR_DIR)/final.odb
-source $::env(FLOW_DIR)/port_nets.tcl
 
-# ONE CORNER
-# Only this corner's libraries are loaded. With several corners in one session every
-# model takes the slow clock-to-output, which hides hold at the top.
+# HAND-OFF VIEWS
+# The model is timed from the hand-off netlist and parasitics, which are what sign-off
+# times. Only this corner's libraries are loaded. With several corners in one session
+# every model takes the slow clock-to-output, which hides hold at the top.
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
 read_spef $::env(SPEF_FILE)
 
 # The constraints leave out the port driving cell, which the model would otherwise add
@@ -85,7 +89,7 @@ foreach port [get_ports *] {
         if {$end eq ""} {
             continue
         }
-        set clock [$end startpoint_clock]
+        set clock [get_property $end startpoint_clock]
     }
     if {[$end is_path_delay]} {
         dict set bounded $name [get_property $port direction]
@@ -96,21 +100,24 @@ foreach port [get_ports *] {
 }
 
 # Each related port is timed once more against its forwarded clock at the pin, with no
-# budget and no uncertainty, so that the figures hold only the block's own delays. The
-# new delays stand beside the budgets, which the timer cannot replace where they have a
-# reference pin, and the budgets' own checks on these ports are cut by false paths.
+# budget and no uncertainty, so that the figures hold only the block's own delays. A
+# budget on another clock keeps its delay, which the timer cannot replace where it has a
+# reference pin, and its checks on the port are cut by a false path. A budget on the
+# forwarded clock itself is replaced, because an added delay on the same clock edge
+# merges with it and keeps the larger.
 set_clock_uncertainty 0 [all_clocks]
 dict for {name clock} $related {
     set port [get_ports $name]
     set master [dict get $masters $name]
+    set add [expr {$master eq $clock ? {} : {-add_delay}}]
     if {[get_property $port direction] eq "output"} {
-        set_output_delay -add_delay 0 -clock $clock -max $port
+        set_output_delay {*}$add 0 -clock $clock -max $port
         set_output_delay -add_delay 0 -clock $clock -min $port
         if {$master ne $clock} {
             set_false_path -to [get_clocks $master] -through $port
         }
     } else {
-        set_input_delay -add_delay 0 -clock $clock -max $port
+        set_input_delay {*}$add 0 -clock $clock -max $port
         set_input_delay -add_delay 0 -clock $clock -min $port
         if {$master ne $clock} {
             set_false_path -from [get_clocks $master] -through $port
@@ -118,14 +125,16 @@ dict for {name clock} $related {
     }
 }
 
-# The worst path of a port on one side, checked to be against the expected clock.
+# Slack, margin and data arrival of the worst path of a port on one side, checked to be
+# against the expected clock. The figures are read at once, because the next search
+# frees the path and a later call on it crashes the timer.
 proc port_end {port side clock} {
     if {[get_property $port direction] eq "output"} {
         set end [lindex [find_timing_paths -path_delay $side -to $port] 0]
         set against [expr {$end eq "" ? "" : [$end target_clk]}]
     } else {
         set end [lindex [find_timing_paths -path_delay $side -from $port] 0]
-        set against [expr {$end eq "" ? "" : [$end startpoint_clock]}]
+        set against [expr {$end eq "" ? "" : [get_property $end startpoint_clock]}]
     }
     if {$end eq ""} {
         error "[get_full_name $port] has no $side path"
@@ -133,13 +142,33 @@ proc port_end {port side clock} {
     if {$clock eq "" ? ![$end is_path_delay] : ($against eq "" || [get_name $against] ne $clock)} {
         error "[get_full_name $port]: the worst $side path is not against [expr {$clock eq "" ? "its bound" : $clock}]"
     }
-    return $end
+    set edge [$end target_clk_edge]
+    set capture [expr {$edge in {"" NULL} ? "" : [dict get {^ rising v falling} [$edge transition]]}]
+    return [dict create slack [$end slack] margin [$end margin] arrival [$end data_arrival_time] capture $capture]
+}
+
+# Worst slack of a related port on one side, in ps, read at the port itself. A search for
+# each port's paths at every slew and load takes minutes, so the first figure of each
+# port is also taken from its worst path, which must be against its clock and agree.
+proc port_slack {port side clock first} {
+    set slack [get_property $port slack_$side]
+    if {$first} {
+        set end [port_end $port $side $clock]
+        if {[get_property $port direction] eq "output" && [dict get $end margin] != 0} {
+            error "[get_full_name $port] keeps an output delay against $clock, which these figures do not allow for"
+        }
+        if {abs([ps [dict get $end slack]] - $slack) > 0.01} {
+            error "[get_full_name $port]: $side slack $slack ps at the port, [ps [dict get $end slack]] ps on its worst path"
+        }
+    }
+    return $slack
 }
 
 # Inputs, over a range of input slews: setup and hold constraint against the forwarded
 # edge at the pin, or the bound, which covers the data path and the setup of the register
-# at its end. The top checks a related port one period after the forwarded edge, or at
-# the same edge for hold, so each figure is the one that gives the block's slack there.
+# at its end, with the clock edge of that register. The top checks a related port one
+# period after the forwarded edge, or at the same edge for hold, so each figure is the
+# one that gives the block's slack there.
 set input_slews {0 10 20 40 80 160 320}
 set inputs {}
 dict for {name clock} $related {
@@ -158,23 +187,50 @@ foreach slew $input_slews {
         set port [get_ports $name]
         if {$clock eq ""} {
             set end [port_end $port max ""]
-            puts $figures [join [list bound $name input $slew [ps [expr {[$end data_arrival_time] + [$end margin]}]]] \t]
+            puts $figures [join [list bound $name input $slew [ps [expr {[dict get $end arrival] + [dict get $end margin]}]] \
+                [dict get $end capture]] \t]
             continue
         }
-        set setup [port_end $port max $clock]
-        set hold [port_end $port min $clock]
-        set period [[get_clocks $clock] period]
-        puts $figures [join [list related $name input $clock $slew [ps [expr {$period - [$setup slack]}]] \
-            [ps [expr {-[$hold slack]}]]] \t]
+        set first [expr {$slew == [lindex $input_slews 0]}]
+        set setup [port_slack $port max $clock $first]
+        set hold [port_slack $port min $clock $first]
+        set period [ps [[get_clocks $clock] period]]
+        puts $figures [join [list related $name input $clock $slew [format %.3f [expr {$period - $setup}]] \
+            [format %.3f [expr {-$hold}]]] \t]
     }
 }
 set_input_transition 0 [get_ports [dict keys $inputs]]
 
+# Gap between the earliest and the latest arrival at a port over all its clocks, the
+# wider of rise and fall, in ps.
+proc arrival_spread {port} {
+    with_output_to_variable text [list report_arrival -digits 3 $port]
+    set times {}
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {![regexp {^\(\S+ [\^v]\) r (-?[0-9.]+):(-?[0-9.]+) f (-?[0-9.]+):(-?[0-9.]+)$} [string trim $line] \
+                -> rise_early rise_late fall_early fall_late]} {
+            error "unparsed arrival at [get_full_name $port]: $line"
+        }
+        dict lappend times rise_early $rise_early
+        dict lappend times rise_late $rise_late
+        dict lappend times fall_early $fall_early
+        dict lappend times fall_late $fall_late
+    }
+    if {![dict size $times]} {
+        error "no arrival at [get_full_name $port]"
+    }
+    set gaps [lmap edge {rise fall} {
+        expr {[tcl::mathfunc::max {*}[dict get $times ${edge}_late]] - [tcl::mathfunc::min {*}[dict get $times ${edge}_early]]}
+    }]
+    return [tcl::mathfunc::max {*}$gaps]
+}
+
 # Outputs, over a range of pin loads: the late and early delay from the forwarded edge at
-# the pin, or the bound, with the port's slews. An output already timed against the
-# forwarded clock keeps its own budget, which is the margin of its paths. The early delay
-# of a bounded output, which has no hold check, is the bound less the spread of the
-# port's arrival.
+# the pin, or the bound, with the port's slews. The early delay of a bounded output, which
+# has no hold check, is the bound less the spread of the port's arrival.
 set output_loads {2.5 5 10 20 40 80}
 set outputs {}
 dict for {name clock} $related {
@@ -187,8 +243,11 @@ dict for {name direction} $bounded {
         dict set outputs $name ""
     }
 }
+# The timer keeps each net's parasitics reduced for the load that it had when they were
+# first used, so the parasitics are read again after every change of load.
 foreach load $output_loads {
     set_load $load [get_ports [dict keys $outputs]]
+    read_spef $::env(SPEF_FILE)
     dict for {name clock} $outputs {
         set port [get_ports $name]
         set slews [lmap property {slew_min_rise slew_max_rise slew_min_fall slew_max_fall} {
@@ -196,22 +255,18 @@ foreach load $output_loads {
         }]
         if {$clock eq ""} {
             set end [port_end $port max ""]
-            set spread [expr {max([get_property $port arrival_max_rise] - [get_property $port arrival_min_rise],
-                [get_property $port arrival_max_fall] - [get_property $port arrival_min_fall])}]
-            set late [expr {[$end data_arrival_time] + [$end margin]}]
+            set spread [arrival_spread $port]
+            set late [expr {[dict get $end arrival] + [dict get $end margin]}]
             puts $figures [join [concat [list bound $name output $load [ps $late] \
                 [format %.3f [expr {[ps $late] - $spread}]]] $slews] \t]
             continue
         }
-        set setup [port_end $port max $clock]
-        set hold [port_end $port min $clock]
-        if {[$hold margin] != 0} {
-            error "$name has a minimum output delay against $clock, which these figures do not allow for"
-        }
-        set period [[get_clocks $clock] period]
-        set late [expr {$period - [$setup slack] - [$setup margin]}]
-        set early [$hold slack]
-        puts $figures [join [concat [list related $name output $clock $load [ps $late] [ps $early]] $slews] \t]
+        set first [expr {$load == [lindex $output_loads 0]}]
+        set setup [port_slack $port max $clock $first]
+        set hold [port_slack $port min $clock $first]
+        set period [ps [[get_clocks $clock] period]]
+        puts $figures [join [concat [list related $name output $clock $load [format %.3f [expr {$period - $setup}]] \
+            [format %.3f $hold]] $slews] \t]
     }
 }
 
@@ -232,11 +287,19 @@ set clock_input [lindex $clock_inputs 0]
 puts $figures [join [list input [get_full_name $clock_input]] \t]
 set input_slews {0 10 20 40 80 160 320}
 set pin_loads {2.5 5 10 20 40 80}
-foreach slew $input_slews {
-    set_input_transition $slew $clock_input
-    foreach load $pin_loads {
-        dict for {name port} $forwarded {
-            set_load $load [get_ports $port]
+# The timer does not carry a new slew at the clock input into the clock's arrivals, so
+# the delays are computed afresh after every change of slew, and the parasitics are read
+# again after every change of load.
+foreach load $pin_loads {
+    dict for {name port} $forwarded {
+        set_load $load [get_ports $port]
+    }
+    set_input_transition [lindex $input_slews 0] $clock_input
+    read_spef $::env(SPEF_FILE)
+    foreach slew $input_slews {
+        if {$slew != [lindex $input_slews 0]} {
+            set_input_transition $slew $clock_input
+            sta::delays_invalid
         }
         dict for {name port} $forwarded {
             set clock [get_clocks $name]

@@ -158,7 +158,11 @@ def read_figures(path):
                     entry = inputs.setdefault(words[1], {"clock": words[3], "slews": {}})
                     entry["slews"][float(words[4])] = (float(words[5]), float(words[6]))
                 elif words[0] == "bound" and words[2] == "input":
-                    entry = inputs.setdefault(words[1], {"clock": "", "slews": {}})
+                    if words[5] not in ("rising", "falling"):
+                        raise ValueError("capture edge %r" % words[5])
+                    entry = inputs.setdefault(words[1], {"clock": "", "edge": words[5], "slews": {}})
+                    if entry["edge"] != words[5]:
+                        raise ValueError("capture edge changes with the slew")
                     entry["slews"][float(words[3])] = (float(words[4]), None)
                 else:
                     raise ValueError("unknown record " + words[0])
@@ -191,50 +195,61 @@ def forwarded_arcs(clock_pin, grid, capacitance):
     return "".join(arcs)
 
 
+def replace_arcs(model, port, new, allowed):
+    """The edit that puts the new arcs in place of every arc that the writer gave the
+    pin, or at the pin's end where it gave none. A writer's arc from another pin than
+    those allowed means a model that this script does not know."""
+    start, end = model.pin_span(port)
+    pin_text = model.text[start:end]
+    arcs = writer_arcs(pin_text)
+    strange = sorted({related for _, _, _, related, _ in arcs if related not in allowed})
+    if strange:
+        raise Unusable("the writer gave %s arcs from %s" % (port, ", ".join(strange)))
+    text = "".join(new(model.pin_capacitance(pin_text)))
+    if arcs:
+        return start + arcs[0][0], start + arcs[-1][1], text.rstrip("\n")
+    insert = start + pin_text.rindex("\n") + 1
+    return insert, insert, text
+
+
 def edit(model, clock_input, clocks, forwarded, inputs, outputs):
     edits = []
     port_of = {name: clock["port"] for name, clock in clocks.items()}
 
-    # Forwarded clocks: an arc from the clock input to each forwarded pin.
+    # The writer relates a port timed on a forwarded clock to that clock's own pin, or
+    # gives it no arc at all, and a forwarded pin an arc from itself. Every arc of these
+    # pins is made here from the session's figures alone.
+    allowed = {clock_input} | set(port_of.values())
+
+    # Forwarded clocks: an arc from the clock input to each forwarded pin, which is marked
+    # as a clock where the writer left it unmarked.
     for name, clock in clocks.items():
+        new = lambda capacitance, name=name: [forwarded_arcs(clock_input, forwarded[name], capacitance)]
+        edits.append(replace_arcs(model, clock["port"], new, allowed))
         start, end = model.pin_span(clock["port"])
         pin_text = model.text[start:end]
-        if writer_arcs(pin_text):
-            raise Unusable("the writer already gave %s an arc" % clock["port"])
-        insert = start + pin_text.rindex("\n") + 1
-        edits.append((insert, insert, forwarded_arcs(clock_input, forwarded[name], model.pin_capacitance(pin_text))))
+        if not re.search(r"^\s*clock\s*:\s*true\s*;", pin_text, re.M):
+            direction = re.search(r"^([ \t]*)direction\s*:\s*output\s*;[^\n]*\n", pin_text, re.M)
+            if not direction:
+                raise Unusable("%s is not an output" % clock["port"])
+            insert = start + direction.end()
+            edits.append((insert, insert, "%sclock : true;\n" % direction.group(1)))
 
-    # Outputs: arcs from the forwarded clock, or from the clock input for a bound, made
-    # from the session's figures alone.
+    # Outputs: arcs from the forwarded clock, or from the clock input for a bound.
     for port, entry in outputs.items():
-        start, end = model.pin_span(port)
-        pin_text = model.text[start:end]
-        arcs = writer_arcs(pin_text)
-        if not arcs or any(related != clock_input for _, _, _, related, _ in arcs):
-            raise Unusable("%s has no arcs, or arcs from another pin than %s" % (port, clock_input))
         related = port_of[entry["clock"]] if entry["clock"] else clock_input
-        new = output_arcs(related, entry["loads"], model.pin_capacitance(pin_text))
-        edits.append((start + arcs[0][0], start + arcs[-1][1], "".join(new).rstrip("\n")))
+        new = lambda capacitance, related=related, entry=entry: output_arcs(related, entry["loads"], capacitance)
+        edits.append(replace_arcs(model, port, new, allowed))
 
-    # Inputs: constraints against the forwarded clock, or the bound against the clock
-    # input, made from the session's figures alone. A bound keeps the writer's check edge.
+    # Inputs: setup and hold against the forwarded clock, or the bound as a setup on the
+    # clock input at the edge of the register that it reaches.
     for port, entry in inputs.items():
-        start, end = model.pin_span(port)
-        pin_text = model.text[start:end]
-        arcs = writer_arcs(pin_text)
-        if not arcs or any(related != clock_input for _, _, _, related, _ in arcs):
-            raise Unusable("%s has no arcs, or arcs from another pin than %s" % (port, clock_input))
         if entry["clock"]:
-            kinds = sorted(kind for _, _, _, _, kind in arcs)
-            if kinds != ["hold_rising", "setup_rising"]:
-                raise Unusable("%s has the arcs %s, where a setup and a hold on the rising edge are expected"
-                               % (port, kinds))
-            new = input_arcs(port_of[entry["clock"]], ("setup_rising", "hold_rising"), entry["slews"])
+            new = lambda capacitance, entry=entry: input_arcs(port_of[entry["clock"]], ("setup_rising", "hold_rising"),
+                                                              entry["slews"])
         else:
-            if len(arcs) != 1 or arcs[0][4] not in ("setup_rising", "setup_falling"):
-                raise Unusable("%s should have one setup arc and no other, as its hold is false" % port)
-            new = input_arcs(clock_input, (arcs[0][4],), entry["slews"])
-        edits.append((start + arcs[0][0], start + arcs[-1][1], "".join(new).rstrip("\n")))
+            new = lambda capacitance, entry=entry: input_arcs(clock_input, ("setup_" + entry["edge"],), entry["slews"])
+        edits.append(replace_arcs(model, port, new, allowed))
 
     text = model.text
     for start, end, replacement in sorted(edits, reverse=True):

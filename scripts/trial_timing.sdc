@@ -34,21 +34,13 @@ set_output_delay -add_delay -clock clk_quarter_out -min 0 $phy_ports
 
 # SOUTH AXI AND SIDEBAND
 # The cluster clocks these ports with clk_half_out, so the budgets count from its edge at
-# the block's pin.
+# the block's pin, as the block's own constraints state them.
 set south_inputs [get_ports -filter "direction == input" {axi_* sb_*}]
 set south_outputs [get_ports -filter "direction == output" {axi_* sb_*}]
 set_input_delay -add_delay -clock clk_half_out -max 1000 $south_inputs
 set_input_delay -add_delay -clock clk_half_out -min 0 $south_inputs
 set_output_delay -add_delay -clock clk_half_out -max 1000 $south_outputs
 set_output_delay -add_delay -clock clk_half_out -min 0 $south_outputs
-
-# In the flat read-back the block's own south budgets count from its mean clk_half
-# register clock. Their checks on these ports are cut, so that only the cluster's view is
-# timed there.
-if {$flat} {
-    set_false_path -from [get_clocks clk_half] -through $south_inputs
-    set_false_path -to [get_clocks clk_half] -through $south_outputs
-}
 
 # RESETS AND SCAN PORTS
 # The block's exceptions, stated again at the top, because a timing model cannot hold

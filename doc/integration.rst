@@ -12,7 +12,12 @@ These notes are for the chip integrator. Every figure below comes from
 run 11, the whole sign-off run that passed on the routed database of commit
 ``210e400`` (release 1.0), or from ``make handoff``, ``make
 handoff-readback``, ``make trial-top`` and ``make trial-timing`` on that same
-database, unless it names another run.
+database, unless it names another run. The AXI and sideband budgets now count
+from ``clk_half_out`` at its pin (commit ``a5cd152``). The figures of those
+ports, the timing models, the read-back and the trial top's timing were made
+again on run 11's database under these constraints, with a sign-off run of the
+slack checks (``signoff run --only slack``) under the same constraints for
+comparison.
 
 Views
 -----
@@ -42,8 +47,8 @@ folder on run 10's database.
    * - ``centaurus_te_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model of the block in functional mode, one corner each, with
        the forwarded clocks
-     - the routed database, the parasitics and the functional constraints
-       without the port driving cell
+     - the netlist and parasitics above and the functional constraints
+       without the port driving cell, timed by OpenROAD
    * - ``centaurus_te_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - extracted parasitics
      - the routed DEF, extracted by OpenROAD with the platform's RC rules
@@ -80,10 +85,13 @@ Notes on the views:
 - The net behind each forwarded clock's port buffer carries the port's name
   in all views, so the netlist holds no ``assign`` and the SPEF, the netlist
   and the models name the same nets.
-- The mode SDC files are written by the timer and hold every port budget
-  with its reference pin resolved on the routed tree at the slow corner,
-  where sign-off resolves it at each corner. The sources are the constraint
-  files of the ``func`` and ``shift`` modes.
+- The mode SDC files are written by the router's timer and hold every port
+  budget as sign-off read it. Only the retire budgets have a reference pin,
+  the register nearest the mean ``clk_core`` register clock, and it is
+  resolved on the routed tree at the slow corner, where sign-off resolves it
+  at each corner. The port slacks still agree with sign-off's within 0.41 ps
+  at every corner (see Read-back). The sources are the constraint files of
+  the ``func`` and ``shift`` modes.
 
 Read-back
 ~~~~~~~~~
@@ -150,6 +158,32 @@ Hold is repaired to 10 ps on the paths inside the block and to 20 ps on the
 paths from and to the ports, because a cluster's clock tree and wires move
 only the port paths (run 11). Run 11 keeps +6.5 ps of hold at FF in both
 modes, all of it inside the block, where the cluster's clock does not reach.
+
+Under the south port constraints of commit ``a5cd152`` the worst slacks of
+the functional read-back are those of the table, and sign-off's slack run
+gives the same +57.3 ps of setup and +6.5 ps of hold. We also compared the
+read-back's slack at every endpoint whose worst path in sign-off's timing
+starts or ends at a port (1,581 endpoints at each corner) with sign-off's
+own figure there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Largest difference, SS / TT / FF
+   * - AXI, sideband, lanes, resets and scan
+     - 0.00 / 0.00 / 0.00 ps
+   * - retire buses, setup
+     - 0.30 / 0.24 / 0.35 ps
+   * - retire buses, hold
+     - 0.41 / 0.23 / 0.01 ps
+
+The retire budgets are the only ones with a reference pin, which the mode SDC
+file holds as resolved at SS. The router's timer, which writes that file,
+picks a register 0.3 to 0.4 ps off the one that OpenROAD picks, and at TT and
+FF the pin's latency lies as close to that corner's mean. Every port slack
+therefore agrees within 1 ps at every corner, and one func SDC serves all
+three.
 
 Hand-off check
 ~~~~~~~~~~~~~~
@@ -228,13 +262,20 @@ held by the hand-off check and the trial's own check, not by the router.
 Timing models
 -------------
 
-Each corner's model is written by the router's model writer in a session
-that loads only that corner's libraries, from the functional constraints
-without the port driving cell. The writer relates every arc to ``clk_core``.
-It gives the forwarded clock pins no arc and leaves out the exceptions on the
-reset and scan ports. The same session therefore measures what those arcs
-need, and ``scripts/timing_model_clocks.py`` replaces the writer's arcs of
-these pins:
+Each corner's model is written by OpenROAD's model writer from the hand-off
+netlist and SPEF, in a session that loads only that corner's libraries, with
+the functional constraints without the port driving cell. That is the timer
+and the parasitics that sign-off times the block with. The router's timer,
+which wrote the models of release 1.0, takes inputs of one cell that share a
+net as switching together, and made the setup of ``axi_arvalid`` up to
+12.9 ps pessimistic through one ``OA332x1_ASAP7_75t_L`` (see the run record
+of the timing models). The writer relates the
+retire and ``scan_out`` arcs to ``clk_core``. It gives the ports timed on a
+forwarded clock no arc, gives the forwarded pins an arc from themselves and
+leaves out the exceptions on the reset and scan ports. The same session
+therefore measures what those pins need, and
+``scripts/timing_model_clocks.py`` puts its own arcs in place of every arc
+that the writer gave them, and marks the forwarded pins as clocks:
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +306,7 @@ these pins:
        clock latency left out as the bound leaves it out, early less the
        spread of the port's arrival
    * - ``scan_in`` and reset pins (20)
-     - setup on ``clk_core``, no hold
+     - setup on ``clk_core``, no hold, at the edge of the register reached
      - the data path and the register's setup under the 1000 ps bound
    * - every other port
      - as the writer made them
@@ -274,7 +315,18 @@ these pins:
 Each figure is the worse of the rising and falling transition, so both arcs
 of a pin carry it. The timer adds a pin's own capacitance to its load, so the
 load index of every added table counts it in. An unconnected AXI address bit
-has no arc.
+has no arc. The writer gives ``clk_core`` no pulse-width or period arc, where
+the router's writer did, so a top that reads the models does not check the
+block's minimum period.
+
+The session works round three habits of the timer. It keeps each net's
+parasitics reduced for the load that the net had when first timed, so the
+SPEF is read again after each change of pin load. It does not carry a new
+slew at ``clk_core`` into the clock's arrivals, so the delays are computed
+afresh after each change of that slew. And a search for paths frees the paths
+of the one before, so every figure of a path is read before the next search,
+which is what crashed the first attempt on run 10. A model now takes about
+12 minutes a corner on four threads.
 
 A top that reads the models must:
 
@@ -300,15 +352,15 @@ every port brought out, constrained as above (``scripts/trial_timing.sdc``):
 as at sign-off, 1600 and 0 ps on the lanes against ``clk_quarter_out``, and
 1000 and 0 ps on the AXI and sideband ports against ``clk_half_out``. It
 times the hand-off netlist and SPEF flat at the same corner with the block's
-own constraints and the same budgets, the block's own checks of the AXI and
-sideband ports cut. Each port's worst setup and hold, and each forwarded
-clock's arrival at its pin, are compared, one corner a session, and the
-target fails where one differs by more than 2 ps. It took about four minutes
-on two threads.
+own constraints, whose AXI and sideband budgets are the same as the top's.
+Each port's worst setup and hold, and each forwarded clock's arrival at its
+pin, are compared, one corner a session, and the target fails where one
+differs by more than 2 ps. It took about three minutes on two threads.
 
-On run 11's database 1,814 of the 1,818 figures agree within 2 ps, and the
-four others are all of ``axi_arvalid``. The table gives the worst slack of
-each group, model and flat, and the largest difference of any port in it:
+On run 11's database under the constraints of commit ``a5cd152``, all 1,818
+figures agree within 1.3 ps. The table gives the worst slack of each group,
+model and flat, and the largest difference of any port in it over the three
+corners:
 
 .. list-table::
    :header-rows: 1
@@ -319,77 +371,70 @@ each group, model and flat, and the largest difference of any port in it:
      - FF, model / flat
      - Largest difference
    * - lanes, setup
-     - 2033.3 / 2033.2 ps
+     - 2033.2 / 2033.2 ps
      - 2115.5 / 2115.5 ps
      - 2161.0 / 2161.0 ps
-     - 0.2 ps
+     - 0.0 ps
    * - lanes, hold
      - 100.6 / 100.6 ps
      - 65.7 / 65.7 ps
      - 45.4 / 45.4 ps
-     - 0.1 ps
+     - 0.0 ps
    * - AXI and sideband outputs, setup
-     - 507.8 / 507.6 ps
-     - 638.7 / 638.6 ps
+     - 507.6 / 507.6 ps
+     - 638.6 / 638.6 ps
      - 712.2 / 712.2 ps
-     - 0.2 ps
+     - 0.0 ps
    * - AXI and sideband outputs, hold
      - 174.5 / 174.5 ps
      - 112.1 / 112.1 ps
      - 75.9 / 75.9 ps
-     - 0.2 ps
+     - 0.0 ps
    * - AXI and sideband inputs, setup
-     - 280.7 / 281.9 ps
-     - 478.6 / 483.1 ps
-     - 586.3 / 593.0 ps
-     - 12.9 (``axi_arvalid``) ps
+     - 281.9 / 281.9 ps
+     - 483.0 / 483.1 ps
+     - 592.9 / 593.0 ps
+     - 1.3 ps
    * - AXI and sideband inputs, hold
-     - 299.0 / 298.7 ps
-     - 212.5 / 212.4 ps
-     - 161.5 / 161.5 ps
-     - 4.6 (``axi_arvalid``) ps
+     - 299.1 / 298.7 ps
+     - 212.6 / 212.4 ps
+     - 161.6 / 161.5 ps
+     - 0.8 ps
    * - ``scan_out``, bound
      - 772.5 / 772.5 ps
-     - 839.4 / 839.5 ps
+     - 839.5 / 839.5 ps
      - 878.5 / 878.5 ps
-     - 0.1 ps
+     - 0.0 ps
    * - ``scan_in`` and resets, bound
      - 780.7 / 780.7 ps
      - 849.4 / 849.5 ps
-     - 883.8 / 883.9 ps
-     - 0.9 ps
+     - 883.9 / 883.9 ps
+     - 0.6 ps
    * - ``clk_half_out`` at its pin, early and late
-     - 431.4, 497.7 / 430.5, 498.5 ps
-     - 314.1, 361.6 / 313.6, 362.0 ps
-     - 247.2, 283.5 / 246.8, 283.9 ps
-     - 0.8 ps
+     - 431.7, 498.0 / 430.5, 498.5 ps
+     - 314.4, 361.8 / 313.6, 362.0 ps
+     - 247.4, 283.8 / 246.8, 283.9 ps
+     - 1.1 ps
    * - ``clk_quarter_out`` at its pin, early and late
-     - 384.9, 444.9 / 384.1, 445.8 ps
-     - 276.5, 319.1 / 276.0, 319.5 ps
-     - 214.6, 246.9 / 214.2, 247.3 ps
-     - 0.9 ps
+     - 385.3, 445.3 / 384.1, 445.8 ps
+     - 276.8, 319.3 / 276.0, 319.5 ps
+     - 214.8, 247.2 / 214.2, 247.3 ps
+     - 1.1 ps
 
 The flat figures of the lanes, of the AXI and sideband outputs and of
-``scan_out`` equal the slack of run 11's sign-off reports at every corner
-within 0.1 ps. The check fails on ``axi_arvalid``, where the model's setup
-reads 12.9, 9.3 and 7.5 ps less than the flat timing and its hold 4.6 ps
-less at SS. The router's timer, in which the model's figures are measured,
-gives the ``OA332x1_ASAP7_75t_L`` on that path more delay than OpenSTA and
-sign-off do (66.4 against 56.9 ps on run 10), so the model is pessimistic
-there. The same figures could not be measured in OpenSTA, which crashed once
-the session added its delays. On run 10 the check failed on the same port
-by 10.1, 6.8 and 5.3 ps. With the model of commit ``1a64ad3`` in place of
-the SS model, the same target failed on 606 figures, the forwarded clocks
-with no latency first.
+``scan_out`` equal the slack of the sign-off slack run under the same
+constraints at every corner within 0.1 ps. ``axi_arvalid``, whose model read
+12.9, 9.3 and 7.5 ps under flat timing in setup while the router's timer
+wrote the models, now reads 293.0 / 293.6, 487.4 / 487.9 and 593.5 / 593.8 ps
+(model / flat) of setup at SS, TT and FF, and 341.3 / 340.9 ps of hold at SS
+(see Timing models).
 
-The AXI and sideband budgets count in the block from its mean ``clk_half``
-register clock, while the cluster clocks its side from ``clk_half_out``,
-whose edge reaches the pin 100 to 160 ps later at SS. On run 10, which held
-the outputs only against the mean, they had -40.3 ps of hold at SS against
-``clk_half_out`` at the pin (-34.1 ps at TT, -31.6 ps at FF). Run 11 holds
-them against both, and keeps +174.5, +112.1 and +75.9 ps there. The models
-show these figures, because their arcs count from the forwarded edge at the
-pin.
+The AXI and sideband budgets count in the block from ``clk_half_out`` at
+its pin, where the cluster clocks its side, so the block's own constraints,
+the models and the trial top time these ports against the same edge. On run
+10, whose budgets counted from the mean ``clk_half`` register clock alone,
+the outputs had -40.3 ps of hold at SS against ``clk_half_out`` at the pin.
+Run 11 keeps +174.5, +112.1 and +75.9 ps there.
 
 Pin order
 ---------
@@ -469,13 +514,14 @@ What the cluster must time against them:
 - The AXI and sideband ports belong to ``clk_half``. The cluster clocks its
   side of them with ``clk_half_out``, never with a divider of its own,
   because only the forwarded clock carries the block's phase. The budgets
-  count from the mean ``clk_half`` register clock, which ``clk_half_out``
-  follows at its pin by 100 to 160 ps at SS, and the outputs are also held
-  against ``clk_half_out`` at the pin with a minimum output delay of 0: their
-  hold slack against that edge is +174.5 ps (SS), +112.1 ps (TT) and
-  +75.9 ps (FF) in run 11's sign-off. A cluster register on ``clk_half_out``
-  may take at most that much clock insertion behind the pin, less its own
-  hold time. Run 10, without that constraint, had -40.3 ps at SS there.
+  count from ``clk_half_out`` at its pin (1000 ps maximum and 0 ps minimum
+  input and output delay), which follows the mean ``clk_half`` register
+  clock by 100 to 160 ps at SS. Against that edge the outputs keep +174.5 ps
+  (SS), +112.1 ps (TT) and +75.9 ps (FF) of hold and the inputs +281.9,
+  +483.1 and +593.0 ps of setup, in the sign-off slack run on run 11's
+  database. A cluster register on ``clk_half_out`` may take at most the
+  outputs' hold slack of clock insertion behind the pin, less its own hold
+  time.
 - The PHY samples the lanes and ``phy_valid`` on the rising edge of
   ``clk_quarter_out`` after the one that launched them. At the pins, with
   a minimum output delay of 0, the 8 ps hold uncertainty and the derates,
@@ -583,9 +629,10 @@ and the rest is left to the cluster's grid.
 Port budgets
 ------------
 
-Every budget is counted from the mean clock arrival at the block's port
-registers, except the PHY, whose budget counts from ``clk_quarter_out`` at
-its pin. Sign-off drove every input from a ``BUFx4_ASAP7_75t_L`` and loaded
+The retire budgets are counted from the mean clock arrival at the block's
+``clk_core`` port registers. The PHY budget counts from ``clk_quarter_out``
+at its pin, and the AXI and sideband budgets from ``clk_half_out`` at its
+pin. Sign-off drove every input from a ``BUFx4_ASAP7_75t_L`` and loaded
 every output with 10 fF. A weaker driver or a larger load at the top is
 outside what was signed off.
 
@@ -604,12 +651,12 @@ outside what was signed off.
      -
    * - AXI4-Lite
      - ``axi_*``
-     - ``clk_half``, 2.0 ns
+     - ``clk_half_out``, 2.0 ns
      - 1000 / 0 ps
      - 1000 / 0 ps
    * - sideband
      - ``sb_*``
-     - ``clk_half``, 2.0 ns
+     - ``clk_half_out``, 2.0 ns
      - 1000 / 0 ps
      - 1000 / 0 ps
    * - PHY lanes
@@ -678,9 +725,12 @@ Known limits
   macro's layout there before tape-out, and the macro's timing is an
   estimate from its typical view.
 - The exceptions on the reset and scan pins are not in the timing models,
-  and a top must state them again, as under Timing models. The models are
-  up to 12.9 ps pessimistic in the setup of ``axi_arvalid`` and 4.6 ps in
-  its hold, which fails ``make trial-timing``.
+  and a top must state them again, as under Timing models. Nor is the
+  minimum period of ``clk_core``.
+- The trial top compares the forwarded clocks and the AXI, sideband, lane,
+  reset and scan ports at the sign-off driver and load only. The retire bus
+  arcs are the writer's and were not compared with flat timing, and other
+  slews and loads rest on the models' tables.
 - The timing models cover the ``func`` mode only. Shift mode has no model,
   because its paths across the boundary are the 16 scan chains, whose hold
   at the joints with the cluster's chains is the tightest figure of the mode
@@ -691,20 +741,16 @@ Known limits
   router, which also accepted a pin left under an obstruction. Another
   router may read the lanes differently, and no top with its own cells or
   signals crossing near the block has been routed.
-- The mode SDC files resolve each budget's reference pin at the slow corner,
-  where sign-off resolves it at each corner. The worst setup and hold of the
-  read-back lie inside the block and agree with sign-off, but its port
-  slacks at TT and FF were not compared with sign-off's.
+- The mode SDC files resolve the retire budgets' reference pin at the slow
+  corner, where sign-off resolves it at each corner. On run 11 the port
+  slacks still agree with sign-off's within 0.41 ps at every corner, but a
+  new database could pick registers further apart, and ``make
+  handoff-readback`` does not repeat that comparison.
 - Equivalence of the hand-off netlist with the RTL is proved by ``make
   handoff-equiv`` (run 11's views: equivalent) with ``scan_en``
   held low and ``scan_out`` left out on both sides, since the RTL ties the
   scan outputs to zero. Shift mode is not compared for equivalence. It is
   simulated instead: ``make handoff-scan`` shifts every chain of the
   hand-off netlist by the chain file.
-- The specification's port limits count the AXI and sideband budgets from
-  the mean ``clk_half`` register clock, and the sign-off command checks the
-  budgets from there. The hold against ``clk_half_out`` at the pin comes
-  from the block's own constraints, which sign-off times, not from the
-  limits.
 - The forwarded clock latencies in the table were read with the 10 fF load
   of sign-off. A longer wire to the cluster or the PHY adds to them.

@@ -24,8 +24,9 @@ Views
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 database as it stands. It never rebuilds the database, so ``make route`` must
-have run first. The whole target took 31 s on 4 threads from an empty
-folder on run 10's database.
+have run first. From an empty folder the whole target took 21 minutes on
+run 11's database with ``make -j3`` and one thread a session, nearly all of it
+in the three timing models.
 
 .. list-table::
    :header-rows: 1

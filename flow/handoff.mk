@@ -113,6 +113,10 @@ $(HANDOFF_DIR)/model_%.written.lib: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP
 		$(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/timing_model.tcl \
 		> $(HANDOFF_DIR)/model_$*.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/model_$*.log; exit 1; }
 
+# The writer's model is kept, so that a change of the model script alone does not time the
+# block again.
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model_$(corner).written.lib)
+
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/model_%.written.lib scripts/timing_model_clocks.py
 	$(PYTHON) scripts/timing_model_clocks.py --model $(HANDOFF_DIR)/model_$*.written.lib \
 		--figures $(HANDOFF_DIR)/model_$*.tsv --out $@

@@ -714,7 +714,7 @@ its current ran 7 um along M6 first. Read by layer, M6 and M7 then held
 1.1 and 0.9 of the 2.84 points of VDD drop (``make ir-layers``).
 
 The static drop at the sustained workload, with 2.0 mW per macro assumed, is
-0.88% on VDD (6.1 mV) and 0.83% on VSS (run 11), against the specification's 3% per
+0.73% on VDD (5.1 mV) and 0.68% on VSS (run 24), against the specification's 3% per
 rail. This is the block's own share of a cluster's drop, which adds to the
 drop of the cluster's grid up to the block's M9 pins.
 
@@ -796,24 +796,25 @@ FF.
   scan flop clock-to-output and 22 ps of setup, and 5% on the path, which
   leaves about 840 ps of logic and wire. The deepest stage is the admission
   bound in stage 2 (the skid headroom adder chain, about 25 cells), not the
-  crossbar. Its slack after routing is +57 ps (run 11).
+  crossbar. Its slack after routing is +84 ps (run 24).
 - A macro input has half a period from its falling-edge register: 500 ps less
   30 ps of uncertainty, the register's clock-to-output and the macro's 50 ps
   of setup with its 10% derate. Its hold is half a period too.
 - West inputs have 1000 - 450 - 30 = 520 ps to the capture registers. Their
   minimum delay of 0 ps counts from the mean clock arrival at those
   registers, and hold needs about 3 delay cells on each retire bit, at most
-  4 (run 11).
+  5 (run 24).
 - South inputs and outputs count from ``clk_half_out`` at its pin, where the
   cluster launches the inputs and samples the outputs. That edge reaches the
   pin 100 to 160 ps after the mean ``clk_half`` register clock at SS, so an
   input has 2000 - 1000 - 60 = 940 ps less that lead to its register, and an
   output gains it. Their minimum delay of 0 ps also counts from that edge.
-  Each group's worst slack is listed by ``make south-ports`` (RUNREF).
+  ``make south-ports`` lists each group's worst slack. In run 24 every
+  group keeps at least +201 ps of setup at SS and +68.8 ps of hold at FF.
 - East outputs launch from ``clk_quarter`` registers in the east strip and
   have 4000 - 1600 - 120 = 2280 ps to the pin, counted against the forwarded
-  clock at its pin. Their slack is about +2030 ps at SS, and their hold
-  against the forwarded clock edge is +45.4 ps at FF (run 11).
+  clock at its pin. Their slack is +2018 ps at SS, and their hold against
+  the forwarded clock edge is +47.4 ps at FF (run 24).
 - Crossings are timed at their real ratio: 1 ns from ``clk_core`` into the
   divided clocks and 2 ns between ``clk_half`` and ``clk_quarter``. A funnel
   to export path is timed with a 2 ns requirement because both divided clocks

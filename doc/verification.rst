@@ -343,9 +343,9 @@ with the right direction. It failed on a copy without chain 7.
 Analysis targets
 ----------------
 
-Three targets read the routed block for the run records and judge nothing.
-Each stops on input it cannot read, as seen on a truncated DEF and on a
-missing sign-off folder.
+Five targets read the routed block for the run records and judge nothing.
+Each stops on input it cannot read, as seen on a truncated DEF, a missing
+sign-off folder, a constraint file without clocks and a moved DRC marker.
 
 .. list-table::
    :header-rows: 1
@@ -365,6 +365,16 @@ missing sign-off folder.
      - each rail's static drop from the sign-off run's layout and power,
        again with each layer at a hundredth of its resistance; stops unless
        all 20 cases print
+   * - ``south-ports``
+     - the worst setup and hold slack of each AXI channel and sideband signal
+       at SS, TT and FF, from the hand-off netlist and parasitics under
+       ``SOUTH_SDC`` (the functional constraints by default); stops on a
+       group with no timed path
+   * - ``drc-markers``
+     - each ``V6.M7.AUX.2`` and ``V7.M8.AUX.2`` marker of the sign-off run by
+       the cut of the routed DEF that it sits on (supply via array or signal
+       via, over a macro or over cells); stops on a marker that matches no
+       cut or an unparsed line
 
 Weaknesses
 ----------

@@ -116,13 +116,62 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,015
+   * - 20 south ports, balance limit 337 ps
+     - ``a092c1d``
+     - sign-off, 28 passed, record failed (new figures)
+     - +81.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 5,034
+   * - 21 lane strip (record 24)
+     - ``e673479``
+     - sign-off, placement failed (170 cells outside their region)
+     - +98.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 5,058
+   * - 22 funnel split round the lanes, trial
+     - not committed
+     - detailed route, clock report
+     - +77.7 (flow report)
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 23 margin balance, rising-edge estimate, trial
+     - not committed
+     - detailed route, clock report
+     - +76.2 (flow report)
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 24 release 1.1 (records 20 and 24)
+     - ``9dc411a``
+     - SIGNOFF PASS
+     - +84.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 5,027
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
-with ``--record`` (last on run 11), and its record check holds later runs to
+with ``--record`` (last on run 24), and its record check holds later runs to
 it. Records 11 to 16 each take one part of the work on run 11's database: hold
 repair by path class, the macro read clocks, the power grid, the retire to
-FIFO write latency on the RTL, the hand-off timing and the trial top. Run 08
-is the mutant work on the bench alone. DRC counts are the markers that the
+FIFO write latency on the RTL, the hand-off timing and the trial top.
+Records 18 and 19 also read run 11's database: the DRC marker classes and the
+timing models written by OpenROAD. Run 08 is the mutant work on the bench
+alone. Runs 22 and 23 were trials of files that were changed again before a
+commit, and their figures come from the flow's own reports. DRC counts are the markers that the
 sign-off command judges. The ASAP7 deck also reports markers in 14 to 15
 rules that stock blocks break too (about 18,000 in run 09, 30,260 in run 11
-on the windows that the deck drew), which are not judged.
+and 29,886 in run 24 on the windows that the deck drew), which are not
+judged (record 18).

@@ -2,22 +2,19 @@ Centaurus-TE integration notes
 ==============================
 
 ``centaurus_te`` is a hardened block of 102.06 x 183.60 um in ASAP7, with
-31,964 placed cells and 16 ``fakeregfile_128x64`` macros. It takes one clock,
+31,984 placed cells and 16 ``fakeregfile_128x64`` macros. It takes one clock,
 ``clk_core`` at 1.0 GHz, divides its own 500 MHz and 250 MHz clocks, and
 forwards them on ``clk_half_out`` and ``clk_quarter_out``. The functions, the
 clocks and the resets are given in the Centaurus-TE specification, and the
 ports and registers in the Centaurus-TE interface.
 
-These notes are for the chip integrator. Every figure below comes from
-run 11, the whole sign-off run that passed on the routed database of commit
-``210e400`` (release 1.0), or from ``make handoff``, ``make
+These notes are for the chip integrator and describe release 1.1. Every
+figure below comes from run 24, the whole sign-off run that passed on the
+routed database of commit ``9dc411a``, or from ``make handoff``, ``make
 handoff-readback``, ``make trial-top`` and ``make trial-timing`` on that same
-database, unless it names another run. The AXI and sideband budgets now count
-from ``clk_half_out`` at its pin (commit ``a5cd152``). The figures of those
-ports, the timing models, the read-back and the trial top's timing were made
-again on run 11's database under these constraints, with a sign-off run of the
-slack checks (``signoff run --only slack``) under the same constraints for
-comparison.
+database, unless it names another run. The cluster launches and samples the
+AXI and sideband ports on ``clk_half_out``, and their budgets count from that
+clock at its pin in the constraints that run 24 was signed off with.
 
 Views
 -----
@@ -70,9 +67,10 @@ Notes on the views:
   three corners, and the three SPEF files are identical. Sign-off also timed
   every corner with one rule set.
 - The parasitics come from OpenROAD's extractor, which is the one that
-  sign-off runs, and equal sign-off's net by net. The router's own extractor
-  gave 8% more capacitance with the same rules (44.6 against 41.3 pF over the
-  38,618 nets) and cost 7.3 ps of setup at SS (see Read-back).
+  sign-off runs, and equal sign-off's net by net. On run 10's database the
+  router's own extractor gave 8% more capacitance with the same rules (44.6
+  against 41.3 pF over 38,618 nets) and cost 7.3 ps of setup at SS (see
+  Read-back).
 - Each timing model was written in a session with only its own corner's
   libraries loaded. With several corners in one session every model takes
   the slow clock-to-output, which hides hold at the top.
@@ -90,9 +88,9 @@ Notes on the views:
   budget as sign-off read it. Only the retire budgets have a reference pin,
   the register nearest the mean ``clk_core`` register clock, and it is
   resolved on the routed tree at the slow corner, where sign-off resolves it
-  at each corner. The port slacks still agree with sign-off's within 0.41 ps
-  at every corner (see Read-back). The sources are the constraint files of
-  the ``func`` and ``shift`` modes.
+  at each corner. On run 11 the port slacks still agreed with sign-off's
+  within 0.41 ps at every corner (see Read-back). The sources are the
+  constraint files of the ``func`` and ``shift`` modes.
 
 Read-back
 ~~~~~~~~~
@@ -101,53 +99,53 @@ Read-back
 mode back into OpenSTA, one corner and mode a session, in about three minutes
 on two threads. Shift mode has no timing model (see Timing models), so this
 flat read-back is how the views give its timing. The worst slack agrees with
-run 11's sign-off within 0.1 ps in both modes at every corner:
+run 24's sign-off within 0.1 ps in both modes at every corner:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode and corner
      - Setup slack, views
-     - Setup slack, run 11
+     - Setup slack, run 24
      - Hold slack, views
-     - Hold slack, run 11
+     - Hold slack, run 24
    * - func SS
-     - +57.3 ps
-     - +57.3 ps
-     - +14.9 ps
-     - +14.9 ps
+     - +84.3 ps
+     - +84.3 ps
+     - +13.3 ps
+     - +13.3 ps
    * - func TT
-     - +274.1 ps
-     - +274.1 ps
-     - +12.7 ps
-     - +12.7 ps
+     - +278.3 ps
+     - +278.3 ps
+     - +12.2 ps
+     - +12.2 ps
    * - func FF
-     - +314.4 ps
-     - +314.4 ps
-     - +6.5 ps
-     - +6.5 ps
+     - +317.5 ps
+     - +317.5 ps
+     - +8.3 ps
+     - +8.3 ps
    * - shift SS
-     - +852.4 ps
-     - +852.4 ps
-     - +15.5 ps
-     - +15.5 ps
+     - +858.8 ps
+     - +858.8 ps
+     - +13.9 ps
+     - +13.9 ps
    * - shift TT
-     - +898.5 ps
-     - +898.5 ps
-     - +12.8 ps
-     - +12.8 ps
+     - +903.4 ps
+     - +903.4 ps
+     - +12.4 ps
+     - +12.4 ps
    * - shift FF
-     - +924.4 ps
-     - +924.4 ps
-     - +6.5 ps
-     - +6.5 ps
+     - +927.7 ps
+     - +927.7 ps
+     - +8.3 ps
+     - +8.3 ps
 
 On run 10's views the shift hold at TT and FF read 1.5 and 0.4 ps above
 sign-off. Sign-off times with a copy of the kit's sequential library from
 which the ``when`` conditions of the clock gate's arcs are removed, and the
 read-back uses the kit's library as shipped. A trial read-back of shift TT
 with sign-off's copy gave sign-off's figure, so the difference lay in the
-library alone. On run 11 it does not show.
+library alone. On runs 11 and 24 it does not show.
 
 The functional read-back used to give 7.3 ps less setup than sign-off at
 SS, because its SPEF came from the router's own extractor. The worst path
@@ -157,15 +155,14 @@ the hand-off timing gives the causes that were tested.
 
 Hold is repaired to 10 ps on the paths inside the block and to 20 ps on the
 paths from and to the ports, because a cluster's clock tree and wires move
-only the port paths (run 11). Run 11 keeps +6.5 ps of hold at FF in both
+only the port paths (run 11). Run 24 keeps +8.3 ps of hold at FF in both
 modes, all of it inside the block, where the cluster's clock does not reach.
 
-Under the south port constraints of commit ``a5cd152`` the worst slacks of
-the functional read-back are those of the table, and sign-off's slack run
-gives the same +57.3 ps of setup and +6.5 ps of hold. We also compared the
-read-back's slack at every endpoint whose worst path in sign-off's timing
-starts or ends at a port (1,581 endpoints at each corner) with sign-off's
-own figure there:
+On run 11's database, under the south port constraints that run 24 was
+signed off with, we also compared the read-back's slack at every endpoint
+whose worst path in sign-off's timing starts or ends at a port (1,581
+endpoints at each corner) with sign-off's own figure there. The comparison
+was made once by hand and was not repeated on run 24:
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +180,8 @@ The retire budgets are the only ones with a reference pin, which the mode SDC
 file holds as resolved at SS. The router's timer, which writes that file,
 picks a register 0.3 to 0.4 ps off the one that OpenROAD picks, and at TT and
 FF the pin's latency lies as close to that corner's mean. Every port slack
-therefore agrees within 1 ps at every corner, and one func SDC serves all
-three.
+therefore agreed within 1 ps at every corner on run 11, and one func SDC
+serves all three.
 
 Hand-off check
 ~~~~~~~~~~~~~~
@@ -204,7 +201,7 @@ Hand-off check
 - ``scan_chains.txt`` names the script that wrote it and lists every
   ``scan_in`` and ``scan_out`` port once, with its direction.
 
-On run 11's views all 14 checks passed on 827 ports. The check was seen to
+On run 24's views all 14 checks passed on 827 ports. The check was seen to
 fail on these bad inputs:
 
 - A netlist written without the port renaming, as the flow once wrote it,
@@ -240,7 +237,7 @@ whole die, and ``scripts/abstract_lef.py`` then opens the pins:
   above and below the pin stay closed.
 - M8 and M9 hold only the supply grid, so they carry no obstruction.
   Every supply shape on them is written as a pin shape as drawn. On run
-  11's database that is the six M9 straps of each rail and the M8 straps
+  24's database that is the six M9 straps of each rail and the M8 straps
   under them (22 shapes of ``VDD`` and 23 of ``VSS`` in all). The build
   stops if a signal wire or pin of the block lies above M7.
 
@@ -253,7 +250,8 @@ on M8 or M9, between the straps, must time that coupling itself.
 R0, as at the cluster, in a die 8.64 um larger on each side (119.34 x
 200.88 um), so that the top's tracks meet the block's pins. Every one of the
 827 signal pins is wired to a top port on the same side, and an M8/M9 ring
-joins the twelve M9 straps. On run 11's database, as on run 10's, the router
+joins the twelve M9 straps. Run 24's abstract is the same file as run 11's,
+so make kept run 11's trial top for it. There, as on run 10's, the router
 left no DRC marker, and the target's own check found every pin and strap
 reached from its top port and no top wire over the obstruction. The router
 also reached every signal pin through run 10's fully blocked abstract
@@ -498,17 +496,17 @@ the port budgets take as their reference, from ``make handoff-readback``:
      - ``clk_quarter_out``
      - Mean ``clk_core`` register clock
    * - SS
-     - 430.5 to 498.5 ps
-     - 384.1 to 445.8 ps
-     - 273.7 ps
+     - 431.3 to 498.8 ps
+     - 388.1 to 448.9 ps
+     - 282.5 ps
    * - TT
-     - 313.6 to 362.0 ps
-     - 276.0 to 319.5 ps
-     - 199.5 ps
+     - 315.3 to 363.1 ps
+     - 279.7 to 322.4 ps
+     - 205.1 ps
    * - FF
-     - 246.8 to 283.9 ps
-     - 214.2 to 247.3 ps
-     - 157.7 ps
+     - 248.9 to 285.6 ps
+     - 217.6 to 250.4 ps
+     - 161.5 ps
 
 What the cluster must time against them:
 
@@ -516,25 +514,25 @@ What the cluster must time against them:
   side of them with ``clk_half_out``, never with a divider of its own,
   because only the forwarded clock carries the block's phase. The budgets
   count from ``clk_half_out`` at its pin (1000 ps maximum and 0 ps minimum
-  input and output delay), which follows the mean ``clk_half`` register
-  clock by 100 to 160 ps at SS. Against that edge the outputs keep +174.5 ps
-  (SS), +112.1 ps (TT) and +75.9 ps (FF) of hold and the inputs +281.9,
-  +483.1 and +593.0 ps of setup, in the sign-off slack run on run 11's
-  database. A cluster register on ``clk_half_out`` may take at most the
-  outputs' hold slack of clock insertion behind the pin, less its own hold
-  time.
+  input and output delay). At SS that edge reaches the pin 431.3 to 498.8 ps
+  after ``clk_core``, where the mean ``clk_half`` register clock arrives at
+  330.5 ps. Against that edge the outputs keep +147.7 ps (SS), +97.2 ps (TT)
+  and +68.8 ps (FF) of hold and the inputs +201.2, +426.8 and +551.1 ps of
+  setup (``make south-ports`` on run 24). A cluster register on
+  ``clk_half_out`` may take at most the outputs' hold slack of clock
+  insertion behind the pin, less its own hold time.
 - The PHY samples the lanes and ``phy_valid`` on the rising edge of
   ``clk_quarter_out`` after the one that launched them. At the pins, with
   a minimum output delay of 0, the 8 ps hold uncertainty and the derates,
-  the lanes' hold slack against the forwarded edge is 100.6 ps (SS), 65.7 ps
-  (TT) and 45.4 ps (FF). The wire from the pin to the PHY may therefore
-  delay ``clk_quarter_out`` by at most 45.4 ps more than any lane, less the
+  the lanes' hold slack against the forwarded edge is 98.9 ps (SS), 68.5 ps
+  (TT) and 47.4 ps (FF). The wire from the pin to the PHY may therefore
+  delay ``clk_quarter_out`` by at most 47.4 ps more than any lane, less the
   PHY's own hold time.
 - The retire buses are launched by the cluster on ``clk_core``. The cluster
   must balance its launch registers to the block's mean register clock in
-  the table above. The inputs keep 16.1 ps of hold at FF. Behind a 300 ps
+  the table above. The inputs keep 17.9 ps of hold at FF. Behind a 300 ps
   cluster tree with a 5% spread that the block does not share, they would
-  have -15.1 ps (``make cluster-hold``), so the cluster must time them flat.
+  have -12.9 ps (``make cluster-hold``), so the cluster must time them flat.
 
 The timing models carry an arc from ``clk_core`` to each forwarded pin, from
 which a top that declares the forwarded clocks on the block's pins takes
@@ -601,11 +599,11 @@ holds 477 flops, and ``scan_out`` gives the complement of the bit shifted
 in. Chains 0 to 7 and 15 hold rising-edge flops only and take 477 shift
 cycles. Chains 8 to 14 start with falling-edge flops, which take a bit in the
 cycle it is applied, so they take 476. A flop's polarity says whether it
-holds the bit or its complement. On run 11's views it alternates along every
+holds the bit or its complement. On run 24's views it alternates along every
 chain, since each flop drives the next from its inverted output and no chain
 passes an inverter. ``make handoff-scan`` shifts every chain of the hand-off
 netlist against this file and the pin order, and reads every flop's value
-against it. All 16 chains passed on run 10's and run 11's views.
+against it. All 16 chains passed on the views of runs 10, 11 and 24.
 
 Supply
 ------
@@ -621,11 +619,11 @@ follows the macro columns, so a top grid on another pitch meets the straps
 through its own M9 or a band across them.
 
 The specification's limit of 3% static IR drop per rail applies to this
-block alone. Run 11 measured 0.88% on ``VDD`` (6.1 mV) and 0.83% on ``VSS``, with
-ideal supplies at the M9 pins, 68.0 mW on the sustained workload and 2.0 mW for
-each macro. In a hierarchy the drop of the top's grid up to these pins adds
-to the block's own, so the block's share of a chip budget is these figures,
-and the rest is left to the cluster's grid.
+block alone. Run 24 measured 0.73% on ``VDD`` (5.08 mV) and 0.68% on ``VSS``,
+with ideal supplies at the M9 pins, 68.2 mW on the sustained workload and
+2.0 mW for each macro. In a hierarchy the drop of the top's grid up to these
+pins adds to the block's own, so the block's share of a chip budget is these
+figures, and the rest is left to the cluster's grid.
 
 Port budgets
 ------------
@@ -700,9 +698,9 @@ What the integrator must not change
 ECOs on the frozen database
 ---------------------------
 
-Release 1.0 freezes the routed database of run 11. ``make signoff`` rebuilds
-it to the same DEF from the committed files, at the router's fixed thread
-count, so the database itself is never edited or kept:
+Release 1.1 freezes the routed database of run 24 (commit ``9dc411a``).
+``make signoff`` rebuilds it to the same DEF from the committed files, at the
+router's fixed thread count, so the database itself is never edited or kept:
 
 - A change after the freeze is an ECO: a script of its own that reads the
   frozen database and writes a new one, run by make after the last stage.
@@ -726,8 +724,12 @@ Known limits
   macro's layout there before tape-out, and the macro's timing is an
   estimate from its typical view.
 - The exceptions on the reset and scan pins are not in the timing models,
-  and a top must state them again, as under Timing models. Nor is the
-  minimum period of ``clk_core``.
+  and a top must state them again, as under Timing models.
+- OpenROAD's model writer gives ``clk_core`` no minimum-period or
+  pulse-width arc, so a top that reads the models does not check the block's
+  minimum period. The cluster must hold ``clk_core`` to 1.0 GHz itself.
+- A timing model takes about 12 minutes a corner on four threads, so the
+  three models take most of the time of ``make handoff``.
 - The trial top compares the forwarded clocks and the AXI, sideband, lane,
   reset and scan ports at the sign-off driver and load only. The retire bus
   arcs are the writer's and were not compared with flat timing, and other
@@ -735,8 +737,8 @@ Known limits
 - The timing models cover the ``func`` mode only. Shift mode has no model,
   because its paths across the boundary are the 16 scan chains, whose hold
   at the joints with the cluster's chains is the tightest figure of the mode
-  (+6.5 ps inside the block at FF) and depends on the common ``scan_clk``
-  path, which only flat timing credits. The cluster times shift flat from
+  (+8.3 ps inside the block at FF in run 24) and depends on the common
+  ``scan_clk`` path, which only flat timing credits. The cluster times shift flat from
   the netlist, SPEF and shift SDC, as ``make handoff-readback`` does.
 - The abstract has been routed against only at the trial top, by one
   router, which also accepted a pin left under an obstruction. Another
@@ -744,14 +746,22 @@ Known limits
   signals crossing near the block has been routed.
 - The mode SDC files resolve the retire budgets' reference pin at the slow
   corner, where sign-off resolves it at each corner. On run 11 the port
-  slacks still agree with sign-off's within 0.41 ps at every corner, but a
-  new database could pick registers further apart, and ``make
-  handoff-readback`` does not repeat that comparison.
+  slacks still agreed with sign-off's within 0.41 ps at every corner. The
+  comparison was not repeated on run 24, a new database could pick registers
+  further apart, and ``make handoff-readback`` does not make it.
 - Equivalence of the hand-off netlist with the RTL is proved by ``make
-  handoff-equiv`` (run 11's views: equivalent) with ``scan_en``
+  handoff-equiv`` (run 24's views: equivalent) with ``scan_en``
   held low and ``scan_out`` left out on both sides, since the RTL ties the
   scan outputs to zero. Shift mode is not compared for equivalence. It is
   simulated instead: ``make handoff-scan`` shifts every chain of the
   hand-off netlist by the chain file.
 - The forwarded clock latencies in the table were read with the 10 fF load
   of sign-off. A longer wire to the cluster or the PHY adds to them.
+- Four clock figures of run 24 are narrower than run 11's, though each keeps
+  the specification's limit with margin: ``clk_core`` skew 32.2 ps (24.2 in
+  run 11), ``clk_half`` skew 43.3 ps (40.2), ``clk_quarter`` insertion delay
+  355.5 ps (346.9) and its skew 6.5 ps (5.8), against limits of 80 ps skew
+  and 420 ps insertion. They follow the clock trees built for the netlist
+  that the south port constraints changed. The ``clk_core`` insertion delay
+  is 329.4 ps (limit 350 ps) and the worst crossing pair 61.6 ps (limit
+  80 ps).

@@ -266,12 +266,12 @@ netlist and SPEF, in a session that loads only that corner's libraries, with
 the functional constraints without the port driving cell. That is the timer
 and the parasitics that sign-off times the block with. The router's timer,
 which wrote the models of release 1.0, takes inputs of one cell that share a
-net as switching together, and made the setup of ``axi_arvalid`` up to
-12.9 ps pessimistic through one ``OA332x1_ASAP7_75t_L`` (see the run record
-of the timing models). The writer relates the
-retire and ``scan_out`` arcs to ``clk_core``. It gives the ports timed on a
-forwarded clock no arc, gives the forwarded pins an arc from themselves and
-leaves out the exceptions on the reset and scan ports. The same session
+net as switching together, and on run 11 made the setup of ``axi_arvalid``
+up to 12.9 ps pessimistic through one ``OA332x1_ASAP7_75t_L`` (see the run
+record of the timing models). The writer relates the retire and
+``scan_out`` arcs to ``clk_core``. It gives the ports timed on a forwarded
+clock no arc, gives the forwarded pins an arc from themselves and leaves out
+the exceptions on the reset and scan ports. The same session
 therefore measures what those pins need, and
 ``scripts/timing_model_clocks.py`` puts its own arcs in place of every arc
 that the writer gave them, and marks the forwarded pins as clocks:
@@ -324,8 +324,7 @@ SPEF is read again after each change of pin load. It does not carry a new
 slew at ``clk_core`` into the clock's arrivals, so the delays are computed
 afresh after each change of that slew. And a search for paths frees the paths
 of the one before, so every figure of a path is read before the next search,
-which is what crashed the first attempt on run 10. A model now takes about
-12 minutes a corner on four threads.
+which is what crashed the first attempt on run 10.
 
 A top that reads the models must:
 
@@ -356,10 +355,9 @@ Each port's worst setup and hold, and each forwarded clock's arrival at its
 pin, are compared, one corner a session, and the target fails where one
 differs by more than 2 ps. It took about three minutes on two threads.
 
-On run 11's database under the constraints of commit ``a5cd152``, all 1,818
-figures agree within 1.3 ps. The table gives the worst slack of each group,
-model and flat, and the largest difference of any port in it over the three
-corners:
+On run 24's views and the models rebuilt from them, all 1,818 figures agree
+within 1.4 ps. The table gives the worst slack of each group, model and
+flat, and the largest difference of any port in it over the three corners:
 
 .. list-table::
    :header-rows: 1
@@ -370,70 +368,70 @@ corners:
      - FF, model / flat
      - Largest difference
    * - lanes, setup
-     - 2033.2 / 2033.2 ps
-     - 2115.5 / 2115.5 ps
-     - 2161.0 / 2161.0 ps
+     - 2018.3 / 2018.3 ps
+     - 2107.4 / 2107.4 ps
+     - 2159.0 / 2159.0 ps
      - 0.0 ps
    * - lanes, hold
-     - 100.6 / 100.6 ps
-     - 65.7 / 65.7 ps
-     - 45.4 / 45.4 ps
+     - 98.9 / 98.9 ps
+     - 68.5 / 68.5 ps
+     - 47.4 / 47.4 ps
      - 0.0 ps
    * - AXI and sideband outputs, setup
-     - 507.6 / 507.6 ps
-     - 638.6 / 638.6 ps
-     - 712.2 / 712.2 ps
+     - 391.9 / 391.9 ps
+     - 566.8 / 566.8 ps
+     - 668.4 / 668.4 ps
      - 0.0 ps
    * - AXI and sideband outputs, hold
-     - 174.5 / 174.5 ps
-     - 112.1 / 112.1 ps
-     - 75.9 / 75.9 ps
+     - 147.7 / 147.7 ps
+     - 97.2 / 97.2 ps
+     - 68.8 / 68.8 ps
      - 0.0 ps
    * - AXI and sideband inputs, setup
-     - 281.9 / 281.9 ps
-     - 483.0 / 483.1 ps
-     - 592.9 / 593.0 ps
-     - 1.3 ps
+     - 200.6 / 201.2 ps
+     - 426.3 / 426.8 ps
+     - 550.8 / 551.1 ps
+     - 1.1 ps
    * - AXI and sideband inputs, hold
-     - 299.1 / 298.7 ps
-     - 212.6 / 212.4 ps
-     - 161.6 / 161.5 ps
-     - 0.8 ps
+     - 287.4 / 286.8 ps
+     - 205.3 / 205.0 ps
+     - 158.8 / 158.4 ps
+     - 1.4 ps
    * - ``scan_out``, bound
-     - 772.5 / 772.5 ps
-     - 839.5 / 839.5 ps
-     - 878.5 / 878.5 ps
+     - 727.5 / 727.5 ps
+     - 813.1 / 813.1 ps
+     - 856.8 / 856.8 ps
      - 0.0 ps
    * - ``scan_in`` and resets, bound
-     - 780.7 / 780.7 ps
-     - 849.4 / 849.5 ps
-     - 883.9 / 883.9 ps
-     - 0.6 ps
+     - 779.2 / 779.2 ps
+     - 848.0 / 848.0 ps
+     - 884.1 / 884.2 ps
+     - 0.7 ps
    * - ``clk_half_out`` at its pin, early and late
-     - 431.7, 498.0 / 430.5, 498.5 ps
-     - 314.4, 361.8 / 313.6, 362.0 ps
-     - 247.4, 283.8 / 246.8, 283.9 ps
-     - 1.1 ps
+     - 432.2, 498.3 / 431.3, 498.8 ps
+     - 315.9, 362.8 / 315.3, 363.1 ps
+     - 249.3, 285.5 / 248.9, 285.6 ps
+     - 0.9 ps
    * - ``clk_quarter_out`` at its pin, early and late
-     - 385.3, 445.3 / 384.1, 445.8 ps
-     - 276.8, 319.3 / 276.0, 319.5 ps
-     - 214.8, 247.2 / 214.2, 247.3 ps
-     - 1.1 ps
+     - 388.9, 448.4 / 388.1, 448.9 ps
+     - 280.3, 322.1 / 279.7, 322.4 ps
+     - 218.0, 250.2 / 217.6, 250.4 ps
+     - 0.9 ps
 
 The flat figures of the lanes, of the AXI and sideband outputs and of
-``scan_out`` equal the slack of the sign-off slack run under the same
-constraints at every corner within 0.1 ps. ``axi_arvalid``, whose model read
-12.9, 9.3 and 7.5 ps under flat timing in setup while the router's timer
-wrote the models, now reads 293.0 / 293.6, 487.4 / 487.9 and 593.5 / 593.8 ps
-(model / flat) of setup at SS, TT and FF, and 341.3 / 340.9 ps of hold at SS
-(see Timing models).
+``scan_out`` equal the slack of run 24's sign-off at every corner within
+0.1 ps. ``axi_arvalid``, whose model read 12.9, 9.3 and 7.5 ps under flat
+timing in setup on run 11 while the router's timer wrote the models, reads
+200.6 / 201.2, 426.3 / 426.8 and 550.8 / 551.1 ps (model / flat) of setup at
+SS, TT and FF on run 24, and 326.7 / 325.8 ps of hold at SS (see Timing
+models).
 
 The AXI and sideband budgets count in the block from ``clk_half_out`` at
 its pin, where the cluster clocks its side, so the block's own constraints,
 the models and the trial top time these ports against the same edge. On run
 10, whose budgets counted from the mean ``clk_half`` register clock alone,
 the outputs had -40.3 ps of hold at SS against ``clk_half_out`` at the pin.
-Run 11 keeps +174.5, +112.1 and +75.9 ps there.
+Run 24 keeps +147.7, +97.2 and +68.8 ps there at SS, TT and FF.
 
 Pin order
 ---------
@@ -727,9 +725,11 @@ Known limits
   and a top must state them again, as under Timing models.
 - OpenROAD's model writer gives ``clk_core`` no minimum-period or
   pulse-width arc, so a top that reads the models does not check the block's
-  minimum period. The cluster must hold ``clk_core`` to 1.0 GHz itself.
-- A timing model takes about 12 minutes a corner on four threads, so the
-  three models take most of the time of ``make handoff``.
+  minimum period. The cluster must see to it that ``clk_core`` never runs
+  faster than 1.0 GHz.
+- A timing model takes about 12 minutes a corner on four threads (run 24's
+  three models, written side by side), so the models take most of the time
+  of ``make handoff``.
 - The trial top compares the forwarded clocks and the AXI, sideband, lane,
   reset and scan ports at the sign-off driver and load only. The retire bus
   arcs are the writer's and were not compared with flat timing, and other
@@ -738,8 +738,9 @@ Known limits
   because its paths across the boundary are the 16 scan chains, whose hold
   at the joints with the cluster's chains is the tightest figure of the mode
   (+8.3 ps inside the block at FF in run 24) and depends on the common
-  ``scan_clk`` path, which only flat timing credits. The cluster times shift flat from
-  the netlist, SPEF and shift SDC, as ``make handoff-readback`` does.
+  ``scan_clk`` path, which only flat timing credits. The cluster times
+  shift flat from the netlist, SPEF and shift SDC, as ``make
+  handoff-readback`` does.
 - The abstract has been routed against only at the trial top, by one
   router, which also accepted a pin left under an obstruction. Another
   router may read the lanes differently, and no top with its own cells or

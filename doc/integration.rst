@@ -147,8 +147,8 @@ read-back uses the kit's library as shipped. A trial read-back of shift TT
 with sign-off's copy gave sign-off's figure, so the difference lay in the
 library alone. On runs 11 and 24 it does not show.
 
-The functional read-back used to give 7.3 ps less setup than sign-off at
-SS, because its SPEF came from the router's own extractor. The worst path
+On run 10 the functional read-back first gave 7.3 ps less setup than
+sign-off at SS, because its SPEF came from the router's own extractor. The worst path
 was the same in both, and with the router's parasitics its data arrived
 4.1 ps later and its required time fell 3.1 ps earlier. The run record of
 the hand-off timing gives the causes that were tested.

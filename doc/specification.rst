@@ -806,9 +806,10 @@ FF.
   5 (run 24).
 - South inputs and outputs count from ``clk_half_out`` at its pin, where the
   cluster launches the inputs and samples the outputs. That edge reaches the
-  pin 100 to 160 ps after the mean ``clk_half`` register clock at SS, so an
-  input has 2000 - 1000 - 60 = 940 ps less that lead to its register, and an
-  output gains it. Their minimum delay of 0 ps also counts from that edge.
+  pin 101 to 168 ps after the mean ``clk_half`` register clock at SS (run
+  24). An input loses that time from its 2000 - 1000 - 60 = 940 ps to the
+  capture register, and an output gains it. Their minimum delay of 0 ps also
+  counts from that edge.
   ``make south-ports`` lists each group's worst slack. In run 24 every
   group keeps at least +201 ps of setup at SS and +68.8 ps of hold at FF.
 - East outputs launch from ``clk_quarter`` registers in the east strip and

@@ -14,7 +14,7 @@ Change
 The south inputs and outputs now take their 1.0 ns budget and their 0 ps
 minimum on ``clk_half_out`` alone (``constraints/func.sdc``, commit
 ``a5cd152``). No constraint against the internal ``clk_half`` is left on
-them. At SS the forwarded edge reaches its pin 100 to 160 ps after the mean
+them. At SS the forwarded edge reaches its pin about 100 to 170 ps after the mean
 ``clk_half`` register clock, so inputs lose that much setup and gain it in
 hold, and outputs the other way round.
 

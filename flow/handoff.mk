@@ -11,9 +11,11 @@ HANDOFF_CORNERS := SS TT FF
 STA ?= sta
 HANDOFF_MODES := func shift
 
+HANDOFF_SDC_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(HANDOFF_DIR)/pin_order.txt
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
+	$(HANDOFF_SDC_VIEWS) $(HANDOFF_DIR)/pin_order.txt
 
 .PHONY: handoff check-handoff
 
@@ -82,12 +84,20 @@ $(HANDOFF_DIR)/$(TOP)_TT.spef $(HANDOFF_DIR)/$(TOP)_FF.spef: $(HANDOFF_DIR)/$(TO
 	cp $< $@
 
 # CONSTRAINTS
-# Each mode's constraints as sign-off read them, with the port budgets resolved on the
-# routed tree at the slow corner.
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/$(TOP)_SS.spef flow/handoff_sdc.tcl flow/port_nets.tcl \
-		flow/checks.tcl /opt/signoff/sdc.tcl
-	$(call run_handoff,sdc_$*,LIB_FILES="$(CORNER_LIBS_SS)" SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_SS.spef \
-		SDC_FILE=$< OUT_FILE=$@,handoff_sdc)
+# Each mode's constraints as sign-off reads them, one file a corner, with every port
+# budget written out with the reference pin that it resolves to on the routed tree.
+# OpenSTA resolves them from the hand-off netlist and that corner's parasitics, as
+# sign-off does at each corner. Resolved once in the router at SS, the retire budgets'
+# reference pin stood 2.0 ps off sign-off's mean at SS and 1.7 ps at FF (run 24).
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc: constraints/$(1).sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_$(2).spef \
+		flow/handoff_sdc.tcl /opt/signoff/sdc.tcl
+	@echo "sdc $(1) $(2): $(HANDOFF_DIR)/sdc_$(1)_$(2).log"
+	@LIB_FILES="$$(CORNER_LIBS_$(2))" NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$(2).spef \
+		SDC_FILE=constraints/$(1).sdc OUT_FILE=$$@ TOP=$(TOP) $$(STA) -exit -no_init flow/handoff_sdc.tcl \
+		> $(HANDOFF_DIR)/sdc_$(1)_$(2).log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/sdc_$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # TIMING MODELS
 # The models are written from the functional constraints less the port driving cell,
@@ -136,11 +146,11 @@ handoff-readback: $(HANDOFF_DIR)/readback.txt
 $(HANDOFF_DIR)/readback.txt: $(HANDOFF_READBACK)
 	cat $^ > $@
 
-$(HANDOFF_DIR)/readback_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_func.sdc \
+$(HANDOFF_DIR)/readback_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_func_%.sdc \
 		scripts/handoff_readback.tcl /opt/signoff/sdc.tcl
 	@echo "read-back $*: $(HANDOFF_DIR)/readback_$*.log"
 	@CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef \
-		SDC_FILE=$(HANDOFF_DIR)/$(TOP)_func.sdc SDC_HELPER=/opt/signoff/sdc.tcl TOP=$(TOP) \
+		SDC_FILE=$(HANDOFF_DIR)/$(TOP)_func_$*.sdc SDC_HELPER=/opt/signoff/sdc.tcl TOP=$(TOP) \
 		$(STA) -exit -no_init scripts/handoff_readback.tcl > $(HANDOFF_DIR)/readback_$*.log 2>&1 \
 		|| { tail -n 5 $(HANDOFF_DIR)/readback_$*.log; exit 1; }
 	@grep '^$* ' $(HANDOFF_DIR)/readback_$*.log > $@
@@ -148,11 +158,11 @@ $(HANDOFF_DIR)/readback_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.s
 
 # Shift mode has no timing model. It is timed flat from the same netlist and parasitics
 # with its own constraints.
-$(HANDOFF_DIR)/readback_shift_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_shift.sdc \
+$(HANDOFF_DIR)/readback_shift_%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_shift_%.sdc \
 		scripts/handoff_readback.tcl /opt/signoff/sdc.tcl
 	@echo "read-back shift $*: $(HANDOFF_DIR)/readback_shift_$*.log"
 	@MODE=shift CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" NETLIST=$(HANDOFF_DIR)/$(TOP).v \
-		SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef SDC_FILE=$(HANDOFF_DIR)/$(TOP)_shift.sdc SDC_HELPER=/opt/signoff/sdc.tcl \
+		SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef SDC_FILE=$(HANDOFF_DIR)/$(TOP)_shift_$*.sdc SDC_HELPER=/opt/signoff/sdc.tcl \
 		TOP=$(TOP) $(STA) -exit -no_init scripts/handoff_readback.tcl > $(HANDOFF_DIR)/readback_shift_$*.log 2>&1 \
 		|| { tail -n 5 $(HANDOFF_DIR)/readback_shift_$*.log; exit 1; }
 	@grep '^$* ' $(HANDOFF_DIR)/readback_shift_$*.log > $@

@@ -223,7 +223,7 @@ def main():
     views = [f"{top}.gds", f"{top}.lef", f"{top}.v", "pin_order.txt", "scan_chains.txt"]
     views += [f"{top}_{corner}.lib" for corner in CORNERS]
     views += [f"{top}_{corner}.spef" for corner in CORNERS]
-    views += [f"{top}_{mode}.sdc" for mode in MODES]
+    views += [f"{top}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
 
     faults = []
     results = []

@@ -76,3 +76,25 @@ drc-markers: scripts/drc_markers.py
 		--lef $(TECH_LEF) $(MACRO_LEF) > $(ANALYSIS_DIR)/drc_markers.txt \
 		|| { cat $(ANALYSIS_DIR)/drc_markers.txt; rm -f $(ANALYSIS_DIR)/drc_markers.txt; exit 1; }
 	@cat $(ANALYSIS_DIR)/drc_markers.txt
+
+# READ-BACK PORT SLACK
+# Every endpoint whose worst sign-off path starts or ends at a port, timed again from the
+# hand-off netlist, parasitics and that corner's constraints, against sign-off's slack.
+# Run after make signoff and make handoff.
+READBACK_PORTS_TOLERANCE_PS := 1.0
+
+.PHONY: readback-ports
+readback-ports: $(foreach corner,SS TT FF,$(ANALYSIS_DIR)/readback_ports_$(corner).tsv) scripts/readback_ports.py
+	@status=0; for corner in SS TT FF; do $(PYTHON) scripts/readback_ports.py --corner $$corner \
+		--readback $(ANALYSIS_DIR)/readback_ports_$$corner.tsv --tolerance $(READBACK_PORTS_TOLERANCE_PS) \
+		|| status=1; done; exit $$status
+
+$(ANALYSIS_DIR)/readback_ports_%.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_func_%.sdc \
+		scripts/readback_ports.tcl scripts/readback_ports.py FORCE
+	@mkdir -p $(ANALYSIS_DIR)
+	@$(PYTHON) scripts/readback_ports.py --signoff $(SIGNOFF_DIR)/timing/func/$*/sta.tsv \
+		--out $(ANALYSIS_DIR)/readback_ports_$*.endpoints
+	@CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef \
+		SDC_FILE=$(HANDOFF_DIR)/$(TOP)_func_$*.sdc ENDPOINTS=$(ANALYSIS_DIR)/readback_ports_$*.endpoints OUT_FILE=$@ \
+		TOP=$(TOP) $(STA) -exit -no_init scripts/readback_ports.tcl > $(ANALYSIS_DIR)/readback_ports_$*.log 2>&1 \
+		|| { tail -n 5 $(ANALYSIS_DIR)/readback_ports_$*.log; rm -f $@; exit 1; }

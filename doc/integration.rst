@@ -50,9 +50,10 @@ in the three timing models.
    * - ``centaurus_te_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - extracted parasitics
      - the routed DEF, extracted by OpenROAD with the platform's RC rules
-   * - ``centaurus_te_func.sdc``, ``centaurus_te_shift.sdc``
-     - the constraints of each mode as sign-off read them
-     - the project's constraints, read on the routed database
+   * - ``centaurus_te_func_SS.sdc`` to ``centaurus_te_shift_FF.sdc``
+     - the constraints of each mode at each corner as sign-off reads them
+     - the project's constraints, resolved by OpenSTA on the netlist and
+       that corner's parasitics
    * - ``pin_order.txt``
      - every port with its edge, layer and position, in order along each edge
      - the routed DEF
@@ -84,13 +85,14 @@ Notes on the views:
 - The net behind each forwarded clock's port buffer carries the port's name
   in all views, so the netlist holds no ``assign`` and the SPEF, the netlist
   and the models name the same nets.
-- The mode SDC files are written by the router's timer and hold every port
-  budget as sign-off read it. Only the retire budgets have a reference pin,
-  the register nearest the mean ``clk_core`` register clock, and it is
-  resolved on the routed tree at the slow corner, where sign-off resolves it
-  at each corner. On run 11 the port slacks still agreed with sign-off's
-  within 0.41 ps at every corner (see Read-back). The sources are the
-  constraint files of the ``func`` and ``shift`` modes.
+- The mode SDC files hold every port budget as sign-off reads it, one file
+  for each mode and corner. The retire budgets and the shift mode's budgets
+  have a reference pin, the register nearest the mean register clock, which
+  OpenSTA resolves at each corner from the netlist and that corner's
+  parasitics, as sign-off does. Resolved once at SS by the router's timer,
+  as in release 1.0, the retire budgets' pin stood 2.0 ps off sign-off's at
+  SS and 1.7 ps at FF on run 24. The sources are the constraint files of the
+  ``func`` and ``shift`` modes.
 
 Read-back
 ~~~~~~~~~
@@ -158,30 +160,24 @@ paths from and to the ports, because a cluster's clock tree and wires move
 only the port paths (run 11). Run 24 keeps +8.3 ps of hold at FF in both
 modes, all of it inside the block, where the cluster's clock does not reach.
 
-On run 11's database, under the south port constraints that run 24 was
-signed off with, we also compared the read-back's slack at every endpoint
+``make readback-ports`` compares the read-back's slack at every endpoint
 whose worst path in sign-off's timing starts or ends at a port (1,581
-endpoints at each corner) with sign-off's own figure there. The comparison
-was made once by hand and was not repeated on run 24:
+endpoints at each corner) with sign-off's own figure there, and fails above
+1 ps. On run 24's views:
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
+   * - Constraints
      - Largest difference, SS / TT / FF
-   * - AXI, sideband, lanes, resets and scan
-     - 0.00 / 0.00 / 0.00 ps
-   * - retire buses, setup
-     - 0.30 / 0.24 / 0.35 ps
-   * - retire buses, hold
-     - 0.41 / 0.23 / 0.01 ps
+   * - one func SDC resolved by the router at SS (release 1.0's way)
+     - 1.98 / 0.64 / 1.72 ps, all on the retire buses
+   * - one func SDC a corner, resolved by OpenSTA (release 1.1)
+     - 0.001 / 0.001 / 0.001 ps
 
-The retire budgets are the only ones with a reference pin, which the mode SDC
-file holds as resolved at SS. The router's timer, which writes that file,
-picks a register 0.3 to 0.4 ps off the one that OpenROAD picks, and at TT and
-FF the pin's latency lies as close to that corner's mean. Every port slack
-therefore agreed within 1 ps at every corner on run 11, and one func SDC
-serves all three.
+Timed with the SS file at FF, the check fails at 1.35 ps. On run 11 the
+router's SS file had agreed within 0.41 ps, because the register it picked
+happened to lie nearer the mean.
 
 Hand-off check
 ~~~~~~~~~~~~~~
@@ -745,11 +741,8 @@ Known limits
   router, which also accepted a pin left under an obstruction. Another
   router may read the lanes differently, and no top with its own cells or
   signals crossing near the block has been routed.
-- The mode SDC files resolve the retire budgets' reference pin at the slow
-  corner, where sign-off resolves it at each corner. On run 11 the port
-  slacks still agreed with sign-off's within 0.41 ps at every corner. The
-  comparison was not repeated on run 24, a new database could pick registers
-  further apart, and ``make handoff-readback`` does not make it.
+- ``make readback-ports`` reads sign-off's own timing tables, so it runs
+  only after a whole ``make signoff``.
 - Equivalence of the hand-off netlist with the RTL is proved by ``make
   handoff-equiv`` (run 24's views: equivalent) with ``scan_en``
   held low and ``scan_out`` left out on both sides, since the RTL ties the

@@ -343,9 +343,11 @@ with the right direction. It failed on a copy without chain 7.
 Analysis targets
 ----------------
 
-Five targets read the routed block for the run records and judge nothing.
-Each stops on input it cannot read, as seen on a truncated DEF, a missing
-sign-off folder, a constraint file without clocks and a moved DRC marker.
+Five targets read the routed block for the run records and judge nothing,
+and ``readback-ports`` holds the hand-off views to sign-off's timing. Each
+stops on input it cannot read, as seen on a truncated DEF, a missing sign-off
+folder, a constraint file without clocks, a moved DRC marker and an unparsed
+line.
 
 .. list-table::
    :header-rows: 1
@@ -375,6 +377,11 @@ sign-off folder, a constraint file without clocks and a moved DRC marker.
        the cut of the routed DEF that it sits on (supply via array or signal
        via, over a macro or over cells); stops on a marker that matches no
        cut or an unparsed line
+   * - ``readback-ports``
+     - the slack of every endpoint whose worst sign-off path starts or ends
+       at a port, timed again from the hand-off netlist, parasitics and that
+       corner's constraints, against sign-off's; fails above 1 ps, as seen
+       with FF timed under the SS constraints (1.35 ps)
 
 Weaknesses
 ----------

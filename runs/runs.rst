@@ -161,6 +161,15 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,027
+   * - 25 release 1.1, clean clone
+     - ``b4c625a``
+     - SIGNOFF PASS, same DEF as 24
+     - +84.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 5,027
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
 with ``--record`` (last on run 24), and its record check holds later runs to

@@ -20,92 +20,117 @@ The routed block, 102 x 184 um: four core bands from north to south, each with
 its slice logic against the west pins and its four macros in a row, and the
 funnel and export along the east edge.
 
-## Results: release 1.0
+## Results: release 1.1
 
-This is release 1.0. Its figures come from the routed database of commit
-`210e400` (run 11, `runs/11_hold_repair.rst` to `runs/16_trial_top.rst`);
-no later commit changes an input of the flow.
-The database gives **SIGNOFF PASS** from the sign-off command, and the
-project's own checks pass on it. `make signoff` in a clean clone of commit
-`7a6a7e5`, with an empty home folder, rebuilt the same database to the same
-DEF and gave the same verdict and figures in 28 minutes
-(`runs/17_release.rst`). Every figure below is from run 11 unless the row
-names another run.
+This is release 1.1. Its figures come from the routed database of commit
+`9dc411a` (run 24, `runs/20_south_ports.rst` and `runs/24_clock_balance.rst`);
+later commits change the hand-off scripts, the analysis targets and the
+documents, and no input of the routed database. The database gives
+**SIGNOFF PASS** from the sign-off command with both goals, the figures are
+recorded in `runs/signoff.csv`, and the project's own checks and every
+hand-off check pass on it. `make signoff` in a clean clone of commit
+`b4c625a`, with an empty home folder, rebuilt the same database to the same
+DEF and gave the same verdict and figures in 74 minutes
+(`runs/25_release.rst`). Every figure below is from run 24
+unless the row names another run. Release 1.0 (run 11, commit `210e400`)
+stays in the runs table.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +57.3 ps | sign-off, run 11 |
-| Hold at SS, TT and FF, both modes | 0 ps | +6.5 ps (func and shift, FF); +14.9 ps (func, SS) | sign-off, run 11 |
-| Uncertainty, port budgets, derates | as specified | sdc and constrained pass | sign-off, run 11 |
-| Crossings at their real ratio | no false path | 12 exceptions, on reset and scan pins only | sign-off, run 11 |
-| Skew within each domain, registers and macro clock pins | 80 ps | 24.2 / 40.2 / 5.8 ps (core / half / quarter) | `make clock-report`, run 11 |
-| Skew at crossing register pairs | 80 ps | 70.3 ps worst | `make clock-report`, run 11 |
-| Insertion delay, `clk_core` | 350 ps | 312.1 ps | `make clock-report`, run 11 |
-| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 390.1 / 346.9 ps | `make clock-report`, run 11 |
-| Idle standard-cell power | 15% of full load | 3.3% (0.535 of 16.232 mW) | `make power-ratio`, run 11 |
-| SLVT share | 28% of cells | 0% | `make vt-mix`, run 11 |
-| Outline | 1:1.8, long edges west and east | 102.06 x 183.60 um (1.799) | `make check-floorplan`, run 11 |
-| Die area (goal) | 18,740 um2 | 18,738 um2 | sign-off goals, run 11 |
-| Starting utilization | 53% | 52.9% | `make check-floorplan`, run 11 |
-| Routing layers | signals M1 to M7, supply M8 and M9 | met | sign-off and floorplan check, run 11 |
-| Static IR drop, 2.0 mW per macro | 3% per rail | VDD 0.88%, VSS 0.83% | sign-off, run 11 |
-| Export bandwidth, sustained (goal) | 4.0 GB/s | 4.00 GB/s | bench `+test=sustained`, run 11 |
+| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +84.3 ps | sign-off, run 24 |
+| Hold at SS, TT and FF, both modes | 0 ps | +8.3 ps (func and shift, FF); +13.3 ps (func, SS) | sign-off, run 24 |
+| Uncertainty, port budgets, derates | as specified | sdc and constrained pass; AXI and sideband budgets against `clk_half_out` at its pin | sign-off, run 24 |
+| Crossings at their real ratio | no false path | 12 exceptions, on reset and scan pins only | sign-off, run 24 |
+| Skew within each domain, registers and macro clock pins | 80 ps | 32.2 / 43.3 / 6.5 ps (core / half / quarter) | `make clock-report`, run 24 |
+| Skew at crossing register pairs | 80 ps | 61.6 ps worst | `make clock-report`, run 24 |
+| Insertion delay, `clk_core` | 350 ps | 329.4 ps | `make clock-report`, run 24 |
+| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 389.5 / 355.5 ps | `make clock-report`, run 24 |
+| Idle standard-cell power | 15% of full load | 3.5% (0.575 of 16.365 mW) | `make power-ratio`, run 24 |
+| SLVT share | 28% of cells | 0% | `make vt-mix`, run 24 |
+| Outline | 1:1.8, long edges west and east | 102.06 x 183.60 um (1.799) | `make check-floorplan`, run 24 |
+| Die area (goal) | 18,740 um2 | 18,738 um2 | sign-off goals, run 24 |
+| Starting utilization | 53% | 52.9% | `make check-floorplan`, run 24 |
+| Routing layers | signals M1 to M7, supply M8 and M9 | met | sign-off and floorplan check, run 24 |
+| Static IR drop, 2.0 mW per macro | 3% per rail | VDD 0.73%, VSS 0.68% | sign-off, run 24 |
+| Export bandwidth, sustained (goal) | 4.0 GB/s | 4.00 GB/s | bench `+test=sustained`, run 24 |
 | Retire to FIFO write, no spill | 8 cycles | 5 to 6 cycles over 37,384 groups | `make fifo-latency` on the RTL |
-| Coverage | 90% lines and branches | 98.6% / 95.8% | sign-off, run 11 |
-| Mutants | 85% of 30, 70% of 20 | 86.7% / 95% | sign-off, run 11 |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS pass | sign-off, run 11 |
-| Size | about 48,000 instances (estimate) | 27,160 cells at synthesis, 31,964 placed | run 01, run 11 |
+| Coverage | 90% lines and branches | 98.6% / 95.8% | sign-off, run 24 |
+| Mutants | 85% of 30, 70% of 20 | 86.7% / 95% | sign-off, run 24 |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS pass | sign-off, run 24 |
+| Size | about 48,000 instances (estimate) | 27,054 cells at synthesis, 31,984 placed | sign-off, run 24 |
 
 Figures on macro paths and macro power rest on the macro's typical-only
 timing view and are estimates.
 
 ## Closed and open
 
-Closed:
+Closed in release 1.1:
+
+- The AXI and sideband budgets count from `clk_half_out` at its pin, where
+  the cluster launches and samples those ports, in the specification's limits
+  and in the constraints. `make south-ports` gives every group's worst slack:
+  at least +201 ps of setup at SS and +68.8 ps of hold at FF in run 24
+  (`runs/20_south_ports.rst`).
+- The hand-off timing models are written by OpenROAD, the timer that
+  sign-off runs, from the hand-off netlist and parasitics. On run 24
+  `make trial-timing` passes: the models agree with flat timing within
+  1.4 ps on all 1,818 figures at SS, TT and FF. The router's timer had made
+  the `axi_arvalid` model 12.9 ps pessimistic by taking three inputs of one
+  cell on a shared net as switching together
+  (`runs/19_timing_models.rst`). The hand-off mode constraints come one file
+  a corner, resolved by OpenSTA as sign-off resolves them: the read-back's
+  slack at all 1,581 port endpoints equals sign-off's within 0.001 ps at SS,
+  TT and FF (`make readback-ports`, run 24), where release 1.0's single file
+  would have stood 1.98 ps off.
+- The balance ahead of the `clk_core` tree trades its insertion delay against
+  the worst crossing pair from estimates that count the falling-edge
+  registers, corrected by what routing moved them in earlier runs: 20.6 ps
+  under the insertion limit and 18.4 ps under the pair limit, against 37.9
+  and 9.7 ps in run 11, with 135 hold repair cells on `clk_core` to
+  `clk_half` data paths against 172 (`runs/24_clock_balance.rst`).
+- The DRC deck's `V6.M7.AUX.2` and `V7.M8.AUX.2` markers are all cuts of the
+  supply via arrays between straps, the via rule that stock blocks break on
+  their own grids, and none sits on a signal via (`runs/18_drc_markers.rst`,
+  `make drc-markers`).
+- `signoff/pending` is empty.
+
+Closed in earlier releases:
 
 - The full design (four slices, 16 macros, every unit of the plan) from RTL to
   a routed, filled, merged GDS, signed off in both modes at every corner.
 - Every finding of the design review and of the second review has a test or a
   run (`doc/design_review.rst`).
-- Hold is repaired to 10 ps inside the block and 20 ps on the port paths,
-  which a cluster's clock moves and the paths inside do not: 2,601 repair
-  cells where run 10 had 7,403 (`runs/11_hold_repair.rst`).
-- The macro read clocks meet the `clk_half` registers: 40.2 ps of skew and
-  390.1 ps of insertion, against 70.8 and 413.7 in run 10, and every other
-  domain keeps at least run 10's margin (`runs/12_read_clocks.rst`).
-- The power grid is placed from the macro columns: 0.88% on VDD and 0.83% on VSS of static drop,
-  against 2.84% and 2.62% in run 10 (`runs/13_power_grid.rst`).
-- Retire to FIFO write is measured on every RTL bench run, and the lane-side
-  check has a derived bound of 37 cycles with 5 cycles of margin
-  (`runs/14_fifo_latency.rst`).
+- Hold is repaired to 10 ps inside the block and 20 ps on the port paths
+  (`runs/11_hold_repair.rst`); the macro read clocks meet the `clk_half`
+  registers (`runs/12_read_clocks.rst`); the power grid is placed from the
+  macro columns (`runs/13_power_grid.rst`); retire to FIFO write is measured
+  on every RTL bench run (`runs/14_fifo_latency.rst`).
 - Hand-off views (GDS, LEF abstract with a lane at every pin, Liberty per
   corner with the forwarded clocks, SPEF, netlist, constraints of both modes,
-  pin order, scan chain file) from `make handoff`. The read-back agrees with
-  sign-off within 0.1 ps in both modes at every corner, the netlist is
-  proved equal to the RTL, and every chain of it shifts
-  (`runs/15_handoff_timing.rst`).
-- A trial top routes every pin of the abstract with no DRC marker
-  (`runs/16_trial_top.rst`), and the AXI and sideband outputs are held
-  against `clk_half_out` at its pin, where the cluster samples them.
+  pin order, scan chain file) from `make handoff`, with the read-back,
+  equivalence with the RTL, the scan shift through the hand-off netlist and
+  a trial top that routes every pin of the abstract
+  (`runs/15_handoff_timing.rst`, `runs/16_trial_top.rst`).
 
 Open:
 
-- `make trial-timing` fails on one port: the timing models' setup of
-  `axi_arvalid` is 12.9 ps pessimistic against flat timing at SS (4.6 ps in
-  hold), because the router's timer, in which the models' figures are
-  measured, gives one `OA332x1` cell more delay than OpenSTA (9.5 ps on run
-  10). The other 1,814 of 1,818 figures agree within 2 ps
-  (`runs/15_handoff_timing.rst`).
-- The specification's limits budget the AXI and sideband ports from the mean
-  `clk_half` register clock, while the requirements give a divided-clock port
-  its clock at the boundary, where `clk_half_out` arrives 100 to 160 ps later.
-  The constraints hold the outputs against both (+75.9 ps of hold against
-  `clk_half_out` at FF), and sign-off times both, but its budget check
-  counts from the mean alone.
-- Both items above stand in `signoff/pending` as rows of the project's own,
-  with their figures.
+- Five figures are narrower than in run 11, though every one keeps the
+  specification's limit with margin: `clk_core` skew 32.2 ps (24.2),
+  `clk_half` skew 43.3 ps (40.2), `clk_quarter` insertion 355.5 ps (346.9)
+  and skew 6.5 ps (5.8), and idle power 3.5% (3.3%). They come from the
+  trees built for the netlist that the south port constraints changed, not
+  from the balance; two floorplan trials to shorten the `clk_quarter` tree
+  were not kept (`runs/24_clock_balance.rst`).
+- The balance's routing corrections rest on five runs of one floorplan.
+- OpenROAD's model writer gives `clk_core` no minimum-period or pulse-width
+  arcs, so a top that reads the models does not check the block's minimum
+  period. The retire-bus arcs are the writer's own and the trial top does not
+  compare them. A model takes about 12 minutes a corner.
+- The deck's `V5.M6.AUX.2` markers sit mostly on single V5 vias that the
+  router drew (2,078 of 2,382 in run 11). Sign-off counts the rule as a stock
+  class, but no stock block here draws a signal V5 to show it.
 - The block is 43% below the 48,000-instance estimate at every record width
-  (run 01: 27,160 cells at synthesis, 31,964 placed in run 11). It is not
+  (run 01: 27,160 cells at synthesis; run 24: 31,984 placed). It is not
   padded.
 - Five mutants survive that no legal input reaches (run 08).
 - Every simulation is zero-delay. A `clk_half` or `clk_quarter` register there
@@ -141,6 +166,8 @@ command's early run on the placed design.
 | `make trial-timing` | the timing models at a trial top against flat timing, port by port |
 | `make signoff` | everything to GDS, the whole sign-off run, the own checks, the hand-off views, their read-back, equivalence and scan shift |
 | `make hold-classes`, `make cluster-hold`, `make ir-layers` | hold repair cells by path class, hold under a cluster clock, IR drop by layer |
+| `make south-ports`, `make drc-markers` | worst slack of each AXI and sideband group per corner, the supply via DRC markers by the cut they sit on |
+| `make readback-ports` | every port endpoint timed again from the hand-off views against sign-off's slack, at each corner |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a
@@ -151,7 +178,7 @@ link to a cache folder.
 - `signoff`, the machine's sign-off command, which is the project's sign-off.
 - The synthesis, place-and-route, simulation and equivalence tools, listed in
   `tools/README.rst` with their versions and the step each one runs.
-- OpenROAD (timing reports, parasitics, pictures), OpenSTA, KLayout (GDS
+- OpenROAD (timing reports, parasitics, timing models, pictures), OpenSTA, KLayout (GDS
   merge), Verilator (the sign-off command's bench runs), Python 3 with pytest.
 - The ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 

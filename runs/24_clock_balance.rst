@@ -190,7 +190,7 @@ paths (``make hold-classes``).
 Open
 ----
 
-- Every domain keeps the margins that the requirements ask for, but four
+- Every domain keeps the margins that the requirements ask for, but five
   figures are narrower than in run 11: ``clk_core`` skew by 8.0 ps,
   ``clk_half`` skew by 3.1 ps, ``clk_quarter`` insertion by 8.6 ps and its
   skew by 0.7 ps, and idle power by 0.2 points. None of them depends on the

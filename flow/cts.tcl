@@ -62,6 +62,12 @@ foreach inst [$block getInsts] {
 if {[llength $divider] != 2} {
     error "found [llength $divider] divider registers, expected 2"
 }
+# The divider registers start both divided clocks, so their clock-to-output delay is in
+# every divided-clock insertion and in every crossing pair: they take the strongest scan
+# flop of the kit.
+foreach iterm $divider {
+    [$iterm getInst] swapMaster [$db findMaster $::env(CLOCK_DIVIDER_FLOP)]
+}
 set macro_gates [macro_clock_gates]
 foreach {gate register} $macro_gates {
     $gate swapMaster [$db findMaster $::env(CLOCK_MACRO_GATE)]

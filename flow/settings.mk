@@ -54,6 +54,10 @@ export CLOCK_ROOT_GATE ?= ICGx5_ASAP7_75t_L
 export CLOCK_MACRO_GATE ?= ICGx4_ASAP7_75t_L
 export CLOCK_PORT_BUFFER ?= BUFx12_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
+# The two divider registers start both divided clocks, so their clock-to-output delay is
+# in every divided-clock insertion and every crossing pair; the flow gives them the
+# strongest scan flop (run 28).
+export CLOCK_DIVIDER_FLOP ?= SDFHx4_ASAP7_75t_L
 export CLOCK_BUFFERS ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 export CLOCK_MAX_SKEW ?= 40

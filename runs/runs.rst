@@ -170,17 +170,99 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,027
+   * - 26 tree evening after the tree, trial
+     - not committed
+     - detailed route, clock report, idle power
+     - +75.9 (flow report)
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 27 tree evening before the macro gates, trial
+     - not committed
+     - detailed route, clock report
+     - +75.6 (flow report)
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 28 divider registers on SDFHx4 (record 26)
+     - ``49a47d1``
+     - SIGNOFF PASS
+     - +76.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 5,028
+   * - 29 divider cells and tree evening, trial
+     - not committed
+     - detailed route, clock report, idle power
+     - +74.4 (flow report)
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 30 divider cells, tree without data paths, trial
+     - not committed
+     - detailed route, clock report, idle power
+     - +68.5 (flow report)
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 31 as 30 with tree evening, trial
+     - not committed
+     - detailed route, clock report, idle power
+     - +57.9 (flow report)
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 32 as 30 with a 20 ps tree skew bound, trial
+     - not committed
+     - detailed route, clock report, idle power
+     - +69.1 (flow report)
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 33 divider cells, 25 ps tree skew bound, trial
+     - not committed
+     - detailed route, clock report, idle power
+     - +69.1 (flow report)
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
+   * - 34 divider cells, branch moves on the estimate, trial
+     - not committed
+     - detailed route, clock report
+     - +68.0 (flow report)
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
-with ``--record`` (last on run 24), and its record check holds later runs to
+with ``--record`` (last on run 28), and its record check holds later runs to
 it. Records 11 to 16 each take one part of the work on run 11's database: hold
 repair by path class, the macro read clocks, the power grid, the retire to
 FIFO write latency on the RTL, the hand-off timing and the trial top.
 Records 18 and 19 also read run 11's database: the DRC marker classes and the
 timing models written by OpenROAD. Run 08 is the mutant work on the bench
-alone. Runs 22 and 23 were trials of files that were changed again before a
-commit, and their figures come from the flow's own reports. DRC counts are the markers that the
+alone. Runs 22, 23, 26, 27 and 29 to 34 were trials of files that were
+changed again or dropped before a commit, and their figures come from the
+flow's own reports; record 26 gives their clock figures. DRC counts are the markers that the
 sign-off command judges. The ASAP7 deck also reports markers in 14 to 15
 rules that stock blocks break too (about 18,000 in run 09, 30,260 in run 11
-and 29,886 in run 24 on the windows that the deck drew), which are not
+29,886 in run 24 and 29,814 in run 28 on the windows that the deck drew), which are not
 judged (record 18).

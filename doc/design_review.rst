@@ -156,9 +156,9 @@ Second review
      - medium
      - Held in part. The port budgets count from the mean clock arrival at
        the capture registers, so the need is far smaller than the case
-       states. The routed block (run 24) carries 1,451 delay cells between
-       the 480 retire pins and their capture registers (3.0 a bit, at most
-       5), from the 5% derate on the capture clock, the register's hold
+       states. The routed block (run 28) carries 1,414 delay cells between
+       the 480 retire pins and their capture registers (2.9 a bit, at most
+       4), from the 5% derate on the capture clock, the register's hold
        time, the 8 ps uncertainty and the flow's 20 ps hold margin on port
        paths (992 in run 10). Idle standard-cell power, with retire traffic
        on every bus, measured 3.5% of the sustained figure against the 15%

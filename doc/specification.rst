@@ -714,7 +714,7 @@ its current ran 7 um along M6 first. Read by layer, M6 and M7 then held
 1.1 and 0.9 of the 2.84 points of VDD drop (``make ir-layers``).
 
 The static drop at the sustained workload, with 2.0 mW per macro assumed, is
-0.73% on VDD (5.1 mV) and 0.68% on VSS (run 24), against the specification's 3% per
+0.73% on VDD (5.1 mV) and 0.68% on VSS (run 28), against the specification's 3% per
 rail. This is the block's own share of a cluster's drop, which adds to the
 drop of the cluster's grid up to the block's M9 pins.
 
@@ -723,7 +723,9 @@ Clock tree
 
 - The divider is clocked from the core mux itself, one buffer ahead of the
   ``clk_core`` tree, so the divided clocks do not carry the whole
-  ``clk_core`` depth. ``clk_core`` is then delayed toward the divided clocks
+  ``clk_core`` depth. Its two registers take the kit's strongest scan flop,
+  ``SDFHx4``, whose 58.5 ps from clock to output at SS is 18 ps less than
+  ``SDFHx1``'s on the same load (run 28). ``clk_core`` is then delayed toward the divided clocks
   by cells ahead of its tree. The delay trades the ``clk_core`` insertion
   delay against the worst crossing register pair: each step puts in the one
   of a delay cell and three buffer sizes (``CLOCK_BALANCE_CELLS``) that most
@@ -733,8 +735,16 @@ Clock tree
   favourable shift that routing gave it in runs 10 to 23 (-11.6 ps on the
   latest ``clk_core`` register, +8.3 ps on the worst pair), so that the routed
   margins come out no smaller than the estimated ones.
-- Each forwarded clock port has its own buffer beside its mux, so the port's
-  load stays off the divided tree.
+- Each forwarded clock port has a BUFx12 beside its mux. The placement's own
+  port buffer stands ahead of it, at the port's edge, and the tree builder
+  takes that buffer's input as a sink of the divided tree: ``clk_half_out``
+  leaves a ``te_regs`` leaf at the south edge, runs to the BUFx12 at the die
+  centre and back to its pin, and ``clk_quarter_out`` does the same from a
+  leaf at the centre by way of the east edge (run 28). The forwarded edges
+  therefore follow the registers that launch and capture the port data (see
+  Timing budgets for ``clk_half_out``). The constraints and sign-off time the ports against these edges as built; the
+  round trip costs wire and idle power, and a port buffer at the mux alone
+  would put the forwarded edges ahead of the registers instead.
 - The macro read clock gates are taken off the tree while it is built and
   are hung one level above the leaf of their own falling-edge input
   registers afterwards. The gate's own delay (about 63 ps at SS) takes the
@@ -750,7 +760,7 @@ Clock tree
 
 Measured from the ``clk_core`` pin at the slow corner with extracted
 parasitics, over the registers and the macro clock pins of each domain
-(``make clock-report``, run 24):
+(``make clock-report``, run 28):
 
 .. list-table::
    :header-rows: 1
@@ -763,26 +773,26 @@ parasitics, over the registers and the macro clock pins of each domain
      - Insertion limit (ps)
    * - clk_core
      - 5,924
-     - 16 write clocks, 304.7 to 322.1 ps
-     - 297 to 329
-     - 32.2
+     - 16 write clocks, 293.3 to 309.1 ps
+     - 286 to 312
+     - 25.6
      - 350
    * - clk_half
      - 1,536
-     - 16 read clocks, 377.4 to 389.5 ps
-     - 346 to 390
-     - 43.3
+     - 16 read clocks, 356.0 to 369.0 ps
+     - 326 to 369
+     - 43.4
      - 420
    * - clk_quarter
      - 170
      - none
-     - 349 to 356
-     - 6.5
+     - 332 to 337
+     - 5.0
      - 420
 
-The worst skew over crossing register pairs is 61.6 ps (``clk_half`` to
-``clk_core``), against 80 ps, and the latest ``clk_core`` register is 20.6 ps
-under its insertion limit. The two divider registers (59 ps) are the divided
+The worst skew over crossing register pairs is 49.4 ps (``clk_half`` to
+``clk_core``), against 80 ps, and the latest ``clk_core`` register is 38.1 ps
+under its insertion limit. The two divider registers (61 ps) are the divided
 clocks' source, ahead of every tree; the report lists them and their pairs,
 and their paths are judged by hold slack instead.
 
@@ -796,26 +806,27 @@ FF.
   scan flop clock-to-output and 22 ps of setup, and 5% on the path, which
   leaves about 840 ps of logic and wire. The deepest stage is the admission
   bound in stage 2 (the skid headroom adder chain, about 25 cells), not the
-  crossbar. Its slack after routing is +84 ps (run 24).
+  crossbar. Its slack after routing is +76 ps (run 28).
 - A macro input has half a period from its falling-edge register: 500 ps less
   30 ps of uncertainty, the register's clock-to-output and the macro's 50 ps
   of setup with its 10% derate. Its hold is half a period too.
 - West inputs have 1000 - 450 - 30 = 520 ps to the capture registers. Their
   minimum delay of 0 ps counts from the mean clock arrival at those
   registers, and hold needs about 3 delay cells on each retire bit, at most
-  5 (run 24).
+  4 (run 28).
 - South inputs and outputs count from ``clk_half_out`` at its pin, where the
-  cluster launches the inputs and samples the outputs. That edge reaches the
-  pin 101 to 168 ps after the mean ``clk_half`` register clock at SS (run
-  24). An input loses that time from its 2000 - 1000 - 60 = 940 ps to the
-  capture register, and an output gains it. Their minimum delay of 0 ps also
-  counts from that edge.
-  ``make south-ports`` lists each group's worst slack. In run 24 every
-  group keeps at least +201 ps of setup at SS and +68.8 ps of hold at FF.
+  cluster launches the inputs and samples the outputs. At SS that edge
+  reaches the pin 411.6 to 475.2 ps (early and late) after the ``clk_core``
+  edge, and the ``clk_half`` register clocks 325.5 to 358.5 ps (late) after
+  it (run 28). An input loses the difference from its 2000 - 1000 - 60 =
+  940 ps to the capture register, and an output gains it. Their minimum
+  delay of 0 ps also counts from that edge.
+  ``make south-ports`` lists each group's worst slack. In run 28 every
+  group keeps at least +185 ps of setup at SS and +71.6 ps of hold at FF.
 - East outputs launch from ``clk_quarter`` registers in the east strip and
   have 4000 - 1600 - 120 = 2280 ps to the pin, counted against the forwarded
-  clock at its pin. Their slack is +2018 ps at SS, and their hold against
-  the forwarded clock edge is +47.4 ps at FF (run 24).
+  clock at its pin. Their slack is +2007 ps at SS, and their hold against
+  the forwarded clock edge is +46.7 ps at FF (run 28).
 - Crossings are timed at their real ratio: 1 ns from ``clk_core`` into the
   divided clocks and 2 ns between ``clk_half`` and ``clk_quarter``. A funnel
   to export path is timed with a 2 ns requirement because both divided clocks

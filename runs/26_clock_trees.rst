@@ -234,6 +234,24 @@ goals met, and is recorded in ``runs/signoff.csv``.
 The ``clk_core`` insertion keeps 38.1 ps under its limit and the worst pair
 30.6 ps under its own, against 37.9 and 9.7 ps in run 11.
 
+Run 28 against the other items of release 1.1
+---------------------------------------------
+
+- South ports (``make south-ports``): every group keeps at least +185.2 ps
+  of setup at SS (``axi_ar`` inputs, +201.2 in run 24) and +71.6 ps of hold
+  at FF (``axi_w`` output, +68.8). The divided registers now clock 20 ps
+  earlier, and the forwarded edge at the pin with them.
+- Timing models: ``make trial-timing`` passes, all 1,818 figures within
+  1.3 ps at SS, TT and FF, and ``make readback-ports`` finds the read-back
+  within 0.001 ps of sign-off at all 1,581 port endpoints of each corner.
+- DRC marker classes (``make drc-markers``): 12,850 ``V7.M8.AUX.2`` and
+  2,576 ``V6.M7.AUX.2`` markers, every one a cut of a supply via array, as
+  in runs 11 and 24.
+- Hand-off: the check passes 14 of 14 on 827 ports, the read-back equals
+  sign-off within 0.1 ps in both modes at every corner, the hand-off netlist
+  is equivalent to the RTL, and all 16 chains shift through it. The abstract
+  is the same file as run 11's, so make kept run 11's trial top.
+
 Open
 ----
 

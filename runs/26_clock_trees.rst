@@ -239,8 +239,10 @@ Run 28 against the other items of release 1.1
 
 - South ports (``make south-ports``): every group keeps at least +185.2 ps
   of setup at SS (``axi_ar`` inputs, +201.2 in run 24) and +71.6 ps of hold
-  at FF (``axi_w`` output, +68.8). The divided registers now clock 20 ps
-  earlier, and the forwarded edge at the pin with them.
+  at FF (``axi_w`` output, +68.8). The ``clk_half`` registers clock about
+  20 ps earlier than in run 24, and the forwarded edge reaches its pin
+  19.7 ps earlier at SS (411.6 against 431.3 ps, early); the inputs' paths
+  were not compared one by one.
 - Timing models: ``make trial-timing`` passes, all 1,818 figures within
   1.3 ps at SS, TT and FF, and ``make readback-ports`` finds the read-back
   within 0.001 ps of sign-off at all 1,581 port endpoints of each corner.

@@ -251,6 +251,15 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - not read
      - not read
+   * - 35 release 1.2, clean clone
+     - ``4047fd8``
+     - SIGNOFF PASS, same DEF as 28
+     - +76.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 5,028
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
 with ``--record`` (last on run 28), and its record check holds later runs to

@@ -20,79 +20,86 @@ The routed block, 102 x 184 um: four core bands from north to south, each with
 its slice logic against the west pins and its four macros in a row, and the
 funnel and export along the east edge.
 
-## Results: release 1.1
+## Results: release 1.2
 
-This is release 1.1. Its figures come from the routed database of commit
-`9dc411a` (run 24, `runs/20_south_ports.rst` and `runs/24_clock_balance.rst`);
-later commits change the hand-off scripts, the analysis targets and the
-documents, and no input of the routed database. The database gives
-**SIGNOFF PASS** from the sign-off command with both goals, the figures are
-recorded in `runs/signoff.csv`, and the project's own checks and every
-hand-off check pass on it. `make signoff` in a clean clone of commit
-`b4c625a`, with an empty home folder, rebuilt the same database to the same
-DEF and gave the same verdict and figures in 74 minutes
-(`runs/25_release.rst`). Every figure below is from run 24
-unless the row names another run. Release 1.0 (run 11, commit `210e400`)
-stays in the runs table.
+This is release 1.2. Its figures come from the routed database of commit
+`49a47d1` (run 28, `runs/26_clock_trees.rst`), which differs from release
+1.1 (run 24, commit `9dc411a`) only in the cells of the two divider
+registers; later commits change the documents and run records, and no input
+of the routed database. The database gives **SIGNOFF PASS** from the
+sign-off command with both goals, the figures are recorded in
+`runs/signoff.csv`, and the project's own checks and every hand-off check
+pass on it. `make signoff` in a clean clone of commit `4047fd8`, with an
+empty home folder, rebuilt the same database to the same DEF and gave the
+same verdict and figures in 68 minutes (`runs/35_release.rst`). Every figure
+below is from run 28
+unless the row names another run. Releases 1.0 (run 11) and 1.1 (run 24)
+stay in the runs table.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +84.3 ps | sign-off, run 24 |
-| Hold at SS, TT and FF, both modes | 0 ps | +8.3 ps (func and shift, FF); +13.3 ps (func, SS) | sign-off, run 24 |
-| Uncertainty, port budgets, derates | as specified | sdc and constrained pass; AXI and sideband budgets against `clk_half_out` at its pin | sign-off, run 24 |
-| Crossings at their real ratio | no false path | 12 exceptions, on reset and scan pins only | sign-off, run 24 |
-| Skew within each domain, registers and macro clock pins | 80 ps | 32.2 / 43.3 / 6.5 ps (core / half / quarter) | `make clock-report`, run 24 |
-| Skew at crossing register pairs | 80 ps | 61.6 ps worst | `make clock-report`, run 24 |
-| Insertion delay, `clk_core` | 350 ps | 329.4 ps | `make clock-report`, run 24 |
-| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 389.5 / 355.5 ps | `make clock-report`, run 24 |
-| Idle standard-cell power | 15% of full load | 3.5% (0.575 of 16.365 mW) | `make power-ratio`, run 24 |
-| SLVT share | 28% of cells | 0% | `make vt-mix`, run 24 |
-| Outline | 1:1.8, long edges west and east | 102.06 x 183.60 um (1.799) | `make check-floorplan`, run 24 |
-| Die area (goal) | 18,740 um2 | 18,738 um2 | sign-off goals, run 24 |
-| Starting utilization | 53% | 52.9% | `make check-floorplan`, run 24 |
-| Routing layers | signals M1 to M7, supply M8 and M9 | met | sign-off and floorplan check, run 24 |
-| Static IR drop, 2.0 mW per macro | 3% per rail | VDD 0.73%, VSS 0.68% | sign-off, run 24 |
-| Export bandwidth, sustained (goal) | 4.0 GB/s | 4.00 GB/s | bench `+test=sustained`, run 24 |
+| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +76.4 ps | sign-off, run 28 |
+| Hold at SS, TT and FF, both modes | 0 ps | +6.3 ps (func and shift, FF); +16.4 ps (func, SS) | sign-off, run 28 |
+| Uncertainty, port budgets, derates | as specified | sdc and constrained pass; AXI and sideband budgets against `clk_half_out` at its pin | sign-off, run 28 |
+| Crossings at their real ratio | no false path | 12 exceptions, on reset and scan pins only | sign-off, run 28 |
+| Skew within each domain, registers and macro clock pins | 80 ps | 25.6 / 43.4 / 5.0 ps (core / half / quarter) | `make clock-report`, run 28 |
+| Skew at crossing register pairs | 80 ps | 49.4 ps worst | `make clock-report`, run 28 |
+| Insertion delay, `clk_core` | 350 ps | 311.9 ps | `make clock-report`, run 28 |
+| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 369.0 / 337.0 ps | `make clock-report`, run 28 |
+| Idle standard-cell power | 15% of full load | 3.5% (0.571 of 16.367 mW) | `make power-ratio`, run 28 |
+| SLVT share | 28% of cells | 0% | `make vt-mix`, run 28 |
+| Outline | 1:1.8, long edges west and east | 102.06 x 183.60 um (1.799) | `make check-floorplan`, run 28 |
+| Die area (goal) | 18,740 um2 | 18,738 um2 | sign-off goals, run 28 |
+| Starting utilization | 53% | 52.9% | `make check-floorplan`, run 28 |
+| Routing layers | signals M1 to M7, supply M8 and M9 | met | sign-off and floorplan check, run 28 |
+| Static IR drop, 2.0 mW per macro | 3% per rail | VDD 0.73%, VSS 0.68% | sign-off, run 28 |
+| Export bandwidth, sustained (goal) | 4.0 GB/s | 4.00 GB/s | bench `+test=sustained`, run 28 |
 | Retire to FIFO write, no spill | 8 cycles | 5 to 6 cycles over 37,384 groups | `make fifo-latency` on the RTL |
-| Coverage | 90% lines and branches | 98.6% / 95.8% | sign-off, run 24 |
-| Mutants | 85% of 30, 70% of 20 | 86.7% / 95% | sign-off, run 24 |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS pass | sign-off, run 24 |
-| Size | about 48,000 instances (estimate) | 27,054 cells at synthesis, 31,984 placed | sign-off, run 24 |
+| Coverage | 90% lines and branches | 98.6% / 95.8% | sign-off, run 28 |
+| Mutants | 85% of 30, 70% of 20 | 86.7% / 95% | sign-off, run 28 |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS pass | sign-off, run 28 |
+| Size | about 48,000 instances (estimate) | 27,054 cells at synthesis, 32,106 placed | sign-off, run 28 |
 
 Figures on macro paths and macro power rest on the macro's typical-only
 timing view and are estimates.
 
 ## Closed and open
 
+Closed in release 1.2:
+
+- The two divider registers, which start both divided clocks, take the
+  kit's strongest scan flop (`CLOCK_DIVIDER_FLOP`). Both divided clocks reach
+  their trees 22 ps earlier, so against release 1.1 the `clk_half` and
+  `clk_quarter` insertion falls from 389.5 and 355.5 ps to 369.0 and
+  337.0 ps, the worst crossing pair from 61.6 to 49.4 ps, and the balance
+  needs one cell ahead of the `clk_core` tree, whose latest register is at
+  311.9 ps
+  (`runs/26_clock_trees.rst`). The `clk_core` insertion keeps 38.1 ps under
+  its limit and the worst pair 30.6 ps under its own; `clk_quarter` insertion
+  and skew are back within run 11's, and 127 hold repair cells serve the
+  `clk_core` to `clk_half` paths (172 in run 11, 135 in run 24).
+
 Closed in release 1.1:
 
 - The AXI and sideband budgets count from `clk_half_out` at its pin, where
   the cluster launches and samples those ports, in the specification's limits
-  and in the constraints. `make south-ports` gives every group's worst slack:
-  at least +201 ps of setup at SS and +68.8 ps of hold at FF in run 24
-  (`runs/20_south_ports.rst`).
+  and in the constraints (`runs/20_south_ports.rst`, `make south-ports`).
 - The hand-off timing models are written by OpenROAD, the timer that
-  sign-off runs, from the hand-off netlist and parasitics. On run 24
-  `make trial-timing` passes: the models agree with flat timing within
-  1.4 ps on all 1,818 figures at SS, TT and FF. The router's timer had made
-  the `axi_arvalid` model 12.9 ps pessimistic by taking three inputs of one
-  cell on a shared net as switching together
+  sign-off runs, from the hand-off netlist and parasitics, and agree with
+  flat timing on every figure of `make trial-timing`. The router's timer had
+  made the `axi_arvalid` model 12.9 ps pessimistic by taking three inputs of
+  one cell on a shared net as switching together
   (`runs/19_timing_models.rst`). The hand-off mode constraints come one file
-  a corner, resolved by OpenSTA as sign-off resolves them: the read-back's
-  slack at all 1,581 port endpoints equals sign-off's within 0.001 ps at SS,
-  TT and FF (`make readback-ports`, run 24), where release 1.0's single file
-  would have stood 1.98 ps off.
+  a corner, resolved by OpenSTA as sign-off resolves them (`make
+  readback-ports`).
 - The balance ahead of the `clk_core` tree trades its insertion delay against
   the worst crossing pair from estimates that count the falling-edge
-  registers, corrected by what routing moved them in earlier runs: 20.6 ps
-  under the insertion limit and 18.4 ps under the pair limit, against 37.9
-  and 9.7 ps in run 11, with 135 hold repair cells on `clk_core` to
-  `clk_half` data paths against 172 (`runs/24_clock_balance.rst`).
+  registers, corrected by what routing moved them in earlier runs
+  (`runs/24_clock_balance.rst`).
 - The DRC deck's `V6.M7.AUX.2` and `V7.M8.AUX.2` markers are all cuts of the
   supply via arrays between straps, the via rule that stock blocks break on
   their own grids, and none sits on a signal via (`runs/18_drc_markers.rst`,
   `make drc-markers`).
-- `signoff/pending` is empty.
 
 Closed in earlier releases:
 
@@ -114,13 +121,20 @@ Closed in earlier releases:
 
 Open:
 
-- Five figures are narrower than in run 11, though every one keeps the
-  specification's limit with margin: `clk_core` skew 32.2 ps (24.2),
-  `clk_half` skew 43.3 ps (40.2), `clk_quarter` insertion 355.5 ps (346.9)
-  and skew 6.5 ps (5.8), and idle power 3.5% (3.3%). They come from the
-  trees built for the netlist that the south port constraints changed, not
-  from the balance; two floorplan trials to shorten the `clk_quarter` tree
-  were not kept (`runs/24_clock_balance.rst`).
+- Three figures stay beyond run 11's, each far within its limit, and stand
+  as rows of `signoff/pending`: `clk_core` skew 25.6 ps (24.2 in run 11),
+  `clk_half` skew 43.4 ps (40.2), and idle power 3.49% (3.30%). Tree
+  evening, trees built without the data paths and a tighter tree skew bound
+  (runs 26 to 33), and moves of the root-gate branches on the estimate (run
+  34) each met one of them only by widening another
+  (`runs/26_clock_trees.rst`).
+- Hold at FF is +6.3 ps in both modes, 2.0 ps less than in run 24; the flow
+  repairs to 10 ps on its estimate.
+- The forwarded clocks leave the divided trees at a leaf by the port's edge
+  and run to a buffer at the die centre and back to their pins
+  (`doc/specification.rst`, Clock tree). The constraints and sign-off time
+  the ports against these edges as built; the round trip costs wire and
+  idle power.
 - The balance's routing corrections rest on five runs of one floorplan.
 - OpenROAD's model writer gives `clk_core` no minimum-period or pulse-width
   arcs, so a top that reads the models does not check the block's minimum
@@ -130,7 +144,7 @@ Open:
   router drew (2,078 of 2,382 in run 11). Sign-off counts the rule as a stock
   class, but no stock block here draws a signal V5 to show it.
 - The block is 43% below the 48,000-instance estimate at every record width
-  (run 01: 27,160 cells at synthesis; run 24: 31,984 placed). It is not
+  (run 01: 27,160 cells at synthesis; run 28: 32,106 placed). It is not
   padded.
 - Five mutants survive that no legal input reaches (run 08).
 - Every simulation is zero-delay. A `clk_half` or `clk_quarter` register there

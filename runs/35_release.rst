@@ -67,7 +67,8 @@ CI
 --
 
 ``.ci/run`` passed in a clean clone with an empty home folder on commit
-``bbcd084`` in 6 min 16 s.
+``bbcd084`` in 6 min 16 s and on commit ``5b68608`` in 6 min 39 s; later
+commits change only this record and the closing documents.
 
 Open at release
 ---------------

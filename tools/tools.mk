@@ -18,6 +18,9 @@ SYNTH_RUN = SYNTH_DIR=$(SYNTH_DIR) ASM_BYTES=$(ASM_BYTES) SYNTH_THREADS=$(SYNTH_
 PNR_THREADS := 8
 PNR := laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
+# Steps that are the router's own commands, which the stage scripts source and call by
+# the names these files define.
+PNR_HOOK_FILES := tools/routed_tree.tcl
 
 # SIMULATION
 SIM := poppy

@@ -345,3 +345,324 @@ proc pad_phase_hold {pins master_name margin} {
         puts [format "Phase hold: %s takes %d delay cells, hold slack %.1f ps" [get_full_name $pin] $added $slack]
     }
 }
+
+# The clock unit's own registers on the given clocks: its enable and synchronizer
+# registers, which sit beside the root gates at the die centre and are never gated. The
+# divider registers and the gates are left out, and so are registers on the falling
+# edge, since the kit's larger delay cells pass a falling edge about 17 ps slower than a
+# rising one. Returns each register's clock pin with the net that it is on.
+proc clock_unit_registers {divider clocks} {
+    set falling [dict create]
+    foreach pin [all_registers -edge_triggered -fall_clock [all_clocks] -clock_pins] {
+        dict set falling [get_full_name $pin] 1
+    }
+    set registers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^u_clocks\\?/} [$inst getName]] || [$inst findITerm D] eq "NULL"} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || $clock_pin in $divider} {
+            continue
+        }
+        if {[$clock_pin getNet] eq "NULL"} {
+            error "[$inst getName] has no clock net"
+        }
+        set pin [get_pins "[$inst getName]/CLK"]
+        set pin_clocks [get_property $pin clocks]
+        if {[llength $pin_clocks] != 1} {
+            error "[get_full_name $pin] is reached by [llength $pin_clocks] clocks"
+        }
+        if {[get_name [lindex $pin_clocks 0]] ni $clocks || [dict exists $falling [get_full_name $pin]]} {
+            continue
+        }
+        lappend registers $clock_pin [$clock_pin getNet]
+    }
+    if {[llength $registers] < 4} {
+        error "found [expr {[llength $registers] / 2}] clock unit registers on $clocks, expected at least 2"
+    }
+    return $registers
+}
+
+proc mean_edge_arrival {edges} {
+    set total 0.0
+    dict for {pin edge} $edges {
+        set total [expr {$total + [edge_arrival $pin {*}$edge]}]
+    }
+    return [expr {$total / [dict size $edges]}]
+}
+
+# The clock unit's registers of each clock go back on the net that they were taken from,
+# behind one leaf buffer of their own, and delay cells go in ahead of that leaf, one at a
+# time, while each brings the registers' mean arrival nearer the mean arrival of the
+# clock's other registers.
+proc hang_on_delay_lines {registers leaf_master line_masters} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach {iterm net} $registers {
+        dict lappend groups [$net getName] $iterm
+    }
+    dict for {net_name iterms} $groups {
+        set net [$block findNet $net_name]
+        set pins {}
+        foreach iterm $iterms {
+            $iterm connect $net
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        estimate_parasitics -placement
+        set clocks [get_property [lindex $pins 0] clocks]
+        if {[llength $clocks] != 1} {
+            error "[get_full_name [lindex $pins 0]] is reached by [llength $clocks] clocks"
+        }
+        set clock [get_name [lindex $clocks 0]]
+        set others [register_edges $clock]
+        set own [dict create]
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            if {![dict exists $others $name]} {
+                error "$name is no register clock pin of $clock"
+            }
+            dict set own $name [dict get $others $name]
+            dict unset others $name
+        }
+        set target [mean_edge_arrival $others]
+        set leaf [insert_buffer -buffer_cell $leaf_master -load_pins $pins -buffer_name clock_unit_leaf \
+            -net_name clock_unit_leaf]
+        set leaf_input [get_pins "[get_full_name $leaf]/A"]
+        estimate_parasitics -placement
+        set ::line_gap [expr {abs($target - [mean_edge_arrival $own])}]
+        set cells 0
+        set kept 1
+        while {$kept} {
+            set kept 0
+            foreach master $line_masters {
+                if {[try_delay_cell $leaf_input $master clock_unit_line {
+                    set gap [expr {abs($target - [mean_edge_arrival $own])}]
+                    if {$gap < $::line_gap} {
+                        set ::line_gap $gap
+                        expr 1
+                    } else {
+                        expr 0
+                    }
+                }]} {
+                    incr cells
+                    set kept 1
+                    break
+                }
+            }
+            if {$cells > 16} {
+                error "the delay line of $clock takes over 16 cells"
+            }
+        }
+        puts [format "Delay line: %d clock unit registers of %s behind %d delay cells, mean arrival %.1f ps against %.1f ps" \
+            [llength $pins] $clock $cells [mean_edge_arrival $own] $target]
+    }
+}
+
+# The delay cells of one line, from its leaf back to the tree, and the leaf's registers.
+proc delay_line {leaf masters} {
+    set cells {}
+    set net [[$leaf findITerm A] getNet]
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "the line of [$leaf getName] has no driver"
+        }
+        set cell [$driver getInst]
+        if {[[$cell getMaster] getName] ni $masters} {
+            break
+        }
+        lappend cells $cell
+        set net [[$cell findITerm A] getNet]
+    }
+    set pins {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return [list $cells $pins]
+}
+
+# On extracted wires, each delay line's cells are resized one size at a time among the
+# given cells, while that brings the line's registers nearer the mean arrival of their
+# clock's other registers. Returns the number of cells resized.
+proc trim_delay_lines {masters} {
+    set block [ord::get_db_block]
+    set resized 0
+    foreach leaf [$block getInsts] {
+        if {![string match clock_unit_leaf* [$leaf getName]]} {
+            continue
+        }
+        lassign [delay_line $leaf $masters] cells pins
+        if {![llength $cells] || ![llength $pins]} {
+            error "the line of [$leaf getName] has [llength $cells] delay cells and [llength $pins] registers"
+        }
+        set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+        set others [register_edges $clock]
+        set own [dict create]
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            dict set own $name [dict get $others $name]
+            dict unset others $name
+        }
+        set target [mean_edge_arrival $others]
+        set before [mean_edge_arrival $own]
+        set gap [expr {abs($before - $target)}]
+        while 1 {
+            set best ""
+            foreach cell $cells {
+                set master [[$cell getMaster] getName]
+                set index [lsearch $masters $master]
+                foreach step {-1 1} {
+                    set other [lindex $masters [expr {$index + $step}]]
+                    if {$other eq "" || $index + $step < 0} {
+                        continue
+                    }
+                    replace_cell [$cell getName] $other
+                    set trial [expr {abs([mean_edge_arrival $own] - $target)}]
+                    replace_cell [$cell getName] $master
+                    if {$trial < $gap - 0.5} {
+                        set gap $trial
+                        set best [list $cell $other]
+                    }
+                }
+            }
+            if {$best eq ""} {
+                break
+            }
+            replace_cell [[lindex $best 0] getName] [lindex $best 1]
+            incr resized
+        }
+        set sizes {}
+        foreach cell $cells {
+            lappend sizes [[$cell getMaster] getName]
+        }
+        puts [format "Delay line trim: %s of %s, mean arrival %.1f to %.1f ps against %.1f ps, cells %s" \
+            [$leaf getName] $clock $before [mean_edge_arrival $own] $target $sizes]
+    }
+    return $resized
+}
+
+# Removes the buffer that drives a net with no loads left, and so on up the tree.
+proc remove_unloaded_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "[$net getName] has neither loads nor a driver"
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {[[$inst getMaster] getName] ni $::env(CLOCK_BUFFERS) || $input eq "NULL"} {
+        return
+    }
+    set upstream [$input getNet]
+    puts "Clock unit registers: removed [$inst getName] ([[$inst getMaster] getName])"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    remove_unloaded_buffers $upstream
+}
+
+# Every clock pin of a clock with its arrival from its active edge, in ps: register clock
+# pins but the divider's, which the clock report does not judge, and the macro clock pins
+# that have only setup and hold checks (the write clock), as the report counts them.
+proc domain_arrivals {clock} {
+    set arrivals [dict create]
+    dict for {pin edge} [register_edges $clock] {
+        if {![regexp {^u_clocks/divider\[} $pin]} {
+            dict set arrivals $pin [edge_arrival $pin {*}$edge]
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || [dict exists $arrivals [get_full_name $pin]]} {
+                continue
+            }
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq $clock} {
+                dict set arrivals [get_full_name $pin] [edge_arrival [get_full_name $pin] rise 0.0]
+            }
+        }
+    }
+    return $arrivals
+}
+
+proc domain_skew {clock} {
+    set values [dict values [domain_arrivals $clock]]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# The clock gate that last drives a clock pin, back over buffers.
+proc driving_clock_gate {pin} {
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    for {set step 0} {$step < 8} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            return $inst
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# On extracted wires, the clock gate behind a clock's latest pin takes the next larger of
+# the given gates while that narrows the clock's skew, and so on for the new latest pin.
+proc size_late_clock_gates {clocks masters} {
+    set sized 0
+    foreach clock $clocks {
+        set skew [domain_skew $clock]
+        set before $skew
+        for {set round 0} {$round < 8} {incr round} {
+            set arrivals [domain_arrivals $clock]
+            set latest ""
+            dict for {pin arrival} $arrivals {
+                if {$latest eq "" || $arrival > [dict get $arrivals $latest]} {
+                    set latest $pin
+                }
+            }
+            set gate [driving_clock_gate $latest]
+            if {$gate eq ""} {
+                break
+            }
+            set master [[$gate getMaster] getName]
+            set index [lsearch $masters $master]
+            set larger [lindex $masters [expr {$index + 1}]]
+            if {$index < 0 || $larger eq ""} {
+                break
+            }
+            replace_cell [$gate getName] $larger
+            set trial [domain_skew $clock]
+            if {$trial > $skew - 0.3} {
+                replace_cell [$gate getName] $master
+                break
+            }
+            set skew $trial
+            incr sized
+            puts [format "Clock gate sizing: %s to %s for %s, %s skew %.1f ps" [$gate getName] $larger $latest $clock $skew]
+        }
+        puts [format "Clock gate sizing: %s skew %.1f to %.1f ps" $clock $before $skew]
+    }
+    return $sized
+}

@@ -78,6 +78,7 @@ foreach iterm $divider {
 foreach {gate register} $macro_gates {
     [$gate findITerm CLK] disconnect
 }
+set unit_registers [clock_unit_registers $divider $::env(CLOCK_UNIT_LINE_CLOCKS)]
 puts "Kept off the tree: [llength $divider] divider registers, [expr {[llength $macro_gates] / 2}] macro clock gates"
 
 # CLOCK TREE
@@ -100,6 +101,19 @@ foreach {gate register} $macro_gates {
     [$gate findITerm CLK] connect [$leaf_input getNet]
 }
 
+# CLOCK UNIT REGISTERS
+# The clock unit's enable and synchronizer registers sit beside the root gates and are
+# never gated, so the idle window counts their clock in full. The tree gives them chains
+# of tree buffers of their own, which wait for the gated branches (runs 24 to 34). They
+# are built with the tree, so that the rest of it is as before, and then taken off it;
+# the buffers that fed them alone go, and they are hung on lines of the kit's delay cells
+# after the balance.
+foreach {iterm net} $unit_registers {
+    set leaf_net [$iterm getNet]
+    $iterm disconnect
+    remove_unloaded_buffers $leaf_net
+}
+
 # DIVIDED CLOCK BALANCE
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -110,6 +124,15 @@ foreach iterm $divider {
     lappend divider_registers [$iterm getInst]
 }
 balance_divided_clocks $root_buffer $::env(CLOCK_BALANCE_CELLS) [crossing_pairs $divider_registers]
+
+# CLOCK UNIT DELAY LINES
+# The kit's HB4xp67 delay cell takes about 60 ps at the slow corner, two or three tree
+# buffers' worth, for 0.24 fJ of internal energy a cycle against 0.81 fJ for one BUFx4
+# (the kit's tables). The lines are set after the balance, which then weighs the other
+# registers' crossing pairs alone, and before the phase hold, which needs their clocks.
+# Each line ends at its registers' mean arrival after routing (flow/route.tcl).
+hang_on_delay_lines $unit_registers $::env(CLOCK_UNIT_LEAF) $::env(CLOCK_UNIT_LINE_CELLS)
+estimate_parasitics -placement
 balance_shift_clock $core_mux [$block findInst u_clocks/u_half_mux/u_cell] $::env(CLOCK_DELAY_BUFFER) $step
 pad_phase_hold [phase_sample_pins $divider_registers] $::env(HOLD_DELAY_CELL) $::env(HOLD_MARGIN)
 detailed_placement

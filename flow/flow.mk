@@ -13,7 +13,8 @@ KLAYOUT ?= klayout
 # Every stage script takes its inputs from the environment.
 FLOW_ENV = FLOW_DIR=flow PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) TOP=$(TOP) \
 	PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" LIB_FILES="$(SLOW_LIBS) $(MACRO_LIB)" \
-	SLOW_LIB_FILES="$(SLOW_LIBS) $(MACRO_LIB)" FAST_LIB_FILES="$(FAST_LIBS) $(MACRO_LIB)" PYTHON=$(PYTHON)
+	SLOW_LIB_FILES="$(SLOW_LIBS) $(MACRO_LIB)" FAST_LIB_FILES="$(FAST_LIBS) $(MACRO_LIB)" PYTHON=$(PYTHON) \
+	PNR_HOOK_FILES="$(PNR_HOOK_FILES)"
 
 define run_stage
 @mkdir -p $(PNR_DIR)
@@ -38,7 +39,7 @@ PLACE_INPUTS = $(PNR_DIR)/pdn.odb $(CONSTRAINT_FILES) flow/place.tcl flow/channe
 CTS_INPUTS = $(PNR_DIR)/place.odb $(CONSTRAINT_FILES) flow/cts.tcl flow/clock_root.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
 SHIFT_HOLD_INPUTS = $(PNR_DIR)/cts.odb $(CONSTRAINT_FILES) flow/shift_hold.tcl flow/corners.tcl $(TIMING_SCRIPTS) \
 	$(PNR_HOOK_FILES)
-ROUTE_INPUTS = $(PNR_DIR)/shift_hold.odb $(CONSTRAINT_FILES) flow/route.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
+ROUTE_INPUTS = $(PNR_DIR)/shift_hold.odb $(CONSTRAINT_FILES) flow/route.tcl flow/clock_root.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)
 ECO_SHIFT_INPUTS = $(PNR_DIR)/route.odb $(CONSTRAINT_FILES) flow/eco_shift.tcl flow/corners.tcl $(TIMING_SCRIPTS) \
 	$(PNR_HOOK_FILES)
 ECO_INPUTS = $(PNR_DIR)/eco_shift.odb $(CONSTRAINT_FILES) flow/eco.tcl flow/corners.tcl $(TIMING_SCRIPTS) $(PNR_HOOK_FILES)

@@ -3,6 +3,10 @@ source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/timing_report.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/clock_root.tcl
+foreach hook $::env(PNR_HOOK_FILES) {
+    source $hook
+}
 read_db $out/shift_hold.odb
 read_corner_libraries
 set ::clock_tree_built 1
@@ -95,8 +99,61 @@ require_clean_route $out/route_drc.rpt
 require_supply_pins
 require_legal_macros
 
+# CLOCK UNIT DELAY LINES
+# The lines of the clock unit's registers were set on placement estimates. On extracted
+# wires each line's cells are resized while that brings its registers nearer their
+# clock's mean arrival, and the nets whose pins changed are routed again.
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted_parasitics $rules $out/route_lines.spef
+remove_fillers
+global_route -start_incremental
+trim_delay_lines $::env(CLOCK_UNIT_LINE_CELLS)
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out/route_lines_congestion.rpt
+detailed_route -output_drc $out/route_lines_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+require_clean_route $out/route_lines_drc.rpt
+
+# ROUTED CLOCK TREE
+# The tree was built and balanced on placement estimates, which put some branches 10 to
+# 40 ps off their routed arrival (runs 26 to 34). The router's own evening of a routed
+# tree resizes and moves tree cells, routes the changed nets again and judges each round
+# on extracted wires, and keeps a round only where it narrows a clock's skew (run 36).
+even_routed_clock_tree $::env(CLOCK_ROUTED_SKEW) $::env(CLOCK_ROUTED_ROUNDS) $rules $out/route_tree_drc.rpt
+check_placement
+require_clean_route $out/route_tree_drc.rpt
+
+# LATE CLOCK GATES AND HOLD AFTER THE ROUTED TREE
+# Where a clock's latest pin is behind a clock gate, the gate is sized up while that
+# narrows the clock's skew on the extracted wires (run 44). The evening moves register
+# clocks after hold was repaired on the global routes, so hold is repaired again on the
+# extracted wires, to a margin of its own: the full margins there put hold cells on the
+# port and scan paths that switch in the idle window (run 40). Fillers come out so that
+# new cells find room, and only the nets whose pins changed are routed again.
+read_extracted_parasitics $rules $out/route_tree.spef
+remove_fillers
+global_route -start_incremental
+size_late_clock_gates {clk_core clk_half clk_quarter} $::env(CLOCK_GATE_SIZES)
+repair_hold $::env(ROUTED_HOLD_MARGIN) $::env(ROUTED_HOLD_MARGIN)
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out/route_hold_congestion.rpt
+detailed_route -output_drc $out/route_hold_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+require_no_antenna_violations $out/route_hold_antenna.rpt
+require_clean_route $out/route_hold_drc.rpt
+require_supply_pins
+require_legal_macros
+
 # REPORTS
-read_extracted_parasitics $::env(PLATFORM_DIR)/rcx_patterns.rules $out/route.spef
+read_extracted_parasitics $rules $out/route.spef
 require_constrained_endpoints $out/route_unconstrained.rpt
 report_timing_by_clock $out/route_timing.rpt
 report_design_area

@@ -60,6 +60,12 @@ export CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 export CLOCK_DIVIDER_FLOP ?= SDFHx4_ASAP7_75t_L
 export CLOCK_BUFFERS ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
+# The clock unit's own registers of these clocks hang on a line of delay cells behind
+# one leaf buffer (flow/cts.tcl). The clk_quarter tree spans 5 ps, narrower than the
+# line's smallest step, and its three unit registers stay in the tree.
+export CLOCK_UNIT_LINE_CLOCKS ?= clk_core clk_half
+export CLOCK_UNIT_LEAF ?= BUFx4_ASAP7_75t_L
+export CLOCK_UNIT_LINE_CELLS ?= HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
 export CLOCK_MAX_SKEW ?= 40
 export CLOCK_MAX_SLEW ?= 55
 # The balance ahead of the clk_core tree trades its insertion delay against the worst
@@ -95,3 +101,10 @@ export MACRO_PIN_LAYER ?= M4
 export MACRO_PIN_VIA_CLEARANCE ?= 0.072
 export FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export DETAILED_ROUTE_ITERATIONS ?= 64
+# The routed tree is evened in up to this many rounds, each judged against this skew
+# bound in ps, and hold is then repaired to its own margin in ps (flow/route.tcl).
+export CLOCK_ROUTED_SKEW ?= 20
+export CLOCK_ROUTED_ROUNDS ?= 4
+export ROUTED_HOLD_MARGIN ?= 5
+# Clock gates, from the weakest, that the latest pin of a routed clock may have sized up.
+export CLOCK_GATE_SIZES ?= ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L

@@ -4,16 +4,16 @@ centaurus_te,bench_idle_end_ns,2210
 centaurus_te,bench_idle_start_ns,210
 centaurus_te,bench_load_end_ns,1433
 centaurus_te,bench_load_start_ns,429
-centaurus_te,cell_area_um2,5027.93
+centaurus_te,cell_area_um2,5040.29
 centaurus_te,core_area_um2,17522.8
 centaurus_te,die_area_um2,18738.2
 centaurus_te,excepted_endpoints,80
 centaurus_te,exceptions,12
-centaurus_te,hold_slack_ns,0.006341
+centaurus_te,hold_slack_ns,0.004809
 centaurus_te,max_delays_ns,1
 centaurus_te,period_ns,1
-centaurus_te,power_mw,68.1608
-centaurus_te,setup_slack_ns,0.076356
+centaurus_te,power_mw,68.1794
+centaurus_te,setup_slack_ns,0.079558
 centaurus_te,synth_cells,27054
 centaurus_te,timed_endpoints,35430
-centaurus_te,wire_length_um,269197
+centaurus_te,wire_length_um,269656

@@ -260,18 +260,109 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,028
+   * - 36 routed tree evening, trial
+     - not committed
+     - detailed route, clock report, idle power, sign-off slack
+     - +65.1 (flow report)
+     - 0
+     - +1.1 (sign-off slack only)
+     - 0
+     - 0
+     - not read
+   * - 37 tree without data paths and routed evening, trial
+     - not committed
+     - detailed route, clock report, idle power
+     - +68.8 (flow report)
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+   * - 38 as 36 with delay cells offered to the tree builder, trial
+     - not committed
+     - detailed route, clock report, idle power
+     - +65.1 (flow report)
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+   * - 39 delay lines on all three clocks, trial
+     - not committed
+     - detailed route; clock report failed
+     - +70.5 (flow report)
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+   * - 40 delay lines on rising-edge registers, trimmed, trial
+     - not committed
+     - detailed route, clock report, idle power
+     - +69.5 (flow report)
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+   * - 41 as 40 with lines after the balance, trial
+     - not committed
+     - detailed route, clock report, idle power
+     - +70.7 (flow report)
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+   * - 42 as 36 with hold repaired after the evening, trial
+     - not committed
+     - detailed route, clock report, idle power, sign-off slack
+     - +65.0 (flow report)
+     - 0
+     - +4.7 (sign-off slack only)
+     - 0
+     - 0
+     - not read
+   * - 43 lines on the tree as built, trimmed, evening, trial
+     - not committed
+     - detailed route, clock report, idle power
+     - +72.4 (flow report)
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+   * - 44 as 43 with late gate sizing, trial
+     - not committed
+     - detailed route, clock report, idle power, sign-off slack
+     - +72.4 (flow report)
+     - 0
+     - +4.8 (sign-off slack only)
+     - 0
+     - 0
+     - not read
+   * - 45 delay lines, routed evening, late gate sizing
+     - ``69e54b4``
+     - SIGNOFF PASS, same DEF as 44
+     - +79.6
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 5,040
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
-with ``--record`` (last on run 28), and its record check holds later runs to
+with ``--record`` (last on run 45), and its record check holds later runs to
 it. Records 11 to 16 each take one part of the work on run 11's database: hold
 repair by path class, the macro read clocks, the power grid, the retire to
 FIFO write latency on the RTL, the hand-off timing and the trial top.
 Records 18 and 19 also read run 11's database: the DRC marker classes and the
 timing models written by OpenROAD. Run 08 is the mutant work on the bench
-alone. Runs 22, 23, 26, 27 and 29 to 34 were trials of files that were
-changed again or dropped before a commit, and their figures come from the
-flow's own reports; record 26 gives their clock figures. DRC counts are the markers that the
+alone. Runs 22, 23, 26, 27, 29 to 34 and 36 to 44 were trials of files
+that were changed again or dropped before a commit, and their figures come
+from the flow's own reports and, where the row says so, from the sign-off
+command's slack check alone; records 26 and 36 give their clock figures. DRC counts are the markers that the
 sign-off command judges. The ASAP7 deck also reports markers in 14 to 15
 rules that stock blocks break too (about 18,000 in run 09, 30,260 in run 11
-29,886 in run 24 and 29,814 in run 28 on the windows that the deck drew), which are not
+29,886 in run 24, 29,814 in run 28 and 29,900 in run 45 on the windows that the deck drew), which are not
 judged (record 18).

@@ -103,8 +103,13 @@ First review
      - Enable registers clocked beside the root gates are about 250 ps early
        against the leaves, far over the 80 ps skew limit.
      - high
-     - Enable registers sit on balanced leaves of the ungated tree, and the
-       enable is timed as a clock-gating check.
+     - The enable and synchronizer registers of ``clk_core`` and
+       ``clk_half`` hang on lines of delay cells that are trimmed to their
+       clock's mean arrival on extracted wires (run 45: 297.0 to 297.4 ps
+       on ``clk_core``, whose registers span 284.1 to 305.2 ps; 333.8 ps on
+       ``clk_half``, 331.1 to 370.4 ps); those of ``clk_quarter`` and the
+       falling-edge ``quarter_level`` sit on balanced leaves of the ungated
+       tree. The enable is timed as a clock-gating check.
      - Skew and insertion script on the routed database, gating checks in
        the sign-off timing report.
    * - DR-10
@@ -156,13 +161,13 @@ Second review
      - medium
      - Held in part. The port budgets count from the mean clock arrival at
        the capture registers, so the need is far smaller than the case
-       states. The routed block (run 28) carries 1,414 delay cells between
-       the 480 retire pins and their capture registers (2.9 a bit, at most
+       states. The routed block (run 45) carries 1,429 delay cells between
+       the 480 retire pins and their capture registers (3.0 a bit, at most
        4), from the 5% derate on the capture clock, the register's hold
        time, the 8 ps uncertainty and the flow's 20 ps hold margin on port
        paths (992 in run 10). Idle standard-cell power, with retire traffic
-       on every bus, measured 3.5% of the sustained figure against the 15%
-       limit, so the falling-edge capture stage was not added.
+       on every bus, measured 3.3% of the sustained figure against the 15%
+       limit (run 45), so the falling-edge capture stage was not added.
      - Hold slack of the ``rt*`` inputs in the sign-off timing run,
        ``scripts/input_delay_cells.py`` on the hand-off netlist, and
        ``make power-ratio`` with ``+test=idle``.

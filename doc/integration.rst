@@ -2,19 +2,19 @@ Centaurus-TE integration notes
 ==============================
 
 ``centaurus_te`` is a hardened block of 102.06 x 183.60 um in ASAP7, with
-32,106 placed cells and 16 ``fakeregfile_128x64`` macros. It takes one clock,
+32,312 placed cells and 16 ``fakeregfile_128x64`` macros. It takes one clock,
 ``clk_core`` at 1.0 GHz, divides its own 500 MHz and 250 MHz clocks, and
 forwards them on ``clk_half_out`` and ``clk_quarter_out``. The functions, the
 clocks and the resets are given in the Centaurus-TE specification, and the
 ports and registers in the Centaurus-TE interface.
 
-These notes are for the chip integrator and describe release 1.2. Every
-figure below comes from run 28, the whole sign-off run that passed on the
-routed database of commit ``49a47d1``, or from ``make handoff``, ``make
+These notes are for the chip integrator and describe release 1.3. Every
+figure below comes from run 45, the whole sign-off run that passed on the
+routed database of commit ``69e54b4``, or from ``make handoff``, ``make
 handoff-readback``, ``make trial-top`` and ``make trial-timing`` on that same
 database, unless it names another run. The cluster launches and samples the
 AXI and sideband ports on ``clk_half_out``, and their budgets count from that
-clock at its pin in the constraints that run 28 was signed off with.
+clock at its pin in the constraints that run 45 was signed off with.
 
 Views
 -----
@@ -101,53 +101,53 @@ Read-back
 mode back into OpenSTA, one corner and mode a session, in about three minutes
 on two threads. Shift mode has no timing model (see Timing models), so this
 flat read-back is how the views give its timing. The worst slack agrees with
-run 28's sign-off within 0.1 ps in both modes at every corner:
+run 45's sign-off within 0.1 ps in both modes at every corner:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode and corner
      - Setup slack, views
-     - Setup slack, run 28
+     - Setup slack, run 45
      - Hold slack, views
-     - Hold slack, run 28
+     - Hold slack, run 45
    * - func SS
-     - +76.4 ps
-     - +76.4 ps
-     - +16.4 ps
-     - +16.4 ps
+     - +79.6 ps
+     - +79.6 ps
+     - +19.3 ps
+     - +19.3 ps
    * - func TT
-     - +267.5 ps
-     - +267.5 ps
-     - +12.1 ps
-     - +12.1 ps
+     - +255.0 ps
+     - +255.0 ps
+     - +10.2 ps
+     - +10.2 ps
    * - func FF
-     - +315.2 ps
-     - +315.2 ps
-     - +6.3 ps
-     - +6.3 ps
+     - +306.1 ps
+     - +306.1 ps
+     - +4.8 ps
+     - +4.8 ps
    * - shift SS
-     - +858.8 ps
-     - +858.8 ps
-     - +17.1 ps
-     - +17.1 ps
+     - +864.6 ps
+     - +864.6 ps
+     - +19.3 ps
+     - +19.3 ps
    * - shift TT
-     - +901.9 ps
-     - +901.9 ps
-     - +12.1 ps
-     - +12.1 ps
+     - +906.5 ps
+     - +906.5 ps
+     - +10.3 ps
+     - +10.3 ps
    * - shift FF
-     - +926.7 ps
-     - +926.7 ps
-     - +6.3 ps
-     - +6.3 ps
+     - +930.2 ps
+     - +930.2 ps
+     - +4.8 ps
+     - +4.8 ps
 
 On run 10's views the shift hold at TT and FF read 1.5 and 0.4 ps above
 sign-off. Sign-off times with a copy of the kit's sequential library from
 which the ``when`` conditions of the clock gate's arcs are removed, and the
 read-back uses the kit's library as shipped. A trial read-back of shift TT
 with sign-off's copy gave sign-off's figure, so the difference lay in the
-library alone. On runs 11, 24 and 28 it does not show.
+library alone. On runs 11, 24, 28 and 45 it does not show.
 
 On run 10 the functional read-back first gave 7.3 ps less setup than
 sign-off at SS, because its SPEF came from the router's own extractor. The worst path
@@ -157,7 +157,9 @@ the hand-off timing gives the causes that were tested.
 
 Hold is repaired to 10 ps on the paths inside the block and to 20 ps on the
 paths from and to the ports, because a cluster's clock tree and wires move
-only the port paths (run 11). Run 28 keeps +6.3 ps of hold at FF in both
+only the port paths (run 11). After routing, the routed tree's evening
+moves leaf clocks, and hold is repaired again on extracted wires to 5 ps
+(``ROUTED_HOLD_MARGIN``). Run 45 keeps +4.8 ps of hold at FF in both
 modes, all of it inside the block, where the cluster's clock does not reach.
 
 ``make readback-ports`` compares the read-back's slack at every endpoint
@@ -175,7 +177,7 @@ endpoints at each corner) with sign-off's own figure there, and fails above
    * - one func SDC a corner, resolved by OpenSTA (release 1.1)
      - 0.001 / 0.001 / 0.001 ps
 
-On run 28's views the one file a corner gives 0.001 ps at SS, TT and FF
+On run 45's views the one file a corner gives 0.001 ps at SS, TT and FF
 as well. Timed with the SS file at FF, the check fails at 1.35 ps (run 24). On run 11 the
 router's SS file had agreed within 0.41 ps, because the register it picked
 happened to lie nearer the mean.
@@ -198,7 +200,7 @@ Hand-off check
 - ``scan_chains.txt`` names the script that wrote it and lists every
   ``scan_in`` and ``scan_out`` port once, with its direction.
 
-On run 28's views all 14 checks passed on 827 ports. The check was seen to
+On run 45's views all 14 checks passed on 827 ports. The check was seen to
 fail on these bad inputs:
 
 - A netlist written without the port renaming, as the flow once wrote it,
@@ -352,8 +354,8 @@ Each port's worst setup and hold, and each forwarded clock's arrival at its
 pin, are compared, one corner a session, and the target fails where one
 differs by more than 2 ps. It took about three minutes on two threads.
 
-On run 28's views and the models rebuilt from them, all 1,818 figures agree
-within 1.3 ps. The table gives the worst slack of each group, model and
+On run 45's views and the models rebuilt from them, all 1,818 figures agree
+within 1.2 ps. The table gives the worst slack of each group, model and
 flat, and the largest difference of any port in it over the three corners:
 
 .. list-table::
@@ -365,62 +367,62 @@ flat, and the largest difference of any port in it over the three corners:
      - FF, model / flat
      - Largest difference
    * - lanes, setup
-     - 2007.3 / 2007.3 ps
-     - 2102.5 / 2102.5 ps
-     - 2155.9 / 2155.9 ps
+     - 2006.8 / 2006.8 ps
+     - 2099.7 / 2099.7 ps
+     - 2153.4 / 2153.4 ps
      - 0.0 ps
    * - lanes, hold
-     - 100.5 / 100.5 ps
-     - 68.1 / 68.1 ps
-     - 46.7 / 46.7 ps
+     - 94.8 / 94.8 ps
+     - 65.5 / 65.5 ps
+     - 46.2 / 46.2 ps
      - 0.0 ps
    * - AXI and sideband outputs, setup
-     - 479.5 / 479.5 ps
-     - 627.7 / 627.7 ps
-     - 706.6 / 706.6 ps
-     - 0.0 ps
+     - 449.1 / 448.6 ps
+     - 605.3 / 605.1 ps
+     - 693.6 / 693.5 ps
+     - 0.5 ps
    * - AXI and sideband outputs, hold
-     - 149.3 / 149.3 ps
-     - 99.8 / 99.8 ps
-     - 71.6 / 71.6 ps
-     - 0.0 ps
+     - 162.3 / 161.8 ps
+     - 104.8 / 104.6 ps
+     - 72.8 / 72.7 ps
+     - 0.5 ps
    * - AXI and sideband inputs, setup
-     - 184.5 / 185.2 ps
-     - 413.0 / 413.5 ps
-     - 536.7 / 537.0 ps
-     - 1.3 ps
-   * - AXI and sideband inputs, hold
-     - 272.1 / 271.7 ps
-     - 192.4 / 192.1 ps
-     - 148.5 / 148.3 ps
+     - 209.7 / 210.3 ps
+     - 434.9 / 435.5 ps
+     - 558.5 / 558.8 ps
      - 1.2 ps
+   * - AXI and sideband inputs, hold
+     - 267.9 / 267.5 ps
+     - 191.0 / 190.7 ps
+     - 145.7 / 145.5 ps
+     - 1.1 ps
    * - ``scan_out``, bound
-     - 696.8 / 696.8 ps
-     - 793.4 / 793.4 ps
-     - 843.7 / 843.7 ps
+     - 694.5 / 694.5 ps
+     - 791.7 / 791.7 ps
+     - 842.6 / 842.6 ps
      - 0.0 ps
    * - ``scan_in`` and resets, bound
-     - 803.0 / 803.0 ps
-     - 864.0 / 864.0 ps
-     - 896.4 / 896.5 ps
+     - 802.2 / 802.2 ps
+     - 863.5 / 863.5 ps
+     - 896.1 / 896.1 ps
      - 0.7 ps
    * - ``clk_half_out`` at its pin, early and late
-     - 412.4, 474.5 / 411.6, 475.2 ps
-     - 302.1, 346.2 / 301.5, 346.5 ps
-     - 239.1, 273.1 / 238.7, 273.2 ps
+     - 415.2, 479.7 / 414.4, 480.3 ps
+     - 303.2, 348.5 / 302.6, 348.8 ps
+     - 238.8, 273.5 / 238.4, 273.6 ps
      - 0.9 ps
    * - ``clk_quarter_out`` at its pin, early and late
-     - 376.1, 431.4 / 375.2, 432.0 ps
-     - 271.6, 310.9 / 271.0, 311.2 ps
-     - 211.9, 242.1 / 211.5, 242.3 ps
+     - 374.8, 430.3 / 374.0, 430.9 ps
+     - 270.8, 310.2 / 270.2, 310.5 ps
+     - 211.5, 241.7 / 211.1, 241.9 ps
      - 0.9 ps
 
 The flat figures of the lanes, of the AXI and sideband outputs and of
-``scan_out`` equal the slack of run 28's sign-off at every corner within
+``scan_out`` equal the slack of run 45's sign-off at every corner within
 0.1 ps. ``axi_arvalid``, whose model read 12.9, 9.3 and 7.5 ps under flat
 timing in setup on run 11 while the router's timer wrote the models, reads
-184.5 / 185.2, 413.0 / 413.5 and 536.7 / 537.0 ps (model / flat) of setup at
-SS, TT and FF on run 28, and 294.6 / 293.4 ps of hold at SS (see Timing
+209.7 / 210.3, 434.9 / 435.5 and 558.5 / 558.8 ps (model / flat) of setup at
+SS, TT and FF on run 45, and 315.2 / 314.3 ps of hold at SS (see Timing
 models).
 
 The AXI and sideband budgets count in the block from ``clk_half_out`` at
@@ -428,7 +430,7 @@ its pin, where the cluster clocks its side, so the block's own constraints,
 the models and the trial top time these ports against the same edge. On run
 10, whose budgets counted from the mean ``clk_half`` register clock alone,
 the outputs had -40.3 ps of hold at SS against ``clk_half_out`` at the pin.
-Run 28 keeps +149.3, +99.8 and +71.6 ps there at SS, TT and FF.
+Run 45 keeps +161.8, +104.6 and +72.7 ps there at SS, TT and FF.
 
 Pin order
 ---------
@@ -491,17 +493,17 @@ the port budgets take as their reference, from ``make handoff-readback``:
      - ``clk_quarter_out``
      - Mean ``clk_core`` register clock
    * - SS
-     - 411.6 to 475.2 ps
-     - 375.2 to 432.0 ps
-     - 270.3 ps
+     - 414.4 to 480.3 ps
+     - 374.0 to 430.9 ps
+     - 270.2 ps
    * - TT
-     - 301.5 to 346.5 ps
-     - 271.0 to 311.2 ps
+     - 302.6 to 348.8 ps
+     - 270.2 to 310.5 ps
      - 196.4 ps
    * - FF
-     - 238.7 to 273.2 ps
-     - 211.5 to 242.3 ps
-     - 154.8 ps
+     - 238.4 to 273.6 ps
+     - 211.1 to 241.9 ps
+     - 155.0 ps
 
 What the cluster must time against them:
 
@@ -509,27 +511,29 @@ What the cluster must time against them:
   side of them with ``clk_half_out``, never with a divider of its own,
   because only the forwarded clock carries the block's phase. The budgets
   count from ``clk_half_out`` at its pin (1000 ps maximum and 0 ps minimum
-  input and output delay). At SS that edge reaches the pin 411.6 to 475.2 ps
-  after ``clk_core``, where the ``clk_half`` register clocks arrive at 325.5
-  to 358.5 ps (late, ``make clock-report``). Against that edge the outputs
-  keep +149.3 ps (SS), +99.8 ps (TT) and +71.6 ps (FF) of hold and the
-  inputs +185.2, +413.5 and +537.0 ps of setup (``make south-ports`` on run
-  28). A cluster register on
+  input and output delay). At SS that edge reaches the pin 414.4 to 480.3 ps
+  after ``clk_core``, where the ``clk_half`` register clocks arrive at 331.1
+  to 370.4 ps (late, ``make clock-report``). Against that edge the outputs
+  keep +161.8 ps (SS), +104.6 ps (TT) and +72.7 ps (FF) of hold and the
+  inputs +210.3, +435.5 and +558.8 ps of setup (``make south-ports`` on run
+  45). A cluster register on
   ``clk_half_out`` may take at most the outputs' hold slack of clock
   insertion behind the pin, less its own hold time.
 - The PHY samples the lanes and ``phy_valid`` on the rising edge of
   ``clk_quarter_out`` after the one that launched them. At the pins, with
   a minimum output delay of 0, the 8 ps hold uncertainty and the derates,
-  the lanes' hold slack against the forwarded edge is 100.5 ps (SS), 68.1 ps
-  (TT) and 46.7 ps (FF). The wire from the pin to the PHY may therefore
-  delay ``clk_quarter_out`` by at most 46.7 ps more than any lane, less the
+  the lanes' hold slack against the forwarded edge is 94.8 ps (SS), 65.5 ps
+  (TT) and 46.2 ps (FF). The wire from the pin to the PHY may therefore
+  delay ``clk_quarter_out`` by at most 46.2 ps more than any lane, less the
   PHY's own hold time.
 - The retire buses are launched by the cluster on ``clk_core``. The cluster
   must balance its launch registers to the block's mean register clock in
-  the table above. The inputs keep 18.2 ps of hold at FF. Behind a 300 ps
-  cluster tree with a 5% spread that the block does not share, they would
-  have -12.7 ps (``make cluster-hold`` on run 28), so the cluster must time
-  them flat.
+  the table above. The inputs keep 11.7 ps of hold at FF (18.2 ps in run
+  28): the routed tree's evening moves clocks after the 20 ps port margin
+  was repaired, and the repair after routing restores 5 ps only. Behind a
+  300 ps cluster tree with a 5% spread that the block does not share, they
+  would have -19.2 ps (``make cluster-hold`` on run 45), so the cluster must
+  time them flat.
 
 The timing models carry an arc from ``clk_core`` to each forwarded pin, from
 which a top that declares the forwarded clocks on the block's pins takes
@@ -596,11 +600,11 @@ holds 477 flops, and ``scan_out`` gives the complement of the bit shifted
 in. Chains 0 to 7 and 15 hold rising-edge flops only and take 477 shift
 cycles. Chains 8 to 14 start with falling-edge flops, which take a bit in the
 cycle it is applied, so they take 476. A flop's polarity says whether it
-holds the bit or its complement. On run 28's views it alternates along every
+holds the bit or its complement. On run 45's views it alternates along every
 chain, since each flop drives the next from its inverted output and no chain
 passes an inverter. ``make handoff-scan`` shifts every chain of the hand-off
 netlist against this file and the pin order, and reads every flop's value
-against it. All 16 chains passed on the views of runs 10, 11, 24 and 28.
+against it. All 16 chains passed on the views of runs 10, 11, 24, 28 and 45.
 
 Supply
 ------
@@ -616,7 +620,7 @@ follows the macro columns, so a top grid on another pitch meets the straps
 through its own M9 or a band across them.
 
 The specification's limit of 3% static IR drop per rail applies to this
-block alone. Run 28 measured 0.73% on ``VDD`` (5.09 mV) and 0.68% on ``VSS``,
+block alone. Run 45 measured 0.73% on ``VDD`` (5.09 mV) and 0.68% on ``VSS``,
 with ideal supplies at the M9 pins, 68.2 mW on the sustained workload and
 2.0 mW for each macro. In a hierarchy the drop of the top's grid up to these
 pins adds to the block's own, so the block's share of a chip budget is these
@@ -695,7 +699,7 @@ What the integrator must not change
 ECOs on the frozen database
 ---------------------------
 
-Release 1.2 freezes the routed database of run 28 (commit ``49a47d1``).
+Release 1.3 freezes the routed database of run 45 (commit ``69e54b4``).
 ``make signoff`` rebuilds it to the same DEF from the committed files, at the
 router's fixed thread count, so the database itself is never edited or kept:
 
@@ -726,7 +730,7 @@ Known limits
   pulse-width arc, so a top that reads the models does not check the block's
   minimum period. The cluster must see to it that ``clk_core`` never runs
   faster than 1.0 GHz.
-- A timing model takes about 12 minutes a corner on four threads (run 28's
+- A timing model takes about 12 minutes a corner on four threads (run 45's
   three models, written side by side), so the models take most of the time
   of ``make handoff``.
 - The trial top compares the forwarded clocks and the AXI, sideband, lane,
@@ -736,7 +740,7 @@ Known limits
 - The timing models cover the ``func`` mode only. Shift mode has no model,
   because its paths across the boundary are the 16 scan chains, whose hold
   at the joints with the cluster's chains is the tightest figure of the mode
-  (+6.3 ps inside the block at FF in run 28) and depends on the common
+  (+4.8 ps inside the block at FF in run 45) and depends on the common
   ``scan_clk`` path, which only flat timing credits. The cluster times
   shift flat from the netlist, SPEF and shift SDC, as ``make
   handoff-readback`` does.
@@ -747,19 +751,19 @@ Known limits
 - ``make readback-ports`` reads sign-off's own timing tables, so it runs
   only after a whole ``make signoff``.
 - Equivalence of the hand-off netlist with the RTL is proved by ``make
-  handoff-equiv`` (run 28's views: equivalent) with ``scan_en``
+  handoff-equiv`` (run 45's views: equivalent) with ``scan_en``
   held low and ``scan_out`` left out on both sides, since the RTL ties the
   scan outputs to zero. Shift mode is not compared for equivalence. It is
   simulated instead: ``make handoff-scan`` shifts every chain of the
   hand-off netlist by the chain file.
 - The forwarded clock latencies in the table were read with the 10 fF load
   of sign-off. A longer wire to the cluster or the PHY adds to them.
-- Three clock figures of run 28 stay beyond run 11's, though each keeps
-  the specification's limit with a wide margin: ``clk_core`` skew 25.6 ps
-  (24.2 in run 11), ``clk_half`` skew 43.4 ps (40.2) and idle power 3.49%
-  (3.30%), against limits of 80 ps and 15%. The ``clk_core`` insertion
-  delay is 311.9 ps (limit 350 ps), ``clk_half`` and ``clk_quarter`` 369.0
-  and 337.0 ps (limit 420 ps), and the worst crossing pair 49.4 ps (limit
+- The clock figures of run 45 keep run 11's, some by a narrow margin:
+  ``clk_core`` skew 21.2 ps (24.2 in run 11), ``clk_half`` skew 39.3 ps
+  (40.2), ``clk_quarter`` skew 4.7 ps (5.8) and idle power 3.288% (3.295%),
+  against limits of 80 ps and 15%. The ``clk_core`` insertion delay is
+  305.2 ps (limit 350 ps), ``clk_half`` and ``clk_quarter`` 370.4 and
+  336.7 ps (limit 420 ps), and the worst crossing pair 61.6 ps (limit
   80 ps).
 - The forwarded clocks leave their divided trees at a leaf by the port's
   edge and run to a buffer at the die centre and back to their pins (see the

@@ -714,7 +714,7 @@ its current ran 7 um along M6 first. Read by layer, M6 and M7 then held
 1.1 and 0.9 of the 2.84 points of VDD drop (``make ir-layers``).
 
 The static drop at the sustained workload, with 2.0 mW per macro assumed, is
-0.73% on VDD (5.1 mV) and 0.68% on VSS (run 28), against the specification's 3% per
+0.73% on VDD (5.1 mV) and 0.68% on VSS (run 45), against the specification's 3% per
 rail. This is the block's own share of a cluster's drop, which adds to the
 drop of the cluster's grid up to the block's M9 pins.
 
@@ -740,7 +740,7 @@ Clock tree
   takes that buffer's input as a sink of the divided tree: ``clk_half_out``
   leaves a ``te_regs`` leaf at the south edge, runs to the BUFx12 at the die
   centre and back to its pin, and ``clk_quarter_out`` does the same from a
-  leaf at the centre by way of the east edge (run 28). The forwarded edges
+  leaf at the centre by way of the east edge (runs 28 and 45). The forwarded edges
   therefore follow the registers that launch and capture the port data (see
   Timing budgets for ``clk_half_out``). The constraints and sign-off time the ports against these edges as built; the
   round trip costs wire and idle power, and a port buffer at the mux alone
@@ -753,14 +753,30 @@ Clock tree
   them by 40 to 70 ps. The macro write clock gates stay on the tree, whose
   builder balances them, and the write clock pins arrive within the
   ``clk_core`` register spread.
-- The enable registers of the root gates are ordinary leaves of the ungated
-  tree, and their enables are timed as clock-gating checks.
+- The clock unit's enable and synchronizer registers, which sit beside the
+  root gates and are never gated, are built into the tree and then taken off
+  it on ``clk_core`` and ``clk_half`` (rising edge only), with the 17
+  buffers that fed them alone. Each clock's registers hang behind one
+  ``BUFx4`` leaf on a line of three of the kit's delay cells (``HB1xp67`` to
+  ``HB4xp67``) from the root net, set to the mean arrival of the clock's
+  other registers on the estimate and trimmed to it on extracted wires after
+  routing. A delay cell takes about 60 ps at SS for under a third of a tree
+  buffer's internal energy, and these registers' clocks run in the idle
+  window. The larger delay cells pass a falling edge about 17 ps slower than
+  a rising one, so the falling-edge ``quarter_level`` stays in the tree, and
+  so do the three ``clk_quarter`` unit registers, whose tree spans 5 ps.
+  Their enables are timed as clock-gating checks.
+- After routing, the router's own evening resizes and moves tree cells and
+  keeps a round only where a clock's skew narrows on extracted wires; then
+  the clock gate behind each clock's latest pin is sized up while that
+  narrows its skew (in run 45 slice 2's first macro write gate, ``ICGx1`` to
+  ``ICGx2``), and hold is repaired again to 5 ps.
 - In shift mode delay cells on the scan clock branch to the divided muxes
   (109 ps) line the three trees up as in the functional mode.
 
 Measured from the ``clk_core`` pin at the slow corner with extracted
 parasitics, over the registers and the macro clock pins of each domain
-(``make clock-report``, run 28):
+(``make clock-report``, run 45):
 
 .. list-table::
    :header-rows: 1
@@ -773,26 +789,26 @@ parasitics, over the registers and the macro clock pins of each domain
      - Insertion limit (ps)
    * - clk_core
      - 5,924
-     - 16 write clocks, 293.3 to 309.1 ps
-     - 286 to 312
-     - 25.6
+     - 16 write clocks, 292.9 to 305.2 ps
+     - 284 to 305
+     - 21.2
      - 350
    * - clk_half
      - 1,536
-     - 16 read clocks, 356.0 to 369.0 ps
-     - 326 to 369
-     - 43.4
+     - 16 read clocks, 354.1 to 364.7 ps
+     - 331 to 370
+     - 39.3
      - 420
    * - clk_quarter
      - 170
      - none
      - 332 to 337
-     - 5.0
+     - 4.7
      - 420
 
-The worst skew over crossing register pairs is 49.4 ps (``clk_half`` to
-``clk_core``), against 80 ps, and the latest ``clk_core`` register is 38.1 ps
-under its insertion limit. The two divider registers (61 ps) are the divided
+The worst skew over crossing register pairs is 61.6 ps (``clk_half`` to
+``clk_core``), against 80 ps, and the latest ``clk_core`` clock pin is
+44.8 ps under its insertion limit. The two divider registers (61 ps) are the divided
 clocks' source, ahead of every tree; the report lists them and their pairs,
 and their paths are judged by hold slack instead.
 
@@ -806,27 +822,27 @@ FF.
   scan flop clock-to-output and 22 ps of setup, and 5% on the path, which
   leaves about 840 ps of logic and wire. The deepest stage is the admission
   bound in stage 2 (the skid headroom adder chain, about 25 cells), not the
-  crossbar. Its slack after routing is +76 ps (run 28).
+  crossbar. Its slack after routing is +80 ps (run 45).
 - A macro input has half a period from its falling-edge register: 500 ps less
   30 ps of uncertainty, the register's clock-to-output and the macro's 50 ps
   of setup with its 10% derate. Its hold is half a period too.
 - West inputs have 1000 - 450 - 30 = 520 ps to the capture registers. Their
   minimum delay of 0 ps counts from the mean clock arrival at those
   registers, and hold needs about 3 delay cells on each retire bit, at most
-  4 (run 28).
+  4 (run 45).
 - South inputs and outputs count from ``clk_half_out`` at its pin, where the
   cluster launches the inputs and samples the outputs. At SS that edge
-  reaches the pin 411.6 to 475.2 ps (early and late) after the ``clk_core``
-  edge, and the ``clk_half`` register clocks 325.5 to 358.5 ps (late) after
-  it (run 28). An input loses the difference from its 2000 - 1000 - 60 =
+  reaches the pin 414.4 to 480.3 ps (early and late) after the ``clk_core``
+  edge, and the ``clk_half`` register clocks 331.1 to 370.4 ps (late) after
+  it (run 45). An input loses the difference from its 2000 - 1000 - 60 =
   940 ps to the capture register, and an output gains it. Their minimum
   delay of 0 ps also counts from that edge.
-  ``make south-ports`` lists each group's worst slack. In run 28 every
-  group keeps at least +185 ps of setup at SS and +71.6 ps of hold at FF.
+  ``make south-ports`` lists each group's worst slack. In run 45 every
+  group keeps at least +210 ps of setup at SS and +72.7 ps of hold at FF.
 - East outputs launch from ``clk_quarter`` registers in the east strip and
   have 4000 - 1600 - 120 = 2280 ps to the pin, counted against the forwarded
   clock at its pin. Their slack is +2007 ps at SS, and their hold against
-  the forwarded clock edge is +46.7 ps at FF (run 28).
+  the forwarded clock edge is +46.2 ps at FF (run 45).
 - Crossings are timed at their real ratio: 1 ns from ``clk_core`` into the
   divided clocks and 2 ns between ``clk_half`` and ``clk_quarter``. A funnel
   to export path is timed with a 2 ns requirement because both divided clocks
@@ -839,6 +855,11 @@ FF.
   ``clk_core`` brought in by a weaker driver and behind a 300 ps cluster
   tree with a 5% spread, the worst internal hold at FF stays where it was,
   and the inputs lose 31 ps (``make cluster-hold``, runs 10 and 11).
+  After routing, the evening of the routed tree moves leaf clocks, and hold
+  is repaired once more on extracted wires, to 5 ps on every path: the full
+  margins there put hold cells on the retire port paths, which switch in the
+  idle window (run 40). Run 45 keeps +4.8 ps at FF inside the block and
+  +11.7 ps on the retire inputs.
 
 The only timing exceptions are on the asynchronous reset pins and the scan
 pins in functional mode, each with its reason in the constraints.

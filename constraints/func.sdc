@@ -65,7 +65,8 @@ set_input_delay {*}$core_outside -min 0 $retire_ports
 
 # SOUTH AXI AND SIDEBAND
 # The cluster launches and samples these ports on clk_half_out, so each budget counts
-# from that clock's edge at its pin, 100 to 160 ps after the mean clk_half register clock.
+# from that clock's edge at its pin, which follows the clk_half register clocks (the
+# specification's timing budgets give both arrivals).
 set south_inputs [get_ports -filter "direction == input" {axi_* sb_*}]
 set south_outputs [get_ports -filter "direction == output" {axi_* sb_*}]
 set_input_delay -clock clk_half_out -max 1000 $south_inputs

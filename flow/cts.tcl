@@ -32,8 +32,10 @@ foreach inst [$block getInsts] {
 }
 
 # FORWARDED CLOCKS
-# Each forwarded port gets its own buffer beside its mux, so that the port's load and
-# its long wire to the edge stay off the divided tree.
+# Each forwarded port gets its own buffer beside its mux. The placement's port buffer
+# stays ahead of it at the port's edge, and the tree builder takes that buffer's input as
+# a sink of the divided tree, so the forwarded edge leaves a leaf by the port, runs to
+# this buffer and back to the pin (specification, Clock tree).
 foreach {port mux} {clk_half_out u_half_mux clk_quarter_out u_quarter_mux} {
     buffer_port_beside $port [$block findInst u_clocks/$mux/u_cell] $::env(CLOCK_PORT_BUFFER)
 }

@@ -341,9 +341,18 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - not read
-   * - 45 delay lines, routed evening, late gate sizing
+   * - 45 release 1.3 (record 36): delay lines, routed evening, late gate sizing
      - ``69e54b4``
      - SIGNOFF PASS, same DEF as 44
+     - +79.6
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 5,040
+   * - 46 release 1.3, clean clone
+     - ``35a3963``
+     - SIGNOFF PASS, same DEF as 45
      - +79.6
      - 0
      - +4.8

@@ -20,50 +20,68 @@ The routed block, 102 x 184 um: four core bands from north to south, each with
 its slice logic against the west pins and its four macros in a row, and the
 funnel and export along the east edge.
 
-## Results: release 1.2
+## Results: release 1.3
 
-This is release 1.2. Its figures come from the routed database of commit
-`49a47d1` (run 28, `runs/26_clock_trees.rst`), which differs from release
-1.1 (run 24, commit `9dc411a`) only in the cells of the two divider
-registers; later commits change the documents and run records, and no input
-of the routed database. The database gives **SIGNOFF PASS** from the
-sign-off command with both goals, the figures are recorded in
-`runs/signoff.csv`, and the project's own checks and every hand-off check
-pass on it. `make signoff` in a clean clone of commit `4047fd8`, with an
-empty home folder, rebuilt the same database to the same DEF and gave the
-same verdict and figures in 68 minutes (`runs/35_release.rst`). Every figure
-below is from run 28
-unless the row names another run. Releases 1.0 (run 11) and 1.1 (run 24)
-stay in the runs table.
+This is release 1.3. Its figures come from the routed database of commit
+`69e54b4` (run 45, `runs/36_idle_clock.rst`), which differs from release
+1.2 (run 28, commit `49a47d1`) in the clock tree and the steps after
+routing: the clock unit's never-gated registers hang on lines of delay cells,
+the routed tree is evened by the router's own step, the gate behind a
+clock's latest pin is sized up, and hold is repaired again after routing.
+Later commits change the documents, the run records and two comments in the
+flow and the constraints, and the clean clone below rebuilt the same DEF. The database gives **SIGNOFF PASS** from the sign-off
+command with both goals, the figures are recorded in `runs/signoff.csv`, and
+the project's own checks and every hand-off check pass on it. `make signoff`
+in a clean clone of commit `35a3963`, with an empty home folder, rebuilt the
+same database to the same DEF (MD5 `95709e7e892590d4077c830489100e5e`) and
+gave the same verdict and figures in 66 minutes (`runs/46_release.rst`).
+Every figure below is from run 45 unless the row names another run.
+Releases 1.0 (run 11), 1.1 (run 24) and 1.2 (run 28) stay in the runs table.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +76.4 ps | sign-off, run 28 |
-| Hold at SS, TT and FF, both modes | 0 ps | +6.3 ps (func and shift, FF); +16.4 ps (func, SS) | sign-off, run 28 |
-| Uncertainty, port budgets, derates | as specified | sdc and constrained pass; AXI and sideband budgets against `clk_half_out` at its pin | sign-off, run 28 |
-| Crossings at their real ratio | no false path | 12 exceptions, on reset and scan pins only | sign-off, run 28 |
-| Skew within each domain, registers and macro clock pins | 80 ps | 25.6 / 43.4 / 5.0 ps (core / half / quarter) | `make clock-report`, run 28 |
-| Skew at crossing register pairs | 80 ps | 49.4 ps worst | `make clock-report`, run 28 |
-| Insertion delay, `clk_core` | 350 ps | 311.9 ps | `make clock-report`, run 28 |
-| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 369.0 / 337.0 ps | `make clock-report`, run 28 |
-| Idle standard-cell power | 15% of full load | 3.5% (0.571 of 16.367 mW) | `make power-ratio`, run 28 |
-| SLVT share | 28% of cells | 0% | `make vt-mix`, run 28 |
-| Outline | 1:1.8, long edges west and east | 102.06 x 183.60 um (1.799) | `make check-floorplan`, run 28 |
-| Die area (goal) | 18,740 um2 | 18,738 um2 | sign-off goals, run 28 |
-| Starting utilization | 53% | 52.9% | `make check-floorplan`, run 28 |
-| Routing layers | signals M1 to M7, supply M8 and M9 | met | sign-off and floorplan check, run 28 |
-| Static IR drop, 2.0 mW per macro | 3% per rail | VDD 0.73%, VSS 0.68% | sign-off, run 28 |
-| Export bandwidth, sustained (goal) | 4.0 GB/s | 4.00 GB/s | bench `+test=sustained`, run 28 |
+| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +79.6 ps | sign-off, run 45 |
+| Hold at SS, TT and FF, both modes | 0 ps | +4.8 ps (func and shift, FF); +19.3 ps (func, SS) | sign-off, run 45 |
+| Uncertainty, port budgets, derates | as specified | sdc and constrained pass; AXI and sideband budgets against `clk_half_out` at its pin | sign-off, run 45 |
+| Crossings at their real ratio | no false path | 12 exceptions, on reset and scan pins only | sign-off, run 45 |
+| Skew within each domain, registers and macro clock pins | 80 ps | 21.2 / 39.3 / 4.7 ps (core / half / quarter) | `make clock-report`, run 45 |
+| Skew at crossing register pairs | 80 ps | 61.6 ps worst | `make clock-report`, run 45 |
+| Insertion delay, `clk_core` | 350 ps | 305.2 ps | `make clock-report`, run 45 |
+| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 370.4 / 336.7 ps | `make clock-report`, run 45 |
+| Idle standard-cell power | 15% of full load | 3.29% (0.539 of 16.386 mW) | `make power-ratio`, run 45 |
+| SLVT share | 28% of cells | 0% | `make vt-mix`, run 45 |
+| Outline | 1:1.8, long edges west and east | 102.06 x 183.60 um (1.799) | `make check-floorplan`, run 45 |
+| Die area (goal) | 18,740 um2 | 18,738 um2 | sign-off goals, run 45 |
+| Starting utilization | 53% | 52.9% | `make check-floorplan`, run 45 |
+| Routing layers | signals M1 to M7, supply M8 and M9 | met | sign-off and floorplan check, run 45 |
+| Static IR drop, 2.0 mW per macro | 3% per rail | VDD 0.73%, VSS 0.68% | sign-off, run 45 |
+| Export bandwidth, sustained (goal) | 4.0 GB/s | 4.00 GB/s | bench `+test=sustained`, run 45 |
 | Retire to FIFO write, no spill | 8 cycles | 5 to 6 cycles over 37,384 groups | `make fifo-latency` on the RTL |
-| Coverage | 90% lines and branches | 98.6% / 95.8% | sign-off, run 28 |
-| Mutants | 85% of 30, 70% of 20 | 86.7% / 95% | sign-off, run 28 |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS pass | sign-off, run 28 |
-| Size | about 48,000 instances (estimate) | 27,054 cells at synthesis, 32,106 placed | sign-off, run 28 |
+| Coverage | 90% lines and branches | 98.6% / 95.8% | sign-off, run 45 |
+| Mutants | 85% of 30, 70% of 20 | 86.7% / 95% | sign-off, run 45 |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS pass | sign-off, run 45 |
+| Size | about 48,000 instances (estimate) | 27,054 cells at synthesis, 32,312 placed | sign-off, run 45 |
 
 Figures on macro paths and macro power rest on the macro's typical-only
 timing view and are estimates.
 
 ## Closed and open
+
+Closed in release 1.3:
+
+- Every domain's skew and insertion and the idle power are back within run
+  11's figures, with the crossing-pair trade of release 1.1 kept
+  (`runs/36_idle_clock.rst`). The clock unit's enable and synchronizer
+  registers on `clk_core` and `clk_half`, which are never gated, hang on
+  lines of the kit's delay cells in place of the tree builder's chains of
+  buffers, and each line is trimmed to its clock's mean arrival on
+  extracted wires: idle power falls from 3.489% to 3.288% (run 11: 3.295%;
+  cell power read to five places from the power logs). The router's own evening of the routed tree and the
+  sizing of the gate behind a clock's latest pin bring `clk_core` skew from
+  25.6 to 21.2 ps (run 11: 24.2) and `clk_half` skew from 43.4 to 39.3 ps
+  (40.2); `clk_quarter` stays at 4.7 ps (5.8). The `clk_core` insertion
+  keeps 44.8 ps under its limit and the worst crossing pair 18.4 ps under
+  its own. `signoff/pending` is empty.
 
 Closed in release 1.2:
 
@@ -121,15 +139,16 @@ Closed in earlier releases:
 
 Open:
 
-- Three figures stay beyond run 11's, each far within its limit, and stand
-  as rows of `signoff/pending`: `clk_core` skew 25.6 ps (24.2 in run 11),
-  `clk_half` skew 43.4 ps (40.2), and idle power 3.49% (3.30%). Tree
-  evening, trees built without the data paths and a tighter tree skew bound
-  (runs 26 to 33), and moves of the root-gate branches on the estimate (run
-  34) each met one of them only by widening another
-  (`runs/26_clock_trees.rst`).
-- Hold at FF is +6.3 ps in both modes, 2.0 ps less than in run 24; the flow
-  repairs to 10 ps on its estimate.
+- Two of run 11's figures are met by a narrow margin: idle power 3.288%
+  against 3.295% (0.53872 of 16.38563 mW against 0.53478 of 16.23168 mW),
+  and `clk_half` skew 39.3 ps against 40.2. Both rest on the trim of the
+  delay lines and on the router's evening, which is the router's own step
+  and a black box to the flow (`runs/36_idle_clock.rst`).
+- Hold at FF is +4.8 ps in both modes, 1.5 ps less than in run 28. The
+  evening of the routed tree moves leaf clocks after hold was repaired on
+  the estimate, and hold is repaired again after routing to 5 ps only: the
+  full 10 and 20 ps there put hold cells on retire port paths, which switch
+  in the idle window, and raised idle power to 3.54% (run 40).
 - The forwarded clocks leave the divided trees at a leaf by the port's edge
   and run to a buffer at the die centre and back to their pins
   (`doc/specification.rst`, Clock tree). The constraints and sign-off time
@@ -144,7 +163,7 @@ Open:
   router drew (2,078 of 2,382 in run 11). Sign-off counts the rule as a stock
   class, but no stock block here draws a signal V5 to show it.
 - The block is 43% below the 48,000-instance estimate at every record width
-  (run 01: 27,160 cells at synthesis; run 28: 32,106 placed). It is not
+  (run 01: 27,160 cells at synthesis; run 45: 32,312 placed). It is not
   padded.
 - Five mutants survive that no legal input reaches (run 08).
 - Every simulation is zero-delay. A `clk_half` or `clk_quarter` register there

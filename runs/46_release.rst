@@ -95,8 +95,8 @@ CI
 --
 
 ``.ci/run`` passed in a clean clone with an empty home folder on commit
-``35a3963`` in 5 min 57 s; later commits change only this record, the runs
-table and the README.
+``35a3963`` in 5 min 57 s and on commit ``1badd85`` in 6 min 14 s; later
+commits change only this record.
 
 Open at release
 ---------------

@@ -21,6 +21,8 @@ PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
 # Steps that are the router's own commands, which the stage scripts source and call by
 # the names these files define.
 PNR_HOOK_FILES := tools/routed_tree.tcl
+# The same for the stages of a functional ECO.
+ECO_HOOK_FILES := tools/eco_repair.tcl
 
 # SIMULATION
 SIM := poppy

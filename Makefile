@@ -103,7 +103,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci test-model signoff-function equiv-place signoff-early
 
-ci: test-model signoff-function place equiv-place check-floorplan signoff-early
+ci: test-model signoff-function place equiv-place check-floorplan signoff-early eco-ci
 
 test-model:
 	python3 -m pytest -q model
@@ -118,6 +118,7 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
 include scripts/checks.mk
+include eco/eco.mk
 include scripts/analysis.mk
 include flow/trial_top.mk
 
@@ -127,8 +128,9 @@ include flow/trial_top.mk
 # reported last, so that the own checks still run.
 .PHONY: signoff signoff-run
 
-signoff: signoff-run own-checks handoff handoff-readback handoff-equiv handoff-scan trial-top
+signoff: signoff-run own-checks handoff handoff-readback handoff-equiv handoff-scan trial-top eco-signoff
 	@if [ -e $(BUILD)/signoff/run_failed ]; then echo "the sign-off run failed" >&2; exit 1; fi
+	@if [ -e $(ECO_DIR)/signoff_failed ]; then echo "the sign-off run of revision 2 failed" >&2; exit 1; fi
 
 signoff-run: route
 	@mkdir -p $(BUILD)/signoff

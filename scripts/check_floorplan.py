@@ -335,7 +335,7 @@ class Checker:
         return macros
 
     # KEEP-OUTS
-    def check_keepouts(self, design, macros):
+    def check_keepouts(self, design, macros, base=None):
         keepout = round(float(self.setting("MACRO_PIN_KEEPOUT")) * 1000)
         halo = round(float(self.setting("MACRO_HALO")) * 1000)
         channel = round(float(self.setting("MACRO_CHANNEL")) * 1000)
@@ -348,9 +348,14 @@ class Checker:
                                               y + master["height"] + halo)))
             zones.append(("channel", name, (x - channel, y, x - keepout, y + master["height"])))
         intruders = []
+        inherited = []
         members = defaultdict(int)
         cells = [(n, c, self.box(c)) for n, c in design["components"].items()
                  if self.master(c)["class"].startswith("CORE") and c["x"] is not None]
+        # On an ECO of a routed base, fill is placed again around the new cells, and a
+        # cell that the base holds at the same place with the same master is the base's.
+        if base is not None:
+            cells = [(n, c, b) for n, c, b in cells if self.master(c)["class"] != "CORE SPACER"]
         for kind, macro, (zx0, zy0, zx1, zy1) in zones:
             for name, component, (x0, y0, x1, y1) in cells:
                 if x0 >= zx1 or x1 <= zx0 or y0 >= zy1 or y1 <= zy0:
@@ -358,6 +363,10 @@ class Checker:
                 if kind == "channel" and (self.master(component)["class"] == "CORE WELLTAP"
                                           or drivers.get(name) == macro):
                     members[macro] += 1
+                    continue
+                if base is not None and name in base and all(
+                        base[name].get(key) == component.get(key) for key in ("master", "x", "y")):
+                    inherited.append(name)
                     continue
                 intruders.append(f"{name} in the {kind} of {macro}")
         gaps = []
@@ -374,7 +383,9 @@ class Checker:
         self.result("keep-outs", not faults,
                     f"{len(faults)} found: " + "; ".join(faults[:8]) if faults else
                     f"pin keep-outs and halos clear; channels of at least {channel / 1000:.3f} um hold only taps and "
-                    f"their macro's input cells ({own} of {len(drivers)} such cells inside)")
+                    f"their macro's input cells ({own} of {len(drivers)} such cells inside)"
+                    + (f"; {len(inherited)} cells of the base stand in them unchanged and were not judged"
+                       if base is not None else ""))
 
     def inside(self, component, zone):
         x0, y0, x1, y1 = self.box(component)
@@ -598,6 +609,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--settings", required=True, help="the flow's settings file")
+    parser.add_argument("--base", help="routed DEF of a frozen base, whose unchanged cells the keep-outs do not judge")
     args = parser.parse_args()
 
     try:
@@ -612,8 +624,9 @@ def main():
         checker = Checker(layers, masters, settings)
         checker.check_outline(floorplan, placed)
         macros = checker.check_macros(placed)
+        base = read_def(args.base)["components"] if args.base else None
         if len(macros) == CORES * MACROS_PER_CORE:
-            checker.check_keepouts(placed, macros)
+            checker.check_keepouts(placed, macros, base)
         checker.check_pins(placed)
         checker.check_chains(placed)
         checker.check_layers(placed)

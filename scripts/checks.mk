@@ -6,6 +6,8 @@ CHECKS_MODELS := $(CHECKS_DIR)/cells/cells.f
 CHECKS_LEFS := $(TECH_LEF) $(CELL_LEFS)
 MACRO_MASTER := fakeregfile_128x64
 MACRO_MODEL := models/fakeregfile_128x64.sv
+DESIGN_FILE := design.json
+BENCH_DIR := tb
 PNR_DIR ?= $(BUILD)/pnr
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -55,7 +57,7 @@ power-ratio: $(CHECKS_NETLIST) $(CHECKS_MODELS) $(CHECKS_DEF)
 	$(PYTHON) scripts/power_ratio.py --def $(CHECKS_DEF) --netlist $(CHECKS_NETLIST) --lef $(CHECKS_LEFS) \
 		--lib $(TYP_LIBS) $(MACRO_LIB) --sdc $(FUNC_SDC) --platform $(PLATFORM_DIR) \
 		--rules $(PLATFORM_DIR)/rcx_patterns.rules --macro-master $(MACRO_MASTER) --macro-model $(MACRO_MODEL) \
-		--models $(CHECKS_MODELS) --bench tb/centaurus_te_tb.sv scripts/sim/power_top.sv \
+		--models $(CHECKS_MODELS) --bench $(BENCH_DIR)/centaurus_te_tb.sv scripts/sim/power_top.sv \
 		--simulator "$(NETLIST_SIM)" --openroad $(OPENROAD) --out $(CHECKS_DIR)/power \
 		> $(CHECKS_DIR)/power_ratio.txt; status=$$?; cat $(CHECKS_DIR)/power_ratio.txt; exit $$status
 
@@ -71,6 +73,6 @@ FIFO_LATENCY_DIR := $(CHECKS_DIR)/fifo_latency
 
 fifo-latency:
 	@mkdir -p $(FIFO_LATENCY_DIR)
-	$(PYTHON) scripts/sim/fifo_latency.py --design design.json --monitor tb/te_fifo_write_monitor.sv \
-		--models $(MACRO_MODEL) tb/cells/asap7_cells.sv --simulator "$(RTL_SIM)" --out $(FIFO_LATENCY_DIR) \
+	$(PYTHON) scripts/sim/fifo_latency.py --design $(DESIGN_FILE) --monitor $(BENCH_DIR)/te_fifo_write_monitor.sv \
+		--models $(MACRO_MODEL) $(BENCH_DIR)/cells/asap7_cells.sv --simulator "$(RTL_SIM)" --out $(FIFO_LATENCY_DIR) \
 		> $(FIFO_LATENCY_DIR)/summary.txt; status=$$?; cat $(FIFO_LATENCY_DIR)/summary.txt; exit $$status

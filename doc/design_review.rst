@@ -97,7 +97,7 @@ First review
      - Disable stops capture and publishes open records. Read, funnel and
        export gates stay open until every FIFO is empty and ``phy_valid`` is
        low. Forwarded clocks are never gated.
-     - ``test=disable``: disable and re-enable in mid-traffic, checked for
+     - ``test=enable``: disable and re-enable in mid-traffic, checked for
        loss and duplicates.
    * - DR-09
      - Enable registers clocked beside the root gates are about 250 ps early
@@ -184,3 +184,117 @@ Second review
        minimum taken out, the run fails on the sync distance and on groups
        dropped with the FIFO far from full; with the skid bound taken out as
        well, the streams break part way through a group.
+
+Revision 2 review
+-----------------
+
+The changes of revision 2 were reviewed before any ECO work, against the
+requirements, the plan and the frozen design of release 1.3, with ordinary
+operation, limits and mode changes, and budgets worked together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-11
+     - A write-back lands while another domain is in reset. The slice's
+       request is masked by ``rst_any`` and its toggle copies have no reset,
+       so the request is used up. Software reads 5000 from ``LOST2`` and
+       writes back 5000 during a ``clk_quarter`` reset. The write gets
+       ``OKAY``, ``LOST2`` keeps 5000, and the next read reports those drops
+       again.
+     - high
+     - The request is masked only by the ``clk_core`` reset. A toggle change
+       made by a ``clk_half`` reset subtracts the value that the same reset
+       zeroed.
+     - ``test=reset_quarter``: a write-back to ``LOST1`` during the reset,
+       which must read 0 after it, and one to ``LOST2`` in the first cycle
+       after the release. ``test=reset_half``: a write to ``LOST1`` that
+       fires as ``rst_half_n`` is asserted, so that the reset meets the
+       value on its way, after which ``LOST1`` must read 0 or its old count.
+       ``test=reset_core``: the same write-backs, with both counts 0 after
+       the reset.
+   * - DR-12
+     - A read accepted in the ``clk_half`` cycle after a ``LOSTn`` write
+       takes the count before the subtraction lands. ``LOST0`` reads 1000
+       and 1000 is written back, a read in that window returns 1004, and its
+       write-back of 1004 leaves 0, so software sums 2004 for little more than
+       1004 drops.
+     - medium
+     - ``axi_arready`` is held low for two ``clk_half`` cycles after a
+       ``LOSTn`` write fires, so a read accepted after the write sees the
+       new count. The interface's table of requests that meet states it.
+     - ``test=overflow``: on each core a read presented in the cycle in
+       which a ``LOSTn`` write is accepted, with full and partial strobes,
+       the slice clock running and then gated, must return the count less
+       the strobed value.
+       ``test=reset_core`` and ``test=reset_half``: the same on ``LOST3`` in
+       the first cycle after the reset. Every run fails on ``axi_arready``
+       high in the two ``clk_half`` cycles after a ``LOSTn`` write.
+   * - DR-13
+     - With the count loaded as ``count - value + dropped``, a write of 0
+       to a saturated count with a drop in that cycle gives
+       ``0x1_0000_0000``, stored as 0. Without the drop the load clears the
+       saturation flag, and the next drop wraps the count to 0. A write-back
+       of ``0xFFFF_FFFF`` that always leaves 0 contradicts the drop rule.
+     - medium
+     - The count loads ``min(max(count - value, 0) + dropped,
+       0xFFFF_FFFF)`` and the flag is set from the loaded count. A
+       write-back of ``0xFFFF_FFFF`` to a saturated count leaves 1 with a
+       drop in that cycle.
+     - ``make eco-saturation``: slice 0's count forced near
+       ``0xFFFF_FFFF`` and carried to saturation by drops, then writes of 0,
+       ``0xFFFF_FFFF`` and ``0xAABB_CCDD`` with strobes ``0110``, each with
+       and without a drop in the landing cycle, checked cycle by cycle.
+       ``test=overflow``: write-backs under overload, where the read after
+       one must count the drop in the landing cycle. Model unit tests of the
+       same six writes to a saturated count and of a write-back of
+       ``0xFFFF_FFFF``.
+   * - DR-14
+     - New flops stitched into the nearest chain fail the scan check, which
+       allows chain lengths to differ by one (16 chains of 477 flops). 32 to
+       50 new flops at the south centre in one chain make it 509 to 527.
+     - high
+     - ``lost_subtrahend`` loads straight from ``axi_wdata`` and
+       ``axi_wstrb`` in the fire cycle (32 flops, not 50). The new flops go
+       into the chains one per chain a round, each into a group of its own
+       clock (about two per chain for the ``clk_half`` flops of
+       ``te_regs``), with the order rules kept and the hops repaired for
+       hold in both modes.
+     - The revision 2 sign-off run and its floorplan and scan check.
+   * - DR-15
+     - Timing repair upsizes an existing driver, such as a ``lost_count``
+       flop whose output now also drives the subtractor. In ASAP7 a larger
+       drive is a wider cell, so legalization moves it and the frozen
+       placement check fails. Holding it in place instead gives an overlap.
+     - medium
+     - Repair prefers buffers and swaps of the same footprint. The ECO
+       stage writes each moved or resized existing cell under ``except``
+       with its reason, and a goal of the revision 2 configuration bounds
+       the cells moved.
+     - The revision 2 sign-off run and its floorplan and scan check, with
+       the cells moved and resized in its run record.
+
+Run 47 ran these benches on release 1.3's RTL as well. There the checks
+of DR-11 fail in ``test=reset_quarter``, those of DR-12 in
+``test=overflow``, ``test=axi``, ``test=reset_half`` and
+``test=reset_core``, and five of the six saturation cases of DR-13 fail.
+The write-backs around a ``clk_core`` reset, the write-back in flight at a
+``clk_half`` reset and the reads right behind a write with the slice clocks
+gated pass on both revisions, so they do not tell the revisions apart. The
+revision 2 sign-off run has no record yet, so DR-14 and DR-15 stay open.
+
+Checked with no fault: the value stays stable while any slice can use it
+(write fires at least 6 ns apart), a drop in the cycle in which a write-back
+lands is counted once, hold on the new path from ``lost_subtrahend`` to the
+count registers, and idle power (about 0.05 mW more, estimated, against
+0.539 mW in run 45). The setup budget of that path was found tight for
+about 190 um with the subtract, clamp and increment in one cycle. In the RTL
+each slice registers the difference at the edge that samples its toggle, so
+the crossing carries only the wire and the subtract (see the
+specification's Timing budgets).

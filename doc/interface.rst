@@ -176,8 +176,11 @@ Addresses are byte addresses. Only aligned 32-bit accesses are defined, and
 - A read is accepted when ``axi_arvalid`` is high. ``axi_arready`` is high
   for one cycle, in the cycle after the valid is seen, and ``axi_rvalid`` follows in the next cycle and holds until
   ``axi_rready``. A new read is not accepted while ``axi_rvalid`` is high.
+- ``axi_arready`` stays low in the two cycles after a write to a ``LOSTn``
+  register is accepted, so a read accepted after that write returns the
+  count after the subtraction.
 - Byte strobes apply to writable fields. A byte whose strobe is low keeps its
-  value.
+  value. In a write to ``LOSTn`` a byte whose strobe is low subtracts 0.
 - An address outside the map returns ``SLVERR`` (``2'b10``), and a read of it
   returns 0. A write to a read-only register is ignored and returns ``OKAY``.
 - A read and a write accepted in the same cycle both complete. When they
@@ -219,14 +222,14 @@ Registers
      - bits 7:0, cycles a record stays open, 1 to 255
    * - ``0x010`` to ``0x01C``
      - ``LOST0`` to ``LOST3``
-     - RO, write clears
+     - RO, write subtracts
      - ``0x0000_0000``
      - dropped groups of core 0 to 3, saturating at ``0xFFFF_FFFF``
    * - ``0x020``
      - ``ID``
      - RO
-     - ``0x5445_01nn``
-     - bits 7:0 ``ASM_BYTES``, bits 15:8 version 1, bits 31:16 ``0x5445``
+     - ``0x5445_02nn``
+     - bits 7:0 ``ASM_BYTES``, bits 15:8 version 2, bits 31:16 ``0x5445``
 
 - ``SYNC_PERIOD`` and ``CLOSE_CYCLES`` are read back as written. A
   ``SYNC_PERIOD`` below 16 acts as 16, and a ``CLOSE_CYCLES`` of 0 acts as 1.
@@ -235,10 +238,118 @@ Registers
   is low and nothing has been pending for 3 ``clk_half`` cycles. ``EMPTY[N]`` is high while FIFO ``N`` holds no
   published record. ``IDLE`` is high when ``ACTIVE`` and ``DRAINING`` are
   both low.
-- A write of any value to ``LOSTn`` clears it, whatever the strobes. A drop in the same cycle as
-  the clear is lost from the count.
 - A write to ``CTRL`` that sets ``TRACE_EN`` while ``DRAINING`` is high
   starts capture at once. The new trace starts with a sync on every core.
+
+Loss counts
+~~~~~~~~~~~
+
+``LOSTn`` counts the groups that core ``n`` retires with trace enabled and
+that its slice drops. Software takes the count by reading ``LOSTn`` and
+writing back the value that it read. The write subtracts the written value
+from the count, and drops that fall between the read and the write-back stay
+in the count. The sum of the values read over any sequence of such pairs
+therefore equals the drops of that core, up to saturation.
+
+The subtraction takes effect in one ``clk_core`` cycle of the slice, 2 or 3
+``clk_core`` cycles after the end of the cycle in which the write is
+accepted, and gives::
+
+    new count = min(max(count - value, 0) + dropped, 0xFFFF_FFFF)
+
+where ``value`` is ``axi_wdata`` with each byte whose strobe is low taken as
+0, and ``dropped`` is 1 when the core drops a group in that cycle. The
+difference stops at 0 when the value is larger than the count, and a drop in
+that cycle is counted. The count stops at ``0xFFFF_FFFF``, and it is
+saturated exactly when it equals ``0xFFFF_FFFF``. A drop leaves a saturated
+count unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Write data
+     - Strobes
+     - Drop in that cycle
+     - New count
+   * - ``0x0000_03E8``
+     - ``0x0000_03E8``
+     - ``1111``
+     - no
+     - ``0x0000_0000``
+   * - ``0x0000_03E8``
+     - ``0x0000_03E8``
+     - ``1111``
+     - yes
+     - ``0x0000_0001``
+   * - ``0x0000_03E8``
+     - ``0x0000_1388``
+     - ``1111``
+     - no
+     - ``0x0000_0000``
+   * - ``0x0001_2345``
+     - ``0xFFFF_FFFF``
+     - ``0011``
+     - no
+     - ``0x0000_2346``
+   * - ``0x0000_1234``
+     - any
+     - ``0000``
+     - no
+     - ``0x0000_1234``
+   * - ``0xFFFF_FFFE``
+     - ``0x0000_0000``
+     - ``1111``
+     - yes
+     - ``0xFFFF_FFFF``, saturated
+   * - ``0xFFFF_FFFF``
+     - ``0x0000_0000``
+     - ``1111``
+     - yes
+     - ``0xFFFF_FFFF``, saturated
+   * - ``0xFFFF_FFFF``
+     - ``0xFFFF_FFFF``
+     - ``1111``
+     - no
+     - ``0x0000_0000``
+   * - ``0xFFFF_FFFF``
+     - ``0xFFFF_FFFF``
+     - ``1111``
+     - yes
+     - ``0x0000_0001``
+
+A read of ``LOSTn`` that is accepted after a write to it returns the count
+after the subtraction, because ``axi_arready`` is held low for the two
+``clk_half`` cycles after the write. A read accepted in the same cycle as the
+write returns the count before it.
+
+The subtraction lands whatever reset another domain is in. Two resets change
+the outcome:
+
+- A ``clk_core`` reset zeroes the count, and the reset wins over a
+  subtraction that lands while it is asserted.
+- A ``clk_half`` reset zeroes the value held for the slices. A write-back
+  whose subtraction has not yet landed in a slice when that reset is
+  asserted subtracts either its value or 0 there, never more.
+
+While ``clk_half`` is in reset no write is accepted, as for the other
+registers.
+
+Revision 1
+~~~~~~~~~~
+
+Revision 1 (release 1.3) differs from the above in these points:
+
+- A write of any value to ``LOSTn`` cleared the count to 0, whatever the
+  data and the strobes, and a drop in the clear cycle was lost from the
+  count.
+- A clear that reached a slice while any clock domain was in reset was lost,
+  although the write returned ``OKAY``.
+- ``axi_arready`` was not held after a write to ``LOSTn``, so a read
+  accepted in the next cycle could return the count from before the clear.
+- ``ID`` read ``0x5445_01nn`` (version 1).
+- ``axi_wdata[31:16]`` and ``axi_wstrb[3:2]`` were not read. Revision 2
+  reads them for the value that a write to ``LOSTn`` subtracts.
 
 Requests that meet
 ------------------
@@ -250,6 +361,23 @@ Requests that meet
      - Outcome
    * - AXI write and read in one cycle
      - both complete; the read sees the old value
+   * - write to ``LOSTn``, then a read of it
+     - ``axi_arready`` is low in the two cycles after the write, and the read
+       returns the count after the subtraction
+   * - writes to two ``LOSTn`` registers in turn
+     - each subtracts its own value, because a write is accepted at least 3
+       cycles after the one before
+   * - write-back to ``LOSTn`` and a drop of that core in the cycle in which
+       it lands
+     - both count, as ``min(max(count - value, 0) + 1, 0xFFFF_FFFF)``
+   * - write-back to ``LOSTn`` during a ``clk_quarter`` reset
+     - the subtraction lands as outside the reset
+   * - write-back to ``LOSTn`` during a ``clk_core`` reset
+     - ``OKAY``. The reset zeroes the count, and a subtraction that lands
+       after the reset ends is taken from the new count
+   * - ``clk_half`` reset after a write-back to ``LOSTn`` is accepted and
+       before it lands
+     - the count loses the value or nothing
    * - two ``sb_trigger`` cycles before a slice emits the first
      - one trigger packet
    * - ``sb_trigger`` during overflow

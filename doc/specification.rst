@@ -16,6 +16,13 @@ registers and what software and the PHY see are given in ``interface.rst``.
 This document gives the function, the formats, the clocks, the resets and
 the physical plan.
 
+This is revision 2. It differs from revision 1 (release 1.3) only in what a
+write to ``LOSTn`` does to the loss count, in a hold on read acceptance after
+such a write, and in the ``ID`` value (see Loss counts). It is built as a
+functional ECO on release 1.3's routed database (see Revision 2 build).
+The physical figures below come from release 1.3 and earlier runs, each
+named with its run, and none is from the ECO database yet.
+
 Units
 -----
 
@@ -343,7 +350,8 @@ The slice applies these rules as follows.
   is cleared when trace is disabled.
 - ``LOSTn`` counts every group that arrives with trace enabled and is not
   admitted, including groups while the timestamp is not yet valid. Groups
-  that arrive during a domain reset are ignored and not counted.
+  that arrive during a domain reset are ignored and not counted. Software
+  takes the count by a write-back (see Loss counts).
 
 After a drop the slice drops groups until one is admitted. That group emits
 overflow and sync in a new record with the overflow flag set, and the
@@ -353,6 +361,169 @@ ever follows admitted groups.
 The following are losses too, and are marked the same way: a reset of any of
 the three clock domains, and a reset of the FIFO on either side (see
 Resets).
+
+Loss counts
+-----------
+
+Each slice counts its dropped groups in ``lost_count`` (``clk_core``), which
+``LOSTn`` reads. Software reads ``LOSTn`` and writes back the value that it
+read, and the write subtracts that value, with each byte whose strobe is low
+taken as 0. In the ``clk_core`` cycle in which the subtraction lands, the
+count register loads::
+
+    min(max(count - value, 0) + dropped, 0xFFFF_FFFF)
+
+where ``dropped`` is the slice's drop in that cycle, and the saturation flag
+is set exactly when the loaded count is ``0xFFFF_FFFF``. A read accepted
+after the write returns the new count. The subtraction lands whatever reset
+another domain is in, and only a ``clk_core`` reset, which zeroes the count,
+or a ``clk_half`` reset, which zeroes the value, changes the outcome. The
+interface gives the examples and the requests that meet on these registers.
+
+Write side
+~~~~~~~~~~
+
+``te_regs`` holds one value for the four slices:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clock, reset
+     - Function
+   * - ``lost_subtrahend``
+     - 32
+     - ``clk_half``, ``rst_half`` to 0
+     - the value of the last write to any ``LOSTn``
+   * - ``lost_read_hold``
+     - 1
+     - ``clk_half``, ``rst_half`` to 0
+     - high in the cycle after a ``LOSTn`` write fires
+   * - ``lost_clear_toggle``
+     - 4
+     - ``clk_half``, ``rst_half`` to 0
+     - bit ``n`` changes on each write to ``LOSTn``, as in revision 1
+
+``lost_subtrahend`` is loaded in the fire cycle of a write to any ``LOSTn``,
+from ``axi_wdata`` with each byte masked by its ``axi_wstrb`` bit. It is
+taken from the bus, not from the write channel's registered copy, because
+that copy holds bits 15:0 only. AXI keeps data and strobes stable until the
+write is accepted, so they are stable in the fire cycle. The load enable is
+``write_ready`` with the registered address, which marks the fire cycle
+because AXI holds both valids high up to the ready cycle. The valids, which
+arrive 1 ns into the cycle, so stay off the enable, and the hold delay that
+the scan shift needs on ``axi_wdata`` does not lengthen the enable's path
+(run 50 missed setup there by 337 ps when the enable used the valids).
+
+``read_ready`` is not set in the fire cycle of a ``LOSTn`` write, nor in the
+next cycle, while ``lost_read_hold`` is high. ``axi_arready`` is therefore
+low in the two ``clk_half`` cycles after the fire, and the first read that
+can be accepted samples the count 6 ns after the edge that loaded the value,
+when all four slices have subtracted it. A read accepted in the fire cycle
+itself returns the count before the subtraction.
+
+Slice side
+~~~~~~~~~~
+
+Each slice samples its bit of ``lost_clear_toggle`` on its gated
+``clk_core`` through two copies without reset, as for the other toggles.
+The first edge that takes in a change, the sampling edge, comes 1
+``clk_core`` cycle after the ``clk_half`` edge that made it, or 2 when the
+slice's clock gate was closed and the change itself opens it. The request is
+high in the next cycle, and the count is loaded at the end of it, 2 or 3
+cycles after the change.
+
+The request is no longer masked while another domain is in reset. A
+``clk_core`` reset still wins and zeroes the count and the flag. A toggle
+change that a ``clk_half`` reset causes subtracts the value that the same
+reset set to 0, so the count moves then only as in any other cycle.
+
+The subtraction is taken one cycle ahead. At the sampling edge each slice
+loads two registers of its own, without reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Loaded with
+   * - ``lost_base``
+     - 33
+     - the count less ``lost_subtrahend``, with bit 32 set when the value is
+       larger, from the count before that edge (0 in a ``clk_core`` reset)
+   * - ``lost_counted``
+     - 1
+     - whether a drop stepped the count up at that same edge
+
+In the request cycle the count less the value is therefore ``lost_base +
+lost_counted``. The drop is decided late in stage 2, so the slice forms
+``lost_base``, ``lost_base + 1`` and ``lost_base + 2`` side by side from the
+registers, and ``lost_counted`` and the drop only select between them. The
+full flag of each of the three sums is formed from ``lost_base`` as well,
+since a sum that is not negative reaches ``0xFFFF_FFFF`` only from the top
+three values of ``lost_base``. The difference and the two increments are
+prefix trees, because the adder that synthesis takes from the library is a
+ripple of full adders. The levels of the difference's tree carry a keep
+attribute, because synthesis otherwise folds them back into a ripple, and
+that tree alone spans the long path from ``te_regs``. The increments stay
+inside the slice and are left to synthesis. Keeping their levels as well
+added 740 cells and left the router 1,330 violations (run 50).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Count loaded
+     - Saturation flag
+   * - ``lost_base + lost_counted`` negative
+     - ``dropped`` (0 or 1)
+     - 0
+   * - otherwise, ``lost_base + lost_counted + dropped`` above
+       ``0xFFFF_FFFF``
+     - ``0xFFFF_FFFF``
+     - 1
+   * - otherwise
+     - ``lost_base + lost_counted + dropped``
+     - 1 when that is ``0xFFFF_FFFF``
+
+A cycle without a request adds a drop unless the flag is set, as in
+revision 1, through the same ``lost_count + 1``.
+
+The patched RTL adds 169 scan flops, 33 in ``te_regs`` and 34 in each
+slice.
+
+One value for four slices
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lost_subtrahend`` stays stable while any slice can still use it. Two write
+fires are at least 3 ``clk_half`` cycles (6 ns) apart, because
+``write_ready`` is set only while ``write_valid_q`` is low, and
+``write_valid_q`` stays high from the fire to the edge after
+``axi_bready``. A slice takes the value at its sampling edge, at most 2 ns
+after the edge that loaded it, so the value holds for at least 4 ns after
+the last slice has taken it.
+
+The assertion ``LostSubtrahendStable`` in ``te_regs`` requires that
+``lost_subtrahend`` holds for the two ``clk_half`` cycles after each load,
+which covers the latest sampling edge of any slice. It runs in every bench
+run and is disabled only while ``rst_half`` is asserted, when the value is
+zeroed. A copy of the RTL that loads the value in every cycle fails it in
+``+test=axi``.
+
+The timing of the path from ``lost_subtrahend`` to the slices is given
+under Timing budgets.
+
+Revision 1
+~~~~~~~~~~
+
+In revision 1 a request cleared the count and the flag to 0, whatever the
+data. The slice masked the request while any domain was in reset, and since
+the toggle copies have no reset, a request masked that way was used up and
+the clear was lost. A drop in the clear cycle was not counted. ``te_regs``
+had neither ``lost_subtrahend`` nor the read hold and read only
+``axi_wdata[15:0]`` and ``axi_wstrb[1:0]``, and ``ID`` read
+``0x5445_01nn``.
 
 Sizing parameter
 ----------------
@@ -551,7 +722,8 @@ A domain reset is seen inside the block two edges of the domain's clock
 after the pin is asserted, and released two edges after the pin is
 released. While a domain is in reset, its ports accept nothing: ``axi_awready``,
 ``axi_wready`` and ``axi_arready`` stay low, ``phy_valid`` stays low and
-retire groups are ignored.
+retire groups are ignored. A write to ``LOSTn`` lands in the slice whatever
+reset another domain is in (see Loss counts).
 
 A reset of any one domain is a loss for every core:
 
@@ -848,6 +1020,21 @@ FF.
   to export path is timed with a 2 ns requirement because both divided clocks
   rise on the same counter step.
 - A root gate's enable has about 600 ps from a leaf register.
+- The path from ``lost_subtrahend`` in ``te_regs`` (south centre) to the
+  ``lost_base`` registers of the four slices (west bands, up to about
+  190 um away) is a ``clk_half`` to ``clk_core`` crossing, timed at 1 ns
+  like the others, with no multicycle or false path. The slices take the
+  value at the first ``clk_core`` edge after the ``clk_half`` edge that
+  loaded it, so the path has 1 ns in the design too. The budget is 1000 ps
+  less 30 ps of setup uncertainty (``clk_core`` captures), the 80 ps of
+  skew allowed at a crossing pair, about 60 ps of clock-to-output and 22 ps
+  of setup, which is 808 ps. With 5% on the path, about 770 ps are left at
+  SS for the wire and the 32-bit subtract. The allowance is used in full on
+  such paths: on the existing path from ``sync_period_q`` in ``te_regs``
+  into slice 3 the launch clock arrives at 337 ps and the capture clock at
+  248 ps (run 45 at SS, read again from its sign-off parasitics). The
+  increment, the clamp and the drop's select follow in the next cycle, on
+  ``clk_core`` paths inside the slice.
 - Hold is repaired to 10 ps on the paths inside the block and to 20 ps on
   the paths from and to the ports. The 10 ps cover the gap between the
   flow's estimates and the sign-off extraction (run 09 kept +5.9 ps at FF).
@@ -863,3 +1050,44 @@ FF.
 
 The only timing exceptions are on the asynchronous reset pins and the scan
 pins in functional mode, each with its reason in the constraints.
+
+Revision 2 build
+----------------
+
+Revision 2 is built as a functional ECO on the routed database of release
+1.3 (run 45). The RTL of release 1.3 stays as it is, so make still rebuilds
+that database. Every RTL, model and testbench change of revision 2 is a
+patch that make applies to a copy of the tree in the build folder.
+
+A scripted stage then works on run 45's database:
+
+- the patched RTL is synthesized with the same synthesis script,
+- the fan-in cones of the changed and new registers are copied into the
+  database, matched by register name, since gate and net names differ
+  between the two netlists,
+- gates left without a load are removed,
+- only the new cells are placed, with all existing cells fixed,
+- each new flop hangs on an existing leaf buffer of its clock near it,
+- the new flops are stitched into the chains in rounds of one flop per
+  chain, each between rising-edge flops of its own clock, so that the 16
+  chains stay within one flop of each other and keep their order rules
+  (the 33 ``clk_half`` flops of ``te_regs`` come to about two per chain),
+- the signal nets are routed again, all of them, with every cell where the
+  placement left it, after a repair of setup and hold on the global routes,
+- setup and hold are repaired on the routed database in both modes, and the
+  nets whose pins changed are routed again,
+- the block is filled and the GDS is written.
+
+The signal nets are all routed again because routing only the nets that the
+edit touched did not converge: the new cells sit under the base's wires, and
+the router stood at 2,200 violations after 20 rounds (run 48). The frozen
+table keeps cells, places, pins and the clock tree's cells and sinks, and
+no routing layer, so the clock nets are routed again too. The clock report
+of the ECO database shows what that did to skew and insertion delay.
+
+Repair prefers buffers and swaps of the same footprint. An existing cell is
+moved or resized only where the stage writes it under ``except`` in the
+frozen table of the revision 2 sign-off configuration, with its reason. That
+table holds release 1.3's ports, pins, pin order, outline, placement and
+clock tree. The revision 2 configuration has the same limits as release 1.3.
+The hand-off views of revision 2 are built from the ECO database.

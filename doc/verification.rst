@@ -37,6 +37,8 @@ Every run checks:
 - the phase of ``clk_half_out`` and ``clk_quarter_out`` at every ``clk_core``
   edge (DR-01),
 - the AXI protocol, and a watchdog,
+- ``axi_arready`` low in the two ``clk_half`` cycles after a write to
+  ``LOSTn`` is accepted, and ``ID`` at version 2,
 - lane words (``phy_valid`` filled from lane 0, known header and payload,
   record counts, a flagged record starting with its overflow packet),
 - each core's events: every atom, every address rebuilt to 48 bits with the
@@ -63,12 +65,15 @@ drops show only in the runs that allow no loss and in the ``LOSTn`` counts.
        the idle power workload
    * - ``+test=overflow``
      - DR-05 pairs of far and near targets while full, triggers during
-       overflow, flushes while nearly full, ``LOSTn`` against the losses seen,
+       overflow, flushes while nearly full, ``LOSTn`` write-backs under
+       overload and reads right behind ``LOSTn`` writes (see Revision 2),
+       the write-backs and the last ``LOSTn`` read against the losses seen,
        the DR-02 pattern on every core
    * - ``+test=reset_core``, ``+test=reset_half``, ``+test=reset_quarter``
      - each reset alone in mid-traffic during a flush, an access in the first
        cycle after release, a flagged first record on every core, and the
-       reset again with trace off and the FIFO clocks gated (SR-3)
+       reset again with trace off and the FIFO clocks gated (SR-3), with
+       ``LOSTn`` write-backs during and after the reset (see Revision 2)
    * - ``+test=enable``
      - ``SYNC_PERIOD`` written as 2 with a top-byte target in every cycle on
        one core at a time and no drop allowed (SR-5), triggers
@@ -383,6 +388,223 @@ line.
        corner's constraints, against sign-off's; fails above 1 ps, as seen
        with FF timed under the SS constraints (1.35 ps)
 
+Revision 2
+----------
+
+The revision 2 testbench is ``tb/centaurus_te_tb.sv`` with the bench patch
+in ``eco/`` applied, and it runs on the patched RTL in the build folder's
+copy of the tree. ``make eco-function`` runs the sign-off command's lock,
+design and bench checks on the revision 2 configuration, with the same
+twelve runs as release 1.3.
+
+The model patch adds the ``ID`` value, the strobe mask and the loss count of
+each slice, one ``clk_core`` cycle a step, and ``model/test_loss_count.py``
+with 34 unit tests: the ``ID`` at each width, strobe masks, the count rule
+on nine cases, drops up to saturation, the six writes of the saturation
+bench below, a write-back of a saturated read, read and write-back pairs
+under random drops that must sum to the drops, a drop in the landing cycle,
+a ``clk_half`` reset with a write in flight, and that only a ``clk_core``
+reset zeroes the count. With them the model holds 74 tests, and all 74
+passed on a copy of the model with the patch applied.
+
+The bench patch adds these checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Revision 2 checks
+   * - every run
+     - ``ID`` reads ``0x5445_02nn``, and ``axi_arready`` stays low in the
+       two ``clk_half`` cycles after a ``LOSTn`` write is accepted
+   * - ``+test=overflow``
+     - rounds on each core in turn while the FIFOs overflow: two reads of
+       ``LOSTn``, a write-back of the second, two more reads. Where both
+       pairs of reads show a drop in each cycle, the read after the
+       write-back must equal the ``clk_core`` cycles since the read that was
+       written back, which counts the drop in the landing cycle. Each core
+       needs at least two such rounds.
+   * - ``+test=overflow``
+     - on each core a write to ``LOSTn`` with a read of it presented in the
+       cycle in which the write is accepted, with strobes ``1111``, ``0001``,
+       ``0010`` and ``0000`` while the slice clocks run, and ``1111``,
+       ``0011``, ``0010`` and ``1000`` with trace disabled and the clocks
+       gated. The read must return the count less the strobed value,
+       stopping at 0. Writes to two ``LOSTn`` registers back to back (cores
+       2 and 3 while the clocks run, 0 and 1 while they are gated) must each
+       subtract their own value.
+   * - ``+test=overflow``
+     - 5000 cycles of overload with no write-back, so that each count
+       passes 4095 and its increment carries into bit 12, and at the end the
+       values that the bench wrote back and the last read of each ``LOSTn``
+       must add up to the losses that the stream shows
+   * - ``+test=axi``
+     - on each core, a write of each single-bit value to ``LOSTn`` at a
+       count of 0 with a read right behind it, which must return 0, then a
+       write of ``0xFFFF_FFFF`` to ``LOST2``
+   * - ``+test=reset_core``, ``+test=reset_half``, ``+test=reset_quarter``
+     - cores 1 and 2 stop shortly before the reset, so that no drop moves
+       their counts. ``LOST1`` is written back during the reset, or, for
+       ``clk_half``, by a write that fires as ``rst_half_n`` is asserted.
+       ``LOST2`` is written back in the first cycle after a ``clk_core`` or
+       ``clk_quarter`` reset. ``LOST1`` must then read 0, or 0 or its old
+       count after a ``clk_half`` reset, and ``LOST2`` 0, or its old count
+       after a ``clk_half`` reset, which does not write it.
+   * - ``+test=reset_core``, ``+test=reset_half``
+     - with trace off and the FIFO clocks gated, half of ``LOST3`` is written
+       back in the first cycle after the reset with a read right behind it,
+       which must return 0 after a ``clk_core`` reset and the other half
+       after a ``clk_half`` reset
+
+Loss count saturation
+~~~~~~~~~~~~~~~~~~~~~
+
+A saturated count takes 2\ :sup:`32` drops through the ports, so
+``make eco-saturation`` runs a bench of its own, ``tb/loss_count_tb.sv``
+from the bench patch, on the patched RTL in the simulator. At the start of a
+loss run, in which core 0 drops all its groups, it forces slice 0's
+``lost_count`` to ``0xFFFF_FFF0`` for one cycle and lets the drops carry it
+to saturation. It then writes ``LOST0``, reads it back, and checks the
+count in each ``clk_core`` cycle from the write on. The count must stay
+saturated until the write lands and then take the landed value in the table
+below, and after that it must rise by one each cycle in a drop case and
+by at most one otherwise. Core 0 is paused from 12 cycles before the write
+in the cases without a drop, and the read must return the landed value, or
+more in a drop case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Write data
+     - Strobes
+     - Drop in the landing cycle
+     - Count after the landing
+   * - ``zero drop``
+     - ``0x0000_0000``
+     - ``1111``
+     - yes
+     - ``0xFFFF_FFFF``, saturated
+   * - ``zero no-drop``
+     - ``0x0000_0000``
+     - ``1111``
+     - no
+     - ``0xFFFF_FFFF``, saturated
+   * - ``all-ones drop``
+     - ``0xFFFF_FFFF``
+     - ``1111``
+     - yes
+     - ``0x0000_0001``
+   * - ``all-ones no-drop``
+     - ``0xFFFF_FFFF``
+     - ``1111``
+     - no
+     - ``0x0000_0000``
+   * - ``partial drop``
+     - ``0xAABB_CCDD``
+     - ``0110``
+     - yes
+     - ``0xFF44_3400``
+   * - ``partial no-drop``
+     - ``0xAABB_CCDD``
+     - ``0110``
+     - no
+     - ``0xFF44_33FF``
+
+After each case a write-back of ``0xFFFF_FFFF`` must start the count rising
+by one each cycle again, which shows that the loss run held through the
+case. The target passes only on an exit status of 0 with exactly one
+``LOSS COUNT PASS`` line, six passed cases and no error line. The bench
+forces a register by name, which the sign-off command's design check does
+not allow in a bench, so it stays outside ``eco/design.json``.
+
+Revision 1 against the revision 2 benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 47 (``runs/47_revision1_bench.rst``) ran the twelve bench runs and the
+saturation bench on release 1.3's RTL, to see the new checks fail there,
+and on the revision 2 RTL. Its revision 2 figures are from the RTL patch as
+it stood for that record, before the keep attributes on the prefix trees
+and the full flags formed from ``lost_base``. On release 1.3 every run fails on ``ID``, and
+these fail on the loss count as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Errors
+     - Failing checks besides ``ID``
+   * - ``overflow``
+     - 62
+     - each write-back with a loss run on both sides, the sums against the
+       stream on each core, the four reads right behind a write with the
+       slice clock running, and ``axi_arready`` after a ``LOSTn`` write
+   * - ``axi``
+     - 130
+     - ``axi_arready`` after each of the 129 ``LOSTn`` writes
+   * - ``reset_quarter``
+     - 3
+     - the write-back during the reset and the write in the first cycle
+       after it, both lost
+   * - ``reset_half``
+     - 3
+     - the read right behind a write in the first cycle after the reset, and
+       ``axi_arready`` after that write
+   * - ``reset_core``
+     - 2
+     - ``axi_arready`` after the write in the first cycle after the reset
+
+The saturation bench fails five of its six cases there. A write of
+``0xFFFF_FFFF`` without a drop leaves 0 in both revisions. These checks pass
+on both revisions and do not tell them apart: the write-backs during and
+right after a ``clk_core`` reset, the write-back in flight at a
+``clk_half`` reset, ``LOST2`` kept through a ``clk_half`` reset, the reads
+right behind a write with the slice clocks gated, and single-bit writes to
+a count of 0.
+
+On the revision 2 RTL all twelve runs pass, in the sign-off command and in
+the RTL simulator, as does ``make eco-function``. Under overload 74
+write-backs were made, 45 of them with a loss run on both sides. The
+saturation bench passes its six cases, and the model's 74 tests pass.
+
+Coverage and mutants of revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's coverage and mutant checks on the revision 2
+configuration, from run 47:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Limit
+   * - lines
+     - 98.5% (590 of 599)
+     - 90%
+   * - branches
+     - 96.0% (240 of 250)
+     - 90%
+   * - mutants, all
+     - 73.3% (22 of 30), fails
+     - 85%
+   * - mutants, control
+     - 95% (19 of 20)
+     - 70%
+
+The mutant check fails. The one new line left uncovered is the branch for a
+sum above ``0xFFFF_FFFF``, which only a count near saturation reaches, and
+the saturation bench, which reaches it, cannot count for the sign-off
+command. Of the eight survivors of the full draw, four are in the carry
+logic of the new count (mutants 0, 20, 26 and 30, in ``lost_generate``,
+``lost_upper_ones`` and ``lost_count_ones``), and counts past 4095 and the
+single-bit writes did not kill them. Three change the skid admission
+arithmetic and one holds slice 1's clock request on, as release 1.3's
+survivors did. Mutant 109 of the control draw removes the reset of the held
+trigger request, like release 1.3's mutant 108. Mutant 23, a propagate of
+slice 2's subtraction stuck at 1, survived the first draw on this RTL and is
+now killed by the gated write of ``0xA000`` with strobes ``0010`` on core 2.
+
 Weaknesses
 ----------
 
@@ -406,3 +628,24 @@ Weaknesses
   a record also waits behind the other cores' records, which no check bounds.
 - The power figures rest on the macro's typical-only view and leave out
   glitches.
+- ``LostSubtrahendStable`` holds the value for two ``clk_half`` cycles after
+  each load, which covers the latest sampling edge by the timing argument of
+  the specification. It does not observe the slices' sampling edges
+  themselves, and it is disabled while ``rst_half`` is asserted.
+- Saturation is checked on slice 0 only, from a forced count, at 16-byte
+  records and on the RTL only, in the saturation bench and the model tests
+  but in none of the sign-off command's bench runs.
+- The write-back rounds under overload check the landing-cycle drop only
+  where the reads around them show a drop in each cycle, and the reads
+  right behind a write are made with no drop moving the count. No run has a
+  write-back meet a drop and a reset at once.
+- The benches check the loss count against the rule written into them. The
+  model's loss count is exercised only by its unit tests.
+- The mutant check of revision 2 fails at 22 of 30 against 26 (run 47),
+  with four survivors in the carry logic of the new count that no test at
+  the ports has killed yet.
+- A write-back in flight at a ``clk_half`` reset passes with either outcome,
+  and run 47 saw only the one in which it lands. The outcome in which the
+  reset zeroes the value before the slice takes it was not reached.
+- The check of the drop in the landing cycle assumes that ``LOSTn`` is
+  sampled a fixed number of cycles after the read is accepted.

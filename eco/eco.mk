@@ -61,8 +61,14 @@ ECO_PNR_DIR := $(ECO_DIR)/pnr
 # detailed wires, which put the new paths 100 to 300 ps behind their placement estimate
 # in run 49.
 ECO_SETUP_MARGIN := 40
+# The last repair on extracted wires aims this far past zero, in ps, in up to this many
+# rounds, each routed again.
+ECO_FINAL_MARGIN := 10
+ECO_FINAL_ROUNDS := 3
+ECO_WORDS = $(FLOW_WORDS) $(ECO_SETUP_MARGIN) $(ECO_FINAL_MARGIN) $(ECO_FINAL_ROUNDS)
 
-ECO_BASE := $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/scan_chains.tsv $(PNR_DIR)/scan_flops.tsv
+ECO_BASE := $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/scan_chains.tsv $(PNR_DIR)/scan_flops.tsv \
+	$(PNR_DIR)/clock_arrivals.tsv
 
 .PHONY: eco-plan eco-place eco-route
 
@@ -70,18 +76,20 @@ define run_eco_stage
 @mkdir -p $(ECO_PNR_DIR)
 @echo "$(1): $(ECO_PNR_DIR)/$(1).log"
 @$(subst PNR_DIR=$(PNR_DIR),PNR_DIR=$(ECO_PNR_DIR),$(FLOW_ENV)) BASE_DIR=$(PNR_DIR) ECO_PLAN=$(ECO_PNR_DIR)/plan.tsv \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOOK_FILES="$(ECO_HOOK_FILES)" $(PNR) flow/$(1).tcl > $(ECO_PNR_DIR)/$(1).log 2>&1 || { tail -n 30 $(ECO_PNR_DIR)/$(1).log; exit 1; }
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FINAL_MARGIN=$(ECO_FINAL_MARGIN) ECO_FINAL_ROUNDS=$(ECO_FINAL_ROUNDS) \
+	ECO_HOOK_FILES="$(ECO_HOOK_FILES)" $(PNR) flow/$(1).tcl > $(ECO_PNR_DIR)/$(1).log 2>&1 || { tail -n 30 $(ECO_PNR_DIR)/$(1).log; exit 1; }
 endef
 
 eco-plan: $(ECO_PNR_DIR)/plan.tsv
 
-$(ECO_PNR_DIR)/plan.sha256: $(PNR_DIR)/final.odb FORCE | eco-synth
+$(ECO_PNR_DIR)/plan.sha256: $(PNR_DIR)/final.odb $(PNR_DIR)/clock_report.txt FORCE | eco-synth
 	$(call content_stamp,$@,$(ECO_SYNTH_NETLIST) $(ECO_BASE) flow/eco_netlist.py $(KIT_FILES),plan)
 
 $(ECO_PNR_DIR)/plan.tsv: $(ECO_PNR_DIR)/plan.sha256
 	$(PYTHON) flow/eco_netlist.py --netlist $(ECO_SYNTH_NETLIST) --def $(PNR_DIR)/final.def \
 		--lef $(TECH_LEF) $(CELL_LEFS) --cell-lef $(filter-out $(MACRO_LEF),$(CELL_LEFS)) --lib $(SLOW_LIBS) \
-		--chains $(PNR_DIR)/scan_chains.tsv --flops $(PNR_DIR)/scan_flops.tsv --plan $@.new \
+		--chains $(PNR_DIR)/scan_chains.tsv --flops $(PNR_DIR)/scan_flops.tsv --arrivals $(PNR_DIR)/clock_arrivals.tsv \
+		--plan $@.new \
 		--chains-out $(ECO_PNR_DIR)/scan_chains.tsv --report $(ECO_PNR_DIR)/plan_report.txt
 	@mv $@.new $@
 
@@ -89,27 +97,27 @@ eco-place: $(ECO_PNR_DIR)/eco_place.odb
 
 $(ECO_PNR_DIR)/eco_place.sha256: $(ECO_PNR_DIR)/plan.tsv FORCE
 	$(call content_stamp,$@,$(KIT_FILES) $(ECO_PNR_DIR)/plan.tsv $(PNR_DIR)/final.odb $(CONSTRAINT_FILES) \
-		flow/revision2_place.tcl flow/revision2_base.tcl $(ECO_HOOK_FILES) eco/eco.mk $(TIMING_SCRIPTS),eco_place $(FLOW_WORDS))
+		flow/revision2_place.tcl flow/revision2_base.tcl $(ECO_HOOK_FILES) $(TIMING_SCRIPTS),eco_place $(ECO_WORDS))
 
 $(ECO_PNR_DIR)/eco_place.odb: $(ECO_PNR_DIR)/eco_place.sha256
 	$(call run_eco_stage,revision2_place)
 
-ECO_TIMING_FILES = eco/eco.mk $(KIT_FILES) $(CONSTRAINT_FILES) $(TIMING_SCRIPTS) flow/revision2_base.tcl $(ECO_HOOK_FILES)
+ECO_TIMING_FILES = $(KIT_FILES) $(CONSTRAINT_FILES) $(TIMING_SCRIPTS) flow/revision2_base.tcl $(ECO_HOOK_FILES)
 
 $(ECO_PNR_DIR)/eco_route.sha256: $(ECO_PNR_DIR)/eco_place.odb FORCE
-	$(call content_stamp,$@,$(ECO_PNR_DIR)/eco_place.odb $(ECO_TIMING_FILES) flow/revision2_route.tcl,eco_route $(FLOW_WORDS))
+	$(call content_stamp,$@,$(ECO_PNR_DIR)/eco_place.odb $(ECO_TIMING_FILES) flow/revision2_route.tcl,eco_route $(ECO_WORDS))
 
 $(ECO_PNR_DIR)/eco_route.odb: $(ECO_PNR_DIR)/eco_route.sha256
 	$(call run_eco_stage,revision2_route)
 
 $(ECO_PNR_DIR)/eco_shift.sha256: $(ECO_PNR_DIR)/eco_route.odb FORCE
-	$(call content_stamp,$@,$(ECO_PNR_DIR)/eco_route.odb $(ECO_TIMING_FILES) flow/revision2_shift.tcl,eco_shift $(FLOW_WORDS))
+	$(call content_stamp,$@,$(ECO_PNR_DIR)/eco_route.odb $(ECO_TIMING_FILES) flow/revision2_shift.tcl,eco_shift $(ECO_WORDS))
 
 $(ECO_PNR_DIR)/eco_shift.odb: $(ECO_PNR_DIR)/eco_shift.sha256
 	$(call run_eco_stage,revision2_shift)
 
 $(ECO_PNR_DIR)/final.sha256: $(ECO_PNR_DIR)/eco_shift.odb FORCE
-	$(call content_stamp,$@,$(ECO_PNR_DIR)/eco_shift.odb $(ECO_TIMING_FILES) flow/revision2_final.tcl,final $(FLOW_WORDS))
+	$(call content_stamp,$@,$(ECO_PNR_DIR)/eco_shift.odb $(ECO_TIMING_FILES) flow/revision2_final.tcl,final $(ECO_WORDS))
 
 $(ECO_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/final.sha256
 	$(call run_eco_stage,revision2_final)

@@ -238,7 +238,7 @@ Only in b: models
  
      // WRITE CHANNEL
      // The address and data are registered while the ready is low and decoded
-@@ -107,6 +108,38 @@
+@@ -107,6 +108,42 @@
      assign axi_bvalid  = write_valid_q && !rst_half;
      assign axi_bresp   = write_resp_q;
  
@@ -270,14 +270,18 @@ Only in b: models
 +    end
 +
 +    // One value serves every slice, and a slice takes it within three clk_core cycles
-+    // of the toggle, so it must hold for the two clk_half cycles after each load.
++    // of the toggle, so it must hold for the two clk_half cycles after each load. The
++    // cycles just after a reset are left out, since the reset itself zeroed the value.
 +    LostSubtrahendStable: assert property (@(posedge clk) disable iff (rst_half)
-+        !$stable(lost_subtrahend) |=> $stable(lost_subtrahend) [*2]);
++        (!$past(rst_half, 1) && !$past(rst_half, 2) && !$past(rst_half, 3)
++         && (($past(lost_subtrahend, 1) != $past(lost_subtrahend, 2))
++             || ($past(lost_subtrahend, 2) != $past(lost_subtrahend, 3))))
++        |-> (lost_subtrahend == $past(lost_subtrahend, 1)));
 +
      // READ CHANNEL
      logic        read_ready;
      logic        read_fire;
-@@ -131,7 +164,7 @@
+@@ -131,7 +168,7 @@
              read_resp_q  <= RESP_OKAY;
              read_data_q  <= '0;
          end else begin

@@ -468,6 +468,7 @@ DIRECTIONS = {}
 CELL_MASTERS = set()
 RARE = 0.02
 LEAF_LOADS = 4
+LEAF_REACH = 20000
 ENABLE_LOADS = 2
 PORT_BUFFER = "BUFx2_ASAP7_75t_L"
 INVERTED = {}
@@ -486,6 +487,7 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty of the standard cells")
     parser.add_argument("--chains", required=True, help="chain table of the frozen base")
     parser.add_argument("--flops", required=True, help="scan flops of the frozen base by clock")
+    parser.add_argument("--arrivals", required=True, help="clock arrivals of the frozen base's registers")
     parser.add_argument("--scan-domain", default="clk_half")
     parser.add_argument("--per-chain", type=int, default=2)
     parser.add_argument("--plan", required=True)
@@ -715,7 +717,22 @@ def main():
     # CLOCKS OF NEW FLOPS
     # A new flop hangs on the clock net of a nearby base flop whose clock has the same
     # structure, which is a leaf of the tree that already serves its domain. A leaf takes
-    # at most LEAF_LOADS new flops, so that its slew and arrival stay as they were.
+    # at most LEAF_LOADS new flops, so that its slew and arrival stay as they were. Among
+    # the leaves within LEAF_REACH of the nearest, a flop of a divided clock takes the
+    # one that the base's clock report puts earliest and a clk_core flop the latest, so
+    # that the new crossings from the divided clocks into clk_core keep their pair skew
+    # within the limit.
+    edges = {}
+    with open(args.flops) as flop_file:
+        for line in flop_file:
+            words = line.rstrip("\n").split("\t")
+            edges[unescape(words[0])] = (words[3], words[4])
+    arrival = {}
+    with open(args.arrivals) as arrival_file:
+        for line in arrival_file:
+            words = line.rstrip("\n").split("\t")
+            if words[0] == "sink" and words[1] == "register":
+                arrival[words[2].rsplit("/", 1)[0]] = float(words[5])
     clock_steps = []
     reference = {}
     leaf_loads = defaultdict(int)
@@ -725,13 +742,16 @@ def main():
         source = created[name]
         signature = signatures.of(new, new_memo, new.pins[source]["CLK"])
         candidates = [i for i in base_flops if signatures.of(old, old_memo, old.pins[i]["CLK"]) == signature]
-        candidates = [i for i in candidates if leaf_loads[old.pins[i]["CLK"]] < LEAF_LOADS]
+        candidates = [i for i in candidates if leaf_loads[old.pins[i]["CLK"]] < LEAF_LOADS and i in arrival]
         if not candidates:
             raise SystemExit(f"{name}: no base flop has the same clock on a leaf with room")
-        nearest = min(candidates, key=lambda i: distance(old.places[i], places[name]))
-        leaf_loads[old.pins[nearest]["CLK"]] += 1
-        reference[name] = nearest
-        clock_steps.append(("clock", name, nearest))
+        nearest = min(distance(old.places[i], places[name]) for i in candidates)
+        near = [i for i in candidates if distance(old.places[i], places[name]) <= nearest + LEAF_REACH]
+        late = -1 if edges[near[0]][1] == "clk_core" else 1
+        chosen = min(near, key=lambda i: (late * arrival[i], distance(old.places[i], places[name])))
+        leaf_loads[old.pins[chosen]["CLK"]] += 1
+        reference[name] = chosen
+        clock_steps.append(("clock", name, chosen))
     plan += clock_steps
 
     # Each new flop starts beside its reference flop, near the leaf buffer. Each new gate
@@ -781,11 +801,6 @@ def main():
     # them, ahead of the first rising-edge flop of the next clock in reverse name order,
     # where the chain order would put such a group, or else ahead of the chain's last flop.
     # The order rules so still hold.
-    edges = {}
-    with open(args.flops) as flop_file:
-        for line in flop_file:
-            words = line.rstrip("\n").split("\t")
-            edges[unescape(words[0])] = (words[3], words[4])
     chains = defaultdict(list)
     with open(args.chains) as chain_file:
         for line in chain_file:

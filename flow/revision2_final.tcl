@@ -17,16 +17,20 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # LAST SETUP REPAIR
 # The ends that the detailed wires left behind are repaired on the extracted wires, on
 # the new cells and nets alone, with the shift-mode hold cells held, and only the nets
-# whose pins changed are routed again.
+# whose pins changed are routed again. A round's new wires can leave a few other ends
+# behind, so up to ECO_FINAL_ROUNDS rounds run while any end misses.
 read_extracted_parasitics $rules $out/final.spef
-set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0.0]]
+proc setup_failures {} {
+    return [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0.0]]
+}
+set failing [setup_failures]
 puts "ECO final: $failing setup endpoints"
-if {$failing} {
+for {set round 1} {$failing && $round <= $::env(ECO_FINAL_ROUNDS)} {incr round} {
     hold_base $out/base_cells.tsv
     global_route -start_incremental
     repair_design
-    repair_eco_setup 0
+    repair_eco_setup $::env(ECO_FINAL_MARGIN)
     trim_new_channel_cells $out/base_cells.tsv
     detailed_placement -max_displacement 50
     check_placement
@@ -36,9 +40,8 @@ if {$failing} {
         -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
     require_clean_route $out/final_drc.rpt
     read_extracted_parasitics $rules $out/final.spef
-    set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max 0.0]]
-    puts "ECO final: $failing setup endpoints left"
+    set failing [setup_failures]
+    puts "ECO final: $failing setup endpoints left after round $round"
 }
 
 # FILL

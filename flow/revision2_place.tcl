@@ -166,6 +166,13 @@ while {[gets $plan line] >= 0} {
 }
 close $plan
 
+# A new buffer behind an input port stays, so that no port meets logic directly.
+foreach inst [$block getInsts] {
+    if {[string match eco_input_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # DEAD GATES
 set removed_file [open $out/removed_cells.tsv w]
 foreach name [lsort -unique $rewired] {

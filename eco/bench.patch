@@ -1,6 +1,24 @@
 --- a/tb/centaurus_te_tb.sv
 +++ b/tb/centaurus_te_tb.sv
-@@ -599,8 +599,14 @@
+@@ -370,6 +370,8 @@
+   logic [47:0] last_target [CORES];
+   logic [47:0] page [CORES];
+   int countdown [CORES] = '{0, 0, 0, 0};
++  int gap_from [CORES] = '{-1, -1, -1, -1};     // retire cycles with no group, whatever the traffic
++  int gap_to [CORES] = '{-1, -1, -1, -1};
+   group_t groups [CORES][$];
+   group_t directed [CORES][$];
+ 
+@@ -397,6 +399,8 @@
+     group.excp = noise[9];
+     group.target = 48'(random64(core));
+     group.delay = 0;
++    if (cycle + 1 >= gap_from[core] && cycle + 1 <= gap_to[core])
++      return group;
+ 
+     case (traffic[core])
+       RANDOM: begin
+@@ -599,8 +603,14 @@
  
    task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
                             input logic [3:0] strobe, output logic [1:0] response);
@@ -16,7 +34,7 @@
      axi_awvalid = 1'b1;
      axi_awaddr = address;
      axi_wvalid = 1'b1;
-@@ -794,9 +800,24 @@
+@@ -794,9 +804,24 @@
    logic rvalid_held;
    logic [31:0] rdata_held;
    logic [1:0] rresp_held;
@@ -41,7 +59,7 @@
        if (reset_low[1] && cycle - reset_low_since[1] >= 8) begin
          if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
            fail("an AXI ready is high while clk_half is in reset");
-@@ -1239,9 +1260,14 @@
+@@ -1239,9 +1264,14 @@
    // number of core cycles. The release falls in the middle of a clk_half
    // cycle, so the first clk_half edge after it is a full cycle away.
    task automatic assert_reset(int domain, int length);
@@ -58,7 +76,7 @@
      case (domain)
        0: rst_core_n = 1'b0;
        1: rst_half_n = 1'b0;
-@@ -1252,9 +1278,7 @@
+@@ -1252,9 +1282,7 @@
      reset_assert.push_back(asserted);
      add_segment(asserted, UNCERTAIN);
      add_segment(asserted + 4, DISABLED);
@@ -69,7 +87,7 @@
  
    function automatic void release_reset(int domain);
      int released = cycle + 1;
-@@ -1790,6 +1814,144 @@
+@@ -1790,6 +1818,260 @@
      end
    endfunction
  
@@ -211,10 +229,126 @@
 +    end
 +  endtask
 +
++  // CARRY ROUNDS
++
++  int landing_delay = -1;                     // clk_core cycles from a read's sample to the landing
++  int carry_rounds_done [CORES] = '{0, 0, 0, 0};
++
++  // Reads LOSTn in pairs until a pair with no drop is followed by one with
++  // a drop in every cycle, which marks the start of a loss run.
++  task automatic wait_loss_run(int core);
++    logic [31:0] first;
++    logic [31:0] second;
++    int first_at;
++    int started = cycle;
++    bit quiet = 1'b0;
++    forever begin
++      read_register(lost_address(core), first);
++      first_at = read_accepted_at;
++      read_register(lost_address(core), second);
++      if (every_cycle_dropped(first, second, read_accepted_at - first_at)) begin
++        if (quiet)
++          break;
++      end else if (second == first) begin
++        quiet = 1'b1;
++      end
++      if (cycle - started > 6000) begin
++        fail($sformatf("core %0d: no loss run began within 6000 cycles", core));
++        break;
++      end
++    end
++  endtask
++
++  // One round inside a loss run: two reads, a write of the second read plus
++  // an amount (or of the amount alone), two more reads. The retire bus of
++  // the core carries no group for gap_cycles cycles from gap_start cycles
++  // after the second read returns.
++  task automatic loss_run_round(int core, bit relative, longint amount, int gap_start, int gap_cycles,
++                                output logic [31:0] value [4], output int sampled [4],
++                                output logic [31:0] written);
++    for (int step = 0; step < 4; step++) begin
++      read_register(lost_address(core), value[step]);
++      sampled[step] = read_accepted_at;
++      if (step == 1) begin
++        written = relative ? 32'(longint'(value[1]) + amount) : 32'(amount);
++        if (gap_cycles > 0) begin
++          gap_from[core] = cycle + 2 + gap_start;
++          gap_to[core] = cycle + 1 + gap_start + gap_cycles;
++        end
++        write_register(lost_address(core), written);
++        write_backs[core]++;
++        carry_rounds_done[core]++;
++      end
++    end
++    if (!every_cycle_dropped(value[0], value[1], sampled[1] - sampled[0])
++        || !every_cycle_dropped(value[2], value[3], sampled[3] - sampled[2]))
++      fail($sformatf("core %0d: the loss run ended inside the round of the write of 0x%08h, so its subtraction is unknown",
++                     core, written));
++  endtask
++
++  // A write of more than the count leaves only the drop of the landing
++  // cycle, so the read after it tells when the write landed.
++  task automatic clamped_round(int core, bit relative, longint amount);
++    logic [31:0] value [4];
++    int sampled [4];
++    logic [31:0] written;
++    int delay;
++    loss_run_round(core, relative, amount, 0, 0, value, sampled, written);
++    delay = 1 + (sampled[2] - sampled[1]) - int'(value[2]);
++    if (landing_delay < 0 && delay >= 2 && delay <= 40)
++      landing_delay = delay;
++    if (delay != landing_delay)
++      fail($sformatf("core %0d: LOST of %0d less 0x%08h reads %0d, so the write landed %0d cycles after the read, expected %0d",
++                     core, value[1], written, value[2], delay, landing_delay));
++    lost_taken[core] += longint'(value[1]) + landing_delay - 1;
++  endtask
++
++  // A write of at most the count at the landing, so the read after it is
++  // the read before it less the write, plus every drop in between.
++  task automatic exact_round(int core, longint amount, int gap_start, int gap_cycles, string what);
++    logic [31:0] value [4];
++    int sampled [4];
++    logic [31:0] written;
++    longint expected;
++    loss_run_round(core, 1'b1, amount, gap_start, gap_cycles, value, sampled, written);
++    expected = longint'(value[1]) + (sampled[2] - sampled[1]) - gap_cycles - longint'(written);
++    if (longint'(value[2]) != expected)
++      fail($sformatf("core %0d: LOST of %0d less 0x%08h (%s) reads %0d, expected %0d",
++                     core, value[1], written, what, value[2], expected));
++    lost_taken[core] += longint'(written);
++  endtask
++
++  // Write-backs that leave lost_base at -1 and at 2**n - 1 or just below,
++  // so that the subtraction and the increments of the landing carry far.
++  task automatic carry_rounds(int core, longint clamped_value, bit clamped_relative);
++    logic [31:0] count;
++    int ones = 31;
++    wait_loss_run(core);
++
++    // lost_base of 2**n - 1 with drops at both edges, n as large as the count allows
++    read_register(lost_address(core), count);
++    while (ones > 6 && (longint'(1) << ones) > longint'(count) - 64)
++      ones--;
++    exact_round(core, landing_delay - 1 - (longint'(1) << ones), 0, 0, $sformatf("lost_base 2**%0d - 1", ones));
++
++    // one and two cycles without a drop swept across the sampling and
++    // request edges, so that each edge drops or not
++    for (int start = 0; start < 8; start++)
++      for (int cycles = 1; cycles <= 2; cycles++)
++        exact_round(core, landing_delay - 1 - (longint'(1) << (ones - 1)), start, cycles,
++                    $sformatf("lost_base 2**%0d - 1 and %0d cycles without a drop from %0d", ones - 1, cycles, start));
++    exact_round(core, landing_delay - 1 - (longint'(1) << (ones - 3)), 0, 0,
++                $sformatf("lost_base 2**%0d - 1", ones - 3));
++
++    // lost_base of -1, then more than the count
++    exact_round(core, landing_delay - 1, 0, 0, "lost_base -1");
++    clamped_round(core, clamped_relative, clamped_value);
++  endtask
++
    // TESTS
  
    string test_name = "random";
-@@ -1892,27 +2054,41 @@
+@@ -1892,27 +2174,52 @@
    endtask
  
    task automatic test_overflow();
@@ -261,9 +395,20 @@
 +      end
 +    join
 +
-+    // Without write-backs every count passes 4095, so the increment carries
-+    // into bit 12.
++    // A write of more than the count at the start of a loss run tells when
++    // writes land. Then, without write-backs, every count passes 4095, so
++    // the increment carries into bit 12.
++    wait_loss_run(0);
++    clamped_round(0, 1'b0, 32'hffff_ffff);
 +    wait_cycles(5000);
++
++    // carry rounds
++    carry_rounds(0, 32'h0100_0000, 1'b1);
++    carry_rounds(1, 32'h0001_0000, 1'b1);
++    carry_rounds(2, 32'h8000_0000, 1'b0);
++    carry_rounds(3, 32'h0000_0800, 1'b1);
++    $display("carry rounds: %0d, %0d, %0d and %0d, writes landing %0d cycles after the read",
++             carry_rounds_done[0], carry_rounds_done[1], carry_rounds_done[2], carry_rounds_done[3], landing_delay);
 +    for (int core = 0; core < CORES; core++) begin
 +      $display("core %0d: %0d write-backs under overload, %0d of them inside a loss run, %0d taken",
 +               core, write_backs[core], landing_checks[core], lost_taken[core]);
@@ -273,7 +418,7 @@
  
      // drain, then one core at a time into a loss with a record still open
      for (int core = 0; core < CORES; core++)
-@@ -1932,16 +2108,27 @@
+@@ -1932,16 +2239,27 @@
      for (int core = 0; core < CORES; core++)
        traffic[core] = OFF;
      wait_cycles(100);
@@ -305,7 +450,7 @@
    endtask
  
    // One core alone overflows its FIFO, so the funnel drains it at the full
-@@ -1981,6 +2168,8 @@
+@@ -1981,6 +2299,8 @@
    task automatic test_reset(int domain);
      logic [31:0] data;
      logic [1:0] response;
@@ -314,7 +459,7 @@
      write_register(SYNC_PERIOD, 32'h20);
      write_register(CLOSE_CYCLES, 32'h40);
      start_trace();
-@@ -1996,19 +2185,51 @@
+@@ -1996,19 +2316,51 @@
      if (domain == 1)
        start_trace();
      traffic_on(600);
@@ -371,7 +516,7 @@
        end
        1: begin
          axi_arvalid = 1'b1;
-@@ -2060,15 +2281,44 @@
+@@ -2060,15 +2412,44 @@
        end
        default: begin
          release_reset(2);
@@ -421,7 +566,7 @@
      if (domain != 2) begin
        for (int core = 0; core < CORES; core++)
          traffic[core] = OFF;
-@@ -2077,9 +2327,15 @@
+@@ -2077,9 +2458,15 @@
        wait_idle(40000);
        traffic_on(600);
        wait_cycles(300);
@@ -437,7 +582,7 @@
        wait_cycles(400);
        lanes_quiet = 1'b0;
        expect_register(STATUS, 32'h0000_01f0, 32'hffff_ffff);
-@@ -2239,7 +2495,7 @@
+@@ -2239,7 +2626,7 @@
      for (int core = 0; core < CORES; core++)
        expect_register(LOST0 + 12'(4 * core), 32'h0, 32'hffff_ffff);
      read_register(ID, data);
@@ -446,7 +591,7 @@
        fail($sformatf("ID reads 0x%08h", data));
  
      // read and write
-@@ -2336,10 +2592,19 @@
+@@ -2336,10 +2723,19 @@
      expect_register(CLOSE_CYCLES, 32'h0000_0021, 32'hff);
      rready_delay = 0;
  
@@ -469,7 +614,7 @@
      write_register(SYNC_PERIOD, 32'h10);
      start_trace();
      traffic_on(300);
-@@ -2634,7 +2899,7 @@
+@@ -2634,7 +3030,7 @@
      power_on();
      expect_register(STATUS, 32'h0000_01f0, 32'hffff_ffff);
      read_register(ID, id);
@@ -478,7 +623,7 @@
        fail($sformatf("ID reads 0x%08h, no record width to decode with", id));
      end else begin
        record_bytes = int'(id[7:0]);
-@@ -2667,7 +2932,7 @@
+@@ -2667,7 +3063,7 @@
        if (pending[core].size() != 0 && reset_assert.size() == 0)
          fail($sformatf("core %0d: %0d bytes of a part packet left at the end", core, pending[core].size()));
        if (lost_read[core] >= 0 && lost_read[core] != lost[core])

@@ -7,10 +7,24 @@ count, lets the subtraction land whatever reset another domain is in, holds
 reads version 2 in ``ID``. We ran the revision 2 bench and the saturation
 bench on the frozen RTL of release 1.3, to see that the new checks catch the
 behaviour of revision 1, and on the revision 2 RTL, where they must pass.
-All of it ran on commit ``31e79b2`` with ``eco/bench.patch``,
-``eco/model.patch`` and ``eco/rtl.patch`` as they stood for this record
-(SHA-256 ``89c569025c72`` of the RTL patch and ``02b9a102b3c0`` of the
-bench patch).
+All of it ran on commit ``31e79b2`` with the patches of ``eco/`` at these
+SHA-256 prefixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - SHA-256
+   * - ``eco/rtl.patch``
+     - ``f2b799948ca1``
+   * - ``eco/bench.patch``
+     - ``628733a7d9c5``
+   * - ``eco/model.patch``
+     - ``8b973f6b690a``
+
+The RTL patch is the one finalized for timing, in which each slice takes
+the count less the value into ``lost_base`` at the sampling edge and adds 0,
+1 or 2 in the request cycle.
 
 What was run
 ------------
@@ -24,17 +38,56 @@ What was run
 - The saturation bench, ``make eco-saturation``, and on release 1.3 the same
   target with ``ECO_SATURATION_RTL`` set to the files of ``rtl/``.
 - ``python3 -m pytest -q build/eco/tree/model`` after ``make eco-tree``: 74
-  passed. The model has no release 1.3 form of the count, so its tests were
-  seen to fail instead on a scratch copy of the model with one deliberate
-  error at a time: a clear in place of the subtraction (12 tests fail), the
-  drop of the landing cycle left out (12), no saturation (8) and the strobes
-  ignored (3).
+  passed. The model patch is unchanged from the first form of this record.
+- ``signoff run signoff/centaurus_te_eco.toml --only
+  lock,design,bench,coverage,mutants -j 4``, on the revision 2 tree.
+
+Carry rounds
+------------
+
+The first mutant run on the final RTL patch caught 23 of 30 and 20 of 20.
+Two of the survivors were in the increment of ``lost_base`` by 2
+(``lost_upper_ones`` of slices 1 and 2), which a loss run uses when a drop
+falls both at the sampling edge and in the request cycle. The write-backs
+under overload left ``lost_base`` at 8 in every round, so its carries never
+ran past bit 3.
+
+The overflow run now has carry rounds. After the write-back rounds it waits
+for the start of a loss run on core 0 and writes ``0xFFFF_FFFF``, which is
+more than the count. The count then holds only the drops from the landing
+on, so the read after it gives the cycle in which the write landed, 10
+cycles after the sample of the read before it in both simulators. After
+5000 cycles of overload each core in turn gets these rounds at the start
+of a loss run, each a read, a write and two reads:
+
+- a write of the read less ``2^n + 1 - 10``, so that ``lost_base`` is
+  ``2^n - 1`` for the largest ``n`` that the count allows (12 on every core),
+- sixteen writes that leave ``lost_base`` at ``2^11 - 1`` or just below, with
+  one or two retire cycles of the core left empty at eight offsets from the
+  write, so that the sampling edge and the request cycle see every one of
+  the four combinations of drop and no drop,
+- a write that leaves ``lost_base`` at ``2^9 - 1``,
+- a write of the count at the landing itself, which leaves ``lost_base`` at
+  -1 with a drop at both edges, so that both sums carry through all 33 bits,
+- a write of more than the count (``0x0100_0000`` above the read on core 0,
+  ``0x0001_0000`` above it on core 1, ``0x8000_0000`` on core 2 and
+  ``0x0800`` above it on core 3), whose read must give the same landing
+  cycle as on core 0.
+
+Each read after a write must equal the read before it less the value, plus
+every drop in between, or the landing cycle's drop alone where the value
+was more than the count. A round in which the reads around the write do not
+both rise in every cycle fails, because its subtraction is then unknown.
+The values subtracted go into the sum checked against the stream at the
+end of the run. With them the run takes 0.7 s in the sign-off command's
+build, and the twelve runs 2.3 s together.
 
 Release 1.3
 -----------
 
 Every run fails on ``ID``, which reads ``0x5445_0110``. The table gives what
-else failed.
+else failed. The bench prints its first 80 errors, so the counts of the
+overflow run below come from a scratch copy of the bench without that limit.
 
 .. list-table::
    :header-rows: 1
@@ -43,15 +96,15 @@ else failed.
      - Errors
      - Failing checks besides ``ID``
    * - ``overflow``
-     - 62
+     - 130
      - all 45 write-backs with a loss run on both sides read 6 where 16
-       drops were due; the sums of the write-backs and the last read fall
-       short of the stream's lost groups on every core; all four reads right behind a write with
-       the slice clock running read 0; ``axi_arready`` high after a
-       ``LOSTn`` write, 8 times
+       drops were due, 72 reads of the carry rounds, the four reads right
+       behind a write with the slice clock running, and ``axi_arready``
+       high after a ``LOSTn`` write, 8 times
    * - ``axi``
      - 130
-     - ``axi_arready`` high after each of the 129 ``LOSTn`` writes
+     - ``axi_arready`` high after 128 ``LOSTn`` writes, and ``ID`` a second
+       time
    * - ``reset_quarter``
      - 3
      - the write-back to ``LOST1`` during ``rst_quarter_n`` and the
@@ -72,12 +125,15 @@ else failed.
 .. code-block:: text
 
    ERROR cycle 966: core 0: LOST reads 6 after the write-back of 18 in a loss run, expected 16 drops
-   ERROR cycle 26608: core 0: LOST of 5111 less 0x00000101 (strobes 1111) reads 0 right behind the write with the slice clock running, expected 4854
-   ERROR cycle 26662: core 3: LOST of 5101 less 0xffffffff (strobes 0000) reads 0 right behind the write with the slice clock running, expected 5101
-   ERROR cycle 27150: core 0: LOST write-backs and the last read add up to 2017, the stream shows 6991 lost groups
    ERROR cycle 1174: core 1: LOST of 213 reads 213 after a write-back during the reset, expected 0
-   ERROR cycle 1182: register 0x018 reads 0x000000d9, expected 0x00000000 (mask 0xffffffff)
    ERROR cycle 3676: core 3: LOST of 562 reads 562 right behind a write of 281 in the first cycle after the reset, expected 281
+
+On release 1.3 a write clears the count, so the first write of more than
+the count gives a landing cycle of 11, and the carry rounds built on it
+expect values that no count can have. The bookkeeping of the values
+subtracted then overflows, and the sum against the stream is skipped on
+every core. That check was seen to fail on release 1.3 in the first form of
+this record, before the carry rounds.
 
 The saturation bench fails five of its six cases on release 1.3, since a
 clear leaves 0 where revision 2 keeps or subtracts from a saturated count.
@@ -92,7 +148,6 @@ A write of ``0xFFFF_FFFF`` without a drop leaves 0 in both revisions.
    case partial drop         FAIL: landed 0xff443400, read 0x00000006
    case partial no-drop      FAIL: landed 0xff4433ff, read 0x00000000
    LOSS COUNT FAIL: 9 errors
-   FAIL loss count saturation: exit status 1, log /var/cache/centaurus_te/benchwork/release/saturation.log
 
 Release 1.3 passed these checks, so they do not tell the revisions apart:
 
@@ -108,11 +163,10 @@ Release 1.3 passed these checks, so they do not tell the revisions apart:
 Revision 2
 ----------
 
-All twelve runs pass, in the sign-off command and in the RTL simulator, in
-1.9 s of simulation together. Under overload 74 write-backs were made,
-45 of them with a loss run on both sides, each of which read exactly the
-drops of its window. ``make eco-function`` passes lock, design and bench.
-The saturation bench passes its six cases:
+All twelve runs pass, in the sign-off command and in the RTL simulator.
+Under overload 155 write-backs were made, 45 of them in the write-back
+rounds with a loss run on both sides and 81 in carry rounds. The
+saturation bench passes its six cases:
 
 .. code-block:: text
 
@@ -124,68 +178,87 @@ The saturation bench passes its six cases:
    case partial no-drop      pass: landed 0xff4433ff, read 0xff4433ff
    PASS loss count saturation: 6 cases, log build/eco/bench/saturation.log
 
-``signoff run signoff/centaurus_te_eco.toml --only
-lock,design,bench,coverage,mutants``:
+Coverage and mutants:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - Before the carry rounds
+     - With them
      - Bar
    * - lines
-     - 98.5% (590 of 599)
+     - 98.5% (580 of 589)
+     - 98.5% (580 of 589)
      - 90%
    * - branches
-     - 96.0% (240 of 250)
+     - 96.1% (244 of 254)
+     - 96.1% (244 of 254)
      - 90%
    * - mutants, all
-     - 73.3% (22 of 30), **fails**
+     - 76.7% (23 of 30)
+     - 83.3% (25 of 30), **fails**
      - 85% (26 of 30)
    * - mutants, control
-     - 95% (19 of 20)
+     - 100% (20 of 20)
+     - 100% (20 of 20)
      - 70% (14 of 20)
 
-The only new line left uncovered is the branch for a sum above
-``0xFFFF_FFFF``, which only a count near saturation reaches.
+The "before" column ran on an RTL patch that differed from ``f2b799948ca1``
+only in the form of the assertion ``LostSubtrahendStable``, which the
+mutant check leaves out. The uncovered branch for a sum above
+``0xFFFF_FFFF`` is reached only by a count near saturation.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 340 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
 
 Mutant survivors
 ----------------
 
-Mutant 23 (a propagate of slice 2's subtraction stuck at 1) survived the
-first run on this RTL. The gated write of ``0xA000`` (strobe ``0010``) to a
-count of about 4,600 on core 2, which must leave 0, now catches it. The
-other survivors of the draw are these:
+Mutants 20 (``lost_upper_ones`` of slice 2 at level 2, bit 14, stuck at 0)
+and 29 (the same of slice 1 at level 4, bit 23, inverted) survived the first
+run and are now caught in the overflow run. Mutant 29 fails the first carry
+round on core 1 (``LOST of 5646 less 0x00000617 (lost_base 2**12 - 1) reads
+33558535, expected 4103``) and mutant 20 the round that leaves ``lost_base``
+at -1 on core 2 (``LOST of 543 less 0x00000228 (lost_base -1) reads 5,
+expected 7``). These survive:
 
-- 16, 24 and 29 change the skid admission arithmetic. They are release
-  1.3's survivors 15, 21 and 24. A trial run, not kept, sent three bursts of
-  400 groups on every core, of every address length and with held atoms, at
-  ``SYNC_PERIOD`` 16 and ``CLOSE_CYCLES`` 255, with a trigger request in
-  every ``clk_half`` cycle for 300 cycles of each burst. None of the three
-  failed it.
-- 31 holds slice 1's clock request on, as release 1.3's 25 did.
-- 0, 20, 26 and 30 are in the carry logic of the new count (``lost_generate``,
-  ``lost_upper_ones`` and ``lost_count_ones``). Counts that pass 4,095 (every
-  core reaches about 5,100 in ``overflow``) and single-bit writes of bits 0
-  to 31 to a count of 0 on every core did not catch them. We found no input
-  at the ports that does.
-- 109 (control) removes a reset of the held trigger request, like release
-  1.3's 108.
-
-On the RTL patch before this one the draws gave 25 of 30 and 18 of 20, and
-three of the survivors (19, 93 and 106) were in the saturation logic. The
-saturation bench fails two of its cases when slice 0's
-``lost_loaded_full`` is forced to 0 in a scratch copy, but it forces the
-count by name, so it cannot count for the sign-off command.
+- 0 drops the carry term of slice 0's subtraction from bits 29 and 30
+  (``lost_generate`` at level 1, bit 30). That term is 1 only while the count
+  has bit 29 set, which takes 2\ :sup:`29` drops, so no run of the bench can
+  reach it. The saturation bench forces the count near ``0xFFFF_FFFF``, but
+  none of its values meets the term either, and it does not count for the
+  sign-off command.
+- 16, 24 and 28 change the skid admission bound (``excess_if_admitted``,
+  ``headroom_if_admitted`` and ``dropped_sum``). They are release 1.3's
+  survivors 15, 21 and 24. Mutant 28 acts only where a cycle without an
+  admitted group follows one that left an excess of 3 or more, through the
+  branch of ``excess_if_dropped`` that no run covers. We did not find such
+  an input in this round, and a trial in the first form of this record did
+  not either.
+- 30 holds slice 1's clock request on, as release 1.3's 25 did. A slice
+  whose clock runs when it could stop changes no output that the bench
+  checks exactly, and we found none that it could.
 
 Open and not checked
 --------------------
 
-- The mutant bar of 26 of 30 is not met.
+- The mutant bar of 26 of 30 is not met (25 of 30).
+- The landing cycle that the carry rounds aim at is measured in the run,
+  not taken from the specification, and the four combinations of drop and
+  no drop were confirmed by a scratch copy of the bench that printed the
+  slice's registers. The bench itself cannot see which offset met which
+  edge.
+- The write of the count at the landing (``lost_base`` of -1) runs only with
+  a drop at both edges. With an empty cycle at either edge the outcome
+  depends on where the empty cycle falls, which the bench does not know.
 - Only one of the two outcomes allowed for a write in flight at
-  ``rst_half_n`` was produced: the subtraction landed. The case in which the
-  reset zeroes the value before the slice takes it was not reached.
+  ``rst_half_n`` was produced: the subtraction landed.
 - The check of the drop in the landing cycle assumes that ``LOSTn`` is
   sampled a fixed number of cycles after the read is accepted.
 - The saturation cases run only in the model tests and the saturation bench,
   at 16-byte records.
+- ``lock`` was not applicable in the private copy in which the figures above
+  were made, and passed in ``make eco-function`` on the repository.

@@ -60,6 +60,7 @@ ECO_PNR_DIR := $(ECO_DIR)/pnr
 # Setup repair of the new cones on global routes aims this far past zero, in ps, for the
 # detailed wires, which put the new paths 100 to 300 ps behind their placement estimate
 # in run 49.
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 ECO_SETUP_MARGIN := 40
 # The last repair on extracted wires aims this far past zero, in ps, in up to this many
 # rounds, each routed again.
@@ -130,11 +131,10 @@ $(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.odb flow/gds.py
 		-rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cells="$(CELL_GDS)" -rd empty="$(GDS_EMPTY_CELLS)" \
 		-rd top=$(TOP) -rd out=$@ > $(ECO_PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/gds.log; rm -f $@; exit 1; }
 
-$(ECO_PNR_DIR)/final.png: $(ECO_PNR_DIR)/final.odb flow/eco_picture.tcl
+$(ECO_PNR_DIR)/final.png: $(ECO_PNR_DIR)/final.odb flow/eco_picture.py
 	@echo "picture: $@"
-	@LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" DEF_FILE=$(ECO_PNR_DIR)/final.def CHANGES_FILE=$(ECO_PNR_DIR)/changes.tsv \
-		IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/eco_picture.tcl \
-		> $(ECO_PNR_DIR)/final_picture.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/final_picture.log; exit 1; }
+	@$(KLAYOUT_PYTHON) flow/eco_picture.py $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/changes.tsv $@ $(CELL_LEFS) \
+		> $(ECO_PNR_DIR)/final_picture.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/final_picture.log; rm -f $@; exit 1; }
 
 # SIGN-OFF OF REVISION 2
 # The frozen table of the configuration is written by flow/eco_frozen.py from the

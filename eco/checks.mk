@@ -89,3 +89,18 @@ eco-handoff-equiv: $(ECO_STAMP) eco-synth
 
 eco-checks: eco-own-checks eco-handoff-checks
 endif
+
+# WRITE-BACK PATHS
+# Setup at SS and hold at FF of the paths that revision 2 added, from its hand-off views.
+.PHONY: eco-write-back-path
+eco-write-back-path: $(foreach corner,SS FF,$(ECO_ANALYSIS_DIR)/write_back_$(corner).txt)
+	@cat $^ | tee $(ECO_ANALYSIS_DIR)/write_back.txt
+
+$(ECO_ANALYSIS_DIR)/write_back_%.txt: $(ECO_HANDOFF_DIR)/$(TOP).v $(ECO_HANDOFF_DIR)/$(TOP)_%.spef $(FUNC_SDC) \
+		scripts/write_back_path.tcl
+	@mkdir -p $(ECO_ANALYSIS_DIR)
+	@CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" NETLIST=$(ECO_HANDOFF_DIR)/$(TOP).v SPEF_FILE=$(ECO_HANDOFF_DIR)/$(TOP)_$*.spef \
+		SDC_FILE=$(FUNC_SDC) TOP=$(TOP) $(STA) -exit -no_init scripts/write_back_path.tcl \
+		> $(ECO_ANALYSIS_DIR)/write_back_$*.log 2>&1 || { tail -n 5 $(ECO_ANALYSIS_DIR)/write_back_$*.log; exit 1; }
+	@grep '^PATH ' $(ECO_ANALYSIS_DIR)/write_back_$*.log > $@
+	@test $$(wc -l < $@) -eq 4 || { echo "write-back paths $*: expected 4 lines" >&2; rm -f $@; exit 1; }

@@ -266,7 +266,11 @@ operation, limits and mode changes, and budgets worked together.
        clock (about two per chain for the ``clk_half`` flops of
        ``te_regs``), with the order rules kept and the hops repaired for
        hold in both modes.
-     - The revision 2 sign-off run and its floorplan and scan check.
+     - Run 51 (``runs/48_revision2_eco.rst``): 169 new flops, 33 in
+       ``te_regs`` and 34 a slice with the timing fallback, give chains of
+       487 and 488 flops, and the floorplan and scan check, the scan shift
+       through every chain of the ECO netlist and the hand-off scan by the
+       new chain file pass; hold passes in both modes at every corner.
    * - DR-15
      - Timing repair upsizes an existing driver, such as a ``lost_count``
        flop whose output now also drives the subtractor. In ASAP7 a larger
@@ -277,8 +281,10 @@ operation, limits and mode changes, and budgets worked together.
        stage writes each moved or resized existing cell under ``except``
        with its reason, and a goal of the revision 2 configuration bounds
        the cells moved.
-     - The revision 2 sign-off run and its floorplan and scan check, with
-       the cells moved and resized in its run record.
+     - Run 51: each ECO stage holds every base cell and every net that no
+       new cell touches, so repair buffers and sizes new cells only. The
+       frozen check passes with 0 cells moved and 0 resized, and the
+       goals bound both at 0.
 
 Run 47 ran these benches on release 1.3's RTL as well. There the checks
 of DR-11 fail in ``test=reset_quarter``, those of DR-12 in
@@ -286,8 +292,7 @@ of DR-11 fail in ``test=reset_quarter``, those of DR-12 in
 ``test=reset_core``, and five of the six saturation cases of DR-13 fail.
 The write-backs around a ``clk_core`` reset, the write-back in flight at a
 ``clk_half`` reset and the reads right behind a write with the slice clocks
-gated pass on both revisions, so they do not tell the revisions apart. The
-revision 2 sign-off run has no record yet, so DR-14 and DR-15 stay open.
+gated pass on both revisions, so they do not tell the revisions apart.
 
 Checked with no fault: the value stays stable while any slice can use it
 (write fires at least 6 ns apart), a drop in the cycle in which a write-back

@@ -21,7 +21,8 @@ write to ``LOSTn`` does to the loss count, in a hold on read acceptance after
 such a write, and in the ``ID`` value (see Loss counts). It is built as a
 functional ECO on release 1.3's routed database (see Revision 2 build).
 The physical figures below come from release 1.3 and earlier runs, each
-named with its run, and none is from the ECO database yet.
+named with its run. Those of the ECO database are run 51's
+(``runs/48_revision2_eco.rst``).
 
 Units
 -----
@@ -1034,7 +1035,9 @@ FF.
   into slice 3 the launch clock arrives at 337 ps and the capture clock at
   248 ps (run 45 at SS, read again from its sign-off parasitics). The
   increment, the clamp and the drop's select follow in the next cycle, on
-  ``clk_core`` paths inside the slice.
+  ``clk_core`` paths inside the slice. In run 51 the crossing keeps
+  +112.9 ps of setup at SS and the slice's path +87.6 ps (``make
+  eco-write-back-path``).
 - Hold is repaired to 10 ps on the paths inside the block and to 20 ps on
   the paths from and to the ports. The 10 ps cover the gap between the
   flow's estimates and the sign-off extraction (run 09 kept +5.9 ps at FF).

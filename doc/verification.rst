@@ -523,10 +523,9 @@ Revision 1 against the revision 2 benches
 
 Run 47 (``runs/47_revision1_bench.rst``) ran the twelve bench runs and the
 saturation bench on release 1.3's RTL, to see the new checks fail there,
-and on the revision 2 RTL. Its revision 2 figures are from the RTL patch as
-it stood for that record, before the keep attributes on the prefix trees
-and the full flags formed from ``lost_base``. On release 1.3 every run fails on ``ID``, and
-these fail on the loss count as well:
+and on the revision 2 RTL, with the final patches (the record gives their
+checksums). On release 1.3 every run fails on ``ID``, and these fail on the
+loss count as well:
 
 .. list-table::
    :header-rows: 1
@@ -535,10 +534,10 @@ these fail on the loss count as well:
      - Errors
      - Failing checks besides ``ID``
    * - ``overflow``
-     - 62
-     - each write-back with a loss run on both sides, the sums against the
-       stream on each core, the four reads right behind a write with the
-       slice clock running, and ``axi_arready`` after a ``LOSTn`` write
+     - 130
+     - each write-back with a loss run on both sides (45), the reads of the
+       carry rounds (72), the four reads right behind a write with the slice
+       clock running, and ``axi_arready`` after a ``LOSTn`` write (8)
    * - ``axi``
      - 130
      - ``axi_arready`` after each of the 129 ``LOSTn`` writes
@@ -562,16 +561,19 @@ right after a ``clk_core`` reset, the write-back in flight at a
 right behind a write with the slice clocks gated, and single-bit writes to
 a count of 0.
 
-On the revision 2 RTL all twelve runs pass, in the sign-off command and in
-the RTL simulator, as does ``make eco-function``. Under overload 74
-write-backs were made, 45 of them with a loss run on both sides. The
-saturation bench passes its six cases, and the model's 74 tests pass.
+The bench prints its first 80 errors only, so the counts of the overflow
+run come from a copy without that limit. On release 1.3 the end-of-run sum
+of the overflow run is skipped, because the clearing write breaks the
+carry rounds' bookkeeping. On the revision 2 RTL all twelve runs pass, in
+the sign-off command and in the RTL simulator, as does ``make
+eco-function``. The saturation bench passes its six cases, and the model's
+74 tests pass.
 
 Coverage and mutants of revision 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's coverage and mutant checks on the revision 2
-configuration, from run 47:
+configuration, in the sign-off run of run 51 on the final patches:
 
 .. list-table::
    :header-rows: 1
@@ -580,30 +582,35 @@ configuration, from run 47:
      - Result
      - Limit
    * - lines
-     - 98.5% (590 of 599)
+     - 98.5% (580 of 589)
      - 90%
    * - branches
-     - 96.0% (240 of 250)
+     - 96.1% (244 of 254)
      - 90%
    * - mutants, all
-     - 73.3% (22 of 30), fails
+     - 83.3% (25 of 30), fails
      - 85%
    * - mutants, control
-     - 95% (19 of 20)
+     - 100% (20 of 20)
      - 70%
 
-The mutant check fails. The one new line left uncovered is the branch for a
-sum above ``0xFFFF_FFFF``, which only a count near saturation reaches, and
-the saturation bench, which reaches it, cannot count for the sign-off
-command. Of the eight survivors of the full draw, four are in the carry
-logic of the new count (mutants 0, 20, 26 and 30, in ``lost_generate``,
-``lost_upper_ones`` and ``lost_count_ones``), and counts past 4095 and the
-single-bit writes did not kill them. Three change the skid admission
-arithmetic and one holds slice 1's clock request on, as release 1.3's
-survivors did. Mutant 109 of the control draw removes the reset of the held
-trigger request, like release 1.3's mutant 108. Mutant 23, a propagate of
-slice 2's subtraction stuck at 1, survived the first draw on this RTL and is
-now killed by the gated write of ``0xA000`` with strobes ``0010`` on core 2.
+The mutant check fails and stands in ``signoff/pending``. The first run on
+the final RTL caught 23 of 30. The carry rounds of ``+test=overflow`` then
+caught the two survivors in the increment trees of ``lost_base``: a
+write-back that leaves the difference at -1, with a drop at the sampling
+edge and in the request cycle, takes the carry through every bit of both
+increments. Five survive:
+
+- a term of slice 0's difference tree (``lost_generate``, level 1, bit 30)
+  that is 1 only when the count has bit 29 set, 2\ :sup:`29` drops away,
+- three mutants of the skid admission arithmetic that release 1.3 had as
+  well, which no bench run has reached since release 1.0 (run 08),
+- slice 1's clock request held on, which changes no port output that we
+  know of. That is reasoning, not a proof.
+
+The one new line left uncovered is the branch for a sum above
+``0xFFFF_FFFF``, which only a count near saturation reaches, and the
+saturation bench, which reaches it, cannot count for the sign-off command.
 
 Weaknesses
 ----------
@@ -641,9 +648,8 @@ Weaknesses
   write-back meet a drop and a reset at once.
 - The benches check the loss count against the rule written into them. The
   model's loss count is exercised only by its unit tests.
-- The mutant check of revision 2 fails at 22 of 30 against 26 (run 47),
-  with four survivors in the carry logic of the new count that no test at
-  the ports has killed yet.
+- The mutant check of revision 2 fails at 25 of 30 against 26 (run 51);
+  the five survivors are listed above.
 - A write-back in flight at a ``clk_half`` reset passes with either outcome,
   and run 47 saw only the one in which it lands. The outcome in which the
   reset zeroes the value before the slice takes it was not reached.

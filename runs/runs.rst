@@ -359,6 +359,51 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,040
+   * - 47 revision 2 benches on release 1.3's RTL (record 47)
+     - ``23db6e2``
+     - RTL simulation: every run fails on release 1.3, passes on revision 2
+     - not run
+     - not run
+     - not run
+     - none
+     - none
+     - none
+   * - 48 revision 2 ECO, value straight into the count (record 48)
+     - trial
+     - routed, sign-off run: slack, slew, port buffers fail
+     - -98.9 (sign-off)
+     - -1,396 (sign-off)
+     - +4.8 (flow)
+     - 0
+     - 0
+     - 5,420.8
+   * - 49 revision 2 ECO, difference registered in each slice (record 48)
+     - trials
+     - placement; routed with keep on all trees
+     - -190.7 (flow, routed)
+     - -16,927 (flow)
+     - +4.5 (flow)
+     - 0
+     - not run
+     - not read
+   * - 50 revision 2 ECO, cones at their registers (record 48)
+     - trials
+     - routed with keep on one tree; two routes left 1,481 and 1,330 violations
+     - -336.8 (flow, ``clk_half``)
+     - -5,764 (flow)
+     - +4.5 (flow)
+     - 0
+     - not run
+     - not read
+   * - 51 revision 2 ECO (record 48)
+     - ``7d932b7``
+     - SIGNOFF OPEN (mutants pending)
+     - +22.5
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 5,524.3
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
 with ``--record`` (last on run 45), and its record check holds later runs to

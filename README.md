@@ -14,58 +14,85 @@ testbench, constraints for the functional and shift modes, the flow from
 synthesis to GDS, the sign-off configuration, hand-off views, documents and run
 records.
 
-<img src="runs/final.png" alt="Routed layout of centaurus_te" width="220">
+<img src="runs/revision2.png" alt="Placement of revision 2, ECO cells marked" width="220">
 
-The routed block, 102 x 184 um: four core bands from north to south, each with
-its slice logic against the west pins and its four macros in a row, and the
-funnel and export along the east edge.
+The block, 102 x 184 um, as revision 2 places it: four core bands from north
+to south, each with its slice logic against the west pins and its four macros
+in a row, and the funnel and export along the east edge. The cells that the
+ECO of revision 2 added are red and its new flops yellow, over release 1.3's
+cells in grey (`runs/revision2.png`; release 1.3's routed layout is
+`runs/final.png`).
 
-## Results: release 1.3
+## Results: revision 2
 
-This is release 1.3. Its figures come from the routed database of commit
-`69e54b4` (run 45, `runs/36_idle_clock.rst`), which differs from release
-1.2 (run 28, commit `49a47d1`) in the clock tree and the steps after
-routing: the clock unit's never-gated registers hang on lines of delay cells,
-the routed tree is evened by the router's own step, the gate behind a
-clock's latest pin is sized up, and hold is repaired again after routing.
-Later commits change the documents, the run records and two comments in the
-flow and the constraints, and the clean clone below rebuilt the same DEF. The database gives **SIGNOFF PASS** from the sign-off
-command with both goals, the figures are recorded in `runs/signoff.csv`, and
-the project's own checks and every hand-off check pass on it. `make signoff`
-in a clean clone of commit `35a3963`, with an empty home folder, rebuilt the
-same database to the same DEF (MD5 `95709e7e892590d4077c830489100e5e`) and
-gave the same verdict and figures in 66 minutes (`runs/46_release.rst`).
-Every figure below is from run 45 unless the row names another run.
-Releases 1.0 (run 11), 1.1 (run 24) and 1.2 (run 28) stay in the runs table.
+Revision 2 changes what a write to `LOSTn` does: it subtracts the written
+value from the loss count instead of clearing it, down to zero, with a drop
+in the same cycle still counted, and a read accepted after the write returns
+the new count. `ID` reads `0x5445_0210`. Everything else at the ports is
+release 1.3's (`doc/interface.rst`, Loss counts). It is built as a functional
+ECO on release 1.3's routed database (run 45), which stays frozen: the RTL
+change is a patch in `eco/` that make applies to a copy, and a scripted stage
+copies the changed cones into run 45's database with every base cell held
+(`runs/48_revision2_eco.rst`).
 
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +79.6 ps | sign-off, run 45 |
-| Hold at SS, TT and FF, both modes | 0 ps | +4.8 ps (func and shift, FF); +19.3 ps (func, SS) | sign-off, run 45 |
-| Uncertainty, port budgets, derates | as specified | sdc and constrained pass; AXI and sideband budgets against `clk_half_out` at its pin | sign-off, run 45 |
-| Crossings at their real ratio | no false path | 12 exceptions, on reset and scan pins only | sign-off, run 45 |
-| Skew within each domain, registers and macro clock pins | 80 ps | 21.2 / 39.3 / 4.7 ps (core / half / quarter) | `make clock-report`, run 45 |
-| Skew at crossing register pairs | 80 ps | 61.6 ps worst | `make clock-report`, run 45 |
-| Insertion delay, `clk_core` | 350 ps | 305.2 ps | `make clock-report`, run 45 |
-| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 370.4 / 336.7 ps | `make clock-report`, run 45 |
-| Idle standard-cell power | 15% of full load | 3.29% (0.539 of 16.386 mW) | `make power-ratio`, run 45 |
-| SLVT share | 28% of cells | 0% | `make vt-mix`, run 45 |
-| Outline | 1:1.8, long edges west and east | 102.06 x 183.60 um (1.799) | `make check-floorplan`, run 45 |
-| Die area (goal) | 18,740 um2 | 18,738 um2 | sign-off goals, run 45 |
-| Starting utilization | 53% | 52.9% | `make check-floorplan`, run 45 |
-| Routing layers | signals M1 to M7, supply M8 and M9 | met | sign-off and floorplan check, run 45 |
-| Static IR drop, 2.0 mW per macro | 3% per rail | VDD 0.73%, VSS 0.68% | sign-off, run 45 |
-| Export bandwidth, sustained (goal) | 4.0 GB/s | 4.00 GB/s | bench `+test=sustained`, run 45 |
-| Retire to FIFO write, no spill | 8 cycles | 5 to 6 cycles over 37,384 groups | `make fifo-latency` on the RTL |
-| Coverage | 90% lines and branches | 98.6% / 95.8% | sign-off, run 45 |
-| Mutants | 85% of 30, 70% of 20 | 86.7% / 95% | sign-off, run 45 |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS pass | sign-off, run 45 |
-| Size | about 48,000 instances (estimate) | 27,054 cells at synthesis, 32,312 placed | sign-off, run 45 |
+The figures below come from run 51, the ECO database of commit `7d932b7`
+(DEF MD5 `62be99e724c161b3d51dccffdd31aeda`), against run 45. The sign-off
+command gives **SIGNOFF OPEN** on it: every check passes but the mutant
+check, 25 of 30 against 26, which stands in `signoff/pending` with its
+reasons, so revision 2 is not signed off. Release 1.3 (run 45, commit
+`69e54b4`) keeps its SIGNOFF PASS and stays the frozen base: make still
+rebuilds it to DEF MD5 `95709e7e892590d4077c830489100e5e`.
+
+| Target (specification) | Limit | Revision 2, run 51 | Release 1.3, run 45 | Source |
+|---|---|---|---|---|
+| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +22.5 ps | +79.6 ps | sign-off |
+| Hold at SS, TT and FF, both modes | 0 ps | +4.7 ps (func and shift, FF); +20.0 ps (func, SS) | +4.8 ps; +19.3 ps | sign-off |
+| Uncertainty, port budgets, derates | as specified | sdc and constrained pass | the same | sign-off |
+| Crossings at their real ratio | no false path | 12 exceptions, on reset and scan pins only | the same | sign-off |
+| Skew within each domain, registers and macro clock pins | 80 ps | 38.2 / 38.7 / 4.1 ps (core / half / quarter) | 21.2 / 39.3 / 4.7 ps | `make eco-own-checks`, `make clock-report` |
+| Skew at crossing register pairs | 80 ps | 67.7 ps worst | 61.6 ps | the same |
+| Insertion delay, `clk_core` | 350 ps | 322.4 ps | 305.2 ps | the same |
+| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 370.2 / 337.2 ps | 370.4 / 336.7 ps | the same |
+| Idle standard-cell power | 15% of full load | 3.48% (0.584 of 16.785 mW) | 3.29% (0.539 of 16.386 mW) | `make eco-power-ratio`, `make power-ratio` |
+| SLVT share | 28% of cells | 0% | 0% | `make eco-vt-mix`, `make vt-mix` |
+| Outline | 1:1.8, long edges west and east | 102.06 x 183.60 um (1.799) | the same | floorplan check |
+| Die area (goal) | 18,740 um2 | 18,738 um2 | 18,738 um2 | sign-off goals |
+| Starting utilization | 53% | 52.9% (release 1.3's floorplan) | 52.9% | floorplan check |
+| Routing layers | signals M1 to M7, supply M8 and M9 | met | met | sign-off and floorplan check |
+| Static IR drop, 2.0 mW per macro | 3% per rail | VDD 0.73%, VSS 0.68% | VDD 0.73%, VSS 0.68% | sign-off |
+| Export bandwidth, sustained (goal) | 4.0 GB/s | 4.00 GB/s | 4.00 GB/s | bench `+test=sustained` |
+| Retire to FIFO write, no spill | 8 cycles | 5 to 6 cycles over 40,813 groups | 5 to 6 over 37,384 | `make eco-fifo-latency`, `make fifo-latency`, on the RTL |
+| Coverage | 90% lines and branches | 98.5% / 96.1% | 98.6% / 95.8% | sign-off |
+| Mutants | 85% of 30, 70% of 20 | **83.3%** / 100%, pending | 86.7% / 95% | sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS pass | the same | sign-off |
+| Size | about 48,000 instances (estimate) | 30,253 cells at synthesis, 37,045 placed | 27,054 and 32,312 | sign-off, the DEF |
+| ECO size (goals) | added at most twice the synthesized growth (6,398), none moved or resized | 5,117 added, 384 removed, 0 moved, 0 resized | - | sign-off frozen check and goals |
+| Power at full load | - | 68.61 mW | 68.18 mW | sign-off |
 
 Figures on macro paths and macro power rest on the macro's typical-only
 timing view and are estimates.
 
 ## Closed and open
+
+Closed in revision 2:
+
+- A write to `LOSTn` subtracts the written value, so software that reads
+  the count and writes back what it read loses no drop between the read and
+  the write, nor the one in the landing cycle (`doc/interface.rst`). The
+  bench checks the sum of the reads against the drops on all four cores
+  under overload, the read one `clk_half` cycle behind a write, write-backs
+  in and right after each domain's reset, partial strobes and, in a
+  saturation bench of its own, the saturated cases; every such check fails
+  on release 1.3's RTL (`runs/47_revision1_bench.rst`).
+- The ECO is a scripted stage on run 45's database: 135 changed register
+  inputs and 169 new flops, 5,117 cells added and 384 removed, none of
+  release 1.3's cells moved or resized, ports, pins, outline, placement and
+  clock tree kept under the frozen check (`runs/48_revision2_eco.rst`).
+  Each slice registers its difference at the edge that samples the toggle,
+  the plan's fallback, because the value's path placed at -237.5 ps without
+  it (run 48).
+- The review findings DR-11 to DR-15 each have a test or a run
+  (`doc/design_review.rst`).
 
 Closed in release 1.3:
 
@@ -139,12 +166,31 @@ Closed in earlier releases:
 
 Open:
 
-- Two of run 11's figures are met by a narrow margin: idle power 3.288%
-  against 3.295% (0.53872 of 16.38563 mW against 0.53478 of 16.23168 mW),
-  and `clk_half` skew 39.3 ps against 40.2. Both rest on the trim of the
+- Revision 2 is not signed off: its mutant check catches 25 of 30 against
+  26 (`signoff/pending`). Of the five survivors, one acts only when a count
+  has bit 29 set, three are release 1.3's skid admission survivors and one
+  holds a slice's clock request on, which changes no port output that we
+  know of.
+- The ECO routes every signal net again, because routing only the touched
+  nets did not converge (run 48). The clock nets are routed again too, so
+  `clk_core` skew grew from 21.2 to 38.2 ps and its insertion delay from
+  305.2 to 322.4 ps, within their limits. Release 1.3's routed evening of
+  the tree moves tree cells, which the frozen check keeps.
+- The function match of base nets in the ECO rests on random simulation;
+  the sign-off equivalence checks prove the result as a whole.
+- The saturated loss count is checked only by a bench that forces the count
+  and by the model's tests, not by the sign-off command's benches.
+
+- In release 1.3, two of run 11's figures are met by a narrow margin: idle
+  power 3.288% against 3.295% (0.53872 of 16.38563 mW against 0.53478 of
+  16.23168 mW), and `clk_half` skew 39.3 ps against 40.2. Revision 2 takes
+  idle power to 3.48% (0.584 of 16.785 mW), well within its 15% limit. Its
+  33 new registers in `te_regs` sit on the free-running `clk_half`, and its
+  clock nets were routed again; the rise has not been split between the two. Both rest on the trim of the
   delay lines and on the router's evening, which is the router's own step
   and a black box to the flow (`runs/36_idle_clock.rst`).
-- Hold at FF is +4.8 ps in both modes, 1.5 ps less than in run 28. The
+- Hold at FF is +4.7 ps in both modes in revision 2 and +4.8 ps in release
+  1.3, 1.5 ps less than in run 28. The
   evening of the routed tree moves leaf clocks after hold was repaired on
   the estimate, and hold is repaired again after routing to 5 ps only: the
   full 10 and 20 ps there put hold cells on retire port paths, which switch
@@ -165,7 +211,7 @@ Open:
 - The block is 43% below the 48,000-instance estimate at every record width
   (run 01: 27,160 cells at synthesis; run 45: 32,312 placed). It is not
   padded.
-- Five mutants survive that no legal input reaches (run 08).
+- Five mutants of release 1.3 survive that no legal input reaches (run 08).
 - Every simulation is zero-delay. A `clk_half` or `clk_quarter` register there
   sees a `clk_core` register's new value at a shared edge, where the hardware
   sees the old one. The design tolerates either.
@@ -183,7 +229,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's unit tests, the function checks of the sign-off command
 (design, bench and mutants), the flow through placement, equivalence of the
 placed netlist with the RTL, the floorplan and scan check, and the sign-off
-command's early run on the placed design.
+command's early run on the placed design. For revision 2 it applies the
+patches of `eco/`, runs the patched model's tests, the lock, design and bench
+checks of `signoff/centaurus_te_eco.toml` and the saturation bench.
 
 | Target | What it does |
 |---|---|
@@ -197,11 +245,17 @@ command's early run on the placed design.
 | `make handoff-scan` | scan shift through every chain of the hand-off netlist by its chain file |
 | `make trial-top` | a small top routed against the abstract |
 | `make trial-timing` | the timing models at a trial top against flat timing, port by port |
-| `make signoff` | everything to GDS, the whole sign-off run, the own checks, the hand-off views, their read-back, equivalence and scan shift |
+| `make signoff` | release 1.3 and then revision 2: everything to GDS, both sign-off runs, the own checks, the hand-off views, their read-back, equivalence and scan shift, of each |
 | `make hold-classes`, `make cluster-hold`, `make ir-layers` | hold repair cells by path class, hold under a cluster clock, IR drop by layer |
 | `make south-ports`, `make drc-markers` | worst slack of each AXI and sideband group per corner, the supply via DRC markers by the cut they sit on |
 | `make readback-ports` | every port endpoint timed again from the hand-off views against sign-off's slack, at each corner |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
+| `make eco-tree`, `make eco-synth` | the frozen sources with the patches of `eco/` applied in `build/eco/tree`, and their synthesis by the same script |
+| `make eco-route` | the ECO of revision 2 on release 1.3's routed database: plan, placement, routing, both modes' repair, fill, GDS and picture in `build/eco/pnr` |
+| `make eco-checks` | the own checks, hand-off views and their checks on the revision 2 database, in `build/eco` |
+| `make eco-signoff` | the ECO, its frozen table held to the committed one, the sign-off run of revision 2 and `eco-checks` |
+| `make eco-function`, `make eco-saturation` | the lock, design and bench checks of revision 2; the saturation bench |
+| `make eco-write-back-path` | setup at SS and hold at FF of the paths that revision 2 added, from its hand-off views |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a
 link to a cache folder.

@@ -108,7 +108,7 @@ Closed in release 1.3:
   25.6 to 21.2 ps (run 11: 24.2) and `clk_half` skew from 43.4 to 39.3 ps
   (40.2); `clk_quarter` stays at 4.7 ps (5.8). The `clk_core` insertion
   keeps 44.8 ps under its limit and the worst crossing pair 18.4 ps under
-  its own. `signoff/pending` is empty.
+  its own. `signoff/pending` was empty then.
 
 Closed in release 1.2:
 

@@ -87,7 +87,52 @@
  
    function automatic void release_reset(int domain);
      int released = cycle + 1;
-@@ -1790,6 +1818,260 @@
+@@ -1294,6 +1322,7 @@
+   int latency_from = -1;
+   int latency_to = -1;
+   int latency_worst = 0;
++  int even_starts [$];                        // enables from idle with a group on every bus in every cycle
+ 
+   function automatic string describe(event_t item);
+     case (item.kind)
+@@ -1618,6 +1647,36 @@
+     return 1'b0;
+   endfunction
+ 
++  // Every slice samples TRACE_EN on the same clk_core edge, whether its
++  // clock was gated or not, so after an enable from idle the four streams
++  // must begin with groups retired in the same cycle.
++  function automatic void check_even_starts();
++    foreach (even_starts[number]) begin
++      int start = even_starts[number];
++      int first [CORES];
++      for (int core = 0; core < CORES; core++) begin
++        int retired = 0;
++        first[core] = -1;
++        for (int index = 0; index < groups[core].size(); index++)
++          if (groups[core][index].retire >= start && groups[core][index].retire < start + SETTLE)
++            retired++;
++        if (retired != SETTLE)
++          fail($sformatf("core %0d: %0d groups in the %0d cycles after the enable at %0d, expected one in each",
++                         core, retired, SETTLE, start));
++        for (int place = 0; place < traced[core].size(); place++)
++          if (groups[core][traced[core][place]].retire >= start) begin
++            first[core] = groups[core][traced[core][place]].retire;
++            break;
++          end
++        if (first[core] < 0 || first[core] >= start + SETTLE)
++          fail($sformatf("core %0d: no group traced within %0d cycles of the enable at %0d", core, SETTLE, start));
++        else if (first[core] != first[0])
++          fail($sformatf("core %0d: the first group traced after the enable at %0d retired at %0d, core 0's at %0d",
++                         core, start, first[core], first[0]));
++      end
++    end
++  endfunction
++
+   function automatic void check_flushes();
+     int previous = -1;
+     foreach (flush_done[index]) begin
+@@ -1790,6 +1849,260 @@
      end
    endfunction
  
@@ -348,7 +393,7 @@
    // TESTS
  
    string test_name = "random";
-@@ -1892,27 +2174,52 @@
+@@ -1892,27 +2205,52 @@
    endtask
  
    task automatic test_overflow();
@@ -418,7 +463,7 @@
  
      // drain, then one core at a time into a loss with a record still open
      for (int core = 0; core < CORES; core++)
-@@ -1932,16 +2239,27 @@
+@@ -1932,16 +2270,27 @@
      for (int core = 0; core < CORES; core++)
        traffic[core] = OFF;
      wait_cycles(100);
@@ -450,7 +495,7 @@
    endtask
  
    // One core alone overflows its FIFO, so the funnel drains it at the full
-@@ -1981,6 +2299,8 @@
+@@ -1981,6 +2330,8 @@
    task automatic test_reset(int domain);
      logic [31:0] data;
      logic [1:0] response;
@@ -459,7 +504,7 @@
      write_register(SYNC_PERIOD, 32'h20);
      write_register(CLOSE_CYCLES, 32'h40);
      start_trace();
-@@ -1996,19 +2316,51 @@
+@@ -1996,19 +2347,51 @@
      if (domain == 1)
        start_trace();
      traffic_on(600);
@@ -516,7 +561,7 @@
        end
        1: begin
          axi_arvalid = 1'b1;
-@@ -2060,15 +2412,44 @@
+@@ -2060,15 +2443,44 @@
        end
        default: begin
          release_reset(2);
@@ -566,7 +611,7 @@
      if (domain != 2) begin
        for (int core = 0; core < CORES; core++)
          traffic[core] = OFF;
-@@ -2077,9 +2458,15 @@
+@@ -2077,9 +2489,15 @@
        wait_idle(40000);
        traffic_on(600);
        wait_cycles(300);
@@ -582,7 +627,15 @@
        wait_cycles(400);
        lanes_quiet = 1'b0;
        expect_register(STATUS, 32'h0000_01f0, 32'hffff_ffff);
-@@ -2239,7 +2626,7 @@
+@@ -2152,6 +2570,7 @@
+     pulse_flush(1);
+     wait_flush_done(400);
+     set_trace(1'b1);
++    even_starts.push_back(write_accepted_at);
+     wait_cycles(300);
+     for (int core = 0; core < CORES; core++)
+       traffic[core] = OFF;
+@@ -2239,7 +2658,7 @@
      for (int core = 0; core < CORES; core++)
        expect_register(LOST0 + 12'(4 * core), 32'h0, 32'hffff_ffff);
      read_register(ID, data);
@@ -591,7 +644,7 @@
        fail($sformatf("ID reads 0x%08h", data));
  
      // read and write
-@@ -2336,10 +2723,19 @@
+@@ -2336,10 +2755,19 @@
      expect_register(CLOSE_CYCLES, 32'h0000_0021, 32'hff);
      rready_delay = 0;
  
@@ -614,7 +667,7 @@
      write_register(SYNC_PERIOD, 32'h10);
      start_trace();
      traffic_on(300);
-@@ -2634,7 +3030,7 @@
+@@ -2634,7 +3062,7 @@
      power_on();
      expect_register(STATUS, 32'h0000_01f0, 32'hffff_ffff);
      read_register(ID, id);
@@ -623,7 +676,7 @@
        fail($sformatf("ID reads 0x%08h, no record width to decode with", id));
      end else begin
        record_bytes = int'(id[7:0]);
-@@ -2667,7 +3063,7 @@
+@@ -2667,7 +3095,7 @@
        if (pending[core].size() != 0 && reset_assert.size() == 0)
          fail($sformatf("core %0d: %0d bytes of a part packet left at the end", core, pending[core].size()));
        if (lost_read[core] >= 0 && lost_read[core] != lost[core])
@@ -632,6 +685,18 @@
                         core, lost_read[core], lost[core]));
        $display("core %0d: %0d groups, %0d traced, %0d events, %0d records, %0d lost",
                 core, groups[core].size(), traced[core].size(), events[core].size(),
+@@ -2683,6 +3111,11 @@
+     if (words.size() != 0)
+       fail($sformatf("%0d lane words of a part record left at the end", words.size()));
+     check_flushes();
++    if (test_name == "enable") begin
++      check_even_starts();
++      if (even_starts.size() == 0)
++        fail("no enable from idle was checked for an even start");
++    end
+     $display("drain tails checked: %0d", tail_checks);
+     check_fifo_latency();
+     if (test_name == "latency") begin
 --- a/tb/loss_count_tb.sv
 +++ b/tb/loss_count_tb.sv
 @@ -0,0 +1,413 @@

@@ -240,12 +240,14 @@ expected 7``). These survive:
   not either.
 - 30 holds slice 1's clock request on, as release 1.3's 25 did. A slice
   whose clock runs when it could stop changes no output that the bench
-  checks exactly, and we found none that it could.
+  checks exactly, and we found none that it could. The third round below
+  found one and catches it.
 
 Open and not checked
 --------------------
 
-- The mutant bar of 26 of 30 is not met (25 of 30).
+- The mutant bar of 26 of 30 is not met in this round (25 of 30). The third
+  round below meets it.
 - The landing cycle that the carry rounds aim at is measured in the run,
   not taken from the specification, and the four combinations of drop and
   no drop were confirmed by a scratch copy of the bench that printed the
@@ -262,3 +264,108 @@ Open and not checked
   at 16-byte records.
 - ``lock`` was not applicable in the private copy in which the figures above
   were made, and passed in ``make eco-function`` on the repository.
+
+Third round
+-----------
+
+Mutant 30 holds ``toggle_pending`` of slice 1 at 1, so the clock request of
+slice 1 never falls and its gate stays open. With trace disabled and the
+slices idle, the gates of the other slices are closed. A write that sets
+``TRACE_EN`` raises the request at once, but the gate enable is a register,
+so a gated slice first samples ``TRACE_EN`` and its retire bus one
+``clk_core`` edge later than a slice whose gate is open. Under the mutant
+core 1 therefore starts its stream with the group of one cycle earlier than
+the other three cores. The bench accepted that because a group next to an
+enable may be traced or not.
+
+We also followed the toggles. A flush or a ``LOSTn`` write is sampled one
+``clk_core`` cycle earlier in slice 1, but the subtraction lands before the
+next read of ``LOSTn`` can be accepted in both cases, and the earlier rise
+of ``DRAINING`` during a flush with trace disabled is left open by the
+specification. Neither was used.
+
+The enable run now keeps the enable from idle that follows the flush with
+trace disabled, while every core retires a group in every cycle. At the end
+of the run each core must have a group in each of the 16 cycles after the
+write, and the first traced group of every core must have retired in the
+same cycle as that of core 0. The check rests on the four slices being
+alike, since the interface specification does not give the cycle in which
+capture starts. The check adds no simulated time, and the twelve runs take
+2.3 s together as before. Mutant 30 fails the enable run. There the write
+is accepted at cycle 5802, and cores 0, 2 and 3 start with the group retired
+at 5804, core 1 with that of 5803:
+
+.. code-block:: text
+
+   ERROR cycle 8704: core 1: the first group traced after the enable at 5802 retired at 5803, core 0's at 5804
+
+The figures come from ``signoff run signoff/centaurus_te_eco.toml --only
+lock,design,bench,coverage,mutants --out build/eco/signoff/function -j 4``
+in a private copy of commit ``333c39f`` with the new bench patch. The RTL
+and model patches are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - SHA-256
+   * - ``eco/rtl.patch``
+     - ``f2b799948ca1``
+   * - ``eco/bench.patch``
+     - ``e6291139b18b``
+   * - ``eco/model.patch``
+     - ``8b973f6b690a``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second round
+     - Third round
+     - Bar
+   * - bench runs
+     - 12 of 12 pass
+     - 12 of 12 pass
+     - all
+   * - lines
+     - 98.5% (580 of 589)
+     - 98.5% (580 of 589)
+     - 90%
+   * - branches
+     - 96.1% (244 of 254)
+     - 96.1% (244 of 254)
+     - 90%
+   * - mutants, all
+     - 83.3% (25 of 30)
+     - 86.7% (26 of 30)
+     - 85% (26 of 30)
+   * - mutants, control
+     - 100% (20 of 20)
+     - 100% (20 of 20)
+     - 70% (14 of 20)
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 124 s
+   PASS  coverage     3 of 3 items passed, 128 s
+   FAIL  mutants      2 of 3 items passed, 327 s
+           fail pending/all: nothing fails under the pending row centaurus_te_eco:mutants:all: remove the row
+
+The item ``all`` now passes with ``86.667 % (at least 85), 26 of 30
+caught``. The mutant check still fails, only because the row
+``centaurus_te_eco:mutants:all`` in ``signoff/pending`` no longer matches a
+failure.
+
+Mutants 0, 16, 24 and 28 survive for the reasons given above. This round
+did not work on them.
+
+Open after the third round:
+
+- the row in ``signoff/pending``, which was left as it stands,
+- the new check on the netlists, since the gate-level runs were not part of
+  the command above,
+- ``lock``, which was not applicable in the private copy,
+- release 1.3, on which the new check was not run.
+
+The enable run also passed in the four-state RTL simulator, in a build
+without the FIFO write monitor.

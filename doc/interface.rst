@@ -240,6 +240,9 @@ Registers
   both low.
 - A write to ``CTRL`` that sets ``TRACE_EN`` while ``DRAINING`` is high
   starts capture at once. The new trace starts with a sync on every core.
+- Every core starts capture in the same ``clk_core`` cycle after a write
+  that sets ``TRACE_EN``, whether its slice clock was running or gated:
+  the first group traced on each core retired in that same cycle.
 
 Loss counts
 ~~~~~~~~~~~

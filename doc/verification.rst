@@ -573,7 +573,7 @@ Coverage and mutants of revision 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's coverage and mutant checks on the revision 2
-configuration, in the sign-off run of run 51 on the final patches:
+configuration, in the last sign-off run of run 51, on the final patches:
 
 .. list-table::
    :header-rows: 1
@@ -588,25 +588,25 @@ configuration, in the sign-off run of run 51 on the final patches:
      - 96.1% (244 of 254)
      - 90%
    * - mutants, all
-     - 83.3% (25 of 30), fails
+     - 86.7% (26 of 30)
      - 85%
    * - mutants, control
      - 100% (20 of 20)
      - 70%
 
-The mutant check fails and stands in ``signoff/pending``. The first run on
-the final RTL caught 23 of 30. The carry rounds of ``+test=overflow`` then
-caught the two survivors in the increment trees of ``lost_base``: a
-write-back that leaves the difference at -1, with a drop at the sampling
-edge and in the request cycle, takes the carry through every bit of both
-increments. Five survive:
+The first run on the final RTL caught 23 of 30. The carry rounds of
+``+test=overflow`` then caught the two survivors in the increment trees of
+``lost_base``: a write-back that leaves the difference at -1, with a drop at
+the sampling edge and in the request cycle, takes the carry through every
+bit of both increments. The third round caught slice 1's clock request held
+on: after ``TRACE_EN`` is set from idle, every core's first traced group must
+have retired in the same cycle as core 0's (``+test=enable``), and a slice
+whose gate never closes samples the enable one cycle early. Four survive:
 
 - a term of slice 0's difference tree (``lost_generate``, level 1, bit 30)
   that is 1 only when the count has bit 29 set, 2\ :sup:`29` drops away,
 - three mutants of the skid admission arithmetic that release 1.3 had as
-  well, which no bench run has reached since release 1.0 (run 08),
-- slice 1's clock request held on, which changes no port output that we
-  know of. That is reasoning, not a proof.
+  well, which no bench run has reached since release 1.0 (run 08).
 
 The one new line left uncovered is the branch for a sum above
 ``0xFFFF_FFFF``, which only a count near saturation reaches, and the
@@ -648,8 +648,8 @@ Weaknesses
   write-back meet a drop and a reset at once.
 - The benches check the loss count against the rule written into them. The
   model's loss count is exercised only by its unit tests.
-- The mutant check of revision 2 fails at 25 of 30 against 26 (run 51);
-  the five survivors are listed above.
+- Four mutants of revision 2 survive (run 51), listed above; the check
+  passes at 26 of 30.
 - A write-back in flight at a ``clk_half`` reset passes with either outcome,
   and run 47 saw only the one in which it lands. The outcome in which the
   reset zeroes the value before the slice takes it was not reached.

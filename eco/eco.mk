@@ -86,8 +86,10 @@ eco-plan: $(ECO_PNR_DIR)/plan.tsv
 $(ECO_PNR_DIR)/plan.sha256: $(PNR_DIR)/final.odb $(PNR_DIR)/clock_report.txt FORCE | eco-synth
 	$(call content_stamp,$@,$(ECO_SYNTH_NETLIST) $(ECO_BASE) flow/eco_netlist.py $(KIT_FILES),plan)
 
+# The plan is the same in every run, whatever the interpreter's hash seed; the seed is
+# pinned as well, since run 52 found an order of a set in it that moved a new cell.
 $(ECO_PNR_DIR)/plan.tsv: $(ECO_PNR_DIR)/plan.sha256
-	$(PYTHON) flow/eco_netlist.py --netlist $(ECO_SYNTH_NETLIST) --def $(PNR_DIR)/final.def \
+	PYTHONHASHSEED=0 $(PYTHON) flow/eco_netlist.py --netlist $(ECO_SYNTH_NETLIST) --def $(PNR_DIR)/final.def \
 		--lef $(TECH_LEF) $(CELL_LEFS) --cell-lef $(filter-out $(MACRO_LEF),$(CELL_LEFS)) --lib $(SLOW_LIBS) \
 		--chains $(PNR_DIR)/scan_chains.tsv --flops $(PNR_DIR)/scan_flops.tsv --arrivals $(PNR_DIR)/clock_arrivals.tsv \
 		--plan $@.new \

@@ -698,7 +698,7 @@ def main():
 
     def spread(movable):
         for round_index in range(40):
-            for name in movable:
+            for name in sorted(movable):
                 points = []
                 for net in cell_nets[name]:
                     for other in members[net]:

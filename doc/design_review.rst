@@ -266,7 +266,7 @@ operation, limits and mode changes, and budgets worked together.
        clock (about two per chain for the ``clk_half`` flops of
        ``te_regs``), with the order rules kept and the hops repaired for
        hold in both modes.
-     - Run 51 (``runs/48_revision2_eco.rst``): 169 new flops, 33 in
+     - Run 53 (``runs/48_revision2_eco.rst``): 169 new flops, 33 in
        ``te_regs`` and 34 a slice with the timing fallback, give chains of
        487 and 488 flops, and the floorplan and scan check, the scan shift
        through every chain of the ECO netlist and the hand-off scan by the
@@ -281,7 +281,7 @@ operation, limits and mode changes, and budgets worked together.
        stage writes each moved or resized existing cell under ``except``
        with its reason, and a goal of the revision 2 configuration bounds
        the cells moved.
-     - Run 51: each ECO stage holds every base cell and every net that no
+     - Run 53: each ECO stage holds every base cell and every net that no
        new cell touches, so repair buffers and sizes new cells only. The
        frozen check passes with 0 cells moved and 0 resized, and the
        goals bound both at 0.

@@ -21,7 +21,7 @@ write to ``LOSTn`` does to the loss count, in a hold on read acceptance after
 such a write, and in the ``ID`` value (see Loss counts). It is built as a
 functional ECO on release 1.3's routed database (see Revision 2 build).
 The physical figures below come from release 1.3 and earlier runs, each
-named with its run. Those of the ECO database are run 51's
+named with its run. Those of the ECO database are run 53's
 (``runs/48_revision2_eco.rst``).
 
 Units

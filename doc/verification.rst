@@ -573,7 +573,7 @@ Coverage and mutants of revision 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's coverage and mutant checks on the revision 2
-configuration, in the last sign-off run of run 51, on the final patches:
+configuration, in the sign-off run of run 53, on the final patches:
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +648,7 @@ Weaknesses
   write-back meet a drop and a reset at once.
 - The benches check the loss count against the rule written into them. The
   model's loss count is exercised only by its unit tests.
-- Four mutants of revision 2 survive (run 51), listed above; the check
+- Four mutants of revision 2 survive (run 53), listed above; the check
   passes at 26 of 30.
 - A write-back in flight at a ``clk_half`` reset passes with either outcome,
   and run 47 saw only the one in which it lands. The outcome in which the

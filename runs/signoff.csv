@@ -22,16 +22,16 @@ centaurus_te_eco,bench_idle_end_ns,2210
 centaurus_te_eco,bench_idle_start_ns,210
 centaurus_te_eco,bench_load_end_ns,1433
 centaurus_te_eco,bench_load_start_ns,429
-centaurus_te_eco,cell_area_um2,5524.33
+centaurus_te_eco,cell_area_um2,5517.77
 centaurus_te_eco,core_area_um2,17522.8
 centaurus_te_eco,die_area_um2,18738.2
 centaurus_te_eco,excepted_endpoints,80
 centaurus_te_eco,exceptions,12
-centaurus_te_eco,hold_slack_ns,0.004659
+centaurus_te_eco,hold_slack_ns,0.004663
 centaurus_te_eco,max_delays_ns,1
 centaurus_te_eco,period_ns,1
-centaurus_te_eco,power_mw,68.611
-centaurus_te_eco,setup_slack_ns,0.022475
+centaurus_te_eco,power_mw,68.604
+centaurus_te_eco,setup_slack_ns,0.020038
 centaurus_te_eco,synth_cells,30253
 centaurus_te_eco,timed_endpoints,36106
-centaurus_te_eco,wire_length_um,380487
+centaurus_te_eco,wire_length_um,377663

@@ -397,13 +397,31 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - not read
    * - 51 revision 2 ECO (record 48)
      - ``7d932b7``
-     - SIGNOFF OPEN (mutants pending)
+     - SIGNOFF OPEN (mutants 25 of 30)
      - +22.5
      - 0
      - +4.7
      - 0
      - 0
      - 5,524.3
+   * - 52 release run of ``7d932b7``, clean clone (record 52)
+     - ``7d932b7``
+     - release 1.3: SIGNOFF PASS, same DEF as 45; ECO: another DEF, stopped at the frozen table
+     - +79.6 (release 1.3)
+     - 0
+     - +4.8 (release 1.3)
+     - 0
+     - 0
+     - 5,040
+   * - 53 revision 2 ECO, plan in name order (record 48), release 2.0
+     - ``1f2ef75``
+     - SIGNOFF PASS, same DEF in a clean clone of ``9ddc415``
+     - +20.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 5,517.8
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
 with ``--record`` (last on run 45), and its record check holds later runs to

@@ -35,25 +35,30 @@ change is a patch in `eco/` that make applies to a copy, and a scripted stage
 copies the changed cones into run 45's database with every base cell held
 (`runs/48_revision2_eco.rst`).
 
-The figures below come from run 51, the ECO database of commit `7d932b7`
-(DEF MD5 `62be99e724c161b3d51dccffdd31aeda`), against run 45. The sign-off
-command gives **SIGNOFF OPEN** on it: every check passes but the mutant
-check, 25 of 30 against 26, which stands in `signoff/pending` with its
-reasons, so revision 2 is not signed off. Release 1.3 (run 45, commit
+The figures below come from run 53, the ECO database of commit `1f2ef75`
+(DEF MD5 `ab4a50203cfa46c3b77877b088b9bc33`), against run 45. The sign-off
+command gives **SIGNOFF PASS** on it, recorded in `runs/signoff.csv`, and
+the project's own checks and every hand-off check pass on it. A clean clone
+of commit `9ddc415` with an empty home folder rebuilt release 1.3 and the
+ECO to the same two DEFs in 10 min 33 s. The full `make signoff` of the
+clean clone of commit `7d932b7` (run 52) signed release 1.3 off again and
+then found the ECO's plan hanging on the interpreter's hash seed, which
+commit `1f2ef75` fixed (`runs/52_release.rst`); no full `make signoff`
+from a clean clone has run since that fix. Release 1.3 (run 45, commit
 `69e54b4`) keeps its SIGNOFF PASS and stays the frozen base: make still
 rebuilds it to DEF MD5 `95709e7e892590d4077c830489100e5e`.
 
-| Target (specification) | Limit | Revision 2, run 51 | Release 1.3, run 45 | Source |
+| Target (specification) | Limit | Revision 2, run 53 | Release 1.3, run 45 | Source |
 |---|---|---|---|---|
-| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +22.5 ps | +79.6 ps | sign-off |
-| Hold at SS, TT and FF, both modes | 0 ps | +4.7 ps (func and shift, FF); +20.0 ps (func, SS) | +4.8 ps; +19.3 ps | sign-off |
+| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +20.0 ps | +79.6 ps | sign-off |
+| Hold at SS, TT and FF, both modes | 0 ps | +4.7 ps (func and shift, FF); +20.2 ps (func, SS) | +4.8 ps; +19.3 ps | sign-off |
 | Uncertainty, port budgets, derates | as specified | sdc and constrained pass | the same | sign-off |
 | Crossings at their real ratio | no false path | 12 exceptions, on reset and scan pins only | the same | sign-off |
-| Skew within each domain, registers and macro clock pins | 80 ps | 38.2 / 38.7 / 4.1 ps (core / half / quarter) | 21.2 / 39.3 / 4.7 ps | `make eco-own-checks`, `make clock-report` |
-| Skew at crossing register pairs | 80 ps | 67.7 ps worst | 61.6 ps | the same |
-| Insertion delay, `clk_core` | 350 ps | 322.4 ps | 305.2 ps | the same |
-| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 370.2 / 337.2 ps | 370.4 / 336.7 ps | the same |
-| Idle standard-cell power | 15% of full load | 3.48% (0.584 of 16.785 mW) | 3.29% (0.539 of 16.386 mW) | `make eco-power-ratio`, `make power-ratio` |
+| Skew within each domain, registers and macro clock pins | 80 ps | 32.5 / 38.7 / 4.2 ps (core / half / quarter) | 21.2 / 39.3 / 4.7 ps | `make eco-own-checks`, `make clock-report` |
+| Skew at crossing register pairs | 80 ps | 65.5 ps worst | 61.6 ps | the same |
+| Insertion delay, `clk_core` | 350 ps | 316.9 ps | 305.2 ps | the same |
+| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 370.9 / 337.4 ps | 370.4 / 336.7 ps | the same |
+| Idle standard-cell power | 15% of full load | 3.49% (0.585 of 16.779 mW) | 3.29% (0.539 of 16.386 mW) | `make eco-power-ratio`, `make power-ratio` |
 | SLVT share | 28% of cells | 0% | 0% | `make eco-vt-mix`, `make vt-mix` |
 | Outline | 1:1.8, long edges west and east | 102.06 x 183.60 um (1.799) | the same | floorplan check |
 | Die area (goal) | 18,740 um2 | 18,738 um2 | 18,738 um2 | sign-off goals |
@@ -63,11 +68,11 @@ rebuilds it to DEF MD5 `95709e7e892590d4077c830489100e5e`.
 | Export bandwidth, sustained (goal) | 4.0 GB/s | 4.00 GB/s | 4.00 GB/s | bench `+test=sustained` |
 | Retire to FIFO write, no spill | 8 cycles | 5 to 6 cycles over 40,813 groups | 5 to 6 over 37,384 | `make eco-fifo-latency`, `make fifo-latency`, on the RTL |
 | Coverage | 90% lines and branches | 98.5% / 96.1% | 98.6% / 95.8% | sign-off |
-| Mutants | 85% of 30, 70% of 20 | **83.3%** / 100%, pending | 86.7% / 95% | sign-off |
+| Mutants | 85% of 30, 70% of 20 | 86.7% / 100% | 86.7% / 95% | sign-off |
 | DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS pass | the same | sign-off |
-| Size | about 48,000 instances (estimate) | 30,253 cells at synthesis, 37,045 placed | 27,054 and 32,312 | sign-off, the DEF |
-| ECO size (goals) | added at most twice the synthesized growth (6,398), none moved or resized | 5,117 added, 384 removed, 0 moved, 0 resized | - | sign-off frozen check and goals |
-| Power at full load | - | 68.61 mW | 68.18 mW | sign-off |
+| Size | about 48,000 instances (estimate) | 30,253 cells at synthesis, 36,966 placed | 27,054 and 32,312 | sign-off, the DEF |
+| ECO size (goals) | added at most twice the synthesized growth (6,398), none moved or resized | 5,038 added, 384 removed, 0 moved, 0 resized | - | sign-off frozen check and goals |
+| Power at full load | - | 68.60 mW | 68.18 mW | sign-off |
 
 Figures on macro paths and macro power rest on the macro's typical-only
 timing view and are estimates.
@@ -84,10 +89,14 @@ Closed in revision 2:
   in and right after each domain's reset, partial strobes and, in a
   saturation bench of its own, the saturated cases; every such check fails
   on release 1.3's RTL (`runs/47_revision1_bench.rst`).
+- Revision 2 is signed off: SIGNOFF PASS on run 53 with the record, every
+  own check and every hand-off check, trial timing and read-back included
+  (`runs/48_revision2_eco.rst`). `signoff/pending` is empty.
 - The ECO is a scripted stage on run 45's database: 135 changed register
-  inputs and 169 new flops, 5,117 cells added and 384 removed, none of
+  inputs and 169 new flops, 5,038 cells added and 384 removed, none of
   release 1.3's cells moved or resized, ports, pins, outline, placement and
-  clock tree kept under the frozen check (`runs/48_revision2_eco.rst`).
+  clock tree kept under the frozen check. Its plan and DEF repeat exactly
+  in a clean clone (run 53).
   Each slice registers its difference at the edge that samples the toggle,
   the plan's fallback, because the value's path placed at -237.5 ps without
   it (run 48).
@@ -166,15 +175,14 @@ Closed in earlier releases:
 
 Open:
 
-- Revision 2 is not signed off: its mutant check catches 25 of 30 against
-  26 (`signoff/pending`). Of the five survivors, one acts only when a count
-  has bit 29 set, three are release 1.3's skid admission survivors and one
-  holds a slice's clock request on, which changes no port output that we
-  know of.
+- Four mutants of revision 2 survive: one acts only when a count has bit 29
+  set, 2^29 drops away, and three are release 1.3's skid admission
+  survivors. The check passes at 26 of 30 after three rounds of bench work
+  (`runs/47_revision1_bench.rst`).
 - The ECO routes every signal net again, because routing only the touched
   nets did not converge (run 48). The clock nets are routed again too, so
-  `clk_core` skew grew from 21.2 to 38.2 ps and its insertion delay from
-  305.2 to 322.4 ps, within their limits. Release 1.3's routed evening of
+  `clk_core` skew grew from 21.2 to 32.5 ps and its insertion delay from
+  305.2 to 316.9 ps, within their limits. Release 1.3's routed evening of
   the tree moves tree cells, which the frozen check keeps.
 - The function match of base nets in the ECO rests on random simulation;
   the sign-off equivalence checks prove the result as a whole.
@@ -183,12 +191,13 @@ Open:
 
 - In release 1.3, two of run 11's figures are met by a narrow margin: idle
   power 3.288% against 3.295% (0.53872 of 16.38563 mW against 0.53478 of
-  16.23168 mW), and `clk_half` skew 39.3 ps against 40.2. Revision 2 takes
-  idle power to 3.48% (0.584 of 16.785 mW), well within its 15% limit. Its
-  33 new registers in `te_regs` sit on the free-running `clk_half`, and its
-  clock nets were routed again; the rise has not been split between the two. Both rest on the trim of the
-  delay lines and on the router's evening, which is the router's own step
-  and a black box to the flow (`runs/36_idle_clock.rst`).
+  16.23168 mW), and `clk_half` skew 39.3 ps against 40.2. Both rest on the
+  trim of the delay lines and on the router's evening, which is the
+  router's own step and a black box to the flow (`runs/36_idle_clock.rst`).
+  Revision 2 takes idle power to 3.49% (0.585 of 16.779 mW), well within
+  its 15% limit. Its 33 new registers in `te_regs` sit on the free-running
+  `clk_half`, and its clock nets were routed again; the rise has not been
+  split between the two.
 - Hold at FF is +4.7 ps in both modes in revision 2 and +4.8 ps in release
   1.3, 1.5 ps less than in run 28. The
   evening of the routed tree moves leaf clocks after hold was repaired on

@@ -1035,8 +1035,8 @@ FF.
   into slice 3 the launch clock arrives at 337 ps and the capture clock at
   248 ps (run 45 at SS, read again from its sign-off parasitics). The
   increment, the clamp and the drop's select follow in the next cycle, on
-  ``clk_core`` paths inside the slice. In run 51 the crossing keeps
-  +112.9 ps of setup at SS and the slice's path +87.6 ps (``make
+  ``clk_core`` paths inside the slice. In run 53 the crossing keeps
+  +100.7 ps of setup at SS and the slice's path +83.0 ps (``make
   eco-write-back-path``).
 - Hold is repaired to 10 ps on the paths inside the block and to 20 ps on
   the paths from and to the ports. The 10 ps cover the gap between the

@@ -320,6 +320,7 @@ Not checked
 - The function match of base nets rests on random simulation; the sign-off
   equivalence checks prove the result, not each match.
 - No full ``make signoff`` from a clean clone ran after the fix of run 52's
-  finding; the clean clone of run 53 built the two DEFs and held the frozen
-  table, and the sign-off run and the checks ran in the project's build
-  folder.
+  finding within this record; the clean clone of run 53 built the two DEFs
+  and held the frozen table, and the sign-off run and the checks ran in the
+  project's build folder. Run 54 later ran it in full on commit ``5062aee``
+  and repeated run 53 (``runs/54_release.rst``).

@@ -422,6 +422,15 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,517.8
+   * - 54 release run of ``5062aee``, clean clone (record 54), release 2.0
+     - ``5062aee``
+     - release 1.3 and revision 2: SIGNOFF PASS, same DEFs as 45 and 53, every own and hand-off check passed
+     - +79.6 / +20.0
+     - 0
+     - +4.8 / +4.7
+     - 0
+     - 0
+     - 5,040.3 / 5,517.8
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
 with ``--record`` (last on run 45), and its record check holds later runs to

@@ -38,13 +38,14 @@ copies the changed cones into run 45's database with every base cell held
 The figures below come from run 53, the ECO database of commit `1f2ef75`
 (DEF MD5 `ab4a50203cfa46c3b77877b088b9bc33`), against run 45. The sign-off
 command gives **SIGNOFF PASS** on it, recorded in `runs/signoff.csv`, and
-the project's own checks and every hand-off check pass on it. A clean clone
-of commit `9ddc415` with an empty home folder rebuilt release 1.3 and the
-ECO to the same two DEFs in 10 min 33 s. The full `make signoff` of the
-clean clone of commit `7d932b7` (run 52) signed release 1.3 off again and
-then found the ECO's plan hanging on the interpreter's hash seed, which
-commit `1f2ef75` fixed (`runs/52_release.rst`); no full `make signoff`
-from a clean clone has run since that fix. Release 1.3 (run 45, commit
+the project's own checks and every hand-off check pass on it. Release 2.0
+is run 54, the full `make signoff` of a clean clone of commit `5062aee`
+with an empty home folder. It rebuilt release 1.3 and revision 2 to the
+same two DEFs, gave SIGNOFF PASS on both configurations and passed every
+own and hand-off check of each in 140 min 56 s (`runs/54_release.rst`).
+The run before it (run 52, commit `7d932b7`) had found the ECO's plan
+hanging on the interpreter's hash seed, which commit `1f2ef75` fixed
+(`runs/52_release.rst`). Release 1.3 (run 45, commit
 `69e54b4`) keeps its SIGNOFF PASS and stays the frozen base: make still
 rebuilds it to DEF MD5 `95709e7e892590d4077c830489100e5e`.
 
@@ -91,12 +92,13 @@ Closed in revision 2:
   on release 1.3's RTL (`runs/47_revision1_bench.rst`).
 - Revision 2 is signed off: SIGNOFF PASS on run 53 with the record, every
   own check and every hand-off check, trial timing and read-back included
-  (`runs/48_revision2_eco.rst`). `signoff/pending` is empty.
+  (`runs/48_revision2_eco.rst`), and again in the release run of a clean
+  clone (run 54). `signoff/pending` is empty.
 - The ECO is a scripted stage on run 45's database: 135 changed register
   inputs and 169 new flops, 5,038 cells added and 384 removed, none of
   release 1.3's cells moved or resized, ports, pins, outline, placement and
   clock tree kept under the frozen check. Its plan and DEF repeat exactly
-  in a clean clone (run 53).
+  in a clean clone (runs 53 and 54).
   Each slice registers its difference at the edge that samples the toggle,
   the plan's fallback, because the value's path placed at -237.5 ps without
   it (run 48).
@@ -178,7 +180,11 @@ Open:
 - Four mutants of revision 2 survive: one acts only when a count has bit 29
   set, 2^29 drops away, and three are release 1.3's skid admission
   survivors. The check passes at 26 of 30 after three rounds of bench work
-  (`runs/47_revision1_bench.rst`).
+  (`runs/47_revision1_bench.rst`). By our reasoning the three skid
+  survivors change no admission decision at 16-byte records, because the
+  skid bound never refuses a group there, so no test can catch them. That
+  argument is not a committed proof, and it leaves the skid bound unchecked
+  by any output (`runs/47_revision1_bench.rst`, Skid admission survivors).
 - The ECO routes every signal net again, because routing only the touched
   nets did not converge (run 48). The clock nets are routed again too, so
   `clk_core` skew grew from 21.2 to 32.5 ps and its insertion delay from

@@ -369,3 +369,69 @@ Open after the third round:
 
 The enable run also passed in the four-state RTL simulator, in a build
 without the FIFO write monitor.
+
+Skid admission survivors
+------------------------
+
+After the release run of commit ``5062aee`` we looked again at mutants 16, 24
+and 28. The check ``signoff run signoff/centaurus_te_eco.toml --only
+lock,design,bench,coverage,mutants -j 4`` on that commit gave the figures of
+run 53 (26 of 30 and 20 of 20, lines 98.47% and branches 96.06%) with the
+same four survivors. The sign-off's mutated netlist makes these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Slice
+     - Change
+     - Effect on the bound
+   * - 16
+     - 3
+     - the constant 3 in ``admitted_base + 3`` becomes 1
+     - for a 3-byte address the excess is up to 2 lower and the headroom up
+       to 2 higher
+   * - 24
+     - 3
+     - the base 25 of ``headroom_if_admitted[1]`` becomes 29
+     - for a 1-byte address the headroom is 4 higher
+   * - 28
+     - 0
+     - bit 1 of ``excess`` is inverted into ``dropped_sum``
+     - ``excess_if_dropped`` is taken from ``excess`` XOR 2
+
+``excess`` and ``skid_headroom`` are read only by ``skid_room`` and by their
+own next values, so a mutant reaches an output only if it changes an
+admission decision. We find by reasoning that none of the three can do so at
+16-byte records:
+
+- Only a sync group and the timestamp cycle after it carry more than the
+  15 bytes that drain in a cycle, and ``te_regs`` holds ``SYNC_PERIOD`` at
+  16 or more, so ``excess`` is back at 0 before the next sync. ``excess``
+  stays at 8 or less, and the skid bound never refuses a group.
+- Mutants 16 and 24 only loosen the bound. A looser bound can admit only
+  more, and the design's bound refuses nothing, so the decisions agree.
+- Mutant 28 differs only after a restart group admitted with an overflow,
+  a sync, atoms, a 6-byte address and a held trigger (``excess`` 5),
+  followed by a cycle that admits nothing. The mutant then carries an
+  excess of 1 and a headroom of 23 into the next cycle. A group there needs
+  8 bytes at most, and the break check refuses it only with a loss pending,
+  which needs a group dropped in the cycle between. That cannot happen,
+  because the restart needed 64 free records, that cycle needs 5, and
+  ``ts_valid`` falls only with a ``clk_half`` reset.
+- In every cycle that admits nothing, ``excess + dropped_bytes`` is at most
+  15, so ``excess_if_dropped`` is always 0. This is the branch of ``excess_if_dropped``
+  in the patched ``te_assembler.sv`` (line 257) that coverage never takes.
+
+A formal check of one slice and a simulation with a shadow of each mutant,
+both on modified copies of the RTL outside the repository, agreed with this
+argument. They are not part of the project and do not rebuild from it, so
+the argument stands as reasoning, not as a proof. It covers 16-byte records
+only, assumes the behaviour of ``te_regs`` and ``te_clocks`` that it quotes,
+and argues the clock gates on paper.
+
+We wrote no new test, since a test must change an output and these mutants
+change none. The finding stands as a weakness of the design's own checking:
+at 16-byte records the skid bound is never the limiting check, so any
+mutant that only loosens it survives. The bound still guards a
+``SYNC_PERIOD`` below 16, which the clamp in ``te_regs`` rules out.

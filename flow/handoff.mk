@@ -50,7 +50,7 @@ $(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_DIR)/database.sha256 scripts/pin_order.p
 # Each chain's ports, length, shift cycles and flops in shift order with their edge and
 # polarity, traced in the routed database and held to the flow's chain table.
 $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_DIR)/database.sha256 $(PNR_DIR)/scan_chains.tsv scripts/scan_chain_file.py
-	$(PYTHON) scripts/scan_chain_file.py --def $(PNR_DIR)/final.def --table $(PNR_DIR)/scan_chains.tsv --out $@
+	$(PYTHON) scripts/scan_chain_file.py --def $(PNR_DIR)/final.def --table $(PNR_DIR)/scan_chains.tsv $(SPARE_OPTION) --out $@
 
 check-handoff: $(HANDOFF_DIR)/scan_chains.txt
 
@@ -203,7 +203,7 @@ handoff-scan: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_CHAIN_FILE) $(HANDOFF_DIR)/pin_o
 	@mkdir -p $(HANDOFF_SCAN_DIR)
 	$(PYTHON) scripts/sim/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --netlist $(HANDOFF_DIR)/$(TOP).v \
 		--out $(HANDOFF_SCAN_DIR)/cells
-	$(PYTHON) scripts/sim/scan_shift.py --netlist $(HANDOFF_DIR)/$(TOP).v --chain-file $(HANDOFF_CHAIN_FILE) \
+	$(PYTHON) scripts/sim/scan_shift.py --netlist $(HANDOFF_DIR)/$(TOP).v --chain-file $(HANDOFF_CHAIN_FILE) $(SPARE_OPTION) \
 		--pin-order $(HANDOFF_DIR)/pin_order.txt --models $(HANDOFF_SCAN_DIR)/cells/cells.f --macro-model $(MACRO_MODEL) \
 		--bench scripts/sim/scan_shift_tb.sv --simulator "$(NETLIST_SIM)" --out $(HANDOFF_SCAN_DIR) \
 		> $(HANDOFF_SCAN_DIR)/scan_shift.txt; status=$$?; cat $(HANDOFF_SCAN_DIR)/scan_shift.txt; exit $$status

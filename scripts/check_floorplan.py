@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -23,6 +24,28 @@ SIDES = [
     ("east", re.compile(r"phy_\w+(\[\d+\])?|clk_quarter_out")),
     ("south", re.compile(r"(axi|sb|rst|scan)_\w+(\[\d+\])?|clk_half_out")),
 ]
+
+# SPARE GROUPS
+SPARE_PREFIX = "spare_g"
+SPARE_GROUP = re.compile(r"spare_g\d+")
+SPARE_CELLS = {
+    "sdf0": "SDFHx1_ASAP7_75t_L",
+    "sdf1": "SDFHx1_ASAP7_75t_L",
+    "xor": "XOR2x2_ASAP7_75t_L",
+    "oai22": "OAI22x1_ASAP7_75t_L",
+    "ao32": "AO32x1_ASAP7_75t_L",
+    "buf": "BUFx4_ASAP7_75t_L",
+    "and2": "AND2x2_ASAP7_75t_L",
+    "ao21": "AO21x1_ASAP7_75t_L",
+    "or2": "OR2x2_ASAP7_75t_L",
+    "nand2": "NAND2x1_ASAP7_75t_L",
+    "nor2": "NOR2x1_ASAP7_75t_L",
+    "inv0": "INVx1_ASAP7_75t_L",
+    "inv1": "INVx1_ASAP7_75t_L",
+    "tie": "TIELOx1_ASAP7_75t_L",
+}
+SPARE_TIE_PIN = "L"
+SPARE_REACH = 20000  # nm, between cell centres
 
 
 class Unreadable(Exception):
@@ -185,8 +208,11 @@ def read_def(path):
     for words in statements(tokens, *bounds):
         net = {"pins": [], "layers": set()}
         index = 1
+        wiring = False
         while index < len(words):
-            if words[index] == "(":
+            # Points of the routed wiring are in parentheses too, and follow the first '+'.
+            wiring = wiring or words[index] == "+"
+            if words[index] == "(" and not wiring:
                 net["pins"].append((words[index + 1], words[index + 2]))
                 index += 4
                 continue
@@ -216,6 +242,26 @@ def core_area(design, sites):
                       max(r[2] for r in rows), max(r[1] for r in rows) + row_height)
 
 
+def read_spare_map(path):
+    entries = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.rstrip("\n").split("\t")
+            try:
+                if len(words) != 7 or not SPARE_GROUP.fullmatch(words[0]):
+                    raise ValueError
+                x, y = round(float(words[3]) * 1000), round(float(words[4]) * 1000)
+            except ValueError:
+                raise Unreadable(f"{path}:{number}: unparsed line: {line.strip()}")
+            entries.append({"group": words[0], "instance": words[1], "cell": words[2], "x": x, "y": y,
+                            "orient": words[5], "channel": words[6]})
+    if not entries:
+        raise Unreadable(f"{path} lists no spares")
+    return entries
+
+
 def read_settings(path):
     settings = {}
     with open(path) as handle:
@@ -234,6 +280,7 @@ class Checker:
         self.masters = masters
         self.settings = settings
         self.failures = 0
+        self.spares = None
 
     def result(self, name, passed, text):
         print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
@@ -335,20 +382,27 @@ class Checker:
         return macros
 
     # KEEP-OUTS
-    def check_keepouts(self, design, macros, base=None):
+    def macro_zones(self, macros):
         keepout = round(float(self.setting("MACRO_PIN_KEEPOUT")) * 1000)
         halo = round(float(self.setting("MACRO_HALO")) * 1000)
         channel = round(float(self.setting("MACRO_CHANNEL")) * 1000)
         master = self.masters[MACRO_MASTER]
-        drivers = self.macro_drivers(design)
         zones = []
         for key, (name, component) in macros.items():
             x, y = component["x"], component["y"]
             zones.append(("keep-out", name, (x - keepout, y - halo, x + master["width"] + halo,
                                               y + master["height"] + halo)))
             zones.append(("channel", name, (x - channel, y, x - keepout, y + master["height"])))
+        return zones
+
+    def check_keepouts(self, design, macros, base=None):
+        channel = round(float(self.setting("MACRO_CHANNEL")) * 1000)
+        master = self.masters[MACRO_MASTER]
+        drivers = self.macro_drivers(design)
+        zones = self.macro_zones(macros)
         intruders = []
         inherited = []
+        spares = 0
         members = defaultdict(int)
         cells = [(n, c, self.box(c)) for n, c in design["components"].items()
                  if self.master(c)["class"].startswith("CORE") and c["x"] is not None]
@@ -363,6 +417,9 @@ class Checker:
                 if kind == "channel" and (self.master(component)["class"] == "CORE WELLTAP"
                                           or drivers.get(name) == macro):
                     members[macro] += 1
+                    continue
+                if kind == "channel" and self.spares is not None and name in self.spares:
+                    spares += 1
                     continue
                 if base is not None and name in base and all(
                         base[name].get(key) == component.get(key) for key in ("master", "x", "y")):
@@ -385,7 +442,8 @@ class Checker:
                     f"pin keep-outs and halos clear; channels of at least {channel / 1000:.3f} um hold only taps and "
                     f"their macro's input cells ({own} of {len(drivers)} such cells inside)"
                     + (f"; {len(inherited)} cells of the base stand in them unchanged and were not judged"
-                       if base is not None else ""))
+                       if base is not None else "")
+                    + (f"; {spares} spare cells in channels" if self.spares is not None else ""))
 
     def inside(self, component, zone):
         x0, y0, x1, y1 = self.box(component)
@@ -512,13 +570,15 @@ class Checker:
         pin_net = self.pin_nets(design)
         flops = {n: c for n, c in design["components"].items()
                  if {"SI", "SE"} <= set(self.master(c)["pins"])}
+        spare_flops = set(flops) & (self.spares or set())
         problems = []
         previous = {}
         for name in flops:
             net = pin_net.get((name, "SI"))
             driver, _ = self.trace_back(design, net) if net else (None, 0)
             if driver is None or (driver[0] != "PIN" and (driver[0] not in flops or driver[1] != "QN")):
-                problems.append(f"{name}/SI is driven by {driver}")
+                if name not in spare_flops:
+                    problems.append(f"{name}/SI is driven by {driver}")
                 continue
             previous[name] = driver[0] if driver[0] != "PIN" else driver[1]
         successors = defaultdict(list)
@@ -550,7 +610,10 @@ class Checker:
             if any(not falling[i] and falling[i + 1] for i in range(len(order) - 1)):
                 problems.append(f"chain {chain} passes from a rising-edge flop into a falling-edge one")
             lengths.append(len(order))
-        missing = len(flops) - len(seen)
+        chained_spares = sorted(n for n in spare_flops if n in seen or n in previous)
+        if chained_spares:
+            problems.append(f"{len(chained_spares)} spare flops take a scan path, such as {chained_spares[0]}")
+        missing = len(set(flops) - spare_flops - seen)
         if missing:
             problems.append(f"{missing} scan flops are on no chain")
         if lengths and max(lengths) - min(lengths) > 1:
@@ -558,8 +621,8 @@ class Checker:
 
         enable = design["pins"].get("scan_en", {}).get("net")
         wrong_enable = 0
-        enable_pins = [(n, "SE") for n in flops] + [(n, "SE") for n, c in design["components"].items()
-                                                     if c["master"].startswith("ICG")]
+        enable_pins = [(n, "SE") for n in flops if n not in spare_flops] + \
+            [(n, "SE") for n, c in design["components"].items() if c["master"].startswith("ICG")]
         for inst, pin in enable_pins:
             net = pin_net.get((inst, pin))
             driver, inversions = self.trace_back(design, net) if net else (None, 0)
@@ -568,9 +631,10 @@ class Checker:
         if wrong_enable:
             problems.append(f"{wrong_enable} scan enable pins do not see scan_en through buffers alone")
         self.result("scan chains", not problems, "; ".join(problems[:8]) if problems else
-                    f"{len(lengths)} chains over {len(flops)} flops, {min(lengths)} to {max(lengths)} long, "
-                    f"falling-edge flops first, no chain ending on a synchronizer's first stage, "
-                    f"{len(enable_pins)} enable pins on the scan_en tree")
+                    f"{len(lengths)} chains over {len(flops) - len(spare_flops)} flops, {min(lengths)} to "
+                    f"{max(lengths)} long, falling-edge flops first, no chain ending on a synchronizer's first stage, "
+                    f"{len(enable_pins)} enable pins on the scan_en tree"
+                    + (f", {len(spare_flops)} spare flops off the chains" if self.spares is not None else ""))
 
     # ROUTING LAYERS
     def check_layers(self, design):
@@ -602,6 +666,169 @@ class Checker:
                     f"signal routing within M1 to {TOP_SIGNAL_LAYER} ({routed} nets routed so far), VDD and VSS "
                     f"meshes on {' and '.join(SUPPLY_MESH_LAYERS)}")
 
+    # SPARES
+    def centre(self, component):
+        x0, y0, x1, y1 = self.box(component)
+        return ((x0 + x1) / 2, (y0 + y1) / 2)
+
+    def check_spares(self, design, macros, entries):
+        components = design["components"]
+        for cell in set(SPARE_CELLS.values()):
+            if cell not in self.masters:
+                raise Unreadable(f"spare cell {cell} is not in the LEF files")
+
+        # map against the DEF
+        problems = []
+        listed = defaultdict(list)
+        for entry in entries:
+            listed[entry["instance"]].append(entry)
+        problems += [f"{name} is listed {len(rows)} times" for name, rows in listed.items() if len(rows) > 1]
+        for entry in entries:
+            component = components.get(entry["instance"])
+            if component is None:
+                problems.append(f"{entry['instance']} is not in the DEF")
+                continue
+            placed = (component["master"], component["x"], component["y"], component["orient"])
+            mapped = (entry["cell"], entry["x"], entry["y"], entry["orient"])
+            if placed != mapped:
+                problems.append(f"{entry['instance']} is {placed[0]} at ({placed[1]}, {placed[2]}) {placed[3]} in the "
+                                f"DEF, {mapped[0]} at ({mapped[1]}, {mapped[2]}) {mapped[3]} in the map")
+        unlisted = sorted(n for n in components if n.startswith(SPARE_PREFIX) and n not in listed)
+        problems += [f"{name} is in the DEF, not in the map" for name in unlisted]
+        groups = defaultdict(dict)
+        for entry in entries:
+            groups[entry["group"]][entry["instance"]] = entry
+        self.result("spares map", not problems, f"{len(problems)} found: " + "; ".join(problems[:8]) if problems
+                    else f"{len(entries)} instances of {len(groups)} groups in the DEF with the map's cell, place "
+                         f"and orientation, and no other {SPARE_PREFIX} instance in the DEF")
+
+        # group mix
+        problems = []
+        complete = {}
+        for group, members in sorted(groups.items()):
+            wrong = []
+            for name, entry in members.items():
+                label = name[len(group) + 1:] if name.startswith(group + "_") else None
+                if SPARE_CELLS.get(label) != entry["cell"]:
+                    wrong.append(f"{name} ({entry['cell']})")
+                elif components.get(name, {}).get("master") != entry["cell"]:
+                    wrong.append(f"{name} not in the DEF as {entry['cell']}")
+            absent = [label for label in SPARE_CELLS if f"{group}_{label}" not in members]
+            if wrong or absent:
+                problems.append(f"{group}: " + ", ".join(wrong + [f"no {label}" for label in absent]))
+                continue
+            complete[group] = [components[name] for name in members]
+        self.result("spares groups", not problems, f"{len(problems)} incomplete: " + "; ".join(problems[:8])
+                    if problems else f"{len(complete)} groups, each of {len(SPARE_CELLS) - 1} spares and one "
+                                     f"{SPARE_CELLS['tie']}")
+
+        # reach
+        spare_names = set(listed) | {n for n in components if n.startswith(SPARE_PREFIX)}
+        base = [(name, self.centre(c)) for name, c in components.items()
+                if c["x"] is not None and name not in spare_names
+                and self.master(c)["class"].startswith("CORE")
+                and self.master(c)["class"] not in ("CORE SPACER", "CORE WELLTAP")]
+        if not base or not complete:
+            self.result("spares reach", False, f"{len(base)} base cells and {len(complete)} complete groups")
+        else:
+            # The mean of a group's centres is never farther than its farthest cell, so the
+            # groups are tried nearest mean first and the search stops on that bound.
+            sites = []
+            for group, cells in complete.items():
+                points = [self.centre(c) for c in cells]
+                mean = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                sites.append((group, mean, points))
+            worst = (-1, None, None)
+            beyond = 0
+            for name, point in base:
+                best = (math.inf, None)
+                for bound, group, points in sorted((math.dist(point, mean), group, points)
+                                                   for group, mean, points in sites):
+                    if bound >= best[0]:
+                        break
+                    reach = max(math.dist(point, p) for p in points)
+                    if reach < best[0]:
+                        best = (reach, group)
+                if best[0] > SPARE_REACH:
+                    beyond += 1
+                if best[0] > worst[0]:
+                    worst = (best[0], name, best[1])
+            self.result("spares reach", beyond == 0,
+                        f"{beyond} of {len(base)} base cells beyond {SPARE_REACH / 1000:g} um of every cell of any "
+                        f"complete group; worst {worst[0] / 1000:.2f} um, {worst[1]} to {worst[2]}")
+
+        # keep-outs and channels
+        problems = []
+        channels = defaultdict(int)
+        edge = 0
+        zones = self.macro_zones(macros)
+        for entry in entries:
+            component = components.get(entry["instance"])
+            if component is None or component["x"] is None:
+                continue
+            x0, y0, x1, y1 = self.box(component)
+            within = "-"
+            touching = False
+            for kind, macro, (zx0, zy0, zx1, zy1) in zones:
+                if x0 >= zx1 or x1 <= zx0 or y0 >= zy1 or y1 <= zy0:
+                    continue
+                if kind == "keep-out":
+                    problems.append(f"{entry['instance']} in the keep-out of {macro}")
+                    continue
+                channels[macro] += 1
+                touching = True
+                if self.inside(component, (zx0, zy0, zx1, zy1)):
+                    within = "u_slice{}_u_fifo_u_mem{}_channel".format(*MACRO_PATH.search(macro).groups())
+            # A spare that only overlaps the edge of a channel is outside it for the map, and
+            # the keep-outs allow it there as they allow every spare in a channel.
+            if entry["channel"] != within:
+                problems.append(f"{entry['instance']} lies in channel {within}, the map gives {entry['channel']}")
+            elif touching and within == "-":
+                edge += 1
+        inside = sum(channels.values()) - edge
+        self.result("spares keep-outs", not problems, f"{len(problems)} found: " + "; ".join(problems[:8])
+                    if problems else f"no spare in a pin keep-out or halo; {inside} spares wholly inside the macro "
+                                     f"channels that the map gives, {edge} more overlapping a channel edge")
+
+        # tie nets and open outputs
+        pin_net = self.pin_nets(design)
+        problems = []
+        tied = 0
+        for group, members in sorted(groups.items()):
+            tie, net_name = f"{group}_tie", f"{group}_tie_lo"
+            expected = set()
+            if tie in members and tie in components:
+                expected.add((tie, SPARE_TIE_PIN))
+            for name in members:
+                if name == tie or name not in components:
+                    continue
+                for pin, lef_pin in self.master(components[name])["pins"].items():
+                    if lef_pin["use"] in ("POWER", "GROUND"):
+                        continue
+                    if lef_pin["direction"] == "INPUT":
+                        expected.add((name, pin))
+                        continue
+                    net = pin_net.get((name, pin))
+                    loads = [p for p in design["nets"][net]["pins"] if p != (name, pin)] if net else []
+                    if loads:
+                        problems.append(f"{name}/{pin} drives {net} into {'/'.join(loads[0])}"
+                                        + (f" and {len(loads) - 1} more pins" if len(loads) > 1 else ""))
+            if net_name not in design["nets"]:
+                problems.append(f"{group} has no net {net_name}")
+                continue
+            found = set(design["nets"][net_name]["pins"])
+            if self.driver_of(design, net_name) != (tie, SPARE_TIE_PIN):
+                problems.append(f"{net_name} is driven by {self.driver_of(design, net_name)}, not {tie}/L")
+            for name, pin in sorted(expected - found):
+                problems.append(f"{name}/{pin} is on {pin_net.get((name, pin), 'no net')}, not {net_name}")
+            for name, pin in sorted(found - expected):
+                problems.append(f"{net_name} also reaches {name}/{pin}")
+            tied += sum(1 for name, pin in expected & found if name != tie)
+        self.result("spares ties", not problems, f"{len(problems)} found: " + "; ".join(problems[:8]) if problems
+                    else f"{tied} spare inputs on their group's tie net, each net driven by its tie cell alone and "
+                         f"loading nothing else, so no spare is on a scan chain or clock net; no spare output has "
+                         f"a load")
+
 
 def main():
     parser = argparse.ArgumentParser(description="hold a placed layout to the floorplan and scan targets")
@@ -610,6 +837,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--settings", required=True, help="the flow's settings file")
     parser.add_argument("--base", help="routed DEF of a frozen base, whose unchanged cells the keep-outs do not judge")
+    parser.add_argument("--spares", help="spare map, whose cells are judged as spares and not as design cells")
     args = parser.parse_args()
 
     try:
@@ -622,6 +850,9 @@ def main():
         for design in (floorplan, placed):
             core_area(design, sites)
         checker = Checker(layers, masters, settings)
+        spares = read_spare_map(args.spares) if args.spares else None
+        if spares is not None:
+            checker.spares = {entry["instance"] for entry in spares}
         checker.check_outline(floorplan, placed)
         macros = checker.check_macros(placed)
         base = read_def(args.base)["components"] if args.base else None
@@ -630,6 +861,10 @@ def main():
         checker.check_pins(placed)
         checker.check_chains(placed)
         checker.check_layers(placed)
+        if spares is not None:
+            if len(macros) != CORES * MACROS_PER_CORE:
+                raise Unreadable("the macro array is incomplete, so the spares' keep-outs cannot be judged")
+            checker.check_spares(placed, macros, spares)
     except (OSError, Unreadable, ValueError, IndexError, KeyError) as error:
         print(f"FAIL floorplan check could not run: {type(error).__name__}: {error}")
         return 2

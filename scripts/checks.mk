@@ -9,6 +9,9 @@ MACRO_MODEL := models/fakeregfile_128x64.sv
 DESIGN_FILE := design.json
 BENCH_DIR := tb
 PNR_DIR ?= $(BUILD)/pnr
+# A database with spare cells names its spare map, which the scan checks take.
+SPARE_MAP ?=
+SPARE_OPTION = $(if $(SPARE_MAP),--spares $(SPARE_MAP))
 PYTHON ?= python3
 OPENROAD ?= openroad
 
@@ -39,7 +42,7 @@ $(CHECKS_MODELS): $(CHECKS_NETLIST) scripts/sim/cell_models.py
 
 # SCAN SHIFT
 scan-sim: $(CHECKS_NETLIST) $(CHECKS_MODELS) $(CHECKS_CHAINS)
-	$(PYTHON) scripts/sim/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
+	$(PYTHON) scripts/sim/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) $(SPARE_OPTION) \
 		--models $(CHECKS_MODELS) --macro-model $(MACRO_MODEL) --bench scripts/sim/scan_shift_tb.sv \
 		--simulator "$(NETLIST_SIM)" --out $(CHECKS_DIR)/scan > $(CHECKS_DIR)/scan_shift.txt; \
 		status=$$?; cat $(CHECKS_DIR)/scan_shift.txt; exit $$status

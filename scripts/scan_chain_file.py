@@ -142,14 +142,36 @@ def read_table(path):
     return chains
 
 
+def read_spare_flops(path, masters):
+    """Scan flops that the spare map lists, each of which must stand in the DEF as listed."""
+    spares = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.rstrip("\n").split("\t")
+            if len(words) != 7 or not words[0].startswith("spare_g"):
+                fail(f"{path}:{number}: unparsed line: {line.strip()}")
+            if masters.get(words[1]) != words[2]:
+                fail(f"{path}:{number}: {words[1]} is {masters.get(words[1], 'missing')} in the DEF, "
+                     f"{words[2]} in the map")
+            if SCAN_FLOP.match(words[2]):
+                spares.add(words[1])
+    if not spares:
+        fail(f"{path} lists no spare flops")
+    return spares
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan chain file of the hand-off, traced in the routed database.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--table", required=True, help="chain table written by the flow at stitching")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares", help="spare map, whose flops are left off the chains")
     args = parser.parse_args()
 
     design, masters, nets = read_def(args.def_file)
+    spares = read_spare_flops(args.spares, masters) if args.spares else set()
     net_of = index_pins(nets)
     table = read_table(args.table)
     if not table or sorted(table) != list(range(len(table))):
@@ -159,16 +181,20 @@ def main():
     for index in sorted(table):
         scan_in, scan_out, flops, parity = trace(index, nets, masters, net_of)
         names = [name for name, _, _, _ in flops]
+        chained = [position for position, name in enumerate(names, 1) if name in spares]
+        if chained:
+            fail(f"chain {index}: spare flop {names[chained[0] - 1]} is flop {chained[0]} of the chain")
         if names != table[index]:
             position = next((k for k, (a, b) in enumerate(zip(names, table[index])) if a != b),
                             min(len(names), len(table[index])))
             fail(f"chain {index}: the routed database differs from {args.table} at flop {position + 1} "
                  f"({len(names)} flops traced, {len(table[index])} in the table)")
         chains.append((index, scan_in, scan_out, flops, parity))
-    scan_flops = sum(1 for master in masters.values() if SCAN_FLOP.match(master))
+    scan_flops = sum(1 for name, master in masters.items() if SCAN_FLOP.match(master) and name not in spares)
     stitched = sum(len(flops) for _, _, _, flops, _ in chains)
     if stitched != scan_flops:
-        fail(f"{scan_flops} scan flops in {args.def_file}, {stitched} on the chains")
+        fail(f"{scan_flops} scan flops in {args.def_file}, {stitched} on the chains"
+             + (f", {len(spares)} spare flops left out" if spares else ""))
 
     polarity = lambda value: "inverted" if value else "true"
     with open(args.out, "w") as handle:
@@ -185,7 +211,8 @@ def main():
                          f"{polarity(parity)}\n")
             for position, (name, master, edge, inverted) in enumerate(flops, 1):
                 handle.write(f"flop\t{index}\t{position}\t{name}\t{master}\t{edge}\t{polarity(inverted)}\n")
-    print(f"scan chain file: {len(chains)} chains, {stitched} flops, written to {args.out}")
+    print(f"scan chain file: {len(chains)} chains, {stitched} flops"
+          + (f", {len(spares)} spare flops left out" if spares else "") + f", written to {args.out}")
 
 
 if __name__ == "__main__":

@@ -152,6 +152,28 @@ def read_chain_file(path):
     return chains
 
 
+def read_spare_flops(path, instances):
+    """Scan flops that the spare map lists, each of which must stand in the netlist as listed."""
+    if not os.path.isfile(path):
+        raise Failure(f"{path} does not exist")
+    spares = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.rstrip("\n").split("\t")
+            if len(words) != 7 or not words[0].startswith("spare_g"):
+                raise Failure(f"{path}:{number}: unparsed line: {line.strip()}")
+            if not SCAN_FLOP.match(words[2]):
+                continue
+            if instances.get(words[1], ("missing",))[0] != words[2]:
+                raise Failure(f"{path}:{number}: the netlist has no {words[2]} {words[1]}")
+            spares.add(words[1])
+    if not spares:
+        raise Failure(f"{path} lists no spare flops")
+    return spares
+
+
 def read_pin_order(path):
     ports = {}
     with open(path) as handle:
@@ -293,6 +315,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command line of the simulator")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--spares", help="spare map, whose flops are left off the chains")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -301,6 +324,7 @@ def main():
         if bool(args.chains) == bool(args.chain_file):
             raise Failure("give either --chains or --chain-file")
         instances, loads, aliases = read_netlist(args.netlist)
+        spares = read_spare_flops(args.spares, instances) if args.spares else set()
         plan = read_plan(args.chains) if args.chains else read_chain_file(args.chain_file)
         if sorted(plan) != list(range(CHAINS)):
             raise Failure(f"{args.chains or args.chain_file} lists chains {sorted(plan)}, not 0 to {CHAINS - 1}")
@@ -317,6 +341,9 @@ def main():
             flops, inversions = trace_chain(index, instances, loads, aliases)
             stitched += len(flops)
             names = [name for name, _, _ in flops]
+            chained = [position for position, name in enumerate(names, 1) if name in spares]
+            if chained:
+                raise Failure(f"chain {index}: spare flop {names[chained[0] - 1]} is flop {chained[0]} of the chain")
             edges = [edge for _, edge, _ in flops]
             if args.chain_file:
                 # The file alone sets the expected response, as it does for the tester.
@@ -333,9 +360,11 @@ def main():
                 raise Failure(f"chain {index}: the netlist differs from the plan at flop {position} "
                               f"({len(names)} flops in the netlist, {len(plan[index])} planned)")
             chains.append((len(flops), edges.count("L"), inversions % 2, shift_delay(edges)))
-        scan_flops = sum(1 for master, _ in instances.values() if SCAN_FLOP.match(master))
+        scan_flops = sum(1 for name, (master, _) in instances.items()
+                         if SCAN_FLOP.match(master) and name not in spares)
         if stitched != scan_flops:
-            raise Failure(f"{scan_flops} scan flops in the netlist, {stitched} on the chains")
+            raise Failure(f"{scan_flops} scan flops in the netlist, {stitched} on the chains"
+                          + (f", {len(spares)} spare flops left out" if spares else ""))
 
         # SIMULATION
         rows, phases = make_stimulus(max(delay for _, _, _, delay in chains))
@@ -415,7 +444,8 @@ def main():
         if misses or differences:
             raise Failure(f"{misses} scan bits came out wrong, {len(differences)} chains differ from the chain file")
         print(f"PASS scan shift: {CHAINS} chains, {stitched} flops, {len(rows)} shift cycles"
-              + (f", every flop read {PEEKS} times" if args.chain_file else ""))
+              + (f", every flop read {PEEKS} times" if args.chain_file else "")
+              + (f", {len(spares)} spare flops left out" if spares else ""))
     except Failure as failure:
         print(f"FAIL scan shift: {failure}")
         sys.exit(1)

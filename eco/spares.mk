@@ -165,12 +165,12 @@ spares-check-floorplan: $(SPARE_STAMP)
 spares-clock-report: $(SPARE_CHECKS_DIR)/clock/clock_report.txt
 
 $(SPARE_CHECKS_DIR)/clock/clock_report.txt: $(SPARE_STAMP) scripts/clock_report.py scripts/clock_report.tcl \
-		scripts/clock_arrivals.tcl $(FUNC_SDC)
+		scripts/clock_arrivals.tcl $(FUNC_SDC) $(SPARE_PNR_DIR)/spare_map.tsv
 	@echo "clock report: $@"
 	@$(PYTHON) scripts/clock_report.py --def $(SPARE_PNR_DIR)/final.def --sdc $(FUNC_SDC) --lef $(TECH_LEF) $(CELL_LEFS) \
 		--lib $(SLOW_LIBS) $(MACRO_LIB) --platform $(PLATFORM_DIR) --parasitics extracted \
-		--rules $(PLATFORM_DIR)/rcx_patterns.rules --openroad $(OPENROAD) --out $(dir $@) \
-		|| { rm -f $@; exit 1; }
+		--rules $(PLATFORM_DIR)/rcx_patterns.rules --openroad $(OPENROAD) --spares $(SPARE_PNR_DIR)/spare_map.tsv \
+		--out $(dir $@) || { rm -f $@; exit 1; }
 
 # HAND-OFF
 spares-handoff-checks: $(SPARE_STAMP) eco-synth

@@ -13,7 +13,7 @@ proc active_edge_arrival {pin clock edge} {
     return [format %.2f [expr {([$path arrival] - $edge_time) * 1e12}]]
 }
 
-proc write_clock_arrivals {file divided} {
+proc write_clock_arrivals {file divided {spares {}}} {
     set block [ord::get_db_block]
     set handle [open $file w]
 
@@ -39,9 +39,22 @@ proc write_clock_arrivals {file divided} {
     foreach pin [all_registers -edge_triggered -fall_clock [all_clocks] -clock_pins] {
         dict set falling [get_full_name $pin] 1
     }
+    # Spare flops have their clock pin tied, so no clock may reach them.
+    set spare_cells [dict create]
+    foreach cell $spares {
+        dict set spare_cells $cell 1
+    }
+    set spare_pins 0
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set clocks [get_property $pin clocks]
         set name [get_full_name $pin]
+        if {[dict exists $spare_cells [get_full_name [get_cells -of_objects $pin]]]} {
+            if {[llength $clocks]} {
+                error "spare flop pin $name is reached by [llength $clocks] clocks"
+            }
+            incr spare_pins
+            continue
+        }
         if {[llength $clocks] != 1} {
             error "$name is reached by [llength $clocks] clocks"
         }
@@ -120,5 +133,6 @@ proc write_clock_arrivals {file divided} {
         }
     }
     close $handle
+    puts "Clock arrivals: $sinks sinks, $spare_pins spare flop clock pins reached by no clock"
     puts "Clock arrivals: $sinks clock pins and $pairs crossing pairs in $file"
 }

@@ -129,6 +129,7 @@ def main():
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--out", required=True, help="folder for the arrivals, log and report")
     parser.add_argument("--arrivals", help="judge this arrivals file instead of running the timer")
+    parser.add_argument("--spares", help="spare map; its flops must be reached by no clock and are left out")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -148,9 +149,22 @@ def main():
                 raise Unreadable("extracted parasitics need an existing --rules file")
             if os.path.exists(arrivals):
                 os.remove(arrivals)
+            spares = []
+            if args.spares:
+                with open(args.spares) as handle:
+                    for line in handle:
+                        if line.startswith("#") or not line.strip():
+                            continue
+                        fields = line.rstrip("\n").split("\t")
+                        if len(fields) != 7:
+                            raise Unreadable(f"{args.spares}: unparsed line {line!r}")
+                        spares.append(fields[1])
+                if not spares:
+                    raise Unreadable(f"{args.spares} lists no spares")
             environment = dict(os.environ, LEF_FILES=" ".join(args.lef), LIB_FILES=" ".join(args.lib),
                                DEF_FILE=args.def_file, SDC_FILE=args.sdc, PLATFORM_DIR=args.platform,
-                               PARASITICS=args.parasitics, RC_RULES=args.rules or "", ARRIVALS_FILE=arrivals)
+                               PARASITICS=args.parasitics, RC_RULES=args.rules or "", ARRIVALS_FILE=arrivals,
+                               SPARE_CELLS=" ".join(spares))
             script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl")
             log = os.path.join(args.out, "clock_report.log")
             with open(log, "w") as handle:

@@ -23,4 +23,4 @@ if {$::env(PARASITICS) eq "extracted"} {
     estimate_parasitics -placement
 }
 
-write_clock_arrivals $::env(ARRIVALS_FILE) {clk_half clk_quarter}
+write_clock_arrivals $::env(ARRIVALS_FILE) {clk_half clk_quarter} [expr {[info exists ::env(SPARE_CELLS)] ? $::env(SPARE_CELLS) : {}}]

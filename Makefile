@@ -124,14 +124,50 @@ include scripts/analysis.mk
 include flow/trial_top.mk
 
 # SIGN-OFF
-# Every stage to GDS, the whole sign-off run, the project's own checks, the hand-off
-# views with their checks and the trial top. A failed sign-off run is remembered and
+# Every layout is built first, one after the other: release 1.3, revision 2 on it and
+# release 2.1 on that. The three configurations are then signed off side by side, each
+# with its own checks, hand-off views and trial top, in a make of its own that runs its
+# steps one at a time and logs to build/release. A failed sign-off run is remembered and
 # reported last, so that the own checks still run.
-.PHONY: signoff signoff-run
+RELEASE_LOG_DIR := $(BUILD)/release
+RELEASE_PARTS := release-1.3 revision-2 release-2.1
+.PHONY: signoff signoff-run signoff-layouts release-signoff release-parts $(RELEASE_PARTS)
+# Cores of each sign-off run while the three run together.
+RELEASE_SIGNOFF_CORES := 5
 
-signoff: signoff-run own-checks handoff handoff-readback handoff-equiv handoff-scan trial-top eco-signoff
+signoff: signoff-layouts
+	@mkdir -p $(RELEASE_LOG_DIR)
+	@echo "sign-off of $(RELEASE_PARTS) side by side, logs in $(RELEASE_LOG_DIR)"
+	@$(MAKE) --no-print-directory -k -j 3 release-parts; status=$$?; \
+		for part in $(RELEASE_PARTS); do echo "$$part: $$(tail -n 1 $(RELEASE_LOG_DIR)/$$part.log)"; done; \
+		exit $$status
 	@if [ -e $(BUILD)/signoff/run_failed ]; then echo "the sign-off run failed" >&2; exit 1; fi
 	@if [ -e $(ECO_DIR)/signoff_failed ]; then echo "the sign-off run of revision 2 failed" >&2; exit 1; fi
+	@if [ -e $(SPARE_DIR)/signoff_failed ]; then echo "the sign-off run of release 2.1 failed" >&2; exit 1; fi
+
+signoff-layouts:
+	$(MAKE) --no-print-directory -j 1 route eco-route eco-frozen-table eco-tree eco-synth spares-route spares-frozen-table
+
+release-parts: $(RELEASE_PARTS)
+
+# Each part's make runs alone (-j 1), because two inner makes at once can build the same
+# view.
+release-1.3:
+	@$(MAKE) --no-print-directory -j 1 SIGNOFF_CORES=$(RELEASE_SIGNOFF_CORES) release-signoff \
+		> $(RELEASE_LOG_DIR)/$@.log 2>&1 && echo "passed" >> $(RELEASE_LOG_DIR)/$@.log \
+		|| { echo "failed" >> $(RELEASE_LOG_DIR)/$@.log; exit 1; }
+
+revision-2:
+	@$(MAKE) --no-print-directory -j 1 SIGNOFF_CORES=$(RELEASE_SIGNOFF_CORES) eco-signoff \
+		> $(RELEASE_LOG_DIR)/$@.log 2>&1 && echo "passed" >> $(RELEASE_LOG_DIR)/$@.log \
+		|| { echo "failed" >> $(RELEASE_LOG_DIR)/$@.log; exit 1; }
+
+release-2.1:
+	@$(MAKE) --no-print-directory -j 1 SIGNOFF_CORES=$(RELEASE_SIGNOFF_CORES) spares-signoff spares-trial-timing \
+		> $(RELEASE_LOG_DIR)/$@.log 2>&1 && echo "passed" >> $(RELEASE_LOG_DIR)/$@.log \
+		|| { echo "failed" >> $(RELEASE_LOG_DIR)/$@.log; exit 1; }
+
+release-signoff: signoff-run own-checks handoff handoff-readback handoff-equiv handoff-scan trial-top
 
 signoff-run: route
 	@mkdir -p $(BUILD)/signoff

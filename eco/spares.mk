@@ -10,6 +10,9 @@ SPARE_FROZEN := signoff/centaurus_te_spares_frozen.toml
 SPARE_BASE_DEF := $(ECO_DIR)/pnr/final.def
 SPARE_LEFS := $(TECH_LEF) $(CELL_LEFS)
 SPARE_THREADS := 4
+# Floorplan regions that each get a group ahead of the cover: te_regs, the clock unit
+# and the funnel and export strip.
+SPARE_AREAS := register_block clock_root east_strip
 # Names of the stage's objects, for the routing session and the checks.
 SPARE_NAMES := SPARE_PATTERN="spare_g*" SPARE_FILL_PATTERN="spare_fill*" TIE_PATTERN="spare_g*_tie_lo"
 # Tie nets are routed on M2 to M4, and each stays within this many um of its group.
@@ -26,11 +29,11 @@ spares-plan: $(SPARE_PNR_DIR)/plan.tsv
 
 $(SPARE_PNR_DIR)/plan.sha256: FORCE | $(ECO_DIR)/pnr/final.odb
 	$(call content_stamp,$@,$(SPARE_BASE_DEF) $(ECO_DIR)/pnr/changes.tsv flow/spare_plan.py flow/settings.mk \
-		$(SPARE_LEFS),plan)
+		$(SPARE_LEFS),plan $(SPARE_AREAS))
 
 $(SPARE_PNR_DIR)/plan.tsv: $(SPARE_PNR_DIR)/plan.sha256
 	$(PYTHON) flow/spare_plan.py --def $(SPARE_BASE_DEF) --lef $(SPARE_LEFS) --settings flow/settings.mk \
-		--changes $(ECO_DIR)/pnr/changes.tsv --plan $@.new --report $(SPARE_PNR_DIR)/plan_report.txt
+		--changes $(ECO_DIR)/pnr/changes.tsv --areas $(SPARE_AREAS) --plan $@.new --report $(SPARE_PNR_DIR)/plan_report.txt
 	@mv $@.new $@
 
 $(SPARE_PNR_DIR)/patched.def: $(SPARE_PNR_DIR)/plan.tsv flow/spare_def.py

@@ -513,6 +513,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology and cell LEF files")
     parser.add_argument("--settings", required=True, help="the flow's settings file")
     parser.add_argument("--changes", required=True, help="revision 2's change list, for the counts of its cones")
+    parser.add_argument("--areas", nargs="*", default=[], help="regions of the DEF that each get a group first")
     parser.add_argument("--plan", required=True, help="the plan to write")
     parser.add_argument("--report", required=True, help="the report to write")
     args = parser.parse_args()
@@ -593,6 +594,24 @@ def main():
         def usable(point):
             return all(abs(point[0] - g[0][0]) + abs(point[1] - g[0][1]) > SEPARATION for g in groups)
 
+        # Each named region of the floorplan (te_regs, the clock unit, the export strip)
+        # holds a group of its own, placed ahead of the cover.
+        for name in args.areas:
+            if name not in design["regions"] or not design["regions"][name]["boxes"]:
+                raise Unreadable(f"the DEF has no region {name}")
+            x0, y0, x1, y1 = (v / 1000 for v in design["regions"][name]["boxes"][0])
+            inside = [p for p in candidates if x0 <= p[0] <= x1 and y0 <= p[1] <= y1]
+            ranked = sorted(inside, key=lambda p: (-len(reach_sets[p]), wiring[p], p[1], p[0]))
+            chosen = next((p for p in ranked if usable(p) and fit(p)), None)
+            if chosen is None:
+                centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+                ranked = sorted(candidates, key=lambda p: (abs(p[0] - centre[0]) + abs(p[1] - centre[1]), p[1], p[0]))
+                chosen = next((p for p in ranked if usable(p) and fit(p)), None)
+            if chosen is None:
+                raise Unreadable(f"no group fits in or near region {name}")
+            group, members = place(chosen)
+            groups.append((chosen, group))
+            coverage += members
         while not coverage.all():
             uncovered = coverage == 0
             ranked = sorted(candidates, key=lambda p: (-int(uncovered[reach_sets[p]].sum()), wiring[p], p[1], p[0]))

@@ -35,3 +35,21 @@ centaurus_te_eco,setup_slack_ns,0.020038
 centaurus_te_eco,synth_cells,30253
 centaurus_te_eco,timed_endpoints,36106
 centaurus_te_eco,wire_length_um,377663
+centaurus_te_spares,bench_export_gbps,4
+centaurus_te_spares,bench_idle_end_ns,2210
+centaurus_te_spares,bench_idle_start_ns,210
+centaurus_te_spares,bench_load_end_ns,1433
+centaurus_te_spares,bench_load_start_ns,429
+centaurus_te_spares,cell_area_um2,5596.14
+centaurus_te_spares,core_area_um2,17522.8
+centaurus_te_spares,die_area_um2,18738.2
+centaurus_te_spares,excepted_endpoints,80
+centaurus_te_spares,exceptions,12
+centaurus_te_spares,hold_slack_ns,0.004663
+centaurus_te_spares,max_delays_ns,1
+centaurus_te_spares,period_ns,1
+centaurus_te_spares,power_mw,68.605
+centaurus_te_spares,setup_slack_ns,0.020012
+centaurus_te_spares,synth_cells,30253
+centaurus_te_spares,timed_endpoints,36106
+centaurus_te_spares,wire_length_um,378020

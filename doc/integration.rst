@@ -717,6 +717,30 @@ router's fixed thread count, so the database itself is never edited or kept:
   ``[frozen]`` table that names what it may change, and its hand-off views,
   read-back and trial top are made again from its database.
 
+Spare cells
+-----------
+
+Release 2.1 is revision 2's routed database with spare cells added, so that
+a later logic change can be made in metal alone. Its views are written by
+the same targets into ``build/spares/handoff/``, and its netlist holds the
+spares as ordinary instances:
+
+- 43 groups named ``spare_g00`` to ``spare_g42``, each of 13 spares
+  (``spare_gNN_sdf0`` and so on) and one tie cell ``spare_gNN_tie``,
+- every input of a group, the flops' clock, data, scan input and scan
+  enable included, on the net ``spare_gNN_tie_lo``, driven low by the tie
+  cell,
+- every output left open.
+
+The spares are on no clock tree and no scan chain, and the chain file and
+scan shift leave them out. A timer reports the 86 spare flops as registers
+without a clock, and an equivalence tool finds them without a load. Neither
+is a fault of the block. The spare map, ``spare_map.tsv`` in the hand-off
+folder, lists each spare's group, instance, cell, place in um, orientation
+and the macro channel it stands in. A metal change takes a spare off its
+tie net and wires it where it is, and the spare's group must then keep at
+least one tie connection for its other inputs.
+
 Known limits
 ------------
 

@@ -1094,3 +1094,126 @@ frozen table of the revision 2 sign-off configuration, with its reason. That
 table holds release 1.3's ports, pins, pin order, outline, placement and
 clock tree. The revision 2 configuration has the same limits as release 1.3.
 The hand-off views of revision 2 are built from the ECO database.
+
+Release 2.1 spare cells
+-----------------------
+
+Release 2.1 adds spare cells to revision 2's routed database (run 53) so
+that a later logic change can be made in metal alone. It changes nothing
+else: the function, the RTL patch, the ports, pins, cells, places and every
+base wire are revision 2's.
+
+A group holds 13 LVT spares and one tie cell. We chose the kinds from the
+counts of placed cells in revision 2 and of the cells that revision 2's ECO
+added, which stand for the cones that a metal change would copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - In the design
+     - In revision 2's cones
+     - Reason
+   * - ``SDFHx1``
+     - 2
+     - 6,223
+     - 104
+     - the design's own scan flop, for a new register
+   * - ``INVx1``
+     - 2
+     - 7,141
+     - 648
+     - the most used cell in both
+   * - ``AO32x1``
+     - 1
+     - 5,195
+     - 296
+     - the most used gate, and it can serve as a two- or three-input AND,
+       an OR or a multiplexer
+   * - ``AND2x2``
+     - 1
+     - 1,609
+     - 562
+     - second in the cones
+   * - ``AO21x1``
+     - 1
+     - 1,145
+     - 533
+     - third in the cones
+   * - ``OR2x2``
+     - 1
+     - 742
+     - 359
+     - fourth in the cones
+   * - ``OAI22x1``
+     - 1
+     - 724
+     - 21
+     - the most used inverting complex gate
+   * - ``XOR2x2``
+     - 1
+     - 217
+     - 127
+     - counters and compares, which no other kind builds cheaply
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 245, 446
+     - 48, 115
+     - universal gates for any function that the others miss
+   * - ``BUFx4``
+     - 1
+     - 456
+     - 35
+     - a strong buffer for a long new wire
+   * - ``TIELOx1``
+     - 1
+     - 69
+     - 0
+     - ties the group's inputs low
+
+``AOI22x1`` is rare in this design (9 placed, 2 of them in the cones), so the
+group has ``AO32x1`` and the two-input gates in its place. The group is
+6.4 um of row, and the stage places it within four rows and 4 um of its aim
+point.
+
+The plan asks for 1.5% of the 36,966 placed base cells, which is 43 groups,
+559 spares and 43 tie cells. Every base standard cell must lie within 20 um,
+in a straight line between cell centres, of every cell of at least one
+complete group. The planner first gives ``te_regs``, the clock unit and the
+funnel and export strip a group each, inside their floorplan regions. It
+then covers the remaining base cells, aiming each group at cells within
+17 um of its aim point (3 um are left for the group's own spread), and adds
+groups where the logic per group is densest. No two aim points lie within
+8 um of each other (x plus y). The groups therefore follow the logic: 20 in
+the slice areas of the four bands, 12 in the macro channels, where the
+macros' write registers sit, 6 along the east edge, one each in ``te_regs``
+and the clock unit, and three in the free strips between them. A spare in a
+channel joins the channel's fence.
+
+A spare takes only free sites, that is fill, and never a site in a macro
+pin keep-out or halo, under base M1 metal or within 60 nm of it. Each M2
+track over a pin that the tie net reaches, and over the scan flop's own M2
+pins, must be free of base metal from 72 nm west of the shape to 72 nm east
+of it. The router chooses its own via landing on a pin, so every landing
+must be free, or the new wire shorts to a base wire that cannot move.
+
+Every input of a group, the flops' ``D``, ``SI``, ``SE`` and ``CLK``
+included, is tied low through the group's tie cell, which thus drives 33
+inputs. The kit's Liberty gives the tie cell no fanout or capacitance
+limit, and the net carries no switching. Outputs are left open. No spare is
+on a clock tree or a scan chain, so the chains, the shift simulation, skew,
+insertion delay and the clock part of the idle power stay as in revision 2.
+Spare leakage is counted in both power figures.
+
+The stage edits revision 2's DEF as text and changes no base line. Fill
+cells come out where a spare goes, and fill goes back on the sites left
+over. The tie nets are then routed on M2 to M4 in a session in which every
+other net is held as fixed special wiring, cut to 4 um around each group,
+and the tie wiring must stay inside those windows. The router otherwise
+moves neighbouring wires and clock trunks, as revision 2 showed. The tie
+nets' wiring is spliced into the edited DEF, and the final database is read
+back from it. Two checks of the stage then hold the final DEF to revision
+2's: every base cell other than the removed fill, every pin, the supply
+wiring and every base net's wiring must be the same text, and the router's
+design rule markers must be the base's own.

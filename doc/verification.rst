@@ -612,6 +612,60 @@ The one new line left uncovered is the branch for a sum above
 ``0xFFFF_FFFF``, which only a count near saturation reaches, and the
 saturation bench, which reaches it, cannot count for the sign-off command.
 
+Release 2.1
+-----------
+
+Release 2.1 adds spare cells and changes no function, so its bench, model
+and mutants are revision 2's, and the sign-off command runs them on the
+revision 2 design file again. The checks below are new or take the spare
+map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+   * - ``spare_def.py held``, in the spare stage
+     - every base cell other than the removed fill, every pin, the supply
+       wiring and every base net's wiring stand in the final DEF as the same
+       text as in revision 2's
+   * - ``spare_def.py markers``, in the spare stage
+     - the router's design rule markers of the final DEF are the base's own
+   * - ``spares-check-floorplan``
+     - the floorplan check with the spare map: map against the DEF, each
+       group complete, every base cell within 20 um of every cell of a
+       complete group, no spare in a keep-out, every spare input on its
+       group's tie net and no spare output with a load; the chain check
+       leaves spare flops out and fails if one is on a chain
+   * - ``spares-clock-report``
+     - the clock report, which fails if a clock reaches a spare flop
+   * - hand-off chain file and both scan shifts
+     - spare flops are left out and fail the check if found on a chain
+
+Each was seen to fail on a bad input:
+
+- ``held`` on a copy of the final DEF with one M3 point of net ``_00001_``
+  changed: ``FAIL held wiring: 1 faults, such as nets _00001_ differs``,
+- ``markers`` on a copy of the report with a short between a tie net and
+  a base net added: ``FAIL markers: 1 beyond the base's 5``,
+- the floorplan check on a copy of the final database and map without
+  group ``spare_g11``, in core 1's slice area: ``202 of 36966 base cells
+  beyond 20 um of every cell of any complete group; worst 23.85 um``,
+- the floorplan check on a trial spare database with a map line whose place
+  differs from the DEF, and with one spare flop's clock pin moved onto a
+  clock net,
+- the floorplan check, the chain file and the scan shift with a spare flop
+  spliced into chain 3: each names ``spare_g10_sdf0`` as flop 101 of the
+  chain,
+- the chain file and the scan shift without the spare map, which count 7,887
+  scan flops against 7,801 on the chains,
+- the clock report first stopped on the spare flops before it took the map
+  (``spare_g00_sdf0/CLK is reached by 0 clocks``).
+
+The four-state reset check needed no change: the spare flops stay unknown,
+because their clock is tied low, but they drive nothing, and the check
+judges only outputs.
+
 Weaknesses
 ----------
 
@@ -655,3 +709,11 @@ Weaknesses
   reset zeroes the value before the slice takes it was not reached.
 - The check of the drop in the landing cycle assumes that ``LOSTn`` is
   sampled a fixed number of cycles after the read is accepted.
+- The spare stage's own checks compare the final DEF with revision 2's as
+  text, and the router's markers against the base's. The design rule deck
+  of the sign-off command is the only check of the spares' own layout.
+- Reach is measured between cell centres in a straight line, not along a
+  route. The worst base cell stands at 19.37 um, and removing any one of
+  28 of the 43 groups leaves base cells beyond 20 um.
+- No spare has been wired into a function, so the mix rests on the cell
+  counts, not on a metal change that used it.

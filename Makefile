@@ -39,10 +39,12 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(wildcard constraints/*.tcl) /opt/signoff
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs or its words change, so a
 # stage that depends on the stamp is redone for a real change and never for a new date.
+# Each make writes its own temporary file, because the parts of make signoff check the
+# same stamps at once.
 define content_stamp
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2) && echo '$(3)'; } > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+@{ sha256sum $(2) && echo '$(3)'; } > $(1).$$$$.new && \
+	if cmp -s $(1).$$$$.new $(1); then rm $(1).$$$$.new; else mv $(1).$$$$.new $(1); fi
 endef
 
 FORCE:

@@ -274,7 +274,9 @@ spares-inner-checks spares-handoff-checks spares-trial-timing``:
    trial top: 827 signal pins and 12 supply straps of u_block connected, 0 unreached, ... 0 DRC markers
    trial timing: model and flat agree within 2.0 ps at every port and corner
 
-The trial timing's widest port is 2.0 ps, on the ``clk_half_out`` input
+``make spares-readback-ports`` then held every port endpoint of the hand-off
+views to sign-off's slack, within 0.001 ps at each corner (1,622 endpoints
+at SS). The trial timing's widest port is 2.0 ps, on the ``clk_half_out`` input
 setup at SS, at the tolerance as in revision 2. The read-back of the hand-off
 views gives setup +20.0 ps and hold +20.2 ps
 at SS, hold +4.7 ps at FF and shift hold +4.7 ps at FF, as sign-off does.

@@ -431,9 +431,36 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,040.3 / 5,517.8
+   * - 55 release 2.1 spare stage, first plan (record 55)
+     - ``7ed14aa``
+     - every sign-off check passed but the record, which had no row yet; no group in ``te_regs`` or the clock unit
+     - +20.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 5,596.1
+   * - 56 release 2.1 spare stage (record 55), release 2.1
+     - ``8227898``
+     - SIGNOFF PASS with ``--record``, every own and hand-off check passed
+     - +20.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 5,596.1
+   * - 57 release run of ``4df23a2``, clean clone (record 57), release 2.1
+     - ``4df23a2``
+     - release 1.3, revision 2 and release 2.1: SIGNOFF PASS, same DEFs as 45, 53 and 56, every own and hand-off check passed, 100 min 49 s
+     - +79.6 / +20.0 / +20.0
+     - 0
+     - +4.8 / +4.7 / +4.7
+     - 0
+     - 0
+     - 5,040.3 / 5,517.8 / 5,596.1
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
-with ``--record`` (last on run 45), and its record check holds later runs to
+with ``--record`` (last on runs 45, 53 and 56, one configuration each), and its record check holds later runs to
 it. Records 11 to 16 each take one part of the work on run 11's database: hold
 repair by path class, the macro read clocks, the power grid, the retire to
 FIFO write latency on the RTL, the hand-off timing and the trial top.

@@ -14,71 +14,101 @@ testbench, constraints for the functional and shift modes, the flow from
 synthesis to GDS, the sign-off configuration, hand-off views, documents and run
 records.
 
-<img src="runs/revision2.png" alt="Placement of revision 2, ECO cells marked" width="220">
+<img src="runs/spares.png" alt="Placement of release 2.1, spare groups marked" width="220">
 
-The block, 102 x 184 um, as revision 2 places it: four core bands from north
-to south, each with its slice logic against the west pins and its four macros
-in a row, and the funnel and export along the east edge. The cells that the
-ECO of revision 2 added are red and its new flops yellow, over release 1.3's
-cells in grey (`runs/revision2.png`; release 1.3's routed layout is
-`runs/final.png`).
+The block, 102 x 184 um, as release 2.1 places it: four core bands from
+north to south, each with its slice logic against the west pins and its four
+macros in a row, and the funnel and export along the east edge. The 43 spare
+groups are red, drawn 1 um wider than their cells so that they show
+(`runs/spares.png`; revision 2's placement is `runs/revision2.png` and
+release 1.3's routed layout `runs/final.png`).
 
-## Results: revision 2
+## Results: release 2.1
 
-Revision 2 changes what a write to `LOSTn` does: it subtracts the written
-value from the loss count instead of clearing it, down to zero, with a drop
-in the same cycle still counted, and a read accepted after the write returns
-the new count. `ID` reads `0x5445_0210`. Everything else at the ports is
-release 1.3's (`doc/interface.rst`, Loss counts). It is built as a functional
-ECO on release 1.3's routed database (run 45), which stays frozen: the RTL
-change is a patch in `eco/` that make applies to a copy, and a scripted stage
-copies the changed cones into run 45's database with every base cell held
-(`runs/48_revision2_eco.rst`).
+Release 2.1 is revision 2 with spare cells, so that a later logic change
+can be made in metal alone. It adds 43 groups of 13 LVT spares (two scan
+flops, inverters, a strong buffer and ten kinds of gate, chosen from the
+design's cell counts) and a tie cell each, 602 cells in all, on free sites
+of revision 2's routed database (run 53), with every input tied low and
+every output open. Every base cell lies within 20 um of a complete group.
+Nothing else changes: the function, the RTL patch, the ports, pins, cells,
+places and every base wire are revision 2's. A scripted stage edits run
+53's DEF as text and routes only the 43 tie nets, in a session that holds
+every other wire, so every base net keeps its wiring exactly
+(`runs/55_spares.rst`, specification, Release 2.1 spare cells). The spare
+map is in the hand-off folder (`doc/integration.rst`, Spare cells).
 
-The figures below come from run 53, the ECO database of commit `1f2ef75`
-(DEF MD5 `ab4a50203cfa46c3b77877b088b9bc33`), against run 45. The sign-off
-command gives **SIGNOFF PASS** on it, recorded in `runs/signoff.csv`, and
-the project's own checks and every hand-off check pass on it. Release 2.0
-is run 54, the full `make signoff` of a clean clone of commit `5062aee`
-with an empty home folder. It rebuilt release 1.3 and revision 2 to the
-same two DEFs, gave SIGNOFF PASS on both configurations and passed every
-own and hand-off check of each in 140 min 56 s (`runs/54_release.rst`).
-The run before it (run 52, commit `7d932b7`) had found the ECO's plan
-hanging on the interpreter's hash seed, which commit `1f2ef75` fixed
-(`runs/52_release.rst`). Release 1.3 (run 45, commit
-`69e54b4`) keeps its SIGNOFF PASS and stays the frozen base: make still
-rebuilds it to DEF MD5 `95709e7e892590d4077c830489100e5e`.
+The figures below come from run 56, the spare database of commit `8227898`
+(DEF MD5 `a48e60a3266ae18c4f5a93a7e82324ae`), against run 53. The sign-off
+command gives **SIGNOFF PASS** on it with 29 checks passed, recorded in
+`runs/signoff.csv`, and the project's own checks and hand-off checks pass
+on it. Release 2.1 is run 57, the full `make signoff` of a clean clone of
+commit `4df23a2` with an empty home folder. It rebuilt release 1.3,
+revision 2 and release 2.1 to the DEFs of runs 45, 53 and 56, gave SIGNOFF
+PASS on all three configurations, side by side, and passed every own and
+hand-off check of each in 100 min 49 s (`runs/57_release.rst`).
 
-| Target (specification) | Limit | Revision 2, run 53 | Release 1.3, run 45 | Source |
+| Target (specification) | Limit | Release 2.1, run 56 | Release 2.0, run 53 | Source |
 |---|---|---|---|---|
-| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +20.0 ps | +79.6 ps | sign-off |
-| Hold at SS, TT and FF, both modes | 0 ps | +4.7 ps (func and shift, FF); +20.2 ps (func, SS) | +4.8 ps; +19.3 ps | sign-off |
+| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +20.0 ps | +20.0 ps | sign-off |
+| Hold at SS, TT and FF, both modes | 0 ps | +4.7 ps (FF); +20.2 ps (SS) | the same | sign-off |
 | Uncertainty, port budgets, derates | as specified | sdc and constrained pass | the same | sign-off |
 | Crossings at their real ratio | no false path | 12 exceptions, on reset and scan pins only | the same | sign-off |
-| Skew within each domain, registers and macro clock pins | 80 ps | 32.5 / 38.7 / 4.2 ps (core / half / quarter) | 21.2 / 39.3 / 4.7 ps | `make eco-own-checks`, `make clock-report` |
-| Skew at crossing register pairs | 80 ps | 65.5 ps worst | 61.6 ps | the same |
-| Insertion delay, `clk_core` | 350 ps | 316.9 ps | 305.2 ps | the same |
-| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 370.9 / 337.4 ps | 370.4 / 336.7 ps | the same |
-| Idle standard-cell power | 15% of full load | 3.49% (0.585 of 16.779 mW) | 3.29% (0.539 of 16.386 mW) | `make eco-power-ratio`, `make power-ratio` |
-| SLVT share | 28% of cells | 0% | 0% | `make eco-vt-mix`, `make vt-mix` |
+| Skew within each domain, registers and macro clock pins | 80 ps | 32.5 / 38.7 / 4.2 ps (core / half / quarter) | the same | `make spares-clock-report`, `make eco-clock-report` |
+| Skew at crossing register pairs | 80 ps | 65.5 ps worst | the same | the same |
+| Insertion delay, `clk_core` | 350 ps | 316.9 ps | the same | the same |
+| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 370.9 / 337.4 ps | the same | the same |
+| Idle standard-cell power | 15% of full load | 3.49% (0.586 of 16.780 mW) | 3.49% (0.585 of 16.779 mW) | `make spares-own-checks`, `make eco-power-ratio` |
+| SLVT share | 28% of cells | 0% | 0% | the same |
 | Outline | 1:1.8, long edges west and east | 102.06 x 183.60 um (1.799) | the same | floorplan check |
 | Die area (goal) | 18,740 um2 | 18,738 um2 | 18,738 um2 | sign-off goals |
-| Starting utilization | 53% | 52.9% (release 1.3's floorplan) | 52.9% | floorplan check |
+| Starting utilization | 53% | 52.9% (release 1.3's floorplan) | the same | floorplan check |
 | Routing layers | signals M1 to M7, supply M8 and M9 | met | met | sign-off and floorplan check |
-| Static IR drop, 2.0 mW per macro | 3% per rail | VDD 0.73%, VSS 0.68% | VDD 0.73%, VSS 0.68% | sign-off |
+| Static IR drop, 2.0 mW per macro | 3% per rail | VDD 0.73%, VSS 0.68% | the same | sign-off |
 | Export bandwidth, sustained (goal) | 4.0 GB/s | 4.00 GB/s | 4.00 GB/s | bench `+test=sustained` |
-| Retire to FIFO write, no spill | 8 cycles | 5 to 6 cycles over 40,813 groups | 5 to 6 over 37,384 | `make eco-fifo-latency`, `make fifo-latency`, on the RTL |
-| Coverage | 90% lines and branches | 98.5% / 96.1% | 98.6% / 95.8% | sign-off |
-| Mutants | 85% of 30, 70% of 20 | 86.7% / 100% | 86.7% / 95% | sign-off |
+| Retire to FIFO write, no spill | 8 cycles | 5 to 6 cycles over 40,813 groups | the same | `make spares-own-checks`, on the RTL |
+| Coverage | 90% lines and branches | 98.5% / 96.1% | the same | sign-off |
+| Mutants | 85% of 30, 70% of 20 | 86.7% / 100% | the same | sign-off |
 | DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS pass | the same | sign-off |
-| Size | about 48,000 instances (estimate) | 30,253 cells at synthesis, 36,966 placed | 27,054 and 32,312 | sign-off, the DEF |
-| ECO size (goals) | added at most twice the synthesized growth (6,398), none moved or resized | 5,038 added, 384 removed, 0 moved, 0 resized | - | sign-off frozen check and goals |
-| Power at full load | - | 68.60 mW | 68.18 mW | sign-off |
+| Size | about 48,000 instances (estimate) | 30,253 cells at synthesis, 37,568 placed | 30,253 and 36,966 | sign-off, the DEF |
+| Spares | about 1.5% of the placed cells in about 45 groups, every base cell within 20 um of a group | 559 spares (1.51%) and 43 tie cells in 43 groups, worst base cell 19.37 um | none | spare plan, `make spares-check-floorplan` |
+| Spare stage size (goals) | no cell moved, resized or removed, at most the planned 602 cells added, at most the 43 tie nets routed | 602 added, 0 moved, resized or removed, 43 nets routed | - | sign-off frozen check and goals |
+| Power at full load | - | 68.61 mW | 68.60 mW | sign-off |
 
 Figures on macro paths and macro power rest on the macro's typical-only
 timing view and are estimates.
 
+Releases 2.0 and 1.3 stay the bases of release 2.1, and make still rebuilds
+both. Release 2.0 is revision 2, which changes what a write to `LOSTn` does
+(`doc/interface.rst`, Loss counts): run 53, the ECO database of commit
+`1f2ef75` on release 1.3's routed database (DEF MD5
+`ab4a50203cfa46c3b77877b088b9bc33`, `runs/48_revision2_eco.rst`), released
+as run 54 (`runs/54_release.rst`). Release 1.3 is run 45 of commit
+`69e54b4` (DEF MD5 `95709e7e892590d4077c830489100e5e`). Their figures stand
+in the runs table (`runs/runs.rst`) and in their records.
+
 ## Closed and open
+
+Closed in release 2.1:
+
+- 43 spare groups on revision 2's routed database, placed where the logic
+  is: 20 in the slice areas, 12 in the macro channels, 6 along the east
+  edge, one each in `te_regs` and the clock unit and three in the strips
+  between them. No spare stands in a keep-out, on a chain or on a clock
+  net, and the floorplan check judges that from the spare map, failing on a
+  copy with one group removed (`doc/verification.rst`, Release 2.1).
+- Every base wire is held: the final DEF keeps every base line of run 53's
+  as the same text, the router's markers are the base's own, and the
+  sign-off command counts 43 nets rerouted, the new tie nets. Every clock
+  figure is run 53's to 0.1 ps.
+- SIGNOFF PASS on the spare database with the record, every own check
+  (clock report, idle power with the spares' leakage, Vt mix, floorplan and
+  scan, scan shift, four-state reset, FIFO latency) and the hand-off views
+  with read-back, equivalence, scan shift, trial top and trial timing
+  (`runs/55_spares.rst`).
+- `make signoff` rebuilds release 1.3, revision 2 and release 2.1 and signs
+  off the three configurations side by side: 100 min 49 s from a clean
+  clone in run 57, against 140 min 56 s for two configurations in run 54.
 
 Closed in revision 2:
 
@@ -177,6 +207,23 @@ Closed in earlier releases:
 
 Open:
 
+- Release 2.1's spares reach every base cell by 0.63 um to spare (worst
+  19.37 um), measured between cell centres in a straight line, and
+  removing any one of 28 of the 43 groups would leave cells beyond 20 um.
+  No spare has yet been wired into a function, so the mix rests on the cell
+  counts of the design and of revision 2's cones.
+- The spare stage holds the final DEF to run 53's as text and its router
+  markers to the base's. Only the sign-off command's design rule deck judges
+  the spares' own layout, and its stock-class markers, which it does not
+  judge, rose from 38,445 to 38,544 with the tie wiring. The extraction
+  couples the tie wires to the leaf wires beside them, so 802 of 7,833 clock
+  sinks moved by up to 0.12 ps and setup at SS by 0.03 ps.
+- The comment on the south budgets in `constraints/func.sdc` quoted
+  release 1.1's lead of `clk_half_out` (100 to 160 ps after the mean
+  `clk_half` register clock) until commit `35a3963`. That commit came after
+  run 45's commit `69e54b4`, so the constraints that release 1.3 was signed
+  off with still carry the old comment. Every later run, and make from any
+  later commit, reads the corrected one, and the DEFs are the same.
 - Four mutants of revision 2 survive: one acts only when a count has bit 29
   set, 2^29 drops away, and three are release 1.3's skid admission
   survivors. The check passes at 26 of 30 after three rounds of bench work
@@ -260,7 +307,7 @@ checks of `signoff/centaurus_te_eco.toml` and the saturation bench.
 | `make handoff-scan` | scan shift through every chain of the hand-off netlist by its chain file |
 | `make trial-top` | a small top routed against the abstract |
 | `make trial-timing` | the timing models at a trial top against flat timing, port by port |
-| `make signoff` | release 1.3 and then revision 2: everything to GDS, both sign-off runs, the own checks, the hand-off views, their read-back, equivalence and scan shift, of each |
+| `make signoff` | the layouts of release 1.3, revision 2 and release 2.1 in turn, then the three sign-off runs side by side, each with its own checks, hand-off views, read-back, equivalence, scan shift and trial top, and trial timing for release 2.1; logs in `build/release` |
 | `make hold-classes`, `make cluster-hold`, `make ir-layers` | hold repair cells by path class, hold under a cluster clock, IR drop by layer |
 | `make south-ports`, `make drc-markers` | worst slack of each AXI and sideband group per corner, the supply via DRC markers by the cut they sit on |
 | `make readback-ports` | every port endpoint timed again from the hand-off views against sign-off's slack, at each corner |
@@ -270,6 +317,9 @@ checks of `signoff/centaurus_te_eco.toml` and the saturation bench.
 | `make eco-checks` | the own checks, hand-off views and their checks on the revision 2 database, in `build/eco` |
 | `make eco-signoff` | the ECO, its frozen table held to the committed one, the sign-off run of revision 2 and `eco-checks` |
 | `make eco-function`, `make eco-saturation` | the lock, design and bench checks of revision 2; the saturation bench |
+| `make spares-route` | the spare stage of release 2.1 on revision 2's routed database: plan, DEF edit, tie-net routing with every base wire held, final database, held-wiring and marker checks, spare map, GDS and picture in `build/spares/pnr` |
+| `make spares-checks` | the own checks, floorplan check with the spare map, clock report, hand-off views and their checks on the release 2.1 database, in `build/spares` |
+| `make spares-signoff` | the spare stage, its frozen table held to the committed one, the sign-off run of release 2.1 and `spares-checks` |
 | `make eco-write-back-path` | setup at SS and hold at FF of the paths that revision 2 added, from its hand-off views |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a

@@ -105,7 +105,8 @@ Closed in release 2.1:
   (clock report, idle power with the spares' leakage, Vt mix, floorplan and
   scan, scan shift, four-state reset, FIFO latency) and the hand-off views
   with read-back, equivalence, scan shift, trial top and trial timing
-  (`runs/55_spares.rst`).
+  (`runs/55_spares.rst`). The plan and the DEF repeat exactly in a clean
+  clone (run 57). `signoff/pending` is empty.
 - `make signoff` rebuilds release 1.3, revision 2 and release 2.1 and signs
   off the three configurations side by side: 100 min 49 s from a clean
   clone in run 57, against 140 min 56 s for two configurations in run 54.

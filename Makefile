@@ -122,6 +122,7 @@ signoff-early: place
 include scripts/checks.mk
 include eco/eco.mk
 include eco/spares.mk
+include eco/rev3.mk
 include scripts/analysis.mk
 include flow/trial_top.mk
 

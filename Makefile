@@ -123,6 +123,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/spares.mk
 include eco/rev3.mk
+include eco/metal.mk
 include scripts/analysis.mk
 include flow/trial_top.mk
 

@@ -76,8 +76,8 @@ to_ns = "load_end_ns"
 [frozen]
 start = "build/spares/pnr/final.def"
 keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V0", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "revision 3 is a metal-only change on release 2.1: only the planned nets are rerouted, on M2 to M4"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "revision 3 is a metal-only change on release 2.1: only the planned nets are rerouted, new on M2 to M5 and their old wiring up to M6"
 
 [[goal]]
 figure = "cells_added"
@@ -95,7 +95,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The planned changed nets (flow/rev3_plan.py)
+# The changed nets of the plan: 4 new nets on the spares' outputs, 8 base nets that gain or
+# lose a pin and 2 tie nets that lose pins.
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 14

@@ -5,6 +5,8 @@ import re
 import sys
 from collections import defaultdict
 
+import numpy
+
 # TARGETS
 ASPECT = 1.8
 ASPECT_TOLERANCE = 0.01
@@ -46,6 +48,9 @@ SPARE_CELLS = {
 }
 SPARE_TIE_PIN = "L"
 SPARE_REACH = 20000  # nm, between cell centres
+SPARE_STATES = ("free", "used")
+SPARE_PIN_NAME = re.compile(r"[A-Za-z]\w*")
+SCAN_PINS = ("SI", "SE")
 
 
 class Unreadable(Exception):
@@ -206,7 +211,7 @@ def read_def(path):
     if bounds is None:
         raise Unreadable(f"{path} has no NETS section")
     for words in statements(tokens, *bounds):
-        net = {"pins": [], "layers": set()}
+        net = {"pins": [], "layers": set(), "use": "SIGNAL"}
         index = 1
         wiring = False
         while index < len(words):
@@ -216,6 +221,8 @@ def read_def(path):
                 net["pins"].append((words[index + 1], words[index + 2]))
                 index += 4
                 continue
+            if words[index] == "USE" and words[index - 1] == "+" and index + 1 < len(words):
+                net["use"] = words[index + 1]
             if words[index] in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
                 net["layers"].add(words[index + 1])
             index += 1
@@ -243,20 +250,31 @@ def core_area(design, sites):
 
 
 def read_spare_map(path):
+    """Reads release 2.1's map, or revision 3's with the state and pins columns."""
     entries = []
+    columns = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if line.startswith("#") or not line.strip():
                 continue
             words = line.rstrip("\n").split("\t")
+            columns = columns or len(words)
             try:
-                if len(words) != 7 or not SPARE_GROUP.fullmatch(words[0]):
+                if len(words) != columns or columns not in (7, 9) or not SPARE_GROUP.fullmatch(words[0]):
                     raise ValueError
                 x, y = round(float(words[3]) * 1000), round(float(words[4]) * 1000)
+                entry = {"group": words[0], "instance": words[1], "cell": words[2], "x": x, "y": y,
+                         "orient": words[5], "channel": words[6]}
+                if columns == 9:
+                    if words[7] not in SPARE_STATES:
+                        raise ValueError
+                    entry["state"] = words[7]
+                    entry["pins"] = [] if words[8] == "-" else [tuple(p.split("=")) for p in words[8].split(",")]
+                    if not all(len(p) == 2 and SPARE_PIN_NAME.fullmatch(p[0]) and p[1] for p in entry["pins"]):
+                        raise ValueError
             except ValueError:
                 raise Unreadable(f"{path}:{number}: unparsed line: {line.strip()}")
-            entries.append({"group": words[0], "instance": words[1], "cell": words[2], "x": x, "y": y,
-                            "orient": words[5], "channel": words[6]})
+            entries.append(entry)
     if not entries:
         raise Unreadable(f"{path} lists no spares")
     return entries
@@ -695,12 +713,17 @@ class Checker:
                                 f"DEF, {mapped[0]} at ({mapped[1]}, {mapped[2]}) {mapped[3]} in the map")
         unlisted = sorted(n for n in components if n.startswith(SPARE_PREFIX) and n not in listed)
         problems += [f"{name} is in the DEF, not in the map" for name in unlisted]
+        states = "state" in entries[0]
+        if states:
+            problems += self.map_pins(components, entries)
         groups = defaultdict(dict)
         for entry in entries:
             groups[entry["group"]][entry["instance"]] = entry
+        used = sum(1 for entry in entries if entry.get("state") == "used")
         self.result("spares map", not problems, f"{len(problems)} found: " + "; ".join(problems[:8]) if problems
                     else f"{len(entries)} instances of {len(groups)} groups in the DEF with the map's cell, place "
-                         f"and orientation, and no other {SPARE_PREFIX} instance in the DEF")
+                         f"and orientation, and no other {SPARE_PREFIX} instance in the DEF"
+                         + (f"; {used} marked used, each with every signal pin named once" if states else ""))
 
         # group mix
         problems = []
@@ -728,7 +751,9 @@ class Checker:
                 if c["x"] is not None and name not in spare_names
                 and self.master(c)["class"].startswith("CORE")
                 and self.master(c)["class"] not in ("CORE SPACER", "CORE WELLTAP")]
-        if not base or not complete:
+        if states:
+            self.report_reach(components, entries, base)
+        elif not base or not complete:
             self.result("spares reach", False, f"{len(base)} base cells and {len(complete)} complete groups")
         else:
             # The mean of a group's centres is never farther than its farthest cell, so the
@@ -790,6 +815,10 @@ class Checker:
                     if problems else f"no spare in a pin keep-out or halo; {inside} spares wholly inside the macro "
                                      f"channels that the map gives, {edge} more overlapping a channel edge")
 
+        if states:
+            self.check_used(design, groups)
+            return
+
         # tie nets and open outputs
         pin_net = self.pin_nets(design)
         problems = []
@@ -829,6 +858,181 @@ class Checker:
                          f"loading nothing else, so no spare is on a scan chain or clock net; no spare output has "
                          f"a load")
 
+    # SPARES OF A METAL-ONLY CHANGE
+    def signal_pins(self, component):
+        return [pin for pin, lef_pin in self.master(component)["pins"].items()
+                if lef_pin["use"] not in ("POWER", "GROUND")]
+
+    def map_pins(self, components, entries):
+        problems = []
+        for entry in entries:
+            name, state, pins = entry["instance"], entry["state"], entry["pins"]
+            if name == f"{entry['group']}_tie" and state != "free":
+                problems.append(f"{name} is the group's tie cell, marked {state}")
+                continue
+            if state == "free":
+                if pins:
+                    problems.append(f"{name} is free and lists pins {','.join(p for p, _ in pins)}")
+                continue
+            if name not in components:
+                continue
+            names = [pin for pin, _ in pins]
+            expected = self.signal_pins(components[name])
+            twice = sorted({pin for pin in names if names.count(pin) > 1})
+            missing = [pin for pin in expected if pin not in names]
+            unknown = sorted(set(names) - set(expected))
+            if twice or missing or unknown:
+                problems.append(f"{name} is used and its pins in the map " + ", ".join(
+                    ([f"name {' '.join(twice)} twice"] if twice else [])
+                    + ([f"lack {' '.join(missing)}"] if missing else [])
+                    + ([f"name {' '.join(unknown)}, not signal pins of {components[name]['master']}"]
+                       if unknown else [])))
+        return problems
+
+    def report_reach(self, components, entries, base):
+        free = defaultdict(list)
+        for entry in entries:
+            if (entry["state"] == "free" and entry["instance"] in components
+                    and entry["instance"] != f"{entry['group']}_tie"):
+                free[components[entry["instance"]]["master"]].append(entry["instance"])
+        if not base:
+            self.result("spares reach", False, "no base cells in the DEF")
+            return
+
+        # Each base cell is measured to the nearest free spare of every kind, centre to centre.
+        points = numpy.array([point for _, point in base])
+        kinds = [cell for cell in dict.fromkeys(SPARE_CELLS.values()) if cell != SPARE_CELLS["tie"]]
+        lines = []
+        for kind in kinds:
+            names = free.get(kind, [])
+            if not names:
+                lines.append(f"{kind}: no free spare, so every base cell is beyond {SPARE_REACH / 1000:g} um")
+                continue
+            spares = numpy.array([self.centre(components[name]) for name in names])
+            nearest = numpy.empty(len(points))
+            which = numpy.empty(len(points), dtype=int)
+            for start in range(0, len(points), 4096):
+                block = points[start:start + 4096]
+                distance = numpy.hypot(block[:, None, 0] - spares[None, :, 0], block[:, None, 1] - spares[None, :, 1])
+                nearest[start:start + 4096] = distance.min(axis=1)
+                which[start:start + 4096] = distance.argmin(axis=1)
+            worst = int(nearest.argmax())
+            beyond = int((nearest > SPARE_REACH).sum())
+            lines.append(f"{kind}: {len(names)} free, worst {nearest[worst] / 1000:.2f} um from {base[worst][0]} to "
+                         f"{names[which[worst]]}, {beyond} base cells beyond {SPARE_REACH / 1000:g} um")
+        print(f"REPORT spares reach (reported, not judged): nearest free spare of each kind to each of {len(base)} "
+              f"base cells, centre to centre")
+        for line in lines:
+            print(f"    {line}")
+
+    def is_load(self, design, point):
+        inst, pin = point
+        if inst == "PIN":
+            return design["pins"].get(pin, {}).get("direction") == "OUTPUT"
+        lef_pin = self.master(design["components"][inst])["pins"].get(pin)
+        return lef_pin is not None and lef_pin["direction"] in ("INPUT", "INOUT")
+
+    def is_clock_pin(self, design, point):
+        inst, pin = point
+        if inst == "PIN":
+            return False
+        lef_pin = self.master(design["components"][inst])["pins"].get(pin)
+        return lef_pin is not None and lef_pin["use"] == "CLOCK"
+
+    def check_used(self, design, groups):
+        components = design["components"]
+        nets = design["nets"]
+        pin_net = self.pin_nets(design)
+        tie_nets = {f"{group}_tie_lo": group for group in groups}
+
+        # free spares
+        problems = []
+        free = 0
+        tied = 0
+        for group, members in sorted(groups.items()):
+            tie_net = f"{group}_tie_lo"
+            for name, entry in sorted(members.items()):
+                if name == f"{group}_tie" or entry["state"] != "free" or name not in components:
+                    continue
+                free += 1
+                for pin, lef_pin in self.master(components[name])["pins"].items():
+                    if lef_pin["use"] in ("POWER", "GROUND"):
+                        continue
+                    net = pin_net.get((name, pin))
+                    if lef_pin["direction"] == "INPUT":
+                        if net == tie_net:
+                            tied += 1
+                        else:
+                            problems.append(f"{name}/{pin} is on {net or 'no net'}, not {tie_net}, and the map "
+                                            f"gives {name} free")
+                        continue
+                    loads = [p for p in nets[net]["pins"] if p != (name, pin)] if net else []
+                    if loads:
+                        problems.append(f"{name}/{pin} drives {net} into {'/'.join(loads[0])}"
+                                        + (f" and {len(loads) - 1} more pins" if len(loads) > 1 else "")
+                                        + f", and the map gives {name} free")
+        self.result("spares free", not problems, f"{len(problems)} found: " + "; ".join(problems[:8]) if problems
+                    else f"{free} free spares with all {tied} inputs on their group's tie net and no output load, "
+                         f"so none of them drives anything or sits on a scan chain or clock net")
+
+        # used spares
+        problems = []
+        used = []
+        kept = 0
+        for group, members in sorted(groups.items()):
+            tie_net = f"{group}_tie_lo"
+            for name, entry in sorted(members.items()):
+                if entry["state"] != "used" or name == f"{group}_tie" or name not in components:
+                    continue
+                used.append(name)
+                lef_pins = self.master(components[name])["pins"]
+                for pin, net in entry["pins"]:
+                    lef_pin = lef_pins.get(pin)
+                    if lef_pin is None or lef_pin["use"] in ("POWER", "GROUND"):
+                        continue
+                    found = pin_net.get((name, pin))
+                    if found != net:
+                        problems.append(f"{name}/{pin} is on {found or 'no net'} in the DEF, on {net} in the map")
+                    if net in tie_nets and net != tie_net:
+                        problems.append(f"{name}/{pin} is mapped to {net}, the tie net of {tie_nets[net]}")
+                    if found is None or found in tie_nets:
+                        if found == tie_net and lef_pin["direction"] == "INPUT":
+                            kept += 1
+                        elif found is not None:
+                            problems.append(f"{name}/{pin} ({lef_pin['direction'].lower()}) is on {found}")
+                        continue
+                    others = [p for p in nets[found]["pins"] if p != (name, pin)]
+                    if nets[found]["use"] == "CLOCK" or any(self.is_clock_pin(design, p) for p in others):
+                        problems.append(f"{name}/{pin} is on the clock net {found}")
+                    if lef_pin["direction"] == "OUTPUT":
+                        loads = [p for p in others if self.is_load(design, p)]
+                        scan = [p for p in loads if p[1] in SCAN_PINS or (p[0] == "PIN" and p[1].startswith("scan_"))]
+                        if not loads:
+                            problems.append(f"{name}/{pin} drives {found}, which has no load")
+                        if scan:
+                            problems.append(f"{name}/{pin} drives the scan pin {'/'.join(scan[0])} on {found}")
+                    elif self.driver_of(design, found) is None:
+                        problems.append(f"{name}/{pin} is on {found}, which has no driver")
+        self.result("spares used", not problems, f"{len(problems)} found: " + "; ".join(problems[:8]) if problems
+                    else f"{len(used)} used spares ({' '.join(used) or 'none'}) on exactly the map's nets, "
+                         f"{kept} unneeded inputs on their group's tie net, every output driving a load, no pin on "
+                         f"a clock net and no output into a scan pin")
+
+        # tie nets
+        problems = []
+        for group, members in sorted(groups.items()):
+            tie, tie_net = f"{group}_tie", f"{group}_tie_lo"
+            if tie_net not in nets:
+                problems.append(f"{group} has no net {tie_net}")
+                continue
+            if self.driver_of(design, tie_net) != (tie, SPARE_TIE_PIN):
+                problems.append(f"{tie_net} is driven by {self.driver_of(design, tie_net)}, not {tie}/{SPARE_TIE_PIN}")
+            problems += [f"{tie_net} also reaches {inst}/{pin}" for inst, pin in nets[tie_net]["pins"]
+                         if inst not in members]
+        self.result("spares ties", not problems, f"{len(problems)} found: " + "; ".join(problems[:8]) if problems
+                    else f"{len(groups)} tie nets, each driven by its tie cell alone and reaching only its own "
+                         f"group's spares")
+
 
 def main():
     parser = argparse.ArgumentParser(description="hold a placed layout to the floorplan and scan targets")
@@ -837,7 +1041,8 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--settings", required=True, help="the flow's settings file")
     parser.add_argument("--base", help="routed DEF of a frozen base, whose unchanged cells the keep-outs do not judge")
-    parser.add_argument("--spares", help="spare map, whose cells are judged as spares and not as design cells")
+    parser.add_argument("--spares", help="spare map, whose cells are judged as spares and not as design cells; "
+                                         "with the state and pins columns it also gives the used spares' nets")
     args = parser.parse_args()
 
     try:

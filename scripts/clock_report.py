@@ -156,7 +156,7 @@ def main():
                         if line.startswith("#") or not line.strip():
                             continue
                         fields = line.rstrip("\n").split("\t")
-                        if len(fields) != 7:
+                        if len(fields) not in (7, 9) or len(fields) == 9 and fields[7] not in ("free", "used"):
                             raise Unreadable(f"{args.spares}: unparsed line {line!r}")
                         spares.append(fields[1])
                 if not spares:

@@ -150,7 +150,8 @@ def read_spare_flops(path, masters):
             if line.startswith("#") or not line.strip():
                 continue
             words = line.rstrip("\n").split("\t")
-            if len(words) != 7 or not words[0].startswith("spare_g"):
+            if (len(words) not in (7, 9) or len(words) == 9 and words[7] not in ("free", "used")
+                    or not words[0].startswith("spare_g")):
                 fail(f"{path}:{number}: unparsed line: {line.strip()}")
             if masters.get(words[1]) != words[2]:
                 fail(f"{path}:{number}: {words[1]} is {masters.get(words[1], 'missing')} in the DEF, "

@@ -162,7 +162,8 @@ def read_spare_flops(path, instances):
             if line.startswith("#") or not line.strip():
                 continue
             words = line.rstrip("\n").split("\t")
-            if len(words) != 7 or not words[0].startswith("spare_g"):
+            if (len(words) not in (7, 9) or len(words) == 9 and words[7] not in ("free", "used")
+                    or not words[0].startswith("spare_g")):
                 raise Failure(f"{path}:{number}: unparsed line: {line.strip()}")
             if not SCAN_FLOP.match(words[2]):
                 continue

@@ -176,17 +176,40 @@ Addresses are byte addresses. Only aligned 32-bit accesses are defined, and
 - A read is accepted when ``axi_arvalid`` is high. ``axi_arready`` is high
   for one cycle, in the cycle after the valid is seen, and ``axi_rvalid`` follows in the next cycle and holds until
   ``axi_rready``. A new read is not accepted while ``axi_rvalid`` is high.
+- ``axi_bresp``, ``axi_rdata`` and ``axi_rresp`` keep the value of the
+  transfer that was accepted until its ready is seen, whatever address is
+  on ``axi_awaddr`` or ``axi_araddr`` meanwhile.
 - ``axi_arready`` stays low in the two cycles after a write to a ``LOSTn``
   register is accepted, so a read accepted after that write returns the
   count after the subtraction.
 - Byte strobes apply to writable fields. A byte whose strobe is low keeps its
   value. In a write to ``LOSTn`` a byte whose strobe is low subtracts 0.
-- An address outside the map returns ``SLVERR`` (``2'b10``), and a read of it
-  returns 0. A write to a read-only register is ignored and returns ``OKAY``.
+- The write response is decided by the address alone (bits 11:2), whatever
+  the data and the strobes, as the table below gives. A write that returns
+  ``SLVERR`` (``2'b10``) changes no register, and one with every strobe low
+  returns the same response as any other.
+- A read outside the map returns ``SLVERR`` and data 0. A read inside the map
+  returns ``OKAY``.
 - A read and a write accepted in the same cycle both complete. When they
   name the same register, the read returns the value from before the write.
 - While ``clk_half`` is in reset, no ready is high and no response is
   pending. A transfer in the first cycle after the reset ends is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write address
+     - Registers
+     - ``axi_bresp``
+   * - ``0x000``, ``0x008``, ``0x00C``, ``0x010`` to ``0x01C``
+     - ``CTRL``, ``SYNC_PERIOD``, ``CLOSE_CYCLES``, ``LOST0`` to ``LOST3``
+     - ``OKAY``
+   * - ``0x004``, ``0x020``
+     - ``STATUS``, ``ID`` (read-only, the write is ignored)
+     - ``SLVERR``
+   * - ``0x024`` to ``0xFFC``
+     - none (the write is ignored)
+     - ``SLVERR``
 
 Registers
 ---------
@@ -228,8 +251,9 @@ Registers
    * - ``0x020``
      - ``ID``
      - RO
-     - ``0x5445_02nn``
-     - bits 7:0 ``ASM_BYTES``, bits 15:8 version 2, bits 31:16 ``0x5445``
+     - ``0x5445_03nn``
+     - bits 7:0 ``ASM_BYTES`` (``0x10`` in this block), bits 15:8 version 3,
+       bits 31:16 ``0x5445``
 
 - ``SYNC_PERIOD`` and ``CLOSE_CYCLES`` are read back as written. A
   ``SYNC_PERIOD`` below 16 acts as 16, and a ``CLOSE_CYCLES`` of 0 acts as 1.
@@ -338,10 +362,18 @@ the outcome:
 While ``clk_half`` is in reset no write is accepted, as for the other
 registers.
 
+Revision 2
+~~~~~~~~~~
+
+Revision 2 (releases 2.0 and 2.1) differs from the above in these points:
+
+- A write to ``STATUS`` or ``ID`` was ignored and returned ``OKAY``.
+- ``ID`` read ``0x5445_02nn`` (version 2).
+
 Revision 1
 ~~~~~~~~~~
 
-Revision 1 (release 1.3) differs from the above in these points:
+Revision 1 (release 1.3) differs from revision 2 in these points:
 
 - A write of any value to ``LOSTn`` cleared the count to 0, whatever the
   data and the strobes, and a drop in the clear cycle was lost from the
@@ -364,6 +396,23 @@ Requests that meet
      - Outcome
    * - AXI write and read in one cycle
      - both complete; the read sees the old value
+   * - write to ``STATUS`` or ``ID`` and a read of it, in one cycle or one
+       behind the other
+     - the write returns ``SLVERR`` and the read returns the unchanged value
+       with ``OKAY``
+   * - write response waiting for ``axi_bready`` while the next write address
+       is on ``axi_awaddr``
+     - ``axi_bresp`` stays the response of the accepted write, and the next
+       write is accepted once the response is taken
+   * - read data waiting for ``axi_rready`` while the next read address is on
+       ``axi_araddr``
+     - ``axi_rdata`` and ``axi_rresp`` stay those of the accepted read, and the
+       next read is accepted once the data is taken
+   * - write to ``STATUS`` or ``ID`` right after a write to ``LOSTn``
+     - ``SLVERR``, and the subtraction lands as it would alone
+   * - write to ``STATUS`` or ``ID`` in the first cycle after a ``clk_half``
+       reset
+     - accepted, ``SLVERR``, and every register keeps its reset value
    * - write to ``LOSTn``, then a read of it
      - ``axi_arready`` is low in the two cycles after the write, and the read
        returns the count after the subtraction

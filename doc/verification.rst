@@ -666,6 +666,262 @@ The four-state reset check needed no change: the spare flops stay unknown,
 because their clock is tied low, but they drive nothing, and the check
 judges only outputs.
 
+Revision 3
+----------
+
+The revision 3 bench and model are revision 2's with ``eco/rev3/bench.patch``
+and ``eco/rev3/model.patch`` applied, in the build folder's copy of
+revision 2's tree, and they run there on the revision 3 RTL. ``make
+rev3-test-model`` runs the model's tests, and ``make rev3-function`` the
+sign-off command's lock, design and bench checks on the revision 3
+configuration, with the same twelve runs as before.
+
+The model patch sets the version to 3 and adds the register map: the word
+index of an address, the write response by address alone, the read
+response, and ``Registers``, which applies a write to the writable fields
+and passes a ``LOSTn`` write to the encoder, where it lands in the next
+step. ``model/test_registers.py`` takes over the ``ID`` tests of
+``model/test_loss_count.py`` and holds 116 tests:
+
+- ``ID`` at 12, 16 and 20 bytes (``0x5445_030C``, ``0x5445_0310``,
+  ``0x5445_0314``), also read through the map,
+- the response of a write to each of the nine registers and to five
+  addresses outside the map with strobes ``1111``, ``0001``, ``0110`` and
+  ``0000``, the same response for all 16 strobes and three data values, and
+  for every byte offset,
+- refused writes of all zeros and all ones to ``STATUS``, ``ID`` and the
+  outside addresses with each of the four strobes, after which every
+  register must read as before,
+- a write to ``STATUS`` and one to ``ID`` right after a write-back of half
+  of ``LOST1``, which must still land alone,
+- reads outside the map, strobed writes to the writable registers, a
+  ``LOSTn`` write through the map and the reset values.
+
+The model then holds 186 tests, and all passed after ``make rev3-tree``. On
+a copy whose rule and version were revision 2's, 24 failed. On one that
+returned ``OKAY`` for a write to ``STATUS`` or ``ID`` with every strobe low,
+6 failed.
+
+The bench patch adds these checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Revision 3 checks
+   * - every run
+     - ``ID`` reads ``0x5445_03nn``, and every write and read response is
+       valid in the ``clk_half`` cycle after its transfer is accepted
+   * - ``+test=axi``
+     - ``ID`` reads ``0x5445_0310``. A write to each of the nine registers
+       and to ``0x024``, ``0x100``, ``0x800`` and ``0xFFC`` with strobes
+       ``1111``, ``0001``, ``0110`` and ``0000`` (52 writes) must get the
+       response of the interface's table, and all nine registers are read
+       after each write and compared with what the bench expects. Refused
+       writes carry all ones, so one that reached ``CTRL`` would start
+       trace. Writes to ``STATUS`` and ``ID`` with address bits 1:0 set
+       must return ``SLVERR``.
+   * - ``+test=axi``
+     - a write to ``CTRL``, ``STATUS``, ``SYNC_PERIOD``, ``CLOSE_CYCLES``,
+       ``ID`` and ``0x024`` with a read of the same address, once in the
+       same cycle and once in the cycle in which the write is accepted. The
+       write must get its response, and the read the old value in the same
+       cycle and the new one behind it (0 and ``SLVERR`` outside the map).
+   * - ``+test=axi``
+     - eight writes whose response waits four ``clk_half`` cycles with
+       ``axi_bready`` low while the next address stands on ``axi_awaddr``,
+       alone or as a whole next write: ``CTRL`` with ``0x004`` or ``0x020``
+       next, ``STATUS`` and ``ID`` with ``0x000`` next, ``SYNC_PERIOD`` and
+       ``0x024`` each ahead of the other, ``LOST1`` with ``0x020`` next and
+       ``STATUS`` with ``LOST1`` next. ``axi_bresp`` is checked in every
+       cycle and when taken, and the next write must get its own response.
+       Seven reads wait the same way with ``axi_rready`` low: ``ID`` with
+       ``0x000`` or ``0x004`` next, and ``CTRL``, ``CLOSE_CYCLES``,
+       ``LOST2``, ``STATUS`` and ``0x100`` with ``0x020`` next.
+       ``axi_rdata`` and ``axi_rresp`` are checked in every cycle and when
+       taken, and the next read must return its own data.
+   * - ``+test=reset_half``
+     - a write of all ones to ``STATUS`` in the first cycle after the
+       first ``clk_half`` reset, then a second reset of 24 cycles and a
+       write to ``ID`` in the first cycle after it. Each must be accepted
+       within 16 ``clk_core`` cycles and return ``SLVERR``, and every
+       register must then read its reset value.
+   * - ``+test=overflow``
+     - with trace on and the retire buses quiet, and again with trace off
+       and the clocks gated, a write-back of half of ``LOSTn`` on each core
+       and a write of all ones to ``STATUS`` or ``ID`` in the cycle after
+       its response is taken. The write must return ``SLVERR``, the written
+       count must have lost exactly the half, and the other counts and
+       ``CTRL`` must be unchanged.
+
+The reads that wait ahead of a read of ``ID`` hold 0 where they can. An
+earlier form of the bench waited on ``SYNC_PERIOD`` at ``0x9BEF``, whose
+bit 8 is already set, and missed the read data fault of the first copy
+below.
+
+Revision 2 against the revision 3 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the twelve runs on revision 2's RTL (the build folder's revision 2
+tree), through the sign-off command's bench check in a scratch
+configuration outside the repository whose design description names that
+RTL and keeps the revision 3 bench, and through the RTL simulator
+(``RTL_SIM``) with a copy of the bench that prints every error, not only
+the first 80. Both gave the same error counts. Every run fails on ``ID``
+(``ID reads 0x54450210, no record width to decode with``), and these fail
+on the new checks as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Errors
+     - Failing checks besides the first ``ID`` read
+   * - ``axi``
+     - 101
+     - ``ID`` against ``0x5445_0310`` (1), the responses of the eight writes
+       to ``STATUS`` and ``ID`` with each strobe (8) and of the two with
+       address bits set (2), ``ID`` in the 55 register map compares (55),
+       the four writes with a read of ``STATUS`` or ``ID`` and those two
+       reads of ``ID`` (6), the three held writes to ``STATUS`` and ``ID``
+       (15), the next write to ``ID`` behind a held response (1), the two
+       held reads of ``ID`` (10) and the two reads of ``ID`` behind held
+       data (2)
+   * - ``overflow``
+     - 5
+     - the four writes to ``STATUS`` and ``ID`` after a write-back, such as
+       ``write 0x004 right after a write-back to LOST2 returns 00, expected
+       SLVERR``
+   * - ``reset_half``
+     - 5
+     - both writes in the first cycle after ``rst_half_n`` (``write 0x004 in
+       the first cycle after rst_half_n returns 00, expected SLVERR``) and
+       ``ID`` in the map compares after them
+
+These checks pass on revision 2 too, since both revisions give the same
+answer there: the responses of ``CTRL``, ``SYNC_PERIOD``, ``CLOSE_CYCLES``,
+``LOSTn`` and the outside addresses, the map compares apart from ``ID``, the
+held writes and reads that do not involve a refused write or an ``ID``
+read, and the check of the response cycle. To see them fail we ran
+``axi``, ``reset_half`` and ``overflow`` in the RTL simulator on four
+copies of revision 2's RTL, each changed by hand in a scratch folder and
+not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Result
+   * - version 3 and ``SLVERR`` for ``STATUS`` and ``ID`` loaded with the
+       response, with the read-only term also ORed into the flop input of
+       the ``SLVERR`` bit outside its enable, and the ``ID`` select ORed
+       into read data bit 8 outside its enable (the failing form of DR-18)
+     - ``axi`` failed with 28 errors, such as ``write 0x000: axi_bresp 10
+       with axi_bready low and 0x004 on axi_awaddr, expected 00`` and ``read
+       0x000: axi_rdata 0x00000100 (00) with axi_rready low and 0x020 on
+       axi_araddr, expected 0x00000000 (00)``, from the held writes of
+       ``CTRL`` and ``LOST1`` and the held reads of ``CTRL``,
+       ``CLOSE_CYCLES``, ``LOST2`` and ``0x100``. The other two runs passed.
+   * - the same change of response and version, with the write decode on
+       address bits 4:2 only, so that a write to ``ID`` reaches ``CTRL``
+     - ``axi`` 75 errors, ``reset_half`` 2 (``register 0x000 reads
+       0x00000001 after a write to 0x020 in the first cycle after
+       rst_half_n, expected 0x00000000``), ``overflow`` 4
+   * - the same change, with a write to ``STATUS`` also toggling the
+       request of ``LOST0``
+     - ``overflow`` 3 (``register 0x010 reads 0x00000b57, expected
+       0x00000df8`` after the write to ``STATUS`` behind the write-back to
+       ``LOST2``). ``axi`` and ``reset_half`` passed, because every count
+       is 0 there.
+   * - the same change, with ``axi_bvalid`` one cycle late
+     - 226, 12 and 175 errors, all ``axi_bvalid low in the clk_half cycle
+       after the write was accepted``
+
+The same change of response and version alone, made from the
+specification without reading the revision 3 RTL, passed all three runs.
+
+Results on revision 3
+~~~~~~~~~~~~~~~~~~~~~
+
+Every result below is on commit ``0c37cd3`` with the revision 3 patches at
+these SHA-256 prefixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - SHA-256
+   * - ``eco/rev3/rtl.patch``
+     - ``880a287343f5``
+   * - ``eco/rev3/bench.patch``
+     - ``32c14f5856c1``
+   * - ``eco/rev3/model.patch``
+     - ``5f6963a64a84``
+
+- ``make rev3-test-model``: 186 passed.
+- ``make rev3-function`` with ``SIGNOFF_CORES=4``: design passed 14 of 14
+  items and bench 16 of 16, the twelve runs taking 2.4 s of simulation
+  together. The lock check had nothing to compare in the checkout where it
+  ran, so it was not applicable there.
+- The twelve runs in the RTL simulator, through ``make fifo-latency
+  DESIGN_FILE=eco/rev3/design.json BENCH_DIR=build/rev3/tree/tb
+  CHECKS_DIR=build/rev3/checks``: all passed, with 40,764 groups without a
+  spill written 5 to 6 cycles after retire and 14,217 with a spill, the
+  worst at 7.
+
+The sign-off command's coverage and mutant checks on the revision 3
+configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Limit
+   * - ``signoff run signoff/centaurus_te_rev3.toml --only coverage --out
+       build/signoff/coverage -j 4``
+     - lines 98.5% (580 of 589), branches 96.1% (244 of 254)
+     - 90%
+   * - ``signoff run signoff/centaurus_te_rev3.toml --only mutants --out
+       build/signoff/mutants -j 4``
+     - all 86.7% (26 of 30), control 100% (20 of 20)
+     - 85%, 70%
+
+Coverage gives revision 2's figures, and nothing in ``te_regs`` is left
+uncovered. The four surviving mutants are revision 2's four. None of the
+50 mutants touches the write response or the ``ID`` value, so these
+figures say nothing about the change, and the copies above stand in for
+it. Two review draws
+(``--seed 2`` and ``--seed 3``, same command) hold no mutant in the change
+either. Every ``te_regs`` mutant in them was caught or proved equal, but
+they caught only 19 and 23 of 30 overall and 17 and 15 of 20 in control
+logic, with survivors in the assembler's admission, skid, reset and loss count
+logic, the funnel's flush target, the clock requests of the export and the
+clock unit, and the address compressor's reference.
+
+Weaknesses of revision 3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bench judges responses by its own copy of the rule, written from the
+  interface. The model holds the same rule separately, and no run compares
+  the two.
+- A held response sees one address on the bus for four cycles. A fault that
+  reacts only to another address while the response waits would pass.
+- What a refused write must not change is judged by what software can read.
+  A refused write that reloaded the value held for the slices between two
+  ``LOSTn`` writes would not show, since the next ``LOSTn`` write reloads
+  it.
+- The writes in the first cycle after a ``clk_half`` reset are made with
+  trace off and the FIFOs empty. The mid-traffic reset keeps revision 2's
+  first-cycle read of ``STATUS`` and write of ``CLOSE_CYCLES``.
+- No write to ``STATUS`` or ``ID`` is made on ``scan_clk`` in shift mode.
+- The failing form of DR-18 was seen only on a copy of revision 2 changed
+  by hand. No mutant of the three draws fell in the change.
+- The review draws of ``--seed 2`` and ``--seed 3`` fall below the mutant
+  bars (63% and 77% overall), which the fixed draw of the sign-off run does
+  not show. Their survivors lie outside the revision 3 change and have no
+  better test yet.
+
 Weaknesses
 ----------
 

@@ -105,7 +105,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci test-model signoff-function equiv-place signoff-early
 
-ci: test-model signoff-function place equiv-place check-floorplan signoff-early eco-ci
+ci: test-model signoff-function place equiv-place check-floorplan signoff-early eco-ci rev3-ci
 
 test-model:
 	python3 -m pytest -q model

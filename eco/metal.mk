@@ -223,3 +223,30 @@ $(REV3_PATHS_DIR)/old_%.txt: $(REV3_PATHS_DIR)/new_%.txt $(SPARE_HANDOFF_DIR)/$(
 		$(STA) -exit -no_init scripts/changed_paths.tcl > $(REV3_PATHS_DIR)/old_$*.log 2>&1 \
 		|| { tail -n 5 $(REV3_PATHS_DIR)/old_$*.log; exit 1; }
 	@grep '^PATH ' $(REV3_PATHS_DIR)/old_$*.log > $@
+
+# The four lost_count[n][8] paths into read data bit 8, which the change must leave as
+# they were: the same points on both releases, at SS and FF.
+.PHONY: rev3-lost-paths
+rev3-lost-paths: $(REV3_PATHS_DIR)/lost_paths.txt
+
+$(REV3_PATHS_DIR)/lost_paths.txt: $(foreach corner,SS FF,$(foreach release,rev3 spares,$(REV3_PATHS_DIR)/lost_$(release)_$(corner).txt))
+	$(PYTHON) scripts/changed_paths.py --new $(REV3_PATHS_DIR)/lost_rev3_SS.txt $(REV3_PATHS_DIR)/lost_rev3_FF.txt \
+		--old $(REV3_PATHS_DIR)/lost_spares_SS.txt $(REV3_PATHS_DIR)/lost_spares_FF.txt > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(REV3_PATHS_DIR)/lost_rev3_%.txt: $(REV3_HANDOFF_DIR)/$(TOP).v $(REV3_HANDOFF_DIR)/$(TOP)_%.spef eco/rev3_lost_paths.txt \
+		scripts/changed_paths.tcl
+	@mkdir -p $(REV3_PATHS_DIR)
+	@CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" NETLIST=$(REV3_HANDOFF_DIR)/$(TOP).v SPEF_FILE=$(REV3_HANDOFF_DIR)/$(TOP)_$*.spef \
+		SDC_FILE=$(FUNC_SDC) TOP=$(TOP) NETS=eco/rev3_lost_paths.txt PAIRS=eco/rev3_lost_paths.txt \
+		$(STA) -exit -no_init scripts/changed_paths.tcl > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; exit 1; }
+	@grep '^PATH ' $(basename $@).log > $@
+
+$(REV3_PATHS_DIR)/lost_spares_%.txt: $(SPARE_HANDOFF_DIR)/$(TOP).v $(SPARE_HANDOFF_DIR)/$(TOP)_%.spef eco/rev3_lost_paths.txt \
+		scripts/changed_paths.tcl
+	@mkdir -p $(REV3_PATHS_DIR)
+	@CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" NETLIST=$(SPARE_HANDOFF_DIR)/$(TOP).v SPEF_FILE=$(SPARE_HANDOFF_DIR)/$(TOP)_$*.spef \
+		SDC_FILE=$(FUNC_SDC) TOP=$(TOP) NETS=eco/rev3_lost_paths.txt PAIRS=eco/rev3_lost_paths.txt \
+		$(STA) -exit -no_init scripts/changed_paths.tcl > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; exit 1; }
+	@grep '^PATH ' $(basename $@).log > $@

@@ -35,6 +35,24 @@ centaurus_te_eco,setup_slack_ns,0.020038
 centaurus_te_eco,synth_cells,30253
 centaurus_te_eco,timed_endpoints,36106
 centaurus_te_eco,wire_length_um,377663
+centaurus_te_rev3,bench_export_gbps,4
+centaurus_te_rev3,bench_idle_end_ns,2210
+centaurus_te_rev3,bench_idle_start_ns,210
+centaurus_te_rev3,bench_load_end_ns,1433
+centaurus_te_rev3,bench_load_start_ns,429
+centaurus_te_rev3,cell_area_um2,5596.14
+centaurus_te_rev3,core_area_um2,17522.8
+centaurus_te_rev3,die_area_um2,18738.2
+centaurus_te_rev3,excepted_endpoints,80
+centaurus_te_rev3,exceptions,12
+centaurus_te_rev3,hold_slack_ns,0.004663
+centaurus_te_rev3,max_delays_ns,1
+centaurus_te_rev3,period_ns,1
+centaurus_te_rev3,power_mw,68.6053
+centaurus_te_rev3,setup_slack_ns,0.020007
+centaurus_te_rev3,synth_cells,30421
+centaurus_te_rev3,timed_endpoints,36106
+centaurus_te_rev3,wire_length_um,378225
 centaurus_te_spares,bench_export_gbps,4
 centaurus_te_spares,bench_idle_end_ns,2210
 centaurus_te_spares,bench_idle_start_ns,210

@@ -32,6 +32,16 @@ proc report_path {label check path} {
 }
 
 # PAIRS
+# The start point is taken as a pin the path passes, since a register's path starts at
+# its clock pin.
+proc pin {name} {
+    set found [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$found eq ""} {
+        error "no pin $name"
+    }
+    return $found
+}
+
 if {[info exists ::env(PAIRS)] && $::env(PAIRS) ne ""} {
     set file [open $::env(PAIRS)]
     foreach line [split [read $file] "\n"] {
@@ -40,41 +50,40 @@ if {[info exists ::env(PAIRS)] && $::env(PAIRS) ne ""} {
         }
         lassign $line label check start end
         set delay [expr {$check eq "setup" ? "max" : "min"}]
-        set paths [find_timing_paths -from [get_pins $start] -to [get_pins $end] -path_delay $delay -group_path_count 1]
+        set paths [find_timing_paths -through [pin $start] -to [pin $end] -path_delay $delay -group_path_count 1]
         report_path $label $check [lindex $paths 0]
     }
     close $file
-    return
-}
-
-# NETS
-# A tie net carries a constant and has no timed path.
-set file [open $::env(NETS)]
-foreach name [split [read $file] "\n"] {
-    if {$name eq "" || [string match "#*" $name]} {
-        continue
-    }
-    set net [get_nets $name]
-    if {$net eq ""} {
-        error "no net $name"
-    }
-    set tied 0
-    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
-        if {[string match TIELO* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            set tied 1
-        }
-    }
-    foreach delay {max min} {
-        set check [expr {$delay eq "max" ? "setup" : "hold"}]
-        if {$tied} {
-            puts [format "PATH %s %s %s tied" $::env(CORNER) $name $check]
+} else {
+    # NETS
+    # A tie net carries a constant and has no timed path.
+    set file [open $::env(NETS)]
+    foreach name [split [read $file] "\n"] {
+        if {$name eq "" || [string match "#*" $name]} {
             continue
         }
-        set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1]
-        if {![llength $paths]} {
-            error "$name: no $delay path"
+        set net [get_nets $name]
+        if {$net eq ""} {
+            error "no net $name"
         }
-        report_path $name $check [lindex $paths 0]
+        set tied 0
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+                set tied 1
+            }
+        }
+        foreach delay {max min} {
+            set check [expr {$delay eq "max" ? "setup" : "hold"}]
+            if {$tied} {
+                puts [format "PATH %s %s %s tied" $::env(CORNER) $name $check]
+                continue
+            }
+            set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1]
+            if {![llength $paths]} {
+                error "$name: no $delay path"
+            }
+            report_path $name $check [lindex $paths 0]
+        }
     }
+    close $file
 }
-close $file

@@ -303,3 +303,81 @@ about 190 um with the subtract, clamp and increment in one cycle. In the RTL
 each slice registers the difference at the edge that samples its toggle, so
 the crossing carries only the wire and the subtract (see the
 specification's Timing budgets).
+
+Revision 3 review
+-----------------
+
+The revision 3 plan was reviewed before any work, against the requirements,
+the plan and the frozen design of release 2.1, with ordinary operation,
+limits and mode changes, and budgets worked together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - Revision 3's patches beside revision 2's in ``eco/`` are picked up by
+       revision 2's patch list (``eco/*.patch``). One that sorts first fails
+       to apply and stops CI; one that sorts last turns revision 2's tree
+       into revision 3's, so runs 53 and 56 are no longer rebuilt.
+     - high
+     - Revision 3's patches lie in ``eco/rev3/``, applied to a copy of
+       revision 2's patched tree in ``build/rev3`` with their own design
+       file (``eco/rev3/design.json``) and synthesis folder.
+     - The release run (run 59) confirms the DEF MD5s of runs 45, 53 and 56
+       before the sign-off runs and rebuilds revision 3's to run 58's.
+   * - DR-17
+     - Spare outputs were placed with no pin-access test. With every other
+       wire held, a via on a used spare's output or on a base input that
+       changes net can sit under held M2, and the router then lands
+       elsewhere and shorts.
+     - high
+     - A spare is used only if its output and needed inputs pass the
+       placement's pin-access test against run 56's wiring. A rewired base
+       input keeps the old net's landing, and every net whose wiring
+       changes is a planned changed net and counts in the goal.
+     - Run 58: ``spare_g41_ao32`` fails the test on its output and is not
+       used. The first routing round landed ``_29730_/A3`` 72 nm from the
+       old via, and the landing check fed it back as a blockage; the final
+       DEF lands all three rewired inputs on the old vias (``landing.txt``).
+       The marker check finds only run 56's 5 markers, sign-off DRC passes
+       and ``nets_rerouted`` is held to the plan's 14.
+   * - DR-18
+     - An OR into the ``D`` of ``write_resp_q[1]`` bypasses the
+       ``write_fire`` enable and the reset: with ``axi_bready`` low and the
+       next address ``0x004`` on the bus, ``axi_bresp`` turns from ``OKAY``
+       to ``SLVERR`` while ``axi_bvalid`` is high. Read data bit 8 has the
+       same fault through ``read_index``.
+     - medium
+     - The write term goes into the value that ``write_fire`` loads (input
+       ``A3`` of the enable multiplexer) and the ``ID`` select into
+       ``read_value[8]`` ahead of the read capture.
+     - The bench cases with ``axi_bready`` and ``axi_rready`` held low and
+       the next address on the bus (verification, Revision 3), and the
+       sign-off command's equivalence of the layout with revision 3's
+       resynthesized netlist (run 58: 6 of 6).
+   * - DR-19
+     - ``read_value[8]`` also merges ``lost_count[0..3][8]``, ``clk_core``
+       registers captured by ``clk_half`` 1 ns later. An OR at read data
+       bit 8 adds a gate and wire to those paths, and no cell can be
+       resized.
+     - medium
+     - The ``ID`` select goes into a branch of the bit-8 multiplexer that
+       carries only ``clk_half`` signals. The netlist has no such OR
+       branch, so it goes into both inputs of the ``SYNC_PERIOD`` term.
+     - Run 58's table of every path through a changed net at SS and FF
+       against run 56 (``runs/58_rev3.rst``), and sign-off setup and hold
+       at every corner.
+   * - DR-20
+     - ``make signoff`` runs its parts with ``-j 3`` at five cores each. A
+       fourth part queued behind them adds about an hour, and as a fourth
+       make it puts 20 threads on 15 cores.
+     - medium
+     - Each of the four parts has a planned slot and core share, and the
+       release run has 2 h 30 min.
+     - The release run's time in its record (run 59).

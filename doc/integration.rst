@@ -741,6 +741,72 @@ and the macro channel it stands in. A metal change takes a spare off its
 tie net and wires it where it is, and the spare's group must then keep at
 least one tie connection for its other inputs.
 
+Release 3.0
+-----------
+
+Release 3.0 is revision 3, made on release 2.1's database in metal and via
+layers only: a write to ``STATUS`` or ``ID`` is answered with ``SLVERR`` and
+``ID`` reads version 3 (Centaurus-TE interface). Its views are written by
+the same targets into ``build/rev3/handoff/``. Every cell, place, port and
+pin is release 2.1's, so the abstract, the pin order and the outline are
+unchanged, and the timing views differ only by the paths through the 14
+changed nets.
+
+Four spares now serve the function. The spare map in the hand-off folder
+has two more columns: ``state``, ``free`` or ``used``, and for a used spare
+the net of every pin. The used spares are ``spare_g38_ao32``,
+``spare_g38_or2``, ``spare_g41_ao21`` and ``spare_g41_or2``. Their groups
+keep their tie cells, and every other input of the two groups stays tied.
+A later metal change must take its spares from the ``free`` rows.
+
+A part already on masks needs these masks again, from a comparison of
+release 2.1's GDS (run 56) with release 3.0's (run 58), layer by layer
+(``make rev3-masks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS layer
+     - Mask
+     - Differing shapes (XOR polygons)
+   * - 20/0
+     - M2
+     - 112
+   * - 21/0
+     - V1
+     - 49
+   * - 30/0
+     - M3
+     - 140
+   * - 25/0
+     - V2
+     - 177
+   * - 40/0
+     - M4
+     - 150
+   * - 35/0
+     - V3
+     - 126
+   * - 50/0
+     - M5
+     - 99
+   * - 45/0
+     - V4
+     - 185
+   * - 60/0
+     - M6
+     - 8
+   * - 55/0
+     - V5
+     - 16
+
+These are ten masks, M2 to M6 and V1 to V5. M6 and V5 change only where
+the old wiring of four changed nets is taken away. M1 gains five shapes
+that lie wholly within existing M1, so its drawn shape is the same, and M1, V6 to V8 and M7 to M9 are unchanged, as are
+their pin and label layers.
+
+No base layer differs.
+
 Known limits
 ------------
 

@@ -1217,3 +1217,126 @@ back from it. Two checks of the stage then hold the final DEF to revision
 2's: every base cell other than the removed fill, every pin, the supply
 wiring and every base net's wiring must be the same text, and the router's
 design rule markers must be the base's own.
+
+Release 3.0 metal change
+------------------------
+
+Release 3.0 is revision 3 made on release 2.1's routed database (run 56) in
+metal and via layers only. Revision 3 answers a write to ``STATUS`` or
+``ID`` with ``SLVERR`` and reads ``ID`` as version 3 (see the interface's
+register map). No cell is added, removed, moved or resized, fill included,
+so a part on masks needs new masks for the changed metal and via layers
+only. The RTL patch of revision 3 lies in ``eco/rev3/`` and is applied to a
+copy of revision 2's patched tree in ``build/rev3``, so revision 2's tree
+and the databases of runs 53 and 56 are rebuilt exactly as before. The
+revision 3 netlist is synthesized by the same script and is the reference
+of the equivalence check.
+
+In the RTL the new terms stand ahead of the enables. A write index of 1 or
+8 is ORed into the value that ``write_fire`` loads into the ``SLVERR`` bit
+of ``write_resp_q``, and the ``ID`` select into ``read_value[8]`` ahead of
+the read capture. Neither term may reach a flop's ``D`` directly, because
+``write_index`` and ``read_index`` reload from the bus in every cycle that
+the ready is low, and a response waiting for its ready must not change.
+
+Plan
+~~~~
+
+``flow/rev3_plan.py`` maps the change onto release 2.1's netlist. It reads
+the DEF, the LEF and the Liberty functions of the cells, and finds every
+net that it reuses by its logic function over the index registers, never
+by its name:
+
+- the loaded value: in the fan-in of ``write_resp_q[1]``'s ``D``, the net
+  that equals "index above 8" over the ten bits of ``write_index``
+  (``_10154_``, the input ``A3`` of the enable multiplexer ``_29730_``),
+- the index literals that the new term needs: bit 0 and bit 3 true, bits 1
+  and 2 inverted,
+- the ``ID`` select of the read decode (``_10292_``, the net that already
+  sets read data bit 9),
+- the ``SYNC_PERIOD`` term of the bit-8 read multiplexer, a product of the
+  ``SYNC_PERIOD`` select and ``sync_period_q[8]`` in one cell.
+
+The write term is 1 for index 1, for index 8 and for indices that are
+already outside the map, so it needs no upper-bit decode:
+``slverr = out_of_map | (index[3] | !index[2] & !index[1] & index[0])``. An
+``AO32`` computes the bracket, with both ``B`` inputs on ``index[3]``, and an
+``OR2`` adds it to the loaded value, whose old pin on ``_29730_`` now takes
+the ``OR2``'s output.
+
+The bit-8 read multiplexer has no branch that carries only ``clk_half``
+signals in an OR: its two top branches both hold ``lost_count[n][8]``, the
+``clk_core`` registers that are captured 1 ns later, and no cell can be
+resized to win back delay on those paths. The plan therefore puts the ``ID``
+select into both inputs of the ``SYNC_PERIOD`` term, which carries only
+``clk_half`` signals: ``(select_2 | select_8) & (bit_8 | select_8)`` is
+``select_2 & bit_8 | select_8``, since the two selects never meet. An
+``AO21`` with both ``A`` inputs on the ``ID`` select and an ``OR2`` make the
+two ORs. The ``lost_count`` paths keep every cell and wire.
+
+Each gate takes the nearest spare of a kind that can make its function,
+counted from the cell that it feeds and from its inputs' drivers, and only
+if the spare's output and every input that it needs pass the pin-access
+test that placed the spares. That test runs against run 56's wiring
+without the nets that the change routes again. The wiring of the spare's
+own tie net comes off the used pins and does not count, and that of every
+other group does. ``spare_g41_ao32``, in ``te_regs``'s own group, fails on
+its output. The write gates therefore take ``spare_g38``, in the channel
+beside the first macro of slice 3, 11 um north of ``te_regs``, whose ``OR2``
+the plan's distance also puts ahead of ``te_regs``'s own for ``_29730_`` at
+the west end of ``te_regs``. The read gates take ``te_regs``'s group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spare
+     - Inputs
+     - Output drives
+   * - write term
+     - ``spare_g38_ao32``
+     - ``A1`` index bit 2 inverted, ``A2`` bit 1 inverted, ``A3`` bit 0,
+       ``B1`` and ``B2`` bit 3
+     - the ``OR2`` below
+   * - write response
+     - ``spare_g38_or2``
+     - the loaded value and the write term
+     - ``_29730_/A3``
+   * - read select
+     - ``spare_g41_ao21``
+     - ``A1`` and ``A2`` the ``ID`` select, ``B`` the ``SYNC_PERIOD`` select
+     - ``eco_31869/C1``
+   * - read bit
+     - ``spare_g41_or2``
+     - ``sync_period_q[8]`` and the ``ID`` select
+     - ``eco_31869/C2``
+
+The plan lists every changed net: the four new output nets, the eight base
+nets that gain or lose a pin (three of them both), and the tie nets of the
+two groups, which lose the used pins. That is 14 nets, and the sign-off
+configuration allows exactly as many rerouted nets. The other inputs of the
+two groups stay tied, and the tie cells stay.
+
+Routing
+~~~~~~~
+
+``make rev3-route`` edits release 2.1's DEF as text: the planned pins move
+to their new nets, the new nets are added and the changed nets lose their
+wiring. Every other line stays as run 56 wrote it. The changed nets are
+then routed in a session in which every other net is held as fixed special
+wiring within 8 um of the changed nets' cells, as for the tie nets of
+release 2.1, and every new wire must stay inside that window.
+
+The session routes from M2 to a top layer, trying M3, M4, M5 and M6 in
+turn, and takes the lowest that closes. The routers do not check end-of-line
+rules against special wiring, so each round splices the wiring into the
+DEF and checks the design rules of the whole block. A marker between a
+changed net and a held wire becomes a blockage on its layer for the next
+round. A base input that changes net must keep the old net's landing, so a
+via that lands elsewhere on that pin puts an M2 blockage there for the next
+round. The first round with neither gives the wiring.
+
+The old wiring of four of the changed nets ran on M5 and M6, so the change
+touches M1 to M6 and the vias V1 to V5 even with the new wiring on M5 and
+below. The sign-off configuration holds V6 to V9 and M7 to M9, the layers
+that no changed net uses before or after, and the kit's base layers.

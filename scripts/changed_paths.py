@@ -62,7 +62,7 @@ def main():
     if worst is None:
         print("changed paths: no timed path", file=sys.stderr)
         return 2
-    print(f"worst slack through a changed net: {worst:.1f} ps")
+    print(f"worst slack in the table: {worst:.1f} ps")
     return 0 if worst >= 0 else 1
 
 

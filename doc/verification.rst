@@ -899,6 +899,67 @@ logic, with survivors in the assembler's admission, skid, reset and loss count
 logic, the funnel's flush target, the clock requests of the export and the
 clock unit, and the address compressor's reference.
 
+Release 3.0 stage checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run of run 58 gave the same coverage and mutant figures as
+the runs above. The metal-only stage adds these checks, each run by
+``make rev3-route``, ``make rev3-frozen-table``, ``make rev3-masks`` or the
+sign-off target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+   * - ``rev3_def.py held``
+     - every component, pin, supply net and unchanged net of the final DEF
+       is the same text as in run 56's, and each changed net connects the
+       planned pins
+   * - ``rev3_def.py markers``
+     - the router's design rule markers of the whole final DEF are run 56's
+       own
+   * - ``rev3_def.py landing``
+     - each rewired base input has an M1 to M2 via where the old net had one
+   * - ``rev3_def.py layers``
+     - no layer that the sign-off configuration holds carries wiring of a
+       changed net, before or after the change, and the rerouted-net goal
+       equals the plan's count
+   * - ``rev3-check-floorplan``
+     - the floorplan check with revision 3's map: used spares on exactly
+       the map's nets, every free spare tied and open, and the reach to a
+       free spare of each kind, reported
+   * - ``rev3-masks``
+     - the GDS of release 3.0 against release 2.1's, layer by layer, failing
+       on any base layer
+   * - ``def-checksums``
+     - the DEFs of runs 45, 53 and 56 against their committed MD5s, before
+       the sign-off runs of ``make signoff``
+   * - ``rev3-changed-paths``
+     - the worst path through each changed net at SS and FF against the
+       same points on release 2.1, failing on a negative slack or a missing
+       figure
+
+Each was seen to fail on a bad input:
+
+- ``held`` on a copy of the final DEF with one M4 point of ``_00001_`` moved
+  by 1 nm: ``FAIL held wiring: 1 faults, such as nets _00001_ differs``,
+- ``markers`` and ``landing`` on run 58's first whole-design round, which
+  had 8 markers beyond run 56's 5 and ``_29730_/A3`` landed 72 nm from the
+  old via,
+- ``layers`` on a copy of the configuration that holds M6: ``FAIL layers:
+  the change uses held layers ['M6']``, and the sign-off command's frozen
+  check on the first configuration, which held M6 and V5,
+- the floorplan check on fixtures made from run 56's DEF: a used spare
+  marked free, a map net that differs from the DEF, a free spare with an
+  input off its tie net and a free spare output with a load each fail,
+- ``rev3-masks`` on release 2.0's GDS against 2.1's, where nine base layers
+  differ, and on a missing file, a wrong top cell and an unknown base layer,
+- ``def-checksums`` on a copy of a DEF with one byte changed, a missing DEF
+  and a sums file without one of the DEFs,
+- the path table on a release 2.1 file that lacks a figure (exit 2) and on
+  a path with a negative slack (exit 1).
+
 Weaknesses of revision 3
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -921,6 +982,12 @@ Weaknesses of revision 3
   bars (63% and 77% overall), which the fixed draw of the sign-off run does
   not show. Their survivors lie outside the revision 3 change and have no
   better test yet.
+- The stage's own checks compare the final DEF with run 56's as text and
+  the router's markers with run 56's. Only the sign-off command's design
+  rule deck checks the new wiring's own layout.
+- The landing check looks for an M1 to M2 via within a box around the
+  rewired cell, so a via of the new net on a neighbouring pin in that box
+  would also count.
 
 Weaknesses
 ----------

@@ -458,9 +458,18 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,040.3 / 5,517.8 / 5,596.1
+   * - 58 release 3.0 metal-only stage (record 58), release 3.0
+     - ``43e3987``
+     - revision 3 in metal only on run 56: 4 spares used, 14 nets rerouted on M2 to M5, SIGNOFF PASS, every own and hand-off check passed
+     - +20.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 5,596.1
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
-with ``--record`` (last on runs 45, 53 and 56, one configuration each), and its record check holds later runs to
+with ``--record`` (last on runs 45, 53, 56 and 58, one configuration each), and its record check holds later runs to
 it. Records 11 to 16 each take one part of the work on run 11's database: hold
 repair by path class, the macro read clocks, the power grid, the retire to
 FIFO write latency on the RTL, the hand-off timing and the trial top.

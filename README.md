@@ -14,51 +14,49 @@ testbench, constraints for the functional and shift modes, the flow from
 synthesis to GDS, the sign-off configuration, hand-off views, documents and run
 records.
 
-<img src="runs/spares.png" alt="Placement of release 2.1, spare groups marked" width="220">
+<img src="runs/rev3.png" alt="Placement of release 3.0, used spares and changed wiring marked" width="330">
 
-The block, 102 x 184 um, as release 2.1 places it: four core bands from
+The block, 102 x 184 um, as release 3.0 places it: four core bands from
 north to south, each with its slice logic against the west pins and its four
 macros in a row, and the funnel and export along the east edge. The 43 spare
-groups are red, drawn 1 um wider than their cells so that they show
-(`runs/spares.png`; revision 2's placement is `runs/revision2.png` and
+groups are red, the four spares that revision 3 uses green and the 14
+changed nets' wiring orange, and the panel to the east repeats the south
+centre, where `te_regs` sits, at full size (`runs/rev3.png`; release 2.1's
+placement is `runs/spares.png`, revision 2's `runs/revision2.png` and
 release 1.3's routed layout `runs/final.png`).
 
-## Results: release 2.1
+## Results: release 3.0
 
-Release 2.1 is revision 2 with spare cells, so that a later logic change
-can be made in metal alone. It adds 43 groups of 13 LVT spares (two scan
-flops, inverters, a strong buffer and ten kinds of gate, chosen from the
-design's cell counts) and a tie cell each, 602 cells in all, on free sites
-of revision 2's routed database (run 53), with every input tied low and
-every output open. Every base cell lies within 20 um of a complete group.
-Nothing else changes: the function, the RTL patch, the ports, pins, cells,
-places and every base wire are revision 2's. A scripted stage edits run
-53's DEF as text and routes only the 43 tie nets, in a session that holds
-every other wire, so every base net keeps its wiring exactly
-(`runs/55_spares.rst`, specification, Release 2.1 spare cells). The spare
-map is in the hand-off folder (`doc/integration.rst`, Spare cells).
+Release 3.0 is revision 3: a write to `STATUS` or `ID` is answered with
+`SLVERR` and ignored, and `ID` reads version 3 (`doc/interface.rst`). It is
+made on release 2.1's routed database (run 56) in metal and via layers
+only, with no cell added, removed, moved or resized, fill included, so a
+part on masks needs ten metal masks again: M2 to M6 and V1 to V5
+(`doc/integration.rst`, Release 3.0). A scripted plan maps the change onto
+four spares and three base inputs, finding the nets that it reuses by their
+logic function, and a stage routes only the 14 changed nets, with every
+other wire held, on M2 to M5 (`runs/58_rev3.rst`, specification, Release
+3.0 metal change).
 
-The figures below come from run 56, the spare database of commit `8227898`
-(DEF MD5 `a48e60a3266ae18c4f5a93a7e82324ae`), against run 53. The sign-off
-command gives **SIGNOFF PASS** on it with 29 checks passed, recorded in
-`runs/signoff.csv`, and the project's own checks and hand-off checks pass
-on it. Release 2.1 is run 57, the full `make signoff` of a clean clone of
-commit `4df23a2` with an empty home folder. It rebuilt release 1.3,
-revision 2 and release 2.1 to the DEFs of runs 45, 53 and 56, gave SIGNOFF
-PASS on all three configurations, side by side, and passed every own and
-hand-off check of each in 100 min 49 s (`runs/57_release.rst`).
+The figures below come from run 58, the revision 3 database of commit
+`43e3987` (DEF MD5 `9c20cac72b5807f568c125987bc0fb75`), against run 56. The
+sign-off command gives **SIGNOFF PASS** on it with 29 checks passed,
+recorded in `runs/signoff.csv`, and the project's own checks and hand-off
+checks pass on it. The release run of a clean clone, which rebuilds all
+four releases and signs them off side by side, has not yet been recorded
+for release 3.0; release 2.1's is run 57 (`runs/57_release.rst`).
 
-| Target (specification) | Limit | Release 2.1, run 56 | Release 2.0, run 53 | Source |
+| Target (specification) | Limit | Release 3.0, run 58 | Release 2.1, run 56 | Source |
 |---|---|---|---|---|
 | `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +20.0 ps | +20.0 ps | sign-off |
 | Hold at SS, TT and FF, both modes | 0 ps | +4.7 ps (FF); +20.2 ps (SS) | the same | sign-off |
 | Uncertainty, port budgets, derates | as specified | sdc and constrained pass | the same | sign-off |
 | Crossings at their real ratio | no false path | 12 exceptions, on reset and scan pins only | the same | sign-off |
-| Skew within each domain, registers and macro clock pins | 80 ps | 32.5 / 38.7 / 4.2 ps (core / half / quarter) | the same | `make spares-clock-report`, `make eco-clock-report` |
-| Skew at crossing register pairs | 80 ps | 65.5 ps worst | the same | the same |
+| Skew within each domain, registers and macro clock pins | 80 ps | 32.5 / 38.8 / 4.2 ps (core / half / quarter) | 32.5 / 38.7 / 4.2 ps | `make rev3-clock-report`, `make spares-clock-report` |
+| Skew at crossing register pairs | 80 ps | 66.2 ps worst | 65.5 ps worst | the same |
 | Insertion delay, `clk_core` | 350 ps | 316.9 ps | the same | the same |
-| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 370.9 / 337.4 ps | the same | the same |
-| Idle standard-cell power | 15% of full load | 3.49% (0.586 of 16.780 mW) | 3.49% (0.585 of 16.779 mW) | `make spares-own-checks`, `make eco-power-ratio` |
+| Insertion delay, `clk_half` / `clk_quarter` | 420 ps | 371.0 / 337.4 ps | 370.9 / 337.4 ps | the same |
+| Idle standard-cell power | 15% of full load | 3.49% (0.586 of 16.780 mW) | the same | `make rev3-own-checks`, `make spares-own-checks` |
 | SLVT share | 28% of cells | 0% | 0% | the same |
 | Outline | 1:1.8, long edges west and east | 102.06 x 183.60 um (1.799) | the same | floorplan check |
 | Die area (goal) | 18,740 um2 | 18,738 um2 | 18,738 um2 | sign-off goals |
@@ -66,28 +64,62 @@ hand-off check of each in 100 min 49 s (`runs/57_release.rst`).
 | Routing layers | signals M1 to M7, supply M8 and M9 | met | met | sign-off and floorplan check |
 | Static IR drop, 2.0 mW per macro | 3% per rail | VDD 0.73%, VSS 0.68% | the same | sign-off |
 | Export bandwidth, sustained (goal) | 4.0 GB/s | 4.00 GB/s | 4.00 GB/s | bench `+test=sustained` |
-| Retire to FIFO write, no spill | 8 cycles | 5 to 6 cycles over 40,813 groups | the same | `make spares-own-checks`, on the RTL |
+| Retire to FIFO write, no spill | 8 cycles | 5 to 6 cycles over 40,764 groups | 5 to 6 cycles over 40,813 groups | `make rev3-own-checks`, on the RTL |
 | Coverage | 90% lines and branches | 98.5% / 96.1% | the same | sign-off |
 | Mutants | 85% of 30, 70% of 20 | 86.7% / 100% | the same | sign-off |
 | DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS pass | the same | sign-off |
-| Size | about 48,000 instances (estimate) | 30,253 cells at synthesis, 37,568 placed | 30,253 and 36,966 | sign-off, the DEF |
-| Spares | about 1.5% of the placed cells in about 45 groups, every base cell within 20 um of a group | 559 spares (1.51%) and 43 tie cells in 43 groups, worst base cell 19.37 um | none | spare plan, `make spares-check-floorplan` |
-| Spare stage size (goals) | no cell moved, resized or removed, at most the planned 602 cells added, at most the 43 tie nets routed | 602 added, 0 moved, resized or removed, 43 nets routed | - | sign-off frozen check and goals |
-| Power at full load | - | 68.61 mW | 68.60 mW | sign-off |
+| Size | about 48,000 instances (estimate) | 30,421 cells at synthesis, 37,568 placed (36,966 base cells, 602 spares and ties) | 30,253 at synthesis, the same placed | sign-off, the DEF |
+| Spares | about 1.5% of the placed cells in about 45 groups, every base cell within 20 um of a group | 4 of 559 used; nearest free `OR2x2` up to 37.67 um, `AO21x1` 24.85 um and `AO32x1` 22.77 um, every other kind within 20 um (reported) | 559 free, worst base cell 19.37 um from a complete group | `make rev3-check-floorplan`, `make spares-check-floorplan` |
+| Metal change size (goals) | no cell added, moved, resized or removed, fill included, at most the planned 14 nets rerouted | 0 added, moved, resized or removed, 14 nets rerouted | 602 added, 0 moved, resized or removed, 43 nets rerouted (its own goals) | sign-off frozen check and goals |
+| Masks changed | metal and via layers only | M2 to M6 and V1 to V5; every base layer the same | - | `make rev3-masks` |
+| Power at full load | - | 68.61 mW | 68.61 mW | sign-off |
 
 Figures on macro paths and macro power rest on the macro's typical-only
 timing view and are estimates.
 
-Releases 2.0 and 1.3 stay the bases of release 2.1, and make still rebuilds
-both. Release 2.0 is revision 2, which changes what a write to `LOSTn` does
-(`doc/interface.rst`, Loss counts): run 53, the ECO database of commit
-`1f2ef75` on release 1.3's routed database (DEF MD5
+Releases 2.1, 2.0 and 1.3 stay the bases of release 3.0, and make still
+rebuilds each to its DEF and checks the DEF against its committed MD5
+(`signoff/frozen_defs.md5`). Release 2.1 is revision 2 with 43 tied spare
+groups: run 56, the spare database of commit `8227898` (DEF MD5
+`a48e60a3266ae18c4f5a93a7e82324ae`, `runs/55_spares.rst`), released as run
+57 (`runs/57_release.rst`). Release 2.0 is revision 2, which changes what a
+write to `LOSTn` does (`doc/interface.rst`, Loss counts): run 53, the ECO
+database of commit `1f2ef75` on release 1.3's routed database (DEF MD5
 `ab4a50203cfa46c3b77877b088b9bc33`, `runs/48_revision2_eco.rst`), released
 as run 54 (`runs/54_release.rst`). Release 1.3 is run 45 of commit
 `69e54b4` (DEF MD5 `95709e7e892590d4077c830489100e5e`). Their figures stand
 in the runs table (`runs/runs.rst`) and in their records.
 
 ## Closed and open
+
+Closed in release 3.0:
+
+- A write to `STATUS` or `ID` returns `SLVERR`, decided by the address
+  alone, and `ID` reads `0x5445_0310`. The bench checks the write response
+  of every register and of addresses outside the map with full, partial
+  and empty strobes, in the first cycle after a `clk_half` reset, back to
+  back with a read, with the ready held low while the next address is on
+  the bus, and right after a `LOSTn` write-back; each new check fails on
+  revision 2's RTL (`doc/verification.rst`, Revision 3). The model has 186
+  tests.
+- The change is made in metal and via layers only on run 56's database: a
+  plan finds the nets it reuses by their function and takes four spares
+  that pass the placement's pin-access test, nearest their loads. The write
+  term goes into the value that `write_fire` loads, and the `ID` select into
+  the `SYNC_PERIOD` term of the bit-8 read multiplexer, the only part of
+  that multiplexer that carries `clk_half` signals alone, so the four
+  `lost_count[n][8]` paths keep their slack to 0.7 ps (`runs/58_rev3.rst`).
+- Only the 14 changed nets are routed, on M2 to M5, with every other wire
+  held. Markers against held wires and a moved landing are fed back as
+  blockages until the whole design has only run 56's markers and every
+  rewired input lands on the old via. The final DEF keeps every other line
+  of run 56's, and the metal mask list is M2 to M6 and V1 to V5.
+- SIGNOFF PASS on run 58 with the record, 0 cells added, removed, moved or
+  resized and 14 nets rerouted under the frozen check, every own check and
+  every hand-off check, trial timing included. The path table of every
+  changed net at SS and FF against run 56 has no negative slack.
+- The review findings DR-16 to DR-20 each have a test or a run
+  (`doc/design_review.rst`).
 
 Closed in release 2.1:
 
@@ -208,14 +240,33 @@ Closed in earlier releases:
 
 Open:
 
-- Release 2.1's spares reach every base cell by 0.63 um to spare (worst
-  19.37 um), measured between cell centres in a straight line, and
-  removing any one of 28 of the 43 groups would leave cells beyond 20 um.
-  No spare has yet been wired into a function, so the mix rests on the cell
-  counts of the design and of revision 2's cones.
-- The spare stage holds the final DEF to run 53's as text and its router
+- Release 3.0 routes each changed net whole. Four of them had old wiring
+  on M5 and M6, so M6 and V5 change where that wiring is taken away, and
+  the mask list holds ten masks where a stage that kept the old wiring of
+  the nets that only gain a load, and routed a branch to the new pin,
+  could have left M6 and V5 alone.
+- The spares that revision 3 uses came from `te_regs`'s group and the one
+  in the channel north of it. A base cell now lies up to 37.67 um from a
+  free `OR2x2`, 24.85 um from a free `AO21x1` and 22.77 um from a free
+  `AO32x1`, in a straight line between cell centres; every other kind stays
+  within 20 um. The floorplan check reports these figures and does not
+  judge them.
+- `te_regs`'s own `AO32x1` fails the pin-access test on its output, so the
+  spare placement's test, which covered only the tied pins, left at least
+  one spare unusable. The other used spares passed.
+- The routing session does not check end-of-line rules against held wiring,
+  so the stage checks the whole design after each round and feeds the
+  markers back as blockages. Run 58 needed four rounds and 18 blockages.
+- With no clock net changed, the worst crossing pair moved by 0.7 ps and
+  the `clk_half` insertion by 0.1 ps, from the extraction's coupling to the
+  new wires beside the leaf wires.
+- Two review draws of the mutant check (`--seed 2` and `--seed 3`) fall
+  below the mutant limits, with survivors outside the revision 3 change;
+  the sign-off command's own draw passes at 26 of 30
+  (`doc/verification.rst`, Revision 3).
+- The spare stages hold the final DEF to the base's as text and their router
   markers to the base's. Only the sign-off command's design rule deck judges
-  the spares' own layout, and its stock-class markers, which it does not
+  the spares' own layout and release 3.0's new wiring, and its stock-class markers, which it does not
   judge, rose from 38,445 to 38,544 with the tie wiring. The extraction
   couples the tie wires to the leaf wires beside them, so 802 of 7,833 clock
   sinks moved by up to 0.12 ps and setup at SS by 0.03 ps.
@@ -294,7 +345,10 @@ It runs the model's unit tests, the function checks of the sign-off command
 placed netlist with the RTL, the floorplan and scan check, and the sign-off
 command's early run on the placed design. For revision 2 it applies the
 patches of `eco/`, runs the patched model's tests, the lock, design and bench
-checks of `signoff/centaurus_te_eco.toml` and the saturation bench.
+checks of `signoff/centaurus_te_eco.toml` and the saturation bench. For
+revision 3 it applies the patches of `eco/rev3/` to a copy of revision 2's
+tree, runs that model's tests and the lock, design and bench checks of
+`signoff/centaurus_te_rev3.toml`.
 
 | Target | What it does |
 |---|---|
@@ -308,7 +362,7 @@ checks of `signoff/centaurus_te_eco.toml` and the saturation bench.
 | `make handoff-scan` | scan shift through every chain of the hand-off netlist by its chain file |
 | `make trial-top` | a small top routed against the abstract |
 | `make trial-timing` | the timing models at a trial top against flat timing, port by port |
-| `make signoff` | the layouts of release 1.3, revision 2 and release 2.1 in turn, then the three sign-off runs side by side, each with its own checks, hand-off views, read-back, equivalence, scan shift and trial top, and trial timing for release 2.1; logs in `build/release` |
+| `make signoff` | the layouts of releases 1.3, 2.0, 2.1 and 3.0 in turn, the DEFs of runs 45, 53 and 56 against their committed MD5s, then the four sign-off runs side by side at 3, 4, 4 and 4 cores, each with its own checks, hand-off views, read-back, equivalence, scan shift and trial top, trial timing for releases 2.1 and 3.0 and the mask list of 3.0; logs in `build/release` |
 | `make hold-classes`, `make cluster-hold`, `make ir-layers` | hold repair cells by path class, hold under a cluster clock, IR drop by layer |
 | `make south-ports`, `make drc-markers` | worst slack of each AXI and sideband group per corner, the supply via DRC markers by the cut they sit on |
 | `make readback-ports` | every port endpoint timed again from the hand-off views against sign-off's slack, at each corner |
@@ -321,6 +375,13 @@ checks of `signoff/centaurus_te_eco.toml` and the saturation bench.
 | `make spares-route` | the spare stage of release 2.1 on revision 2's routed database: plan, DEF edit, tie-net routing with every base wire held, final database, held-wiring and marker checks, spare map, GDS and picture in `build/spares/pnr` |
 | `make spares-checks` | the own checks, floorplan check with the spare map, clock report, hand-off views and their checks on the release 2.1 database, in `build/spares` |
 | `make spares-signoff` | the spare stage, its frozen table held to the committed one, the sign-off run of release 2.1 and `spares-checks` |
+| `make rev3-tree`, `make rev3-synth` | revision 2's patched tree with the patches of `eco/rev3/` applied in `build/rev3/tree`, and its synthesis by the same script |
+| `make rev3-route` | the metal-only stage of release 3.0 on release 2.1's database: plan, DEF edit, changed nets routed in rounds with every other wire held, final database, held-wiring, marker and landing checks, spare map, GDS and picture in `build/rev3/pnr` |
+| `make rev3-checks` | the own checks, floorplan check with the used spares, clock report, hand-off views and their checks on the release 3.0 database, in `build/rev3` |
+| `make rev3-signoff` | the stage, the held-layer and goal check of its configuration, the sign-off run of release 3.0 and `rev3-checks` |
+| `make rev3-masks` | release 3.0's GDS against release 2.1's, layer by layer: the metal mask list |
+| `make rev3-changed-paths`, `make rev3-lost-paths` | the worst path through each changed net, and the `lost_count[n][8]` paths, at SS and FF against release 2.1 |
+| `make rev3-function`, `make rev3-test-model` | the lock, design and bench checks of revision 3; its model's tests |
 | `make eco-write-back-path` | setup at SS and hold at FF of the paths that revision 2 added, from its hand-off views |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a

@@ -38,7 +38,8 @@ Every run checks:
   edge (DR-01),
 - the AXI protocol, and a watchdog,
 - ``axi_arready`` low in the two ``clk_half`` cycles after a write to
-  ``LOSTn`` is accepted, and ``ID`` at version 2,
+  ``LOSTn`` is accepted, and ``ID`` at version 2 (version 3 and a response
+  in the first cycle after each transfer in revision 3's bench),
 - lane words (``phy_valid`` filled from lane 0, known header and payload,
   record counts, a flagged record starting with its overflow packet),
 - each core's events: every atom, every address rebuilt to 48 bits with the

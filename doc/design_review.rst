@@ -329,8 +329,9 @@ limits and mode changes, and budgets worked together.
      - Revision 3's patches lie in ``eco/rev3/``, applied to a copy of
        revision 2's patched tree in ``build/rev3`` with their own design
        file (``eco/rev3/design.json``) and synthesis folder.
-     - The release run (run 59) confirms the DEF MD5s of runs 45, 53 and 56
-       before the sign-off runs and rebuilds revision 3's to run 58's.
+     - The release run (run 59) confirmed the DEF MD5s of runs 45, 53 and
+       56 before the sign-off runs and rebuilt revision 3's to run 58's
+       (``runs/59_release.rst``).
    * - DR-17
      - Spare outputs were placed with no pin-access test. With every other
        wire held, a via on a used spare's output or on a base input that
@@ -380,4 +381,6 @@ limits and mode changes, and budgets worked together.
      - medium
      - Each of the four parts has a planned slot and core share, and the
        release run has 2 h 30 min.
-     - The release run's time in its record (run 59).
+     - The release run's time in its record: run 59 ran the four parts
+       side by side on 15 threads and ended after 62 min 35 s
+       (``runs/59_release.rst``).

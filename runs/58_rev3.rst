@@ -13,7 +13,9 @@ later commits up to ``a7e7b92`` do not change, with DEF MD5
 ``9c20cac72b5807f568c125987bc0fb75``. Its sign-off run with ``--record``
 (``signoff run signoff/centaurus_te_rev3.toml --record -j 6`` on commit
 ``fe1f063``, with the bench and model patches) gave SIGNOFF PASS with 29
-checks passed in 21 min 46 s. An earlier sign-off run on the same database,
+checks passed in 21 min 46 s. The release run of a clean clone of
+``c9a9347`` (run 59, ``runs/59_release.rst``) rebuilt the same DEF, MD5
+``9c20cac72b5807f568c125987bc0fb75``, and signed it off again. An earlier sign-off run on the same database,
 before the bench patch and with M6 and V5 held, failed the frozen check on
 those two layers, and the power and IR checks, whose workload still ran
 revision 2's bench and stopped on the ``ID`` version.

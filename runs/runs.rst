@@ -467,6 +467,15 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,596.1
+   * - 59 release run of ``c9a9347``, clean clone (record 59), release 3.0
+     - ``c9a9347``
+     - release 1.3, revision 2, release 2.1 and release 3.0: SIGNOFF PASS, same DEFs as 45, 53, 56 and 58, every own and hand-off check passed, 62 min 35 s
+     - +79.6 / +20.0 / +20.0 / +20.0
+     - 0
+     - +4.8 / +4.7 / +4.7 / +4.7
+     - 0
+     - 0
+     - 5,040.3 / 5,517.8 / 5,596.1 / 5,596.1
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
 with ``--record`` (last on runs 45, 53, 56 and 58, one configuration each), and its record check holds later runs to

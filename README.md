@@ -42,9 +42,12 @@ The figures below come from run 58, the revision 3 database of commit
 `43e3987` (DEF MD5 `9c20cac72b5807f568c125987bc0fb75`), against run 56. The
 sign-off command gives **SIGNOFF PASS** on it with 29 checks passed,
 recorded in `runs/signoff.csv`, and the project's own checks and hand-off
-checks pass on it. The release run of a clean clone, which rebuilds all
-four releases and signs them off side by side, has not yet been recorded
-for release 3.0; release 2.1's is run 57 (`runs/57_release.rst`).
+checks pass on it. Release 3.0 is released as run 59, the release run of
+a clean clone of `c9a9347` with an empty home folder
+(`runs/59_release.rst`): `make signoff` rebuilt all four releases to the
+DEFs of runs 45, 53, 56 and 58 and gave SIGNOFF PASS on the four
+configurations side by side, with every own and hand-off check passed, in
+62 min 35 s.
 
 | Target (specification) | Limit | Release 3.0, run 58 | Release 2.1, run 56 | Source |
 |---|---|---|---|---|
@@ -118,6 +121,13 @@ Closed in release 3.0:
   resized and 14 nets rerouted under the frozen check, every own check and
   every hand-off check, trial timing included. The path table of every
   changed net at SS and FF against run 56 has no negative slack.
+- `make signoff` rebuilds releases 1.3, 2.0, 2.1 and 3.0, holds the first
+  three DEFs to their committed MD5s, and signs off the four configurations
+  side by side at 3, 4, 4 and 4 cores: 62 min 35 s from a clean clone in
+  run 59, within the 2 h 30 min that DR-20 plans. Run 57 took 100 min 49 s
+  for three parts on the previous session's machine, so the two times come
+  from different hosts. `.ci/run` passed in another clean clone of
+  `c9a9347` in 293 s. `signoff/pending` is empty.
 - The review findings DR-16 to DR-20 each have a test or a run
   (`doc/design_review.rst`).
 

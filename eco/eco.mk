@@ -10,19 +10,32 @@ ECO_RTL_FILES := $(addprefix $(ECO_TREE)/,$(sort $(wildcard rtl/*.sv)))
 ECO_DESIGN := eco/design.json
 ECO_CONFIG := signoff/centaurus_te_eco.toml
 
+# PATCH SUMS
+# Every patch applies with no fuzz, so a hunk cannot land in look-alike code, and only
+# with the SHA-256 committed for it, so a patch that was remade must have its sum renewed.
+PATCH_SUMS := eco/patches.sha256
+
+define check_patch_sums
+for patch in $(1); do grep -q "  $$patch$$" $(PATCH_SUMS) \
+	|| { echo "$(PATCH_SUMS) has no sum for $$patch" >&2; exit 1; }; done; \
+grep -v '^#' $(PATCH_SUMS) | sha256sum --check --strict --quiet - \
+	|| { echo "a patch differs from its sum in $(PATCH_SUMS)" >&2; exit 1; }
+endef
+
 .PHONY: eco-tree eco-synth eco-function
 
 eco-tree: $(ECO_TREE)/applied
 
 $(ECO_TREE)/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_COPIED))
+	$(call content_stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES) $(PATCH_SUMS),$(ECO_COPIED))
 
 $(ECO_TREE)/applied: $(ECO_TREE)/inputs.sha256
 	@find $(ECO_TREE) -mindepth 1 -maxdepth 1 -not -name inputs.sha256 -exec rm -rf {} +
 	cp -r $(ECO_COPIED) $(ECO_TREE)/
+	@$(call check_patch_sums,$(ECO_PATCHES))
 	@for patch in $(ECO_PATCHES); do \
 		echo "patch: $$patch"; \
-		patch -p1 -d $(ECO_TREE) --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+		patch -p1 -d $(ECO_TREE) --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
 	done
 	@touch $@
 

@@ -15,14 +15,15 @@ REV3_CONFIG := signoff/centaurus_te_rev3.toml
 rev3-tree: $(REV3_TREE)/applied
 
 $(REV3_TREE)/inputs.sha256: $(ECO_TREE)/applied FORCE
-	$(call content_stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES) $(REV3_PATCHES),$(ECO_COPIED))
+	$(call content_stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES) $(REV3_PATCHES) $(PATCH_SUMS),$(ECO_COPIED))
 
 $(REV3_TREE)/applied: $(REV3_TREE)/inputs.sha256
 	@find $(REV3_TREE) -mindepth 1 -maxdepth 1 -not -name inputs.sha256 -exec rm -rf {} +
 	cd $(ECO_TREE) && cp -r $(ECO_COPIED) $(abspath $(REV3_TREE))/
+	@$(call check_patch_sums,$(REV3_PATCHES))
 	@for patch in $(REV3_PATCHES); do \
 		echo "patch: $$patch"; \
-		patch -p1 -d $(REV3_TREE) --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+		patch -p1 -d $(REV3_TREE) --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
 	done
 	@touch $@
 

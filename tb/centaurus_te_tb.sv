@@ -1043,6 +1043,7 @@ module centaurus_te_tb;
     logged[79:72] = 8'(length);
     for (int index = 0; index < length; index++)
       logged[71 - 8 * index -: 8] = pending[core][index];
+    check_no_pad(core, header, at);
     if (header != 8'h00)
       packet_log[core].push_back(logged);
 
@@ -1213,6 +1214,20 @@ module centaurus_te_tb;
       beat_last = phy_valid;
     end
   end
+
+  // PAD BYTES
+
+  // Packets: the encoder never emits pad, although the decoder skips it.
+  int pad_count [CORES] = '{0, 0, 0, 0};
+
+  function automatic void check_no_pad(int core, logic [7:0] header, int at);
+    if (header != 8'h00)
+      return;
+    pad_count[core]++;
+    if (pad_count[core] == 1)
+      fail($sformatf("core %0d: pad byte in the payload at lane cycle %0d, and the encoder never emits pad",
+                     core, at));
+  endfunction
 
   // RESETS
 
@@ -1741,6 +1756,256 @@ module centaurus_te_tb;
              timed, best, worst, FIFO_WRITE_BOUND, timed_spilled, worst_spilled, untimed, records_untimed);
   endfunction
 
+  // FLUSH COMPLETION BOUNDS
+  // Specification, Flush: sb_flush_done comes 2 beats after the last record
+  // of a snapshot taken at most 10 clk_half edges after the request, and
+  // that snapshot holds every record published before or by the request.
+  // A group without a spill is in the macro 8 cycles after its retire edge
+  // and a flush publishes 6 cycles after the request edge at the earliest,
+  // so every group retired 2 cycles before that edge is in the snapshot.
+
+  localparam int FLUSH_PUBLISHED = 2;         // groups retired this long before the request edge are in its records
+  localparam int FLUSH_SNAPSHOT = 20;         // request edge to the snapshot, 10 clk_half edges
+  localparam int FLUSH_TAIL = 8;              // 2 beats
+  localparam int FLUSH_SLACK = 24;            // tracking and done registers, and records queued behind the last
+  localparam int FLUSH_DRAIN = 12;            // DRAINING falls 3 clk_half cycles after phy_valid is registered low
+
+  // records on the lanes by core, with the edge of their first beat
+  logic [31:0] flush_words [$];
+  int flush_word_edge [$];                    // clk_core edge that put the word on the lanes
+  int lane_record_core [$];
+  int lane_record_taken [$];                  // edge of the record's first beat
+  int lane_record_sampled [$];                // lane sample of its last beat, as done_at counts it
+
+  always @(negedge clk_core) begin
+    if (clk_half_out === 1'b0 && clk_quarter_out === 1'b0 && lanes_checked) begin
+      logic [31:0] lane [4];
+      lane[0] = phy_lane0;
+      lane[1] = phy_lane1;
+      lane[2] = phy_lane2;
+      lane[3] = phy_lane3;
+      if (any_reset_settled()) begin
+        flush_words.delete();
+        flush_word_edge.delete();
+      end
+      if (!$isunknown(phy_valid))
+        for (int index = 0; index < 4; index++)
+          if (phy_valid[index]) begin
+            flush_words.push_back(lane[index]);
+            flush_word_edge.push_back(cycle - 3);   // the clk_quarter edge 3 clk_core edges before the sample
+          end
+      while (flush_words.size() >= record_bytes / 4) begin
+        lane_record_core.push_back($isunknown(flush_words[0][7:6]) ? -1 : int'(flush_words[0][7:6]));
+        lane_record_taken.push_back(flush_word_edge[0]);
+        lane_record_sampled.push_back(cycle);
+        repeat (record_bytes / 4) begin
+          void'(flush_words.pop_front());
+          void'(flush_word_edge.pop_front());
+        end
+      end
+    end
+  end
+
+  // first beat of the core's record that ended at a lane sample
+  function automatic int record_taken_at(int core, int sampled);
+    int taken = -1;
+    foreach (lane_record_sampled[index])
+      if (lane_record_core[index] == core && lane_record_sampled[index] == sampled
+          && (taken < 0 || lane_record_taken[index] < taken))
+        taken = lane_record_taken[index];
+    return taken;
+  endfunction
+
+  // A done answers the requests made at least a snapshot before it, since
+  // one made later cannot have been merged. The upper bound takes, on each
+  // core, every record ahead of the first one that holds a group retired
+  // after the snapshot, because only those can be in it.
+  function automatic void check_flush_bounds();
+    int previous = -1000;
+    int checked = 0;
+    int least_after = 1 << 30;
+    int least_inside = 1 << 30;
+    foreach (flush_done[number]) begin
+      int done = flush_done[number];
+      int done_edge = done - 2;               // clk_half edge that raised sb_flush_done
+      int request = -1;
+      int needed = -1;
+      int latest = -1;
+      int bound;
+      bit disabled;
+      // last request answered
+      foreach (flush_request[index])
+        if (flush_request[index] > previous - FLUSH_SNAPSHOT && flush_request[index] <= done - FLUSH_SNAPSHOT
+            && !flush_cancelled(flush_request[index]))
+          request = flush_request[index];
+      previous = done;
+      if (request < 0)
+        continue;
+      checked++;
+
+      // last record needed, and last record the snapshot can hold
+      for (int core = 0; core < CORES; core++) begin
+        int first_late = 1 << 30;
+        for (int index = 0; index < groups[core].size(); index++) begin
+          int retire = groups[core][index].retire;
+          if (done_at[core][index] < 0)
+            continue;
+          if (retire <= request - FLUSH_PUBLISHED) begin
+            int taken = record_taken_at(core, done_at[core][index]);
+            if (taken > needed)
+              needed = taken;
+          end else if (retire > request + FLUSH_SNAPSHOT && done_at[core][index] < first_late) begin
+            first_late = done_at[core][index];
+          end
+        end
+        foreach (lane_record_sampled[index])
+          if (lane_record_core[index] == core && lane_record_sampled[index] < first_late
+              && lane_record_taken[index] > latest)
+            latest = lane_record_taken[index];
+      end
+
+      // With trace disabled the done also waits for DRAINING, which falls
+      // only once the records after the snapshot have left too.
+      disabled = status_of(request) != ENABLED || boundary_between(request, done);
+      if (disabled)
+        foreach (lane_record_sampled[index])
+          if (lane_record_sampled[index] < done && lane_record_taken[index] > latest)
+            latest = lane_record_taken[index];
+      bound = ((latest > request + FLUSH_SNAPSHOT) ? latest : request + FLUSH_SNAPSHOT)
+              + FLUSH_TAIL + FLUSH_SLACK + (disabled ? FLUSH_DRAIN : 0);
+
+      if (needed >= 0 && done_edge - needed < least_after)
+        least_after = done_edge - needed;
+      if (bound - done_edge < least_inside)
+        least_inside = bound - done_edge;
+      if (needed >= 0 && done_edge < needed + FLUSH_TAIL)
+        fail($sformatf("sb_flush_done at %0d for the flush request at %0d rose %0d clk_core cycles after the beat that took its last record at %0d, at least %0d expected",
+                       done, request, done_edge - needed, needed, FLUSH_TAIL));
+      if (done_edge > bound)
+        fail($sformatf("sb_flush_done at %0d for the flush request at %0d rose after %0d, the bound from its snapshot and its last possible record taken at %0d",
+                       done, request, bound, latest));
+    end
+    if (checked > 0)
+      $display("flush completion: %0d sb_flush_done pulses checked, least %0d cycles after the take of the last record needed, least %0d inside the upper bound",
+               checked, least_after, least_inside);
+  endfunction
+
+  // AXI PORTS IN A CLK_HALF RESET
+  // Specification, Resets: the reset is seen two clk_half edges after the
+  // pin is asserted and left two edges after it is released, and no ready
+  // or response is high in between. The pin is taken at the rising clk_core
+  // edge, since the bench drives it at the falling one.
+  logic half_pin_at_edge = 1'b0;
+  logic half_reset_first = 1'b0;
+  logic half_reset_seen = 1'b0;
+
+  always @(posedge clk_core)
+    half_pin_at_edge <= rst_half_n;
+
+  always @(negedge clk_core) begin
+    if (divider_running_at >= 0 && cycle > divider_running_at) begin
+      if (clk_half_out === 1'b1) begin
+        half_reset_seen = half_reset_first;
+        half_reset_first = !half_pin_at_edge;
+      end else if (half_reset_seen) begin
+        if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+          fail($sformatf("awready %b, wready %b, arready %b in a clk_half cycle that the reset on rst_half_n holds",
+                         axi_awready, axi_wready, axi_arready));
+        if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+          fail($sformatf("bvalid %b, rvalid %b in a clk_half cycle that the reset on rst_half_n holds",
+                         axi_bvalid, axi_rvalid));
+      end
+    end
+  end
+
+  // A read and a write are presented the given number of clk_half cycles
+  // after rst_half_n falls and held through the reset. Both must wait for
+  // its end and be accepted then.
+  task automatic access_into_half_reset(int lead, logic [31:0] value);
+    logic [31:0] data;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    int read_at = -1;
+    int write_at = -1;
+    fork
+      assert_reset(1, 24);
+      begin
+        wait (rst_half_n === 1'b0);
+        repeat (lead)
+          half_post();
+        axi_arvalid = 1'b1;
+        axi_araddr = CLOSE_CYCLES;
+        axi_awvalid = 1'b1;
+        axi_awaddr = CLOSE_CYCLES;
+        axi_wvalid = 1'b1;
+        axi_wdata = value;
+        axi_wstrb = 4'hf;
+      end
+    join
+    release_reset(1);
+    for (int waited = 0; waited < 12 && (read_at < 0 || write_at < 0); waited++) begin
+      half_pre();
+      if (read_at < 0 && axi_arready === 1'b1)
+        read_at = cycle + 1;
+      if (write_at < 0 && axi_awready === 1'b1 && axi_wready === 1'b1)
+        write_at = cycle + 1;
+      half_post();
+      if (read_at >= 0)
+        axi_arvalid = 1'b0;
+      if (write_at >= 0) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+      end
+    end
+    axi_arvalid = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    if (read_at < 0 || write_at < 0) begin
+      fail($sformatf("read or write held through a clk_half reset from %0d clk_half cycles after rst_half_n fell not accepted after it",
+                     lead));
+      return;
+    end
+    read_accepted_at = read_at;
+    write_accepted_at = write_at;
+    fork
+      wait_read_response(CLOSE_CYCLES, data, read_response);
+      wait_write_response(CLOSE_CYCLES, write_response);
+    join
+    if (read_response !== OKAY || write_response !== OKAY)
+      fail($sformatf("read and write held through a clk_half reset answered %b and %b", read_response, write_response));
+    expect_register(CLOSE_CYCLES, value, 32'hff);
+  endtask
+
+  // WRITE DECODE
+  // Interface, AXI4-Lite slave: a register changes only by an accepted
+  // write to its own address. The data is presented ahead of its address,
+  // while the idle address bus still holds the address of another register.
+  task automatic write_data_ahead(logic [11:0] idle_address, logic [11:0] address, logic [31:0] data,
+                                  int lead, output logic [1:0] response);
+    int waited = 0;
+    half_post();
+    axi_awaddr = idle_address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = 4'hf;
+    repeat (lead)
+      half_post();
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    do begin
+      half_pre();
+      if (++waited > 200) begin
+        fail($sformatf("write 0x%03h with its data ahead never accepted", address));
+        break;
+      end
+    end while (axi_awready !== 1'b1 || axi_wready !== 1'b1);
+    write_accepted_at = cycle + 1;
+    half_post();
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    wait_write_response(address, response);
+  endtask
+
   // DIRECTED CASES
 
   logic [143:0] case_groups [0:255];
@@ -2086,6 +2351,24 @@ module centaurus_te_tb;
       start_trace();
       wait_cycles(600);
     end
+
+    // a read and a write arriving as the reset takes hold
+    if (domain == 1) begin
+      access_into_half_reset(1, 32'h0000_0051);
+      access_into_half_reset(2, 32'h0000_0062);
+      start_trace();
+      wait_cycles(200);
+    end
+
+    // a short clk_core reset with every FIFO clock gated
+    if (domain == 2) begin
+      short_core_reset_while_gated();
+      start_trace();
+      wait_cycles(300);
+    end
+
+    if (domain == 0)
+      test_publish_resets();
   endtask
 
   task automatic test_enable();
@@ -2203,6 +2486,104 @@ module centaurus_te_tb;
     set_trace(1'b0);
     wait_flush_done(2000);
     write_register(CLOSE_CYCLES, 32'h10);
+    compression_cases();
+    trigger_held_over_disable();
+  endtask
+
+  // SYNC, COMPRESSION AND RETIRE BUS CASES
+
+  logic [47:0] period_sync_pc [CORES];        // group that must carry the periodic sync
+
+  function automatic group_t case_group(logic [47:0] pc, logic [1:0] br_valid, logic [1:0] br_taken,
+                                        logic [1:0] br_indirect, logic [47:0] target);
+    group_t group;
+    group.valid = 1'b1;
+    group.pc = pc;
+    group.ctx = 16'h5a5a;
+    group.br_valid = br_valid;
+    group.br_taken = br_taken;
+    group.br_indirect = br_indirect;
+    group.excp = 1'b0;
+    group.target = target;
+    group.delay = 3;
+    return group;
+  endfunction
+
+  // Each core retires 18 groups from an enable with SYNC_PERIOD 17, so the
+  // first and the last carry a sync.
+  task automatic compression_cases();
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_idle(20000);
+    write_register(SYNC_PERIOD, 32'd17);
+    start_trace();
+
+    for (int core = 0; core < CORES; core++) begin
+      logic [47:0] first_pc = {8'h6e, 8'h91, 8'(8'h07 + core), 8'h5c, 8'h28, 8'h40};
+      logic [47:0] near_target = {first_pc[47:8], 8'h94};
+      period_sync_pc[core] = ~near_target;
+
+      // sync without an address, then a target near its pc (Address compression)
+      directed[core].push_back(case_group(first_pc, 2'b01, 2'b01, 2'b00, ~first_pc));
+      directed[core].push_back(case_group(first_pc + 48'd4, 2'b01, 2'b01, 2'b01, near_target));
+
+      // br_indirect ignored where br_valid is low (Retire bus)
+      directed[core].push_back(case_group(first_pc + 48'd8, 2'b01, 2'b11, 2'b10, ~first_pc));
+      directed[core].push_back(case_group(first_pc + 48'd12, 2'b00, 2'b11, 2'b11, ~first_pc));
+
+      for (int index = 0; index < 13; index++)
+        directed[core].push_back(case_group(first_pc + 48'(16 + 4 * index), 2'b11, 2'(index), 2'b00,
+                                            ~first_pc));
+
+      // The periodic sync group's target shares bytes 5 to 1 with its pc and
+      // none with the reference before it, so its packet has 1 byte.
+      directed[core].push_back(case_group(period_sync_pc[core], 2'b01, 2'b01, 2'b01,
+                                          {period_sync_pc[core][47:8], period_sync_pc[core][7:0] ^ 8'h5a}));
+      countdown[core] = 0;
+      traffic[core] = DIRECTED;
+    end
+    for (int core = 0; core < CORES; core++)
+      while (traffic[core] != OFF)
+        wait_cycles(10);
+    wait_cycles(100);
+    set_trace(1'b0);
+    wait_idle(20000);
+
+    // sync after SYNC_PERIOD admitted groups (Sync and timestamp)
+    for (int core = 0; core < CORES; core++) begin
+      bit found = 1'b0;
+      foreach (events[core][number])
+        if (events[core][number].kind == SYNC && events[core][number].value[47:0] == period_sync_pc[core])
+          found = 1'b1;
+      if (!found)
+        fail($sformatf("core %0d: no sync on pc 0x%012h, the 18th group after an enable with SYNC_PERIOD 17",
+                       core, period_sync_pc[core]));
+    end
+  endtask
+
+  // TRIGGER HELD OVER A DISABLE
+
+  // A reset leaves a loss pending, so a trigger requested before any group
+  // is held. The disable clears it (Admission and loss), and no trigger
+  // packet may follow the next enable.
+  task automatic trigger_held_over_disable();
+    lanes_quiet = 1'b1;
+    assert_reset(0, 24);
+    release_reset(0);
+    wait_cycles(4 * SETTLE);
+    lanes_quiet = 1'b0;
+    start_trace();
+    pulse_trigger(1, 0, 0);
+    wait_cycles(100);
+    set_trace(1'b0);
+    wait_cycles(2 * SETTLE);
+    start_trace();
+    traffic_on(100);
+    wait_cycles(200);
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_cycles(100);
+    set_trace(1'b0);
   endtask
 
   task automatic test_latency();
@@ -2380,6 +2761,38 @@ module centaurus_te_tb;
     for (int core = 0; core < CORES; core++)
       traffic[core] = OFF;
     no_loss_to = cycle;
+
+    // write data ahead of its address
+    write_register(CLOSE_CYCLES, 32'h0000_0037);
+    write_data_ahead(CLOSE_CYCLES, SYNC_PERIOD, 32'h0000_0003, 4, response);
+    if (response !== OKAY)
+      fail($sformatf("write to SYNC_PERIOD with its data ahead returns %b", response));
+    expect_register(SYNC_PERIOD, 32'h0000_0003, 32'hffff);
+    expect_register(CLOSE_CYCLES, 32'h0000_0037, 32'hff);
+    write_register(CLOSE_CYCLES, 32'h0000_0008);
+
+    // A flush of light traffic with heavy traffic from the request on,
+    // which keeps the funnel busy after the snapshot
+    wait_empty(20000);
+    traffic_on(100);
+    wait_cycles(100);
+    pulse_flush(1);
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = HEAVY;
+    fork
+      wait_flush_done(2000);
+      begin
+        wait_cycles(100);
+        for (int core = 0; core < CORES; core++)
+          traffic[core] = OFF;
+      end
+    join
+
+    // The lanes are quiet before trace is disabled, so that the drain
+    // leaves no record to meet a STATUS poll.
+    wait_empty(20000);
+    wait_cycles(40);
+    set_trace(1'b0);
   endtask
 
   task automatic test_random();
@@ -2421,6 +2834,327 @@ module centaurus_te_tb;
     wait_cycles(200);
     start_trace();
     wait_cycles(400);
+
+    if (seed == 2)
+      test_record_age();
+  endtask
+
+  // RECORD SIZES
+  // A second parse of the lanes keeps the payload count of each core's
+  // records in lane order.
+
+  logic [31:0] sized_words [$];
+  int record_sizes [CORES][$];
+
+  function automatic void size_record(logic [7:0] record []);
+    if ($isunknown(record[0]))
+      return;
+    record_sizes[int'(record[0][7:6])].push_back(int'(record[0][4:0]));
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (clk_half_out === 1'b0 && clk_quarter_out === 1'b0 && lanes_checked) begin
+      logic [31:0] lane [4];
+      lane[0] = phy_lane0;
+      lane[1] = phy_lane1;
+      lane[2] = phy_lane2;
+      lane[3] = phy_lane3;
+      if (any_reset_settled())
+        sized_words.delete();
+      if (!$isunknown(phy_valid)) begin
+        for (int index = 0; index < 4; index++)
+          if (phy_valid[index])
+            sized_words.push_back(lane[index]);
+        while (sized_words.size() >= record_bytes / 4) begin
+          logic [7:0] record [];
+          record = new[record_bytes];
+          for (int word = 0; word < record_bytes / 4; word++) begin
+            automatic logic [31:0] value = sized_words.pop_front();
+            for (int part = 0; part < 4; part++)
+              record[4 * word + part] = value[8 * part +: 8];
+          end
+          size_record(record);
+        end
+      end
+    end
+  end
+
+  // OPEN RECORD AGE
+  // Every core sends three lone branch packets of 2 bytes, which are written
+  // 5 cycles after they retire. The second is written CLOSE_CYCLES - 1
+  // cycles after the first, in the last cycle of the record's age, and the
+  // third one cycle later, so the first two share a record and the third
+  // starts the next one (Open records). At a CLOSE_CYCLES of 1 each packet
+  // has a record of its own.
+
+  function automatic group_t branch_group(int core, logic [47:0] target, int delay);
+    group_t group;
+    group.valid = 1'b1;
+    group.pc = unique_pc(core, 14'h2b1);
+    group.ctx = 16'h5a5a;
+    group.br_valid = 2'b01;
+    group.br_taken = 2'b01;
+    group.br_indirect = 2'b01;
+    group.excp = 1'b0;
+    group.target = target;
+    group.delay = delay;
+    return group;
+  endfunction
+
+  task automatic test_record_age();
+    int ages [6] = '{1, 2, 4, 5, 16, 45};
+    logic [47:0] base [CORES];
+    logic [47:0] latest [CORES];
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_empty(20000);
+
+    // a fresh sync takes up the new period, so that no case carries one
+    write_register(SYNC_PERIOD, 32'hffff);
+    write_register(CLOSE_CYCLES, 32'h4);
+    set_trace(1'b0);
+    start_trace();
+    for (int core = 0; core < CORES; core++) begin
+      base[core] = {8'h31 + 8'(core), 32'(random64(core)), 8'h00};
+      directed[core].push_back(branch_group(core, base[core], 0));
+      countdown[core] = 0;
+      traffic[core] = DIRECTED;
+    end
+    wait_cycles(80);
+
+    foreach (ages[number]) begin
+      int age = ages[number];
+      int first [CORES];
+      write_register(CLOSE_CYCLES, 32'(age));
+      for (int core = 0; core < CORES; core++) begin
+        first[core] = record_sizes[core].size();
+        for (int step = 0; step < 3; step++)
+          directed[core].push_back(branch_group(core, base[core] | 48'(3 * number + step + 1),
+                                                (step == 0) ? 4 : (step == 1) ? ((age > 2) ? age - 2 : 0) : 0));
+        latest[core] = base[core] | 48'(3 * number + 3);
+        countdown[core] = 0;
+        traffic[core] = DIRECTED;
+      end
+      wait_cycles(2 * age + 80);
+      for (int core = 0; core < CORES; core++) begin
+        string seen = "";
+        bit same;
+        for (int index = first[core]; index < record_sizes[core].size(); index++)
+          seen = {seen, (seen == "") ? "" : " ", $sformatf("%0d", record_sizes[core][index])};
+        if (age == 1)
+          same = record_sizes[core].size() == first[core] + 3 && record_sizes[core][first[core]] == 2
+                 && record_sizes[core][first[core] + 1] == 2 && record_sizes[core][first[core] + 2] == 2;
+        else
+          same = record_sizes[core].size() == first[core] + 2 && record_sizes[core][first[core]] == 4
+                 && record_sizes[core][first[core] + 1] == 2;
+        if (!same)
+          fail($sformatf("core %0d: CLOSE_CYCLES %0d gives records of [%s] payload bytes for packets written 0, %0d and %0d cycles after the first, expected [%s]",
+                         core, age, seen, (age > 1) ? age - 1 : 1, (age > 1) ? age : 2,
+                         (age == 1) ? "2 2 2" : "4 2"));
+      end
+    end
+    test_flush_skid(latest);
+  endtask
+
+  // FLUSH OF THE SKID
+  // Groups of 8 bytes retire in every cycle up to one cycle after a flush
+  // request, and one more group two cycles later, on every core. The flush
+  // publishes its records 6 to 8 cycles after the request and drains the
+  // skid with them (Flush), and a group is written 5 cycles after it
+  // retires, so the last group is either wholly in those records or, on
+  // its own, too short to fill one. Either way no group may be part way
+  // out at sb_flush_done. The odd counts put 10 to 14 bytes ahead of the
+  // last group in its record, so that it spills into the skid.
+
+  function automatic group_t wide_group(int core, logic [47:0] previous, int delay);
+    group_t group = branch_group(core, {previous[47:40] + 8'h5d, 40'(random64(core))}, delay);
+    group.br_valid = 2'b11;
+    group.br_taken = 2'b10 | 2'(random64(core));
+    group.br_indirect = 2'b10;
+    return group;
+  endfunction
+
+  task automatic test_flush_skid(logic [47:0] previous [CORES]);
+    write_register(CLOSE_CYCLES, 32'hff);
+    for (int ahead = 5; ahead <= 13; ahead += 2) begin
+      logic [47:0] last [CORES];
+      logic [47:0] penultimate [CORES];
+      half_post();
+      for (int core = 0; core < CORES; core++) begin
+        for (int index = 0; index <= ahead; index++) begin
+          group_t group = wide_group(core, previous[core], (index == ahead) ? 1 : 0);
+          previous[core] = group.target;
+          directed[core].push_back(group);
+        end
+        penultimate[core] = directed[core][directed[core].size() - 2].target;
+        last[core] = previous[core];
+        countdown[core] = 0;
+        traffic[core] = DIRECTED;
+      end
+      wait_cycles(ahead - 5);
+      pulse_flush(1);
+      wait_flush_done(400);
+      wait_cycles(8);
+      for (int core = 0; core < CORES; core++) begin
+        bit started = 1'b0;
+        bit ended = 1'b0;
+        int from = events[core].size();
+        for (int number = events[core].size() - 1; number >= 0 && from == events[core].size(); number--)
+          if (events[core][number].kind == BRANCH && events[core][number].value[47:0] == penultimate[core])
+            from = number + 1;
+        for (int number = from; number < events[core].size(); number++) begin
+          started = 1'b1;
+          if (events[core][number].kind == BRANCH && events[core][number].value[47:0] == last[core])
+            ended = 1'b1;
+        end
+        if (started && !ended)
+          fail($sformatf("core %0d: the group retired 3 cycles after a flush request is part way out at sb_flush_done",
+                         core));
+      end
+    end
+  endtask
+
+  // STATUS THROUGH A CORE RESET
+  // With trace off and every FIFO empty, STATUS is polled with a read
+  // in every slot that the read channel allows while clk_core is reset. No
+  // clear of TRACE_EN happens, so DRAINING must stay low and STATUS must
+  // read 0x000001f0 all along (Resets, Trace enable and disable). The
+  // release is placed on either phase of clk_half.
+
+  bit status_polling = 1'b0;
+
+  task automatic poll_status();
+    int reads = 0;
+    half_post();
+    axi_araddr = STATUS;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+    while (status_polling) begin
+      half_pre();
+      if (axi_rvalid === 1'b1) begin
+        reads++;
+        if (axi_rdata !== 32'h0000_01f0)
+          fail($sformatf("STATUS reads 0x%08h with trace off and the FIFOs empty, around a clk_core reset",
+                         axi_rdata));
+      end
+    end
+    half_post();
+    axi_arvalid = 1'b0;
+    repeat (4) half_pre();
+    half_post();
+    axi_rready = 1'b0;
+    if (reads < 10)
+      fail($sformatf("only %0d STATUS reads around a clk_core reset", reads));
+  endtask
+
+  task automatic status_through_reset(bit odd_release);
+    status_polling = 1'b1;
+    fork
+      poll_status();
+      begin
+        wait_cycles(20);
+        assert_reset(0, 24);
+        if (odd_release)
+          wait_cycles(1);
+        release_reset(0);
+        wait_cycles(40);
+        status_polling = 1'b0;
+      end
+    join
+  endtask
+
+  // RESTART INTO AN OPEN RECORD
+  // One core at a time fills its FIFO from an empty one, at a CLOSE_CYCLES
+  // of 1 so that every group makes a record, then at 255, so that the last
+  // group admitted before the loss leaves its record open. The slice must
+  // publish that record before the first record after the loss, whose
+  // first group fills it at once on cores 1 and 2 and leaves it part full
+  // on cores 0 and 3 (Open records, Admission and loss). The first phase
+  // is a few cycles longer on each core, so that the loss falls at another
+  // place in the records.
+
+  task automatic restart_after_fill(int core, bit short_restart);
+    logic [31:0] count;
+    logic [31:0] previous;
+    int started = cycle;
+    bit losing = 1'b0;
+    bit restarted = 1'b0;
+    write_register(CLOSE_CYCLES, 32'h1);
+    traffic[core] = WIDE;
+    wait_cycles(272 + 5 * core);
+    write_register(CLOSE_CYCLES, 32'hff);
+    read_register(LOST0 + 12'(4 * core), count);
+    while (!restarted) begin
+      previous = count;
+      wait_cycles(16);
+      read_register(LOST0 + 12'(4 * core), count);
+      if (count != previous && !losing) begin
+        losing = 1'b1;
+        if (short_restart) begin
+          // groups with no branch, so the first admitted one carries only the overflow and sync
+          for (int index = 0; index < 1000; index++) begin
+            group_t group = branch_group(core, '0, 0);
+            group.br_valid = 2'b00;
+            directed[core].push_back(group);
+          end
+          countdown[core] = 0;
+          traffic[core] = DIRECTED;
+        end
+      end else if (count == previous && losing) begin
+        restarted = 1'b1;
+      end
+      if (cycle - started > 4000) begin
+        fail($sformatf("core %0d: no loss and restart within %0d cycles of a full-rate load", core, cycle - started));
+        break;
+      end
+    end
+    traffic[core] = OFF;
+    directed[core].delete();
+    wait_empty(20000);
+  endtask
+
+  task automatic test_publish_resets();
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_cycles(60);
+    set_trace(1'b0);
+    wait_idle(40000);
+    status_through_reset(1'b0);
+    status_through_reset(1'b1);
+    start_trace();
+    for (int core = 0; core < CORES; core++)
+      restart_after_fill(core, core == 0 || core == 3);
+  endtask
+
+  // SHORT RESET WITH THE FIFO CLOCKS GATED
+
+  // Root clock gates, Resets: every gate is open while a domain reset is
+  // asserted, so a clk_core reset that spans a single clk_half edge still
+  // empties the read side of every FIFO while its clock is gated, and
+  // nothing leaves on the lanes afterwards. The pin falls in the clk_core
+  // cycle before a clk_half edge and is held for two cycles, so the
+  // synchronized reset neither rises nor falls on a clk_half edge, where a
+  // zero-delay simulation would let the clk_half registers see its new value.
+  task automatic short_core_reset_while_gated();
+    for (int core = 0; core < CORES; core++)
+      traffic[core] = OFF;
+    wait_cycles(60);
+    set_trace(1'b0);
+    wait_idle(40000);
+    wait_cycles(100);
+    lanes_quiet = 1'b1;
+    half_pre();
+    rst_core_n = 1'b0;
+    reset_low[0] = 1'b1;
+    reset_low_since[0] = cycle;
+    reset_assert.push_back(cycle + 1);
+    add_segment(cycle + 1, UNCERTAIN);
+    add_segment(cycle + 5, DISABLED);
+    wait_cycles(2);
+    release_reset(0);
+    wait_cycles(400);
+    lanes_quiet = 1'b0;
+    expect_register(STATUS, 32'h0000_01f0, 32'hffff_ffff);
   endtask
 
   // SHIFT MODE
@@ -2697,6 +3431,7 @@ module centaurus_te_tb;
         if (far_patterns[core] == 0)
           fail($sformatf("core %0d: no trigger right after an overflow sync group with a 6-byte address", core));
       end
+    check_flush_bounds();
 
     if (errors == 0) begin
       $display("BENCH PASS");

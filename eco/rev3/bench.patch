@@ -40,7 +40,7 @@
        if (axi_rvalid === 1'b1) begin
          data = axi_rdata;
          response = axi_rresp;
-@@ -2103,6 +2113,229 @@
+@@ -2530,6 +2540,229 @@
      clamped_round(core, clamped_relative, clamped_value);
    endtask
  
@@ -270,7 +270,7 @@
    // TESTS
  
    string test_name = "random";
-@@ -2277,6 +2510,8 @@
+@@ -2704,6 +2937,8 @@
      read_behind_write(2, 32'h5a5a_025a, 4'b0010, "running");
      read_behind_write(3, 32'hffff_ffff, 4'b0000, "running");
      writes_in_turn(2, 3, 32'h0000_0031, 32'h0000_0205);
@@ -279,7 +279,7 @@
      set_trace(1'b0);
      wait_idle(40000);
      wait_cycles(100);
-@@ -2285,6 +2520,8 @@
+@@ -2712,6 +2947,8 @@
      read_behind_write(2, 32'h5a5a_a05a, 4'b0010, "gated");
      writes_in_turn(0, 1, 32'h0000_0102, 32'h0000_0013);
      read_behind_write(3, 32'h8000_0000, 4'b1000, "gated");
@@ -288,7 +288,7 @@
  
      for (int core = 0; core < CORES; core++) begin
        logic [31:0] value;
-@@ -2343,6 +2580,12 @@
+@@ -2808,6 +3045,12 @@
      wait_cycles(150);
      assert_reset(domain, 24);
      release_reset(domain);
@@ -301,7 +301,7 @@
      wait_cycles(2 * SETTLE);
      if (domain == 1)
        start_trace();
-@@ -2649,6 +2892,8 @@
+@@ -3230,6 +3473,8 @@
      int write_at;
      int read_at;
      logic [11:0] outside_map [4] = '{12'h024, 12'h100, 12'h800, 12'hffc};
@@ -310,7 +310,7 @@
  
      // reset values
      expect_register(CTRL, 32'h0, 32'hffff_ffff);
-@@ -2658,8 +2903,8 @@
+@@ -3239,8 +3484,8 @@
      for (int core = 0; core < CORES; core++)
        expect_register(LOST0 + 12'(4 * core), 32'h0, 32'hffff_ffff);
      read_register(ID, data);
@@ -321,7 +321,7 @@
  
      // read and write
      write_register(SYNC_PERIOD, 32'h0000_1234);
-@@ -2684,30 +2929,108 @@
+@@ -3265,30 +3510,108 @@
      expect_register(CTRL, 32'h0, 32'h1);
      sync_period_now = 16'h9bef;
  
@@ -442,7 +442,7 @@
  
      // read and write of one register in the same cycle
      half_post();
-@@ -3062,7 +3385,7 @@
+@@ -3996,7 +4319,7 @@
      power_on();
      expect_register(STATUS, 32'h0000_01f0, 32'hffff_ffff);
      read_register(ID, id);

@@ -123,6 +123,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/spares.mk
 include eco/rev3.mk
+include scripts/faults.mk
 include eco/metal.mk
 include eco/masks.mk
 include scripts/analysis.mk

@@ -384,3 +384,87 @@ limits and mode changes, and budgets worked together.
      - The release run's time in its record: run 59 ran the four parts
        side by side on 15 threads and ended after 62 min 35 s
        (``runs/59_release.rst``).
+
+Release 3.1 review
+------------------
+
+The release 3.1 plan, a bench that catches what further mutant draws leave
+with the design unchanged, was reviewed before any work, against the
+requirements, the plan and the released project, with ordinary operation,
+limits and mode changes, and budgets worked together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - A new check adds an AXI read to the common preamble or ahead of the
+       windows of ``test=sustained`` or ``test=idle``. The window starts
+       (210 and 429 ns) move by 8 ns or more against a 2% record band, the
+       power figure moves with them, and a poll inside the idle window
+       breaks the idle condition of the idle-power target.
+     - high
+     - The preamble and both power runs keep their stimulus and windows, and
+       new checks there only watch. Coverage and mutant figures are renewed
+       by a ``--record`` run of each configuration on the final bench.
+     - The four ``--record`` runs of run 60 gave window figures of 210, 2210,
+       429 and 1433 ns and 4 GB/s, and left ``runs/signoff.csv`` as it was;
+       the record check of each configuration in the release run (run 61).
+   * - DR-22
+     - The bench grows toward the 40 s ceiling. Gate-level simulation and the
+       mutant check repeat it in every sign-off run, so doubling it adds 15
+       to 20 minutes to each part and uses up the release run's slack.
+     - high
+     - Simulated time grows by at most half. One configuration's gate-level
+       and mutant checks are timed on the new bench before it is adopted,
+       and the core shares are planned again if needed.
+     - The bench went from 117 to 133 us. On release 1.3 at four cores,
+       gate-level simulation took 170 s before and 178 s after, the mutant
+       check 274 s and 287 s (verification, Release 3.1), so the shares
+       stay 3, 4, 4 and 4; the release run's time in ``runs/61_release.rst``.
+   * - DR-23
+     - A check written from the specification fails on release 1.3's RTL.
+       Through the revision patches it fails every configuration's bench and
+       gate-level simulation, the mutant check cannot run, and the release
+       would be SIGNOFF OPEN.
+     - high
+     - A check that finds a fault runs outside the sign-off bench as a make
+       target of its own that reports the miss. The fault is listed and goes
+       to this table for a later revision.
+     - ``make known-faults``: a ``clk_core`` reset with the pin low for one
+       cycle and no ``clk_half`` edge inside leaves every FIFO read side,
+       the funnel and the export unreset, and stale records leave on the
+       lanes on releases 1.3 and 3.0 (verification, Release 3.1). Open for a
+       later revision, which must stretch such a reset to a ``clk_half``
+       edge or give a minimum reset length; listed in the README.
+   * - DR-24
+     - A loss-count check of revision 2's subtraction fails on release 1.3,
+       where a write clears the count, and would be thrown away under a rule
+       that every check passes on every release. The bench patches apply
+       with the default fuzz, so a hunk can land in look-alike code.
+     - medium
+     - Each check goes into the bench of the earliest release with the
+       behaviour and still fails on the release before it. The bench
+       patches are made again against the new base and applied with no
+       fuzz, with their sums committed.
+     - The write-back check in revision 2's bench fails on release 1.3's RTL
+       (reads 6 where the rule gives 421). Make applies every revision patch
+       with ``--fuzz=0`` and checks ``eco/patches.sha256``, seen to fail on a
+       changed and a missing sum; a hunk that default fuzz put into the end
+       of another task is refused with no fuzz.
+   * - DR-25
+     - A directed skid-admission run or another random seed is added, but
+       each design file already has twelve runs, the command's limit, so the
+       design check fails on every configuration and in CI.
+     - medium
+     - New checks go into existing runs. The three design files change
+       together, and the retire-to-FIFO-write check, which reads the run
+       list, runs again.
+     - The design files keep their twelve runs unchanged and the design
+       check passes 14 of 14 on each configuration (run 60); the release
+       run's retire-to-FIFO-write checks on the new bench (run 61).

@@ -46,7 +46,12 @@ Every run checks:
   shortest length, a sync's ``pc`` naming a group still to come (so nothing is
   duplicated), a group missing only after an overflow, the sync distance, and
   each timestamp taken from ``sb_timestamp`` within 8 cycles of the sync
-  group's retire edge and never decreasing.
+  group's retire edge and never decreasing,
+- no pad byte where a packet header is due (Packets),
+- each ``sb_flush_done`` against both bounds of Flush (see Release 3.1),
+- every AXI ready and ``axi_bvalid`` and ``axi_rvalid`` low from the second
+  ``clk_half`` edge after ``rst_half_n`` falls to the second after it rises
+  (Resets).
 
 Drops under overflow are decided by the design's admission, which the bench
 does not predict. It accepts any loss that an overflow packet marks, so extra
@@ -69,25 +74,38 @@ drops show only in the runs that allow no loss and in the ``LOSTn`` counts.
        overflow, flushes while nearly full, ``LOSTn`` write-backs under
        overload and reads right behind ``LOSTn`` writes (see Revision 2),
        the write-backs and the last ``LOSTn`` read against the losses seen,
-       the DR-02 pattern on every core
+       the DR-02 pattern on every core, and in revision 2's bench the
+       write-back rule with a drop on only one of its two edges
    * - ``+test=reset_core``, ``+test=reset_half``, ``+test=reset_quarter``
      - each reset alone in mid-traffic during a flush, an access in the first
        cycle after release, a flagged first record on every core, and the
        reset again with trace off and the FIFO clocks gated (SR-3), with
-       ``LOSTn`` write-backs during and after the reset (see Revision 2)
+       ``LOSTn`` write-backs during and after the reset (see Revision 2).
+       ``reset_core`` then polls ``STATUS`` through two short resets and
+       restarts each core into an open record after a fill to a loss,
+       ``reset_half`` presents a read and a write as the reset takes hold,
+       and ``reset_quarter`` gives a two-cycle ``clk_core`` reset with every
+       FIFO clock gated
    * - ``+test=enable``
      - ``SYNC_PERIOD`` written as 2 with a top-byte target in every cycle on
        one core at a time and no drop allowed (SR-5), triggers
        single, merged, while disabled and with no group, DR-08 disable and
-       re-enable while draining, flushes single, merged and during disable
+       re-enable while draining, flushes single, merged and during disable,
+       then targets that share their high bytes with a sync group's ``pc``,
+       branch fields on invalid slots, the sync after ``SYNC_PERIOD`` 17 and
+       a trigger held over a disable
    * - ``+test=latency``
      - ``CLOSE_CYCLES`` at 1, directed groups compared byte for byte with the
        model, retire to lane latency of lone groups (DR-03)
    * - ``+test=axi``
      - reset values, strobes, read-only writes, ``SLVERR``, a read and a write
-       in one cycle, then bursts in which no group may drop
+       in one cycle, then bursts in which no group may drop, write data
+       ahead of its address, and a flush with heavy traffic from the request
+       on
    * - ``+test=random +seed=1``, ``+seed=2``
-     - random traffic, ``CLOSE_CYCLES``, ``SYNC_PERIOD``, triggers and flushes
+     - random traffic, ``CLOSE_CYCLES``, ``SYNC_PERIOD``, triggers and
+       flushes, and with seed 2 the record sizes of three lone packets at six
+       ``CLOSE_CYCLES`` values and a flush while skid bytes drain
 
 Retire to lanes
 ~~~~~~~~~~~~~~~
@@ -990,6 +1008,809 @@ Weaknesses of revision 3
   rewired cell, so a via of the new net on a neighbouring pin in that box
   would also count.
 
+Release 3.1
+-----------
+
+Release 3.1 changes the bench, its two patches and these notes. The design,
+the model and the four databases are release 3.0's. The sign-off draw of
+mutants passed at 26 of 30 on revision 3, but six more draws of the same
+check caught as few as 19 of 30, and their survivors showed which stated
+behaviours the bench did not reach. Every new check below is written from
+the specification, named by the behaviour it tests, observed at the ports,
+and kept only because it failed on the mutant that led to it.
+
+Draws of the mutant check
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the sign-off command's mutant check on revision 3's configuration
+with the fixed draw and with ``--seed 2`` to ``--seed 7``, each into its own
+folder, on the bench of release 3.0 and again on the final bench (run 60)::
+
+    signoff run signoff/centaurus_te_rev3.toml --only mutants [--seed N] --out DIR -j 4
+
+A draw took 124 to 242 s with two or three draws side by side. The design
+and the draws were the same in both rounds: every mutant number names the
+same change before and after. Mutants that the command proved equivalent are
+left out of the counts, as the command leaves them out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All, before
+     - Control, before
+     - All, after
+     - Control, after
+   * - fixed
+     - 26 of 30
+     - 20 of 20
+     - 26 of 30
+     - 20 of 20
+   * - ``--seed 2``
+     - 19 of 30
+     - 17 of 20
+     - 21 of 30
+     - 19 of 20
+   * - ``--seed 3``
+     - 23 of 30
+     - 15 of 20
+     - 26 of 30
+     - 18 of 20
+   * - ``--seed 4``
+     - 26 of 30
+     - 19 of 20
+     - 27 of 30
+     - 19 of 20
+   * - ``--seed 5``
+     - 25 of 30
+     - 15 of 20
+     - 27 of 30
+     - 18 of 20
+   * - ``--seed 6``
+     - 19 of 30
+     - 16 of 20
+     - 22 of 30
+     - 19 of 20
+   * - ``--seed 7``
+     - 25 of 30
+     - 18 of 20
+     - 26 of 30
+     - 19 of 20
+   * - all seven
+     - 163 of 210 (77.6%)
+     - 120 of 140 (85.7%)
+     - 175 of 210 (83.3%)
+     - 132 of 140 (94.3%)
+
+Five draws now meet the bar of 26 of 30 and every draw meets 14 of 20.
+The draws of seeds 2 and 6 stay below the overall bar at 21 and 22 of 30.
+Of the 19 survivors of these two draws, 3 are long counters, 8 are proved by
+our own checks to change no output (the sign-off command still counts them
+as survivors, because its own proof did not decide them), and 8 have no
+proof (see Survivors of the draws).
+
+New checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Section
+     - Run
+     - Catches (draw, mutant)
+   * - no pad byte where a packet header is due
+     - Packets
+     - every run
+     - seed 2, 17; seed 4, 16
+   * - ``sb_flush_done`` no earlier than 2 beats after the first beat of
+       the last record that holds a group retired 2 or more cycles before
+       the request
+     - Flush
+     - every run
+     - seed 5, 1; seed 6, 23
+   * - ``sb_flush_done`` no later than its bound, with a flush of light
+       traffic followed by heavy traffic from the request on
+     - Flush
+     - every run, stimulus in ``axi``
+     - seed 5, 92; seed 6, 6
+   * - a write changes only the register it addresses, with the write data
+       presented four ``clk_half`` cycles ahead of the address
+     - Interface, registers
+     - ``axi``
+     - seed 5, 97
+   * - no ready and no response valid inside a ``clk_half`` reset, with a
+       read and a write presented as the reset takes hold
+     - Resets
+     - every run, stimulus in ``reset_half``
+     - seed 6, 100
+   * - a sync group's address packet compressed against its ``pc``, one
+       byte where the target shares bytes 5 to 1 with ``pc``
+     - Address compression
+     - ``enable``
+     - seed 6, 18; seed 7, 3
+   * - the reference after a sync without an address is that sync's ``pc``
+     - Address compression
+     - ``enable``
+     - seed 3, 21
+   * - ``br_indirect`` and ``br_taken`` ignored on a slot whose ``br_valid``
+       is low
+     - Retire bus
+     - ``enable``
+     - seed 6, 0
+   * - a sync on the 18th group after an enable with ``SYNC_PERIOD`` 17
+     - Sync and timestamp
+     - ``enable``
+     - seed 6, 109
+   * - a trigger held while a loss is pending is cleared by a disable
+     - Admission and loss, Trigger
+     - ``enable``
+     - seed 7, 90
+   * - records of three lone 2-byte packets written 0, ``CLOSE_CYCLES`` - 1
+       and ``CLOSE_CYCLES`` cycles apart, at ``CLOSE_CYCLES`` 1, 2, 4, 5, 16
+       and 45
+     - Open records
+     - ``random +seed=2``
+     - seed 2, 103
+   * - a flush while skid bytes drain leaves no group part way out at
+       ``sb_flush_done``
+     - Flush
+     - ``random +seed=2``
+     - seed 3, 103
+   * - ``STATUS`` reads ``0x1F0`` throughout two short ``clk_core`` resets
+       with trace off and the FIFOs empty
+     - Resets, Trace enable and disable
+     - ``reset_core``
+     - seed 2, 91; seed 3, 107
+   * - a restart after a fill to a loss, with the open record part full and
+       full
+     - Open records, Admission and loss
+     - ``reset_core``
+     - seed 3, 100; seed 5, 106; seed 6, 99
+   * - a two-cycle ``clk_core`` reset with every FIFO clock gated leaves the
+       lanes quiet and ``STATUS`` at ``0x1F0``
+     - Root clock gates, Resets
+     - ``reset_quarter``
+     - seed 5, 9
+   * - the write-back rule with a drop on only one of its two edges, at a
+       value one above the count and at a difference of ``0x19F`` modulo
+       ``0x200``, upper strobes low (revision 2's bench)
+     - Loss counts
+     - ``overflow``
+     - seed 2, 20; seed 3, 22 and 23
+
+Each check was first seen to fail on its mutant in a simulation of that
+draw's mutated design, and the final draws name the run that caught it in
+``mutants.csv``. The flush upper bound is the later of 20 cycles after the
+request edge (the snapshot at 10 ``clk_half`` edges) and the last record
+that each core's snapshot can hold, plus 2 beats and 24 cycles of slack.
+While trace is disabled it also takes in every record up to the done and 12
+cycles for ``STATUS.DRAINING`` to fall. Unmutated designs gave their done at
+least 16 cycles inside that bound.
+
+The write-back check is revision 2's behaviour and goes into revision 2's
+bench patch. With that bench on release 1.3's RTL, where a write clears the
+count, its round at a difference of ``0x19F`` read 6 where the rule gives
+421 on each core, so the check fails on the release before revision 2.
+Every other check is release 1.3 behaviour and sits in the base bench.
+
+Survivors of the draws
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every survivor of the seven draws on release 3.0's bench, by place in
+revision 3's RTL, with the behaviour that it puts at risk, the section of the
+specification that states it, and its outcome on the new bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Place
+     - Change
+     - Behaviour
+     - Section
+     - On the new bench
+   * - fixed, 0
+     - ``te_assembler.sv:339``
+     - '| (lost_propagate[level - 1][position]' stuck at 0 in 'lost_generate[level][position] ...
+     - loss count sum of a count of 2^29 or more
+     - Loss counts
+     - survives: long counter
+   * - fixed, 16
+     - ``te_assembler.sv:249``
+     - bit 1 of a constant inverted in 'admitted_base + 6'(length)'
+     - skid bound of the admission rule
+     - Admission and loss
+     - survives: proved equal
+   * - fixed, 24
+     - ``te_assembler.sv:251``
+     - bit 2 of a constant inverted in '7'(SKID_BYTES + 1) - 7'(excess_if_admitted[length])'
+     - skid bound of the admission rule
+     - Admission and loss
+     - survives: proved equal
+   * - fixed, 28
+     - ``te_assembler.sv:256``
+     - excess[1] inverted in '6'(excess) + 6'(dropped_bytes)'
+     - skid bound of the admission rule
+     - Admission and loss
+     - survives: proved equal
+   * - seed 2, 0
+     - ``te_assembler.sv:251``
+     - bit 2 of '7'(SKID_BYTES + 1) - 7'(excess_if_admitted[length])' inverted in 'headroom_if...
+     - skid bound of the admission rule
+     - Admission and loss
+     - survives: proved equal
+   * - seed 2, 2
+     - ``te_funnel.sv:252``
+     - bit 0 of the value after 'flush_target <= pops_issued;' inverted
+     - time of ``sb_flush_done``
+     - Flush
+     - survives: within the stated bound
+   * - seed 2, 11
+     - ``te_export.sv:112``
+     - hand_valid stuck at 1 in '(|hand_valid) || export_busy'
+     - export clock request
+     - Root clock gates
+     - survives: latency and power only
+   * - seed 2, 13
+     - ``te_clocks.sv:139``
+     - rst_any stuck at 0 in 'wr_clk_req | {4{rst_any}}'
+     - FIFO write gate forced open in a reset
+     - Root clock gates
+     - survives: proved equal
+   * - seed 2, 14
+     - ``te_assembler.sv:458``
+     - bit 1 of a constant inverted in '3'(b) <= address_length_q'
+     - bytes of an address packet
+     - Packets
+     - survives: proved equal
+   * - seed 2, 17
+     - ``te_assembler.sv:549``
+     - bit 2 of 'lane_sum - 6'(PAYLOAD)' stuck at 1
+     - skid bytes after a full record
+     - Open records
+     - caught, ``latency``
+   * - seed 2, 18
+     - ``te_assembler.sv:339``
+     - lost_generate[122] stuck at 0 in 'lost_generate[level][position] = lost_generate[level ...
+     - loss count sum of a count of 2^19 or more
+     - Loss counts
+     - survives: long counter
+   * - seed 2, 19
+     - ``te_assembler.sv:164``
+     - loss_pending inverted in '(loss_pending ? 5'd2 : 5'd0) + (sync_wanted ? 5'd9 : 5'd0)'
+     - worst-case length of the packets after a loss
+     - Admission and loss
+     - survives: proved equal
+   * - seed 2, 20
+     - ``te_assembler.sv:374``
+     - lost_ones[51] stuck at 0 in 'lost_ones[level][position] = lost_ones[level - 1][position]'
+     - write-back of a value above the count
+     - Loss counts
+     - caught, ``overflow``
+   * - seed 2, 26
+     - ``te_assembler.sv:433``
+     - 'lost_count == 32'hffff_fffe' stuck at 0 in 'end else if (dropped && !lost_saturated) b...
+     - saturation of the loss count
+     - Loss counts
+     - survives: long counter
+   * - seed 2, 28
+     - ``te_assembler.sv:422``
+     - dropped inverted as the condition of 'dropped ? lost_base_two_full : lost_base_one_full'
+     - saturation of the loss count
+     - Loss counts
+     - survives: long counter
+   * - seed 2, 91
+     - ``te_assembler.sv:267``
+     - bit 0 of a constant inverted in 'if (rst_any) begin'
+     - slice state after a ``clk_core`` reset
+     - Resets
+     - caught, ``reset_core``
+   * - seed 2, 103
+     - ``te_assembler.sv:580``
+     - age_left[2] inverted
+     - publish at ``CLOSE_CYCLES`` of 5 or more
+     - Open records
+     - caught, ``random``, seed 2
+   * - seed 2, 108
+     - ``te_assembler.sv:581``
+     - rst_any stuck at 0 as the condition of 'if (rst_any) begin'
+     - record write in a one-cycle reset
+     - Resets
+     - survives: no output found
+   * - seed 3, 6
+     - ``te_clocks.sv:148``
+     - rst_any stuck at 1 in 'export_clk_req | rst_any'
+     - export gate forced open in a reset
+     - Root clock gates
+     - survives: latency and power only
+   * - seed 3, 18
+     - ``te_assembler.sv:185``
+     - 'skid_count == 5'd0' stuck at 1
+     - records of the skid in the admission rule
+     - Admission and loss
+     - survives: drops not predicted
+   * - seed 3, 21
+     - ``te_addr_compressor.sv:73``
+     - pc[17] stuck at 1 in 'reference <= pc;'
+     - reference after a sync without an address
+     - Address compression
+     - caught, ``enable``
+   * - seed 3, 22
+     - ``te_assembler.sv:374``
+     - lost_ones[39] stuck at 1 in 'lost_ones[level][position] = lost_ones[level - 1][position]'
+     - write-back rule with a drop on one edge
+     - Loss counts
+     - caught, ``overflow``
+   * - seed 3, 23
+     - ``te_assembler.sv:374``
+     - lost_ones[121] inverted in 'lost_ones[level][position] = lost_ones[level - 1][position]'
+     - write-back of a value one above the count
+     - Loss counts
+     - caught, ``overflow``
+   * - seed 3, 25
+     - ``te_assembler.sv:243``
+     - 'group_valid & ~address_event' stuck at 0
+     - held atoms in the admission rule
+     - Admission and loss
+     - survives: proved equal
+   * - seed 3, 26
+     - ``te_assembler.sv:421``
+     - lost_base[0] stuck at 0 in 'lost_base[1] || lost_base[0]'
+     - saturation of the loss count
+     - Loss counts
+     - survives: long counter
+   * - seed 3, 100
+     - ``te_assembler.sv:594``
+     - alloc_after_next[7] stuck at 1 in 'write_alloc <= alloc_after_next;'
+     - write slot after a publish before a loss
+     - Open records
+     - caught, ``reset_core``
+   * - seed 3, 103
+     - ``te_assembler.sv:598``
+     - 'next_skid != 5'd0' stuck at 0
+     - flush while skid bytes drain
+     - Flush
+     - caught, ``random``, seed 2
+   * - seed 3, 106
+     - ``te_assembler.sv:403``
+     - lost_base_one[15] stuck at 0 in 'dropped ? lost_base_two : lost_base_one'
+     - loss count sum of a count of 32,767 or more
+     - Loss counts
+     - survives: long counter
+   * - seed 3, 107
+     - ``te_assembler.sv:491``
+     - bit 0 of a constant inverted in 'if (rst_any) begin'
+     - slice state after a ``clk_core`` reset
+     - Resets
+     - caught, ``reset_core``
+   * - seed 3, 108
+     - ``te_assembler.sv:419``
+     - lost_base[0] stuck at 0 in 'lost_base_high && lost_base[1] && lost_base[0]'
+     - saturation of the loss count
+     - Loss counts
+     - survives: long counter
+   * - seed 4, 2
+     - ``te_assembler.sv:549``
+     - stage4_bytes[4] stuck at 0 in 'skid_break ? stage4_bytes : (full ? 5'(lane_sum - 6'(PAY...
+     - skid bytes of an overflow group
+     - Open records
+     - survives: undecided proof
+   * - seed 4, 16
+     - ``te_assembler.sv:221``
+     - merge_if_admitted stuck at 0 in '~merge_if_admitted'
+     - length of merged held atoms
+     - Atom packing
+     - caught, ``latency``
+   * - seed 4, 22
+     - ``te_assembler.sv:342``
+     - lost_propagate[149] stuck at 1
+     - loss count sum of a count of 2^22 or more
+     - Loss counts
+     - survives: long counter
+   * - seed 4, 25
+     - ``te_assembler.sv:339``
+     - '| (lost_propagate[level - 1][position]' inverted in 'lost_generate[level][position] = ...
+     - loss count sum of a count of 2^17 or more
+     - Loss counts
+     - survives: long counter
+   * - seed 4, 96
+     - ``te_assembler.sv:538``
+     - 'skid_count != 5'd0' stuck at 0
+     - skid bytes of an overflow group
+     - Open records
+     - survives: undecided proof
+   * - seed 5, 1
+     - ``te_funnel.sv:241``
+     - flush_target[1] stuck at 0
+     - time of ``sb_flush_done``
+     - Flush
+     - caught, ``enable``
+   * - seed 5, 9
+     - ``te_clocks.sv:159``
+     - rst_any stuck at 0 in 'rd_enable | {4{rst_any}}'
+     - FIFO read gate forced open in a reset
+     - Root clock gates
+     - caught, ``reset_quarter``
+   * - seed 5, 11
+     - ``te_sram_2clk.sv:41``
+     - u_mem1.read_enable_fall stuck at 1
+     - macro read enable
+     - Memories
+     - survives: proof rests on a bounded assumption
+   * - seed 5, 15
+     - ``te_assembler.sv:342``
+     - lost_propagate[19] stuck at 1 in 'lost_propagate[level][position] = lost_propagate[leve...
+     - loss count sum of a count of 2^21 or more
+     - Loss counts
+     - survives: long counter
+   * - seed 5, 21
+     - ``te_assembler.sv:418``
+     - bit 25 of a constant inverted in 'lost_base[32:2] == {1'b0, 30'h3fff_ffff}'
+     - saturation of the loss count
+     - Loss counts
+     - survives: long counter
+   * - seed 5, 92
+     - ``te_funnel.sv:252``
+     - 'flush_state == FLUSH_TRACK' inverted as the condition of 'flush_target <= pops_issued;'
+     - snapshot of a flush
+     - Flush
+     - caught, ``axi``
+   * - seed 5, 97
+     - ``te_regs.sv:204``
+     - write_fire stuck at 1 as the condition of 'case (write_index)'
+     - decode of a register write
+     - Interface, registers
+     - caught, ``axi``
+   * - seed 5, 99
+     - ``te_assembler.sv:435``
+     - 'lost_count == 32'hffff_fffe' stuck at 0
+     - saturation of the loss count
+     - Loss counts
+     - survives: long counter
+   * - seed 5, 106
+     - ``te_assembler.sv:595``
+     - publish_first stuck at 0 in 'publish_first || publish_after'
+     - write slot after a publish before a loss
+     - Open records
+     - caught, ``reset_core``
+   * - seed 5, 109
+     - ``te_assembler.sv:538``
+     - 'skid_count != 5'd0' stuck at 0 in 'stage4_break & (skid_count != 5'd0)'
+     - skid bytes of an overflow group
+     - Open records
+     - survives: undecided proof
+   * - seed 6, 0
+     - ``te_capture.sv:59``
+     - branch_valid[1] stuck at 1 in 'branch_valid & branch_indirect'
+     - branch fields of an invalid slot
+     - Retire bus
+     - caught, ``enable``
+   * - seed 6, 2
+     - ``te_sram_2clk.sv:71``
+     - u_mem3.write_enable_fall stuck at 1 at pin wen_in of u_slice1.u_fifo.u_mem3.u_macro
+     - macro write enable
+     - Memories
+     - survives: proved equal
+   * - seed 6, 6
+     - ``te_funnel.sv:242``
+     - 'flush_state == FLUSH_WAIT && flush_timer == '0' inverted as the condition of 'if (flus...
+     - snapshot of a flush
+     - Flush
+     - caught, ``axi``
+   * - seed 6, 9
+     - ``te_clock_gate.sv:9``
+     - u_mem3.write_enable_fall stuck at 1 at pin ENA of u_slice2.u_fifo.u_mem3.u_write_gate.u...
+     - macro write gate
+     - Memories
+     - survives: proved equal
+   * - seed 6, 10
+     - ``te_slice.sv:231``
+     - slice_active stuck at 0 in 'slice_active | publish_pending'
+     - ``STATUS.DRAINING`` while a slice publishes
+     - Trace enable and disable
+     - survives: no input found
+   * - seed 6, 18
+     - ``te_addr_compressor.sv:52``
+     - bit 5 of 'target[8\*i +: 8] ^ pc[8\*i +: 8]' stuck at 1 in '|(target[8\*i +: 8] ^ pc[8\...
+     - address of a sync group against ``pc``
+     - Address compression
+     - caught, ``enable``
+   * - seed 6, 20
+     - ``te_trace_fifo.sv:105``
+     - upper_read stuck at 1 in 'read_pop & (WIDE | upper_read)'
+     - macro read enable
+     - Memories
+     - survives: proof rests on a bounded assumption
+   * - seed 6, 23
+     - ``te_funnel.sv:218``
+     - flush_state[2] inverted in 'if (!handed_past_target[4]) begin'
+     - time of ``sb_flush_done``
+     - Flush
+     - caught, ``enable``
+   * - seed 6, 25
+     - ``te_sram_2clk.sv:71``
+     - u_mem0.write_enable_fall stuck at 1 at pin wen_in of u_slice0.u_fifo.u_mem0.u_macro
+     - macro write enable
+     - Memories
+     - survives: proved equal
+   * - seed 6, 26
+     - ``te_export.sv:112``
+     - export_busy inverted in '(|hand_valid) || export_busy'
+     - export clock request
+     - Root clock gates
+     - survives: latency and power only
+   * - seed 6, 31
+     - ``te_assembler.sv:172``
+     - skid_headroom[5] stuck at 1 in '7'(group_bytes) <= skid_headroom'
+     - skid bound of the admission rule
+     - Admission and loss
+     - survives: proved equal
+   * - seed 6, 99
+     - ``te_assembler.sv:563``
+     - write_alloc[6] stuck at 0 in 'write_alloc + 9'd2'
+     - write slot after a publish before a loss
+     - Open records
+     - caught, ``reset_core``
+   * - seed 6, 100
+     - ``te_regs.sv:188``
+     - rst_half stuck at 0 in '!rst_half'
+     - AXI ready low in a ``clk_half`` reset
+     - Resets
+     - caught, ``reset_half``
+   * - seed 6, 104
+     - ``te_assembler.sv:632``
+     - '5'(x) < keep5' stuck at 0 as the condition of 'window[8\*x +: 8] = skid[8\*x +: 8];'
+     - skid bytes 22 and up
+     - Open records
+     - survives: undecided proof
+   * - seed 6, 109
+     - ``te_addr_compressor.sv:94``
+     - bit 13 of 'sync_left - 16'd1' inverted
+     - sync after an odd ``SYNC_PERIOD``
+     - Sync and timestamp
+     - caught, ``enable``
+   * - seed 7, 0
+     - ``te_assembler.sv:243``
+     - 'group_valid & ~address_event & ~merge_if_admitted' inverted in 'group_valid & ~address...
+     - held atoms in the admission rule
+     - Admission and loss
+     - survives: proved equal
+   * - seed 7, 3
+     - ``te_addr_compressor.sv:52``
+     - target[38] inverted in 'target[8\*i +: 8] ^ pc[8\*i +: 8]'
+     - address of a sync group against ``pc``
+     - Address compression
+     - caught, ``enable``
+   * - seed 7, 9
+     - ``te_clock_gate.sv:9``
+     - u_mem0.u_write_gate.clk inverted at pin CLK of u_slice2.u_fifo.u_mem0.u_write_gate.u_icg
+     - macro write clock
+     - Memories
+     - survives: no output found
+   * - seed 7, 19
+     - ``te_trace_fifo.sv:54``
+     - write_enable stuck at 1 in 'write_enable & ~upper_write'
+     - macro write enable
+     - Memories
+     - survives: no output found
+   * - seed 7, 26
+     - ``te_assembler.sv:419``
+     - 'lost_base_high && lost_base[1]' stuck at 0
+     - saturation of the loss count
+     - Loss counts
+     - survives: long counter
+   * - seed 7, 90
+     - ``te_assembler.sv:107``
+     - enabled stuck at 1 in 'enabled & (trigger_pending | trigger_edge)'
+     - trigger held over a disable
+     - Trigger
+     - caught, ``enable``
+   * - seed 7, 91
+     - ``te_assembler.sv:418``
+     - lost_base_high stuck at 0
+     - saturation of the loss count
+     - Loss counts
+     - survives: long counter
+
+The 42 survivors left after the new checks fall into these groups:
+
+- Long counters (14). The terms of the loss count's sum and saturation logic
+  matter only for a count of 32,767 or more (seed 3, 106), 2^17 to 2^29
+  (fixed, 0; seed 2, 18; seed 4, 22 and 25; seed 5, 15) or about 2^32
+  (the saturation terms: seed 2, 26 and 28; seed 3, 26 and 108; seed 5, 21
+  and 99; seed 7, 26 and 91). A write-back loads at most the count plus
+  one and a cycle adds at most one drop, so a count never exceeds the
+  drops since the last ``clk_core`` reset, at one per nanosecond. The
+  thresholds were found with a solver model of the request cycle's logic
+  that was written for this release and is not kept in the project. A value
+  above the count makes the difference negative and reaches none of the
+  saturation terms. The saturation bench of revision 2 reaches them, by
+  name, outside the sign-off bench.
+- Proved to change no output (13), by ``make mutant-proofs``
+  (``tests/proofs``): the skid bound of the admission rule (fixed, 16, 24
+  and 28; seed 2, 0 and 19; seed 3, 25; seed 6, 31; seed 7, 0), the bytes
+  of an address packet (seed 2, 14), the FIFO write gate in a reset (seed
+  2, 13) and the macro write enable and gate (seed 6, 2, 9 and 25). The
+  skid proofs show that at 16-byte records the skid rule never refuses a
+  cycle that the FIFO and timestamp conditions admit: the bound reaches 6
+  bytes against a headroom of 25. Each proof states its assumptions, and
+  each set has a control that must fail (``tests/proofs/README.rst``).
+- A proof that rests on an assumption checked only to 50 steps (2): the
+  macro read enables of seed 5, 11 and seed 6, 20. They stay plain
+  survivors.
+- Skid bytes of an overflow group and skid bytes 22 and up (4): seed 4, 2
+  and 96; seed 5, 109; seed 6, 104. A bounded check of one slice from reset
+  to depth 40 finds neither condition, and an inductive run stopped at its
+  limit of 3000 s undecided, so they are plain survivors. The check was run
+  for this release and is not kept in the project.
+- A clock request held on or off that only moves a record by one beat
+  within the specification's upper bounds, and raises idle power (3): the
+  export request of seed 2, 11, seed 3, 6 and seed 6, 26.
+- ``sb_flush_done`` at most one record early or one ``clk_half`` cycle late
+  (1): seed 2, 2. The specification times the done from the funnel's take of
+  a record, which the ports show only to within a beat.
+- No output found, by reasoning only (3): the stage-5 write of a one-cycle
+  reset lands in a slot that is rewritten before it is published (seed 2,
+  108), an inverted macro write clock writes the same address, data and
+  mask half a cycle later (seed 7, 9), and idle writes of a lower macro
+  rewrite the open slot's header with its own value (seed 7, 19).
+- No input found (1): ``STATUS.DRAINING`` would need three quiet ``clk_half``
+  edges before slice 1 publishes after a disable (seed 6, 10); a trace of
+  the unmutated design showed the other slices keep it high for longer.
+- Drops not predicted (1): leaving the skid's records out of the admission
+  rule (seed 3, 18) admits a group at the full-FIFO boundary that the design
+  drops. The bench accepts any marked loss, and a bounded search on a FIFO
+  cut to 8 records found no overwritten record within 44 cycles.
+
+One mutant went the other way: seed 6, 16 inverts the skid-record decode
+of the admission rule, and release 3.0's bench caught it only because a
+drain beat happened to fall while ``STATUS`` was polled, which the drain
+check reports as an unchecked tail. The new stimulus of ``reset_half``
+moved that beat, so it survives the new bench. Like seed 3, 18, it changes
+only which groups drop at the full-FIFO boundary.
+
+A known fault
+~~~~~~~~~~~~~
+
+The short-reset check of ``reset_quarter`` was first written with the pin
+low for one ``clk_core`` cycle, falling right after a ``clk_half`` edge, so
+that no ``clk_half`` edge sees the synchronized reset. That reset empties
+the write side of every FIFO and resets the slices, but none of the read
+sides, the funnel or the export, so stale records leave on the lanes. The
+specification (Resets) asks for every FIFO to be emptied on both sides and
+gives no minimum length for a domain reset after power-on, so this is a
+fault of releases 1.3 to 3.0. It stays out of the sign-off bench, where a
+failing run would stop the mutant check, and ``make known-faults`` runs it
+on release 1.3's and revision 3's RTL and reports the miss
+(``tests/faults/one_cycle_core_reset.patch``)::
+
+    MISS one_cycle_core_reset on release 1.3, log build/faults/one_cycle_core_reset/1.3/run.log:
+        ERROR cycle 2729: phy_valid 1111 while no record may leave
+    MISS one_cycle_core_reset on release 3.0, log build/faults/one_cycle_core_reset/3.0/run.log:
+        ERROR cycle 3605: phy_valid 1111 while no record may leave
+
+The target was seen to pass on a patch that leaves the reset at two
+cycles. A later revision must either stretch a short domain reset to a
+``clk_half`` edge or state a minimum length (design review, DR-23).
+
+Bench time
+~~~~~~~~~~
+
+Simulated time of the twelve runs on revision 3 (the simulator's final
+time, rounded to the microsecond):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 3.0 bench
+     - Release 3.1 bench
+   * - ``axi``
+     - 14 us
+     - 14 us
+   * - ``enable``
+     - 9 us
+     - 10 us
+   * - ``overflow``
+     - 33 us
+     - 39 us
+   * - ``random +seed=2``
+     - 8 us
+     - 10 us
+   * - ``reset_core``
+     - 5 us
+     - 11 us
+   * - ``reset_quarter``
+     - 4 us
+     - 5 us
+   * - the other six runs
+     - 43 us
+     - 43 us
+   * - all twelve
+     - 117 us
+     - 133 us
+
+The bench grows by about 14%, within the half that the release allows. The
+preamble and the ``sustained`` and ``idle`` runs are unchanged, and the
+window and bandwidth figures of all four configurations are the same as
+release 3.0's. Timed on release 1.3's configuration at four cores before
+adopting the bench (``--only gatesim,mutants``), gate-level simulation went
+from 170 to 178 s and the fixed mutant draw from 274 to 287 s.
+
+Patches and record
+~~~~~~~~~~~~~~~~~~
+
+Both bench patches were made again against the new base bench, and revision
+3's against the new revision 2 bench. Make now applies every revision patch
+with no fuzz and only with the SHA-256 committed for it in
+``eco/patches.sha256``. This was seen to fail on a changed sum and on a
+missing one. With the default fuzz, one of the new bench hunks went into the
+look-alike end of another task during this work; with no fuzz it is refused.
+
+A ``--record`` run of each configuration (``--only
+lock,design,bench,coverage,mutants``) on the final bench renewed the figures
+and left ``runs/signoff.csv`` as it was. Coverage and the fixed draws:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - release 1.3
+     - 98.6% (510 of 517)
+     - 95.8% (205 of 214)
+     - 86.7% (26 of 30)
+     - 95% (19 of 20)
+   * - revision 2, release 2.1
+     - 98.5% (580 of 589)
+     - 96.1% (244 of 254)
+     - 86.7% (26 of 30)
+     - 100% (20 of 20)
+   * - revision 3
+     - 98.5% (580 of 589)
+     - 96.1% (244 of 254)
+     - 86.7% (26 of 30)
+     - 100% (20 of 20)
+
+These equal release 3.0's. The fixed draws hold the same survivors as
+before: the long counter and three skid admission mutants on revisions 2
+and 3, and on release 1.3 the three skid admission mutants, a trigger
+toggle held pending and a trigger request that loses its reset.
+
+Weaknesses of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The drain check of ``wait_idle`` fails when a drain beat falls while
+  ``STATUS`` is polled, and reports it as an unchecked tail. New stimulus
+  had to end with empty FIFOs and quiet cycles to avoid it, and it gave
+  release 3.0's bench a catch by timing alone (seed 6, 16).
+- The flush upper bound has 24 cycles of slack that are the bench's, not
+  the specification's. Flushes cancelled by a reset are not checked, and
+  flushes occur only in ``enable``, ``overflow``, ``axi``, ``random
+  +seed=2`` and the reset runs.
+- The restart case reaches an early close only because the first phase
+  lasts 272 + 5 cycles per core, and nothing asserts that the record before
+  the flagged one was part full. The flush case reaches the skid only
+  because this design publishes 8 cycles after the request.
+- ``STATUS`` is polled about every 3 ``clk_half`` cycles through the short
+  resets, so a shorter ``DRAINING`` pulse could pass. The check reads the
+  specification as raising ``DRAINING`` only on a clear of ``TRACE_EN``.
+- The write-back check relies on the four cores' loss runs being in step
+  and calibrates the landing cycle on core 0 only.
+- The short-reset check catches its mutant only at one phase and length. A
+  two-cycle reset whose synchronized edge falls on a ``clk_half`` edge
+  tests the simulator's ordering rather than the design (see Weaknesses).
+- The skid proofs model one slice with its FIFO read side abstracted and
+  examine 16-byte records only. The macro proofs assume functional mode.
+- A missing periodic sync shows only in ``enable``'s directed case. The
+  random runs use an odd ``SYNC_PERIOD`` only by chance and never set the
+  ignored branch fields.
+- The pad check reports the first pad byte of each core only.
+
 Weaknesses
 ----------
 
@@ -1000,7 +1821,8 @@ Weaknesses
   hardware's by one ``clk_core`` cycle.
 - Windows stand in for exact timing: 16 cycles around enable, disable and
   reset, 8 cycles for timestamps, and placement windows for triggers. Flush
-  completion has only a time-out.
+  completion is bounded with 24 cycles of slack above the specification's
+  timing (see Release 3.1).
 - The scan simulation covers shift only, with no capture cycle. The flop
   values of ``handoff-scan`` are read inside the netlist, where a tester would
   unload them. Two swapped flops escape those reads only if their bits agree

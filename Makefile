@@ -124,6 +124,7 @@ include eco/eco.mk
 include eco/spares.mk
 include eco/rev3.mk
 include scripts/faults.mk
+include scripts/proofs.mk
 include eco/metal.mk
 include eco/masks.mk
 include scripts/analysis.mk

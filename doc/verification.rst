@@ -997,10 +997,10 @@ Weaknesses of revision 3
 - No write to ``STATUS`` or ``ID`` is made on ``scan_clk`` in shift mode.
 - The failing form of DR-18 was seen only on a copy of revision 2 changed
   by hand. No mutant of the three draws fell in the change.
-- The review draws of ``--seed 2`` and ``--seed 3`` fall below the mutant
+- The review draws of ``--seed 2`` and ``--seed 3`` fell below the mutant
   bars (63% and 77% overall), which the fixed draw of the sign-off run does
-  not show. Their survivors lie outside the revision 3 change and have no
-  better test yet.
+  not show. Their survivors lie outside the revision 3 change, and release
+  3.1 answers them (see Release 3.1).
 - The stage's own checks compare the final DEF with run 56's as text and
   the router's markers with run 56's. Only the sign-off command's design
   rule deck checks the new wiring's own layout.

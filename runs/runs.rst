@@ -476,9 +476,27 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,040.3 / 5,517.8 / 5,596.1 / 5,596.1
+   * - 60 release 3.1 bench (record 60)
+     - ``621ce4a``
+     - bench only: seven mutant draws on revision 3 before and after (163 to 175 of 210, 120 to 132 of 140), design and bench of every configuration, gate-level and mutant checks of release 1.3 timed, ``--record`` of each configuration with the record unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 61 release run of ``349175b``, clean clone (record 61), release 3.1
+     - ``349175b``
+     - release 1.3, revision 2, release 2.1 and release 3.0 on the release 3.1 bench: SIGNOFF PASS, same DEFs as 45, 53, 56 and 58, every own and hand-off check passed, 61 min 35 s
+     - +79.6 / +20.0 / +20.0 / +20.0
+     - 0
+     - +4.8 / +4.7 / +4.7 / +4.7
+     - 0
+     - 0
+     - 5,040.3 / 5,517.8 / 5,596.1 / 5,596.1
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
-with ``--record`` (last on runs 45, 53, 56 and 58, one configuration each), and its record check holds later runs to
+with ``--record`` (on runs 45, 53, 56 and 58, one configuration each, and on run 60 for the function checks of all four, which left it unchanged), and its record check holds later runs to
 it. Records 11 to 16 each take one part of the work on run 11's database: hold
 repair by path class, the macro read clocks, the power grid, the retire to
 FIFO write latency on the RTL, the hand-off timing and the trial top.

@@ -25,6 +25,38 @@ centre, where `te_regs` sits, at full size (`runs/rev3.png`; release 2.1's
 placement is `runs/spares.png`, revision 2's `runs/revision2.png` and
 release 1.3's routed layout `runs/final.png`).
 
+## Release 3.1
+
+Release 3.1 changes only the testbench, its two revision patches and the
+documents. The design, its constraints and the four databases are release
+3.0's, and make rebuilds them to the same DEFs, so the table below stands
+for 3.1 as well. The bench now catches more of what the sign-off command's
+mutant check draws: on revision 3, the fixed draw and six more draws
+(`--seed 2` to `--seed 7`) catch 175 of 210 mutants overall and 132 of 140
+in control logic, where release 3.0's bench caught 163 and 120 (run 60,
+`runs/60_bench.rst`; every survivor with its reason in
+`doc/verification.rst`, Release 3.1).
+
+| Draw on revision 3 | Limit | Release 3.1 bench, run 60 | Release 3.0 bench |
+|---|---|---|---|
+| fixed (the sign-off draw) | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
+| `--seed 2` | the same | 21 of 30, 19 of 20 | 19 of 30, 17 of 20 |
+| `--seed 3` | the same | 26 of 30, 18 of 20 | 23 of 30, 15 of 20 |
+| `--seed 4` | the same | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+| `--seed 5` | the same | 27 of 30, 18 of 20 | 25 of 30, 15 of 20 |
+| `--seed 6` | the same | 22 of 30, 19 of 20 | 19 of 30, 16 of 20 |
+| `--seed 7` | the same | 26 of 30, 19 of 20 | 25 of 30, 18 of 20 |
+
+Release 3.1 is released as run 61, the release run of a clean clone of
+`349175b` with an empty home folder (`runs/61_release.rst`): `make signoff`
+rebuilt the four releases to the DEFs of runs 45, 53, 56 and 58 and gave
+SIGNOFF PASS on the four configurations on the new bench, with the record
+check, gate-level simulation of the new checks on both netlists and every
+own and hand-off check passed, in 61 min 35 s. `.ci/run` passed in a clean
+clone of `a614ab6` in 327 s. The figures of this section come from commit
+`a614ab6` (runs 60 and 61); the commits after it change only documents and
+records.
+
 ## Results: release 3.0
 
 Release 3.0 is revision 3: a write to `STATUS` or `ID` is answered with
@@ -94,6 +126,32 @@ as run 54 (`runs/54_release.rst`). Release 1.3 is run 45 of commit
 in the runs table (`runs/runs.rst`) and in their records.
 
 ## Closed and open
+
+Closed in release 3.1:
+
+- Sixteen checks written from the specification, each kept because it
+  failed on the mutant that led to it: no pad byte, both bounds of flush
+  completion, the write decode, the AXI ports in a `clk_half` reset, a
+  sync group's address against `pc`, the reference after a sync, ignored
+  branch fields, the sync after an odd `SYNC_PERIOD`, a trigger held over a
+  disable, record age at six `CLOSE_CYCLES` values, a flush while skid
+  bytes drain, `STATUS` through short core resets, a restart into an open
+  record, a short core reset with the FIFO clocks gated, and, in revision
+  2's bench, the write-back rule with a drop on one edge, which fails on
+  release 1.3. They sit in the existing twelve runs, the power runs and the
+  preamble keep their stimulus and windows, and the bench's simulated time
+  grows from 117 to 133 us.
+- `make mutant-proofs` proves that 13 survivors change no output, among
+  them the three skid admission mutants that no run had reached since
+  release 1.0: at 16-byte records the skid bound never refuses a cycle that
+  the FIFO admits. Each proof states its assumptions and each set has
+  controls that must fail (`tests/proofs/README.rst`).
+- The revision patches apply with no fuzz and only with their committed
+  SHA-256 (`eco/patches.sha256`).
+- A `--record` run of each configuration on the new bench left the record
+  as it was, and coverage and the fixed draws are release 3.0's. The review
+  findings DR-21 to DR-25 each have a test or a run
+  (`doc/design_review.rst`).
 
 Closed in release 3.0:
 
@@ -270,10 +328,29 @@ Open:
 - With no clock net changed, the worst crossing pair moved by 0.7 ps and
   the `clk_half` insertion by 0.1 ps, from the extraction's coupling to the
   new wires beside the leaf wires.
-- Two review draws of the mutant check (`--seed 2` and `--seed 3`) fall
-  below the mutant limits, with survivors outside the revision 3 change;
-  the sign-off command's own draw passes at 26 of 30
-  (`doc/verification.rst`, Revision 3).
+- A known fault, found by a new check (DR-23): a `clk_core` reset whose
+  pin is low for one cycle with no `clk_half` edge inside resets the slices
+  and the FIFO write sides but not the read sides, the funnel or the
+  export, so stale records leave on the lanes. The specification asks for
+  every FIFO to be emptied on both sides and gives no minimum reset length
+  after power-on. It shows on releases 1.3 to 3.0, and `make known-faults`
+  reports the miss outside the sign-off bench. A later revision must
+  stretch such a reset or state a minimum length.
+- Two of the seven mutant draws on revision 3 stay below the overall bar:
+  `--seed 2` at 21 and `--seed 6` at 22 of 30. Of the 42 survivors of the
+  seven draws, 14 are long counters of the loss count (32,767 to about
+  2^32 drops), 13 are proved to change no output by our own checks but not
+  by the sign-off command's, and 15 have no proof: two rest on an
+  assumption checked to 50 steps only, four on skid states that a bounded
+  check to depth 40 does not reach while the inductive proof stayed
+  undecided, three clock requests that move a record by one beat within
+  the specification's bounds, a flush done within a beat, four with no
+  output or input found by reasoning, and one that changes only which
+  groups drop at a full FIFO, which the bench does not predict
+  (`doc/verification.rst`, Release 3.1).
+- One mutant that release 3.0's bench caught only by the timing of a
+  `STATUS` poll (seed 6, 16) survives the new bench. The drain check of
+  the bench is sensitive to that timing.
 - The spare stages hold the final DEF to the base's as text and their router
   markers to the base's. Only the sign-off command's design rule deck judges
   the spares' own layout and release 3.0's new wiring, and its stock-class markers, which it does not
@@ -289,11 +366,9 @@ Open:
 - Four mutants of revision 2 survive: one acts only when a count has bit 29
   set, 2^29 drops away, and three are release 1.3's skid admission
   survivors. The check passes at 26 of 30 after three rounds of bench work
-  (`runs/47_revision1_bench.rst`). By our reasoning the three skid
-  survivors change no admission decision at 16-byte records, because the
-  skid bound never refuses a group there, so no test can catch them. That
-  argument is not a committed proof, and it leaves the skid bound unchecked
-  by any output (`runs/47_revision1_bench.rst`, Skid admission survivors).
+  (`runs/47_revision1_bench.rst`). Release 3.1 proves that the three skid
+  survivors change no output at 16-byte records (`make mutant-proofs`), so
+  the skid bound stays unchecked by any output there.
 - The ECO routes every signal net again, because routing only the touched
   nets did not converge (run 48). The clock nets are routed again too, so
   `clk_core` skew grew from 21.2 to 32.5 ps and its insertion delay from
@@ -392,6 +467,8 @@ tree, runs that model's tests and the lock, design and bench checks of
 | `make rev3-masks` | release 3.0's GDS against release 2.1's, layer by layer: the metal mask list |
 | `make rev3-changed-paths`, `make rev3-lost-paths` | the worst path through each changed net, and the `lost_count[n][8]` paths, at SS and FF against release 2.1 |
 | `make rev3-function`, `make rev3-test-model` | the lock, design and bench checks of revision 3; its model's tests |
+| `make mutant-proofs` | our own formal checks that 13 surviving mutants change no output, each set with controls that must fail, in `build/proofs` |
+| `make known-faults` | the bench checks that found a fault of the released designs, run outside the sign-off bench on releases 1.3 and 3.0; fails while a fault shows |
 | `make eco-write-back-path` | setup at SS and hold at FF of the paths that revision 2 added, from its hand-off views |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a
@@ -403,7 +480,8 @@ link to a cache folder.
 - The synthesis, place-and-route, simulation and equivalence tools, listed in
   `tools/README.rst` with their versions and the step each one runs.
 - OpenROAD (timing reports, parasitics, timing models, pictures), OpenSTA, KLayout (GDS
-  merge), Verilator (the sign-off command's bench runs), Python 3 with pytest.
+  merge), Verilator (the sign-off command's bench runs), Python 3 with pytest,
+  and SymbiYosys with Yosys, ABC and yices for `make mutant-proofs`.
 - The ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 ## Documents

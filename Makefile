@@ -123,6 +123,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/spares.mk
 include eco/rev3.mk
+include eco/rev4.mk
 include scripts/faults.mk
 include scripts/proofs.mk
 include eco/metal.mk

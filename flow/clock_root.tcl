@@ -570,13 +570,14 @@ proc remove_unloaded_buffers {net} {
     remove_unloaded_buffers $upstream
 }
 
-# Every clock pin of a clock with its arrival from its active edge, in ps: register clock
-# pins but the divider's, which the clock report does not judge, and the macro clock pins
-# that have only setup and hold checks (the write clock), as the report counts them.
+# Every clock pin of a clock's tree with its arrival from its active edge, in ps: register
+# clock pins but those of the divider and its reset synchronizer, which are clocked ahead
+# of the tree, and the macro clock pins that have only setup and hold checks (the write
+# clock), as the clock report counts them.
 proc domain_arrivals {clock} {
     set arrivals [dict create]
     dict for {pin edge} [register_edges $clock] {
-        if {![regexp {^u_clocks/divider\[} $pin]} {
+        if {![regexp {^u_clocks/(divider\[|u_sync_div/)} $pin]} {
             dict set arrivals $pin [edge_arrival $pin {*}$edge]
         }
     }

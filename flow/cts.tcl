@@ -64,6 +64,17 @@ foreach inst [$block getInsts] {
 if {[llength $divider] != 2} {
     error "found [llength $divider] divider registers, expected 2"
 }
+# The divider's reset synchronizer launches onto the divider alone, so it is clocked
+# where the divider is, and no register pair spans the clk_core tree's depth.
+set divider_reset {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clocks\\?/u_sync_div\\?/} [$inst getName]]} {
+        lappend divider_reset [$inst findITerm CLK]
+    }
+}
+if {[llength $divider_reset] != 2} {
+    error "found [llength $divider_reset] divider reset registers, expected 2"
+}
 # The divider registers start both divided clocks, so their clock-to-output delay is in
 # every divided-clock insertion and in every crossing pair: they take the strongest scan
 # flop of the kit.
@@ -74,20 +85,21 @@ set macro_gates [macro_clock_gates]
 foreach {gate register} $macro_gates {
     $gate swapMaster [$db findMaster $::env(CLOCK_MACRO_GATE)]
 }
-foreach iterm $divider {
+foreach iterm [concat $divider $divider_reset] {
     $iterm disconnect
 }
 foreach {gate register} $macro_gates {
     [$gate findITerm CLK] disconnect
 }
-set unit_registers [clock_unit_registers $divider $::env(CLOCK_UNIT_LINE_CLOCKS)]
-puts "Kept off the tree: [llength $divider] divider registers, [expr {[llength $macro_gates] / 2}] macro clock gates"
+set unit_registers [clock_unit_registers [concat $divider $divider_reset] $::env(CLOCK_UNIT_LINE_CLOCKS)]
+puts "Kept off the tree: [llength $divider] divider registers, [llength $divider_reset] divider reset registers,\
+    [expr {[llength $macro_gates] / 2}] macro clock gates"
 
 # CLOCK TREE
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
     -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW)
 
-foreach iterm $divider {
+foreach iterm [concat $divider $divider_reset] {
     $iterm connect $core_mux_net
 }
 # A read clock gate hangs one level above the leaf of its own input registers, so that

@@ -1,6 +1,6 @@
 # Writes the clock arrival at every register and macro clock pin, and every pair of
-# registers on a data path between clk_core and a divided clock, for clock_report.py.
-# The design must be loaded, constrained with propagated clocks and given parasitics.
+# registers that a data path joins, for clock_report.py. The design must be loaded,
+# constrained with propagated clocks and given parasitics.
 
 proc active_edge_arrival {pin clock edge} {
     set vertex [lindex [$pin vertices] 0]
@@ -17,12 +17,20 @@ proc write_clock_arrivals {file divided {spares {}}} {
     set block [ord::get_db_block]
     set handle [open $file w]
 
-    # The registers behind the divided clocks' source pins are the divider itself.
+    # The registers behind the divided clocks' source pins are the divider itself. Every
+    # register clocked from the divider's own clock net is ahead of the trees with it.
     set dividers [dict create]
+    set source_nets [dict create]
     foreach clock [get_clocks $divided] {
         foreach start [get_fanin -to [get_property $clock sources] -startpoints_only -flat] {
             if {![get_property $start is_port]} {
-                dict set dividers [get_full_name [get_cells -of_objects $start]] 1
+                set cell [get_cells -of_objects $start]
+                dict set dividers [get_full_name $cell] 1
+                foreach cell_pin [get_pins -of_objects $cell] {
+                    if {[get_property $cell_pin is_register_clock]} {
+                        dict set source_nets [get_full_name [get_nets -of_objects $cell_pin]] 1
+                    }
+                }
             }
         }
     }
@@ -34,6 +42,7 @@ proc write_clock_arrivals {file divided {spares {}}} {
         }
     }
     set sinks 0
+    set macros [dict create]
     set seen [dict create]
     set falling [dict create]
     foreach pin [all_registers -edge_triggered -fall_clock [all_clocks] -clock_pins] {
@@ -65,8 +74,13 @@ proc write_clock_arrivals {file divided {spares {}}} {
             set kind macro
         } elseif {[dict exists $dividers $cell_name]} {
             set kind divider
+        } elseif {[dict exists $source_nets [get_full_name [get_nets -of_objects $pin]]]} {
+            set kind source
         } else {
             set kind register
+        }
+        if {$kind eq "macro"} {
+            dict set macros $cell_name 1
         }
         set edge [expr {[dict exists $falling $name] ? "fall" : "rise"}]
         puts $handle [join [list sink $kind $name [get_name $clock] $edge \
@@ -108,31 +122,38 @@ proc write_clock_arrivals {file divided {spares {}}} {
     }
 
     # Pairs are found backwards from each register's data pin, through the arcs that the
-    # timer uses in this mode, to the registers that launch onto it.
+    # timer uses in this mode, to the registers that launch onto it. Scan data pins are
+    # written apart, because they carry data only in shift mode. A macro's two clock pins
+    # are judged in their trees, so its data pins make no pairs here.
     set pairs 0
-    foreach pin [get_pins -hierarchical */D] {
-        set capture [get_full_name [get_cells -of_objects $pin]]
-        if {![dict exists $domain $capture]} {
-            continue
-        }
-        set capture_clock [dict get $domain $capture]
-        foreach start [get_fanin -to $pin -startpoints_only -flat] {
-            if {[get_property $start is_port]} {
+    set scan_pairs 0
+    foreach {pin_name kind} {D data SI scan} {
+        foreach pin [get_pins -hierarchical */$pin_name] {
+            set capture [get_full_name [get_cells -of_objects $pin]]
+            if {![dict exists $domain $capture] || [dict exists $macros $capture]} {
                 continue
             }
-            set launch [get_full_name [get_cells -of_objects $start]]
-            if {![dict exists $domain $launch]} {
-                continue
+            set launches [dict create]
+            foreach start [get_fanin -to $pin -startpoints_only -flat] {
+                if {[get_property $start is_port]} {
+                    continue
+                }
+                set launch [get_full_name [get_cells -of_objects $start]]
+                if {[dict exists $domain $launch] && ![dict exists $macros $launch]} {
+                    dict set launches $launch 1
+                }
             }
-            set launch_clock [dict get $domain $launch]
-            set crossing [expr {($launch_clock eq "clk_core") != ($capture_clock eq "clk_core")}]
-            if {$crossing && ($launch_clock in $divided || $capture_clock in $divided)} {
-                puts $handle [join [list pair $launch $capture] \t]
-                incr pairs
+            foreach launch [dict keys $launches] {
+                puts $handle [join [list pair $launch $capture $kind] \t]
+                if {$kind eq "data"} {
+                    incr pairs
+                } else {
+                    incr scan_pairs
+                }
             }
         }
     }
     close $handle
     puts "Clock arrivals: $sinks sinks, $spare_pins spare flop clock pins reached by no clock"
-    puts "Clock arrivals: $sinks clock pins and $pairs crossing pairs in $file"
+    puts "Clock arrivals: $sinks clock pins, $pairs data pairs and $scan_pairs scan pairs in $file"
 }

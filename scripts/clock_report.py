@@ -10,6 +10,8 @@ from collections import defaultdict
 INSERTION_LIMITS = {"clk_core": 350.0, "clk_half": 420.0, "clk_quarter": 420.0}
 SKEW_LIMIT = 80.0
 DIVIDED = ("clk_half", "clk_quarter")
+# Sink kinds clocked from the root ahead of every tree.
+AHEAD = ("divider", "source")
 
 
 class Unreadable(Exception):
@@ -21,14 +23,14 @@ def read_arrivals(path):
         raise Unreadable(f"{path} does not exist")
     sinks = {}
     kinds = defaultdict(list)
-    pairs = []
+    pairs = {"data": [], "scan": []}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.rstrip("\n").split("\t")
             try:
                 if words[0] == "sink" and len(words) == 6:
                     _, kind, pin, clock, edge, arrival = words
-                    if kind not in ("register", "divider", "macro") or edge not in ("rise", "fall"):
+                    if kind not in ("register", "divider", "source", "macro") or edge not in ("rise", "fall"):
                         raise ValueError(kind)
                     # Registers are named by cell, as the pairs name them; a macro has
                     # two clock pins and is named by pin.
@@ -37,8 +39,8 @@ def read_arrivals(path):
                         raise Unreadable(f"{path}:{number}: {cell} is listed twice")
                     sinks[cell] = (kind, clock, float(arrival))
                     kinds[kind].append(cell)
-                elif words[0] == "pair" and len(words) == 3:
-                    pairs.append((words[1], words[2]))
+                elif words[0] == "pair" and len(words) == 4 and words[3] in pairs:
+                    pairs[words[3]].append((words[1], words[2]))
                 else:
                     raise ValueError(words[0])
             except ValueError:
@@ -47,19 +49,41 @@ def read_arrivals(path):
         raise Unreadable(f"{path} lists no registers")
     if not kinds["macro"]:
         raise Unreadable(f"{path} lists no macro clock pins")
-    for launch, capture in pairs:
-        for cell in (launch, capture):
-            if cell not in sinks:
-                raise Unreadable(f"{path}: pair names {cell}, which has no clock arrival")
+    if not kinds["divider"]:
+        raise Unreadable(f"{path} lists no divider registers")
+    if not pairs["data"]:
+        raise Unreadable(f"{path} lists no register pairs")
+    for kind in pairs:
+        for launch, capture in pairs[kind]:
+            for cell in (launch, capture):
+                if cell not in sinks:
+                    raise Unreadable(f"{path}: pair names {cell}, which has no clock arrival")
     return sinks, kinds, pairs
+
+
+def pair_classes(sinks, pairs):
+    """The worst skew of each class of pairs: by launch and capture clock, and apart for
+    pairs with a register clocked ahead of the trees."""
+    classes = {}
+    for launch, capture in pairs:
+        ahead = sinks[launch][0] in AHEAD or sinks[capture][0] in AHEAD
+        key = (sinks[launch][1], sinks[capture][1], ahead)
+        skew = abs(sinks[launch][2] - sinks[capture][2])
+        count, worst, worst_pair = classes.get(key, (0, -1.0, None))
+        if skew > worst:
+            worst, worst_pair = skew, (launch, capture)
+        classes[key] = (count + 1, worst, worst_pair)
+    return classes
 
 
 def judge(sinks, kinds, pairs, report):
     misses = []
 
-    # DOMAINS
-    # Registers and macro clock pins are judged together in their domain.
-    report(f"{'domain':<12} {'registers':>9} {'macro pins':>10} {'earliest':>9} {'latest':>9} {'skew':>7} "
+    # TREES
+    # The registers and macro clock pins of each clock's tree are judged together. The
+    # divider and its reset synchronizer are clocked from the root ahead of every tree
+    # and are judged below, with every pair they form.
+    report(f"{'tree':<12} {'registers':>9} {'macro pins':>10} {'earliest':>9} {'latest':>9} {'skew':>7} "
            f"{'limit':>7}  verdict")
     for clock, limit in INSERTION_LIMITS.items():
         registers = [sinks[cell][2] for cell in kinds["register"] if sinks[cell][1] == clock]
@@ -78,42 +102,48 @@ def judge(sinks, kinds, pairs, report):
         report(f"{clock:<12} {len(registers):>9} {len(macros):>10} {earliest:>9.1f} {latest:>9.1f} {skew:>7.1f} "
                f"{limit:>7.0f}  {'; '.join(verdict) or 'pass'}")
 
-    # CROSSING PAIRS
+    # AHEAD OF THE TREES
     report("")
-    report(f"{'launch':<12} {'capture':<12} {'pairs':>6} {'worst skew':>10}  worst pair")
-    worst = {}
-    source_pairs = []
-    for launch, capture in pairs:
-        if sinks[launch][0] == "divider" or sinks[capture][0] == "divider":
-            source_pairs.append((launch, capture))
-            continue
-        key = (sinks[launch][1], sinks[capture][1])
-        skew = abs(sinks[launch][2] - sinks[capture][2])
-        count, best, best_pair = worst.get(key, (0, -1.0, None))
-        worst[key] = (count + 1, max(best, skew), best_pair if best >= skew else (launch, capture))
-    if not worst:
-        raise Unreadable("no crossing pairs between clk_core and the divided clocks")
-    for (launch_clock, capture_clock), (count, skew, pair) in sorted(worst.items()):
+    ahead = sorted(kinds["divider"] + kinds["source"])
+    for cell in ahead:
+        kind, clock, arrival = sinks[cell]
+        verdict = "pass" if arrival <= INSERTION_LIMITS[clock] else f"insertion over {INSERTION_LIMITS[clock]:.0f}"
+        if verdict != "pass":
+            misses.append(f"{cell}: {verdict}")
+        report(f"{kind} register {cell}: {arrival:.1f} ps on {clock} ({verdict})")
+    spread = max(sinks[cell][2] for cell in ahead) - min(sinks[cell][2] for cell in ahead)
+    verdict = "pass" if spread <= SKEW_LIMIT else f"over {SKEW_LIMIT:.0f}"
+    if spread > SKEW_LIMIT:
+        misses.append(f"registers ahead of the trees: skew {spread:.1f} ps")
+    report(f"registers ahead of the trees: {len(ahead)}, skew {spread:.1f} ps ({verdict})")
+
+    # REGISTER PAIRS
+    # Every pair that a data path joins is judged, inside a clock and across clocks.
+    report("")
+    report(f"{'launch':<12} {'capture':<12} {'ahead':<6} {'pairs':>7} {'worst skew':>10}  worst pair")
+    for (launch_clock, capture_clock, ahead_pair), (count, skew, pair) in sorted(pair_classes(sinks, pairs["data"]).items()):
         verdict = "pass" if skew <= SKEW_LIMIT else f"over {SKEW_LIMIT:.0f}"
         if skew > SKEW_LIMIT:
-            misses.append(f"{launch_clock} to {capture_clock}: pair skew {skew:.1f} ps")
-        report(f"{launch_clock:<12} {capture_clock:<12} {count:>6} {skew:>10.1f}  {pair[0]} -> {pair[1]} "
-               f"({verdict})")
+            misses.append(f"{launch_clock} to {capture_clock}{' ahead' if ahead_pair else ''}: pair skew {skew:.1f} ps")
+        report(f"{launch_clock:<12} {capture_clock:<12} {'yes' if ahead_pair else 'no':<6} {count:>7} {skew:>10.1f}  "
+               f"{pair[0]} -> {pair[1]} ({verdict})")
+    crossing = [(a, b) for a, b in pairs["data"] if (sinks[a][1] == "clk_core") != (sinks[b][1] == "clk_core")]
+    if not crossing:
+        raise Unreadable("no crossing pairs between clk_core and the divided clocks")
 
-    # DIVIDER AND MACROS
-    # The divider registers are the divided clocks' source and sit ahead of every tree,
-    # so their pairs are listed with their skew but judged by their hold slack instead.
+    # SCAN HOPS
+    # A scan data pin carries data only in shift mode, where every register is on
+    # scan_clk; hold on these hops is timed and repaired in both modes.
     report("")
-    for cell in sorted(kinds["divider"]):
-        report(f"divider register {cell}: {sinks[cell][2]:.1f} ps on {sinks[cell][1]}, not judged")
-    for launch, capture in source_pairs:
-        skew = abs(sinks[launch][2] - sinks[capture][2])
-        report(f"divider pair {launch} -> {capture}: {skew:.1f} ps, not judged")
+    for (launch_clock, capture_clock, ahead_pair), (count, skew, pair) in sorted(pair_classes(sinks, pairs["scan"]).items()):
+        report(f"scan hops {launch_clock} to {capture_clock}{' ahead' if ahead_pair else ''}: {count}, worst "
+               f"{skew:.1f} ps ({pair[0]} -> {pair[1]}), shift-mode paths, not judged as functional pairs")
+
     for clock in INSERTION_LIMITS:
         macros = [sinks[pin][2] for pin in kinds["macro"] if sinks[pin][1] == clock]
         if macros:
             report(f"macro clock pins on {clock}: {len(macros)}, {min(macros):.1f} to {max(macros):.1f} ps, "
-                   f"judged in the domain above")
+                   f"judged in the tree above")
     return misses
 
 

@@ -557,13 +557,16 @@ Resets and power-on
      - every ``clk_quarter`` register
 
 All four are active low and asynchronous at the pin. Each domain reset
-passes through a two-flop synchronizer on its own clock. The divided clocks,
-and so both forwarded clocks, stand still while ``rst_n`` is asserted. At
-power-on ``clk_core`` must run, ``rst_n`` must be released first, and the
-three domain resets must stay asserted for at least 8 ``clk_core`` cycles
-after it. While a domain is in reset its ports accept nothing. A reset of
-any one domain is a loss for every core, and a ``clk_half`` reset also
-clears ``CTRL.TRACE_EN``.
+passes through a two-flop synchronizer on its own clock. A domain reset pin
+is seen when it is low across a rising edge of its domain's clock, and in
+revision 4 every pulse that is seen is a whole reset of the domain. A shorter
+pulse may be missed. The divided clocks, and so both forwarded clocks, stand
+still while ``rst_n`` is asserted. At power-on ``clk_core`` must run,
+``rst_n`` must be released first, and the three domain resets must stay
+asserted for at least 8 ``clk_core`` cycles after it. While a domain is in
+reset its ports accept nothing, from the cycles given in the specification's
+Resets section. A reset of any one domain is a loss for every core, and a
+``clk_half`` reset also clears ``CTRL.TRACE_EN``.
 
 The reset pins are bounded to 1000 ps from the pin to the first
 synchronizer stage and have no hold requirement.

@@ -2,8 +2,8 @@ Centaurus-TE interface
 ======================
 
 This document gives what is seen at the ports and registers of
-``centaurus_te``. The formats of packets and records are in
-``specification.rst``.
+``centaurus_te``, revision 4. The formats of packets and records are in the
+Centaurus-TE specification.
 
 Ports
 -----
@@ -176,6 +176,9 @@ Addresses are byte addresses. Only aligned 32-bit accesses are defined, and
 - A read is accepted when ``axi_arvalid`` is high. ``axi_arready`` is high
   for one cycle, in the cycle after the valid is seen, and ``axi_rvalid`` follows in the next cycle and holds until
   ``axi_rready``. A new read is not accepted while ``axi_rvalid`` is high.
+- Valids are seen only while ``axi_bvalid`` (for reads ``axi_rvalid``) is
+  low, so the next ready comes in the second cycle after the response is
+  taken.
 - ``axi_bresp``, ``axi_rdata`` and ``axi_rresp`` keep the value of the
   transfer that was accepted until its ready is seen, whatever address is
   on ``axi_awaddr`` or ``axi_araddr`` meanwhile.
@@ -193,7 +196,8 @@ Addresses are byte addresses. Only aligned 32-bit accesses are defined, and
 - A read and a write accepted in the same cycle both complete. When they
   name the same register, the read returns the value from before the write.
 - While ``clk_half`` is in reset, no ready is high and no response is
-  pending. A transfer in the first cycle after the reset ends is accepted.
+  pending, from the cycle given in the specification's Resets section. A
+  transfer in the first cycle after the reset ends is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -253,13 +257,17 @@ Registers
      - RO
      - ``0x5445_03nn``
      - bits 7:0 ``ASM_BYTES`` (``0x10`` in this block), bits 15:8 version 3,
-       bits 31:16 ``0x5445``
+       which revision 4 keeps, bits 31:16 ``0x5445``
 
 - ``SYNC_PERIOD`` and ``CLOSE_CYCLES`` are read back as written. A
   ``SYNC_PERIOD`` below 16 acts as 16, and a ``CLOSE_CYCLES`` of 0 acts as 1.
-- ``STATUS.ACTIVE`` is ``TRACE_EN`` as seen by the slices. ``DRAINING`` is
+- In ``CTRL``, ``SYNC_PERIOD``, ``CLOSE_CYCLES`` and ``STATUS`` the bits
+  outside the listed fields read 0, and writes to them are ignored.
+- ``STATUS.ACTIVE`` is ``TRACE_EN``. Capture follows it at the second
+  ``clk_core`` edge after the change (specification, Trace enable and disable). ``DRAINING`` is
   high from a clear of ``TRACE_EN`` until every FIFO is empty, ``phy_valid``
-  is low and nothing has been pending for 3 ``clk_half`` cycles. ``EMPTY[N]`` is high while FIFO ``N`` holds no
+  is low and nothing has been pending for 3 ``clk_half`` cycles, or until
+  ``TRACE_EN`` is set again. ``EMPTY[N]`` is high while FIFO ``N`` holds no
   published record. ``IDLE`` is high when ``ACTIVE`` and ``DRAINING`` are
   both low.
 - A write to ``CTRL`` that sets ``TRACE_EN`` while ``DRAINING`` is high
@@ -276,7 +284,8 @@ that its slice drops. Software takes the count by reading ``LOSTn`` and
 writing back the value that it read. The write subtracts the written value
 from the count, and drops that fall between the read and the write-back stay
 in the count. The sum of the values read over any sequence of such pairs
-therefore equals the drops of that core, up to saturation.
+therefore equals the drops of that core, up to saturation, when no
+``clk_core`` or ``clk_half`` reset falls between a read and its write-back.
 
 The subtraction takes effect in one ``clk_core`` cycle of the slice, 2 or 3
 ``clk_core`` cycles after the end of the cycle in which the write is
@@ -365,7 +374,7 @@ registers.
 Revision 2
 ~~~~~~~~~~
 
-Revision 2 (releases 2.0 and 2.1) differs from the above in these points:
+Revision 2 (releases 2.0 and 2.1) differs from revision 3 in these points:
 
 - A write to ``STATUS`` or ``ID`` was ignored and returned ``OKAY``.
 - ``ID`` read ``0x5445_02nn`` (version 2).

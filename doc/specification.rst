@@ -12,17 +12,18 @@ block over AXI4-Lite.
 
 The block is hardened flat in ASAP7 as one level, ``centaurus_te``, at
 1.0 GHz on ``clk_core``, with 16 ``fakeregfile_128x64`` macros. The ports,
-registers and what software and the PHY see are given in ``interface.rst``.
+registers and what software and the PHY see are given in the Centaurus-TE
+interface.
 This document gives the function, the formats, the clocks, the resets and
 the physical plan.
 
-This is revision 2. It differs from revision 1 (release 1.3) only in what a
-write to ``LOSTn`` does to the loss count, in a hold on read acceptance after
-such a write, and in the ``ID`` value (see Loss counts). It is built as a
-functional ECO on release 1.3's routed database (see Revision 2 build).
-The physical figures below come from release 1.3 and earlier runs, each
-named with its run. Those of the ECO database are run 53's
-(``runs/48_revision2_eco.rst``).
+This is revision 4. It differs from revision 3 (release 3.0) in the reach
+of a short domain reset (see Resets and Flush), in the cycle at which a write
+to ``CTRL`` starts and stops capture (see Trace enable and disable), and in
+the source of the beat phase (see Clocks). The register map is unchanged, so
+``ID`` still reads version 3. Revision 4 is laid out anew from its own RTL by
+the flow of release 1.3. The physical figures below are those of releases
+1.3 to 3.0, each named with its run.
 
 Units
 -----
@@ -200,7 +201,8 @@ Each packet starts with a header byte. Multi-byte fields are little-endian.
    * - ``0x80 + 16 (c - 1) + a``, c = 1 to 4
      - atom
      - 1
-     - none: c atoms in bits 3:0 of ``a``, the oldest in bit 0, 1 for E
+     - none: c atoms in bits 3:0 of ``a``, the oldest in bit 0, 1 for E, and
+       the other bits of ``a`` are 0
 
 Every other header value is reserved. The encoder never emits pad. A decoder
 skips a pad byte, so that a later version may use it as filler.
@@ -308,7 +310,7 @@ only when it is published:
 
 - when it is full,
 - at the end of the cycle ``CLOSE_CYCLES - 1`` after its first byte was
-  written,
+  written, with the ``CLOSE_CYCLES`` in force when that byte was written,
 - on a flush request, or when trace is disabled,
 - before the first record after a loss, which must start on a packet
   boundary with the overflow flag set.
@@ -324,7 +326,8 @@ Admission and loss
 A slice decides in stage 2 whether it admits the cycle's group, before the
 reference address or the atom state is updated. A group that is not admitted
 is dropped whole and changes no state except the loss flag. A cycle with no
-group and a held trigger request is decided the same way.
+group and a held trigger request is decided the same way. If it is not
+admitted, the request stays held and no loss is marked.
 
 A cycle is admitted only if, with the worst-case length of every packet that
 it may emit, together with everything already admitted and not yet written,
@@ -591,6 +594,10 @@ empty ones, and hands it to the export. The export sends lane words on
 division), bits ``8 (k mod 4) + 7`` to ``8 (k mod 4)``. At 16 bytes one
 record fills one beat. At 12 and 20 bytes records are packed densely by
 lane word, so a record may start in any lane and continue in the next beat.
+A reset can cut a record in flight, and the rest of it is not sent. The lanes
+then idle, and the next record starts in lane 0. Otherwise a record continues
+in the next beat, and a beat of fewer than four words ends on a record
+boundary.
 ``phy_valid[j]`` is high when lane ``j`` carries a word of a record. A beat
 is filled from lane 0 in word order, so ``phy_valid`` is a contiguous mask.
 With all four FIFOs backlogged every lane carries a record word on every
@@ -664,6 +671,12 @@ and restart. ``clk_half_out`` and ``clk_quarter_out`` are never gated.
 Crossings between the three clocks are timed at their real ratio, with no
 false path and no synchronizer, since the clocks share one root.
 
+The funnel hands records to the export only in the ``clk_half`` cycle that
+ends on a rising ``clk_quarter`` edge (``half_phase``). That phase comes from
+a ``clk_quarter`` register that toggles on every edge, compared on each
+``clk_half`` edge with its value one edge before. No data path leaves a
+divider register for another clock.
+
 Root clock gates
 ~~~~~~~~~~~~~~~~
 
@@ -719,12 +732,26 @@ domain resets. The divided clocks stand still while ``rst_n`` is asserted, so
 at power-on ``rst_n`` is released first and the domain resets are held for at
 least 8 ``clk_core`` cycles after it.
 
-A domain reset is seen inside the block two edges of the domain's clock
-after the pin is asserted, and released two edges after the pin is
-released. While a domain is in reset, its ports accept nothing: ``axi_awready``,
+A domain reset pin is seen when it is low across a rising edge of its
+domain's clock, and every pulse that is seen is a whole reset of the domain.
+A shorter pulse may be missed. A domain reset is seen inside the block two
+edges of the domain's clock after the pin is asserted, and released two
+edges after the pin is released. The slices, FIFOs, funnel and export are
+reset by ``rst_any``, which follows every domain reset and holds a
+``clk_core`` reset for three more ``clk_core`` cycles and a ``clk_half``
+reset for one more ``clk_half`` cycle, so that a pulse in any phase reaches
+the registers of the slower clocks.
+
+While a domain is in reset, its ports accept nothing: ``axi_awready``,
 ``axi_wready`` and ``axi_arready`` stay low, ``phy_valid`` stays low and
-retire groups are ignored. A write to ``LOSTn`` lands in the slice whatever
-reset another domain is in (see Loss counts).
+retire groups are ignored. The AXI readies and valids are low from the cycle
+after the second ``clk_half`` edge, counted from the first that sees
+``rst_half_n`` low, and ``phy_valid`` from the beat launched at the third
+``clk_quarter`` edge, counted from the first that sees ``rst_quarter_n`` low.
+Beats of the earlier trace may still leave for up to 12 ``clk_core`` cycles
+after a domain reset pin is asserted, or after ``rst_n`` is released in a
+full reset. A write to ``LOSTn`` lands in the slice whatever reset another
+domain is in (see Loss counts).
 
 A reset of any one domain is a loss for every core:
 
@@ -749,6 +776,13 @@ funnel and export keep running until every FIFO is empty and ``phy_valid``
 has been registered low, so that no beat is held on the lanes or sent twice.
 Only then do their clock gates close. ``STATUS.IDLE`` is high from then on.
 
+Capture starts and stops at the second ``clk_core`` edge after the
+``clk_half`` edge that accepts the ``CTRL`` write, on every core, whether its
+slice clock was running or gated. The group registered at that edge is the
+first traced after a set and the first not traced after a clear. Capture
+takes ``TRACE_EN`` through a ``clk_core`` register in the clock unit
+(``trace_en_core``), which the slice clock request includes.
+
 Flush
 -----
 
@@ -761,9 +795,12 @@ The slices publish within 6 to 8 ``clk_core`` cycles of the request (up to
 11 while skid bytes drain). The funnel takes its snapshot of every FIFO's
 published count 9 ``clk_half`` edges after the request (10 when its clock
 gate was closed), and gives ``sb_flush_done`` 2 beats after the last record
-of the snapshot has been taken. While trace is disabled it also waits for
-``STATUS.DRAINING`` to fall. Requests that keep arriving postpone
-``sb_flush_done``.
+of the snapshot has been taken. Once those records have left,
+``sb_flush_done`` also waits while ``STATUS.DRAINING`` is high. With no
+record to send and no drain in progress, ``sb_flush_done`` comes at most 20
+``clk_half`` cycles after the request. Requests that keep arriving
+postpone ``sb_flush_done``. It is given only in answer to a request, and a
+``clk_half`` reset of any length, after any number of flushes, gives none.
 
 Modes
 -----
@@ -936,8 +973,8 @@ Clock tree
   routing. A delay cell takes about 60 ps at SS for under a third of a tree
   buffer's internal energy, and these registers' clocks run in the idle
   window. The larger delay cells pass a falling edge about 17 ps slower than
-  a rising one, so the falling-edge ``quarter_level`` stays in the tree, and
-  so do the three ``clk_quarter`` unit registers, whose tree spans 5 ps.
+  a rising one, which is why the lines take rising-edge registers only. The
+  ``clk_quarter`` unit registers stay in the tree, where they span 5 ps.
   Their enables are timed as clock-gating checks.
 - After routing, the router's own evening resizes and moves tree cells and
   keeps a round only where a clock's skew narrows on extracted wires; then

@@ -74,3 +74,24 @@ rev4-signoff-early: rev4-place
 	signoff run $(REV4_CONFIG) --early $(REV4_PNR_DIR)/place.def --out $(REV4_DIR)/signoff/early -j $(SIGNOFF_CORES)
 
 rev4-ci: rev4-test-model rev4-signoff-function rev4-place rev4-equiv-place rev4-check-floorplan rev4-signoff-early
+
+# SIGN-OFF PARTS
+# The layout is built first. The parts of make signoff then take every layout file as it
+# stands (-o), so that no part rebuilds what another is reading.
+REV4_LAYOUT_FILES := $(REV4_SYNTH_NETLIST) $(addprefix $(REV4_PNR_DIR)/,floorplan.odb floorplan.def place.odb place.def \
+	final.odb final.def final.gds final.png final.spef scan_chains.tsv clock_report.txt)
+REV4_FAILED := $(REV4_DIR)/signoff/run_failed
+REV4_PART_FLAGS = $(REV4_FLAGS) $(addprefix -o ,$(REV4_LAYOUT_FILES))
+
+.PHONY: rev4-layouts rev4-part-signoff rev4-part-checks rev4-release-trial
+
+rev4-layouts: rev4-route
+
+rev4-part-signoff:
+	@$(MAKE) $(REV4_PART_FLAGS) signoff-run
+
+rev4-part-checks:
+	@$(MAKE) $(REV4_PART_FLAGS) own-checks handoff handoff-readback handoff-equiv handoff-scan trial-top
+
+rev4-release-trial:
+	@$(MAKE) $(REV4_PART_FLAGS) trial-timing

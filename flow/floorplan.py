@@ -100,11 +100,18 @@ def derive_outline(figures, report):
     if len(macros) != CORES * MACROS_PER_CORE:
         sys.exit(f"floorplan.py: found {len(macros)} macros, expected {CORES * MACROS_PER_CORE}")
 
-    cell_area = figures["cell_area"]
+    netlist_area = figures["cell_area"]
     macro_area = sum(m.width * m.height for m in macros) / 1e6
     width, height = macros[0].width, macros[0].height
     report(f"Standard cells: {figures['cell_count']} cells, {figures['flop_count']} of them scan flops, "
-           f"{cell_area:.1f} um2")
+           f"{netlist_area:.1f} um2")
+
+    # A later revision keeps the outline that the frozen netlist's cell area gave, so the
+    # outline may be sized from that area instead of this netlist's.
+    cell_area = netlist_area
+    if os.environ.get("OUTLINE_CELL_AREA"):
+        cell_area = setting("OUTLINE_CELL_AREA")
+        report(f"Outline sized for {cell_area:.1f} um2 of standard cells (OUTLINE_CELL_AREA)")
     report(f"Macros: {len(macros)} x {um(width)} x {um(height)} um = {macro_area:.1f} um2")
 
     # Taps come in a checkerboard, one every two tap distances in a row, plus an endcap
@@ -131,7 +138,7 @@ def derive_outline(figures, report):
     core_width_nm = die_width_nm - 2 * margin
     core_height_nm = nearest(round(die_width_nm * aspect) - 2 * margin, row_height)
     die_height_nm = core_height_nm + 2 * margin
-    actual = (cell_area + macro_area + tap_area) / (core_width_nm * core_height_nm / 1e6)
+    actual = (netlist_area + macro_area + tap_area) / (core_width_nm * core_height_nm / 1e6)
     report(f"Die: {um(die_width_nm)} x {um(die_height_nm)} um (height / width "
            f"{die_height_nm / die_width_nm:.3f}), margin {um(margin)} um")
     report(f"Core: {um(core_width_nm)} x {um(core_height_nm)} um = "

@@ -2,6 +2,11 @@
 export CORE_UTILIZATION ?= 53
 export CORE_ASPECT_RATIO ?= 1.8
 export CORE_MARGIN ?= 2.16
+# Standard cell area in um2 that sizes the outline at CORE_UTILIZATION. It is the frozen
+# netlist's (release 1.3, after the scan swap), so a later revision keeps its outline,
+# 102.06 x 183.60 um, and starts at a higher utilization. Empty sizes the outline from the
+# netlist itself.
+export OUTLINE_CELL_AREA ?= 4597
 export PLACE_SITE ?= asap7sc7p5t
 # Lengths in um. The channel west of each macro holds its pins' wires and its input
 # registers, and the keep-out at the pin edge stays free of cells.

@@ -340,9 +340,33 @@ class Checker:
                     f"(target {ASPECT}, long edges west and east)")
         target = float(self.setting("CORE_UTILIZATION"))
         start = self.utilization(floorplan)
-        self.result("utilization", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE and target == UTILIZATION,
-                    f"starting {start:.2f}% (target {UTILIZATION}% +- {UTILIZATION_TOLERANCE}, flow setting "
-                    f"{target:g}%), placed {self.utilization(placed):.2f}%")
+        outline_area = self.settings.get("OUTLINE_CELL_AREA", "")
+        if not outline_area:
+            self.result("utilization", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE and target == UTILIZATION,
+                        f"starting {start:.2f}% (target {UTILIZATION}% +- {UTILIZATION_TOLERANCE}, flow setting "
+                        f"{target:g}%), placed {self.utilization(placed):.2f}%")
+            return
+
+        # The outline was sized for the frozen netlist's cell area, so the target is judged
+        # with that area in place of this netlist's, whose own start is reported.
+        core = floorplan["core"]
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        cells = self.standard_cell_area(floorplan)
+        frozen = start - 100 * (cells - float(outline_area) * 1e6) / core_area
+        self.result("utilization", abs(frozen - UTILIZATION) <= UTILIZATION_TOLERANCE and target == UTILIZATION,
+                    f"starting {frozen:.2f}% with the frozen netlist's {float(outline_area):g} um2 of standard cells "
+                    f"that size the outline (target {UTILIZATION}% +- {UTILIZATION_TOLERANCE}, flow setting "
+                    f"{target:g}%); this netlist's {cells / 1e6:.1f} um2 start at {start:.2f}%, placed "
+                    f"{self.utilization(placed):.2f}%")
+
+    def standard_cell_area(self, design):
+        used = 0
+        for component in design["components"].values():
+            master = self.master(component)
+            if master["class"].startswith("CORE") and not master["class"].startswith("CORE WELLTAP") \
+                    and not component["master"].startswith("TAPCELL"):
+                used += master["width"] * master["height"]
+        return used
 
     # MACROS
     def macros(self, design):

@@ -758,10 +758,15 @@ A reset of any one domain is a loss for every core:
 - every FIFO is emptied, on both sides, and the funnel and export drop what
   they hold,
 - every slice drops its open record, skid buffer and held packets, and
-  drops groups until all three domains are out of reset and the timestamp is
-  valid again,
+  drops groups until ``rst_any`` has fallen and the timestamp is valid again,
 - then it restarts with overflow, sync and timestamp in a new record with the
   overflow flag set.
+
+The groups dropped while ``rst_any`` is high are not counted in ``LOSTn``.
+With ``TRACE_EN`` still set and the timestamp valid, capture restarts with
+the group registered at the second ``clk_core`` edge at which ``rst_any`` is
+low. After a ``clk_core`` reset alone that is the sixth ``clk_core`` edge,
+counted from the first that sees ``rst_core_n`` high.
 
 A ``clk_half`` reset also clears ``CTRL.TRACE_EN``, so tracing restarts only
 when software enables it again. The overflow is still marked then.
@@ -935,7 +940,11 @@ Clock tree
   ``clk_core`` tree, so the divided clocks do not carry the whole
   ``clk_core`` depth. Its two registers take the kit's strongest scan flop,
   ``SDFHx4``, whose 58.5 ps from clock to output at SS is 18 ps less than
-  ``SDFHx1``'s on the same load (run 28). ``clk_core`` is then delayed toward the divided clocks
+  ``SDFHx1``'s on the same load (run 28). The divider's reset synchronizer,
+  which launches onto the divider alone, is clocked from the same net, so
+  that no register pair spans the ``clk_core`` tree's depth. No other data
+  path leaves or enters these four registers (see Clocks for the beat
+  phase). ``clk_core`` is then delayed toward the divided clocks
   by cells ahead of its tree. The delay trades the ``clk_core`` insertion
   delay against the worst crossing register pair: each step puts in the one
   of a delay cell and three buffer sizes (``CLOCK_BALANCE_CELLS``) that most

@@ -762,7 +762,6 @@ A reset of any one domain is a loss for every core:
 - then it restarts with overflow, sync and timestamp in a new record with the
   overflow flag set.
 
-The groups dropped while ``rst_any`` is high are not counted in ``LOSTn``.
 With ``TRACE_EN`` still set and the timestamp valid, capture restarts with
 the group registered at the second ``clk_core`` edge at which ``rst_any`` is
 low. After a ``clk_core`` reset alone that is the sixth ``clk_core`` edge,

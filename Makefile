@@ -125,7 +125,6 @@ include eco/eco.mk
 include eco/spares.mk
 include eco/rev3.mk
 include eco/rev4.mk
-include scripts/faults.mk
 include scripts/proofs.mk
 include eco/metal.mk
 include eco/masks.mk

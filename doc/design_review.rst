@@ -436,12 +436,11 @@ limits and mode changes, and budgets worked together.
      - A check that finds a fault runs outside the sign-off bench as a make
        target of its own that reports the miss. The fault is listed and goes
        to this table for a later revision.
-     - ``make known-faults``: a ``clk_core`` reset with the pin low for one
-       cycle and no ``clk_half`` edge inside leaves every FIFO read side,
-       the funnel and the export unreset, and stale records leave on the
-       lanes on releases 1.3 and 3.0 (verification, Release 3.1). Open for a
-       later revision, which must stretch such a reset to a ``clk_half``
-       edge or give a minimum reset length; listed in the README.
+     - Release 3.1 ran the check outside the sign-off bench and reported
+       the miss on releases 1.3 and 3.0. Revision 4 stretches a short
+       domain reset inside the block, and the check is in revision 4's
+       ``reset_quarter`` run, where it fails on revision 3's RTL and passes
+       (run 62, verification, Revision 4).
    * - DR-24
      - A loss-count check of revision 2's subtraction fails on release 1.3,
        where a write clears the count, and would be thrown away under a rule

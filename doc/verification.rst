@@ -1680,19 +1680,10 @@ the write side of every FIFO and resets the slices, but none of the read
 sides, the funnel or the export, so stale records leave on the lanes. The
 specification (Resets) asks for every FIFO to be emptied on both sides and
 gives no minimum length for a domain reset after power-on, so this is a
-fault of releases 1.3 to 3.0. It stays out of the sign-off bench, where a
-failing run would stop the mutant check, and ``make known-faults`` runs it
-on release 1.3's and revision 3's RTL and reports the miss
-(``tests/faults/one_cycle_core_reset.patch``)::
+fault of releases 1.3 to 3.0. Revision 4 mends it, and the check is part of
+revision 4's bench (see Revision 4), where it fails on revision 3's RTL::
 
-    MISS one_cycle_core_reset on release 1.3, log build/faults/one_cycle_core_reset/1.3/run.log:
-        ERROR cycle 2729: phy_valid 1111 while no record may leave
-    MISS one_cycle_core_reset on release 3.0, log build/faults/one_cycle_core_reset/3.0/run.log:
-        ERROR cycle 3605: phy_valid 1111 while no record may leave
-
-The target was seen to pass on a patch that leaves the reset at two
-cycles. A later revision must either stretch a short domain reset to a
-``clk_half`` edge or state a minimum length (design review, DR-23).
+    ERROR cycle 4569: phy_valid 1111 while no record may leave
 
 Bench time
 ~~~~~~~~~~

@@ -76,8 +76,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # The macro's rails run on M4. M5 straps over each macro join them to the core's M6
-# straps, starting 1 um in from the west edge to leave the pins' M5 access free.
-define_pdn_grid -name macro -macro -cells fakeregfile_128x64 -voltage_domains CORE
+# straps, starting 1 um in from the west edge to leave the pins' M5 access free. The
+# core's M5 straps stop short of each macro by the halo, because a strap that ends
+# beside the macro's obstruction breaks the M5 spacing rule against it.
+define_pdn_grid -name macro -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+    -halo $::env(PDN_MACRO_HALO)
 add_pdn_stripe -grid macro -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 \
     -pitch $::env(PDN_MACRO_M5_PITCH) -offset 1.0
 add_pdn_connect -grid macro -layers {M4 M5}

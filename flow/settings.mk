@@ -36,6 +36,8 @@ export PDN_M8_WIDTH ?= 1.6
 export PDN_M8_PITCH ?= 10.8
 export PDN_M9_WIDTH ?= 1.6
 export PDN_MACRO_M5_PITCH ?= 2.16
+# Distance in um by which the core straps keep clear of a macro.
+export PDN_MACRO_HALO ?= 0.2
 
 # PLACEMENT
 export MIN_ROUTING_LAYER ?= M2

@@ -76,22 +76,31 @@ rev4-signoff-early: rev4-place
 rev4-ci: rev4-test-model rev4-signoff-function rev4-place rev4-equiv-place rev4-check-floorplan rev4-signoff-early
 
 # SIGN-OFF PARTS
-# The layout is built first. The parts of make signoff then take every layout file as it
-# stands (-o), so that no part rebuilds what another is reading.
+# The layout and its spare stage are built first. The sign-off command and the checks of
+# the spare database then run side by side, and trial timing reads the sign-off run's
+# timing last. Every layout file is taken as it stands (-o), so that no part rebuilds
+# what another is reading.
+REV4_SPARE_PNR_DIR := $(REV4_DIR)/spares/pnr
 REV4_LAYOUT_FILES := $(REV4_SYNTH_NETLIST) $(addprefix $(REV4_PNR_DIR)/,floorplan.odb floorplan.def place.odb place.def \
-	final.odb final.def final.gds final.png final.spef scan_chains.tsv clock_report.txt)
+	final.odb final.def final.gds final.png final.spef scan_chains.tsv clock_report.txt) \
+	$(addprefix $(REV4_SPARE_PNR_DIR)/,final.odb final.def final.gds final.png final.spef scan_chains.tsv spare_map.tsv \
+	plan.tsv)
 REV4_FAILED := $(REV4_DIR)/signoff/run_failed
 REV4_PART_FLAGS = $(REV4_FLAGS) $(addprefix -o ,$(REV4_LAYOUT_FILES))
 
 .PHONY: rev4-layouts rev4-part-signoff rev4-part-checks rev4-release-trial
 
-rev4-layouts: rev4-route
+rev4-layouts:
+	@$(MAKE) --no-print-directory rev4-route
+	@$(MAKE) --no-print-directory rev4-spares
 
 rev4-part-signoff:
 	@$(MAKE) $(REV4_PART_FLAGS) signoff-run
 
 rev4-part-checks:
-	@$(MAKE) $(REV4_PART_FLAGS) own-checks handoff handoff-readback handoff-equiv handoff-scan trial-top
+	@$(MAKE) --no-print-directory $(addprefix -o ,$(REV4_LAYOUT_FILES)) rev4-spares-checks
 
 rev4-release-trial:
-	@$(MAKE) $(REV4_PART_FLAGS) trial-timing
+	@$(MAKE) --no-print-directory $(addprefix -o ,$(REV4_LAYOUT_FILES)) rev4-spares-trial-timing
+
+include eco/rev4_spares.mk

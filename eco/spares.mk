@@ -7,7 +7,23 @@ SPARE_DIR := $(BUILD)/spares
 SPARE_PNR_DIR := $(SPARE_DIR)/pnr
 SPARE_CONFIG := signoff/centaurus_te_spares.toml
 SPARE_FROZEN := signoff/centaurus_te_spares_frozen.toml
-SPARE_BASE_DEF := $(ECO_DIR)/pnr/final.def
+
+# BASE
+# Another layout takes the stage in an inner make that sets these. A base without a
+# change list leaves SPARE_CHANGES empty, and the plan then reads no cone counts. The
+# names go into the headers of the plan and the spare map.
+SPARE_BASE_DIR ?= $(ECO_DIR)/pnr
+SPARE_BASE_DEF := $(SPARE_BASE_DIR)/final.def
+SPARE_CHANGES ?= $(SPARE_BASE_DIR)/changes.tsv
+SPARE_BASE_NAME ?=
+SPARE_STAGE_NAME ?=
+SPARE_DESIGN ?= $(ECO_DESIGN)
+SPARE_TREE ?= $(ECO_TREE)
+SPARE_RTL_FILES ?= $(ECO_RTL_FILES)
+SPARE_SYNTH ?= eco-synth
+SPARE_SYNTH_DIR ?= $(ECO_SYNTH_DIR)
+SPARE_PLAN_OPTIONS = $(addprefix --changes ,$(SPARE_CHANGES))$(if $(SPARE_BASE_NAME), --base-name "$(SPARE_BASE_NAME)")
+SPARE_MAP_OPTIONS = $(if $(SPARE_STAGE_NAME), --stage "$(SPARE_STAGE_NAME)")
 SPARE_LEFS := $(TECH_LEF) $(CELL_LEFS)
 SPARE_THREADS := 4
 # Floorplan regions that each get a group ahead of the cover: te_regs, the clock unit
@@ -27,13 +43,13 @@ SPARE_WORDS = $(PNR) $(PNR_VERSION) $(SPARE_THREADS) $(SPARE_NAMES) $(MIN_ROUTIN
 ifneq ($(PNR_DIR),$(SPARE_PNR_DIR))
 spares-plan: $(SPARE_PNR_DIR)/plan.tsv
 
-$(SPARE_PNR_DIR)/plan.sha256: FORCE | $(ECO_DIR)/pnr/final.odb
-	$(call content_stamp,$@,$(SPARE_BASE_DEF) $(ECO_DIR)/pnr/changes.tsv flow/spare_plan.py flow/settings.mk \
+$(SPARE_PNR_DIR)/plan.sha256: FORCE | $(SPARE_BASE_DIR)/final.odb
+	$(call content_stamp,$@,$(SPARE_BASE_DEF) $(SPARE_CHANGES) flow/spare_plan.py flow/settings.mk \
 		$(SPARE_LEFS),plan $(SPARE_AREAS))
 
 $(SPARE_PNR_DIR)/plan.tsv: $(SPARE_PNR_DIR)/plan.sha256
 	$(PYTHON) flow/spare_plan.py --def $(SPARE_BASE_DEF) --lef $(SPARE_LEFS) --settings flow/settings.mk \
-		--changes $(ECO_DIR)/pnr/changes.tsv --areas $(SPARE_AREAS) --plan $@.new --report $(SPARE_PNR_DIR)/plan_report.txt
+		$(SPARE_PLAN_OPTIONS) --areas $(SPARE_AREAS) --plan $@.new --report $(SPARE_PNR_DIR)/plan_report.txt
 	@mv $@.new $@
 
 $(SPARE_PNR_DIR)/patched.def: $(SPARE_PNR_DIR)/plan.tsv flow/spare_def.py
@@ -75,8 +91,8 @@ $(SPARE_PNR_DIR)/final.odb: $(SPARE_PNR_DIR)/final.sha256
 		$(PNR) flow/spare_drc.tcl > $(SPARE_PNR_DIR)/base_drc.log 2>&1 || { tail -n 20 $(SPARE_PNR_DIR)/base_drc.log; exit 1; }
 	$(PYTHON) flow/spare_def.py markers --base $(SPARE_PNR_DIR)/base_drc.rpt --new $(SPARE_PNR_DIR)/final_drc.rpt \
 		> $(SPARE_PNR_DIR)/markers.txt; status=$$?; cat $(SPARE_PNR_DIR)/markers.txt; exit $$status
-	cp $(ECO_DIR)/pnr/scan_chains.tsv $(SPARE_PNR_DIR)/scan_chains.tsv
-	$(PYTHON) flow/spare_def.py map --plan $(SPARE_PNR_DIR)/plan.tsv --out $(SPARE_PNR_DIR)/spare_map.tsv
+	cp $(SPARE_BASE_DIR)/scan_chains.tsv $(SPARE_PNR_DIR)/scan_chains.tsv
+	$(PYTHON) flow/spare_def.py map --plan $(SPARE_PNR_DIR)/plan.tsv --out $(SPARE_PNR_DIR)/spare_map.tsv$(SPARE_MAP_OPTIONS)
 
 $(SPARE_PNR_DIR)/final.def $(SPARE_PNR_DIR)/final.spef $(SPARE_PNR_DIR)/scan_chains.tsv \
 	$(SPARE_PNR_DIR)/spare_map.tsv: $(SPARE_PNR_DIR)/final.odb
@@ -122,8 +138,8 @@ SPARE_CHECK_FLAGS = --no-print-directory $(addprefix -o ,$(SPARE_DATABASE)) \
 	HANDOFF_SCAN_DIR=$(SPARE_CHECKS_DIR)/handoff_scan ANALYSIS_DIR=$(SPARE_DIR)/analysis \
 	TRIAL_DIR=$(SPARE_DIR)/trial_timing TRIAL_TOP_DIR=$(SPARE_DIR)/trial_top \
 	SIGNOFF_DIR=$(SPARE_SIGNOFF_DIR) SIGNOFF_TIMING_DIR=$(SPARE_SIGNOFF_DIR)/timing/func \
-	DESIGN_FILE=$(ECO_DESIGN) BENCH_DIR=$(ECO_TREE)/tb RTL_FILES="$(ECO_RTL_FILES)" \
-	EQUIV_DIR=$(SPARE_DIR)/equiv/handoff EQUIV_HINTS=$(ECO_SYNTH_DIR)/stages SPARE_MAP=$(SPARE_PNR_DIR)/spare_map.tsv
+	DESIGN_FILE=$(SPARE_DESIGN) BENCH_DIR=$(SPARE_TREE)/tb RTL_FILES="$(SPARE_RTL_FILES)" \
+	EQUIV_DIR=$(SPARE_DIR)/equiv/handoff EQUIV_HINTS=$(SPARE_SYNTH_DIR)/stages SPARE_MAP=$(SPARE_PNR_DIR)/spare_map.tsv
 
 ifeq ($(PNR_DIR),$(SPARE_PNR_DIR))
 # INNER MAKE
@@ -154,11 +170,12 @@ spares-checks: spares-own-checks spares-handoff-checks
 
 spares-own-checks: spares-inner-checks spares-check-floorplan spares-clock-report
 
-spares-inner-checks: $(SPARE_STAMP) $(ECO_TREE)/applied
+spares-inner-checks: $(SPARE_STAMP) $(SPARE_TREE)/applied
 	$(MAKE) $(SPARE_CHECK_FLAGS) $(ECO_OWN_CHECKS)
 
-# The floorplan check reads release 1.3's floorplan for the starting utilization, and
-# leaves the cells that stand unchanged in revision 2's database unjudged.
+# The floorplan check reads the floorplan of the build's own layout (release 1.3's for
+# release 2.1) for the starting utilization, and leaves the cells that stand unchanged in
+# the base database unjudged.
 spares-check-floorplan: $(SPARE_STAMP)
 	$(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) $(CELL_LEFS) \
 		--floorplan $(BUILD)/pnr/floorplan.def --placed $(SPARE_PNR_DIR)/final.def --settings flow/settings.mk \
@@ -176,7 +193,7 @@ $(SPARE_CHECKS_DIR)/clock/clock_report.txt: $(SPARE_STAMP) scripts/clock_report.
 		--out $(dir $@) || { rm -f $@; exit 1; }
 
 # HAND-OFF
-spares-handoff-checks: $(SPARE_STAMP) eco-synth
+spares-handoff-checks: $(SPARE_STAMP) $(SPARE_SYNTH)
 	$(MAKE) $(SPARE_CHECK_FLAGS) $(ECO_HANDOFF_CHECKS)
 
 # The analyses that read the sign-off run need the run of the release 2.1 configuration.

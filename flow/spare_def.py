@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Applies the spare plan to the routed DEF of revision 2, as text.
+"""Applies the spare plan to a routed DEF (revision 2's for release 2.1), as text.
 
 'apply' writes the DEF with the spare and tie cells placed, the fill cells under them
 taken out and the gaps filled again, and one unrouted tie net a group. Every other line
@@ -244,7 +244,7 @@ def splice(args):
 def spare_map(args):
     plan = read_plan(args.plan)
     with open(args.out, "w") as handle:
-        handle.write("# Spare map of release 2.1, written by flow/spare_def.py from the spare plan.\n")
+        handle.write(f"# Spare map of {args.stage}, written by flow/spare_def.py from the spare plan.\n")
         handle.write("# Each spare's inputs are tied low by its group's tie cell and its outputs are open.\n")
         handle.write("# group\tinstance\tcell\tx_um\ty_um\torient\tchannel\n")
         for cell in sorted(plan["cells"], key=lambda c: (c["group"], c["name"])):
@@ -381,6 +381,7 @@ def main():
     parser.add_argument("--routed", help="the routing session's DEF, for splice")
     parser.add_argument("--new", help="the DEF to hold to the base, for held")
     parser.add_argument("--start", help="the start database named in the frozen table")
+    parser.add_argument("--stage", default="release 2.1", help="the stage named in the spare map's header")
     parser.add_argument("--out")
     args = parser.parse_args()
     try:

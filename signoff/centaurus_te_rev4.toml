@@ -4,8 +4,8 @@ design = "eco/rev4/design.json"
 
 [files]
 synth = "build/rev4/synth/centaurus_te.v"
-def = "build/rev4/pnr/final.def"
-gds = "build/rev4/pnr/final.gds"
+def = "build/rev4/spares/pnr/final.def"
+gds = "build/rev4/spares/pnr/final.gds"
 
 # MODES
 

@@ -764,8 +764,8 @@ A reset of any one domain is a loss for every core:
 
 With ``TRACE_EN`` still set and the timestamp valid, capture restarts with
 the group registered at the second ``clk_core`` edge at which ``rst_any`` is
-low. After a ``clk_core`` reset alone that is the sixth ``clk_core`` edge,
-counted from the first that sees ``rst_core_n`` high.
+low. After a ``clk_core`` reset alone that is the sixth ``clk_core`` edge
+after the first that sees ``rst_core_n`` high.
 
 A ``clk_half`` reset also clears ``CTRL.TRACE_EN``, so tracing restarts only
 when software enables it again. The overflow is still marked then.
@@ -853,9 +853,13 @@ repaired once, to the block's own hold margin, and both modes see it.
 Floorplan
 ---------
 
-The outline is sized from the synthesized netlist, not from the plan's
-estimate, by ``flow/floorplan.py``. The figures below are from the routed
-databases of runs 09 to 11, which share the synthesis and the floorplan.
+The outline is sized from the synthesized netlist of release 1.3, the
+frozen netlist, not from the plan's estimate, by ``flow/floorplan.py``. The
+figures below are from the routed databases of runs 09 to 11, which share
+the synthesis and the floorplan. Revision 4 keeps this outline and its
+floorplan: ``OUTLINE_CELL_AREA`` gives the frozen netlist's 4,597 um2 to the
+sizing, and revision 4's own 30,444 cells (4,963 um2 after the scan swap)
+start at 55.0% of the same core (run 62).
 
 .. list-table::
    :header-rows: 1

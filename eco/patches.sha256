@@ -6,4 +6,4 @@ f84ab86d364f49f2be033864ec0afb31cdf981c72e42d41f4628823f51ba0a33  eco/rev3/bench
 5f6963a64a84c74ab5bca863006dfcb269f750b4bd417ea37f0ab2b8e8cda67d  eco/rev3/model.patch
 880a287343f58943128f35c8e9117778d40b388311fff8847a90972119777c4e  eco/rev3/rtl.patch
 d266e7d1841df5b95b0cc38bf46762567d21171e2dd81d853f8a3f43ef70bdc4  eco/rev4/rtl.patch
-244797ae3429c1e0d6a5e055e2fe6dd0b946c1efbc882c65054ffc2c298ce851  eco/rev4/bench.patch
+fb2ccd844534be1400735836e6b7b93bcb89022a6915ba33e9c91ea17badb69c  eco/rev4/bench.patch

@@ -279,7 +279,7 @@
          flush_words.delete();
          flush_word_edge.delete();
        end
-@@ -3219,17 +3364,24 @@
+@@ -3219,17 +3364,32 @@
        access_into_half_reset(2, 32'h0000_0062);
        start_trace();
        wait_cycles(200);
@@ -304,10 +304,18 @@
        test_publish_resets();
 +      short_core_resets_in_traffic();
 +    end
++
++    // capture restart, a clk_core pulse from each phase and a clk_quarter
++    // pulse released in each phase
++    for (int phase = 0; phase < 4; phase++)
++      if (domain == 0)
++        restart_after_reset(0, phase, phase + 1);
++      else if (domain == 2)
++        restart_after_reset(2, 0, phase + 4);
    endtask
  
    task automatic test_enable();
-@@ -3278,7 +3430,7 @@
+@@ -3278,7 +3438,7 @@
      for (int core = 0; core < CORES; core++)
        traffic[core] = HEAVY;
      wait_cycles(400);
@@ -316,7 +324,7 @@
      read_register(STATUS, status);
      if (status[0] !== 1'b0 || status[1] !== 1'b1)
        fail($sformatf("STATUS 0x%08h just after trace disable with records queued, expected DRAINING", status));
-@@ -3286,16 +3438,16 @@
+@@ -3286,16 +3446,16 @@
      pulse_trigger(1, 0, 0);
      pulse_flush(1);
      wait_cycles(40);
@@ -336,7 +344,7 @@
      even_starts.push_back(write_accepted_at);
      wait_cycles(300);
      for (int core = 0; core < CORES; core++)
-@@ -3350,6 +3502,36 @@
+@@ -3350,6 +3510,36 @@
      write_register(CLOSE_CYCLES, 32'h10);
      compression_cases();
      trigger_held_over_disable();
@@ -373,7 +381,7 @@
    endtask
  
    // SYNC, COMPRESSION AND RETIRE BUS CASES
-@@ -3810,7 +3992,7 @@
+@@ -3810,7 +4000,7 @@
        lane[1] = phy_lane1;
        lane[2] = phy_lane2;
        lane[3] = phy_lane3;
@@ -382,7 +390,7 @@
          sized_words.delete();
        if (!$isunknown(phy_valid)) begin
          for (int index = 0; index < 4; index++)
-@@ -4086,7 +4268,9 @@
+@@ -4086,7 +4276,9 @@
    // cycle before a clk_half edge and is held for two cycles, so the
    // synchronized reset neither rises nor falls on a clk_half edge, where a
    // zero-delay simulation would let the clk_half registers see its new value.
@@ -393,7 +401,7 @@
      for (int core = 0; core < CORES; core++)
        traffic[core] = OFF;
      wait_cycles(60);
-@@ -4094,20 +4278,114 @@
+@@ -4094,20 +4286,176 @@
      wait_idle(40000);
      wait_cycles(100);
      lanes_quiet = 1'b1;
@@ -470,6 +478,68 @@
 +      end
 +  endtask
 +
++  // CAPTURE RESTART AFTER A DOMAIN RESET
++  // Resets: with TRACE_EN still set, the first group traced after a reset is
++  // the one registered at the second clk_core edge at which rst_any is low.
++  // A clk_core reset is released at the second edge that sees rst_core_n
++  // high and rst_any three edges later, so the group is registered 6 edges
++  // after the first edge that sees the pin high. A clk_quarter reset and
++  // rst_any are released at the second clk_quarter edge that sees
++  // rst_quarter_n high, and the group is registered 2 clk_core edges after
++  // it. Every core retires a group in every cycle, so its first sync after
++  // the reset names that group.
++
++  int restart_from [$];                       // first edge that sees the pin high
++  int restart_expected [$];                   // retire cycle of the first group traced after it
++
++  task automatic restart_after_reset(int domain, int phase, int length);
++    int first_high;
++    int expected;
++    for (int core = 0; core < CORES; core++)
++      traffic[core] = PLAIN;
++    wait_cycles(24);
++    short_reset(domain, phase, length);
++    first_high = reset_release[reset_release.size() - 1];
++    if (domain == 0) begin
++      expected = first_high + 6;
++    end else begin
++      // the release edge has phase (phase + length) % 4
++      expected = first_high + (4 - (phase + length) % 4) % 4 + 6;
++    end
++    restart_from.push_back(first_high);
++    restart_expected.push_back(expected);
++    wait_cycles(2 * SETTLE);
++    for (int core = 0; core < CORES; core++)
++      traffic[core] = OFF;
++  endtask
++
++  function automatic void check_restarts();
++    foreach (restart_from[number]) begin
++      int from = restart_from[number];
++      int expected = restart_expected[number];
++      for (int core = 0; core < CORES; core++) begin
++        int seen = -1;
++        int retired = 0;
++        foreach (groups[core][index])
++          if (groups[core][index].retire >= from && groups[core][index].retire <= expected + 1)
++            retired++;
++        if (retired != expected + 2 - from) begin
++          fail($sformatf("core %0d: %0d groups retired from %0d to %0d around the restart, expected one in each cycle",
++                         core, retired, from, expected + 1));
++          continue;
++        end
++        foreach (traced[core][place])
++          if (groups[core][traced[core][place]].retire >= from) begin
++            seen = groups[core][traced[core][place]].retire;
++            break;
++          end
++        if (seen != expected)
++          fail($sformatf("core %0d: the first group traced after the reset released at edge %0d retired at %0d, expected %0d",
++                         core, from, seen, expected));
++      end
++    end
++  endfunction
++
 +  // CLK_HALF RESETS SAMPLED BY ONE EDGE
 +  // rst_half_n is low across exactly one clk_half edge, on a clk_quarter
 +  // edge or between two, for one clk_core cycle or for two ending on that
@@ -516,7 +586,7 @@
    // SHIFT MODE
  
    // AXI transfers on scan_clk, driven and sampled at its falling edge
-@@ -4370,6 +4648,7 @@
+@@ -4370,6 +4718,7 @@
      check_flushes();
      if (test_name == "enable") begin
        check_even_starts();
@@ -524,3 +594,13 @@
        if (even_starts.size() == 0)
          fail("no enable from idle was checked for an even start");
      end
+@@ -4388,6 +4737,9 @@
+           fail($sformatf("core %0d: no trigger right after an overflow sync group with a 6-byte address", core));
+       end
+     check_flush_bounds();
++    check_restarts();
++    if ((test_name == "reset_core" || test_name == "reset_quarter") && restart_from.size() == 0)
++      fail("no capture restart after a reset was checked");
+ 
+     if (errors == 0) begin
+       $display("BENCH PASS");

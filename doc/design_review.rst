@@ -467,3 +467,81 @@ limits and mode changes, and budgets worked together.
      - The design files keep their twelve runs unchanged and the design
        check passes 14 of 14 on each configuration (run 60); the release
        run's retire-to-FIFO-write checks on the new bench (run 61).
+
+Revision 4 review
+-----------------
+
+Revision 4 changes the reset reach, the capture enable and the source of the
+beat phase, and is laid out anew, so its plan was worked through the same
+way before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - A ``clk_half`` reset that one edge samples ends in te_regs, which
+       clears ``flush_toggle`` at that edge, while the funnel, reset by the
+       same edge, copies the toggle's value from before it. With an odd
+       number of answered flushes the copies differ after the reset and a
+       flush runs with no request.
+     - high
+     - ``rst_any`` holds a ``clk_half`` reset for one more ``clk_half``
+       edge, at which the funnel, still in reset, copies the cleared
+       toggle. A request that te_regs takes at that edge changes the toggle
+       after the copy and is answered (by reasoning, no run drives it).
+     - The one-edge ``clk_half`` resets of ``reset_half`` after an answered
+       flush give no ``sb_flush_done`` (run 62); the same check fails on
+       revision 3's RTL.
+   * - DR-27
+     - The beat phase from a ``clk_quarter`` toggle is restarted by a
+       ``clk_quarter`` reset. The toggle is held at 0 across a
+       ``clk_quarter`` edge, so in the ``clk_half`` cycle after it the phase
+       is wrong, and a funnel out of reset would hand a record on the wrong
+       beat.
+     - high
+     - Only ``rst_quarter`` resets the toggle, and the ``clk_half``
+       registers still see ``rst_quarter`` high at the ``clk_quarter`` edge
+       that ends the wrong cycle, so the funnel is in reset through it. The
+       ``clk_core`` and ``clk_half`` resets leave the toggle running.
+     - ``reset_quarter`` checks every record on the lanes after each
+       ``clk_quarter`` reset (run 62).
+   * - DR-28
+     - Capture samples ``TRACE_EN`` on the slice clock. A slice whose clock
+       has gated off opens one cycle after ``TRACE_EN`` is set, so it starts
+       one group later than a running slice, and stops one group later too
+       if it is only held open by the request.
+     - medium
+     - Capture takes ``trace_en_core``, a ``clk_core`` register on the free
+       clock, which the slice clock request also includes, so every slice
+       starts and stops at the second ``clk_core`` edge after the accepting
+       edge.
+     - The capture start and stop check of ``enable`` with two slices
+       running and two gated (run 62); it fails on revision 3's RTL.
+   * - DR-29
+     - A new layout sizes its outline from its own netlist. Revision 4's
+       netlist holds revision 2's write-back logic, 4,963 um2 against the
+       frozen 4,597, so the outline grows to 103.90 x 187.11 um and the die
+       area to 19,440 um2 against the 18,740 um2 that the outline froze.
+     - high
+     - The outline is sized for the frozen netlist's cell area
+       (``OUTLINE_CELL_AREA``), so revision 4 keeps release 1.3's outline,
+       floorplan and pin plan and starts at 55.0%.
+     - The sign-off goals and the floorplan check (run 62).
+   * - DR-30
+     - The divider's reset synchronizer hangs on the ``clk_core`` delay
+       line at the mean ``clk_core`` arrival, about 236 ps after the divider
+       it resets, and ``half_phase`` sampled the divider, a pair of about
+       309 ps, so two register pairs break the 80 ps skew target while the
+       clock report sets them aside.
+     - high
+     - The synchronizer is clocked from the root net beside the divider,
+       the beat phase comes from the divided clocks, and the clock report
+       judges every register pair that a data path joins, the registers
+       ahead of the trees included.
+     - ``make rev4-clock-report`` (run 62).

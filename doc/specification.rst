@@ -22,8 +22,8 @@ of a short domain reset (see Resets and Flush), in the cycle at which a write
 to ``CTRL`` starts and stops capture (see Trace enable and disable), and in
 the source of the beat phase (see Clocks). The register map is unchanged, so
 ``ID`` still reads version 3. Revision 4 is laid out anew from its own RTL by
-the flow of release 1.3. The physical figures below are those of releases
-1.3 to 3.0, each named with its run.
+the flow of release 1.3 (see Revision 4 build). The physical figures below
+are each named with their run, those of revision 4 from run 62.
 
 Units
 -----
@@ -997,42 +997,50 @@ Clock tree
   (109 ps) line the three trees up as in the functional mode.
 
 Measured from the ``clk_core`` pin at the slow corner with extracted
-parasitics, over the registers and the macro clock pins of each domain
-(``make clock-report``, run 45):
+parasitics, over the registers and the macro clock pins of each clock's
+tree, on revision 4's spare database (``make rev4-spares-clock-report``,
+run 62):
 
 .. list-table::
    :header-rows: 1
 
-   * - Domain
+   * - Tree
      - Registers
      - Macro clock pins
      - Insertion (ps)
      - Skew (ps)
      - Insertion limit (ps)
    * - clk_core
-     - 5,924
-     - 16 write clocks, 292.9 to 305.2 ps
-     - 284 to 305
-     - 21.2
+     - 6,062
+     - 16 write clocks, 300.1 to 310.6 ps
+     - 292 to 312
+     - 20.6
      - 350
    * - clk_half
-     - 1,536
-     - 16 read clocks, 354.1 to 364.7 ps
-     - 331 to 370
-     - 39.3
+     - 1,570
+     - 16 read clocks, 361.0 to 371.1 ps
+     - 334 to 371
+     - 37.3
      - 420
    * - clk_quarter
-     - 170
+     - 171
      - none
-     - 332 to 337
-     - 4.7
+     - 334 to 339
+     - 5.3
      - 420
 
-The worst skew over crossing register pairs is 61.6 ps (``clk_half`` to
-``clk_core``), against 80 ps, and the latest ``clk_core`` clock pin is
-44.8 ps under its insertion limit. The two divider registers (61 ps) are the divided
-clocks' source, ahead of every tree; the report lists them and their pairs,
-and their paths are judged by hold slack instead.
+The two divider registers and the two stages of their reset synchronizer
+are clocked at 64.9 to 65.0 ps, ahead of every tree, and are the divided
+clocks' source. They are not in the ``clk_core`` tree's figure: a register
+within 80 ps of the ``clk_core`` leaves would put the whole ``clk_core``
+depth into both divided clocks, about 230 ps over their insertion limit.
+The report judges their spread (0.0 ps) and every pair that they form,
+which are only pairs among themselves. Over every register pair that a data
+path joins, inside one clock and across clocks, the worst skew is 59.9 ps
+(``clk_half`` to ``clk_core``), against 80 ps. Scan hops are listed apart,
+since they carry data only in shift mode: the seven hops into and out of
+the four registers ahead of the trees span up to 242 ps there, and their
+hold is timed and repaired in both modes.
 
 Timing budgets
 --------------
@@ -1389,3 +1397,27 @@ The old wiring of four of the changed nets ran on M5 and M6, so the change
 touches M1 to M6 and the vias V1 to V5 even with the new wiring on M5 and
 below. The sign-off configuration holds V6 to V9 and M7 to M9, the layers
 that no changed net uses before or after, and the kit's base layers.
+
+Revision 4 build
+----------------
+
+Revision 4 is laid out anew from its patched RTL by the flow of release 1.3,
+in ``build/rev4``, and keeps release 1.3's outline, floorplan, pin plan and
+power grid (see Floorplan). Two changes of the flow come with it:
+
+- The divider's reset synchronizer is taken off the tree with the divider
+  and joined to the root net after it (see Clock tree).
+- The core's M5 straps keep 0.2 um from each macro (``PDN_MACRO_HALO``).
+  Without the halo a strap ended 24 nm from the M5 obstruction of a macro in
+  each band and touched the corner of another, five markers in the router's
+  check of the routed DEF that the sign-off deck, which has no macro
+  layout, does not see.
+
+The spare stage of release 2.1 then runs on the routed database
+(``make rev4-spares``) with the same group of 13 spares and a tie cell,
+placed by the same plan. It places 41 groups, 533 spares or 1.49% of the
+35,885 base cells, every base cell within 19.83 um of a complete group,
+and holds every base line of the routed DEF. Revision 4 has no change list
+of an ECO, so the plan reads no cone counts. The sign-off configuration
+(``signoff/centaurus_te_rev4.toml``) and the own and hand-off checks take
+the spare database.

@@ -1248,7 +1248,7 @@ specification that states it, and its outcome on the new bench:
      - survives: within the stated bound
    * - seed 2, 11
      - ``te_export.sv:112``
-     - hand_valid stuck at 1 in '(|hand_valid) || export_busy'
+     - hand_valid stuck at 1 in ``(|hand_valid) || export_busy``
      - export clock request
      - Root clock gates
      - survives: latency and power only
@@ -1512,7 +1512,7 @@ specification that states it, and its outcome on the new bench:
      - survives: no input found
    * - seed 6, 18
      - ``te_addr_compressor.sv:52``
-     - bit 5 of 'target[8\*i +: 8] ^ pc[8\*i +: 8]' stuck at 1 in '|(target[8\*i +: 8] ^ pc[8\...
+     - bit 5 of ``target[8*i +: 8] ^ pc[8*i +: 8]`` stuck at 1 in ``|(target[8*i +: 8] ^ pc[8...``
      - address of a sync group against ``pc``
      - Address compression
      - caught, ``enable``
@@ -1536,7 +1536,7 @@ specification that states it, and its outcome on the new bench:
      - survives: proved equal
    * - seed 6, 26
      - ``te_export.sv:112``
-     - export_busy inverted in '(|hand_valid) || export_busy'
+     - export_busy inverted in ``(|hand_valid) || export_busy``
      - export clock request
      - Root clock gates
      - survives: latency and power only
@@ -1801,6 +1801,167 @@ Weaknesses of release 3.1
   random runs use an odd ``SYNC_PERIOD`` only by chance and never set the
   ignored branch fields.
 - The pad check reports the first pad byte of each core only.
+
+Revision 4
+----------
+
+Revision 4's bench is revision 3's with ``eco/rev4/bench.patch`` applied, in
+the build folder's copy of revision 3's tree, where ``eco/rev4/rtl.patch``
+then changes the RTL. The model is revision 3's, whose 186 tests
+pass on the revision 4 tree, because the model takes a reset and the trace
+enable at the cycle its caller gives, not from the pins. The twelve runs and their stimulus stay as they were, and
+the new checks sit inside four of them.
+
+New checks
+~~~~~~~~~~
+
+Each check below was written from the specification and fails on revision
+3's RTL under the revision 4 bench (run 62). Revision 3 meets the 3 and 4
+cycle pulses, so each check fails through some of its cases only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - Check
+     - Run
+     - Stimulus and rule
+     - Revision 3
+   * - short core resets in traffic
+     - ``reset_core``
+     - 16 ``clk_core`` pulses of 1 to 4 cycles, one in each of the four
+       phases against ``clk_quarter``, with every core loaded. From the
+       first ``clk_quarter`` edge after the synchronizer output rises, each
+       core's next record carries the overflow flag, and no packet of a
+       group retired before the pin fell leaves.
+     - ``core 1: first record after a domain reset has no overflow flag``,
+       and a branch of a group retired before the reset left after it had
+       acted (one cycle, phases 0 and 2)
+   * - short core resets with the FIFO clocks gated
+     - ``reset_quarter``
+     - The same 16 pulses after a flush has emptied the FIFOs and their
+       read clocks have gated; the lanes stay quiet for 48 cycles.
+     - ``phy_valid 1111 while no record may leave`` (one cycle in every
+       phase, two cycles in phases 1 and 3)
+   * - one-cycle core reset that no ``clk_half`` edge sees
+     - ``reset_quarter``
+     - Trace off, pin low for one cycle right after a ``clk_half`` edge;
+       the lanes stay quiet for 400 cycles.
+     - ``phy_valid 1111 while no record may leave``
+   * - ``clk_half`` resets sampled by one edge
+     - ``reset_half``
+     - Six pulses that one ``clk_half`` edge samples, on a ``clk_quarter``
+       edge and between two, four in traffic and two with the read clocks
+       gated, each after one answered flush. No ``sb_flush_done`` may come.
+     - ``sb_flush_done ... after a clk_half reset sampled at one edge ...
+       with no flush request since the one answered`` (all six)
+   * - capture start and stop
+     - ``enable``
+     - Eight ``CTRL`` writes. Cores 0 and 1 retire an indirect branch in
+       every cycle, so their slice clocks run, and cores 2 and 3 groups with
+       no branch, so theirs have gated, when ``TRACE_EN`` is set 6 cycles
+       after a clear; then all four run through a clear and a set. The
+       first group traced is the one registered 2 ``clk_core`` cycles after
+       the accepting ``clk_half`` edge, on every core, and after a clear the
+       last one traced is registered 1 cycle after it.
+     - ``core 0: the first group traced ... retired at 9461, expected
+       9462`` (cores 0 and 1 one cycle early), and every clear one cycle
+       early
+   * - restart after a reset
+     - ``reset_core``, ``reset_quarter``
+     - Every core retires a distinguishable group in every cycle. After
+       four ``clk_core`` pulses of 1 to 4 cycles, one in each phase, the
+       first traced group is the one registered 6 ``clk_core`` edges after
+       the first edge that sees ``rst_core_n`` high (specification,
+       Resets); after four ``clk_quarter`` pulses, one released in each
+       phase, the one registered 2 ``clk_core`` edges after the second
+       ``clk_quarter`` edge that sees ``rst_quarter_n`` high.
+     - not run on revision 3, which restarts on another cycle; written for
+       the mutant below and failing on it (``retired at 12872, expected
+       12873``)
+
+One existing check followed revision 3's timing: a trigger counts as
+cleared by a disable only if no group retired up to one cycle after the
+accepting edge was traced, where it was the accepting edge itself. The
+``sustained``, ``idle`` and preamble stimulus and windows are unchanged
+(429 to 1433 ns and 4.00 GB/s, 210 to 2210 ns). The twelve runs simulate
+142.0 us against revision 3's 133.1 us (``reset_core`` 11.3 to 13.7 us,
+``reset_half`` 6.0 to 8.2 us, ``reset_quarter`` 5.0 to 8.4 us, ``enable``
+9.6 to 10.4 us).
+
+Mutants of revision 4
+~~~~~~~~~~~~~~~~~~~~~
+
+The fixed draw on revision 4 catches 25 of 30 overall and 20 of 20 in
+control logic, against bars of 26 and 14, so the check stands in
+``signoff/pending`` (run 62). Revision 3's bench on revision 4 caught 24,
+the new checks above kept 24, and the restart check caught the lost reset
+of ``trace_en_core``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Draw
+     - Place and change
+     - Outcome
+   * - 0
+     - ``te_assembler.sv:339``, a carry term of ``lost_generate`` stuck at
+       0
+     - survives: it acts only when a loss count has bit 29 set, 2^29 drops
+       away
+   * - 8
+     - ``te_clocks.sv``, ``trace_en_core`` loses its reset
+     - caught by the restart check: capture restarts one group early
+   * - 16, 24
+     - ``te_assembler.sv:249`` and ``:251``, a constant bit of the skid
+       bound inverted
+     - survive: both only loosen the skid bound, which never refuses a
+       group at 16-byte records. A copy of the RTL that counts skid
+       refusals saw none in four bench runs and a stress run with
+       ``SYNC_PERIOD`` 16, wide and far traffic and the trigger held, with
+       the skid at most 19 of 24 bytes
+   * - 28
+     - ``te_assembler.sv:256``, a bit of ``excess`` inverted in the bound
+       after a drop
+     - survives: it changes a decision only for a restart group admitted in
+       the cycle right after a drop, which cannot happen because a drop
+       means fewer than 5 free records and a restart needs 64 (a model of
+       the stage-2 arithmetic, not a proof)
+   * - 30
+     - ``te_assembler.sv:110``, slice 1's ``toggle_pending`` stuck at 1
+     - survives: slice 1's clock never gates. Revision 2's bench caught it
+       because a running slice started capture one cycle before a gated
+       one, the fault that revision 4 mends. With trace off it moves only a
+       ``LOSTn`` write-back from 3 to 2 cycles, which the interface allows
+       and no read can see
+
+The hand-mutated copies of the RTL gave the same decoded stream and the
+same traced or dropped status for every group as revision 4 in the
+``sustained``, ``overflow``, ``random``, ``enable``, ``latency`` and
+``reset_core`` runs. Those probes and the model are not kept in the
+project.
+
+Weaknesses of revision 4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- In zero-delay simulation revision 3 fails the short ``clk_core`` resets
+  in traffic only at one cycle in phases 0 and 2, which the hardware would
+  not; its hardware failure (one cycle, phases 1 and 3) shows only with the
+  read clocks gated. The ``clk_half`` part of that fault cannot be seen in
+  simulation, so the one-edge ``clk_half`` resets fail on revision 3 only
+  through the flush fault.
+- The short-reset checks require the export to have acted by the first
+  ``clk_quarter`` edge after the synchronizer output rises. Groups retired
+  between the pin falling and the slices' reset are not held to the rule
+  that nothing from before the reset leaves.
+- The capture check needs no loss near the write and relies on the
+  stimulus to set each slice's gate state, which the bench cannot see.
+- No run drives a one-edge ``clk_quarter`` pulse, a short reset during a
+  flush, or a flush request at the ``clk_half`` edge that ``rst_any``
+  holds after a ``clk_half`` reset.
+- The model of the stage-2 arithmetic behind mutant 28 assumes an idle
+  cycle before a sync that a re-enable causes.
 
 Weaknesses
 ----------

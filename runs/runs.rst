@@ -494,6 +494,15 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,040.3 / 5,517.8 / 5,596.1 / 5,596.1
+   * - 62 revision 4 (record 62)
+     - ``2bdc707``
+     - revision 4 laid out anew in release 1.3's outline, with the spare stage: every check but mutants (25 of 30, pending), SIGNOFF OPEN with the record
+     - +59.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 5,488.3
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
 with ``--record`` (on runs 45, 53, 56 and 58, one configuration each, and on run 60 for the function checks of all four, which left it unchanged), and its record check holds later runs to

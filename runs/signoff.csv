@@ -53,6 +53,24 @@ centaurus_te_rev3,setup_slack_ns,0.020007
 centaurus_te_rev3,synth_cells,30421
 centaurus_te_rev3,timed_endpoints,36106
 centaurus_te_rev3,wire_length_um,378225
+centaurus_te_rev4,bench_export_gbps,4
+centaurus_te_rev4,bench_idle_end_ns,2210
+centaurus_te_rev4,bench_idle_start_ns,210
+centaurus_te_rev4,bench_load_end_ns,1433
+centaurus_te_rev4,bench_load_start_ns,429
+centaurus_te_rev4,cell_area_um2,5488.28
+centaurus_te_rev4,core_area_um2,17522.8
+centaurus_te_rev4,die_area_um2,18738.2
+centaurus_te_rev4,excepted_endpoints,80
+centaurus_te_rev4,exceptions,12
+centaurus_te_rev4,hold_slack_ns,0.004607
+centaurus_te_rev4,max_delays_ns,1
+centaurus_te_rev4,period_ns,1
+centaurus_te_rev4,power_mw,68.5012
+centaurus_te_rev4,setup_slack_ns,0.059386
+centaurus_te_rev4,synth_cells,30444
+centaurus_te_rev4,timed_endpoints,36130
+centaurus_te_rev4,wire_length_um,295466
 centaurus_te_spares,bench_export_gbps,4
 centaurus_te_spares,bench_idle_end_ns,2210
 centaurus_te_spares,bench_idle_start_ns,210

@@ -59,7 +59,7 @@ revision 2 at 25 of 30, and the one that revision 2's bench caught only
 through the capture fault that revision 4 mends now changes no output that
 we know of (see Open).
 
-The figures below come from run 62, the database of commit `COMMIT62`
+The figures below come from run 62, the database of commit `2bdc707`
 (spare database DEF MD5 `4c65f0c8d74b5b12c88331003ed2a40f`), and the release
 run 63 of a clean clone of `COMMIT63` rebuilt the same DEF and gave the same
 verdict (`runs/62_rev4.rst`, `runs/63_release.rst`).

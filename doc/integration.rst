@@ -2,19 +2,51 @@ Centaurus-TE integration notes
 ==============================
 
 ``centaurus_te`` is a hardened block of 102.06 x 183.60 um in ASAP7, with
-32,312 placed cells and 16 ``fakeregfile_128x64`` macros. It takes one clock,
-``clk_core`` at 1.0 GHz, divides its own 500 MHz and 250 MHz clocks, and
-forwards them on ``clk_half_out`` and ``clk_quarter_out``. The functions, the
-clocks and the resets are given in the Centaurus-TE specification, and the
-ports and registers in the Centaurus-TE interface.
+35,885 placed standard cells, 574 spare and tie cells and 16
+``fakeregfile_128x64`` macros. It takes one clock, ``clk_core`` at 1.0 GHz,
+divides its own 500 MHz and 250 MHz clocks, and forwards them on
+``clk_half_out`` and ``clk_quarter_out``. The functions, the clocks and the
+resets are given in the Centaurus-TE specification, and the ports and
+registers in the Centaurus-TE interface.
 
-These notes are for the chip integrator and describe release 1.3. Every
-figure below comes from run 45, the whole sign-off run that passed on the
-routed database of commit ``69e54b4``, or from ``make handoff``, ``make
-handoff-readback``, ``make trial-top`` and ``make trial-timing`` on that same
-database, unless it names another run. The cluster launches and samples the
-AXI and sideband ports on ``clk_half_out``, and their budgets count from that
-clock at its pin in the constraints that run 45 was signed off with.
+These notes are for the chip integrator. The block handed off is revision
+4, laid out anew by release 1.3's flow in release 1.3's outline, floorplan,
+pin plan and power grid (specification, Revision 4 build). The cluster
+launches and samples the AXI and sideband ports on ``clk_half_out``, and
+their budgets count from that clock at its pin.
+
+Revision 4's hand-off views come from run 62's spare database and were
+checked by ``make signoff`` (``make rev4-spares-checks`` and
+``make rev4-spares-trial-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision 4, run 62
+   * - hand-off check
+     - every view present and consistent with the DEF, pin order and scan
+       chain file included
+   * - read-back, worst slack (SS / TT / FF)
+     - setup +59.4 / +252.9 / +284.3 ps, hold +19.8 / +9.7 / +4.6 ps,
+       lane hold +98.4 / +63.1 / +42.6 ps, shift hold as functional hold
+   * - equivalence of the hand-off netlist with the RTL
+     - equivalent, with ``scan_en`` held at 0
+   * - scan shift through the chain file
+     - 16 chains, 7,807 flops, every flop read 8 times, 82 spare flops off
+       the chains
+   * - trial top
+     - 827 signal pins and 12 supply straps connected, 0 DRC markers
+   * - trial timing
+     - the timing models agree with flat timing within 2.0 ps at every port
+       and corner; ``clk_half_out`` arrives at 236.9 to 270.8 ps and
+       ``clk_quarter_out`` at 214.9 to 245.4 ps at FF
+
+The other figures below come from run 45, the sign-off run of release 1.3's
+routed database of commit ``69e54b4``, or from ``make handoff``,
+``make handoff-readback``, ``make trial-top`` and ``make trial-timing`` on
+that database, unless they name another run. They were not measured again
+on revision 4, whose pins, outline and grid are release 1.3's.
 
 Views
 -----

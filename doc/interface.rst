@@ -371,6 +371,21 @@ the outcome:
 While ``clk_half`` is in reset no write is accepted, as for the other
 registers.
 
+Revision 3
+~~~~~~~~~~
+
+Revision 3 (releases 3.0 and 3.1) has the same ports and registers and
+differs from revision 4 in these points:
+
+- A capture started with the group registered 1 ``clk_core`` cycle after
+  the ``clk_half`` edge that accepted the ``CTRL`` write on a running slice
+  clock and 2 cycles after it on a gated one, and stopped 1 cycle after it.
+- A ``clk_core`` reset whose pin was sampled low at one to three edges
+  could leave FIFO read sides, the funnel or the export unreset, so stale
+  records could leave on the lanes.
+- A ``clk_half`` reset that one edge sampled, after an odd number of
+  flushes, raised ``sb_flush_done`` with no request.
+
 Revision 2
 ~~~~~~~~~~
 

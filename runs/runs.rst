@@ -503,6 +503,15 @@ clock tree is with ideal clocks. Area is standard-cell area without macros.
      - 0
      - 0
      - 5,488.3
+   * - 63 release run of ``dd9a628``, clean clone (record 63), revision 4
+     - ``dd9a628``
+     - revision 4 layout and spare stage to run 62's DEFs, SIGNOFF OPEN (mutants pending, record passed), every own and hand-off check passed, 36 min 25 s
+     - +59.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 5,488.3
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when run
 with ``--record`` (on runs 45, 53, 56 and 58, one configuration each, and on run 60 for the function checks of all four, which left it unchanged), and its record check holds later runs to

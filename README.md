@@ -61,8 +61,8 @@ we know of (see Open).
 
 The figures below come from run 62, the database of commit `2bdc707`
 (spare database DEF MD5 `4c65f0c8d74b5b12c88331003ed2a40f`), and the release
-run 63 of a clean clone of `COMMIT63` rebuilt the same DEF and gave the same
-verdict (`runs/62_rev4.rst`, `runs/63_release.rst`).
+run 63 of a clean clone of `dd9a628` rebuilt the same DEFs and gave the same
+verdict with every own and hand-off check passed, in 36 min 25 s (`runs/62_rev4.rst`, `runs/63_release.rst`).
 
 | Target (specification) | Limit | Revision 4, run 62 | Release 3.0, run 58 | Source |
 |---|---|---|---|---|
@@ -82,7 +82,7 @@ verdict (`runs/62_rev4.rst`, `runs/63_release.rst`).
 | Routing layers | signals M1 to M7, supply M8 and M9 | met | met | sign-off and floorplan check |
 | Static IR drop, 2.0 mW per macro | 3% per rail | VDD 0.73%, VSS 0.68% | the same | sign-off |
 | Export bandwidth, sustained (goal) | 4.0 GB/s | 4.00 GB/s | 4.00 GB/s | bench `+test=sustained` |
-| Retire to FIFO write, no spill | 8 cycles | 5 to 6 cycles over 48,337 groups | 5 to 6 cycles over 40,764 groups | `make rev4-spares-own-checks`, on the RTL |
+| Retire to FIFO write, no spill | 8 cycles | 5 to 6 cycles over 48,077 groups | 5 to 6 cycles over 40,764 groups | `make rev4-spares-own-checks`, on the RTL |
 | Coverage | 90% lines and branches | 98.5% / 96.1% | the same | sign-off |
 | Mutants | 85% of 30, 70% of 20 | **83.3% (25 of 30)**, 100% (20 of 20); pending | 86.7% / 100% | sign-off |
 | DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS pass | the same | sign-off |
@@ -116,7 +116,9 @@ Closed in revision 4:
 - The review findings DR-26 to DR-30 each have a test or a run
   (`doc/design_review.rst`).
 - `make signoff` lays out revision 4 from a clean checkout and signs it off
-  with every own and hand-off check; CI checks revision 4.
+  with every own and hand-off check (36 min 25 s in run 63). CI checks
+  revision 4: `.ci/run` passed in a clean clone of `dd9a628` with an empty
+  home folder in 4 min 49 s.
 
 Open:
 
